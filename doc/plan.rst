@@ -1,0 +1,385 @@
+================
+Sunward-MFC plan
+================
+
+The Sunward-MFC is the memory flow controller of one tile of a 64-tile
+coherent many-core. It takes get and put commands from the tile core and from
+remote tiles, splits them into 128-byte line requests on the coherent fabric,
+moves the data between the fabric stop to the north and the local store to the
+south, and answers the fabric's snoops. An atomic unit holds eight lines and
+one reservation for the lock-line commands. The block is hardened flat in
+ASAP7 at 1.05 GHz, with about 85,000 standard cells and 38 SRAM macros at the
+planned size. Everything visible at the ports and registers is specified in
+the interface specification. This plan covers how the block is built.
+
+Units
+=====
+
+=============================== ========================================================================================= ===========
+Unit                            Job                                                                                       Macros
+=============================== ========================================================================================= ===========
+Command queue                   32 core commands of 128 bits, valid/ready                                                 3 x 32x46
+AXI slave and registers         AXI4-Lite slave, proxy staging and claim, tag status, atomic control, error status        none
+Proxy queue                     16 remote commands (rows 16 to 31 unused)                                                 3 x 32x46
+List unit                       Stages 128 list elements of 8 bytes from local store                                      1 x 128x64
+Splitter                        Two sequencers (gets and puts), each able to produce a line request a cycle               none
+Outbound queue                  64 line requests waiting for a tracker and a credit                                       1 x 64x64
+Tracker file, compare part      T line addresses, kinds and states, with the hazard compare and both snoop compares       none
+Tracker file, payload part      Command slot, local-store line and byte range of each tracker                             none
+Snoop unit                      Two snoop pipelines with a fixed response latency                                         none
+Atomic unit                     Eight line tags with state and LRU, one reservation, rows of line x 4 + beat              6 x 32x46
+Read buffer                     Get data by tracker index, 4 lanes of 64 bits with T / 32 macros each                     16 x 128x64
+Put buffer                      64 lines, 4 lanes x 2 macros                                                              8 x 128x64
+Fabric and local-store ports    Port registers at the north and south edges, credits, fixed-latency slots                 none
+=============================== ========================================================================================= ===========
+
+In the read buffer the word address is line x 4 + beat and the macro within a
+lane is line / 32. The six atomic macros give 6 x 46 = 276 bits a row for the
+256 data bits of a beat. The command queue and proxy queue macros give 138
+bits a row for the 128-bit command.
+
+Pipelines
+=========
+
+Cycles are counted at the pins. Every SRAM read is registered beside the
+macro before any logic, because the macro's 218 ps clock-to-output leaves too
+little of the cycle for a further path.
+
+Get
+---
+
+===== ==========================================================================
+Cycle Step
+===== ==========================================================================
+0     Last beat of the line at the north pins
+1     North register
+2     Read buffer write of the last beat
+3-5   Tracker payload lookup (local-store line, byte range), tracker released
+6-9   Read buffer reads of beats 0 to 3 (one per edge)
+7     Lane register of beat 0
+8     South register, first ``ls_wr`` beat at the south pins
+===== ==========================================================================
+
+Put
+---
+
+===== ==========================================================================
+Cycle Step
+===== ==========================================================================
+0     ``ls_rd_data`` of beat 0 at the south pins
+1     South register
+2-5   Put buffer writes of beats 0 to 3
+6-9   Put buffer reads of beats 0 to 3
+7     Lane register of beat 0
+8     North register, WRITE and ``fab_wr`` beat 0 at the north pins
+===== ==========================================================================
+
+The tracker and the credit of a put line are reserved before its first
+``ls_rd`` request, so that the WRITE can leave in its fixed slot.
+
+Snoop
+-----
+
+===== ============================================================================================
+Cycle Step
+===== ============================================================================================
+0     Snoop address at the north pins
+1     Snoop register, broadcast to every tracker and the eight atomic tags, reservation compare
+2     Match registers
+3     Reduce, update atomic line state
+4     Response register
+5     Response at the north pins
+===== ============================================================================================
+
+The reservation compare and the loss decision complete in cycle 1, against
+the registered snoop address and any conditional put decided in the same
+cycle. This is the one deliberate single-cycle loop in the design.
+
+Throughput
+==========
+
+Each direction must carry one line every 4 cycles at once. Let R be the
+fabric round trip, from a command at the north pins to its last data beat or
+its DONE. A tracker is held for R plus an overhead h. A get tracker is held
+from its issue until its last beat is registered and its local-store line has
+moved into the retire pipeline, so h_get is about 3. A put tracker is held
+from its first local-store read request, through the 2 cycles of local-store
+latency and the 8 cycles of the put pipeline, until DONE, so h_put is about
+12.
+
+At one line every 4 cycles per direction, the trackers in use are
+(R + h_get) / 4 + (R + h_put) / 4, so full rate needs::
+
+    2R + h_get + h_put <= 4 x T
+
+The plan budgets h_get + h_put <= 16, which allows R <= 2 x T - 8. At T = 128
+this is R = 248 cycles, the round trip at which the workload runs, and the
+estimated overheads (15 cycles) leave one quarter of a tracker spare there.
+The fabric's minimum round trip is 16 cycles, so a released read-buffer line
+has been read out (cycle 9) before a new line can arrive for its index.
+
+The other resources at full rate:
+
+================================ ========================================================== ===========
+Resource                         Use at one line every 4 cycles per direction                Load
+================================ ========================================================== ===========
+Put buffer, 64 lines             Held about 14 cycles a line (read request to last readout)  4 lines
+Fabric command channel           One READ and one WRITE per 4 cycles                         50%
+Command credits, 8               Two commands per 4 cycles, so 8 credits cover 16 cycles     12-cycle return asked
+Read buffer, 1R1W                One beat written and one read per cycle at most            100% peak
+Local-store read port            Four put beats per 4 cycles                                 100%
+================================ ========================================================== ===========
+
+A put buffer line is released once the fourth beat of its WRITE has been read
+out, so a retried WRITE reads local store again. The local-store read port is
+full with puts alone, so the full rate holds for plain gets and puts, and a
+put list gives up one read beat per four list elements.
+
+Memories
+========
+
+All macros are 1R1W register files on the core clock, used only through the
+SRAM wrapper. Figures below that rest on the abstract macro views are
+estimates.
+
+================== ============= ===== ========== ===================================================
+Macro              Size (um)     Count Area (um2) Served unit
+================== ============= ===== ========== ===================================================
+fakeregfile_128x64 8.36 x 33.6   25    7,022      Read buffer (16), put buffer (8), list unit (1)
+fakeregfile_64x64  8.36 x 28.0   1     234        Outbound queue
+fakeregfile_32x46  6.08 x 16.8   12    1,226      Command queue (3), proxy queue (3), atomic unit (6)
+Total                            38    8,482
+================== ============= ===== ========== ===================================================
+
+The read buffer has T / 32 macros a lane, so the count is 30 at T = 64, 34 at
+96, 38 at 128 and 42 at 160.
+
+Size parameter
+==============
+
+``LINE_TRACKERS`` (T) accepts 64, 96, 128 and 160. The first synthesis counts
+the cells, and T is then set, within that range, to the value that comes
+nearest 85,000 cells as placed. The plan's estimate at T = 128 follows.
+
+==================================================== ====== ==========
+Part (plan's estimate)                               Cells  Area (um2)
+==================================================== ====== ==========
+Tracker file with both compares                      42,000 6,100
+Snoop unit, fabric interface                         3,000  700
+Atomic unit                                          3,500  500
+Buffer data paths, local-store interface             5,500  1,350
+Splitter, list unit, outbound queue                  6,500  850
+Queues, AXI slave, registers, clocks, resets         6,000  900
+Repair, tree and hold buffers after synthesis        12,000 900
+Total as placed                                      78,500 11,300
+==================================================== ====== ==========
+
+Most cells scale with T through the tracker file, so the estimate gives about
+89,000 cells at 160. When the count picks 160, the fifth read-buffer macro of
+each lane is placed in the lower macro row, because 20 macros do not fit the
+upper row. The floorplan is drawn for the size chosen.
+
+Clocking
+========
+
+``core_clk`` on port ``clk`` has a period of 952 ps. ``axi_clk`` is
+``core_clk`` divided by 2 by a synchronous divider register, so the two clocks
+have a fixed phase and there is no asynchronous crossing in the functional
+mode. The divider runs free, and ``axi_phase`` (a ``core_clk`` register) marks
+the core cycle that ends in an ``axi_clk`` rising edge, so that the AXI4-Lite
+master outside stays synchronous. A pulse from the core domain to the AXI
+domain is stretched until an ``axi_clk`` edge takes it, and a pulse into the
+core domain lasts exactly one core cycle.
+
+In scan shift, ``test_mode`` selects ``scan_clk`` (10 ns) at the root of both
+trees through the clock-mux wrappers ``u_core_clock_mux`` and
+``u_axi_clock_mux``, and ``scan_en`` opens every clock gate. Clock gates sit
+on tracker entries, queue staging registers and buffer data-path registers.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both
+are synchronous and active low, registered at the west edge, and distributed
+by a replicated register tree to the leaves. ``fab_in_reset`` is driven from
+the same tree level as the core-domain leaves, so it falls in the cycle in
+which the core domain starts normal work. ASAP7 scan flops have no
+asynchronous reset, which the synchronous resets allow for. Only pure data
+behind a valid bit is left without reset. What each reset alone does is
+specified in the interface specification (Resets).
+
+Floorplan
+=========
+
+Die size
+--------
+
+The die is computed from the first synthesized and scan-swapped netlist at
+62% utilization and an aspect ratio of 1.4:1, with the long edges north and
+south. Utilization counts the standard cells of that netlist, the tap cells
+and the macros over the core area. The floorplan script computes the core
+from the netlist it reads and prints the die it chose.
+
+The plan's estimate, which the first synthesis replaces: about 10,400 um2 of
+scan-swapped cells and 8,482 um2 of macros give 18,882 / 0.62 = 30,455 um2,
+or a core of about 207 x 148 um. The sections below use that estimate.
+
+Bands and lanes
+---------------
+
+The data flows from north to south, so the core is three horizontal bands
+sliced across the width into four 64-bit lanes. Bit i of every 256-bit bus
+has its pins above and below lane i / 64, about 52 um wide at the estimate.
+
+============= =========== =====================================================================================================
+Band          Height (um) Contents
+============= =========== =====================================================================================================
+North         about 60    Fabric and snoop port registers along the edge, snoop pipelines at the centre, tracker compare part across the band, atomic unit and its 6 macros at the north-east, command queue macros and intake at the north-west
+Macro field   about 70    Upper row: read buffer, 4 macros a lane. Lower row: put buffer, 2 macros a lane, list and outbound macros at the west end, lane data registers and the tracker payload part in the spare width
+South         about 18    Local-store port registers along the edge, proxy queue macros and the AXI slave at the south-west
+============= =========== =====================================================================================================
+
+The macro field holds two rows of 33.6 um macros (67.2 um) and the routing
+between them. The tracker payload sits in the lower row because the north
+band would otherwise start at 69% density with its 919 um2 of macros in
+12,420 um2, and reach about 80% after repair.
+
+Macro rows
+----------
+
+Macros keep R0 or MY and never turn by a quarter, because their pins are M4
+shapes on one long edge. They stand in back-to-back pairs, so every pin edge
+faces a channel of at least 6 um, which also carries that lane's north-south
+wires. M5 and M7 cross the macros, which block M1 to M4 only.
+
+=========== ======================== ======================== ==========================================
+Row         Macros at T = 128        Width (um)               Margin to the 207 um core
+=========== ======================== ======================== ==========================================
+Upper       16 in 8 pairs            8 x 16.72 + 9 x 6 = 188  19 um
+Lower       10 in 5 pairs            5 x 16.72 + 6 x 6 = 120  87 um for the payload and lane registers
+=========== ======================== ======================== ==========================================
+
+At T = 160 the upper row would need 10 x 16.72 + 11 x 6 = 233 um, which is
+why the fifth macro of each lane moves to the lower row. The area beside the
+atomic macros and the snoop response registers is placed at lower density,
+for the late change.
+
+Pins
+----
+
+=========== ====== ====================================================================
+Edge        Pins   Ports
+=========== ====== ====================================================================
+North       711    ``fab_*``, ``snp_*``, ``fab_in_reset``
+South       573    ``ls_*``
+West        276    ``cmd_*`` in the upper third, clocks, resets, ``axi_phase`` and scan in the middle, ``s_axi_*`` in the lower third
+=========== ====== ====================================================================
+
+Signal pins on the north and south edges are on M5 and M7, and on the west
+edge on M4 and M6. The north edge gives about 0.29 um of edge per pin, which
+is 6 M5 tracks at 48 nm.
+
+Power grid
+----------
+
+The standard-cell rows have M1 rails. Straps on M5 and M6 cover the whole core
+and the macros, and reach the macros' M4 supply stripes from M5. M8 and M9
+carry power only, and the block's supply pins are on M9. Signals route on M1
+to M7. Static IR drop must stay within 2% per rail (12.6 mV at 0.63 V). The
+macros draw 25 x 1.2 + 1 x 1.2 + 12 x 0.5 = 37.2 mW in the analysis, and the
+cells draw what the workload's activity gives.
+
+Timing budget
+=============
+
+Budgets hold at SS, 0.63 V, 100 C, with 5% OCV, 30 ps setup and 8 ps hold
+uncertainty, and hold also at FF. Every port is registered at its edge, so the
+time left inside is the period less the external delay and the setup
+uncertainty.
+
+=============================== ============ ============== ============
+Interface                       External     Inside (in)    Inside (out)
+=============================== ============ ============== ============
+Fabric data and command         400 / 400 ps 522 ps         522 ps
+Snoop address in, response out  430 / 380 ps 492 ps         542 ps
+Local store                     340 / 360 ps 582 ps         562 ps
+Core command                    450 / 450 ps 472 ps         472 ps
+AXI4-Lite (1,905 ps period)     950 ps       925 ps         925 ps
+=============================== ============ ============== ============
+
+Every inside budget is at least 470 ps for the wire from the pin and the
+register, so the port registers stand at their pins. The macros' 218 ps
+clock-to-output, derated 10% to 240 ps at sign-off, goes straight into a
+register beside the macro.
+
+The snoop broadcast is a buffered tree from the snoop register to every
+tracker and the eight atomic tags, with the whole of cycle 1 for the fan-out
+and the 41-bit compares (about 450 ps estimated). The reservation loop (tag
+compare, loss decision and the same-cycle conditional put) is about 400 ps.
+Paths between ``core_clk`` and ``axi_clk`` are timed as single core cycles,
+which the fixed phase allows, so no exception is needed there.
+
+Placed timing, with scan flops, clock gates, OCV and uncertainty, must be
+within 5% of the period (48 ps) at the slow corner before routing starts.
+
+Test structures
+===============
+
+Full scan runs on 16 chains. Chains 0 to 14 are in the core domain and chain
+15 in the AXI domain, so no chain crosses clock trees. The chains are
+stitched by location after the first global placement, with about 1,000 flops
+each, so that a load takes about 10 us at the 100 MHz shift clock. Every
+clock gate is an ICG behind the clock-gate wrapper with its test enable on
+``scan_en``. The scan ports stand in the RTL with outputs tied low and are
+listed as inserted.
+
+Verification
+============
+
+Two small message-level models run under ``make model`` before the RTL: the
+fabric, snoop and reservation messages with two instances of the block and
+the fabric's home on one line, and the snoop pipeline cycle by cycle with its
+tables. The self-checking testbench is written from the interface
+specification, with these runs:
+
+============================ ====================================================================
+Run                          Checks
+============================ ====================================================================
+``+test=workload``           Sustained gets and puts at R = 2 x T - 8, prints the figures
+``+test=min_round_trip``     Fabric round trip of 16 cycles, reused tracker indices
+``+test=random``             Mixed random commands against the reference model
+``+test=lists``              Get and put lists, gathers within one line beside a put stream
+``+test=atomics``            Lock-line commands under snoop contention and context switches
+``+test=hazards``            Same-line requests, waiting order, no starvation
+``+test=resets``             Each reset alone in mid-traffic, access in the first cycle after
+``+test=proxy``              Proxy commands, claim, tag status
+``+test=errors``             Illegal commands and elements, fabric RETRY and ERROR
+============================ ====================================================================
+
+The fixed latencies are assertions in every run. Own scripts cover a scan
+shift through every chain, a four-state run with no unknown control output
+after reset, the SLVT share, utilization and the floorplan targets.
+
+Late change
+===========
+
+The late change adds the protection window of the Type 0A machine (the
+presentation on RISC-V LR/SC forward progress, Part III, "Type 0A:
+'eliminating' the losing HART copies"). Once a GETLLAR holds its line
+exclusive, snooped writes to the line are answered RETRY until the
+conditional put, or until a count loaded from ``ATOMIC_CONTROL`` [7:4] has run
+out. A count of zero keeps the base behaviour. It awaits the fabric team's approval
+of RETRY on lock-line snoops, so both revisions ship.
+
+The base revision already has the RETRY code, the stored field and the space
+beside the atomic macros. The change is about 80 gates and a 4-bit counter on
+the snoop response path, checked in the existing reservation stage, because
+the snoop pipeline has no spare cycle. The counter drops by the number of
+snoops retried in a cycle and stops at zero.
+
+The change is a script on the routed base database. Macros, pins, clock tree
+and power grid stay frozen, at most 250 cells may be added or resized and at
+most 250 moved, and new flops join existing clock leaves and scan chains. The
+script reports its added and moved counts against those limits, its netlist
+is proved equivalent to the changed RTL, and it is signed off to the same
+targets as the base.
