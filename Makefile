@@ -1,0 +1,53 @@
+# Sunward-MFC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+LINE_TRACKERS ?= 128
+THREADS ?= 3
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+MODES := func shift
+SDC_FILES := $(foreach mode,$(MODES),constraints/mfc_$(mode).sdc)
+
+# Key a stage on the content of its inputs
+# $(call content_key,NAME,FILES,SETTINGS) hashes the files and the settings, rewrites
+# build/keys/NAME.key only when that hash has changed, and gives the key's path. A target
+# that depends on the key reruns when what it reads changed, not when a date moved.
+content_key = $(shell mkdir -p $(BUILD)/keys && \
+    key=$$({ cat $(sort $(2)) && echo '$(strip $(3))'; } | sha256sum | cut -d' ' -f1) && \
+    file=$(BUILD)/keys/$(1).key && \
+    { [ "$$(cat $$file 2>/dev/null)" = "$$key" ] || echo $$key > $$file; } && \
+    echo $$file)
+
+include tools/tools.mk
+-include murphi/model.mk
+-include flow/flow.mk
+
+.PHONY: all synth synth-timing early model test signoff
+all: synth
+
+# Synthesis
+synth: $(BUILD)/synth/mfc.v
+
+synth-timing: $(foreach mode,$(MODES),$(BUILD)/sta/synth_$(mode).rpt)
+
+# Constraints against the synthesized netlist
+early: $(BUILD)/synth/mfc.v
+	$(SIGNOFF) run signoff/mfc.toml --early $(BUILD)/synth/mfc.v
+
+# Protocol models
+ifeq ($(wildcard murphi/model.mk),)
+model:
+	@echo "model: no protocol models are set up"; exit 1
+endif
+
+# Testbench
+test:
+	@echo "test: no testbench is hooked up"; exit 1
+
+# Full sign-off
+signoff: synth $(SIGNOFF_PREREQUISITES)
+	$(SIGNOFF) run signoff/mfc.toml
