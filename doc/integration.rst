@@ -1,0 +1,111 @@
+===============================
+Sunward-MFC integration notes
+===============================
+
+The Sunward-MFC is hardened flat as one block, ``mfc``, and placed once in
+every tile between the coherent fabric stop to its north and the local store
+to its south. These notes give what you need to place it in the tile and
+close the tile around it. The port behaviour is in the interface
+specification, and the floorplan and budgets are in the plan.
+
+Pins
+====
+
+============ ============================================================================ ============
+Edge         Ports                                                                        Layers
+============ ============================================================================ ============
+North        ``fab_*``, ``snp_*``, ``fab_in_reset``                                       M5, M7
+South        ``ls_*``                                                                     M5, M7
+West         ``cmd_*`` (upper third), clocks, resets, ``axi_phase``, scan (middle),
+             ``s_axi_*`` (lower third)                                                    M4, M6
+East         none
+============ ============================================================================ ============
+
+Bit i of every 256-bit bus has its north and south pins above and below lane
+i / 64, with lane 0 at the west, so the fabric stop and the local store should
+order their buses the same way to keep the tile's wires straight. Every port
+is registered at its edge inside the block. The external delays that the
+block was closed against are the specification's and are listed in the plan
+(Timing budget), so your tile paths to and from the pins must fit within
+them.
+
+Clocks
+======
+
+Drive ``clk`` with the tile's core clock (952 ps). The block makes
+``axi_clk`` itself by dividing ``clk`` by 2 and drives out its phase on
+``axi_phase``. The AXI4-Lite master must run on the core clock and use
+``axi_phase`` as its clock enable: it changes its outputs and samples the
+block's outputs only at the end of core cycles in which ``axi_phase`` is high.
+In your timing, the paths between that master and the ``s_axi_*`` pins are
+two-cycle paths on the core clock, because of that enable. The block's own
+budget for them is 950 ps outside the block in the 1,905 ps ``axi_clk``
+period. A core reset resets the divider phase, so the master must follow
+``axi_phase`` and never count cycles.
+
+``scan_clk`` (10 ns) is used only in scan shift. Tie ``test_mode`` and
+``scan_en`` low in functional use.
+
+Resets
+======
+
+Both resets are synchronous, so ``clk`` must run while either is low. Hold
+``rst_n`` low for at least 4 core cycles and ``s_axi_aresetn`` low for at
+least one ``axi_clk`` rising edge. You can assert them together at power-up
+or each alone later, in any order. The interface specification (Resets) gives
+what each does alone.
+
+``fab_in_reset`` tells the fabric stop that this tile's core domain is in
+reset. While it is high, the stop must discard the tile's outstanding read
+data and responses, send it no data, responses, credits or snoops, and
+restore its 8 command credits. Snoop responses that were due while it rose
+are taken as NULL. The stop may send traffic again in the first cycle in
+which ``fab_in_reset`` is low.
+
+The local store must answer every read request at its fixed latency, which
+must not exceed 4 cycles, and needs no reset of its own for the block.
+
+Scan
+====
+
+The block has 16 scan chains with inputs and outputs on the west edge.
+Chains 0 to 14 are clocked from the core tree and chain 15 from the AXI tree.
+For shift, set ``test_mode`` high, which selects ``scan_clk`` at the root of
+both trees, and ``scan_en`` high, which also opens every clock gate. The
+chains are stitched after placement, so the netlist of each revision lists
+their order and length. At the block level only the shift mode is timed.
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are on M9 across the top of the block. M8
+and M9 inside the block carry power only, and signals stay on M1 to M7. Do
+not route tile signals over the block. Connect the tile's grid to the M9
+pins along their whole length. The specification's static IR-drop limit of
+2% per rail is met inside the block from its M9 pins, so the drop of the
+tile's grid up to those pins adds to it and must be budgeted by the tile.
+
+Hand-off views
+==============
+
+Both revisions are delivered: ``base``, and ``eco``, which adds the protection
+window of the late change. The ``eco`` revision has the same pins, outline,
+macros and power grid, so you can swap it in without changing the tile
+floorplan. Every view below is built by the Makefile from the routed database
+of its revision.
+
+=================== ==========================================================================
+View                Contents
+=================== ==========================================================================
+GDS                 Full layout with the macros merged in
+Netlist             Verilog gate-level netlist after routing, with scan chains and clock tree
+SPEF                Parasitics extracted from the routed database
+LEF abstract        Outline, pins with layers, supply pins on M9, blockages on M1 to M9
+Liberty             Timing model of the block at the slow corner (setup) and the fast corner
+                    (hold), functional and shift modes
+SDC                 Constraints of the functional and shift modes, as used at sign-off
+=================== ==========================================================================
+
+The Liberty model and the SPEF rest on the abstract SRAM timing views, so the
+timing they give near the macros is an estimate. The project's README states
+whether each revision has passed sign-off.
