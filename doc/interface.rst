@@ -421,15 +421,16 @@ which the GETLLAR was accepted, and r the cycle of its READ_EXCL if it
 missed. A proxy command counts as accepted in the cycle in which its
 ``PROXY_CMD3`` write data is taken.
 
-* A PUTLLC passes if it was accepted after its GETLLAR completed OK, no other
+* A PUTLLC passes and sends its WRITE if it was accepted after its GETLLAR completed OK, no other
   GETLLAR or PUTLLC was accepted in between, and from p until the PUTLLC
   completes there was no snoop of L, no context switch and no PUT, PUTL or
   PUTLLUC of L. A fabric RETRY of its WRITE does not change this.
-* A PUTLLC fails if, after r (miss) or p (hit) and before the PUTLLC was
-  accepted, there was a snoop of L or a context switch, or a WRITE of a PUT,
-  PUTL or PUTLLUC line of L reached the pins.
-* A snooped WRITE of L at the pins in cycle s is never followed by the WRITE
-  of a PUTLLC of L after cycle s + 3. A PUTLLC that had passed but whose WRITE
+* A PUTLLC fails if, before it was accepted, a snoop of L arrived after r
+  (miss) or p (hit), a context switch came in or after cycle p, or a WRITE of
+  a PUT, PUTL or PUTLLUC line of L reached the pins after p.
+* A snooped WRITE of L at the pins in cycle s, later than r (miss) or p
+  (hit), is never followed by the WRITE of the PUTLLC that relies on this
+  GETLLAR after cycle s + 3. A PUTLLC that had passed but whose WRITE
   was not at the pins by then completes FAIL, and so does one whose WRITE is
   answered RETRY after such a snoop. Its WRITE is not sent again.
 * In every other case, for example a snoop between p and r, the PUTLLC may
