@@ -382,8 +382,12 @@ Lock lines
 
 The reservation follows the Type 0 machine of the presentation on RISC-V
 LR/SC forward progress (Part III, "Type 0 behavior: atomic updates" and
-"Type 0 second problem: not fair across HARTs"). It is best effort. A snooped
-write or a context switch ends it, and no fairness across tiles is promised.
+"Type 0 second problem: not fair across HARTs"). It is best effort, and no
+fairness across tiles is promised. A snooped write ends it, as another
+processor's store does in the presentation's list of reservation loss reasons
+(Part IV, "Section 1.7.4.1 reservation loss reasons"), and so does a context
+switch, because system software must be able to kill a reservation (Part I,
+"ISA alone cannot provide LR/SC guarantees").
 There is one reservation for the block, shared by core and proxy commands.
 
 ======= ===========================================================================================================
