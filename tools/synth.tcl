@@ -15,9 +15,9 @@ puts "synth: $top, LINE_TRACKERS=$line_trackers, $threads threads, results in $o
 
 # Read the slow-corner libraries
 # A standard-cell library comes first because it sets the units (ps, fF); the register
-# files are in ns and pF and go last. RVT is the base flavour and holds the kit cells
-# that the clock wrappers instantiate; SLVT is read so that the few paths that need it
-# can have it, and the leakage price below keeps its share low.
+# files are in ns and pF and go last. RVT holds the kit cells that the clock wrappers
+# instantiate. SLVT is priced by its leakage, so it goes only where a path needs it;
+# its share is counted at the end against the specification's 25%.
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set vts [setting SYNTH_VTS {RVT LVT SLVT}]
@@ -57,9 +57,6 @@ set_dont_use {
     DLL*
     SDF*
 }
-
-# Count SLVT cells as larger, to keep them to the paths that need them
-set_layout_estimate -figures {leak_price 0.3}
 
 # Read the RTL
 # Names of flattened modules are joined with '/', so that the constraints and the

@@ -6,9 +6,13 @@ SYNTH := gatesyn
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # Placement and routing
-PNR_THREADS := $(THREADS)
-PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR_THREADS ?= $(THREADS)
+PNR := laypnr -threads $(PNR_THREADS) -no_splash
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+LAYOUT := $(PNR)
+
+# Pictures of a layout
+LAYOUT_VIEWER := openroad -threads $(PNR_THREADS) -no_splash
 
 # Simulation
 SIM_THREADS := $(THREADS)
@@ -17,7 +21,7 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
 # Equivalence
 EQUIV_THREADS := $(THREADS)
-EQUIV := eqcheck --threads $(EQUIV_THREADS)
+EQUIV := eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Static timing and sign-off
@@ -43,3 +47,40 @@ $(BUILD)/sta/synth_$(1).rpt: $$(call content_key,synth_timing_$(1),$(SYNTH_KEY) 
 	    $(TIMER) scripts/synth_timing.tcl 2>&1 | grep -v 'timing group from output port' | tee $$(@D)/synth_$(1).log
 endef
 $(foreach mode,$(MODES),$(eval $(call synth_timing_rule,$(mode))))
+
+# Prove the synthesized netlist equal to the RTL
+# The checker refuses paths through links and inputs in its working folder, so it runs
+# in the real build folder with its inputs one level below.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+    $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(LIB_DIR)/$(macro).lib)
+EQUIV_SOURCES := rtl/mfc_pkg.sv $(filter-out rtl/mfc_pkg.sv,$(RTL_FILES))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+$(BUILD)/equiv/synth.pass: $(call content_key,equiv_synth,$(SYNTH_KEY),$(EQUIV_VERSION)) | $(BUILD)/synth/mfc.v
+	rm -f $@
+	dir=$$(realpath -m $(BUILD))/equiv/synth && rm -rf $$dir && mkdir -p $$dir/in && \
+	$(SYNTH) ref --top mfc -G LINE_TRACKERS=$(LINE_TRACKERS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    -o $$dir/in/ref.v --findings $$dir/in/findings.txt $(EQUIV_SOURCES) && \
+	cp $(BUILD)/synth/mfc.v $$dir/in/net.v && cp -r $(BUILD)/synth/stages $$dir/in/stages && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: mfc"; \
+	  echo "verilog_design2_top: mfc"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, scan_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "hints: [in/stages]"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: 3600"; } > $$dir/job.yaml && \
+	cd $$dir && $(EQUIV) --config job.yaml
+	touch $@
