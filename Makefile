@@ -26,13 +26,16 @@ include tools/tools.mk
 -include murphi/model.mk
 -include flow/flow.mk
 
-.PHONY: all synth synth-timing early model test signoff
+.PHONY: all synth synth-timing equiv early model test signoff
 all: synth
 
 # Synthesis
 synth: $(BUILD)/synth/mfc.v
 
 synth-timing: $(foreach mode,$(MODES),$(BUILD)/sta/synth_$(mode).rpt)
+
+# Equivalence of the synthesized netlist
+equiv: $(BUILD)/equiv/synth.pass
 
 # Constraints against the synthesized netlist
 early: $(BUILD)/synth/mfc.v
