@@ -1,0 +1,14 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF_FILE)
+
+# Draw cells, macros and pins without the power grid
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)

@@ -1,0 +1,58 @@
+# Block setup
+
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+# Read technology, cells and register files
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Read the slow corner
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Read the design
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN_NAME)
+}
+read_sdc $::env(SDC_FUNC)
+
+# Set wire parasitics
+# Clock nets are estimated on M5, which the tree uses, instead of the kit's averaged clock value.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep signals off M8 and M9 once there are tracks
+if {[info exists ::env(INPUT_DB)]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Write a stage's database and DEF
+proc write_stage {} {
+  set directory $::env(STAGE_DIR)
+  write_db $directory/$::env(DESIGN_NAME).odb
+  write_def $directory/$::env(DESIGN_NAME).def
+  write_verilog $directory/$::env(DESIGN_NAME).v
+}
