@@ -106,4 +106,56 @@ package mfc_pkg;
   localparam logic [1:0] AXI_OKAY = 2'b00;
   localparam logic [1:0] AXI_SLVERR = 2'b10;
 
+  // ------------------------------------------------------------------
+  // Core control: command slots, line requests and tracker states
+  // ------------------------------------------------------------------
+
+  // Command slots and line counts
+  localparam int COMMAND_SLOTS = 64;
+  localparam int SLOT_BITS = 6;
+  localparam int LINE_COUNT_BITS = 9;
+
+  // Line request kinds: bit 2 is a put, bits 1:0 the lock-line variant
+  localparam logic [2:0] KIND_GET = 3'b000;
+  localparam logic [2:0] KIND_GETLLAR = 3'b001;
+  localparam logic [2:0] KIND_PUT = 3'b100;
+  localparam logic [2:0] KIND_PUTLLC = 3'b101;
+  localparam logic [2:0] KIND_PUTLLUC = 3'b110;
+
+  // Tracker states
+  localparam logic [1:0] TRACKER_FREE = 2'd0;
+  localparam logic [1:0] TRACKER_LIVE = 2'd1;
+  localparam logic [1:0] TRACKER_RETRY = 2'd2;
+
+  // One line request
+  typedef struct packed {
+    logic [2:0]           kind;
+    logic [SLOT_BITS-1:0] slot;
+    logic [40:0]          line;
+    logic [10:0]          ls_line;
+    logic [6:0]           first;
+    logic [6:0]           last;
+  } line_request_t;
+
+  // Outbound queue row: line bits [24:0] and a carry into the slot's high part
+  typedef struct packed {
+    logic [3:0]           spare;
+    logic [2:0]           kind;
+    logic [SLOT_BITS-1:0] slot;
+    logic                 carry;
+    logic [24:0]          line_low;
+    logic [10:0]          ls_line;
+    logic [6:0]           first;
+    logic [6:0]           last;
+  } outbound_entry_t;
+
+  // Byte enables of one beat of a line for the byte range first to last
+  function automatic logic [31:0] beat_enables(logic [6:0] first, logic [6:0] last, logic [1:0] beat);
+    logic [31:0] enables;
+    for (int b = 0; b < 32; b++) begin
+      enables[b] = ({beat, 5'(b)} >= first) && ({beat, 5'(b)} <= last);
+    end
+    return enables;
+  endfunction
+
 endpackage

@@ -1,0 +1,289 @@
+// Command intake and completion
+
+module mfc_command_unit
+  import mfc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   port_rst_n,
+
+  // Heads of the command and proxy queues
+  input  logic                   core_valid,
+  input  logic [127:0]           core_data,
+  output logic                   core_pop,
+  input  logic                   proxy_valid,
+  input  logic [127:0]           proxy_data,
+  output logic                   proxy_pop,
+
+  // Commands to the splitter
+  output logic                   dispatch_valid,
+  output logic [127:0]           dispatch_word,
+  output logic [SLOT_BITS-1:0]   dispatch_slot,
+  input  logic                   get_ready,
+  input  logic                   put_ready,
+
+  // High address part of a slot
+  input  logic [SLOT_BITS-1:0]   high_slot,
+  output logic [15:0]            high_value,
+
+  // Lines added and lines ended
+  input  logic                   count_valid,
+  input  logic [SLOT_BITS-1:0]   count_slot,
+  input  logic [3:0]             done_valid,
+  input  logic [4*SLOT_BITS-1:0] done_slot,
+  input  logic [7:0]             done_status,
+  input  logic [1:0]             split_done,
+  input  logic [2*SLOT_BITS-1:0] split_slot,
+  input  logic [1:0]             split_error,
+
+  // Completions
+  output logic                   core_complete_valid,
+  output logic [4:0]             core_complete_tag,
+  output logic [1:0]             core_complete_status,
+  output logic                   proxy_complete_valid,
+  output logic [4:0]             proxy_complete_tag,
+  output logic [1:0]             proxy_complete_status,
+  output logic                   slot_done_valid,
+  output logic [SLOT_BITS-1:0]   slot_done_slot,
+  output logic                   illegal_core,
+  output logic                   illegal_proxy,
+
+  // GETLLAR leaving the intake, legal or not
+  output logic                   intake_getllar,
+  output logic                   intake_proxy,
+  output logic                   intake_legal
+);
+
+  // Slot table
+  logic [COMMAND_SLOTS-1:0] slot_valid_q;
+  logic [COMMAND_SLOTS-1:0] slot_proxy_q;
+  logic [4:0]               slot_tag_q   [COMMAND_SLOTS];
+  logic [COMMAND_SLOTS-1:0] slot_split_q;
+  logic [COMMAND_SLOTS-1:0] slot_error_q;
+  logic [COMMAND_SLOTS-1:0] slot_fail_q;
+  logic [LINE_COUNT_BITS-1:0] slot_count_q [COMMAND_SLOTS];
+  logic [15:0]              slot_high_q  [COMMAND_SLOTS];
+
+  // Intake register
+  logic         intake_valid_q;
+  logic [127:0] intake_word_q;
+  logic         intake_proxy_q;
+  logic         turn_q;
+
+  logic         intake_done;
+  logic         intake_load;
+  logic         pick_proxy;
+
+  assign intake_load = !intake_valid_q || intake_done;
+  assign pick_proxy = proxy_valid && (turn_q || !core_valid);
+  assign core_pop = intake_load && core_valid && !pick_proxy;
+  assign proxy_pop = intake_load && pick_proxy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intake_valid_q <= 1'b0;
+      intake_proxy_q <= 1'b0;
+      turn_q <= 1'b0;
+    end else begin
+      if (intake_load) begin
+        intake_valid_q <= core_pop || proxy_pop;
+        intake_proxy_q <= proxy_pop;
+      end
+      if (core_pop || proxy_pop) begin
+        turn_q <= !proxy_pop;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_pop || proxy_pop) begin
+      intake_word_q <= proxy_pop ? proxy_data : core_data;
+    end
+  end
+
+  // Check the command, its fence and a free slot
+  logic                     legal;
+  logic [3:0]               opcode;
+  logic [4:0]               tag;
+  logic                     fenced;
+  logic [COMMAND_SLOTS-1:0] same_tag;
+  logic                     slot_found;
+  logic [SLOT_BITS-1:0]     slot_index;
+  logic                     target_ready;
+  logic                     allocate;
+
+  mfc_command_check u_command_check (
+    .command       (intake_word_q),
+    .element       ('0),
+    .command_legal (legal),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .element_legal ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  assign opcode = intake_word_q[CMD_OP_LSB +: 4];
+  assign tag = intake_word_q[CMD_TAG_LSB +: 5];
+
+  for (genvar s = 0; s < COMMAND_SLOTS; s++) begin : g_fence
+    assign same_tag[s] = slot_valid_q[s] && slot_proxy_q[s] == intake_proxy_q && slot_tag_q[s] == tag;
+  end
+
+  assign fenced = intake_word_q[CMD_FENCE_BIT] && |same_tag;
+
+  mfc_first_one #(
+    .WIDTH (COMMAND_SLOTS)
+  ) u_slot_pick (
+    .request (~slot_valid_q),
+    .found   (slot_found),
+    .index   (slot_index),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .one_hot ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  always_comb begin
+    case (opcode)
+      OP_GET, OP_GETL, OP_GETLLAR: target_ready = get_ready;
+      default: target_ready = put_ready;
+    endcase
+  end
+
+  // An illegal command takes a slot only to complete with ERROR
+  assign allocate = intake_valid_q && !fenced && slot_found && (!legal || target_ready);
+  assign intake_done = allocate;
+
+  assign dispatch_valid = allocate && legal;
+  assign dispatch_word = intake_word_q;
+  assign dispatch_slot = slot_index;
+  assign illegal_core = allocate && !legal && !intake_proxy_q;
+  assign illegal_proxy = allocate && !legal && intake_proxy_q;
+  assign intake_getllar = allocate && opcode == OP_GETLLAR;
+  assign intake_proxy = intake_proxy_q;
+  assign intake_legal = legal;
+
+  // Pick one finished command a cycle
+  logic [COMMAND_SLOTS-1:0] finished;
+  logic                     finish_found;
+  logic [SLOT_BITS-1:0]     finish_index;
+  logic [1:0]               finish_status;
+
+  for (genvar s = 0; s < COMMAND_SLOTS; s++) begin : g_finished
+    assign finished[s] = slot_valid_q[s] && slot_split_q[s] && slot_count_q[s] == '0;
+  end
+
+  mfc_first_one #(
+    .WIDTH (COMMAND_SLOTS)
+  ) u_finish_pick (
+    .request (finished),
+    .found   (finish_found),
+    .index   (finish_index),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .one_hot ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  assign finish_status = slot_error_q[finish_index] ? STATUS_ERROR
+                       : slot_fail_q[finish_index] ? STATUS_FAIL
+                       : STATUS_OK;
+
+  // Completion pins
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      core_complete_valid <= 1'b0;
+      core_complete_tag <= '0;
+      core_complete_status <= '0;
+    end else begin
+      core_complete_valid <= finish_found && !slot_proxy_q[finish_index];
+      core_complete_tag <= (finish_found && !slot_proxy_q[finish_index]) ? slot_tag_q[finish_index] : '0;
+      core_complete_status <= (finish_found && !slot_proxy_q[finish_index]) ? finish_status : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      proxy_complete_valid <= 1'b0;
+      proxy_complete_tag <= '0;
+      proxy_complete_status <= '0;
+    end else begin
+      proxy_complete_valid <= finish_found && slot_proxy_q[finish_index];
+      proxy_complete_tag <= (finish_found && slot_proxy_q[finish_index]) ? slot_tag_q[finish_index] : '0;
+      proxy_complete_status <= (finish_found && slot_proxy_q[finish_index]) ? finish_status : '0;
+    end
+  end
+
+  assign slot_done_valid = finish_found;
+  assign slot_done_slot = finish_index;
+
+  // Update every slot
+  for (genvar s = 0; s < COMMAND_SLOTS; s++) begin : g_slot
+    logic       add;
+    logic [2:0] removed;
+    logic       error_set;
+    logic       fail_set;
+    logic       split_set;
+    logic       split_error_set;
+
+    assign add = count_valid && count_slot == SLOT_BITS'(s);
+
+    always_comb begin
+      removed = '0;
+      error_set = 1'b0;
+      fail_set = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (done_valid[p] && done_slot[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
+          removed = removed + 3'd1;
+          error_set = error_set || done_status[2*p +: 2] == STATUS_ERROR;
+          fail_set = fail_set || done_status[2*p +: 2] == STATUS_FAIL;
+        end
+      end
+      split_set = 1'b0;
+      split_error_set = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (split_done[p] && split_slot[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
+          split_set = 1'b1;
+          split_error_set = split_error_set || split_error[p];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid_q[s] <= 1'b0;
+        slot_split_q[s] <= 1'b0;
+        slot_error_q[s] <= 1'b0;
+        slot_fail_q[s] <= 1'b0;
+        slot_count_q[s] <= '0;
+      end else if (allocate && slot_index == SLOT_BITS'(s)) begin
+        slot_valid_q[s] <= 1'b1;
+        slot_split_q[s] <= !legal;
+        slot_error_q[s] <= !legal;
+        slot_fail_q[s] <= 1'b0;
+        slot_count_q[s] <= '0;
+      end else if (finish_found && finish_index == SLOT_BITS'(s)) begin
+        slot_valid_q[s] <= 1'b0;
+      end else begin
+        slot_count_q[s] <= slot_count_q[s] + LINE_COUNT_BITS'(add) - LINE_COUNT_BITS'(removed);
+        if (split_set) begin
+          slot_split_q[s] <= 1'b1;
+        end
+        if (error_set || split_error_set) begin
+          slot_error_q[s] <= 1'b1;
+        end
+        if (fail_set) begin
+          slot_fail_q[s] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate && slot_index == SLOT_BITS'(s)) begin
+        slot_proxy_q[s] <= intake_proxy_q;
+        slot_tag_q[s] <= tag;
+        slot_high_q[s] <= intake_word_q[CMD_FAB_ADDR_LSB + 32 +: 16];
+      end
+    end
+  end
+
+  assign high_value = slot_high_q[high_slot];
+
+endmodule
