@@ -193,7 +193,8 @@ module mfc_fabric_interface
   logic       credit_available;
   logic       credit_take;
 
-  assign credit_available = credits_q != '0;
+  // A credit returned in this cycle can be spent at once
+  assign credit_available = credits_q != '0 || credit_q;
 
   // WRITE launch stages, counted in cycles after beat 0 reached the south pins
   logic [8:2]                  stage_q;

@@ -24,7 +24,8 @@ module mfc_snoop_unit
   input  logic [1:0]  atomic_retry
 );
 
-  logic [1:0]  valid_q [1:4];
+  logic [1:0]  input_valid_q;
+  logic [1:0]  valid_q [2:4];
   logic [1:0]  hit_q   [2:4];
   logic [1:0]  retry_q [2:4];
   logic [1:0]  write_q;
@@ -35,10 +36,10 @@ module mfc_snoop_unit
   // Register the snoops at the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q[1] <= '0;
+      input_valid_q <= '0;
       write_q <= '0;
     end else begin
-      valid_q[1] <= snp_valid;
+      input_valid_q <= snp_valid;
       write_q <= snp_write;
     end
   end
@@ -47,7 +48,7 @@ module mfc_snoop_unit
     line_q <= snp_addr;
   end
 
-  assign snoop_valid = valid_q[1];
+  assign snoop_valid = input_valid_q;
   assign snoop_write = write_q;
   assign snoop_line = line_q;
 
@@ -60,9 +61,9 @@ module mfc_snoop_unit
         retry_q[s] <= '0;
       end
     end else begin
-      valid_q[2] <= valid_q[1];
-      hit_q[2] <= atomic_hit & valid_q[1];
-      retry_q[2] <= atomic_retry & valid_q[1];
+      valid_q[2] <= input_valid_q;
+      hit_q[2] <= atomic_hit & input_valid_q;
+      retry_q[2] <= atomic_retry & input_valid_q;
       for (int s = 3; s <= 4; s++) begin
         valid_q[s] <= valid_q[s-1];
         hit_q[s] <= hit_q[s-1];
