@@ -1,0 +1,37 @@
+# Sign-off configuration of the mfc level, base revision and late change
+include = ["signoff/mfc.limits.toml", "signoff/$variant.toml"]
+name = "mfc-$variant"
+design = "design.json"
+patience = 3
+
+[vars]
+variant = "base"
+
+# Register-file macros, with models that carry the LEF's pins
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/models/fakeregfile_32x46.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mfc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfc_shift.sdc"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
