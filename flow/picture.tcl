@@ -1,4 +1,4 @@
-# Layout picture
+# Layout pictures
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,5 +10,18 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
 }
 read_def $::env(DEF_FILE)
 
-# Draw cells, macros and pins without the power grid
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+# Fill the maps in bins of 4 um
+# Cells are drawn only where they span a pixel or more, so at this width the density map
+# shows where they stand, and it keeps the file small.
+foreach map {Placement RUDY} {
+  gui::set_heatmap $map GridX 4
+  gui::set_heatmap $map GridY 4
+  gui::set_heatmap $map ShowLegend 1
+  gui::set_heatmap $map rebuild
+}
+
+# Draw macros and pins over the placement density, then the wiring estimate
+set hidden {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+save_image -width 900 {*}$hidden -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE_FILE)
+save_image -width 900 {*}$hidden -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+  [file rootname $::env(IMAGE_FILE)]_congestion.png
