@@ -1,0 +1,864 @@
+// Sunward-MFC testbench runs
+
+  localparam logic [47:0] WORKLOAD_GET_BASE = 48'h0000_1000_0000;
+  localparam logic [47:0] WORKLOAD_PUT_BASE = 48'h0000_2000_0000;
+  localparam logic [47:0] GENERAL_BASE = 48'h0000_3000_0000;
+  localparam logic [47:0] ATOMIC_BASE = 48'h0000_4000_0000;
+  localparam logic [47:0] ERROR_BASE = 48'h0000_5000_0000;
+
+  function automatic line_address_t atomic_line(int index);
+    return line_address_t'((ATOMIC_BASE >> 7) + index);
+  endfunction
+
+  function automatic logic [17:0] ls_of_line(int ls_line);
+    return 18'(ls_line * LINE_BYTES);
+  endfunction
+
+  // Cycles a line between two retire indices of a sorted list
+  function automatic real rate(longint times [$], int first, int last);
+    if (times.size() <= last) return 0.0;
+    return real'(times[last] - times[first]) / real'(last - first);
+  endfunction
+
+  function automatic longint find_live(line_address_t line, int op);
+    foreach (scoreboard.live[tag]) begin
+      if (scoreboard.live[tag].line == line && scoreboard.live[tag].op == op) return scoreboard.live[tag].issue_cycle;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_live(line_address_t line, int op, output longint issued, input int limit = 3000);
+    int waited;
+    waited = 0;
+    issued = find_live(line, op);
+    while (issued < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      issued = find_live(line, op);
+    end
+    if (issued < 0) scoreboard.error($sformatf("line 0x%011h never reached the fabric as op %0d", line, op));
+  endtask
+
+  // Sustained gets and puts in both directions at once
+  task automatic test_workload();
+    int lines_each;
+    longint start;
+    int first;
+    int last;
+    fabric.round_trip = 2 * LINE_TRACKERS - 8;
+    fabric.jitter = 0;
+    fabric.credit_delay = 2;
+    snoop_percent = 3;
+    same_line_percent = 25;
+    max_cycles = 14000;
+    start = scoreboard.cycle;
+    for (int index = 0; index < 8; index++) begin
+      void'(issue(make(OP_GET, index, 16384, 18'(index * 16384), WORKLOAD_GET_BASE + 48'(index * 16384))));
+      void'(issue(make(OP_PUT, 8 + index, 16384, 18'(131072 + index * 16384), WORKLOAD_PUT_BASE + 48'(index * 16384))));
+    end
+    lines_each = 8 * 128;
+    quiesce();
+    snoop_percent = 0;
+    first = lines_each / 4;
+    last = 3 * lines_each / 4;
+    if (scoreboard.get_retire_cycles.size() < lines_each || scoreboard.put_done_cycles.size() < lines_each) begin
+      scoreboard.error($sformatf("workload retired %0d get and %0d put lines of %0d each",
+                                 scoreboard.get_retire_cycles.size(), scoreboard.put_done_cycles.size(), lines_each));
+      return;
+    end
+    $display("[%0d] steady window: gets %0d..%0d, puts %0d..%0d", scoreboard.cycle,
+             scoreboard.get_retire_cycles[first], scoreboard.get_retire_cycles[last],
+             scoreboard.put_done_cycles[first], scoreboard.put_done_cycles[last]);
+    $display("FIGURE get_lines %0d", last - first);
+    $display("FIGURE get_cycles %0d", scoreboard.get_retire_cycles[last] - scoreboard.get_retire_cycles[first]);
+    $display("FIGURE put_lines %0d", last - first);
+    $display("FIGURE put_cycles %0d", scoreboard.put_done_cycles[last] - scoreboard.put_done_cycles[first]);
+    $display("FIGURE line_trackers %0d", LINE_TRACKERS);
+    $display("FIGURE round_trip_cycles %0d", scoreboard.round_trip_min);
+    $display("FIGURE snoop_response_cycles %0d", scoreboard.snoop_latency_seen);
+    $display("FIGURE get_retire_cycles %0d", scoreboard.get_retire_seen);
+    $display("FIGURE put_forward_cycles %0d", scoreboard.put_forward_seen);
+    $display("FIGURE cycles %0d", scoreboard.cycle - start);
+  endtask
+
+  // Fabric at its 16-cycle minimum round trip, tracker indices reused quickly
+  task automatic test_min_round_trip();
+    int ls_line;
+    fabric.round_trip = 16;
+    fabric.jitter = 6;
+    fabric.credit_delay = 1;
+    snoop_percent = 5;
+    max_cycles = 9000;
+    ls_line = 0;
+    for (int index = 0; index < 160; index++) begin
+      int lines;
+      int size;
+      int offset;
+      logic [47:0] fabric_address;
+      lines = random.range(1, 6);
+      case (random.below(4))
+        0: size = 1 << random.below(4);
+        1: size = 16 * random.range(1, 8);
+        default: size = 128 * lines;
+      endcase
+      offset = size < 16 ? random.below(128 / size) * size : (size % 128 == 0 ? 0 : 16 * random.below(8));
+      if (offset + size > 128 * lines) lines = (offset + size + 127) / 128;
+      fabric_address = GENERAL_BASE + 48'(random.below(200) * 128 + offset);
+      void'(issue(make(random.chance(50) ? OP_GET : OP_PUT, random.below(32), size, ls_of_line(ls_line) + 18'(offset),
+                       fabric_address)));
+      ls_line += lines + 1;
+      if (ls_line > 1900) ls_line = 0;
+      if (index % 40 == 39) quiesce();
+    end
+  endtask
+
+  // Random mix of every command, with retries and snoops
+  task automatic random_command(ref int ls_line, input int tag_low, input bit atomics);
+    int op;
+    int size;
+    int offset;
+    int lines;
+    logic [47:0] fabric_address;
+    int choice;
+    choice = random.below(100);
+    if (choice < 30) op = OP_GET;
+    else if (choice < 55) op = OP_PUT;
+    else if (choice < 63) op = OP_GETL;
+    else if (choice < 70) op = OP_PUTL;
+    else if (choice < 78) op = atomics ? OP_GETLLAR : OP_GET;
+    else if (choice < 86) op = atomics ? OP_PUTLLC : OP_PUT;
+    else if (choice < 90) op = atomics ? OP_PUTLLUC : OP_PUT;
+    else if (choice < 94) op = random.range(7, 15);
+    else op = OP_GET;
+    if (op >= OP_GETLLAR && op <= OP_PUTLLUC) begin
+      void'(issue(make(op, 31, 128, ls_of_line(ls_line), line_to_address(atomic_line(random.below(5))), 1)));
+      ls_line += 1;
+      return;
+    end
+    if (op == OP_GETL || op == OP_PUTL) begin
+      int elements;
+      int list_line;
+      elements = random.range(1, 10);
+      list_line = ls_line;
+      ls_line += 1;
+      for (int element = 0; element < elements; element++) begin
+        int element_size;
+        int element_offset;
+        element_size = random.chance(40) ? 1 << random.below(4) : 16 * random.range(1, 16);
+        element_offset = element_size < 16 ? random.below(128 / element_size) * element_size : 16 * random.below(8);
+        if (random.chance(3)) element_size = 3;
+        software_ls_dword(ls_of_line(list_line) + 18'(8 * element),
+                          list_element(32'(GENERAL_BASE) + 32'(random.below(300) * 128 + element_offset),
+                                       11'(ls_line), element_size));
+        ls_line += (element_offset + element_size + 127) / 128 + 1;
+      end
+      void'(issue(make(op, random.range(tag_low, 30), 8 * elements, ls_of_line(list_line), GENERAL_BASE,
+                       random.chance(15))));
+      return;
+    end
+    lines = random.range(1, 4);
+    case (random.below(4))
+      0: size = 1 << random.below(4);
+      1: size = 16 * random.range(1, 8);
+      default: size = 128 * lines;
+    endcase
+    offset = size < 16 ? random.below(128 / size) * size : (size % 128 == 0 ? 0 : 16 * random.below(8));
+    if (random.chance(4)) size = random.chance(50) ? 0 : size + 3;
+    fabric_address = GENERAL_BASE + 48'(random.below(300) * 128 + offset);
+    void'(issue(make(op, random.range(tag_low, 30), size, ls_of_line(ls_line) + 18'(offset), fabric_address,
+                     random.chance(15))));
+    ls_line += (offset + size + 127) / 128 + 1;
+  endtask
+
+  task automatic test_random();
+    int ls_line;
+    fabric.round_trip = 24 + random.below(80);
+    fabric.jitter = 30;
+    fabric.retry_read_percent = 3;
+    fabric.retry_write_percent = 3;
+    snoop_percent = 4;
+    for (int index = 0; index < 5; index++) snoop_pool.push_back(atomic_line(index));
+    max_cycles = 12000;
+    $display("[%0d] round trip %0d plus up to %0d", scoreboard.cycle, fabric.round_trip, fabric.jitter);
+    for (int batch = 0; batch < 5; batch++) begin
+      ls_line = 0;
+      for (int index = 0; index < 28 && ls_line < 1800; index++) begin
+        random_command(ls_line, 0, 1);
+        if (random.chance(5)) context_switch_request = 1'b1;
+        if (random.chance(5)) remote_write(scoreboard.cycle + 3, random.below(2), atomic_line(random.below(5)),
+                                           pattern_line(32'(random.next64())));
+        cycles(random.below(6));
+      end
+      quiesce();
+      $display("[%0d] batch %0d done", scoreboard.cycle, batch);
+    end
+  endtask
+
+  // List commands
+  task automatic test_lists();
+    mfc_ticket gather;
+    mfc_ticket ticket;
+    longint begin_cycle;
+    int done_before;
+    int list_line;
+    real measured;
+    fabric.round_trip = 100;
+    fabric.jitter = 0;
+    snoop_percent = 2;
+    max_cycles = 12000;
+    list_line = 1960;
+
+    // Mixed elements, gather and scatter
+    for (int element = 0; element < 10; element++) begin
+      int size;
+      size = element % 3 == 0 ? 1 << (element % 4) : 16 * (element + 1);
+      software_ls_dword(ls_of_line(list_line) + 18'(8 * element),
+                        list_element(32'(GENERAL_BASE) + 32'(element * 384), 11'(10 + 3 * element), size));
+      software_ls_dword(ls_of_line(list_line + 1) + 18'(8 * element),
+                        list_element(32'(GENERAL_BASE) + 32'(8192 + element * 384), 11'(60 + 3 * element), size));
+    end
+    ticket = issue(make(OP_GETL, 1, 80, ls_of_line(list_line), GENERAL_BASE));
+    expect_status(ticket, STATUS_OK, "get-list of ten mixed elements");
+    ticket = issue(make(OP_PUTL, 2, 80, ls_of_line(list_line + 1), GENERAL_BASE));
+    expect_status(ticket, STATUS_OK, "put-list of ten mixed elements");
+
+    // Gather list inside one line while a put stream runs
+    fabric.round_trip = 2 * LINE_TRACKERS - 8;
+    for (int element = 0; element < 8; element++) begin
+      software_ls_dword(ls_of_line(list_line + 2) + 18'(8 * element),
+                        list_element(32'(GENERAL_BASE) + 32'(65536 + 16 * element), 11'(200 + element), 16));
+    end
+    for (int index = 0; index < 2; index++) begin
+      void'(issue(make(OP_PUT, 3 + index, 16384, 18'(131072 + index * 16384), WORKLOAD_PUT_BASE + 48'(index * 16384))));
+    end
+    cycles(400);
+    done_before = scoreboard.put_done_cycles.size();
+    gather = issue(make(OP_GETL, 6, 64, ls_of_line(list_line + 2), GENERAL_BASE));
+    wait_done(gather);
+    if (gather.command != null && gather.command.completed) begin
+      longint took;
+      took = gather.command.complete_cycle - gather.command.accept_cycle;
+      $display("[%0d] gather of 8 elements in one line took %0d cycles", scoreboard.cycle, took);
+      if (took > fabric.round_trip + 120) scoreboard.error($sformatf("gather list in one line took %0d cycles", took));
+    end
+    quiesce();
+    measured = rate(scoreboard.put_done_cycles, done_before + 8, scoreboard.put_done_cycles.size() - 8);
+    $display("[%0d] put stream beside the gather: %0.2f cycles a line", scoreboard.cycle, measured);
+    if (measured > 4.1) scoreboard.error($sformatf("put stream slowed to %0.2f cycles a line by the gather", measured));
+
+    // Put-list and get-list rates with one-line elements
+    fabric.round_trip = 100;
+    for (int element = 0; element < 128; element++) begin
+      software_ls_dword(ls_of_line(1900) + 18'(8 * element),
+                        list_element(32'(GENERAL_BASE) + 32'(262144 + element * 128), 11'(1000 + element), 128));
+      software_ls_dword(ls_of_line(1910) + 18'(8 * element),
+                        list_element(32'(GENERAL_BASE) + 32'(524288 + element * 128), 11'(1200 + element), 128));
+    end
+    done_before = scoreboard.put_done_cycles.size();
+    ticket = issue(make(OP_PUTL, 7, 1024, ls_of_line(1900), GENERAL_BASE));
+    expect_status(ticket, STATUS_OK, "put-list of 128 one-line elements");
+    measured = rate(scoreboard.put_done_cycles, done_before + 16, done_before + 112);
+    $display("[%0d] put-list rate %0.2f cycles a line", scoreboard.cycle, measured);
+    if (measured > 4.4) scoreboard.error($sformatf("put-list ran at %0.2f cycles a line", measured));
+    done_before = scoreboard.get_retire_cycles.size();
+    ticket = issue(make(OP_GETL, 8, 1024, ls_of_line(1910), GENERAL_BASE));
+    expect_status(ticket, STATUS_OK, "get-list of 128 one-line elements");
+    measured = rate(scoreboard.get_retire_cycles, done_before + 16, done_before + 112);
+    $display("[%0d] get-list rate %0.2f cycles a line", scoreboard.cycle, measured);
+    if (measured > 4.1) scoreboard.error($sformatf("get-list ran at %0.2f cycles a line", measured));
+
+    // Illegal element after three legal ones, and an illegal list size
+    for (int element = 0; element < 5; element++) begin
+      software_ls_dword(ls_of_line(list_line + 3) + 18'(8 * element),
+                        list_element(32'(GENERAL_BASE) + 32'(1048576 + element * 256), 11'(300 + 2 * element),
+                                     element == 3 ? 24 : 64));
+    end
+    ticket = issue(make(OP_GETL, 9, 40, ls_of_line(list_line + 3), GENERAL_BASE));
+    expect_status(ticket, STATUS_ERROR, "get-list with an illegal fourth element");
+    ticket = issue(make(OP_PUTL, 10, 12, ls_of_line(list_line + 3), GENERAL_BASE));
+    expect_status(ticket, STATUS_ERROR, "put-list of 12 bytes");
+    ticket = issue(make(OP_GETL, 11, 16, ls_of_line(list_line + 3) + 18'd4, GENERAL_BASE));
+    expect_status(ticket, STATUS_ERROR, "get-list at a misaligned list address");
+
+    // Fenced put-list behind a get-list of the same tag
+    void'(issue(make(OP_GETL, 12, 80, ls_of_line(list_line), GENERAL_BASE)));
+    ticket = issue(make(OP_PUTL, 12, 80, ls_of_line(list_line + 1), GENERAL_BASE, 1));
+    expect_status(ticket, STATUS_OK, "fenced put-list behind a get-list");
+    quiesce();
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after illegal lists");
+  endtask
+
+  // GETLLAR and wait
+  task automatic getllar(int tag, int ls_line, line_address_t line, output mfc_ticket ticket, input int status = STATUS_OK,
+                         input string what = "GETLLAR");
+    ticket = issue(make(OP_GETLLAR, tag, 128, ls_of_line(ls_line), line_to_address(line)));
+    expect_status(ticket, status, what);
+  endtask
+
+  task automatic putllc(int tag, int ls_line, line_address_t line, int status, string what);
+    mfc_ticket ticket;
+    ticket = issue(make(OP_PUTLLC, tag, 128, ls_of_line(ls_line), line_to_address(line)));
+    expect_status(ticket, status, what);
+  endtask
+
+  // Snoop every held line so the atomic unit starts empty
+  task automatic clear_atomic_lines();
+    longint when;
+    when = scoreboard.cycle + 2;
+    for (int slot = 0; slot < ATOMIC_LINES; slot++) begin
+      if (scoreboard.atomic.slot_state[slot] != NO) begin
+        snoop_at(when, 0, scoreboard.atomic.slot_line[slot], 1);
+        when += 1;
+      end
+    end
+    cycles(int'(when - scoreboard.cycle) + 20);
+  endtask
+
+  task automatic test_lock_line();
+    mfc_ticket ticket;
+    longint issued;
+    longint when;
+    logic [31:0] value;
+    fabric.round_trip = 40;
+    fabric.jitter = 0;
+    max_cycles = 16000;
+    for (int index = 0; index < 40; index++) software_ls_line(400 + index, pattern_line(32'h1000_0000 + index));
+
+    // Reservation, conditional put, hit on a held line
+    getllar(1, 10, atomic_line(0), ticket, STATUS_OK, "GETLLAR miss on line 0");
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL with a reservation");
+    putllc(1, 400, atomic_line(0), STATUS_OK, "PUTLLC with the reservation");
+    getllar(1, 11, atomic_line(0), ticket, STATUS_OK, "GETLLAR hit returns the PUTLLC data");
+    if (scoreboard.atomic_hits == 0) scoreboard.error("GETLLAR of a held line went to the fabric");
+
+    // Plain put releases a lock the atomic unit still holds
+    putllc(1, 401, atomic_line(0), STATUS_OK, "PUTLLC takes the lock");
+    ticket = issue(make(OP_PUT, 2, 128, ls_of_line(402), line_to_address(atomic_line(0))));
+    expect_status(ticket, STATUS_OK, "plain put releases the lock");
+    issued = scoreboard.excl_seen;
+    getllar(1, 12, atomic_line(0), ticket, STATUS_OK, "GETLLAR after the plain put");
+    if (scoreboard.excl_seen == issued) scoreboard.error("GETLLAR after a plain put to the line did not miss");
+
+    // Another tile's READ_EXCL arrives as a snooped WRITE
+    getllar(1, 13, atomic_line(1), ticket, STATUS_OK, "GETLLAR on line 1");
+    snoop_at(scoreboard.cycle + 2, 1, atomic_line(1), 1);
+    cycles(12);
+    putllc(1, 403, atomic_line(1), STATUS_FAIL, "PUTLLC after another tile took the line");
+
+    // Passed PUTLLC snooped before DONE, WRITE answered RETRY
+    getllar(1, 14, atomic_line(2), ticket, STATUS_OK, "GETLLAR on line 2");
+    fabric.write_delay_line[atomic_line(2)] = 60;
+    fabric.retry_line[atomic_line(2)] = 1;
+    ticket = issue(make(OP_PUTLLC, 1, 128, ls_of_line(404), line_to_address(atomic_line(2))));
+    wait_live(atomic_line(2), FAB_WRITE, issued);
+    snoop_at(issued + 20, 0, atomic_line(2), 1);
+    expect_status(ticket, STATUS_FAIL, "PUTLLC snooped before DONE and retried");
+    cycles(60);
+    fabric.write_delay_line.delete(atomic_line(2));
+
+    // Snooped WRITE in the snoop pipeline while the fill arrives
+    for (int offset = -2; offset <= 6; offset++) begin
+      line_address_t line;
+      line = atomic_line(8 + offset + 2);
+      ticket = issue(make(OP_GETLLAR, 1, 128, ls_of_line(15), line_to_address(line)));
+      wait_live(line, FAB_READ_EXCL, issued);
+      snoop_at(issued + fabric.round_trip + offset, offset & 1, line, 1);
+      expect_status(ticket, STATUS_OK, $sformatf("GETLLAR with a snooped WRITE %0d cycles after its fill", offset));
+      cycles(8);
+      putllc(1, 405, line, STATUS_FAIL, "PUTLLC after a snooped WRITE met the fill");
+    end
+
+    // Snooped WRITE in the snoop pipeline while a GETLLAR hits
+    for (int offset = -3; offset <= 5; offset++) begin
+      line_address_t line;
+      line = atomic_line(3);
+      getllar(1, 16, line, ticket, STATUS_OK, "GETLLAR holds line 3");
+      cycles(10);
+      when = scoreboard.cycle + 4;
+      snoop_at(when, 1, line, 1);
+      cycles(3 + offset);
+      ticket = issue(make(OP_GETLLAR, 1, 128, ls_of_line(17), line_to_address(line)));
+      wait_done(ticket);
+      cycles(8);
+      ticket = issue(make(OP_PUTLLC, 1, 128, ls_of_line(406), line_to_address(line)));
+      wait_done(ticket);
+      $display("[%0d] GETLLAR %0d cycles after a snooped WRITE, PUTLLC status %0d", scoreboard.cycle, offset,
+               status_of(ticket));
+      clear_atomic_lines();
+    end
+
+    // Context switch while a GETLLAR is in flight, by pulse and by register
+    fabric.round_trip = 200;
+    ticket = issue(make(OP_GETLLAR, 1, 128, ls_of_line(18), line_to_address(atomic_line(4))));
+    wait_live(atomic_line(4), FAB_READ_EXCL, issued);
+    cycles(20);
+    context_switch_request = 1'b1;
+    expect_status(ticket, STATUS_OK, "GETLLAR across a context switch");
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after the context switch");
+    putllc(1, 407, atomic_line(4), STATUS_FAIL, "PUTLLC after a context switch during the fill");
+    ticket = issue(make(OP_GETLLAR, 1, 128, ls_of_line(19), line_to_address(atomic_line(5))));
+    wait_live(atomic_line(5), FAB_READ_EXCL, issued);
+    cycles(20);
+    write_register(REG_ATOMIC_CONTROL, 32'h1);
+    expect_status(ticket, STATUS_OK, "GETLLAR across a register context switch");
+    putllc(1, 408, atomic_line(5), STATUS_FAIL, "PUTLLC after a register context switch during the fill");
+    fabric.round_trip = 40;
+
+    // Snooped READ keeps the reservation but takes the line
+    clear_atomic_lines();
+    getllar(1, 20, atomic_line(6), ticket, STATUS_OK, "GETLLAR on line 6");
+    snoop_at(scoreboard.cycle + 2, 0, atomic_line(6), 0);
+    cycles(12);
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after a snooped READ");
+    putllc(1, 409, atomic_line(6), STATUS_FAIL, "PUTLLC on a line taken by a snooped READ");
+
+    // Unconditional put updates the held copy and ends the reservation
+    getllar(1, 21, atomic_line(7), ticket, STATUS_OK, "GETLLAR on line 7");
+    ticket = issue(make(OP_PUTLLUC, 1, 128, ls_of_line(410), line_to_address(atomic_line(7))));
+    expect_status(ticket, STATUS_OK, "PUTLLUC to a held line");
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after PUTLLUC");
+    putllc(1, 411, atomic_line(7), STATUS_FAIL, "PUTLLC after PUTLLUC");
+    getllar(1, 22, atomic_line(7), ticket, STATUS_OK, "GETLLAR hit returns the PUTLLUC data");
+    putllc(1, 412, atomic_line(7), STATUS_OK, "PUTLLC after a fresh GETLLAR hit");
+
+    // Both snoop ports on one held line in one cycle
+    getllar(1, 23, atomic_line(7), ticket, STATUS_OK, "GETLLAR on line 7 again");
+    when = scoreboard.cycle + 3;
+    snoop_at(when, 0, atomic_line(7), 1);
+    snoop_at(when, 1, atomic_line(7), 0);
+    cycles(12);
+    putllc(1, 413, atomic_line(7), STATUS_FAIL, "PUTLLC after a same-cycle snoop pair");
+
+    // Nine lines through eight: the oldest is replaced
+    clear_atomic_lines();
+    for (int index = 0; index < 9; index++) begin
+      getllar(1, 24 + index, atomic_line(40 + index), ticket, STATUS_OK, $sformatf("GETLLAR fills line %0d", 40 + index));
+    end
+    snoop_at(scoreboard.cycle + 2, 0, atomic_line(40), 0);
+    snoop_at(scoreboard.cycle + 2, 1, atomic_line(41), 0);
+    cycles(12);
+
+    // Snoops in every window of a GETLLAR and PUTLLC pair
+    fabric.round_trip = 24;
+    for (int step = 0; step < 30; step++) begin
+      line_address_t line;
+      longint accepted;
+      line = atomic_line(60 + step);
+      clear_atomic_lines();
+      ticket = issue(make(OP_GETLLAR, 1, 128, ls_of_line(40), line_to_address(line)));
+      accepted = scoreboard.cycle + 1;
+      snoop_at(accepted + 3 * step - 4, step & 1, line, step % 3 != 2);
+      if (step % 4 == 3) snoop_at(accepted + 3 * step - 4, 1 - (step & 1), line, 1);
+      if (step % 5 == 4) remote_write(accepted + 3 * step - 2, step & 1, line, pattern_line(32'hABC0_0000 + step));
+      wait_done(ticket);
+      ticket = issue(make(OP_PUTLLC, 1, 128, ls_of_line(414 + step % 8), line_to_address(line)));
+      wait_done(ticket);
+      $display("[%0d] contention step %0d: snoop at %0d, PUTLLC status %0d", scoreboard.cycle, step, 3 * step - 4,
+               status_of(ticket));
+      cycles(4);
+    end
+    quiesce();
+    $display("[%0d] lock-line summary: %0d READ_EXCL, %0d hits, %0d PUTLLC passed, %0d failed", scoreboard.cycle,
+             scoreboard.excl_seen, scoreboard.atomic_hits, scoreboard.llc_passed, scoreboard.llc_failed);
+  endtask
+
+  // Same-line ordering
+  task automatic test_hazards();
+    mfc_ticket poll [2];
+    mfc_ticket put;
+    mfc_ticket ticket;
+    line_address_t line;
+    longint put_accept;
+    int polls;
+    fabric.round_trip = 60;
+    fabric.jitter = 10;
+    snoop_percent = 3;
+    max_cycles = 12000;
+    line = line_address_t'(GENERAL_BASE >> 7) + 41'd7;
+    software_ls_line(500, pattern_line(32'h5555_0000));
+
+    // Two gets keep polling a line while a put to it waits
+    poll[0] = issue(make(OP_GET, 1, 128, ls_of_line(600), line_to_address(line)));
+    cycles(30);
+    poll[1] = issue(make(OP_GET, 2, 128, ls_of_line(601), line_to_address(line)));
+    cycles(100);
+    put = issue(make(OP_PUT, 3, 128, ls_of_line(500), line_to_address(line)));
+    put_accept = scoreboard.cycle;
+    polls = 0;
+    while (status_of(put) == STATUS_OPEN && scoreboard.cycle - put_accept < 2000) begin
+      for (int index = 0; index < 2; index++) begin
+        if (status_of(poll[index]) != STATUS_OPEN) begin
+          poll[index] = issue(make(OP_GET, 1 + index, 128, ls_of_line(600 + index), line_to_address(line)));
+          polls++;
+        end
+      end
+      @(posedge clk);
+    end
+    if (status_of(put) != STATUS_OK)
+      scoreboard.error($sformatf("put behind polling gets did not complete in 2000 cycles (%0d polls)", polls));
+    else
+      $display("[%0d] put behind polling gets completed after %0d cycles and %0d polls", scoreboard.cycle,
+               put.command.complete_cycle - put_accept, polls);
+    quiesce();
+
+    // Get and put of one line in both orders, no fence
+    for (int round = 0; round < 4; round++) begin
+      line_address_t target;
+      target = line + 41'(1 + round);
+      software_ls_line(510 + round, pattern_line(32'h6000_0000 + round));
+      if (round % 2 == 0) begin
+        void'(issue(make(OP_GET, 4, 128, ls_of_line(620 + round), line_to_address(target))));
+        void'(issue(make(OP_PUT, 5, 128, ls_of_line(510 + round), line_to_address(target))));
+      end else begin
+        void'(issue(make(OP_PUT, 5, 128, ls_of_line(510 + round), line_to_address(target))));
+        void'(issue(make(OP_GET, 4, 128, ls_of_line(620 + round), line_to_address(target))));
+      end
+      void'(issue(make(OP_PUT, 6, 64, ls_of_line(530 + round) + 18'd64, line_to_address(target) + 48'd64)));
+      cycles(20);
+    end
+    quiesce();
+
+    // Fenced get sees the put of its tag
+    software_ls_line(540, pattern_line(32'h7777_0000));
+    void'(issue(make(OP_PUT, 7, 128, ls_of_line(540), line_to_address(line + 41'd10))));
+    ticket = issue(make(OP_GET, 7, 128, ls_of_line(640), line_to_address(line + 41'd10), 1));
+    expect_status(ticket, STATUS_OK, "fenced get behind a put of its tag");
+    if (actual.read_ls_line(640) !== pattern_line(32'h7777_0000)) scoreboard.error("fenced get did not see the put data");
+
+    // Gets of one line from many tags pass each other
+    for (int index = 0; index < 6; index++) begin
+      void'(issue(make(OP_GET, 8 + index, 32, ls_of_line(650 + index) + 18'(32 * (index % 4)),
+                       line_to_address(line + 41'd20) + 48'(32 * (index % 4)))));
+    end
+    quiesce();
+
+    // Sub-line puts to one line from two tags
+    for (int index = 0; index < 8; index++) begin
+      software_ls_line(700 + index, pattern_line(32'h8800_0000 + index));
+      void'(issue(make(OP_PUT, 16 + index % 2, 16, ls_of_line(700 + index) + 18'(16 * index),
+                       line_to_address(line + 41'd30) + 48'(16 * index))));
+    end
+    quiesce();
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    mfc_ticket ticket;
+    logic [31:0] value;
+    fabric.round_trip = 100;
+    fabric.jitter = 20;
+    snoop_percent = 4;
+    max_cycles = 9000;
+
+    // Fill the block
+    ticket = issue(make(OP_GET, 0, 24, 18'd3, GENERAL_BASE + 48'd3));
+    expect_status(ticket, STATUS_ERROR, "illegal command before the reset");
+    getllar(1, 2000, atomic_line(0), ticket, STATUS_OK, "GETLLAR before the reset");
+    proxy_command(make(OP_GET, 3, 8192, ls_of_line(1500), GENERAL_BASE + 48'h10000));
+    proxy_command(make(OP_PUT, 7, 8192, ls_of_line(1580), GENERAL_BASE + 48'h20000));
+    proxy_command(make(OP_GET, 9, 8192, ls_of_line(1660), GENERAL_BASE + 48'h30000));
+    for (int index = 0; index < 16; index++) begin
+      void'(issue(make(index % 2 ? OP_PUT : OP_GET, 10 + index, 1024, ls_of_line(20 * index), GENERAL_BASE + 48'(index * 1024))));
+    end
+    cycles(150);
+    $display("[%0d] %0d lines in the fabric before the reset", scoreboard.cycle, scoreboard.live.size());
+
+    // Reset with a register read waiting and an access in the first cycle after it
+    fork
+      core_reset(6);
+      begin
+        cycles(2);
+        read_check(REG_ID, "ID read held across the core reset");
+      end
+      begin
+        wait (rst_n === 1'b0);
+        void'(issue(make(OP_GET, 4, 128, ls_of_line(1600), GENERAL_BASE + 48'h40000)));
+        wait (rst_n === 1'b1);
+        snoop_at(scoreboard.cycle + 3, 0, atomic_line(0), 1, 1);
+        snoop_at(scoreboard.cycle + 3, 1, line_address_t'(GENERAL_BASE >> 7), 0, 1);
+      end
+    join
+    cycles(4);
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING after the core reset");
+    read_check(REG_PROXY_LOST, "PROXY_LOST after the core reset");
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS kept through the core reset");
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after the core reset");
+    read_check(REG_PROXY_QUEUE, "PROXY_QUEUE after the core reset");
+    putllc(1, 1700, atomic_line(0), STATUS_FAIL, "PUTLLC after the core reset");
+
+    // New traffic reuses tracker indices
+    for (int index = 0; index < 12; index++) begin
+      void'(issue(make(index % 2 ? OP_PUT : OP_GET, index, 1024, ls_of_line(1000 + 9 * index), GENERAL_BASE + 48'h80000 + 48'(index * 1024))));
+    end
+    proxy_command(make(OP_GET, 5, 512, ls_of_line(1800), GENERAL_BASE + 48'h90000));
+    quiesce();
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING when idle");
+    write_register(REG_PROXY_LOST, 32'hFFFF_FFFF);
+    read_check(REG_PROXY_LOST, "PROXY_LOST after clearing");
+    write_register(REG_ERROR_STATUS, 32'hF);
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after clearing");
+
+    // A second reset from idle
+    core_reset(3);
+    cycles(4);
+    read_check(REG_PROXY_LOST, "PROXY_LOST after a reset from idle");
+    ticket = issue(make(OP_GET, 1, 256, ls_of_line(1900), GENERAL_BASE + 48'hA0000));
+    expect_status(ticket, STATUS_OK, "get after the second reset");
+  endtask
+
+  // AXI reset alone in mid-traffic
+  task automatic test_axi_reset();
+    mfc_ticket ticket;
+    logic [31:0] value;
+    fabric.round_trip = 150;
+    fabric.jitter = 0;
+    snoop_percent = 3;
+    max_cycles = 9000;
+
+    // State to lose and state to keep
+    getllar(1, 2000, atomic_line(0), ticket, STATUS_OK, "GETLLAR before the AXI reset");
+    write_register(REG_ATOMIC_CONTROL, 32'h50);
+    proxy_command(make(OP_GETLLAR, 6, 64, ls_of_line(1400), GENERAL_BASE));
+    cycles(20);
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after an illegal proxy command");
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after an illegal proxy command");
+    proxy_command(make(OP_GET, 4, 1024, ls_of_line(1500), GENERAL_BASE + 48'h10000));
+    proxy_command(make(OP_PUT, 5, 1024, ls_of_line(1520), GENERAL_BASE + 48'h20000));
+    for (int index = 0; index < 8; index++) begin
+      void'(issue(make(index % 2 ? OP_PUT : OP_GET, 10 + index, 1024, ls_of_line(20 * index), GENERAL_BASE + 48'(index * 1024))));
+    end
+    cycles(20);
+
+    // Reset with a read offered during it
+    fork
+      axi_reset(4);
+      begin
+        axi_edge();
+        axi_edge();
+        read_check(REG_ID, "ID read offered during the AXI reset");
+      end
+    join
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING after the AXI reset");
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after the AXI reset");
+    read_check(REG_PROXY_LOST, "PROXY_LOST after the AXI reset");
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after the AXI reset");
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after the AXI reset");
+    read_check(REG_PROXY_CLAIM, "PROXY_CLAIM after the AXI reset");
+    write_register(REG_PROXY_CLAIM, 0);
+    quiesce();
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING when idle");
+    putllc(1, 1700, atomic_line(0), STATUS_OK, "PUTLLC with the reservation kept through the AXI reset");
+    proxy_command(make(OP_PUTLLC, 8, 128, ls_of_line(1710), line_to_address(atomic_line(0))));
+    quiesce();
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after a failed proxy PUTLLC");
+    proxy_command(make(OP_GET, 9, 512, ls_of_line(1800), GENERAL_BASE + 48'h90000));
+    quiesce();
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING at the end");
+  endtask
+
+  // Register map, claim and proxy commands
+  task automatic test_axi_proxy();
+    logic [31:0] value;
+    logic [1:0] response;
+    longint accepted;
+    logic [127:0] first;
+    logic [127:0] second;
+    fabric.round_trip = 80;
+    max_cycles = 14000;
+
+    // Registers
+    read_check(REG_ID, "ID");
+    read_check(REG_PROXY_QUEUE, "PROXY_QUEUE when idle");
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING when idle");
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS at start");
+    for (int index = 0; index < 3; index++) begin
+      logic [7:0] address;
+      address = index == 0 ? 8'h30 : (index == 1 ? 8'h80 : 8'hFC);
+      axi_read(address, value, response, accepted);
+      if (response !== AXI_SLVERR || value !== 0)
+        scoreboard.error($sformatf("read of unmapped 0x%02h answered %0d with 0x%08h", address, response, value));
+      write_register(address, 32'hFFFF_FFFF);
+    end
+    write_register(REG_ATOMIC_CONTROL, 32'h0000_00A0, 4'b0001);
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after a one-byte-strobe write");
+    write_register(REG_ATOMIC_CONTROL, 32'h0000_0030, 4'hF, 1);
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL written data first");
+    write_register(REG_ATOMIC_CONTROL, 32'h0000_0000, 4'hF, 2);
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL written address first");
+
+    // Claim semantics
+    read_check(REG_PROXY_CLAIM, "first claim");
+    read_check(REG_PROXY_CLAIM, "second claim while held");
+    write_register(REG_PROXY_CLAIM, 32'h0);
+    read_check(REG_PROXY_CLAIM, "claim after release");
+    write_register(REG_PROXY_CLAIM, 32'h1234);
+
+    // Two masters interleave their staging words through the claim
+    first = make(OP_GET, 2, 512, ls_of_line(100), GENERAL_BASE + 48'h1000);
+    second = make(OP_PUT, 3, 384, ls_of_line(200), GENERAL_BASE + 48'h3000);
+    software_ls_line(200, pattern_line(32'h2222_0000));
+    fork
+      begin
+        read_check(REG_PROXY_CLAIM, "master A claims");
+        write_register(REG_PROXY_CMD0, first[31:0]);
+        cycles(10);
+        write_register(REG_PROXY_CMD0 + 8'd4, first[63:32]);
+        cycles(10);
+        write_register(REG_PROXY_CMD0 + 8'd8, first[95:64]);
+        cycles(10);
+        write_register(REG_PROXY_CMD3, first[127:96]);
+      end
+      begin
+        cycles(30);
+        proxy_command(second);
+      end
+    join
+    cycles(40);
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING with two proxy commands");
+    quiesce();
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING after both");
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after good commands");
+
+    // Staging written without a claim is dropped
+    for (int index = 0; index < 4; index++) write_register(8'(4 * index), first[32*index +: 32]);
+    cycles(40);
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after a command without claim");
+    write_register(REG_ERROR_STATUS, 32'h8);
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after clearing bit 3");
+
+    // Illegal and failing proxy commands
+    proxy_command(make(9, 11, 128, ls_of_line(300), GENERAL_BASE));
+    proxy_command(make(OP_PUTLLC, 12, 128, ls_of_line(301), line_to_address(atomic_line(3))));
+    quiesce();
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after illegal and failed proxy commands");
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after an illegal proxy command");
+    write_register(REG_PROXY_ERROR, 32'h0000_0800);
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after clearing one bit");
+    write_register(REG_PROXY_ERROR, 32'hFFFF_FFFF);
+    write_register(REG_ERROR_STATUS, 32'hF);
+
+    // Proxy atomics through the claim
+    software_ls_line(310, pattern_line(32'h3131_0000));
+    proxy_command(make(OP_GETLLAR, 13, 128, ls_of_line(311), line_to_address(atomic_line(4))));
+    quiesce();
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after a proxy GETLLAR");
+    proxy_command(make(OP_PUTLLC, 13, 128, ls_of_line(310), line_to_address(atomic_line(4))));
+    quiesce();
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after a passed proxy PUTLLC");
+
+    // Outstanding bit while a long command is in the fabric
+    fabric.read_delay_line[line_address_t'((GENERAL_BASE + 48'h8000) >> 7)] = 1500;
+    proxy_command(make(OP_GET, 20, 128, ls_of_line(400), GENERAL_BASE + 48'h8000));
+    cycles(60);
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING during a long get");
+    read_check(REG_PROXY_QUEUE, "PROXY_QUEUE during a long get");
+
+    // Fill the proxy queue behind the long get with fenced followers
+    begin
+      int queued;
+      bit full;
+      full = 0;
+      queued = 0;
+      while (!full && queued < 24) begin
+        logic [31:0] free;
+        logic [1:0] free_response;
+        longint free_accepted;
+        axi_read(REG_PROXY_QUEUE, free, free_response, free_accepted);
+        if (free[4:0] == 0) begin
+          full = 1;
+        end else begin
+          proxy_command(make(OP_GET, 20, 16, ls_of_line(410 + queued), GENERAL_BASE + 48'h9000 + 48'(128 * queued), 1));
+          queued++;
+        end
+      end
+      $display("[%0d] proxy queue full after %0d fenced commands", scoreboard.cycle, queued);
+      if (!full) scoreboard.error("PROXY_QUEUE never read zero with fenced proxy commands waiting");
+      proxy_queue_full_expected = full;
+      proxy_command(make(OP_GET, 21, 16, ls_of_line(450), GENERAL_BASE + 48'hA000));
+      proxy_queue_full_expected = 0;
+      write_register(REG_PROXY_CLAIM, 0);
+      read_check(REG_ERROR_STATUS, "ERROR_STATUS after a command into a full queue");
+    end
+    quiesce(30000);
+    read_check(REG_PROXY_QUEUE, "PROXY_QUEUE at the end");
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING at the end");
+  endtask
+
+  // Fabric RETRY and ERROR, and illegal commands
+  task automatic test_fabric_errors();
+    mfc_ticket ticket;
+    line_address_t base;
+    fabric.round_trip = 50;
+    fabric.jitter = 10;
+    snoop_percent = 2;
+    max_cycles = 12000;
+    base = line_address_t'(ERROR_BASE >> 7);
+
+    // Retried reads and retried writes whose data is finally checked
+    for (int index = 0; index < 8; index++) begin
+      fabric.retry_line[base + 41'(index)] = 1 + index % 3;
+      fabric.retry_line[base + 41'(16 + index)] = 1 + index % 2;
+      software_ls_line(100 + index, pattern_line(32'hD00D_0000 + index));
+    end
+    ticket = issue(make(OP_GET, 1, 1024, ls_of_line(20), line_to_address(base)));
+    expect_status(ticket, STATUS_OK, "get of 8 lines, each retried");
+    ticket = issue(make(OP_PUT, 2, 1024, ls_of_line(100), line_to_address(base + 41'd16)));
+    expect_status(ticket, STATUS_OK, "put of 8 lines, each WRITE retried");
+    for (int index = 0; index < 8; index++) begin
+      if (actual.read_fabric(base + 41'(16 + index)) !== pattern_line(32'hD00D_0000 + index))
+        scoreboard.error($sformatf("retried WRITE of line %0d left other data in the fabric", index));
+    end
+
+    // Random retries under load
+    fabric.retry_read_percent = 15;
+    fabric.retry_write_percent = 15;
+    for (int index = 0; index < 24; index++) begin
+      void'(issue(make(index % 2 ? OP_PUT : OP_GET, index, 512, ls_of_line(200 + 5 * index),
+                       line_to_address(base + 41'(64 + 4 * index)))));
+    end
+    quiesce();
+    fabric.retry_read_percent = 0;
+    fabric.retry_write_percent = 0;
+
+    // Fabric ERROR on a READ, a WRITE and a READ_EXCL
+    fabric.error_line[base + 41'd202] = 1;
+    ticket = issue(make(OP_GET, 3, 512, ls_of_line(400), line_to_address(base + 41'd200)));
+    expect_status(ticket, STATUS_ERROR, "get with one line answered ERROR");
+    fabric.error_line[base + 41'd211] = 1;
+    ticket = issue(make(OP_PUT, 4, 256, ls_of_line(100), line_to_address(base + 41'd210)));
+    expect_status(ticket, STATUS_ERROR, "put with one WRITE answered ERROR");
+    fabric.error_line[base + 41'd220] = 1;
+    ticket = issue(make(OP_GETLLAR, 5, 128, ls_of_line(410), line_to_address(base + 41'd220)));
+    expect_status(ticket, STATUS_ERROR, "GETLLAR answered ERROR");
+    putllc(5, 101, base + 41'd220, STATUS_FAIL, "PUTLLC after a GETLLAR that failed");
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after fabric errors");
+    write_register(REG_ERROR_STATUS, 32'h4);
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after clearing bit 2");
+
+    // Illegal commands: nothing reaches the fabric
+    begin
+      logic [127:0] words [$];
+      words.push_back(make(7, 1, 16, 18'h0, ERROR_BASE));
+      words.push_back(make(15, 1, 16, 18'h0, ERROR_BASE));
+      words.push_back(make(OP_GET, 1, 0, 18'h0, ERROR_BASE));
+      words.push_back(make(OP_GET, 1, 3, 18'h0, ERROR_BASE));
+      words.push_back(make(OP_PUT, 1, 2, 18'h1, ERROR_BASE + 48'd1));
+      words.push_back(make(OP_GET, 1, 8, 18'h4, ERROR_BASE + 48'd4));
+      words.push_back(make(OP_PUT, 1, 24, 18'h0, ERROR_BASE));
+      words.push_back(make(OP_GET, 1, 32, 18'h8, ERROR_BASE + 48'd8));
+      words.push_back(make(OP_GET, 1, 16, 18'h10, ERROR_BASE + 48'h20));
+      words.push_back(make(OP_PUT, 1, 16400, 18'h0, ERROR_BASE));
+      words.push_back(make(OP_GETLLAR, 1, 64, 18'h0, ERROR_BASE));
+      words.push_back(make(OP_PUTLLC, 1, 128, 18'h80, ERROR_BASE + 48'h40));
+      words.push_back(make(OP_PUTLLUC, 1, 128, 18'h40, ERROR_BASE + 48'h40));
+      words.push_back(make(OP_GETL, 1, 12, 18'h0, ERROR_BASE));
+      words.push_back(make(OP_PUTL, 1, 16392, 18'h0, ERROR_BASE));
+      foreach (words[index]) begin
+        ticket = issue(words[index]);
+        expect_status(ticket, STATUS_ERROR, $sformatf("illegal command %0d", index));
+      end
+      ticket = issue(make(OP_GET, 1, 16384, 18'h0, ERROR_BASE + 48'h10000));
+      expect_status(ticket, STATUS_OK, "largest legal get");
+    end
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after illegal commands");
+  endtask
