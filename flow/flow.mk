@@ -1,10 +1,11 @@
 # Layout flow
 
+include flow/settings.mk
+THREADS ?= $(FLOW_THREADS)
 TOOLS_MK ?= tools/tools.mk
 ifeq ($(origin LAYOUT),undefined)
 include $(TOOLS_MK)
 endif
-include flow/settings.mk
 
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/mfc.v
@@ -36,6 +37,7 @@ $(FLOW_DIR)/$(1)/$(DESIGN_NAME).odb: $(FLOW_DIR)/$(1)/inputs.sha1
 	@echo "flow: running $(1)"
 	@$(FLOW_ENV) STAGE_DIR=$$(@D) $(if $(5),INPUT_DB=$(5)) $(LAYOUT) -exit -no_init flow/$(1).tcl > $$(@D)/$(1).log 2>&1 \
 	  || { tail -30 $$(@D)/$(1).log; echo "flow: $(1) failed, see $$(@D)/$(1).log"; exit 1; }
+	@test $$@ -nt $$< || { tail -5 $$(@D)/$(1).log; echo "flow: $(1) wrote no database"; exit 1; }
 	@grep -E '^(floorplan|scan|place|power):' $$(@D)/$(1).log || true
 
 flow-$(1): $(FLOW_DIR)/$(1)/$(DESIGN_NAME).odb
