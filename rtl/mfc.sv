@@ -318,7 +318,7 @@ module mfc
   logic [1:0]      element_pop;
   logic            push_valid;
   outbound_entry_t push_entry;
-  logic            push_ready;
+  logic [1:0]      push_ready;
 
   mfc_splitter u_splitter (
     .clk           (core_clk),
@@ -379,7 +379,10 @@ module mfc
   logic [40:0]     hazard_line;
   logic            hazard_is_read;
   logic            hazard_conflict;
-  logic            trackers_freed;
+  logic            blockers_load;
+  logic            blockers_fill;
+  logic            blockers_clear;
+  logic            blockers_gone;
   logic            candidate_valid;
   line_request_t   candidate;
   logic            free_valid;
@@ -407,7 +410,10 @@ module mfc
     .hazard_line     (hazard_line),
     .hazard_is_read  (hazard_is_read),
     .hazard_conflict (hazard_conflict),
-    .trackers_freed  (trackers_freed),
+    .blockers_load   (blockers_load),
+    .blockers_fill   (blockers_fill),
+    .blockers_clear  (blockers_clear),
+    .blockers_gone   (blockers_gone),
     .candidate_valid (candidate_valid),
     .candidate       (candidate),
     .free_valid      (free_valid),
@@ -481,12 +487,15 @@ module mfc
     .scan_en          (scan_en),
     .free_valid       (free_valid),
     .free_index       (free_index),
-    .freed            (trackers_freed),
     .allocate         (allocate),
     .allocate_request (candidate),
     .hazard_line      (hazard_line),
     .hazard_is_read   (hazard_is_read),
     .hazard_conflict  (hazard_conflict),
+    .blockers_load    (blockers_load),
+    .blockers_fill    (blockers_fill),
+    .blockers_clear   (blockers_clear),
+    .blockers_gone    (blockers_gone),
     .snoop_valid      (snoop_valid),
     .snoop_write      (snoop_write),
     .snoop_line       (snoop_line),

@@ -7,10 +7,10 @@ module mfc_outbound_queue
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // Requests from the splitter
+  // Requests from the splitter, lane 0 gets and lane 1 puts
   input  logic                 push_valid,
   input  outbound_entry_t      push_entry,
-  output logic                 push_ready,
+  output logic [1:0]           push_ready,
 
   // High address part of the command slot
   output logic [SLOT_BITS-1:0] high_slot,
@@ -20,9 +20,12 @@ module mfc_outbound_queue
   output logic [40:0]          hazard_line,
   output logic                 hazard_is_read,
   input  logic                 hazard_conflict,
-  input  logic                 trackers_freed,
+  output logic                 blockers_load,
+  output logic                 blockers_fill,
+  output logic                 blockers_clear,
+  input  logic                 blockers_gone,
 
-  // Request at the issue stage
+  // Request decided in this cycle
   output logic                 candidate_valid,
   output line_request_t        candidate,
 
@@ -42,143 +45,193 @@ module mfc_outbound_queue
   output logic                 issue_put
 );
 
-  localparam int ROWS = OUTBOUND_DEPTH;
-  localparam int PREFETCH = 3;
-  localparam int WAIT_DEPTH = 4;
+  localparam int LANE_ROWS = OUTBOUND_DEPTH / 2;
+  localparam int PREFETCH = 2;
+  localparam int WAIT_DEPTH = 8;
 
-  // Row storage
-  logic [5:0]            write_pointer_q;
-  logic [5:0]            read_pointer_q;
-  logic [6:0]            stored_q;
-  logic                  read_pending_q;
-  logic                  push;
-  logic                  read_issue;
-  logic [63:0]           read_row;
+  // Rows: each lane is a ring of half the macro
+  logic [4:0] write_pointer_q [2];
+  logic [4:0] read_pointer_q  [2];
+  logic [5:0] stored_q        [2];
+  logic       push_lane;
+  logic       push;
+  logic       read_issue;
+  logic       read_lane;
+  logic       read_pending_q;
+  logic       read_lane_q;
+  logic       read_turn_q;
+  logic [1:0] read_want;
+  logic [63:0] read_row;
 
-  assign push_ready = stored_q != 7'(ROWS);
-  assign push = push_valid && push_ready;
+  assign push_lane = push_entry.kind[2];
+  assign push_ready[0] = stored_q[0] != 6'(LANE_ROWS);
+  assign push_ready[1] = stored_q[1] != 6'(LANE_ROWS);
+  assign push = push_valid && push_ready[push_lane];
+
+  // Prefetch registers beside the macro, two a lane
+  outbound_entry_t prefetch_q [2][PREFETCH];
+  logic [1:0]      prefetch_count_q [2];
+  logic            prefetch_head_q  [2];
+  logic            prefetch_tail_q  [2];
+  logic [1:0]      prefetch_pop;
+
+  for (genvar l = 0; l < 2; l++) begin : g_read_want
+    assign read_want[l] = stored_q[l] != '0
+                        && (2'(prefetch_count_q[l]) + 2'(read_pending_q && read_lane_q == 1'(l))) < 2'(PREFETCH);
+  end
+
+  assign read_lane = (read_want[1] && (read_turn_q || !read_want[0])) ? 1'b1 : 1'b0;
+  assign read_issue = |read_want;
 
   mfc_sram #(
-    .DEPTH (ROWS),
+    .DEPTH (OUTBOUND_DEPTH),
     .WIDTH (64)
   ) u_sram (
     .clk           (clk),
     .read_enable   (read_issue),
-    .read_address  (read_pointer_q),
+    .read_address  ({read_lane, read_pointer_q[read_lane]}),
     .read_data     (read_row),
     .write_enable  (push),
-    .write_address (write_pointer_q),
+    .write_address ({push_lane, write_pointer_q[push_lane]}),
     .write_data    (push_entry),
     .write_mask    ('1)
   );
 
-  // Prefetch rows into registers beside the macro
-  outbound_entry_t       prefetch_q [PREFETCH];
-  logic [1:0]            prefetch_count_q;
-  logic [1:0]            prefetch_head_q;
-  logic [1:0]            prefetch_tail_q;
-  logic                  prefetch_pop;
-  /* verilator lint_off UNUSEDSIGNAL */
-  outbound_entry_t       prefetch_head;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign read_issue = stored_q != '0 && (3'(prefetch_count_q) + 3'(read_pending_q)) < 3'(PREFETCH);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer_q <= '0;
-      read_pointer_q <= '0;
-      stored_q <= '0;
       read_pending_q <= 1'b0;
-      prefetch_count_q <= '0;
-      prefetch_head_q <= '0;
-      prefetch_tail_q <= '0;
+      read_lane_q <= 1'b0;
+      read_turn_q <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer_q <= write_pointer_q + 6'd1;
-      end
-      if (read_issue) begin
-        read_pointer_q <= read_pointer_q + 6'd1;
-      end
-      stored_q <= stored_q + 7'(push) - 7'(read_issue);
       read_pending_q <= read_issue;
-
-      if (read_pending_q) begin
-        prefetch_tail_q <= (prefetch_tail_q == 2'(PREFETCH - 1)) ? 2'd0 : prefetch_tail_q + 2'd1;
+      read_lane_q <= read_lane;
+      if (read_issue) begin
+        read_turn_q <= !read_lane;
       end
-      if (prefetch_pop) begin
-        prefetch_head_q <= (prefetch_head_q == 2'(PREFETCH - 1)) ? 2'd0 : prefetch_head_q + 2'd1;
-      end
-      prefetch_count_q <= prefetch_count_q + 2'(read_pending_q) - 2'(prefetch_pop);
     end
   end
 
-  for (genvar e = 0; e < PREFETCH; e++) begin : g_prefetch
-    logic entry_clk;
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic lane_push;
+    logic lane_read;
+    logic lane_fill;
 
-    mfc_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (read_pending_q && prefetch_tail_q == 2'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+    assign lane_push = push && push_lane == 1'(l);
+    assign lane_read = read_issue && read_lane == 1'(l);
+    assign lane_fill = read_pending_q && read_lane_q == 1'(l);
 
-    outbound_entry_t entry_q;
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= read_row;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer_q[l] <= '0;
+        read_pointer_q[l] <= '0;
+        stored_q[l] <= '0;
+        prefetch_count_q[l] <= '0;
+        prefetch_head_q[l] <= 1'b0;
+        prefetch_tail_q[l] <= 1'b0;
+      end else begin
+        if (lane_push) begin
+          write_pointer_q[l] <= write_pointer_q[l] + 5'd1;
+        end
+        if (lane_read) begin
+          read_pointer_q[l] <= read_pointer_q[l] + 5'd1;
+        end
+        stored_q[l] <= stored_q[l] + 6'(lane_push) - 6'(lane_read);
+        if (lane_fill) begin
+          prefetch_tail_q[l] <= !prefetch_tail_q[l];
+        end
+        if (prefetch_pop[l]) begin
+          prefetch_head_q[l] <= !prefetch_head_q[l];
+        end
+        prefetch_count_q[l] <= prefetch_count_q[l] + 2'(lane_fill) - 2'(prefetch_pop[l]);
+      end
     end
 
-    assign prefetch_q[e] = entry_q;
+    for (genvar e = 0; e < PREFETCH; e++) begin : g_prefetch
+      logic            entry_clk;
+      outbound_entry_t entry_q;
+
+      mfc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (lane_fill && prefetch_tail_q[l] == 1'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= read_row;
+      end
+
+      assign prefetch_q[l][e] = entry_q;
+    end
   end
-
-  // Rebuild the full line address from the slot's high part
-  line_request_t prefetch_request;
-
-  assign prefetch_head = prefetch_q[prefetch_head_q];
-  assign high_slot = prefetch_head.slot;
-  assign prefetch_request.kind = prefetch_head.kind;
-  assign prefetch_request.slot = prefetch_head.slot;
-  assign prefetch_request.line = {high_value + 16'(prefetch_head.carry), prefetch_head.line_low};
-  assign prefetch_request.ls_line = prefetch_head.ls_line;
-  assign prefetch_request.first = prefetch_head.first;
-  assign prefetch_request.last = prefetch_head.last;
 
   // Waiting requests, oldest first
   line_request_t         wait_q [WAIT_DEPTH];
   logic [WAIT_DEPTH-1:0] wait_valid_q;
-  logic [1:0]            wait_head_q;
-  logic [1:0]            wait_tail_q;
-  logic [2:0]            wait_count_q;
+  logic [2:0]            wait_head_q;
+  logic [2:0]            wait_tail_q;
+  logic [3:0]            wait_count_q;
   logic                  recheck_q;
   logic                  wait_push;
   logic                  wait_pop;
+  line_request_t         wait_head;
 
-  // Compare and issue stages
+  assign wait_head = wait_q[wait_head_q];
+
+  // Compare stage and one issue slot a lane
   logic                  compare_valid_q;
   line_request_t         compare_q;
   logic                  compare_from_wait_q;
-  logic                  issue_valid_q;
-  line_request_t         issue_q;
-  logic                  issue_from_wait_q;
-  logic                  issue_conflict_q;
-  logic                  prefer_wait_q;
+  logic [1:0]            slot_valid_q;
+  line_request_t         slot_q [2];
+  logic [1:0]            slot_from_wait_q;
+  logic [1:0]            slot_conflict_q;
+  logic                  source_turn_q;
+  logic                  lane_turn_q;
 
-  // Decide the issue stage
+  // Pick the slot that may act in this cycle
+  logic [1:0] slot_blocked;
+  logic [1:0] slot_can_act;
+  logic       pick;
+
+  for (genvar l = 0; l < 2; l++) begin : g_slot_state
+    assign slot_blocked[l] = slot_conflict_q[l]
+                           || ((slot_q[l].kind == KIND_PUTLLC || slot_q[l].kind == KIND_PUTLLUC) && fill_pending);
+  end
+
+  assign slot_can_act[0] = slot_valid_q[0] && (slot_blocked[0] || (free_valid && read_ready));
+  assign slot_can_act[1] = slot_valid_q[1] && (slot_blocked[1] || (free_valid && put_ready));
+
+  // A put goes first: it may issue only when the local-store read port frees, every 4 cycles
+  always_comb begin
+    if (slot_can_act[0] && slot_can_act[1]) begin
+      pick = 1'b1;
+    end else if (slot_can_act[0] || slot_can_act[1]) begin
+      pick = slot_can_act[1];
+    end else begin
+      pick = slot_valid_q[1] && !slot_valid_q[0];
+    end
+  end
+
+  assign candidate_valid = slot_valid_q[pick];
+  assign candidate = slot_q[pick];
+
+  // Decide the picked slot
   logic issue_blocked;
   logic issue_go;
   logic issue_done;
+  logic issue_from_wait;
 
-  assign issue_blocked = issue_conflict_q
-                       || ((issue_q.kind == KIND_PUTLLC || issue_q.kind == KIND_PUTLLUC) && fill_pending);
-  assign issue_go = issue_valid_q && !issue_blocked;
+  assign issue_blocked = slot_blocked[pick];
+  assign issue_go = candidate_valid && !issue_blocked;
+  assign issue_from_wait = slot_from_wait_q[pick];
 
   always_comb begin
     take = 1'b0;
     allocate = 1'b0;
     issue_read = 1'b0;
     issue_put = 1'b0;
-    case (issue_q.kind)
+    case (candidate.kind)
       KIND_GET: begin
         allocate = issue_go && free_valid && read_ready;
         issue_read = allocate;
@@ -200,20 +253,18 @@ module mfc_outbound_queue
     endcase
   end
 
-  assign issue_done = (issue_valid_q && issue_blocked) || take || allocate;
-  assign wait_push = issue_valid_q && issue_blocked && !issue_from_wait_q;
-  assign wait_pop = issue_from_wait_q && (take || allocate);
+  assign issue_done = (candidate_valid && issue_blocked) || take || allocate;
+  assign wait_push = candidate_valid && issue_blocked && !issue_from_wait;
+  assign wait_pop = issue_from_wait && (take || allocate);
 
-  assign candidate_valid = issue_valid_q;
-  assign candidate = issue_q;
-
-  // Compare stage: trackers, older waiting requests and the issue stage
+  // Compare stage: trackers, older waiting requests and both issue slots
+  logic                  compare_lane;
   logic                  compare_advance;
-  logic                  compare_load;
   logic [WAIT_DEPTH-1:0] waiter_match;
-  logic                  bypass_conflict;
+  logic [1:0]            slot_match;
   logic                  compare_conflict;
 
+  assign compare_lane = compare_q.kind[2];
   assign hazard_line = compare_q.line;
   assign hazard_is_read = compare_q.kind == KIND_GET;
 
@@ -221,79 +272,139 @@ module mfc_outbound_queue
     assign waiter_match[w] = wait_valid_q[w] && wait_q[w].line == compare_q.line;
   end
 
-  assign bypass_conflict = issue_valid_q && issue_q.line == compare_q.line
-                         && ((allocate && !(hazard_is_read && issue_q.kind == KIND_GET))
-                             || wait_push);
-  assign compare_conflict = hazard_conflict || bypass_conflict || (!compare_from_wait_q && |waiter_match);
+  // A request in an issue slot counts as live unless it leaves for the wait buffer
+  for (genvar l = 0; l < 2; l++) begin : g_slot_match
+    logic leaves_to_wait;
+    assign leaves_to_wait = pick == 1'(l) && wait_push;
+    assign slot_match[l] = slot_valid_q[l] && !(pick == 1'(l) && issue_done && !allocate && !leaves_to_wait)
+                         && slot_q[l].line == compare_q.line
+                         && (leaves_to_wait || slot_blocked[l] || !(hazard_is_read && slot_q[l].kind == KIND_GET));
+  end
 
-  assign compare_advance = compare_valid_q && (!issue_valid_q || issue_done);
-  assign compare_load = !compare_valid_q || compare_advance;
+  assign compare_conflict = hazard_conflict || |slot_match || (!compare_from_wait_q && |waiter_match);
 
-  // Feed the compare stage from the waiting requests or the prefetched rows
-  logic wait_in_pipe;
-  logic wait_eligible;
-  logic outbound_eligible;
-  logic load_wait;
-  logic load_outbound;
+  assign blockers_load = compare_valid_q && compare_from_wait_q;
+  assign blockers_fill = compare_q.kind == KIND_PUTLLC || compare_q.kind == KIND_PUTLLUC;
+  assign blockers_clear = wait_pop;
+
+  // The compare stage only takes a request whose lane slot is free by the next cycle
+  logic [1:0] slot_free_next;
+  logic       wait_lane;
+  logic       wait_in_pipe;
   logic [2:0] outbound_in_pipe;
+  logic       wait_eligible;
+  logic [1:0] lane_eligible;
+  logic       load_wait;
+  logic [1:0] load_lane;
+  logic       compare_load;
 
-  assign wait_in_pipe = (compare_valid_q && compare_from_wait_q) || (issue_valid_q && issue_from_wait_q);
-  assign outbound_in_pipe = 3'(compare_valid_q && !compare_from_wait_q) + 3'(issue_valid_q && !issue_from_wait_q);
-  assign wait_eligible = wait_count_q != '0 && recheck_q && !wait_in_pipe;
-  assign outbound_eligible = prefetch_count_q != '0 && (wait_count_q + outbound_in_pipe) < 3'(WAIT_DEPTH);
-  assign load_wait = compare_load && wait_eligible && (prefer_wait_q || !outbound_eligible);
-  assign load_outbound = compare_load && outbound_eligible && !load_wait;
-  assign prefetch_pop = load_outbound;
+  for (genvar l = 0; l < 2; l++) begin : g_slot_free
+    assign slot_free_next[l] = (!slot_valid_q[l] || (pick == 1'(l) && issue_done))
+                             && !(compare_valid_q && compare_lane == 1'(l));
+  end
+
+  assign compare_advance = compare_valid_q;
+  assign compare_load = 1'b1;
+  assign wait_lane = wait_head.kind[2];
+  assign wait_in_pipe = (compare_valid_q && compare_from_wait_q) || |(slot_valid_q & slot_from_wait_q);
+  assign outbound_in_pipe = 3'(compare_valid_q && !compare_from_wait_q)
+                          + 3'(slot_valid_q[0] && !slot_from_wait_q[0])
+                          + 3'(slot_valid_q[1] && !slot_from_wait_q[1]);
+  assign wait_eligible = wait_count_q != '0 && recheck_q && !wait_in_pipe && slot_free_next[wait_lane];
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane_eligible
+    assign lane_eligible[l] = prefetch_count_q[l] != '0 && slot_free_next[l]
+                            && (4'(wait_count_q) + 4'(outbound_in_pipe)) < 4'(WAIT_DEPTH);
+  end
+
+  always_comb begin
+    load_wait = 1'b0;
+    load_lane = '0;
+    if (wait_eligible && (source_turn_q || lane_eligible == '0)) begin
+      load_wait = 1'b1;
+    end else if (lane_eligible[0] && (lane_turn_q || !lane_eligible[1])) begin
+      load_lane[0] = 1'b1;
+    end else if (lane_eligible[1]) begin
+      load_lane[1] = 1'b1;
+    end
+  end
+
+  assign prefetch_pop = load_lane;
+
+  // Rebuild the full line address from the slot's high part
+  outbound_entry_t lane_head;
+  line_request_t   lane_request;
+
+  assign lane_head = load_lane[1] ? prefetch_q[1][prefetch_head_q[1]] : prefetch_q[0][prefetch_head_q[0]];
+  assign high_slot = lane_head.slot;
+  assign lane_request.kind = lane_head.kind;
+  assign lane_request.slot = lane_head.slot;
+  assign lane_request.line = {high_value + 16'(lane_head.carry), lane_head.line_low};
+  assign lane_request.ls_line = lane_head.ls_line;
+  assign lane_request.first = lane_head.first;
+  assign lane_request.last = lane_head.last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_valid_q <= 1'b0;
       compare_from_wait_q <= 1'b0;
-      issue_valid_q <= 1'b0;
-      issue_from_wait_q <= 1'b0;
-      issue_conflict_q <= 1'b0;
-      prefer_wait_q <= 1'b0;
+      slot_valid_q <= '0;
+      slot_from_wait_q <= '0;
+      slot_conflict_q <= '0;
+      source_turn_q <= 1'b0;
+      lane_turn_q <= 1'b0;
     end else begin
       if (compare_load) begin
-        compare_valid_q <= load_wait || load_outbound;
+        compare_valid_q <= load_wait || |load_lane;
         compare_from_wait_q <= load_wait;
       end
-      if (compare_advance) begin
-        issue_valid_q <= 1'b1;
-        issue_from_wait_q <= compare_from_wait_q;
-        issue_conflict_q <= compare_conflict;
-      end else if (issue_done) begin
-        issue_valid_q <= 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        if (compare_advance && compare_lane == 1'(l)) begin
+          slot_valid_q[l] <= 1'b1;
+          slot_from_wait_q[l] <= compare_from_wait_q;
+          slot_conflict_q[l] <= compare_conflict;
+        end else if (pick == 1'(l) && issue_done) begin
+          slot_valid_q[l] <= 1'b0;
+        end
       end
-      if (load_wait || load_outbound) begin
-        prefer_wait_q <= load_outbound;
+      if (load_wait || |load_lane) begin
+        source_turn_q <= !load_wait;
+      end
+      if (|load_lane) begin
+        lane_turn_q <= load_lane[1];
       end
     end
   end
 
   logic compare_clk;
-  logic issue_clk;
 
   mfc_clock_gate u_compare_clock_gate (
     .clk         (clk),
-    .enable      (load_wait || load_outbound),
+    .enable      (load_wait || |load_lane),
     .test_enable (scan_en),
     .gated_clk   (compare_clk)
   );
 
   always_ff @(posedge compare_clk) begin
-    compare_q <= load_wait ? wait_q[wait_head_q] : prefetch_request;
+    compare_q <= load_wait ? wait_head : lane_request;
   end
 
-  mfc_clock_gate u_issue_clock_gate (
-    .clk         (clk),
-    .enable      (compare_advance),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clk)
-  );
+  for (genvar l = 0; l < 2; l++) begin : g_issue_slot
+    logic          slot_clk;
+    line_request_t request_q;
 
-  always_ff @(posedge issue_clk) begin
-    issue_q <= compare_q;
+    mfc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (compare_advance && compare_lane == 1'(l)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      request_q <= compare_q;
+    end
+
+    assign slot_q[l] = request_q;
   end
 
   // Waiting request bookkeeping
@@ -307,37 +418,38 @@ module mfc_outbound_queue
     end else begin
       if (wait_push) begin
         wait_valid_q[wait_tail_q] <= 1'b1;
-        wait_tail_q <= wait_tail_q + 2'd1;
+        wait_tail_q <= wait_tail_q + 3'd1;
       end
       if (wait_pop) begin
         wait_valid_q[wait_head_q] <= 1'b0;
-        wait_head_q <= wait_head_q + 2'd1;
+        wait_head_q <= wait_head_q + 3'd1;
       end
-      wait_count_q <= wait_count_q + 3'(wait_push) - 3'(wait_pop);
+      wait_count_q <= wait_count_q + 4'(wait_push) - 4'(wait_pop);
 
-      // Look at the oldest waiting request again once a tracker retires
-      if (trackers_freed || wait_pop || (wait_push && wait_count_q == '0)) begin
+      // Look at the oldest waiting request again once what it met has retired
+      if (wait_pop || (wait_push && wait_count_q == '0)) begin
         recheck_q <= 1'b1;
       end else if (load_wait) begin
         recheck_q <= 1'b0;
+      end else if (blockers_gone && !wait_in_pipe) begin
+        recheck_q <= 1'b1;
       end
     end
   end
 
   for (genvar w = 0; w < WAIT_DEPTH; w++) begin : g_wait
-    logic entry_clk;
+    logic          entry_clk;
+    line_request_t entry_q;
 
     mfc_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (wait_push && wait_tail_q == 2'(w)),
+      .enable      (wait_push && wait_tail_q == 3'(w)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    line_request_t entry_q;
-
     always_ff @(posedge entry_clk) begin
-      entry_q <= issue_q;
+      entry_q <= candidate;
     end
 
     assign wait_q[w] = entry_q;

@@ -26,7 +26,7 @@ module mfc_splitter
   // Line requests
   output logic                   push_valid,
   output outbound_entry_t        push_entry,
-  input  logic                   push_ready,
+  input  logic [1:0]             push_ready,
 
   // Line counts and the end of splitting
   output logic                   count_valid,
@@ -95,7 +95,7 @@ module mfc_splitter
     assign final_line = 16'(remaining_q) <= 16'(line_room);
     assign last_byte = final_line ? 7'(offset_q + 7'(remaining_q) - 7'd1) : 7'd127;
 
-    assign want[s] = busy_q[s] && transfer_q;
+    assign want[s] = busy_q[s] && transfer_q && push_ready[s];
     assign sequence_slot[s] = slot_q;
 
     assign entry[s].spare = '0;
@@ -181,8 +181,8 @@ module mfc_splitter
   assign grant = (want[1] && (turn_q || !want[0])) ? 1'b1 : 1'b0;
   assign push_valid = |want;
   assign push_entry = entry[grant];
-  assign fire[0] = push_ready && want[0] && !grant;
-  assign fire[1] = push_ready && want[1] && grant;
+  assign fire[0] = want[0] && !grant;
+  assign fire[1] = want[1] && grant;
   assign count_valid = |fire;
   assign count_slot = sequence_slot[grant];
 

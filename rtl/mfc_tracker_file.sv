@@ -13,7 +13,6 @@ module mfc_tracker_file
   // Free tracker for the issue stage
   output logic                  free_valid,
   output logic [INDEX_BITS-1:0] free_index,
-  output logic                  freed,
 
   // Allocation
   input  logic                  allocate,
@@ -23,6 +22,12 @@ module mfc_tracker_file
   input  logic [40:0]           hazard_line,
   input  logic                  hazard_is_read,
   output logic                  hazard_conflict,
+
+  // Trackers that hold back the oldest waiting request
+  input  logic                  blockers_load,
+  input  logic                  blockers_fill,
+  input  logic                  blockers_clear,
+  output logic                  blockers_gone,
 
   // Registered snoops
   input  logic [1:0]            snoop_valid,
@@ -74,6 +79,8 @@ module mfc_tracker_file
   logic [LINE_TRACKERS-1:0] conflict;
   logic [LINE_TRACKERS-1:0] release_now;
   logic [LINE_TRACKERS-1:0] allocate_one_hot;
+  logic [LINE_TRACKERS-1:0] exclusive_live;
+  logic [LINE_TRACKERS-1:0] blockers_q;
 
   // Pick the lowest tracker that is free or is released in this cycle
   mfc_first_one #(
@@ -86,7 +93,6 @@ module mfc_tracker_file
   );
 
   assign allocate_select = allocate_one_hot & {LINE_TRACKERS{allocate}};
-  assign freed = |release_now;
 
   // Pick a tracker waiting to be issued again
   mfc_first_one #(
@@ -129,6 +135,8 @@ module mfc_tracker_file
     // Compare a new request with every live tracker
     assign conflict[i] = state_q[i] != TRACKER_FREE && line_q[i] == hazard_line
                        && !(hazard_is_read && kind_q[i] == KIND_GET);
+
+    assign exclusive_live[i] = state_q[i] != TRACKER_FREE && kind_q[i] == KIND_GETLLAR;
 
     // Compare both snoops with every live tracker
     for (genvar p = 0; p < 2; p++) begin : g_snoop
@@ -198,6 +206,19 @@ module mfc_tracker_file
   end
 
   assign hazard_conflict = |conflict;
+
+  // Remember what the oldest waiting request met, so it is compared again only once all of it has retired
+  always_ff @(posedge clk) begin
+    if (!rst_n || blockers_clear) begin
+      blockers_q <= '0;
+    end else if (blockers_load) begin
+      blockers_q <= (conflict | (exclusive_live & {LINE_TRACKERS{blockers_fill}})) & ~release_now;
+    end else begin
+      blockers_q <= blockers_q & ~release_now;
+    end
+  end
+
+  assign blockers_gone = blockers_q == '0;
 
   // Payload part, placed beside the retire path
   mfc_tracker_payload #(
