@@ -332,7 +332,7 @@ proc clock_domain {net} {
   return $domain
 }
 
-# Collect the pins and ports that a net reaches, through buffers that repair may have added
+# Collect the pins and ports that a net reaches, through buffers and inverters that repair may have added
 proc downstream {net} {
   set pins {}
   set ports [lmap bterm [$net getBTerms] {$bterm getName}]
@@ -341,7 +341,7 @@ proc downstream {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       lassign [downstream [[$inst findITerm Y] getNet]] more_pins more_ports
       set pins [concat $pins $more_pins]
       set ports [concat $ports $more_ports]
