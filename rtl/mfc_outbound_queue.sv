@@ -199,8 +199,9 @@ module mfc_outbound_queue
                            || ((slot_q[l].kind == KIND_PUTLLC || slot_q[l].kind == KIND_PUTLLUC) && fill_pending);
   end
 
-  assign slot_can_act[0] = slot_valid_q[0] && (slot_blocked[0] || (free_valid && read_ready));
-  assign slot_can_act[1] = slot_valid_q[1] && (slot_blocked[1] || (free_valid && put_ready));
+  // The pick leaves out the free tracker, so the lock-line compares can start early
+  assign slot_can_act[0] = slot_valid_q[0] && (slot_blocked[0] || read_ready);
+  assign slot_can_act[1] = slot_valid_q[1] && (slot_blocked[1] || put_ready);
 
   // A put goes first: it may issue only when the local-store read port frees, every 4 cycles
   always_comb begin
