@@ -333,7 +333,9 @@ module mfc_outbound_queue
   assign prefetch_pop = load_lane;
 
   // Rebuild the full line address from the slot's high part
+  /* verilator lint_off UNUSEDSIGNAL */
   outbound_entry_t lane_head;
+  /* verilator lint_on UNUSEDSIGNAL */
   line_request_t   lane_request;
 
   assign lane_head = load_lane[1] ? prefetch_q[1][prefetch_head_q[1]] : prefetch_q[0][prefetch_head_q[0]];
