@@ -23,8 +23,8 @@ module mfc_clock_divider (
   end
 
   // Toggle, or hold low one extra cycle on a restart. The phase after
-  // power-up is arbitrary; the if form lets four-state simulation settle
-  // on one instead of staying unknown.
+  // power-up is arbitrary, and the if form lets four-state simulation
+  // settle on one instead of staying unknown.
   always_ff @(posedge clk) begin
     if (restart_q || axi_clock_q) begin
       axi_clock_q <= 1'b0;

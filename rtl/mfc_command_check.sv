@@ -29,7 +29,7 @@ module mfc_command_check
   assign ls_offset = command[CMD_LS_ADDR_LSB +: 7];
   assign fab_offset = command[CMD_FAB_ADDR_LSB +: 7];
 
-  // Check a plain transfer: 1, 2, 4 or 8 bytes naturally aligned, or
+  // Check a plain transfer of 1, 2, 4 or 8 bytes naturally aligned, or of
   // 16-byte multiples up to 16 KB on 16-byte boundaries
   assign size_in_range = ~size[14] | (size[13:0] == '0);
   assign size_small = (size == 15'd1) | (size == 15'd2) | (size == 15'd4) | (size == 15'd8);
@@ -37,10 +37,10 @@ module mfc_command_check
   assign small_aligned = (fab_offset[3:0] & (size[3:0] - 4'd1)) == '0;
   assign transfer_legal = (fab_offset == ls_offset) & ((size_small & small_aligned) | (size_lines & (fab_offset[3:0] == '0)));
 
-  // Check a list: 8-byte elements on an 8-byte boundary
+  // Check a list of 8-byte elements on an 8-byte boundary
   assign list_legal = (size[2:0] == '0) & (size != '0) & size_in_range & (ls_offset[2:0] == '0);
 
-  // Check a lock-line command: one whole line
+  // Check a lock-line command for one whole line
   assign lock_line_legal = (size == 15'(LINE_BYTES)) & (fab_offset == '0) & (ls_offset == '0);
 
   always_comb begin
@@ -57,8 +57,8 @@ module mfc_command_check
   logic        element_small;
   logic        element_lines;
 
-  // Check a list element; its local-store offset is its fabric offset, so
-  // only size and alignment can fail
+  // Check a list element. Its local-store offset is its fabric offset, so
+  // only size and alignment can fail.
   assign element_size = element[ELEM_SIZE_LSB +: SIZE_BITS];
   assign element_offset = element[ELEM_FAB_ADDR_LSB +: 4];
   assign element_small = (element_size == 15'd1) | (element_size == 15'd2) | (element_size == 15'd4) | (element_size == 15'd8);

@@ -53,7 +53,7 @@ module mfc_proxy_queue #(
     .free_count    (free_count)
   );
 
-  // Pad the row; the spare bits are written as zero
+  // Write the spare row bits as zero
   assign row_write_data = ROW_BITS'(in_data);
 
   // Store rows across three macros

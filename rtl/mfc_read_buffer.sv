@@ -27,7 +27,7 @@ module mfc_read_buffer #(
   logic [2:0] read_bank;
   logic [6:0] read_word;
 
-  // Split the line into bank and word: word = line x 4 + beat within the bank
+  // Split the line into bank and word (line x 4 + beat within the bank)
   assign write_bank = write_line[7:5];
   assign write_word = {write_line[4:0], write_beat};
   assign read_bank = read_line[7:5];
@@ -70,7 +70,7 @@ module mfc_read_buffer #(
       end
     end
 
-    // Select the bank; no selection gives zero
+    // Select the bank, or zero when none was read
     always_comb begin
       lane_next = '0;
       for (int b = 0; b < BANKS; b++) begin
