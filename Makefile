@@ -23,6 +23,7 @@ content_key = $(shell mkdir -p $(BUILD)/keys && \
     echo $$file)
 
 include tools/tools.mk
+include tools/sim.mk
 -include murphi/model.mk
 -include flow/flow.mk
 
@@ -47,9 +48,13 @@ model:
 	@echo "model: no protocol models are set up"; exit 1
 endif
 
-# Testbench
+# Testbench on the RTL
 test:
-	@echo "test: no testbench is hooked up"; exit 1
+	$(SIGNOFF) run signoff/mfc.toml --only lock,design,bench --out $(BUILD)/signoff/test
+
+# Continuous integration: function checks, synthesis, layout and own checks
+ci:
+	scripts/ci.sh
 
 # Full sign-off
 signoff: synth $(SIGNOFF_PREREQUISITES)
