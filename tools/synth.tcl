@@ -76,13 +76,21 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep every register-file macro
+# A queue slice whose read data holds only reserved command bits is read by nothing,
+# and would otherwise be removed with the registers that write it.
+set_design_rules -keep_macros
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff constraints/mfc_func.sdc
 
 # Keep the instantiated kit cells
 # Clock gates and clock-mux cells are placed by hand in their wrappers; an always-on
 # gate would otherwise be removed.
-set kit_cells [get_cells -hierarchical -filter {ref_name =~ *_ASAP7_75t_*} *]
+set kit_cells {}
+foreach cell [get_cells -hierarchical *] {
+    if {[string match *_ASAP7_75t_* [get_property $cell ref_name]]} { lappend kit_cells $cell }
+}
 set_dont_touch $kit_cells
 puts "synth: [llength $kit_cells] instantiated kit cells kept"
 
