@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
-LINE_TRACKERS ?= 128
+LINE_TRACKERS ?= 96
 THREADS ?= 3
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))

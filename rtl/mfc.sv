@@ -3,7 +3,7 @@
 module mfc
   import mfc_pkg::*;
 #(
-  parameter int LINE_TRACKERS = 128
+  parameter int LINE_TRACKERS = 96
 ) (
   // Clocks, resets and test
   input  logic         clk,

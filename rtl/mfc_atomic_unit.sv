@@ -3,7 +3,7 @@
 module mfc_atomic_unit
   import mfc_pkg::*;
 #(
-  parameter int LINE_TRACKERS = 128,
+  parameter int LINE_TRACKERS = 96,
   localparam int INDEX_BITS = $clog2(LINE_TRACKERS)
 ) (
   input  logic                      clk,

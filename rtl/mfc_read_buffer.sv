@@ -1,7 +1,7 @@
 // Get data read buffer
 
 module mfc_read_buffer #(
-  parameter int LINE_TRACKERS = 128
+  parameter int LINE_TRACKERS = 96
 ) (
   input  logic         clk,
   input  logic         rst_n,
