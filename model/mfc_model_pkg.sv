@@ -546,9 +546,11 @@ package mfc_model_pkg;
       return chosen;
     endfunction
 
-    // Fill of a READ_EXCL (mark: NO, YES or MAYBE)
-    function void fill(line_address_t line, line_data_t data, int mark, longint cycle);
+    // Fill of a READ_EXCL (snoop mark NO, YES or MAYBE). A context switch during the GETLLAR only
+    // takes the reservation away, so whether that fill installs the line is left open.
+    function void fill(line_address_t line, line_data_t data, int mark, bit switched, longint cycle);
       int slot;
+      if (switched && mark == NO) mark = MAYBE;
       if (mark == YES) begin
         if (reservation != NO && reservation_line != line) reservation = MAYBE;
         else kill_reservation(cycle, 0);

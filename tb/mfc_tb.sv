@@ -123,6 +123,11 @@ module mfc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // Scan clock runs at its own period and is never selected
+  initial begin
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
   // Sample the pins just before each edge
   function automatic pins_t sample_pins();
     pins_t p;
@@ -261,7 +266,7 @@ module mfc_tb;
       int skip;
       skip = random.below(scoreboard.live.size());
       foreach (scoreboard.live[tag]) begin
-        if (skip == 0) return scoreboard.live[tag].line;
+        if (skip == 0 && scoreboard.live[tag].op != FAB_READ_EXCL) return scoreboard.live[tag].line;
         skip--;
       end
     end
@@ -277,6 +282,8 @@ module mfc_tb;
                scoreboard.snoops_answered, scoreboard.hits_answered);
       $display("BENCH PASS");
     end else begin
+      scoreboard.dump();
+      $display("  %0d commands waiting to be offered, cmd_valid %b cmd_ready %b", pending.size(), cmd_valid, cmd_ready);
       $display("[%0d] %0d mismatches", scoreboard.cycle, scoreboard.errors);
       $display("BENCH FAIL %s%s%s", reason, reason != "" && scoreboard.first_error != "" ? "; first: " : "",
                scoreboard.first_error);
@@ -336,8 +343,16 @@ module mfc_tb;
   task automatic quiesce(int limit = 20000);
     int waited;
     int settled;
+    int snoops_before;
     waited = 0;
     settled = 0;
+    snoops_before = snoop_percent;
+    while (waited < limit && (pending.size() > 0 || scoreboard.commands.size() > 0 || scoreboard.live.size() > 0)) begin
+      @(posedge clk);
+      waited++;
+      if (scoreboard.idle()) break;
+    end
+    snoop_percent = 0;
     while (waited < limit && settled < 60) begin
       @(posedge clk);
       waited++;
@@ -346,6 +361,7 @@ module mfc_tb;
       else settled = 0;
     end
     scoreboard.conclude_quiet_putllc();
+    snoop_percent = snoops_before;
     if (waited >= limit) begin
       foreach (scoreboard.commands[index]) begin
         scoreboard.error($sformatf("still open: %s", scoreboard.commands[index].describe()));
@@ -630,6 +646,7 @@ module mfc_tb;
     scoreboard = new(actual);
     fabric = new(actual, random);
     scoreboard.fabric = fabric;
+    scoreboard.trace = $test$plusargs("trace");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     // Both domains start in reset

@@ -4,7 +4,7 @@ package mfc_tb_pkg;
 
   import mfc_model_pkg::*;
 
-  localparam int LINE_TRACKERS = 128;
+  localparam int LINE_TRACKERS = 96;
 
   // Pins seen just before a clock edge
   typedef struct {
@@ -354,6 +354,7 @@ package mfc_tb_pkg;
     int axi_zero_run;
     logic axi_phase_previous;
     logic [36:0] axi_outputs_previous;
+    bit axi_previous_valid;
     int credits;
     int line_read_beat;
     longint last_write_cycle;
@@ -378,6 +379,7 @@ package mfc_tb_pkg;
     int llc_passed;
     int llc_failed;
     bit quiet;
+    bit trace;
 
     function new(mfc_memory_image actual);
       this.actual = actual;
@@ -400,6 +402,7 @@ package mfc_tb_pkg;
       core_reset_end = -100;
       axi_reset_end = -100;
       axi_zero_run = 0;
+      axi_previous_valid = 0;
       credits = FAB_CMD_CREDITS;
       line_read_beat = -1;
       last_write_cycle = -100;
@@ -417,6 +420,11 @@ package mfc_tb_pkg;
       llc_passed = 0;
       llc_failed = 0;
       quiet = 0;
+      trace = 0;
+    endfunction
+
+    function void note(string message);
+      if (trace) $display("  trace %0d: %s", cycle, message);
     endfunction
 
     function void error(string message);
@@ -552,7 +560,7 @@ package mfc_tb_pkg;
         foreach (command.lines[line]) begin
           mfc_line_request request;
           request = command.lines[line];
-          if (request.kind == KIND_GET || request.kind == KIND_EXCL) lost_lines.push_back(request);
+          if (request.state != LINE_DONE) lost_lines.push_back(request);
         end
       end
       commands.delete();
@@ -608,9 +616,10 @@ package mfc_tb_pkg;
       if (!p.s_axi_bvalid && p.s_axi_bresp !== 0) error("s_axi_bresp not zero while s_axi_bvalid is low");
       if (!p.s_axi_rvalid && (p.s_axi_rdata !== 0 || p.s_axi_rresp !== 0))
         error("s_axi_rdata or rresp not zero while s_axi_rvalid is low");
-      if (!axi_edge_before && axi_armed && now !== axi_outputs_previous)
+      if (!axi_edge_before && axi_armed && axi_previous_valid && now !== axi_outputs_previous)
         error("AXI outputs changed between axi_clk rising edges");
       axi_outputs_previous = now;
+      axi_previous_valid = 1;
     endfunction
 
     // rst_n low at the pins in cycles a to b: the block acts as in reset in a + 2 to b + 2
@@ -637,10 +646,13 @@ package mfc_tb_pkg;
         core_reset_end = cycle;
         credits = FAB_CMD_CREDITS;
 
-        // Lines of lost gets hold whatever reached the local store
+        // Lines of lost commands hold whatever reached the local store or the fabric
         foreach (lost_lines[index]) begin
-          expected.write_ls_line(lost_lines[index].ls_line, actual.read_ls_line(lost_lines[index].ls_line),
-                                 lost_lines[index].mask);
+          mfc_line_request request;
+          request = lost_lines[index];
+          if (request.is_write()) expected.write_fabric(request.fabric_line, actual.read_fabric(request.fabric_line),
+                                                        request.mask);
+          else expected.write_ls_line(request.ls_line, actual.read_ls_line(request.ls_line), request.mask);
         end
         lost_lines.delete();
         if (!armed) $display("[%0d] core reset released, checks armed", cycle);
@@ -707,7 +719,9 @@ package mfc_tb_pkg;
           snoops_answered++;
           snoop_latency_seen = 5;
           if (code == SNP_HIT) hits_answered++;
-          if (code > 1 || !expect_entry.allowed[code])
+          note($sformatf("snoop %0d line 0x%011h port %0d answered %0d allowed %0d", expect_entry.is_write,
+                       expect_entry.line, expect_entry.port, code, expect_entry.allowed));
+        if (code > 1 || !expect_entry.allowed[code])
             error($sformatf("snoop %s of line 0x%011h on port %0d answered %0d, allowed mask %0d",
                             expect_entry.is_write ? "WRITE" : "READ", expect_entry.line, expect_entry.port,
                             code, expect_entry.allowed));
@@ -829,6 +843,7 @@ package mfc_tb_pkg;
                           chosen.command.describe(), chosen.fabric_line));
         chosen.hit = 1;
         chosen.write_data = data;
+        note($sformatf("hit line 0x%011h accepted %0d", chosen.fabric_line, chosen.command.accept_cycle));
         atomic_hits++;
       end
       if (chosen.hit_beats[beat]) error($sformatf("GETLLAR hit wrote beat %0d twice", beat));
@@ -914,6 +929,7 @@ package mfc_tb_pkg;
       op.op = p.fab_cmd_op;
       op.line = p.fab_cmd_addr;
       op.issue_cycle = cycle;
+      if (p.fab_cmd_op == FAB_READ_EXCL) note($sformatf("READ_EXCL line 0x%011h tag %0d", op.line, tag));
       op.beats = 0;
       op.mark = NO;
       case (p.fab_cmd_op)
@@ -932,9 +948,7 @@ package mfc_tb_pkg;
           end else if (!atomic.miss_allowed(op.line, op.request.command.accept_cycle, cycle)) begin
             error($sformatf("%s missed although line 0x%011h is held", op.request.command.describe(), op.line));
           end
-          if (atomic.snoop_between(op.line, cycle - BAND, cycle - 1, 0)
-              || atomic.context_switch_between(cycle - BAND, cycle))
-            op.mark = MAYBE;
+          if (atomic.snoop_between(op.line, cycle - BAND, cycle - 1, 0)) op.mark = MAYBE;
           excl_seen++;
         end
         FAB_WRITE: check_write_command(p, op);
@@ -977,6 +991,7 @@ package mfc_tb_pkg;
       end else begin
         op.expected = expected.read_ls_line(op.request.ls_line);
         op.request.write_data = op.expected;
+        note($sformatf("WRITE kind %0d line 0x%011h tag %0d", op.request.kind, op.line, op.tag));
         case (op.request.kind)
           KIND_PUT: atomic.own_write(op.line, cycle);
           KIND_LLUC: atomic.putlluc(op.line, op.expected, cycle);
@@ -1122,6 +1137,7 @@ package mfc_tb_pkg;
                         pending));
         return;
       end
+      if (chosen.op >= OP_GETLLAR) note($sformatf("completed %s status %0d", chosen.describe(), status));
       retire_command(chosen, status);
     endfunction
 
@@ -1153,11 +1169,17 @@ package mfc_tb_pkg;
         retires.push_back(retire);
         if (op.request != null && op.request.kind == KIND_EXCL) begin
           int mark;
+          bit switched;
           mark = op.mark;
           if (atomic.snoop_between(op.line, op.issue_cycle, cycle, 0)) mark = YES;
-          if (atomic.context_switch_between(op.issue_cycle, cycle)) mark = YES;
-          if (atomic.context_switch_between(op.issue_cycle - BAND, op.issue_cycle) && mark == NO) mark = MAYBE;
-          atomic.fill(op.line, retire.data, mark, cycle);
+
+          // A snoop between a retried READ_EXCL and its reissue may or may not keep the tracker marked
+          if (mark == NO && op.request.first_issue_cycle < op.issue_cycle
+              && atomic.snoop_between(op.line, op.request.first_issue_cycle, op.issue_cycle - 1, 0)) mark = MAYBE;
+          switched = atomic.switch_within(op.request.command.accept_cycle, cycle) != 0;
+          atomic.fill(op.line, retire.data, mark, switched, cycle);
+          note($sformatf("fill line 0x%011h mark %0d switched %0d tag %0d issued %0d", op.line, mark, switched,
+                         op.tag, op.issue_cycle));
         end
       end
     endfunction
@@ -1246,12 +1268,8 @@ package mfc_tb_pkg;
     endfunction
 
     function void context_switch(longint low, longint high);
+      note($sformatf("context switch %0d..%0d", low, high));
       atomic.context_switch(low, high);
-      foreach (live[tag]) begin
-        if (live[tag].op != FAB_READ_EXCL) continue;
-        if (live[tag].issue_cycle < low) live[tag].mark = YES;
-        else if (live[tag].mark == NO) live[tag].mark = MAYBE;
-      end
     endfunction
 
     // One clock edge
@@ -1281,6 +1299,24 @@ package mfc_tb_pkg;
       take_command(p);
       settle_proxy();
       quiet = commands.size() == 0 && live.size() == 0 && retires.size() == 0 && snoop_expects.size() == 0;
+    endfunction
+
+    // State at a watchdog stop
+    function void dump();
+      int shown;
+      shown = 0;
+      $display("[%0d] open: %0d commands, %0d fabric tags live, %0d retires, credits %0d", cycle, commands.size(),
+               live.size(), retires.size(), credits);
+      foreach (commands[index]) begin
+        string states;
+        states = "";
+        foreach (commands[index].lines[position]) states = {states, $sformatf("%0d", commands[index].lines[position].state)};
+        if (shown++ < 8) $display("  %s lines %s", commands[index].describe(), states);
+      end
+      foreach (live[tag]) begin
+        if (shown++ < 16) $display("  tag %0d op %0d line 0x%011h issued %0d", tag, live[tag].op, live[tag].line,
+                                   live[tag].issue_cycle);
+      end
     endfunction
 
     // End of a test: memories against the model

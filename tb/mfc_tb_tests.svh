@@ -228,12 +228,11 @@
       software_ls_dword(ls_of_line(list_line + 2) + 18'(8 * element),
                         list_element(32'(GENERAL_BASE) + 32'(65536 + 16 * element), 11'(200 + element), 16));
     end
+    done_before = scoreboard.put_done_cycles.size();
+    gather = issue(make(OP_GETL, 6, 64, ls_of_line(list_line + 2), GENERAL_BASE));
     for (int index = 0; index < 2; index++) begin
       void'(issue(make(OP_PUT, 3 + index, 16384, 18'(131072 + index * 16384), WORKLOAD_PUT_BASE + 48'(index * 16384))));
     end
-    cycles(400);
-    done_before = scoreboard.put_done_cycles.size();
-    gather = issue(make(OP_GETL, 6, 64, ls_of_line(list_line + 2), GENERAL_BASE));
     wait_done(gather);
     if (gather.command != null && gather.command.completed) begin
       longint took;
@@ -368,15 +367,19 @@
       putllc(1, 405, line, STATUS_FAIL, "PUTLLC after a snooped WRITE met the fill");
     end
 
-    // Snooped WRITE in the snoop pipeline while a GETLLAR hits
-    for (int offset = -3; offset <= 5; offset++) begin
+    // Snooped WRITE in the snoop pipeline while a GETLLAR hits: accepted from 12 before to 4 after the snoop
+    for (int offset = -12; offset <= 4; offset++) begin
       line_address_t line;
       line = atomic_line(3);
       getllar(1, 16, line, ticket, STATUS_OK, "GETLLAR holds line 3");
       cycles(10);
-      when = scoreboard.cycle + 4;
-      snoop_at(when, 1, line, 1);
-      cycles(3 + offset);
+      when = scoreboard.cycle;
+      if (offset <= 0) begin
+        snoop_at(when + 2 - offset, 1, line, 1);
+      end else begin
+        snoop_at(when + 2, 1, line, 1);
+        cycles(offset);
+      end
       ticket = issue(make(OP_GETLLAR, 1, 128, ls_of_line(17), line_to_address(line)));
       wait_done(ticket);
       cycles(8);
@@ -464,8 +467,9 @@
 
   // Same-line ordering
   task automatic test_hazards();
-    mfc_ticket poll [2];
+    mfc_ticket poll [3];
     mfc_ticket put;
+    bit polling_done;
     mfc_ticket ticket;
     line_address_t line;
     longint put_accept;
@@ -477,27 +481,38 @@
     line = line_address_t'(GENERAL_BASE >> 7) + 41'd7;
     software_ls_line(500, pattern_line(32'h5555_0000));
 
-    // Two gets keep polling a line while a put to it waits
-    poll[0] = issue(make(OP_GET, 1, 128, ls_of_line(600), line_to_address(line)));
-    cycles(30);
-    poll[1] = issue(make(OP_GET, 2, 128, ls_of_line(601), line_to_address(line)));
-    cycles(100);
-    put = issue(make(OP_PUT, 3, 128, ls_of_line(500), line_to_address(line)));
-    put_accept = scoreboard.cycle;
-    polls = 0;
-    while (status_of(put) == STATUS_OPEN && scoreboard.cycle - put_accept < 2000) begin
-      for (int index = 0; index < 2; index++) begin
-        if (status_of(poll[index]) != STATUS_OPEN) begin
+    // Three gets keep polling a line, so one is always live, while a put to it waits
+    fork
+      begin
+        for (int index = 0; index < 3; index++) begin
           poll[index] = issue(make(OP_GET, 1 + index, 128, ls_of_line(600 + index), line_to_address(line)));
-          polls++;
+          cycles(25);
+        end
+        polls = 0;
+        while (!polling_done) begin
+          for (int index = 0; index < 3; index++) begin
+            if (status_of(poll[index]) != STATUS_OPEN) begin
+              poll[index] = issue(make(OP_GET, 1 + index, 128, ls_of_line(600 + index), line_to_address(line)));
+              polls++;
+            end
+          end
+          @(posedge clk);
         end
       end
-      @(posedge clk);
-    end
+      begin
+        polling_done = 0;
+        cycles(400);
+        put = issue(make(OP_PUT, 4, 128, ls_of_line(500), line_to_address(line)));
+        put_accept = scoreboard.cycle;
+        while (status_of(put) == STATUS_OPEN && scoreboard.cycle - put_accept < 2000) @(posedge clk);
+        cycles(200);
+        polling_done = 1;
+      end
+    join
     if (status_of(put) != STATUS_OK)
       scoreboard.error($sformatf("put behind polling gets did not complete in 2000 cycles (%0d polls)", polls));
     else
-      $display("[%0d] put behind polling gets completed after %0d cycles and %0d polls", scoreboard.cycle,
+      $display("[%0d] put behind polling gets completed after %0d cycles, %0d polls in all", scoreboard.cycle,
                put.command.complete_cycle - put_accept, polls);
     quiesce();
 
@@ -617,8 +632,11 @@
 
     // State to lose and state to keep
     getllar(1, 2000, atomic_line(0), ticket, STATUS_OK, "GETLLAR before the AXI reset");
+    cycles(12);
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after the GETLLAR");
     write_register(REG_ATOMIC_CONTROL, 32'h50);
-    proxy_command(make(OP_GETLLAR, 6, 64, ls_of_line(1400), GENERAL_BASE));
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after writing the stored field");
+    proxy_command(make(OP_GET, 6, 3, ls_of_line(1400), GENERAL_BASE));
     cycles(20);
     read_check(REG_PROXY_ERROR, "PROXY_ERROR after an illegal proxy command");
     read_check(REG_ERROR_STATUS, "ERROR_STATUS after an illegal proxy command");
@@ -628,6 +646,7 @@
       void'(issue(make(index % 2 ? OP_PUT : OP_GET, 10 + index, 1024, ls_of_line(20 * index), GENERAL_BASE + 48'(index * 1024))));
     end
     cycles(20);
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL before the AXI reset");
 
     // Reset with a read offered during it
     fork
