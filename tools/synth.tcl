@@ -7,11 +7,11 @@ proc setting {name default} {
 
 set top mfc
 set out_dir [setting SYNTH_OUT build/synth]
-set line_trackers [setting LINE_TRACKERS 128]
+set line_trackers [setting LINE_TRACKERS {}]
 set threads [setting SYNTH_THREADS 3]
 file mkdir $out_dir
 set_thread_count $threads
-puts "synth: $top, LINE_TRACKERS=$line_trackers, $threads threads, results in $out_dir"
+puts "synth: $top, LINE_TRACKERS=[expr {$line_trackers eq "" ? "as in the RTL" : $line_trackers}], $threads threads, results in $out_dir"
 
 # Read the slow-corner libraries
 # A standard-cell library comes first because it sets the units (ps, fF); the register
@@ -66,7 +66,9 @@ set sources [list rtl/mfc_pkg.sv]
 foreach file [lsort [glob rtl/*.sv]] {
     if {$file ni $sources} { lappend sources $file }
 }
-read_rtl -top $top -parameter LINE_TRACKERS=$line_trackers {*}$sources
+set parameters {}
+if {$line_trackers ne ""} { lappend parameters -parameter LINE_TRACKERS=$line_trackers }
+read_rtl -top $top {*}$parameters {*}$sources
 puts "synth: [llength $sources] RTL files"
 
 # Keep registers as written
@@ -137,7 +139,7 @@ foreach cell [get_cells *] {
 }
 set standard [expr {[dict get $kinds total] - [dict get $kinds macros]}]
 set counts [open $out_dir/cell_counts.txt w]
-puts $counts "LINE_TRACKERS $line_trackers"
+puts $counts "LINE_TRACKERS [expr {$line_trackers eq "" ? "RTL" : $line_trackers}]"
 dict for {kind count} $kinds {
     puts $counts [format "%-12s %7d" $kind $count]
 }
