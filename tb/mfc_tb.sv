@@ -350,7 +350,7 @@ module mfc_tb;
     while (waited < limit && (pending.size() > 0 || scoreboard.commands.size() > 0 || scoreboard.live.size() > 0)) begin
       @(posedge clk);
       waited++;
-      if (scoreboard.idle()) break;
+      if (pending.size() == 0 && scoreboard.idle()) break;
     end
     snoop_percent = 0;
     while (waited < limit && settled < 60) begin

@@ -559,6 +559,7 @@
   // Core reset alone in mid-traffic
   task automatic test_core_reset();
     mfc_ticket ticket;
+    mfc_ticket first_after;
     logic [31:0] value;
     fabric.round_trip = 100;
     fabric.jitter = 20;
@@ -587,13 +588,18 @@
       end
       begin
         wait (rst_n === 1'b0);
-        void'(issue(make(OP_GET, 4, 128, ls_of_line(1600), GENERAL_BASE + 48'h40000)));
+        first_after = issue(make(OP_GET, 4, 128, ls_of_line(1600), GENERAL_BASE + 48'h40000));
         wait (rst_n === 1'b1);
         snoop_at(scoreboard.cycle + 3, 0, atomic_line(0), 1, 1);
         snoop_at(scoreboard.cycle + 3, 1, line_address_t'(GENERAL_BASE >> 7), 0, 1);
       end
     join
     cycles(4);
+    if (first_after.command == null || first_after.command.accept_cycle != scoreboard.core_reset_end)
+      scoreboard.error("command offered across the core reset not taken in the first normal cycle");
+    else
+      $display("[%0d] command taken in cycle %0d, the first after the reset", scoreboard.cycle,
+               first_after.command.accept_cycle);
     read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING after the core reset");
     read_check(REG_PROXY_LOST, "PROXY_LOST after the core reset");
     read_check(REG_ERROR_STATUS, "ERROR_STATUS kept through the core reset");
