@@ -99,6 +99,8 @@ module mfc_put_buffer (
   // never leaves a gap inside its line. The line holds the start and end
   // offsets, and each beat only whether it has bytes and which ends it holds.
   logic       be_any;
+  logic       be_has_start;
+  logic       be_has_end;
   logic [4:0] be_first;
   logic [4:0] be_last;
 
@@ -119,35 +121,8 @@ module mfc_put_buffer (
   end
 
   assign be_any = |write_be;
-
-  // Register the write one cycle, so a read in the cycle of the write sees
-  // the old byte enables as it sees the old data
-  logic       be_write_q;
-  logic [5:0] be_write_line_q;
-  logic [1:0] be_write_beat_q;
-  logic       be_any_q;
-  logic       be_has_start_q;
-  logic       be_has_end_q;
-  logic [4:0] be_first_q;
-  logic [4:0] be_last_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      be_write_q <= 1'b0;
-    end else begin
-      be_write_q <= write_enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    be_write_line_q <= write_line;
-    be_write_beat_q <= write_beat;
-    be_any_q <= be_any;
-    be_has_start_q <= be_any & ~write_be[0];
-    be_has_end_q <= be_any & ~write_be[31];
-    be_first_q <= be_first;
-    be_last_q <= be_last;
-  end
+  assign be_has_start = be_any & ~write_be[0];
+  assign be_has_end = be_any & ~write_be[31];
 
   // Store the range of every line under its own clock gate
   logic [4:0] range_start [LINES];
@@ -162,21 +137,21 @@ module mfc_put_buffer (
 
     mfc_clock_gate u_line_clock_gate (
       .clk         (clk),
-      .enable      (be_write_q && be_write_line_q == 6'(n)),
+      .enable      (write_enable && write_line == 6'(n)),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
 
     always_ff @(posedge line_clk) begin
-      if (be_has_start_q) begin
-        start_q <= be_first_q;
+      if (be_has_start) begin
+        start_q <= be_first;
       end
-      if (be_has_end_q) begin
-        end_q <= be_last_q;
+      if (be_has_end) begin
+        end_q <= be_last;
       end
       for (int b = 0; b < BEATS; b++) begin
-        if (be_write_beat_q == 2'(b)) begin
-          code_q[b] <= {be_any_q, be_has_start_q, be_has_end_q};
+        if (write_beat == 2'(b)) begin
+          code_q[b] <= {be_any, be_has_start, be_has_end};
         end
       end
     end
@@ -188,11 +163,14 @@ module mfc_put_buffer (
     end
   end
 
-  // Register the read address beside the range store
+  // Select the range of the beat in the read cycle, as the macros take their
+  // address, so a read in the cycle of a write sees the old byte enables
   logic       be_read_q;
   logic       be_clear_q;
-  logic [5:0] be_read_line_q;
-  logic [1:0] be_read_beat_q;
+  logic       read_clk;
+  logic [4:0] read_start_q;
+  logic [4:0] read_end_q;
+  logic [2:0] read_code_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,29 +182,29 @@ module mfc_put_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    be_read_line_q <= read_line;
-    be_read_beat_q <= read_beat;
+  mfc_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_start_q <= range_start[read_line];
+    read_end_q <= range_end[read_line];
+    read_code_q <= beat_code[read_line][read_beat];
   end
 
-  // Expand the range of the beat back into byte enables
-  logic [4:0]  read_start;
-  logic [4:0]  read_end;
-  logic [2:0]  read_code;
+  // Expand the range back into byte enables
   logic [31:0] be_next;
-
-  assign read_start = range_start[be_read_line_q];
-  assign read_end = range_end[be_read_line_q];
-  assign read_code = beat_code[be_read_line_q][be_read_beat_q];
+  logic        be_clk;
+  logic [31:0] read_be_q;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      be_next[i] = be_read_q & read_code[2] & (~read_code[1] | 5'(i) >= read_start) & (~read_code[0] | 5'(i) <= read_end);
+      be_next[i] = be_read_q & read_code_q[2] & (~read_code_q[1] | 5'(i) >= read_start_q) & (~read_code_q[0] | 5'(i) <= read_end_q);
     end
   end
-
-  logic        be_clk;
-  logic [31:0] read_be_q;
 
   mfc_clock_gate u_be_clock_gate (
     .clk         (clk),

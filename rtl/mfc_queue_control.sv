@@ -24,6 +24,7 @@ module mfc_queue_control #(
   logic [ADDRESS_BITS-1:0] write_pointer_q;
   logic [ADDRESS_BITS-1:0] read_pointer_q;
   logic [COUNT_BITS-1:0]   stored_count_q;
+  logic                    stored_any_q;
   logic [COUNT_BITS-1:0]   free_count_q;
   logic                    ready_q;
   logic                    macro_valid_q;
@@ -33,7 +34,9 @@ module mfc_queue_control #(
   logic                    pop;
   logic                    macro_free;
   logic [COUNT_BITS-1:0]   stored_count_next;
+  logic                    stored_any_next;
   logic [COUNT_BITS-1:0]   free_count_next;
+  logic                    ready_next;
 
   // Hold the port closed while the queue is in reset
   assign in_ready = ready_q & rst_n;
@@ -45,7 +48,7 @@ module mfc_queue_control #(
   assign macro_free = ~macro_valid_q | stage_load;
 
   // Read ahead while rows are stored and the macro output can move on
-  assign read_enable = (stored_count_q != '0) & macro_free;
+  assign read_enable = stored_any_q & macro_free;
 
   assign write_enable = push;
   assign write_address = write_pointer_q;
@@ -53,23 +56,30 @@ module mfc_queue_control #(
   assign out_valid = stage_valid_q;
   assign free_count = 6'(free_count_q);
 
-  // Count rows written but not yet read
+  // Count rows written but not yet read. The sums come from the registers
+  // alone, so the late pop only selects among them.
   always_comb begin
     stored_count_next = stored_count_q;
+    stored_any_next = stored_any_q;
     if (push && !read_enable) begin
       stored_count_next = stored_count_q + 1'b1;
+      stored_any_next = 1'b1;
     end else if (!push && read_enable) begin
       stored_count_next = stored_count_q - 1'b1;
+      stored_any_next = stored_count_q > COUNT_BITS'(1);
     end
   end
 
   // Count free entries, staged ones included
   always_comb begin
     free_count_next = free_count_q;
+    ready_next = ready_q;
     if (push && !pop) begin
       free_count_next = free_count_q - 1'b1;
+      ready_next = free_count_q > COUNT_BITS'(1);
     end else if (!push && pop) begin
       free_count_next = free_count_q + 1'b1;
+      ready_next = 1'b1;
     end
   end
 
@@ -78,6 +88,7 @@ module mfc_queue_control #(
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       stored_count_q <= '0;
+      stored_any_q <= 1'b0;
       free_count_q <= COUNT_BITS'(DEPTH);
       ready_q <= 1'b1;
       macro_valid_q <= 1'b0;
@@ -90,8 +101,9 @@ module mfc_queue_control #(
         read_pointer_q <= read_pointer_q + 1'b1;
       end
       stored_count_q <= stored_count_next;
+      stored_any_q <= stored_any_next;
       free_count_q <= free_count_next;
-      ready_q <= free_count_next != '0;
+      ready_q <= ready_next;
       macro_valid_q <= read_enable | (macro_valid_q & ~stage_load);
       stage_valid_q <= stage_load | (stage_valid_q & ~out_ready);
     end
