@@ -156,43 +156,88 @@ set lower_row_y [expr {$core_y + $south_height}]
 set upper_row_y [expr {$lower_row_y + $wide_height}]
 set north_y [expr {$upper_row_y + $wide_height}]
 
-# Place the read buffer in the upper row, two pairs a lane, evenly spread
-set banks [expr {[llength $read_buffer] / 4}]
-if {$banks % 2 != 0 || $banks > 4} {
-  error "floorplan: $banks read-buffer banks a lane; the upper row holds two or four"
-}
-set pair_slots [expr {2 * $banks}]
-set channel [expr {($core_width - $pair_slots * 2 * $wide_width) / ($pair_slots + 1)}]
-if {$channel < $::env(MACRO_CHANNEL_MIN)} {
-  error [format "floorplan: macro channels of %.2f um are under %.2f um" $channel $::env(MACRO_CHANNEL_MIN)]
-}
-puts [format "floorplan: %d macro pairs a row, channels %.2f um" $pair_slots $channel]
-set slot_x {}
-for {set slot 0} {$slot < $pair_slots} {incr slot} {
-  lappend slot_x [expr {$core_x + $channel + $slot * (2 * $wide_width + $channel)}]
-}
-foreach {west east} $read_buffer {
-  lassign $west lane bank
-  set slot [expr {$lane * $banks / 2 + $bank / 2}]
-  put_pair [lindex $west end] [lindex $east end] [lindex $slot_x $slot] $upper_row_y
+# Spread pairs evenly over a stretch of a row and return their x positions
+proc spread_pairs {count from to width} {
+  set channel [expr {($to - $from - $count * 2 * $width) / ($count + 1)}]
+  if {$channel < $::env(MACRO_CHANNEL_MIN)} {
+    error [format "floorplan: macro channels of %.2f um are under %.2f um" $channel $::env(MACRO_CHANNEL_MIN)]
+  }
+  puts [format "floorplan: %d pairs from %.2f to %.2f um, channels %.2f um" $count $from $to $channel]
+  set positions {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend positions [expr {$from + $channel + $index * (2 * $width + $channel)}]
+  }
+  return $positions
 }
 
-# Place the put buffer under each lane's east pair, list and outbound queues under the first pair
-foreach {west east} $put_buffer {
-  set lane [lindex $west 0]
-  set slot [expr {($lane + 1) * $banks / 2 - 1}]
-  put_pair [lindex $west end] [lindex $east end] [lindex $slot_x $slot] $lower_row_y
+# Place the read buffer in the upper row, its pairs in lane order
+# With an odd bank count, the odd banks of lanes 0 and 1 (and of 2 and 3) stand back to back
+# across the lane boundary, so that every macro keeps a partner and stays in its own lane.
+set banks [expr {[llength $read_buffer] / 4}]
+if {$banks < 2 || $banks > 4} {
+  error "floorplan: $banks read-buffer banks a lane; the upper row holds two to four"
 }
-put_pair $list_macro $outbound_macro [lindex $slot_x 0] $lower_row_y
+set lane_pairs {}
+set odd_banks {}
+foreach item $read_buffer {
+  lassign $item lane bank inst
+  if {$bank == $banks - 1 && $banks % 2 == 1} {
+    dict lappend odd_banks [expr {$lane / 2}] $inst
+  } else {
+    dict lappend lane_pairs $lane $inst
+  }
+}
+if {$banks % 2 == 0} {
+  set stretches [list [list $core_x $core_right {0 1 2 3}]]
+} else {
+  set stretches {}
+  set previous $core_x
+  foreach {group lanes} {0 {0} 1 {1 2}} {
+    set boundary [expr {$core_x + (2 * $group + 1) * $lane_width}]
+    lassign [dict get $odd_banks $group] west east
+    put_pair $west $east [expr {$boundary - $wide_width}] $upper_row_y
+    lappend stretches [list $previous [expr {$boundary - $wide_width}] $lanes]
+    set previous [expr {$boundary + $wide_width}]
+  }
+  lappend stretches [list $previous $core_right {3}]
+}
+foreach stretch $stretches {
+  lassign $stretch from to lanes
+  set pairs {}
+  foreach lane $lanes {
+    foreach {west east} [dict get $lane_pairs $lane] {
+      lappend pairs [list $west $east]
+    }
+  }
+  foreach pair $pairs x [spread_pairs [llength $pairs] $from $to $wide_width] {
+    put_pair {*}$pair $x $upper_row_y
+  }
+}
+
+# Place the lower row: list and outbound queues with lane 0's put pair, then each lane's put pair
+set lower_pairs [list [list $list_macro $outbound_macro]]
+foreach {west east} $put_buffer {
+  lappend lower_pairs [list [lindex $west end] [lindex $east end]]
+}
+set lane_0_x [spread_pairs 2 $core_x [expr {$core_x + $lane_width}] $wide_width]
+put_pair {*}[lindex $lower_pairs 0] [lindex $lane_0_x 0] $lower_row_y
+put_pair {*}[lindex $lower_pairs 1] [lindex $lane_0_x 1] $lower_row_y
+for {set lane 1} {$lane < 4} {incr lane} {
+  set from [expr {$core_x + $lane * $lane_width}]
+  set x [spread_pairs 1 $from [expr {$from + $lane_width}] $wide_width]
+  put_pair {*}[lindex $lower_pairs [expr {$lane + 1}]] $x $lower_row_y
+}
 
 # Place the command queue at the north-west and the atomic unit at the north-east, on the macro field
-put_pairs $command_queue [lindex $slot_x 0] $north_y $channel
+set channel [expr {2.0 * $::env(MACRO_CHANNEL_MIN)}]
+set west_x [expr {$core_x + $channel}]
+put_pairs $command_queue $west_x $north_y $channel
 set atomic_pairs [expr {[llength $atomic_unit] / 2}]
 set atomic_x [expr {$core_right - $atomic_pairs * (2 * $narrow_width + $channel)}]
 put_pairs $atomic_unit $atomic_x $north_y $channel
 
 # Place the proxy queue at the south-west
-put_pairs $proxy_queue [lindex $slot_x 0] $core_y $channel
+put_pairs $proxy_queue $west_x $core_y $channel
 
 # Cut rows around the macros and add taps
 tapcell -distance $::env(TAP_DISTANCE) \
