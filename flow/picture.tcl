@@ -11,7 +11,7 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
 read_def $::env(DEF_FILE)
 
 # Fill the maps in bins of 4 um
-# Cells are drawn only where they span a pixel or more, so at this width the density map
+# Cells are drawn only where they span a pixel or more, so at 0.3 um a pixel the density map
 # shows where they stand, and it keeps the file small.
 foreach map {Placement RUDY} {
   gui::set_heatmap $map GridX 4
@@ -22,6 +22,6 @@ foreach map {Placement RUDY} {
 
 # Draw macros and pins over the placement density, then the wiring estimate
 set hidden {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-save_image -width 900 {*}$hidden -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE_FILE)
-save_image -width 900 {*}$hidden -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+save_image -resolution 0.3 {*}$hidden -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE_FILE)
+save_image -resolution 0.3 {*}$hidden -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   [file rootname $::env(IMAGE_FILE)]_congestion.png
