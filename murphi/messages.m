@@ -511,4 +511,43 @@ liveness "home returns to idle"
   home.phase = HomeIdle;
 
 -- Bench cases from the counterexamples
--- (filled in from the checker's traces)
+-- Each case names the rule switched off, the shortest trace the checker
+-- found, and what the block must do instead. X is one lock line, and the
+-- other tile is played by the fabric model.
+--
+-- EXCLUSIVE_AS_SNOOPED_WRITE and MARKED_PUT_FAILS (25 and 19 states)
+--   action:  GETLLAR X fills 0, PUTLLC X passes with 1, its WRITE is held
+--            back (no credit), then a snooped WRITE of X arrives (another
+--            tile's READ_EXCL or WRITE)
+--   state:   line X held, reservation consumed, PUTLLC WRITE unissued
+--   outcome: response HIT, PUTLLC completes FAIL, no WRITE of X is sent.
+--            Repeat with the WRITE issued and answered RETRY after the
+--            snoop: FAIL, no second WRITE. The checker's failure is a lost
+--            update: both tiles succeed from 0 and the home ends at 1.
+--
+-- WRITE_THROUGH_ANSWERS_HIT (25 states)
+--   action:  GETLLAR X, PUTLLC X passes, WRITE held back, snooped READ of X,
+--            WRITE released, snooped WRITE of X before its DONE
+--   state:   line X invalid (taken by the READ), reservation consumed,
+--            write-through in the fabric
+--   outcome: both snoops answer HIT, PUTLLC completes OK on DONE. Answering
+--            NULL to the second snoop lets the fabric serialize the other
+--            tile's write first, and the PUTLLC overwrites it.
+--
+-- SNOOPED_WRITE_ENDS_WRITE_THROUGH (25 states)
+--   action:  GETLLAR X, PUTLLUC X with its WRITE held back, snooped WRITE of
+--            X, WRITE released, snooped WRITE of X before its DONE
+--   state:   line X invalid, PUTLLUC WRITE in the fabric
+--   outcome: first snoop HIT, second snoop NULL. A HIT there makes the
+--            fabric serialize the PUTLLUC ahead of the other tile's PUTLLC,
+--            which then succeeds over a store it never saw.
+--
+-- PUT_INVALIDATES_HELD_LINE (13 states)
+--   action:  GETLLAR X fills 0, plain PUT of 1 to X completes, GETLLAR X
+--   state:   line X held when the PUT issues
+--   outcome: the second GETLLAR misses, issues READ_EXCL and returns 1.
+--
+-- SWITCH_MARKS_FILL (8 states)
+--   action:  GETLLAR X misses, context switch before its fill, fill arrives
+--   state:   READ_EXCL in flight
+--   outcome: ATOMIC_CONTROL[16] stays 0 and a following PUTLLC X fails.

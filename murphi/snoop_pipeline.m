@@ -561,3 +561,29 @@ liveness "pipeline drains and every tracker returns"
   & forall i: TrackerIndex do !tracker[i].valid end;
 
 -- Bench cases from the counterexamples
+-- Cycle c is the snoop at the pins. The internal cycle of a fill or a
+-- lock-line command is not visible at the ports, so the bench sweeps the
+-- snoop from a few cycles before to a few cycles after the event.
+--
+-- SNOOP_BEFORE_PUT (4 states)
+--   action:  GETLLAR X fills, snooped WRITE of X at c, PUTLLC X decided in c+1
+--   state:   reservation on X valid, snoop in the address register
+--   outcome: PUTLLC fails, no WRITE, response HIT at c+5.
+--
+-- HIT_MEETS_PIPELINE (4 states)
+--   action:  fill of X in the cycle of a snooped WRITE of X at the pins,
+--            GETLLAR X in c+1
+--   state:   line X still held until the match registers apply
+--   outcome: the GETLLAR misses and issues READ_EXCL, and no reservation
+--            is left from the hit (a PUTLLC X before the new fill fails).
+--
+-- FILL_MEETS_PIPELINE (3 states)
+--   action:  READ_EXCL of X in flight, snooped WRITE of X at c, fill in c+1
+--   state:   snoop in the address register, tracker not yet marked
+--   outcome: the fill goes to local store only, no line and no reservation.
+--
+-- WINDOW_COVERS_MATCH_STAGE (4 states)
+--   action:  as above with the fill in c+2
+--   state:   snoop in the match registers, tracker not yet marked
+--   outcome: as above. Hits and fills are refused while a snoop of their line
+--            is in the address register or the match registers of either port.
