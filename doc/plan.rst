@@ -8,9 +8,10 @@ remote tiles, splits them into 128-byte line requests on the coherent fabric,
 moves the data between the fabric stop to the north and the local store to the
 south, and answers the fabric's snoops. An atomic unit holds eight lines and
 one reservation for the lock-line commands. The block is hardened flat in
-ASAP7 at 1.05 GHz, with about 85,000 standard cells and 38 SRAM macros at the
-planned size. Everything visible at the ports and registers is specified in
-the interface specification. This plan covers how the block is built.
+ASAP7 at 1.05 GHz. At its chosen size of 96 line trackers it has about 88,000
+standard cells as placed and 34 SRAM macros. Everything visible at the ports
+and registers is specified in the interface specification. This plan covers
+how the block is built.
 
 Units
 =====
@@ -21,20 +22,24 @@ Unit                            Job                                             
 Command queue                   32 core commands of 128 bits, valid/ready                                                 3 x 32x46
 AXI slave and registers         AXI4-Lite slave, proxy staging and claim, tag status, atomic control, error status        none
 Proxy queue                     16 remote commands (rows 16 to 31 unused)                                                 3 x 32x46
+Command unit                    Intake of both queues, fence check, 64 command slots, completion                          none
 List unit                       Stages 128 list elements of 8 bytes from local store                                      1 x 128x64
 Splitter                        Two sequencers (gets and puts), each able to produce a line request a cycle               none
-Outbound queue                  64 line requests waiting for a tracker and a credit                                       1 x 64x64
+Outbound queue                  64 line requests waiting for a tracker and a credit, 32 for gets and 32 for puts          1 x 64x64
 Tracker file, compare part      T line addresses, kinds and states, with the hazard compare and both snoop compares       none
 Tracker file, payload part      Command slot, local-store line and byte range of each tracker                             none
 Snoop unit                      Two snoop pipelines with a fixed response latency                                         none
 Atomic unit                     Eight line tags with state and LRU, one reservation, rows of line x 4 + beat              6 x 32x46
-Read buffer                     Get data by tracker index, 4 lanes of 64 bits with T / 32 macros each                     16 x 128x64
+Read buffer                     Get data by tracker index, 4 lanes of 64 bits with T / 32 macros each                     12 x 128x64
 Put buffer                      64 lines, 4 lanes x 2 macros                                                              8 x 128x64
 Fabric and local-store ports    Port registers at the north and south edges, credits, fixed-latency slots                 none
 =============================== ========================================================================================= ===========
 
 In the read buffer the word address is line x 4 + beat and the macro within a
-lane is line / 32. The six atomic macros give 6 x 46 = 276 bits a row for the
+lane is line / 32. Each half of the outbound queue has its own issue slot, so
+a get waiting for a tracker or a credit never holds back a put, and the other
+way round. A command holds one of the 64 command slots from its intake until
+it completes. The six atomic macros give 6 x 46 = 276 bits a row for the
 256 data bits of a beat. The command queue and proxy queue macros give 138
 bits a row for the 128-bit command.
 
@@ -112,9 +117,15 @@ At one line every 4 cycles per direction, the trackers in use are
 
     2R + h_get + h_put <= 4 x T
 
-The plan budgets h_get + h_put <= 16, which allows R <= 2 x T - 8. At T = 128
-this is R = 248 cycles, the round trip at which the workload runs, and the
+The plan budgets h_get + h_put <= 16, which allows R <= 2 x T - 8. At T = 96
+this is R = 184 cycles, the round trip at which the workload runs, and the
 estimated overheads (15 cycles) leave one quarter of a tracker spare there.
+
+The trackers bound the rate only for commands of many lines. A command of one
+line holds a command slot for a little more than R, and the 64 slots are
+shared by both directions, so one-line commands at full rate need R plus that
+overhead to stay within 128 cycles. The slots, not the trackers, then set the
+limit.
 The fabric's minimum round trip is 16 cycles, so a released read-buffer line
 has been read out (cycle 9) before a new line can arrive for its index.
 
@@ -125,13 +136,16 @@ Resource                         Use at one line every 4 cycles per direction   
 ================================ ========================================================== ===========
 Put buffer, 64 lines             Held about 14 cycles a line (read request to last readout)  4 lines
 Fabric command channel           One READ and one WRITE per 4 cycles                         50%
-Command credits, 8               Two commands per 4 cycles, so 8 credits cover 16 cycles     12-cycle return asked
+Command credits, 8               Two commands per 4 cycles, so 8 credits cover 16 cycles     7-cycle return asked
 Read buffer, 1R1W                One beat written and one read per cycle at most            100% peak
 Local-store read port            Four put beats per 4 cycles                                 100%
 ================================ ========================================================== ===========
 
-A put buffer line is released once the fourth beat of its WRITE has been read
-out, so a retried WRITE reads local store again. The local-store read port is
+A put takes its credit at its first local-store read request, well before its
+WRITE is at the pins, so each credit must come back within 7 cycles of its
+command (interface specification, Performance). A put buffer line is released
+once the fourth beat of its WRITE has been read out, so a retried WRITE reads
+local store again. The local-store read port is
 full with puts alone, so the full rate holds for plain gets and puts, and a
 put list gives up one read beat per four list elements.
 
@@ -145,10 +159,10 @@ estimates.
 ================== ============= ===== ========== ===================================================
 Macro              Size (um)     Count Area (um2) Served unit
 ================== ============= ===== ========== ===================================================
-fakeregfile_128x64 8.36 x 33.6   25    7,022      Read buffer (16), put buffer (8), list unit (1)
+fakeregfile_128x64 8.36 x 33.6   21    5,899      Read buffer (12), put buffer (8), list unit (1)
 fakeregfile_64x64  8.36 x 28.0   1     234        Outbound queue
 fakeregfile_32x46  6.08 x 16.8   12    1,226      Command queue (3), proxy queue (3), atomic unit (6)
-Total                            38    8,482
+Total                            34    7,359
 ================== ============= ===== ========== ===================================================
 
 The read buffer has T / 32 macros a lane, so the count is 30 at T = 64, 34 at
@@ -157,27 +171,25 @@ The read buffer has T / 32 macros a lane, so the count is 30 at T = 64, 34 at
 Size parameter
 ==============
 
-``LINE_TRACKERS`` (T) accepts 64, 96, 128 and 160. The first synthesis counts
-the cells, and T is then set, within that range, to the value that comes
-nearest 85,000 cells as placed. The plan's estimate at T = 128 follows.
+``LINE_TRACKERS`` (T) accepts 64, 96, 128 and 160. The first synthesis counted
+the cells, and T was then set, within that range, to the value that comes
+nearest 85,000 cells as placed. Both sizes were synthesized from the same RTL
+and script, and the 128-tracker netlist was also placed with scan flops, which
+grew it by 12%. The 96-tracker figure as placed applies that growth.
 
-==================================================== ====== ==========
-Part (plan's estimate)                               Cells  Area (um2)
-==================================================== ====== ==========
-Tracker file with both compares                      42,000 6,100
-Snoop unit, fabric interface                         3,000  700
-Atomic unit                                          3,500  500
-Buffer data paths, local-store interface             5,500  1,350
-Splitter, list unit, outbound queue                  6,500  850
-Queues, AXI slave, registers, clocks, resets         6,000  900
-Repair, tree and hold buffers after synthesis        12,000 900
-Total as placed                                      78,500 11,300
-==================================================== ====== ==========
+======== =========== ====== ====== =============== ==================
+T        Synthesized Flops  Macros Cell area (um2) As placed
+======== =========== ====== ====== =============== ==================
+128      88,558      20,129 38     12,963          99,198 (placed)
+96       77,510      18,124 34     11,294          about 86,800
+======== =========== ====== ====== =============== ==================
 
-Most cells scale with T through the tracker file, so the estimate gives about
-89,000 cells at 160. When the count picks 160, the fifth read-buffer macro of
-each lane is placed in the lower macro row, because 20 macros do not fit the
-upper row. The floorplan is drawn for the size chosen.
+T is therefore 96, and the workload runs at R = 2 x 96 - 8 = 184. Only about
+2,000 flops and 11,000 cells follow T, because the 256-bit data paths, the
+queues and the port registers do not scale with it. The plan's estimate of
+78,500 cells at 128 was low by about a fifth. The floorplan below is drawn for
+96. At 160 the fifth read-buffer macro of each lane would stand in the lower
+macro row, because 20 macros do not fit the upper row.
 
 Clocking
 ========
@@ -220,29 +232,41 @@ south. Utilization counts the standard cells of that netlist, the tap cells
 and the macros over the core area. The floorplan script computes the core
 from the netlist it reads and prints the die it chose.
 
-The plan's estimate, which the first synthesis replaces: about 10,400 um2 of
-scan-swapped cells and 8,482 um2 of macros give 18,882 / 0.62 = 30,455 um2,
-or a core of about 207 x 148 um. The sections below use that estimate.
+For the 96-tracker netlist the script gives the following. The core edges
+are rounded to the placement grid, and the die adds a 1.08 um margin on each
+side.
+
+=================================== ==========================
+Item                                Value
+=================================== ==========================
+Standard cells, with scan flops     12,615.7 um2
+Tap cells                           114.7 um2
+34 macros                           7,358.6 um2
+Total at 62.0%                      20,089.0 / 0.62 = 32,402 um2
+Core                                213.408 x 151.740 um
+Die                                 215.568 x 153.900 um (1.401:1)
+=================================== ==========================
 
 Bands and lanes
 ---------------
 
 The data flows from north to south, so the core is three horizontal bands
 sliced across the width into four 64-bit lanes. Bit i of every 256-bit bus
-has its pins above and below lane i / 64, about 52 um wide at the estimate.
+has its pins above and below lane i / 64, which is 53.35 um wide.
 
 ============= =========== =====================================================================================================
 Band          Height (um) Contents
 ============= =========== =====================================================================================================
-North         about 60    Fabric and snoop port registers along the edge, snoop pipelines at the centre, tracker compare part across the band, atomic unit and its 6 macros at the north-east, command queue macros and intake at the north-west
-Macro field   about 70    Upper row: read buffer, 4 macros a lane. Lower row: put buffer, 2 macros a lane, list and outbound macros at the west end, lane data registers and the tracker payload part in the spare width
-South         about 18    Local-store port registers along the edge, proxy queue macros and the AXI slave at the south-west
+North         67.53       Fabric and snoop port registers along the edge, snoop pipelines at the centre, tracker compare part across the band, atomic unit and its 6 macros at the north-east, command queue macros and intake at the north-west
+Macro field   67.20       Upper row: read buffer, 3 macros a lane. Lower row: put buffer, 2 macros a lane, list and outbound macros at the west end, lane data registers and the tracker payload part in the spare width
+South         17.01       Local-store port registers along the edge, proxy queue macros and the AXI slave at the south-west
 ============= =========== =====================================================================================================
 
-The macro field holds two rows of 33.6 um macros (67.2 um) and the routing
-between them. The tracker payload sits in the lower row because the north
-band would otherwise start at 69% density with its 919 um2 of macros in
-12,420 um2, and reach about 80% after repair.
+The macro field is two rows of 33.6 um macros, one on top of the other. The
+south band is as tall as a proxy-queue macro (63 rows), so the lower macro row
+sits on it without short rows. The tracker payload sits in the lower row
+because the north band would otherwise start near 70% density and reach about
+80% after repair.
 
 Macro rows
 ----------
@@ -252,17 +276,21 @@ shapes on one long edge. They stand in back-to-back pairs, so every pin edge
 faces a channel of at least 6 um, which also carries that lane's north-south
 wires. M5 and M7 cross the macros, which block M1 to M4 only.
 
-=========== ======================== ======================== ==========================================
-Row         Macros at T = 128        Width (um)               Margin to the 207 um core
-=========== ======================== ======================== ==========================================
-Upper       16 in 8 pairs            8 x 16.72 + 9 x 6 = 188  19 um
-Lower       10 in 5 pairs            5 x 16.72 + 6 x 6 = 120  87 um for the payload and lane registers
-=========== ======================== ======================== ==========================================
+=========== ================= =================== ===================================================
+Row         Macros at T = 96  Macro width (um)    Channels (um)
+=========== ================= =================== ===================================================
+Upper       12 in 6 pairs     6 x 16.72 = 100.3   14.11 in lanes 0 and 3, 18.81 in lanes 1 and 2
+Lower       10 in 5 pairs     5 x 16.72 = 83.6    6.62 in lane 0, 18.29 in lanes 1 to 3
+=========== ================= =================== ===================================================
 
-At T = 160 the upper row would need 10 x 16.72 + 11 x 6 = 233 um, which is
-why the fifth macro of each lane moves to the lower row. The area beside the
-atomic macros and the snoop response registers is placed at lower density,
-for the late change.
+Each lane of the read buffer has three macros, so one pair stands within the
+lane and the odd macro pairs with its neighbour across a lane boundary: the
+odd macros of lanes 0 and 1 stand back to back on the boundary between them,
+and so do those of lanes 2 and 3. The lower row holds the list and outbound
+macros and the put-buffer pair of lane 0 in lane 0, and one put-buffer pair
+in each other lane. The wide channels of the lower row take the payload and
+the lane registers. The area beside the atomic macros and the snoop response
+registers is placed at lower density, for the late change.
 
 Pins
 ----
@@ -276,7 +304,7 @@ West        276    ``cmd_*`` in the upper third, clocks, resets, ``axi_phase`` a
 =========== ====== ====================================================================
 
 Signal pins on the north and south edges are on M5 and M7, and on the west
-edge on M4 and M6. The north edge gives about 0.29 um of edge per pin, which
+edge on M4 and M6. The north edge gives about 0.30 um of edge per pin, which
 is 6 M5 tracks at 48 nm.
 
 Power grid
@@ -286,7 +314,7 @@ The standard-cell rows have M1 rails. Straps on M5 and M6 cover the whole core
 and the macros, and reach the macros' M4 supply stripes from M5. M8 and M9
 carry power only, and the block's supply pins are on M9. Signals route on M1
 to M7. Static IR drop must stay within 2% per rail (12.6 mV at 0.63 V). The
-macros draw 25 x 1.2 + 1 x 1.2 + 12 x 0.5 = 37.2 mW in the analysis, and the
+macros draw 21 x 1.2 + 1 x 1.2 + 12 x 0.5 = 32.4 mW in the analysis, and the
 cells draw what the workload's activity gives.
 
 Timing budget
@@ -327,38 +355,20 @@ Test structures
 
 Full scan runs on 16 chains. Chains 0 to 14 are in the core domain and chain
 15 in the AXI domain, so no chain crosses clock trees. The chains are
-stitched by location after the first global placement, with about 1,000 flops
-each, so that a load takes about 10 us at the 100 MHz shift clock. Every
-clock gate is an ICG behind the clock-gate wrapper with its test enable on
-``scan_en``. The scan ports stand in the RTL with outputs tied low and are
-listed as inserted.
+stitched by location after the first global placement. At T = 96 each core
+chain has about 1,190 flops and the AXI chain about 290, so a load takes
+about 12 us at the 100 MHz shift clock. Every clock gate is an ICG behind
+the clock-gate wrapper with its test enable on ``scan_en``. The scan ports
+stand in the RTL with outputs tied low and are listed as inserted.
 
 Verification
 ============
 
-Two small message-level models run under ``make model`` before the RTL: the
-fabric, snoop and reservation messages with two instances of the block and
-the fabric's home on one line, and the snoop pipeline cycle by cycle with its
-tables. The self-checking testbench is written from the interface
-specification, with these runs:
-
-============================ ====================================================================
-Run                          Checks
-============================ ====================================================================
-``+test=workload``           Sustained gets and puts at R = 2 x T - 8, prints the figures
-``+test=min_round_trip``     Fabric round trip of 16 cycles, reused tracker indices
-``+test=random``             Mixed random commands against the reference model
-``+test=lists``              Get and put lists, gathers within one line beside a put stream
-``+test=atomics``            Lock-line commands under snoop contention and context switches
-``+test=hazards``            Same-line requests, waiting order, no starvation
-``+test=resets``             Each reset alone in mid-traffic, access in the first cycle after
-``+test=proxy``              Proxy commands, claim, tag status
-``+test=errors``             Illegal commands and elements, fabric RETRY and ERROR
-============================ ====================================================================
-
-The fixed latencies are assertions in every run. Own scripts cover a scan
-shift through every chain, a four-state run with no unknown control output
-after reset, the SLVT share, utilization and the floorplan targets.
+The protocol models, the testbench runs and what each covers are described in
+the verification document. The fixed latencies are assertions in every run.
+Own scripts cover a scan shift through every chain, a four-state run with no
+unknown control output after reset, the SLVT share, utilization and the
+floorplan targets.
 
 Late change
 ===========
