@@ -22,8 +22,8 @@ block, so no output depends combinationally on an input.
 
 A line is 128 bytes, sent as 4 beats of 256 bits. Beat b carries bytes 32b to
 32b + 31 of the line. Lane l of a 256-bit bus is bits [64l+63:64l], and lane 0
-is at the west. ``LINE_TRACKERS`` (T below) is the size parameter of ``mfc``:
-128 as planned, and 64, 96 or 160 are also legal.
+is at the west. ``LINE_TRACKERS`` (T below) is the size parameter of ``mfc``.
+It is 96 in the delivered block, and 64, 128 and 160 are also legal.
 
 Every data or address output is driven to zero in a cycle in which its valid
 is low: ``fab_cmd_op``, ``fab_cmd_addr``, ``fab_cmd_tag``, ``fab_wr_data``,
@@ -108,7 +108,8 @@ s_axi_rresp    out 2     Read response: 0 OKAY, 2 SLVERR
 
 The slave has no protection signals. It takes one write and one read at a
 time, and the address and data of a write may arrive in either order. The
-ready outputs are low while either domain is in reset.
+ready outputs are low while either domain is in reset, in the cycles given in
+Resets.
 
 Fabric (north)
 --------------
@@ -249,6 +250,10 @@ put line sends all four beats on the fabric in the same way with
 ``fab_wr_be``. Lock-line commands always move one whole line with every byte
 enabled.
 
+The enabled bytes of a line always form one contiguous run, because a legal
+transfer covers consecutive bytes. The put buffer relies on this and stores
+the byte enables of a line as one run (first and last byte), not beat by beat.
+
 Completion
 ----------
 
@@ -321,12 +326,17 @@ What the fabric must do
 
 * Return the last beat or the response of a command no earlier than 16 cycles
   after the command was at the pins (the fabric's minimum round trip).
-* Send data and responses only for outstanding tags.
+* Send data and responses only for outstanding tags. A read beat or a
+  response whose tag is T or more, or names a free tracker, is dropped and
+  sets ``ERROR_STATUS`` bit 2.
 * Never snoop this tile for its own request. Another tile's READ_EXCL is
   presented to this tile as a snooped WRITE, because it takes ownership.
-* Order a WRITE of this tile ahead of the request behind a snoop of the same
-  line when the WRITE reached the pins before the response to that snoop.
-  This covers a lock-line write-through that meets a snoop (see Snoops).
+* Serve one request of a line at a time at the line's home: snoop the other
+  tiles, collect their responses and complete the request before taking the
+  next request of that line.
+* When this tile answers HIT to a snoop while its own WRITE of the line is in
+  flight (see Snoops), serve that WRITE before the request that caused the
+  snoop. The WRITE then snoops the requesting tile like any other WRITE.
 * While ``fab_in_reset`` is high, discard this tile's outstanding data and
   responses, send it no data, responses, credits or snoops, and restore its 8
   credits. Responses to snoops sent before ``fab_in_reset`` rose may be
@@ -338,18 +348,46 @@ Snoops
 Each port takes one snoop a cycle without back-pressure. The response to a
 snoop at the pins in cycle s is at the pins in cycle s + 5 on the same port,
 and ``snp_rsp_valid`` is high in no other cycle. The base revision never
-answers RETRY. The block never supplies data on a snoop, because the atomic
-unit writes through.
+answers RETRY, and the code is used only by the late change. The block never
+supplies data on a snoop, because the atomic unit writes through.
 
-============================================== ======== ===================================================================
-The snooped line is                            Response Effect
-============================================== ======== ===================================================================
-Not in a tracker and not held                  NULL     None
-In a READ or WRITE tracker of a get or put     NULL     None
-In a READ_EXCL tracker (GETLLAR miss)          NULL     The tracker is marked: its fill still goes to local store, installs no line and sets no reservation
-Held in the atomic unit                        HIT      The line is invalidated. A WRITE snoop also ends a reservation on it, a READ snoop keeps it
-Held, with its write-through WRITE in flight   HIT      As above, and the fabric orders the WRITE ahead (see What the fabric must do)
-============================================== ======== ===================================================================
+A write-through is the WRITE of a passed PUTLLC, or of a PUTLLUC whose line
+is held. Every other WRITE, a PUTLLUC of a line that is not held included, is
+a plain WRITE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - The snooped line is
+     - Response
+     - Effect
+   * - Not in a tracker and not held
+     - NULL
+     - None
+   * - In a READ or plain WRITE tracker
+     - NULL
+     - None
+   * - In a READ_EXCL tracker (GETLLAR miss)
+     - NULL
+     - A READ or WRITE snoop marks the tracker. Its fill still goes to local
+       store, but installs no line and sets no reservation, so the next
+       PUTLLC of the line fails
+   * - Held in the atomic unit
+     - HIT
+     - The line is invalidated. A WRITE snoop also ends a reservation on it,
+       and a READ snoop keeps it
+   * - In a write-through that has been sent and has no DONE yet
+     - HIT
+     - HIT even when an earlier snooped READ has invalidated the line. A held
+       line is invalidated, and the fabric serves the WRITE first (see What
+       the fabric must do)
+   * - In a write-through not yet sent, or waiting to be sent again after
+       RETRY, by a WRITE snoop
+     - As held
+     - HIT and invalidated if the line is held, else NULL. The write-through
+       becomes a plain WRITE: a PUTLLC then completes FAIL and sends nothing,
+       and a PUTLLUC goes out as a plain WRITE and answers NULL from then on
 
 Snoops of one line take effect in order of arrival. Two snoops in one cycle
 take effect together: both see the line state left by earlier snoops, so both
@@ -395,7 +433,7 @@ Command Behaviour
 ======= ===========================================================================================================
 GETLLAR A hit in the eight held lines writes the held data to local store without a fabric access. A miss sends READ_EXCL, writes the fill to local store and installs it in the least recently used line. Both set the reservation on the line, replacing any earlier one
 PUTLLC  Passes only if the reservation is valid for its line and the line is held. A pass ends the reservation, updates the held line and writes it through with a WRITE. A failure completes FAIL and sends nothing
-PUTLLUC Writes through unconditionally, updates a held copy and ends a reservation on the line
+PUTLLUC Writes unconditionally and ends a reservation on the line. On a held line it updates the held copy and writes through, on any other line it is a plain WRITE
 ======= ===========================================================================================================
 
 GET and GETL lines never read the held lines. The events that end a
@@ -406,7 +444,7 @@ Event                                Effect
 ==================================== ==================================================================================================
 Snooped WRITE of the line            Held line invalidated, reservation ended
 Snooped READ of the line             Held line invalidated, reservation kept (a PUTLLC still fails, because the line is not held)
-Context switch                       Reservation ended, and every GETLLAR accepted in or before that cycle and not yet completed sets no reservation
+Context switch                       Reservation ended
 WRITE of a PUT or PUTL line          Held line invalidated and its reservation ended when the WRITE issues
 PUTLLUC                              Held copy updated, reservation on the line ended
 PUTLLC (pass or fail)                Reservation ended
@@ -416,14 +454,20 @@ Another GETLLAR                      Reservation moved to its line
 A context switch is a cycle with ``cmd_ctx_switch`` high, or a write of 1 to
 ``ATOMIC_CONTROL`` bit 0.
 
+A context switch, or an own WRITE of the line (PUT, PUTL or PUTLLUC), acts on
+a GETLLAR from the cycle in which the GETLLAR is accepted. If either comes in
+or after that cycle and before the GETLLAR completes, the GETLLAR completes
+normally and writes local store, but sets no reservation.
+
 The reservation compare and the loss decision take one cycle. A snooped WRITE
 that meets a PUTLLC decision on the same line in the same cycle is ordered
 first, so the PUTLLC fails.
 
 At the ports you can check the following. L is the line, p the cycle in
 which the GETLLAR was accepted, and r the cycle of its READ_EXCL if it
-missed. A proxy command counts as accepted in the cycle in which its
-``PROXY_CMD3`` write data is taken.
+missed. A proxy command counts as accepted when it enters the proxy queue,
+at the second core clock edge after the ``axi_clk`` edge that raises
+``s_axi_bvalid`` for its ``PROXY_CMD3`` write.
 
 * A PUTLLC passes and sends its WRITE if it was accepted after its GETLLAR completed OK, no other
   GETLLAR or PUTLLC was accepted in between, and from p until the PUTLLC
@@ -457,16 +501,20 @@ Overlapping commands without a fence                         The order is free a
 Snoop against a tracker or a held line                       See the table in Snoops
 Snooped WRITE and a PUTLLC decision on one line, one cycle   The snoop is ordered first and the PUTLLC fails
 Snooped WRITE after a PUTLLC passed                          The PUTLLC is marked. It completes FAIL if its WRITE is not yet at the pins by s + 3 or is answered RETRY (see Lock lines)
+Snooped WRITE against a write-through not yet sent           The write-through becomes a plain WRITE (see Snoops). The same holds while it waits to be sent again after RETRY
+Snooped READ, then WRITE, while a write-through is sent      Both answer HIT until its DONE, and the fabric serves the write-through first (see Snoops)
+Snooped READ against a READ_EXCL in flight                   The tracker is marked as for a WRITE snoop, so the fill installs nothing and the next PUTLLC fails
 Another tile's READ_EXCL of a held or reserved line          It arrives as a snooped WRITE: HIT, line invalidated, reservation ended
 Two snoops of one line in one cycle                          Both answer as the line stood before them, and their effects combine
 GETLLAR hit or fill against a snoop of the line in flight    Handled as a miss, or the fill installs nothing
 Own PUT or PUTL to a held line                               The held line is invalidated and a reservation on it ends when the WRITE issues
-Context switch against a GETLLAR in flight                   The GETLLAR completes normally and writes local store, but sets no reservation
+Context switch or own WRITE against a GETLLAR in flight      The GETLLAR sets no reservation (see Lock lines)
 PUTLLC or PUTLLUC against a READ_EXCL of the line in flight  The WRITE waits until the READ_EXCL tracker retires
 Get retire against a GETLLAR hit on ``ls_wr``                The get retire keeps its fixed slot and the hit uses free cycles
 Put line reads against list reads on ``ls_rd``               Every put line, retried or not, reads in 4 consecutive cycles. List element reads use the free cycles (see Performance)
 Core and proxy commands                                      Unordered, even with equal tags
-Two proxy commands of one tag                                Allowed. ``PROXY_OUTSTANDING`` bit t stays set until both have completed
+Two proxy commands of one tag                                Allowed. ``PROXY_OUTSTANDING`` bit t stays set until both have completed. Keep fewer than 64 proxy commands of one tag in the block at once, because the count behind each bit has 6 bits
+AXI write and read waiting at the same ``axi_clk`` edge      The slave serves one access an edge, the write first. A ``PROXY_CLAIM`` read waiting beside a release therefore sees the claim free
 Two remote tiles staging proxy commands at once              Only the one whose ``PROXY_CLAIM`` read returned 1 may write the staging words (see Proxy commands)
 Proxy tag status across a reset of either domain             See Resets: outstanding state is kept in the core domain, and a core reset reports what it discarded in ``PROXY_LOST``
 ============================================================ ====================================================================================================================
@@ -474,12 +522,19 @@ Proxy tag status across a reset of either domain             See Resets: outstan
 Performance
 ===========
 
-With plain GETs and PUTs of whole lines in both directions at once, a fabric
-round trip R of up to 2 x T - 8 cycles (248 at T = 128) and each credit
-returned within 12 cycles of its command, the block carries one line every 4
-cycles in each direction. R counts from a command at the pins to its last data
-beat or its DONE at the pins. A GETL runs at the same rate. A PUTL loses one
+With plain GETs and PUTs of many whole lines in both directions at once, the
+block carries one line every 4 cycles in each direction while the fabric
+round trip R is at most 2 x T - 8 cycles (184 at T = 96) and the fabric
+returns each credit within 7 cycles of its command. R counts from a command at
+the pins to its last data beat or its DONE at the pins. The credit limit is
+tight because a put takes its credit at its first local-store read request,
+well before its WRITE. A GETL runs at the same rate. A PUTL loses one
 local-store read beat per four list elements.
+
+Commands of one line each are limited by the 64 command slots rather than by
+the trackers. Each holds its slot for a little more than R, so they reach the
+full rate in both directions only while R plus that overhead stays within 128
+cycles.
 
 The workload run prints ``FIGURE get_lines``, ``get_cycles``, ``put_lines``
 and ``put_cycles`` over its steady state, and ``line_trackers``,
@@ -490,10 +545,11 @@ Registers
 =========
 
 The AXI4-Lite slave decodes ``s_axi_awaddr`` and ``s_axi_araddr`` [7:2] and
-ignores bits [1:0]. A write with any strobe pattern writes the whole word.
-Unlisted addresses answer SLVERR on writes and reads, with read data 0. Writes
-to read-only registers and reads of write-only registers answer OKAY (reads
-return 0). Bits not listed read 0 and ignore writes.
+ignores bits [1:0]. In the writable registers ``s_axi_wstrb`` selects the byte
+lanes that are written, so a write with strobes 0 changes nothing and answers
+OKAY. Writes to read-only registers and reads of write-only registers answer
+OKAY, and such reads return 0. Unlisted addresses answer SLVERR on writes and
+reads, with read data 0. Bits not listed read 0 and ignore writes.
 
 ======= ================= ====== =========================================================================
 Address Name              Access Fields
@@ -508,7 +564,7 @@ Address Name              Access Fields
 0x1C    PROXY_ERROR       R/W1C  Bit t: a proxy command of tag t completed ERROR, or FAIL for a PUTLLC
 0x20    PROXY_LOST        R/W1C  Bit t: a core reset discarded a proxy command of tag t
 0x24    ATOMIC_CONTROL    R/W    [0] W: 1 is a context switch, reads 0. [7:4] stored field, R/W. [16] R: reservation valid
-0x28    ERROR_STATUS      R/W1C  [0] illegal core command, [1] illegal proxy command, [2] fabric ERROR, [3] proxy command dropped
+0x28    ERROR_STATUS      R/W1C  [0] illegal core command, [1] illegal proxy command, [2] fabric ERROR or a fabric beat or response dropped for its tag, [3] proxy command dropped
 0x2C    ID                R      0x4D46_4301
 ======= ================= ====== =========================================================================
 
@@ -519,13 +575,14 @@ Remote tiles share one set of staging registers. The claim keeps their words
 apart: read ``PROXY_CLAIM`` until it returns 1, check ``PROXY_QUEUE``, write
 ``PROXY_CMD0`` to ``PROXY_CMD2`` and then ``PROXY_CMD3``. The slave has no
 master identity, so the claim protects only remotes that follow this
-sequence. The staging words are stored whatever the claim state and are not
-cleared after use, so write all four.
+sequence. The staging words are stored whatever the claim state and are
+cleared only by an AXI reset, so write all four.
 
-The write of ``PROXY_CMD3`` queues the command and releases the claim. It
-drops the command and sets ``ERROR_STATUS`` bit 3 if staging was not claimed
-or the proxy queue was full. The response is OKAY in every case. A write to
-``PROXY_CLAIM`` releases the claim without queueing.
+The write of ``PROXY_CMD3`` queues the command and releases the claim. It is
+the only write that drops a command: it does so, and sets ``ERROR_STATUS``
+bit 3, if staging was not claimed or the proxy queue was full. The response is
+OKAY in every case. A write to ``PROXY_CLAIM`` releases the claim without
+queueing.
 
 ``PROXY_OUTSTANDING`` is kept in the core domain. Its bit is set before the
 write response of ``PROXY_CMD3`` and cleared when the last proxy command of
@@ -556,14 +613,22 @@ inputs are taken.
 A core reset clears every queue, tracker, buffer pointer, the reservation,
 the held lines and ``PROXY_OUTSTANDING``, and sets the credit count to 8. For
 every tag whose ``PROXY_OUTSTANDING`` bit was set, it sets the ``PROXY_LOST``
-bit. Every command in the block is dropped without completion. While the core domain is in reset, every valid output is low and
-the AXI ready outputs are low. AXI transfers accepted before the reset still
-finish. Apart from ``PROXY_OUTSTANDING`` and ``PROXY_LOST``, a core reset leaves
-the registers, the staging words and the claim as they are.
+bit. Every command in the block is dropped without completion. Apart from
+``PROXY_OUTSTANDING`` and ``PROXY_LOST``, a core reset leaves the registers,
+the staging words and the claim as they are. It does clear error and status
+events that have not yet reached ``PROXY_ERROR`` or ``ERROR_STATUS``, so an
+event in the 2 core cycles before the reset can be lost.
 
-The clock divider runs through every reset. It is set to phase 0 in the first
-core cycle of a core reset, which stretches ``axi_clk`` by one core cycle at
-most. Follow ``axi_phase`` rather than counting cycles.
+Every valid output is low from cycle a + 2 to b + 2. The AXI ready outputs are
+low from cycle a + 3 to b + 2, or from a + 2 at one phase of the divider. One
+AXI handshake can still complete at the end of cycle a + 2, and a proxy
+command that it queues is reported in ``PROXY_LOST``. AXI transfers accepted
+before the reset still finish.
+
+The clock divider runs through every reset. It restarts with ``axi_clk`` low
+in cycle a + 2, which can stretch one ``axi_clk`` period by a core cycle. Its
+phase after power-up is arbitrary, so follow ``axi_phase`` rather than
+counting cycles.
 
 AXI reset
 ---------
@@ -572,11 +637,14 @@ An AXI reset alone clears the AXI slave, the claim, the staging words,
 ``PROXY_ERROR``, ``PROXY_LOST``, ``ATOMIC_CONTROL`` [7:4] and
 ``ERROR_STATUS``. The proxy queue, ``PROXY_OUTSTANDING`` and all core-domain
 state are kept.
-Events that the core domain reports while the AXI domain is in reset (a
-completion with ERROR, an error status bit) are recorded once it leaves reset,
-and never lost. The ready outputs can stay low for up to two ``axi_clk``
-cycles after ``s_axi_aresetn`` is sampled high. A transfer that you start in
-the first ``axi_clk`` cycle after the reset then completes normally.
+
+Error and status events that the core domain reports while the AXI domain is
+in reset (a proxy completion with ERROR, an ``ERROR_STATUS`` event) are kept
+and recorded once it leaves reset. ``PROXY_LOST`` events in that time are
+dropped. The ready outputs go low one ``axi_clk`` edge after the edge that
+samples ``s_axi_aresetn`` low, and rise one ``axi_clk`` cycle after the edge
+that samples it high. A transfer that you start in the first ``axi_clk`` cycle
+after the reset completes normally.
 
 Late change
 ===========
