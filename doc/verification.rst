@@ -1,0 +1,198 @@
+========================
+Sunward-MFC verification
+========================
+
+The block is verified at two levels. Two small Murphi models check the
+lock-line and snoop protocol, and were run before the RTL was written. The
+self-checking testbench then checks the RTL at its ports against the interface
+specification and a reference model. The rules that the models showed to be
+needed stand in the interface specification (What the fabric must do, Snoops
+and Lock lines).
+
+Protocol models
+===============
+
+``make model`` translates each model with rumur, compiles it with ``-O2
+-mcx16`` and runs it on one thread. Each model is checked once with every
+design rule in place, and then once with each rule switched off, in which case
+the checker must report the error named in ``murphi/model.mk``. Every run is
+stopped after 300 s. The whole target takes about 4 min 46 s on one thread,
+so it runs outside CI. ``make model-messages`` and ``make model-snoop_pipeline``
+run one model each.
+
+============== ========= ================ ======
+Model          States    Rules fired      Time
+============== ========= ================ ======
+messages       1,952,994 8,311,056        61 s
+snoop_pipeline 440,340   3,294,258        109 s
+============== ========= ================ ======
+
+Message model
+-------------
+
+``murphi/messages.m`` has two instances of the block and the home of one
+line, whose value is 0, 1 or 2. Each block has one tracker, one held line and
+one reservation, and takes GETLLAR (hit or miss), PUTLLC, PUTLLUC, plain PUT,
+plain GET and context switches in any order. The home serves one request at a
+time: it snoops the other block, collects its answer, serves a WRITE ordered
+ahead by a HIT first (snooping the requester for it) and then completes the
+request. Either WRITE can be answered RETRY. A message that the receiving
+state does not expect is an error.
+
+It checks that at most one block holds the line, that a held line equals the
+home value outside its own write-through, that a PUTLLC is applied only if no
+other block wrote since its GETLLAR read, and only from the current value,
+that no reservation survives a context switch, and that every command
+completes and the home returns to idle. A state in which no rule changes
+anything counts as a deadlock.
+
+It leaves out the timing of the snoop pipeline, more than one line, more
+than one tracker a block (so no hazard waiting), credits, RETRY of READ and
+READ_EXCL, fabric ERROR, resets, the proxy path, byte enables and the late
+change.
+
+Snoop pipeline model
+--------------------
+
+``murphi/snoop_pipeline.m`` steps the snoop pipeline cycle by cycle: two
+ports with the address register, match registers, reduce and response stages,
+two trackers, two atomic tags with their LRU bit, one reservation and two
+lines. In each cycle each port can take a snoop and the core side one event:
+GETLLAR, PUTLLC, a fill (alone or with a context switch), a plain put issuing
+or a context switch. One run is limited to 2 snoops, 3 lock-line commands,
+1 put and 1 context switch.
+
+It checks that every response is at the pins exactly 5 cycles after its
+snoop, that no PUTLLC passes after a snooped WRITE of its line, that a
+reservation, a held line or an unmarked READ_EXCL outlives a snooped WRITE of
+its line only while that snoop is still in the stages that have not applied
+it, and that the pipeline drains and every tracker returns. Every run ends in
+idle cycles that leave the state as it is, so only a state with no enabled
+rule counts as a deadlock here.
+
+It leaves out the outbound queue (a request that finds no free tracker, or a
+tracker on its line, leaves the state unchanged), data values, the fabric's
+responses, the other tile, credits and the late change. Two trackers and two
+tags stand for the 96 trackers and eight lines.
+
+Rules switched off
+------------------
+
+Each row is one design rule of a model, switched off, with the error the
+checker then found and the length of its trace. Every counterexample is
+rerun by ``make model`` itself. The last column names the testbench run that
+also has the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 8 38
+
+   * - Rule switched off
+     - Error found
+     - Trace
+     - Testbench case
+   * - ``EXCLUSIVE_AS_SNOOPED_WRITE`` (messages)
+     - lost update: another tile wrote between GETLLAR and PUTLLC
+     - 25
+     - ``lock_line``: another tile's READ_EXCL arrives as a snooped WRITE
+   * - ``MARKED_PUT_FAILS`` (messages)
+     - lost update: another tile wrote between GETLLAR and PUTLLC
+     - 19
+     - ``lock_line``: passed PUTLLC snooped before DONE, WRITE answered RETRY
+   * - ``WRITE_THROUGH_ANSWERS_HIT`` (messages)
+     - lost update: another tile wrote between GETLLAR and PUTLLC
+     - 25
+     - Model run only
+   * - ``SNOOPED_WRITE_ENDS_WRITE_THROUGH`` (messages)
+     - lost update: another tile wrote between GETLLAR and PUTLLC
+     - 25
+     - Model run only
+   * - ``PUT_INVALIDATES_HELD_LINE`` (messages)
+     - invariant "held line equals the home value" failed
+     - 13
+     - ``lock_line``: plain put releases a lock the atomic unit still holds
+   * - ``SWITCH_MARKS_FILL`` (messages)
+     - invariant "reservation never survives a context switch" failed
+     - 8
+     - ``lock_line``: context switch while a GETLLAR is in flight
+   * - ``SNOOP_BEFORE_PUT`` (snoop pipeline)
+     - PUTLLC passes after a snooped WRITE of its line
+     - 4
+     - Model run only
+   * - ``HIT_MEETS_PIPELINE`` (snoop pipeline)
+     - invariant "stale reservation only while its snooped WRITE is in the
+       address register" failed
+     - 4
+     - ``lock_line``: snooped WRITE in the snoop pipeline while a GETLLAR hits
+   * - ``FILL_MEETS_PIPELINE`` (snoop pipeline)
+     - as above
+     - 3
+     - ``lock_line``: snooped WRITE in the snoop pipeline while the fill
+       arrives
+   * - ``WINDOW_COVERS_MATCH_STAGE`` (snoop pipeline)
+     - as above
+     - 4
+     - ``lock_line``: the same sweep, fill 2 cycles after the snoop
+
+Trace lengths are in states. The closing comments of each model file give
+every counterexample as a sequence of actions at the ports, with the state and
+the outcome that the block must show.
+
+Testbench
+=========
+
+The testbench drives every port of ``mfc``, plays the fabric, the local store
+and the AXI4-Lite master, and compares every output in every cycle with the
+interface specification and the reference model. In every run the fixed
+latencies (snoop 5, get retire 8, put forward 8) are assertions, data and
+address outputs must be zero while their valid is low, the AXI ready outputs
+must be low in either reset, and the local store and the fabric memory are
+compared with the reference model at the end. You select a run with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Sixteen 16 KB gets and puts at once at R = 2 x T - 8 (184), with a few
+       snoops and same-line requests. It prints the ``FIGURE`` lines of the
+       throughput (interface specification, Performance) and gives the
+       activity for power
+   * - ``min_round_trip``
+     - The fabric's minimum round trip of 16 cycles with jitter, 160 random
+       gets and puts of 1 byte to 6 lines, tracker indices reused quickly
+   * - ``random +seed=1``
+     - A random mix of every command, illegal opcodes and sizes, fences, lists
+       and lock-line commands, with fabric RETRY, snoops, remote writes and
+       context switches
+   * - ``lists``
+     - Gather and scatter lists, a gather within one line beside a put stream,
+       list rates with one-line elements, an illegal element and list size,
+       a fenced put list behind a get list of its tag
+   * - ``lock_line``
+     - Reservation, hits, a plain put that releases a held lock, another
+       tile's READ_EXCL, a snooped PUTLLC answered RETRY, snoops swept across
+       fills and hits, context switches by pulse and by register, snooped
+       READ, PUTLLUC, both snoop ports on one line, LRU replacement, snoops in
+       every window of a GETLLAR and PUTLLC pair
+   * - ``hazards``
+     - Same-line ordering: gets that keep a line live while a put waits,
+       get and put of one line in both orders, fences, gets of one line from
+       many tags, sub-line puts from two tags
+   * - ``core_reset``
+     - A core reset alone in mid-traffic with proxy commands outstanding, an
+       access in the first cycle after it, reused tracker indices, a second
+       reset from idle
+   * - ``axi_reset``
+     - An AXI reset alone in mid-traffic, the state it clears and keeps, a
+       read offered during it, the reservation kept through it
+   * - ``axi_proxy``
+     - The register map, the claim, two masters staging through it, staging
+       without a claim, illegal and failing proxy commands, proxy lock-line
+       commands, ``PROXY_OUTSTANDING`` and a full proxy queue
+   * - ``fabric_errors``
+     - Retried reads and writes with the data finally checked, random retries
+       under load, fabric ERROR on READ, WRITE and READ_EXCL, illegal commands
