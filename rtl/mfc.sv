@@ -246,8 +246,8 @@ module mfc
   logic [SLOT_BITS-1:0]   dispatch_slot;
   logic                   splitter_get_ready;
   logic                   splitter_put_ready;
-  logic [SLOT_BITS-1:0]   high_slot;
-  logic [15:0]            high_value;
+  logic [2*SLOT_BITS-1:0] high_slot;
+  logic [31:0]            high_value;
   logic                   count_valid;
   logic [SLOT_BITS-1:0]   count_slot;
   logic [3:0]             done_valid;
@@ -315,6 +315,7 @@ module mfc
   logic [1:0]      element_valid;
   logic [127:0]    element;
   logic [1:0]      element_last;
+  logic [1:0]      element_legal;
   logic [1:0]      element_pop;
   logic            push_valid;
   outbound_entry_t push_entry;
@@ -335,6 +336,7 @@ module mfc
     .element_valid (element_valid),
     .element       (element),
     .element_last  (element_last),
+    .element_legal (element_legal),
     .element_pop   (element_pop),
     .push_valid    (push_valid),
     .push_entry    (push_entry),
@@ -372,6 +374,7 @@ module mfc
     .element_valid (element_valid),
     .element       (element),
     .element_last  (element_last),
+    .element_legal (element_legal),
     .element_pop   (element_pop)
   );
 
@@ -385,6 +388,7 @@ module mfc
   logic            blockers_gone;
   logic            candidate_valid;
   line_request_t   candidate;
+  logic [81:0]     lane_line;
   logic            free_valid;
   logic [INDEX_BITS-1:0] free_index;
   logic            read_ready;
@@ -416,6 +420,7 @@ module mfc
     .blockers_gone   (blockers_gone),
     .candidate_valid (candidate_valid),
     .candidate       (candidate),
+    .lane_line       (lane_line),
     .free_valid      (free_valid),
     .read_ready      (read_ready),
     .put_ready       (put_ready),
@@ -563,6 +568,7 @@ module mfc
     .snoop_retry       (snoop_retry),
     .candidate_valid   (candidate_valid),
     .candidate         (candidate),
+    .lane_line         (lane_line),
     .candidate_hit     (atomic_hit),
     .candidate_pass    (atomic_pass),
     .candidate_ready   (atomic_ready),

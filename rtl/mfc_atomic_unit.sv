@@ -26,11 +26,12 @@ module mfc_atomic_unit
   output logic [1:0]                snoop_hit,
   output logic [1:0]                snoop_retry,
 
-  // Request at the issue stage
+  // Request at the issue stage, and the lines in the get (0) and put (1) issue slots
   input  logic                      candidate_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  line_request_t             candidate,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [81:0]               lane_line,
   output logic                      candidate_hit,
   output logic                      candidate_pass,
   output logic                      candidate_ready,
@@ -125,24 +126,35 @@ module mfc_atomic_unit
   logic [SLOT_BITS-1:0]  hit_done_slot_q;
 
   // Line and snoop matches
+  // Both issue slots are compared before the pick, so the compares start from flops.
+  // GETLLARs use the get slot, PUTLLCs, PUTLLUCs and PUTs the put slot.
+  logic [40:0]      get_line;
+  logic [40:0]      put_line;
   logic [LINES-1:0] held;
-  logic [LINES-1:0] candidate_match;
+  logic [LINES-1:0] get_match;
+  logic [LINES-1:0] put_match;
   logic [LINES-1:0] snoop_match [2];
   logic [LINES-1:0] snoop_any;
   logic [LINES-1:0] filling;
   logic [LINES-1:0] line_busy;
-  logic [1:0]       candidate_snooped;
-  logic [1:0]       candidate_snoop_write;
+  logic [1:0]       get_snooped;
+  logic [1:0]       put_snooped;
+  logic [1:0]       put_snoop_write;
   logic [1:0]       reservation_snooped;
-  logic             held_any;
+  logic             get_held;
+  logic             put_held;
   logic [2:0]       held_line;
   logic             held_capturing;
   logic             held_busy;
 
+  assign get_line = lane_line[40:0];
+  assign put_line = lane_line[81:41];
+
   for (genvar l = 0; l < LINES; l++) begin : g_match
     assign held[l] = state_q[l] == LINE_VALID || state_q[l] == LINE_WRITING;
     assign filling[l] = state_q[l] == LINE_FILL;
-    assign candidate_match[l] = held[l] && tag_q[l] == candidate.line;
+    assign get_match[l] = held[l] && tag_q[l] == get_line;
+    assign put_match[l] = held[l] && tag_q[l] == put_line;
     assign line_busy[l] = (reading_q && read_line_q == 3'(l)) || capturing_q[l];
     for (genvar p = 0; p < 2; p++) begin : g_port
       assign snoop_match[p][l] = snoop_valid[p] && state_q[l] != LINE_INVALID && tag_q[l] == snoop_line[41*p +: 41];
@@ -154,8 +166,9 @@ module mfc_atomic_unit
     logic [40:0] line;
     assign line = snoop_line[41*p +: 41];
     assign snoop_hit[p] = |(snoop_match[p] & held);
-    assign candidate_snooped[p] = snoop_valid[p] && line == candidate.line;
-    assign candidate_snoop_write[p] = candidate_snooped[p] && snoop_write[p];
+    assign get_snooped[p] = snoop_valid[p] && line == get_line;
+    assign put_snooped[p] = snoop_valid[p] && line == put_line;
+    assign put_snoop_write[p] = put_snooped[p] && snoop_write[p];
     assign reservation_snooped[p] = reserved_q && snoop_valid[p] && snoop_write[p] && line == reserved_line_q;
   end
 
@@ -165,15 +178,16 @@ module mfc_atomic_unit
   always_comb begin
     held_line = 3'd0;
     for (int l = LINES - 1; l >= 0; l--) begin
-      if (candidate_match[l]) begin
+      if (get_match[l]) begin
         held_line = 3'(l);
       end
     end
   end
 
-  assign held_any = |candidate_match;
-  assign held_capturing = |(candidate_match & capturing_q);
-  assign held_busy = |(candidate_match & line_busy);
+  assign get_held = |get_match;
+  assign put_held = |put_match;
+  assign held_capturing = |(get_match & capturing_q);
+  assign held_busy = |(put_match & line_busy);
   assign fill_pending = |filling;
 
   // Choose the line that a fill replaces
@@ -219,15 +233,15 @@ module mfc_atomic_unit
   logic getllar_hit;
   logic putllc_pass;
 
-  assign getllar_hit = held_any && !held_capturing && !(|candidate_snooped);
-  assign putllc_pass = reserved_q && reserved_line_q == candidate.line && held_any && !(|candidate_snooped)
+  assign getllar_hit = get_held && !held_capturing && !(|get_snooped);
+  assign putllc_pass = reserved_q && reserved_line_q == put_line && put_held && !(|put_snooped)
                      && !(|reservation_snooped);
 
   always_comb begin
     candidate_ready = 1'b1;
     case (candidate.kind)
       KIND_GETLLAR: begin
-        if (held_any && held_capturing) begin
+        if (get_held && held_capturing) begin
           candidate_ready = 1'b0;
         end else if (getllar_hit) begin
           candidate_ready = !reading_q;
@@ -245,7 +259,7 @@ module mfc_atomic_unit
   end
 
   assign candidate_hit = getllar_hit;
-  assign candidate_pass = putllc_pass && !(|candidate_snoop_write);
+  assign candidate_pass = putllc_pass && !(|put_snoop_write);
 
   // Events of this cycle
   logic hit_taken;
@@ -326,14 +340,14 @@ module mfc_atomic_unit
           end
         end else if (cancel_match[l]) begin
           state_q[l] <= LINE_INVALID;
-        end else if (candidate_match[l] && (putllc_allocated || putlluc_allocated)) begin
+        end else if (put_match[l] && (putllc_allocated || putlluc_allocated)) begin
           state_q[l] <= LINE_WRITING;
-        end else if (candidate_match[l] && put_allocated) begin
+        end else if (put_match[l] && put_allocated) begin
           state_q[l] <= LINE_INVALID;
         end
 
         // Capture the put's data into the held line once
-        if (candidate_match[l] && (putllc_allocated || putlluc_allocated)) begin
+        if (put_match[l] && (putllc_allocated || putlluc_allocated)) begin
           capturing_q[l] <= 1'b1;
         end else if (capture_match[l] && capture_number == 2'd3) begin
           capturing_q[l] <= 1'b0;
@@ -344,7 +358,7 @@ module mfc_atomic_unit
     // Tag, tracker and slot are loaded at allocation
     mfc_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (load_tag || (candidate_match[l] && (putllc_allocated || putlluc_allocated))),
+      .enable      (load_tag || (put_match[l] && (putllc_allocated || putlluc_allocated))),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
@@ -355,7 +369,7 @@ module mfc_atomic_unit
 
     always_ff @(posedge line_clk) begin
       if (load_tag) begin
-        line_tag_q <= candidate.line;
+        line_tag_q <= get_line;
         line_fill_slot_q <= candidate.slot;
       end
       line_tracker_q <= allocate_index;
@@ -408,11 +422,32 @@ module mfc_atomic_unit
   logic       owner_take;
   logic [1:0] leaving;
 
-  assign leaving[0] = leave_valid && !leave_proxy;
-  assign leaving[1] = leave_valid && leave_proxy;
+  // Register the intake's GETLLARs first. They reach the issue stage several cycles
+  // later, and a context switch in the cycle between still kills the reservation.
+  logic                 leave_valid_q;
+  logic                 leave_proxy_q;
+  logic                 leave_legal_q;
+  logic [SLOT_BITS-1:0] leave_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leave_valid_q <= 1'b0;
+    end else begin
+      leave_valid_q <= leave_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    leave_proxy_q <= leave_proxy;
+    leave_legal_q <= leave_legal;
+    leave_slot_q <= leave_slot;
+  end
+
+  assign leaving[0] = leave_valid_q && !leave_proxy_q;
+  assign leaving[1] = leave_valid_q && leave_proxy_q;
   assign pending_kill = context_switch || (write_issued && write_line == pending_line_q);
-  assign pending_leaves = pending_valid_q && leave_valid && leave_proxy == pending_proxy_q && pending_rank_q == '0;
-  assign owner_take = pending_leaves && leave_legal && pending_alive_q && !pending_kill;
+  assign pending_leaves = pending_valid_q && leave_valid_q && leave_proxy_q == pending_proxy_q && pending_rank_q == '0;
+  assign owner_take = pending_leaves && leave_legal_q && pending_alive_q && !pending_kill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -465,7 +500,7 @@ module mfc_atomic_unit
       pending_line_q <= accept_line;
     end
     if (owner_take) begin
-      owner_slot_q <= leave_slot;
+      owner_slot_q <= leave_slot_q;
     end
   end
 
@@ -475,7 +510,7 @@ module mfc_atomic_unit
   assign reservation_kill = context_switch
                          || (|reservation_snooped)
                          || (candidate_valid && (take || allocate) && candidate.kind == KIND_PUTLLC)
-                         || ((putlluc_allocated || put_allocated) && reserved_line_q == candidate.line);
+                         || ((putlluc_allocated || put_allocated) && reserved_line_q == put_line);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -491,7 +526,7 @@ module mfc_atomic_unit
 
   always_ff @(posedge clk) begin
     if (hit_taken && reservation_from_candidate) begin
-      reserved_line_q <= candidate.line;
+      reserved_line_q <= get_line;
     end else if (install_reserves) begin
       reserved_line_q <= install_line;
     end

@@ -22,9 +22,9 @@ module mfc_command_unit
   input  logic                   get_ready,
   input  logic                   put_ready,
 
-  // High address part of a slot
-  input  logic [SLOT_BITS-1:0]   high_slot,
-  output logic [15:0]            high_value,
+  // High address part of a slot, one read a lane
+  input  logic [2*SLOT_BITS-1:0] high_slot,
+  output logic [31:0]            high_value,
 
   // Lines added and lines ended
   input  logic                   count_valid,
@@ -182,8 +182,28 @@ module mfc_command_unit
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  assign finish_status = slot_error_q[finish_index] ? STATUS_ERROR
-                       : slot_fail_q[finish_index] ? STATUS_FAIL
+  // Read the finished slot in the next cycle, before the slot can be written again
+  logic                 finish_valid_q;
+  logic [SLOT_BITS-1:0] finish_index_q;
+  logic                 finish_proxy;
+  logic [4:0]           finish_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_valid_q <= 1'b0;
+    end else begin
+      finish_valid_q <= finish_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_index_q <= finish_index;
+  end
+
+  assign finish_proxy = slot_proxy_q[finish_index_q];
+  assign finish_tag = slot_tag_q[finish_index_q];
+  assign finish_status = slot_error_q[finish_index_q] ? STATUS_ERROR
+                       : slot_fail_q[finish_index_q] ? STATUS_FAIL
                        : STATUS_OK;
 
   // Completion pins
@@ -193,9 +213,9 @@ module mfc_command_unit
       core_complete_tag <= '0;
       core_complete_status <= '0;
     end else begin
-      core_complete_valid <= finish_found && !slot_proxy_q[finish_index];
-      core_complete_tag <= (finish_found && !slot_proxy_q[finish_index]) ? slot_tag_q[finish_index] : '0;
-      core_complete_status <= (finish_found && !slot_proxy_q[finish_index]) ? finish_status : '0;
+      core_complete_valid <= finish_valid_q && !finish_proxy;
+      core_complete_tag <= (finish_valid_q && !finish_proxy) ? finish_tag : '0;
+      core_complete_status <= (finish_valid_q && !finish_proxy) ? finish_status : '0;
     end
   end
 
@@ -205,14 +225,45 @@ module mfc_command_unit
       proxy_complete_tag <= '0;
       proxy_complete_status <= '0;
     end else begin
-      proxy_complete_valid <= finish_found && slot_proxy_q[finish_index];
-      proxy_complete_tag <= (finish_found && slot_proxy_q[finish_index]) ? slot_tag_q[finish_index] : '0;
-      proxy_complete_status <= (finish_found && slot_proxy_q[finish_index]) ? finish_status : '0;
+      proxy_complete_valid <= finish_valid_q && finish_proxy;
+      proxy_complete_tag <= (finish_valid_q && finish_proxy) ? finish_tag : '0;
+      proxy_complete_status <= (finish_valid_q && finish_proxy) ? finish_status : '0;
     end
   end
 
   assign slot_done_valid = finish_found;
   assign slot_done_slot = finish_index;
+
+  // Register the line events before the slot update
+  // Every event is delayed by the same cycle, so their order per slot is kept.
+  logic                   count_valid_q;
+  logic [SLOT_BITS-1:0]   count_slot_q;
+  logic [3:0]             done_valid_q;
+  logic [4*SLOT_BITS-1:0] done_slot_q;
+  logic [7:0]             done_status_q;
+  logic [1:0]             split_done_q;
+  logic [2*SLOT_BITS-1:0] split_slot_q;
+  logic [1:0]             split_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid_q <= 1'b0;
+      done_valid_q <= '0;
+      split_done_q <= '0;
+    end else begin
+      count_valid_q <= count_valid;
+      done_valid_q <= done_valid;
+      split_done_q <= split_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_slot_q <= count_slot;
+    done_slot_q <= done_slot;
+    done_status_q <= done_status;
+    split_slot_q <= split_slot;
+    split_error_q <= split_error;
+  end
 
   // Update every slot
   for (genvar s = 0; s < COMMAND_SLOTS; s++) begin : g_slot
@@ -223,25 +274,25 @@ module mfc_command_unit
     logic       split_set;
     logic       split_error_set;
 
-    assign add = count_valid && count_slot == SLOT_BITS'(s);
+    assign add = count_valid_q && count_slot_q == SLOT_BITS'(s);
 
     always_comb begin
       removed = '0;
       error_set = 1'b0;
       fail_set = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        if (done_valid[p] && done_slot[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
+        if (done_valid_q[p] && done_slot_q[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
           removed = removed + 3'd1;
-          error_set = error_set || done_status[2*p +: 2] == STATUS_ERROR;
-          fail_set = fail_set || done_status[2*p +: 2] == STATUS_FAIL;
+          error_set = error_set || done_status_q[2*p +: 2] == STATUS_ERROR;
+          fail_set = fail_set || done_status_q[2*p +: 2] == STATUS_FAIL;
         end
       end
       split_set = 1'b0;
       split_error_set = 1'b0;
       for (int p = 0; p < 2; p++) begin
-        if (split_done[p] && split_slot[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
+        if (split_done_q[p] && split_slot_q[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
           split_set = 1'b1;
-          split_error_set = split_error_set || split_error[p];
+          split_error_set = split_error_set || split_error_q[p];
         end
       end
     end
@@ -284,6 +335,7 @@ module mfc_command_unit
     end
   end
 
-  assign high_value = slot_high_q[high_slot];
+  assign high_value[15:0] = slot_high_q[high_slot[0 +: SLOT_BITS]];
+  assign high_value[31:16] = slot_high_q[high_slot[SLOT_BITS +: SLOT_BITS]];
 
 endmodule

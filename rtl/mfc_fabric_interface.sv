@@ -105,6 +105,8 @@ module mfc_fabric_interface
   logic [7:0]   rd_tag_q;
   logic [255:0] rd_data_q;
   logic [1:0]   rd_count_q;
+  logic         rd_last_q;
+  logic         rd_in_range_q;
   logic         rsp_valid_q;
   logic [7:0]   rsp_tag_q;
   logic [1:0]   rsp_code_q;
@@ -116,6 +118,8 @@ module mfc_fabric_interface
       rd_valid_q <= 1'b0;
       rd_tag_q <= '0;
       rd_count_q <= '0;
+      rd_last_q <= 1'b0;
+      rd_in_range_q <= 1'b0;
       rsp_valid_q <= 1'b0;
       rsp_tag_q <= '0;
       rsp_code_q <= '0;
@@ -126,6 +130,8 @@ module mfc_fabric_interface
       if (rd_valid_q) begin
         rd_count_q <= rd_count_q + 2'd1;
       end
+      rd_last_q <= fab_rd_valid && rd_count_q + 2'(rd_valid_q) == 2'd3;
+      rd_in_range_q <= 9'(fab_rd_tag) < 9'(LINE_TRACKERS);
       rsp_valid_q <= fab_rsp_valid;
       rsp_tag_q <= fab_rsp_tag;
       rsp_code_q <= fab_rsp_code;
@@ -145,16 +151,17 @@ module mfc_fabric_interface
   end
 
   // Tags at or above the tracker count are protocol errors, flagged and dropped
+  // The range check and the last beat are decided at the pins, since the tracker read port follows.
   logic rd_in_range;
   logic rsp_in_range;
 
-  assign rd_in_range = 9'(rd_tag_q) < 9'(LINE_TRACKERS);
+  assign rd_in_range = rd_in_range_q;
   assign rsp_in_range = 9'(rsp_tag_q) < 9'(LINE_TRACKERS);
 
   assign beat_valid = rd_valid_q && rd_in_range;
   assign beat_index = INDEX_BITS'(rd_tag_q);
   assign beat_number = rd_count_q;
-  assign beat_last = beat_valid && rd_count_q == 2'd3;
+  assign beat_last = rd_last_q && rd_in_range;
   assign beat_data = rd_data_q;
 
   assign response_valid = rsp_valid_q && rsp_in_range;
@@ -184,7 +191,6 @@ module mfc_fabric_interface
   // Hand the last beat's tracker to the retire path
   logic retry_capture;
 
-  assign read_index = beat_last ? beat_index : retry_index;
   assign retire_valid = beat_last && beat_live;
   assign retire_request = read_request;
 
@@ -216,9 +222,15 @@ module mfc_fabric_interface
   logic                  retry_fire;
   logic                  retry_is_put;
 
-  assign retry_capture = retry_valid && !beat_last && !retry_busy_q;
+  // Take the retried index first and read its tracker in a later cycle, so that the
+  // shared read port is driven from flops. The last beat of a line keeps the port.
+  logic retry_loaded_q;
+  logic retry_load;
+
+  assign retry_capture = retry_valid && !retry_busy_q;
+  assign retry_load = retry_busy_q && !retry_loaded_q && !beat_last;
   assign retry_is_put = retry_request_q.kind[2];
-  assign retry_fire = retry_busy_q && credit_available
+  assign retry_fire = retry_busy_q && retry_loaded_q && credit_available
                     && (retry_is_put ? store_put_ready : !write_slot_next);
   assign reissue = retry_fire;
   assign reissue_index = retry_index_q;
@@ -226,16 +238,25 @@ module mfc_fabric_interface
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_busy_q <= 1'b0;
+      retry_loaded_q <= 1'b0;
     end else if (retry_capture) begin
       retry_busy_q <= 1'b1;
+      retry_loaded_q <= 1'b0;
     end else if (retry_fire) begin
       retry_busy_q <= 1'b0;
+      retry_loaded_q <= 1'b0;
+    end else if (retry_load) begin
+      retry_loaded_q <= 1'b1;
     end
   end
+
+  assign read_index = beat_last ? beat_index : retry_index_q;
 
   always_ff @(posedge clk) begin
     if (retry_capture) begin
       retry_index_q <= retry_index;
+    end
+    if (retry_load) begin
       retry_request_q <= read_request;
     end
   end
@@ -299,26 +320,46 @@ module mfc_fabric_interface
   end
 
   // Read the line from the put buffer in cycles 5 to 8
-  logic read_job;
+  // The read is set up from stages 4 to 7 and registered, so the buffer address leaves a flop.
+  logic       read_job;
+  logic [1:0] read_beat;
+  logic       read_enable_q;
+  logic [1:0] read_beat_q;
+  logic [5:0] read_line_q;
 
   always_comb begin
-    buffer_read_enable = |stage_q[8:5];
-    buffer_read_beat = 2'd0;
-    read_job = stage_job_q[5];
+    read_beat = 2'd0;
+    read_job = stage_job_q[4];
+    if (stage_q[5]) begin
+      read_beat = 2'd1;
+      read_job = stage_job_q[5];
+    end
     if (stage_q[6]) begin
-      buffer_read_beat = 2'd1;
+      read_beat = 2'd2;
       read_job = stage_job_q[6];
     end
     if (stage_q[7]) begin
-      buffer_read_beat = 2'd2;
+      read_beat = 2'd3;
       read_job = stage_job_q[7];
     end
-    if (stage_q[8]) begin
-      buffer_read_beat = 2'd3;
-      read_job = stage_job_q[8];
-    end
-    buffer_read_line = job_buffer_line_q[read_job];
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable_q <= 1'b0;
+    end else begin
+      read_enable_q <= |stage_q[7:4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_beat_q <= read_beat;
+    read_line_q <= job_buffer_line_q[read_job];
+  end
+
+  assign buffer_read_enable = read_enable_q;
+  assign buffer_read_beat = read_beat_q;
+  assign buffer_read_line = read_line_q;
 
   // Decide the WRITE in cycle 7; a marked lock-line conditional put is dropped
   logic                  launch_job;

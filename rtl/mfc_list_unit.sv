@@ -26,6 +26,7 @@ module mfc_list_unit
   output logic [1:0]   element_valid,
   output logic [127:0] element,
   output logic [1:0]   element_last,
+  output logic [1:0]   element_legal,
   input  logic [1:0]   element_pop
 );
 
@@ -70,8 +71,27 @@ module mfc_list_unit
                          && (7'(stored_q[c]) + 7'(staged_count[c]) + 7'd4) <= 7'(CHANNEL_ROWS);
   end
 
-  assign fetch_pick = fetch_want[0] ? 1'b0 : 1'b1;
-  assign fetch_valid = |fetch_want && !inflight_q && staged_valid_q == '0;
+  // Register the fetch request, so that the local-store arbitration starts from flops.
+  // The request drops for a cycle after each fetch, and a flush in the cycle of a
+  // fetch drops the returning beat.
+  logic fetch_request;
+  logic fetch_valid_q;
+  logic fetch_pick_q;
+
+  assign fetch_request = |fetch_want && !inflight_q && staged_valid_q == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid_q <= 1'b0;
+      fetch_pick_q <= 1'b0;
+    end else begin
+      fetch_valid_q <= fetch_request && !fetch_fire;
+      fetch_pick_q <= fetch_want[0] ? 1'b0 : 1'b1;
+    end
+  end
+
+  assign fetch_pick = fetch_pick_q;
+  assign fetch_valid = fetch_valid_q;
   assign fetch_channel = fetch_pick;
   assign fetch_address = fetch_next_q[fetch_pick][14:2];
   assign first_element = fetch_next_q[fetch_pick][1:0];
@@ -113,7 +133,7 @@ module mfc_list_unit
       if (fetch_fire) begin
         inflight_q <= 1'b1;
         inflight_channel_q <= fetch_pick;
-        inflight_drop_q <= 1'b0;
+        inflight_drop_q <= flush[fetch_pick];
         inflight_first_q <= first_element;
         inflight_last_q <= last_element;
       end else if (data_valid && inflight_q) begin
@@ -201,6 +221,18 @@ module mfc_list_unit
     element_q <= read_data;
   end
 
+  // Check the element a cycle ahead of the splitter
+  logic element_check;
+
+  mfc_command_check u_element_check (
+    .command       ('0),
+    .element       (element_q),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .command_legal (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .element_legal (element_check)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending_q <= '0;
@@ -276,10 +308,14 @@ module mfc_list_unit
     );
 
     logic [63:0] element_out_q;
+    logic        element_legal_q;
 
     always_ff @(posedge out_clk) begin
       element_out_q <= element_q;
+      element_legal_q <= element_check;
     end
+
+    assign element_legal[c] = element_legal_q;
 
     assign out_q[c] = element_out_q;
 

@@ -88,9 +88,10 @@ module mfc_local_store_interface
   logic        job_pop;
   logic [5:0]  buffer_line_q;
 
-  // A waiting list read goes first; a put stream then loses one cycle per four elements
+  // A waiting list read goes first; a put stream then loses one cycle per four elements.
+  // A put starts only while put_ready is high, so the grant need not look at put_start.
   assign put_ready = !put_active_q && jobs_q != 3'(JOB_QUEUE) && beats_out_q <= 5'(BEAT_QUEUE - 4) && !list_fetch_valid;
-  assign list_fetch_grant = list_fetch_valid && !put_start && !put_active_q && beats_out_q < 5'(BEAT_QUEUE);
+  assign list_fetch_grant = list_fetch_valid && !put_active_q && beats_out_q < 5'(BEAT_QUEUE);
   assign read_issue = put_start || put_active_q || list_fetch_grant;
   assign read_is_list = list_fetch_grant;
 

@@ -12,9 +12,9 @@ module mfc_outbound_queue
   input  outbound_entry_t      push_entry,
   output logic [1:0]           push_ready,
 
-  // High address part of the command slot
-  output logic [SLOT_BITS-1:0] high_slot,
-  input  logic [15:0]          high_value,
+  // High address part of the command slot at the head of each lane
+  output logic [2*SLOT_BITS-1:0] high_slot,
+  input  logic [31:0]            high_value,
 
   // Hazard compare in the tracker file
   output logic [40:0]          hazard_line,
@@ -25,9 +25,10 @@ module mfc_outbound_queue
   output logic                 blockers_clear,
   input  logic                 blockers_gone,
 
-  // Request decided in this cycle
+  // Request decided in this cycle, and the lines in both issue slots
   output logic                 candidate_valid,
   output line_request_t        candidate,
+  output logic [81:0]          lane_line,
 
   // Resources and lock-line decisions
   input  logic                 free_valid,
@@ -216,6 +217,7 @@ module mfc_outbound_queue
 
   assign candidate_valid = slot_valid_q[pick];
   assign candidate = slot_q[pick];
+  assign lane_line = {slot_q[1].line, slot_q[0].line};
 
   // Decide the picked slot
   logic issue_blocked;
@@ -292,30 +294,38 @@ module mfc_outbound_queue
   logic [1:0] slot_free_next;
   logic       wait_lane;
   logic       wait_in_pipe;
-  logic [2:0] outbound_in_pipe;
+  logic [3:0] held_count_q;
   logic       wait_eligible;
   logic [1:0] lane_eligible;
   logic       load_wait;
   logic [1:0] load_lane;
   logic       compare_load;
 
+  // Load only into an empty slot, so that the load does not wait for this cycle's issue
   for (genvar l = 0; l < 2; l++) begin : g_slot_free
-    assign slot_free_next[l] = (!slot_valid_q[l] || (pick == 1'(l) && issue_done))
-                             && !(compare_valid_q && compare_lane == 1'(l));
+    assign slot_free_next[l] = !slot_valid_q[l] && !(compare_valid_q && compare_lane == 1'(l));
   end
 
   assign compare_advance = compare_valid_q;
   assign compare_load = 1'b1;
   assign wait_lane = wait_head.kind[2];
   assign wait_in_pipe = (compare_valid_q && compare_from_wait_q) || |(slot_valid_q & slot_from_wait_q);
-  assign outbound_in_pipe = 3'(compare_valid_q && !compare_from_wait_q)
-                          + 3'(slot_valid_q[0] && !slot_from_wait_q[0])
-                          + 3'(slot_valid_q[1] && !slot_from_wait_q[1]);
   assign wait_eligible = wait_count_q != '0 && recheck_q && !wait_in_pipe && slot_free_next[wait_lane];
 
   for (genvar l = 0; l < 2; l++) begin : g_lane_eligible
     assign lane_eligible[l] = prefetch_count_q[l] != '0 && slot_free_next[l]
-                            && (4'(wait_count_q) + 4'(outbound_in_pipe)) < 4'(WAIT_DEPTH);
+                            && held_count_q < 4'(WAIT_DEPTH);
+  end
+
+  // Count the waiting requests and those from the lanes in the compare stage or a slot.
+  // A blocked request only moves from a slot to the wait buffer, so the count grows with
+  // each lane load and drops with each request that is taken or allocated.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_count_q <= '0;
+    end else begin
+      held_count_q <= held_count_q + 4'(|load_lane) - 4'(take || allocate);
+    end
   end
 
   always_comb begin
@@ -332,20 +342,26 @@ module mfc_outbound_queue
 
   assign prefetch_pop = load_lane;
 
-  // Rebuild the full line address from the slot's high part
-  /* verilator lint_off UNUSEDSIGNAL */
-  outbound_entry_t lane_head;
-  /* verilator lint_on UNUSEDSIGNAL */
-  line_request_t   lane_request;
+  // Rebuild the full line address of both lane heads from their slots' high parts
+  line_request_t lane_head_request [2];
+  line_request_t lane_request;
 
-  assign lane_head = load_lane[1] ? prefetch_q[1][prefetch_head_q[1]] : prefetch_q[0][prefetch_head_q[0]];
-  assign high_slot = lane_head.slot;
-  assign lane_request.kind = lane_head.kind;
-  assign lane_request.slot = lane_head.slot;
-  assign lane_request.line = {high_value + 16'(lane_head.carry), lane_head.line_low};
-  assign lane_request.ls_line = lane_head.ls_line;
-  assign lane_request.first = lane_head.first;
-  assign lane_request.last = lane_head.last;
+  for (genvar l = 0; l < 2; l++) begin : g_lane_head
+    /* verilator lint_off UNUSEDSIGNAL */
+    outbound_entry_t head;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign head = prefetch_q[l][prefetch_head_q[l]];
+    assign high_slot[SLOT_BITS*l +: SLOT_BITS] = head.slot;
+    assign lane_head_request[l].kind = head.kind;
+    assign lane_head_request[l].slot = head.slot;
+    assign lane_head_request[l].line = {high_value[16*l +: 16] + 16'(head.carry), head.line_low};
+    assign lane_head_request[l].ls_line = head.ls_line;
+    assign lane_head_request[l].first = head.first;
+    assign lane_head_request[l].last = head.last;
+  end
+
+  assign lane_request = load_lane[1] ? lane_head_request[1] : lane_head_request[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

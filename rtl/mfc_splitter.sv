@@ -21,6 +21,7 @@ module mfc_splitter
   input  logic [1:0]             element_valid,
   input  logic [127:0]           element,
   input  logic [1:0]             element_last,
+  input  logic [1:0]             element_legal,
   output logic [1:0]             element_pop,
 
   // Line requests
@@ -71,19 +72,17 @@ module mfc_splitter
     logic [2:0]           kind_q;
     logic [SLOT_BITS-1:0] slot_q;
     logic [15:0]          high_q;
-    logic [127:0]         word_q;
     logic                 transfer_q;
     logic                 last_element_q;
     logic [40:0]          line_q;
     logic [10:0]          ls_line_q;
     logic [6:0]           offset_q;
+    logic [7:0]           room_q;
     logic [14:0]          remaining_q;
 
     logic                 take_start;
-    logic [7:0]           line_room;
     logic                 final_line;
     logic [6:0]           last_byte;
-    logic                 element_legal;
     logic                 element_take;
     logic                 element_reject;
     logic [63:0]          element_word;
@@ -91,8 +90,7 @@ module mfc_splitter
     assign take_start = start_valid && !busy_q[s] && start_put == 1'(s);
 
     // Bytes left in this line and the last byte the request covers
-    assign line_room = 8'd128 - 8'(offset_q);
-    assign final_line = 16'(remaining_q) <= 16'(line_room);
+    assign final_line = 16'(remaining_q) <= 16'(room_q);
     assign last_byte = final_line ? 7'(offset_q + 7'(remaining_q) - 7'd1) : 7'd127;
 
     assign want[s] = busy_q[s] && transfer_q && push_ready[s];
@@ -107,20 +105,9 @@ module mfc_splitter
     assign entry[s].first = offset_q;
     assign entry[s].last = last_byte;
 
-    // Check each list element against the command
     assign element_word = element[64*s +: 64];
-
-    mfc_command_check u_element_check (
-      .command       (word_q),
-      .element       (element_word),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .command_legal (),
-      /* verilator lint_on PINCONNECTEMPTY */
-      .element_legal (element_legal)
-    );
-
     assign element_take = busy_q[s] && list_q && !transfer_q && element_valid[s];
-    assign element_reject = element_take && !element_legal;
+    assign element_reject = element_take && !element_legal[s];
     assign element_pop[s] = element_take;
     assign list_flush[s] = element_reject;
     assign list_start[s] = take_start && start_list;
@@ -154,23 +141,25 @@ module mfc_splitter
         kind_q <= start_kind;
         slot_q <= start_slot;
         high_q <= start_word[CMD_FAB_ADDR_LSB + 32 +: 16];
-        word_q <= start_word;
         last_element_q <= 1'b0;
         line_q <= start_word[CMD_FAB_ADDR_LSB + 7 +: 41];
         ls_line_q <= start_word[CMD_LS_ADDR_LSB + 7 +: 11];
         offset_q <= start_word[CMD_FAB_ADDR_LSB +: 7];
+        room_q <= 8'd128 - 8'(start_word[CMD_FAB_ADDR_LSB +: 7]);
         remaining_q <= start_word[CMD_SIZE_LSB +: 15];
       end else if (element_take) begin
         last_element_q <= element_last[s];
         line_q <= {high_q, element_word[31:7]};
         ls_line_q <= element_word[ELEM_LS_LINE_LSB +: 11];
         offset_q <= element_word[6:0];
+        room_q <= 8'd128 - 8'(element_word[6:0]);
         remaining_q <= element_word[ELEM_SIZE_LSB +: 15];
       end else if (fire[s] && !final_line) begin
         line_q <= line_q + 41'd1;
         ls_line_q <= ls_line_q + 11'd1;
         offset_q <= '0;
-        remaining_q <= remaining_q - 15'(line_room);
+        room_q <= 8'd128;
+        remaining_q <= remaining_q - 15'(room_q);
       end
     end
   end

@@ -129,7 +129,9 @@ module mfc_tracker_file
                             && !(kind_q[i] == KIND_PUTLLC && mark_q[i]);
 
     assign release_now[i] = beat_hit || response_frees || (cancel && cancel_index == INDEX_BITS'(i));
-    assign available[i] = state_q[i] == TRACKER_FREE || release_now[i];
+
+    // A cancelled tracker is offered one cycle later, because the cancel comes late in the cycle
+    assign available[i] = state_q[i] == TRACKER_FREE || beat_hit || response_frees;
     assign retry_pending[i] = state_q[i] == TRACKER_RETRY;
 
     // Compare a new request with every live tracker
