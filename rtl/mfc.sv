@@ -820,6 +820,7 @@ module mfc
     .s_axi_wvalid            (s_axi_wvalid),
     .s_axi_wready            (s_axi_wready),
     .s_axi_wdata             (s_axi_wdata),
+    .s_axi_wstrb             (s_axi_wstrb),
     .s_axi_bvalid            (s_axi_bvalid),
     .s_axi_bready            (s_axi_bready),
     .s_axi_bresp             (s_axi_bresp),

@@ -24,6 +24,7 @@ module mfc_axi_slave
   input  logic         s_axi_wvalid,
   output logic         s_axi_wready,
   input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
   output logic         s_axi_bvalid,
   input  logic         s_axi_bready,
   output logic [1:0]   s_axi_bresp,
@@ -211,6 +212,7 @@ module mfc_axi_slave
   logic [5:0]  aw_word_q;
   logic        w_full_q;
   logic [31:0] w_data_q;
+  logic [3:0]  w_strobe_q;
   logic        ar_full_q;
   logic [5:0]  ar_word_q;
   logic        awready_q;
@@ -276,11 +278,23 @@ module mfc_axi_slave
     end
     if (w_take) begin
       w_data_q <= s_axi_wdata;
+      w_strobe_q <= s_axi_wstrb;
     end
     if (ar_take) begin
       ar_word_q <= s_axi_araddr[7:2];
     end
   end
+
+  // Write only the bytes whose strobes are set
+  // Queueing a command and releasing the claim carry no data, so they take place whatever the strobes.
+  logic [31:0] write_mask;
+  logic [31:0] write_ones;
+
+  for (genvar b = 0; b < 4; b++) begin : g_strobe
+    assign write_mask[8*b +: 8] = {8{w_strobe_q[b]}};
+  end
+
+  assign write_ones = w_data_q & write_mask;
 
   // Decode the write
   logic [STAGING_WORDS-1:0] write_command;
@@ -327,7 +341,7 @@ module mfc_axi_slave
       if (!axi_rst_n) begin
         word_q <= '0;
       end else begin
-        word_q <= w_data_q;
+        word_q <= (word_q & ~write_mask) | write_ones;
       end
     end
 
@@ -354,13 +368,13 @@ module mfc_axi_slave
     end else begin
       claimed_q <= (claimed_q & ~write_claim & ~write_command[3]) | claim_read;
       push_request_q <= queue_command;
-      context_request_q <= write_atomic & w_data_q[ATOMIC_CTX_SWITCH_BIT];
-      if (write_atomic) begin
+      context_request_q <= write_atomic & write_ones[ATOMIC_CTX_SWITCH_BIT];
+      if (write_atomic && w_strobe_q[0]) begin
         window_q <= w_data_q[ATOMIC_WINDOW_LSB +: 4];
       end
-      proxy_error_q <= (proxy_error_q & ~(write_error ? w_data_q : '0)) | error_handoff_q;
-      proxy_lost_q <= (proxy_lost_q & ~(write_lost ? w_data_q : '0)) | lost_handoff_q;
-      error_status_q <= (error_status_q & ~(write_status ? w_data_q[3:0] : '0)) | {dropped, status_handoff_q};
+      proxy_error_q <= (proxy_error_q & ~(write_error ? write_ones : '0)) | error_handoff_q;
+      proxy_lost_q <= (proxy_lost_q & ~(write_lost ? write_ones : '0)) | lost_handoff_q;
+      error_status_q <= (error_status_q & ~(write_status ? write_ones[3:0] : '0)) | {dropped, status_handoff_q};
     end
   end
 
