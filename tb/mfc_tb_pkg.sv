@@ -974,17 +974,21 @@ package mfc_tb_pkg;
         when = cycle - 8 + beat;
         if (!history.exists(when) || !history[when].data_valid || history[when].data_address[1:0] != beat
             || (beat > 0 && history[when].data_address[12:2] != ls_line)) begin
-          error($sformatf("WRITE of line 0x%011h: local-store beat %0d of its line was not read %0d cycles before",
-                          op.line, beat, 8 - beat));
           ls_line = -2;
           break;
         end
         if (beat == 0) ls_line = history[when].data_address[12:2];
       end
-      put_forward_seen = ls_line >= 0 ? 8 : put_forward_seen;
       if (ls_line >= 0) put_read_due.delete(cycle);
+      op.request = ls_line >= 0 ? find_request(op.line, KIND_PUT, KIND_LLC, KIND_LLUC, ls_line, blocked) : null;
+
+      // Lock-line WRITEs carry the line read for them, with no latency goal
+      if (op.request == null) op.request = find_request(op.line, KIND_LLC, KIND_LLUC, KIND_LLUC, -1, blocked);
+      if (op.request != null && op.request.kind == KIND_PUT) put_forward_seen = 8;
+      if (op.request == null && ls_line < 0)
+        error($sformatf("WRITE of line 0x%011h: its local-store line was not read in the 4 cycles from 8 before",
+                        op.line));
       op.ls_line = ls_line;
-      op.request = find_request(op.line, KIND_PUT, KIND_LLC, KIND_LLUC, ls_line, blocked);
       if (op.request == null) begin
         error($sformatf("WRITE of line 0x%011h from local-store line 0x%03h that no waiting put explains%s", op.line,
                         ls_line, blocked ? " (its command is behind a fence)" : ""));
@@ -1077,7 +1081,8 @@ package mfc_tb_pkg;
         foreach (commands[index].lines[position]) begin
           mfc_line_request request;
           request = commands[index].lines[position];
-          if (request.ls_line == ls_line && request.state != LINE_DONE && request.kind == KIND_LLC) return 0;
+          if (request.ls_line == ls_line && request.state != LINE_DONE
+              && (request.kind == KIND_LLC || request.kind == KIND_LLUC)) return 0;
         end
       end
       return 1;

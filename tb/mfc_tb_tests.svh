@@ -757,6 +757,26 @@
     quiesce();
     read_check(REG_PROXY_ERROR, "PROXY_ERROR after illegal and failed proxy commands");
     read_check(REG_ERROR_STATUS, "ERROR_STATUS after an illegal proxy command");
+
+    // Writes elsewhere leave the sticky bits alone
+    write_register(REG_PROXY_CLAIM, 32'hFFFF_FFFF);
+    write_register(REG_PROXY_LOST, 32'h0);
+    write_register(REG_ERROR_STATUS, 32'h0);
+    write_register(REG_PROXY_ERROR, 32'h0);
+    write_register(REG_ATOMIC_CONTROL, 32'hFFFF_FFFE);
+    write_register(REG_PROXY_QUEUE, 32'hFFFF_FFFF);
+    write_register(REG_PROXY_OUTSTANDING, 32'hFFFF_FFFF);
+    write_register(REG_ID, 32'hFFFF_FFFF);
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after writes elsewhere");
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after writes elsewhere");
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after an all-ones write without a context switch");
+    read_check(REG_ID, "ID after a write to it");
+    read_check(REG_PROXY_QUEUE, "PROXY_QUEUE after a write to it");
+    read_check(REG_PROXY_CLAIM, "claim after writes elsewhere");
+    read_check(REG_PROXY_CMD0, "write-only PROXY_CMD0");
+    read_check(REG_PROXY_CMD3, "write-only PROXY_CMD3");
+    write_register(REG_PROXY_CLAIM, 32'h0);
+    write_register(REG_ATOMIC_CONTROL, 32'h0);
     write_register(REG_PROXY_ERROR, 32'h0000_0800);
     read_check(REG_PROXY_ERROR, "PROXY_ERROR after clearing one bit");
     write_register(REG_PROXY_ERROR, 32'hFFFF_FFFF);
