@@ -662,7 +662,7 @@ package mfc_model_pkg;
       base = source.excl_cycle() >= 0 ? source.excl_cycle() : source.accept_cycle;
       must_fail = snoop_between(line, base + 1, accepted - 1, 0)
                   || switch_within(source.accept_cycle, accepted - 1) == 2
-                  || own_write_between(line, source.accept_cycle + 1, accepted - 1);
+                  || own_write_between(line, source.accept_cycle, accepted - 1);
       foreach (putllc_log[index]) begin
         mfc_command other;
         other = putllc_log[index];
@@ -773,7 +773,7 @@ package mfc_model_pkg;
       base = source.excl_cycle() >= 0 ? source.excl_cycle() : source.accept_cycle;
       result = 2;
       if (snoop_between(line, base + 1, settled, 1) || switch_within(source.accept_cycle, settled) == 2
-          || own_write_between(line, source.accept_cycle + 1, settled)) return 1;
+          || own_write_between(line, source.accept_cycle, settled)) return 1;
       if (snoop_between(line, source.accept_cycle, cycle, 0) || switch_within(source.accept_cycle, cycle) != 0
           || own_write_between(line, source.accept_cycle, cycle)) result = 3;
       foreach (putllc_log[index]) begin

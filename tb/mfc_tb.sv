@@ -448,25 +448,31 @@ module mfc_tb;
   endtask
 
   // Register effects of an accepted write
-  function automatic void axi_write_effect(logic [7:0] address, logic [31:0] data, longint accepted);
+  // Register effects of an accepted write; strobes select the byte lanes written
+  function automatic mfc_command axi_write_effect(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                                                  longint accepted);
     mfc_register_model registers;
+    logic [31:0] lanes;
+    mfc_command queued;
     registers = scoreboard.registers;
+    lanes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    queued = null;
     case (address)
       REG_PROXY_CLAIM: registers.claimed = 0;
-      REG_PROXY_ERROR: registers.proxy_error &= ~data;
-      REG_PROXY_LOST: registers.proxy_lost &= ~data;
-      REG_ERROR_STATUS: registers.error_status &= ~data[3:0];
+      REG_PROXY_ERROR: registers.proxy_error &= ~(data & lanes);
+      REG_PROXY_LOST: registers.proxy_lost &= ~(data & lanes);
+      REG_ERROR_STATUS: registers.error_status &= ~(data[3:0] & lanes[3:0]);
       REG_ATOMIC_CONTROL: begin
-        registers.window_field = data[7:4];
-        if (data[0]) scoreboard.context_switch(accepted, accepted + 10);
+        if (strobe[0]) registers.window_field = data[7:4];
+        if (strobe[0] && data[0]) scoreboard.context_switch(accepted, accepted + 10);
       end
       default: begin
         if (address < REG_PROXY_CLAIM && address[1:0] == 0) begin
-          registers.staging[address[3:2]] = data;
+          registers.staging[address[3:2]] = (registers.staging[address[3:2]] & ~lanes) | (data & lanes);
           if (address == REG_PROXY_CMD3) begin
             if (registers.claimed && !proxy_queue_full_expected) begin
-              void'(scoreboard.accept({registers.staging[3], registers.staging[2], registers.staging[1],
-                                       registers.staging[0]}, 1, accepted));
+              queued = scoreboard.accept({registers.staging[3], registers.staging[2], registers.staging[1],
+                                          registers.staging[0]}, 1, accepted);
             end else begin
               registers.error_status[3] = 1;
             end
@@ -475,6 +481,7 @@ module mfc_tb;
         end
       end
     endcase
+    return queued;
   endfunction
 
   // order 0: address and data together, 1: data first, 2: address first
@@ -483,6 +490,8 @@ module mfc_tb;
     bit address_done;
     bit data_done;
     int edges;
+    mfc_command queued;
+    queued = null;
     axi_acquire();
     axi_edge();
     @(negedge clk);
@@ -503,7 +512,7 @@ module mfc_tb;
       edges++;
       if (s_axi_awvalid && s_axi_awready === 1'b1) address_done = 1;
       if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1;
-      if (address_done && data_done) axi_write_effect(address, data, scoreboard.cycle);
+      if (address_done && data_done) queued = axi_write_effect(address, data, strobe, scoreboard.cycle);
       if (edges > 400) begin
         scoreboard.error($sformatf("AXI write to 0x%02h not accepted", address));
         break;
@@ -535,6 +544,9 @@ module mfc_tb;
       edges++;
     end while (s_axi_bvalid !== 1'b1 && edges < 400);
     response = s_axi_bresp;
+
+    // A proxy command counts as accepted when it enters the queue, two core edges after bvalid rose
+    if (queued != null) queued.accept_cycle = scoreboard.cycle;
     if (edges >= 400) scoreboard.error($sformatf("AXI write to 0x%02h got no response", address));
     @(negedge clk);
     s_axi_bready = 1'b0;

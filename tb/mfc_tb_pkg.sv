@@ -289,6 +289,7 @@ package mfc_tb_pkg;
     line_data_t returned;
     int mark;
     int ls_line;
+    int write_through;
     line_data_t expected;
   endclass
 
@@ -685,7 +686,7 @@ package mfc_tb_pkg;
       end
       if (cycle == core_reset_end && p.cmd_ready !== 1'b1)
         error("cmd_ready low in the first normal cycle after the core reset");
-      if ((core_in_reset && cycle >= core_reset_start + 4) || (axi_in_reset && axi_low_edges >= 3)) begin
+      if ((core_in_reset && cycle >= core_reset_start + 3) || (axi_in_reset && axi_low_edges >= 3)) begin
         if (p.s_axi_awready || p.s_axi_wready || p.s_axi_arready)
           error("AXI ready high while a domain is in reset");
       end
@@ -996,9 +997,15 @@ package mfc_tb_pkg;
         op.expected = expected.read_ls_line(op.request.ls_line);
         op.request.write_data = op.expected;
         note($sformatf("WRITE kind %0d line 0x%011h tag %0d", op.request.kind, op.line, op.tag));
+        op.write_through = NO;
         case (op.request.kind)
           KIND_PUT: atomic.own_write(op.line, cycle);
-          KIND_LLUC: atomic.putlluc(op.line, op.expected, cycle);
+          KIND_LLUC: begin
+            int slot;
+            slot = atomic.find_held(op.line);
+            if (slot >= 0) op.write_through = atomic.slot_state[slot] == YES && cycle > atomic.slot_settle[slot] ? YES : MAYBE;
+            atomic.putlluc(op.line, op.expected, cycle);
+          end
           KIND_LLC: begin
             mfc_command command;
             command = op.request.command;
@@ -1011,6 +1018,7 @@ package mfc_tb_pkg;
                 error($sformatf("%s passed although its reservation was lost", command.describe()));
               command.llc_decided = 1;
               command.llc_passed = 1;
+              op.write_through = YES;
               llc_passed++;
               atomic.putllc_passed(op.line, op.expected, cycle);
             end
@@ -1181,7 +1189,8 @@ package mfc_tb_pkg;
           // A snoop between a retried READ_EXCL and its reissue may or may not keep the tracker marked
           if (mark == NO && op.request.first_issue_cycle < op.issue_cycle
               && atomic.snoop_between(op.line, op.request.first_issue_cycle, op.issue_cycle - 1, 0)) mark = MAYBE;
-          switched = atomic.switch_within(op.request.command.accept_cycle, cycle) != 0;
+          switched = atomic.switch_within(op.request.command.accept_cycle, cycle) != 0
+                     || atomic.own_write_between(op.line, op.request.command.accept_cycle, cycle);
           atomic.fill(op.line, retire.data, mark, switched, cycle);
           note($sformatf("fill line 0x%011h mark %0d switched %0d tag %0d issued %0d", op.line, mark, switched,
                          op.tag, op.issue_cycle));
@@ -1244,6 +1253,13 @@ package mfc_tb_pkg;
         entry[port].line = p.snp_addr[41*port +: 41];
         entry[port].is_write = p.snp_write[port];
         entry[port].allowed = atomic.snoop_expect(entry[port].line, cycle);
+
+        // A write-through sent and not yet answered keeps its line answering HIT
+        foreach (live[tag]) begin
+          if (live[tag].op != FAB_WRITE || live[tag].line != entry[port].line || live[tag].write_through == NO) continue;
+          if (live[tag].write_through == YES && cycle > live[tag].issue_cycle) entry[port].allowed = 2;
+          else entry[port].allowed |= 2;
+        end
         snoop_expects.push_back(entry[port]);
         foreach (fabric.remote_data[index]) begin
           if (fabric.remote_data[index].cycle <= cycle && fabric.remote_data[index].port == port

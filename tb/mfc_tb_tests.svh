@@ -706,6 +706,10 @@
     end
     write_register(REG_ATOMIC_CONTROL, 32'h0000_00A0, 4'b0001);
     read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after a one-byte-strobe write");
+    write_register(REG_ATOMIC_CONTROL, 32'h0000_0051, 4'b0000);
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after a write without strobes");
+    write_register(REG_ATOMIC_CONTROL, 32'hFFFF_FF51, 4'b1110);
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL after a write that skips byte 0");
     write_register(REG_ATOMIC_CONTROL, 32'h0000_0030, 4'hF, 1);
     read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL written data first");
     write_register(REG_ATOMIC_CONTROL, 32'h0000_0000, 4'hF, 2);
