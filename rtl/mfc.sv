@@ -389,6 +389,7 @@ module mfc
   logic            candidate_valid;
   line_request_t   candidate;
   logic [81:0]     lane_line;
+  logic [81:0]     lane_line_next;
   logic            free_valid;
   logic [INDEX_BITS-1:0] free_index;
   logic            read_ready;
@@ -421,6 +422,7 @@ module mfc
     .candidate_valid (candidate_valid),
     .candidate       (candidate),
     .lane_line       (lane_line),
+    .lane_line_next  (lane_line_next),
     .free_valid      (free_valid),
     .read_ready      (read_ready),
     .put_ready       (put_ready),
@@ -569,6 +571,7 @@ module mfc
     .candidate_valid   (candidate_valid),
     .candidate         (candidate),
     .lane_line         (lane_line),
+    .lane_line_next    (lane_line_next),
     .candidate_hit     (atomic_hit),
     .candidate_pass    (atomic_pass),
     .candidate_ready   (atomic_ready),

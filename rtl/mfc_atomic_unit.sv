@@ -32,6 +32,7 @@ module mfc_atomic_unit
   input  line_request_t             candidate,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [81:0]               lane_line,
+  input  logic [81:0]               lane_line_next,
   output logic                      candidate_hit,
   output logic                      candidate_pass,
   output logic                      candidate_ready,
@@ -147,14 +148,18 @@ module mfc_atomic_unit
   logic             held_capturing;
   logic             held_busy;
 
+  logic [LINES-1:0] get_equal_q;
+  logic [LINES-1:0] put_equal_q;
+  logic             reserved_equal_q;
+
   assign get_line = lane_line[40:0];
   assign put_line = lane_line[81:41];
 
   for (genvar l = 0; l < LINES; l++) begin : g_match
     assign held[l] = state_q[l] == LINE_VALID || state_q[l] == LINE_WRITING;
     assign filling[l] = state_q[l] == LINE_FILL;
-    assign get_match[l] = held[l] && tag_q[l] == get_line;
-    assign put_match[l] = held[l] && tag_q[l] == put_line;
+    assign get_match[l] = held[l] && get_equal_q[l];
+    assign put_match[l] = held[l] && put_equal_q[l];
     assign line_busy[l] = (reading_q && read_line_q == 3'(l)) || capturing_q[l];
     for (genvar p = 0; p < 2; p++) begin : g_port
       assign snoop_match[p][l] = snoop_valid[p] && state_q[l] != LINE_INVALID && tag_q[l] == snoop_line[41*p +: 41];
@@ -234,7 +239,7 @@ module mfc_atomic_unit
   logic putllc_pass;
 
   assign getllar_hit = get_held && !held_capturing && !(|get_snooped);
-  assign putllc_pass = reserved_q && reserved_line_q == put_line && put_held && !(|put_snooped)
+  assign putllc_pass = reserved_q && reserved_equal_q && put_held && !(|put_snooped)
                      && !(|reservation_snooped);
 
   always_comb begin
@@ -307,12 +312,51 @@ module mfc_atomic_unit
     end
   end
 
+  // Compare the issue slots with the tags and the reserved line of the next cycle
+  // The issue decision then starts from flops. A tag or reserved line loaded in this
+  // cycle takes the get slot's line or the installed line's tag.
+  logic [LINES-1:0] load_tag;
+  logic [40:0]      get_line_next;
+  logic [40:0]      put_line_next;
+  logic [LINES-1:0] get_tag_equal_next;
+  logic [LINES-1:0] put_tag_equal_next;
+  logic [LINES-1:0] install_select;
+  logic             reserve_from_hit;
+
+  assign get_line_next = lane_line_next[40:0];
+  assign put_line_next = lane_line_next[81:41];
+  assign reserve_from_hit = hit_taken && reservation_from_candidate;
+
+  for (genvar l = 0; l < LINES; l++) begin : g_next_equal
+    assign load_tag[l] = fill_allocated && victim_line == 3'(l);
+    assign get_tag_equal_next[l] = get_line_next == tag_q[l];
+    assign put_tag_equal_next[l] = put_line_next == tag_q[l];
+    assign install_select[l] = install_ok[l] && owner_valid_q && owner_slot_q == fill_slot_q[l];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      get_equal_q <= '0;
+      put_equal_q <= '0;
+      reserved_equal_q <= 1'b0;
+    end else begin
+      for (int l = 0; l < LINES; l++) begin
+        get_equal_q[l] <= load_tag[l] ? get_line_next == get_line : get_tag_equal_next[l];
+        put_equal_q[l] <= load_tag[l] ? put_line_next == get_line : put_tag_equal_next[l];
+      end
+      if (reserve_from_hit) begin
+        reserved_equal_q <= put_line_next == get_line;
+      end else if (install_reserves) begin
+        reserved_equal_q <= |(install_select & put_tag_equal_next);
+      end else begin
+        reserved_equal_q <= put_line_next == reserved_line_q;
+      end
+    end
+  end
+
   // Line states
   for (genvar l = 0; l < LINES; l++) begin : g_line
     logic line_clk;
-    logic load_tag;
-
-    assign load_tag = fill_allocated && victim_line == 3'(l);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -320,7 +364,7 @@ module mfc_atomic_unit
         killed_q[l] <= 1'b0;
         capturing_q[l] <= 1'b0;
       end else begin
-        if (load_tag) begin
+        if (load_tag[l]) begin
           state_q[l] <= LINE_FILL;
           killed_q[l] <= 1'b0;
         end else if (install[l]) begin
@@ -358,7 +402,7 @@ module mfc_atomic_unit
     // Tag, tracker and slot are loaded at allocation
     mfc_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (load_tag || (put_match[l] && (putllc_allocated || putlluc_allocated))),
+      .enable      (load_tag[l] || (put_match[l] && (putllc_allocated || putlluc_allocated))),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
@@ -368,7 +412,7 @@ module mfc_atomic_unit
     logic [INDEX_BITS-1:0] line_tracker_q;
 
     always_ff @(posedge line_clk) begin
-      if (load_tag) begin
+      if (load_tag[l]) begin
         line_tag_q <= get_line;
         line_fill_slot_q <= candidate.slot;
       end
@@ -510,7 +554,7 @@ module mfc_atomic_unit
   assign reservation_kill = context_switch
                          || (|reservation_snooped)
                          || (candidate_valid && (take || allocate) && candidate.kind == KIND_PUTLLC)
-                         || ((putlluc_allocated || put_allocated) && reserved_line_q == put_line);
+                         || ((putlluc_allocated || put_allocated) && reserved_equal_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

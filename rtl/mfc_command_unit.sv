@@ -265,6 +265,32 @@ module mfc_command_unit
     split_error_q <= split_error;
   end
 
+  // Delay the status events once more, to stay in step with the counts
+  // Each slot's count change is decoded and registered before it is added.
+  logic [3:0]             status_valid_q;
+  logic [4*SLOT_BITS-1:0] status_slot_q;
+  logic [7:0]             status_code_q;
+  logic [1:0]             split_done_later_q;
+  logic [2*SLOT_BITS-1:0] split_slot_later_q;
+  logic [1:0]             split_error_later_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_valid_q <= '0;
+      split_done_later_q <= '0;
+    end else begin
+      status_valid_q <= done_valid_q;
+      split_done_later_q <= split_done_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    status_slot_q <= done_slot_q;
+    status_code_q <= done_status_q;
+    split_slot_later_q <= split_slot_q;
+    split_error_later_q <= split_error_q;
+  end
+
   // Update every slot
   for (genvar s = 0; s < COMMAND_SLOTS; s++) begin : g_slot
     logic       add;
@@ -278,22 +304,49 @@ module mfc_command_unit
 
     always_comb begin
       removed = '0;
-      error_set = 1'b0;
-      fail_set = 1'b0;
       for (int p = 0; p < 4; p++) begin
         if (done_valid_q[p] && done_slot_q[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
           removed = removed + 3'd1;
-          error_set = error_set || done_status_q[2*p +: 2] == STATUS_ERROR;
-          fail_set = fail_set || done_status_q[2*p +: 2] == STATUS_FAIL;
+        end
+      end
+      error_set = 1'b0;
+      fail_set = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (status_valid_q[p] && status_slot_q[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
+          error_set = error_set || status_code_q[2*p +: 2] == STATUS_ERROR;
+          fail_set = fail_set || status_code_q[2*p +: 2] == STATUS_FAIL;
         end
       end
       split_set = 1'b0;
       split_error_set = 1'b0;
       for (int p = 0; p < 2; p++) begin
-        if (split_done_q[p] && split_slot_q[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
+        if (split_done_later_q[p] && split_slot_later_q[SLOT_BITS*p +: SLOT_BITS] == SLOT_BITS'(s)) begin
           split_set = 1'b1;
-          split_error_set = split_error_set || split_error_q[p];
+          split_error_set = split_error_set || split_error_later_q[p];
         end
+      end
+    end
+
+    logic       add_q;
+    logic [2:0] removed_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        add_q <= 1'b0;
+        removed_q <= '0;
+      end else begin
+        add_q <= add;
+        removed_q <= removed;
+      end
+    end
+
+    // Count lines without looking at allocation or finish. A slot is free only at a count
+    // of zero, and no line event names a slot in the cycle it is allocated or finishes.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_count_q[s] <= '0;
+      end else begin
+        slot_count_q[s] <= slot_count_q[s] + LINE_COUNT_BITS'(add_q) - LINE_COUNT_BITS'(removed_q);
       end
     end
 
@@ -303,17 +356,14 @@ module mfc_command_unit
         slot_split_q[s] <= 1'b0;
         slot_error_q[s] <= 1'b0;
         slot_fail_q[s] <= 1'b0;
-        slot_count_q[s] <= '0;
       end else if (allocate && slot_index == SLOT_BITS'(s)) begin
         slot_valid_q[s] <= 1'b1;
         slot_split_q[s] <= !legal;
         slot_error_q[s] <= !legal;
         slot_fail_q[s] <= 1'b0;
-        slot_count_q[s] <= '0;
       end else if (finish_found && finish_index == SLOT_BITS'(s)) begin
         slot_valid_q[s] <= 1'b0;
       end else begin
-        slot_count_q[s] <= slot_count_q[s] + LINE_COUNT_BITS'(add) - LINE_COUNT_BITS'(removed);
         if (split_set) begin
           slot_split_q[s] <= 1'b1;
         end

@@ -250,7 +250,26 @@ module mfc_fabric_interface
     end
   end
 
-  assign read_index = beat_last ? beat_index : retry_index_q;
+  // Set up the read index a cycle ahead from the pins and the retry pick, so that the
+  // tracker read multiplexers are driven from a flop
+  logic                  read_last_next;
+  logic [INDEX_BITS-1:0] read_index_q;
+
+  assign read_last_next = fab_rd_valid && rd_count_q + 2'(rd_valid_q) == 2'd3 && 9'(fab_rd_tag) < 9'(LINE_TRACKERS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index_q <= '0;
+    end else if (read_last_next) begin
+      read_index_q <= INDEX_BITS'(fab_rd_tag);
+    end else if (retry_capture) begin
+      read_index_q <= retry_index;
+    end else begin
+      read_index_q <= retry_index_q;
+    end
+  end
+
+  assign read_index = read_index_q;
 
   always_ff @(posedge clk) begin
     if (retry_capture) begin

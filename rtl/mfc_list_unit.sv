@@ -71,14 +71,25 @@ module mfc_list_unit
                          && (7'(stored_q[c]) + 7'(staged_count[c]) + 7'd4) <= 7'(CHANNEL_ROWS);
   end
 
-  // Register the fetch request, so that the local-store arbitration starts from flops.
-  // The request drops for a cycle after each fetch, and a flush in the cycle of a
-  // fetch drops the returning beat.
-  logic fetch_request;
-  logic fetch_valid_q;
-  logic fetch_pick_q;
+  // Register the fetch request and its beat, so that the local-store arbitration and
+  // the channel counters start from flops. The request drops for a cycle after each
+  // fetch, and a flush in the cycle of a fetch drops the returning beat.
+  logic        fetch_request;
+  logic        want_pick;
+  logic [1:0]  want_first;
+  logic [2:0]  want_elements;
+  logic        fetch_valid_q;
+  logic        fetch_pick_q;
+  logic [12:0] fetch_address_q;
+  logic [1:0]  first_element_q;
+  logic [2:0]  beat_elements_q;
 
   assign fetch_request = |fetch_want && !inflight_q && staged_valid_q == '0;
+  assign want_pick = fetch_want[0] ? 1'b0 : 1'b1;
+  assign want_first = fetch_next_q[want_pick][1:0];
+  assign want_elements = (fetch_left_q[want_pick] > 12'(3'd4 - 3'(want_first)))
+                       ? 3'd4 - 3'(want_first)
+                       : 3'(fetch_left_q[want_pick]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,18 +97,22 @@ module mfc_list_unit
       fetch_pick_q <= 1'b0;
     end else begin
       fetch_valid_q <= fetch_request && !fetch_fire;
-      fetch_pick_q <= fetch_want[0] ? 1'b0 : 1'b1;
+      fetch_pick_q <= want_pick;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_address_q <= fetch_next_q[want_pick][14:2];
+    first_element_q <= want_first;
+    beat_elements_q <= want_elements;
   end
 
   assign fetch_pick = fetch_pick_q;
   assign fetch_valid = fetch_valid_q;
   assign fetch_channel = fetch_pick;
-  assign fetch_address = fetch_next_q[fetch_pick][14:2];
-  assign first_element = fetch_next_q[fetch_pick][1:0];
-  assign beat_elements = (fetch_left_q[fetch_pick] > 12'(3'd4 - 3'(first_element)))
-                       ? 3'd4 - 3'(first_element)
-                       : 3'(fetch_left_q[fetch_pick]);
+  assign fetch_address = fetch_address_q;
+  assign first_element = first_element_q;
+  assign beat_elements = beat_elements_q;
   assign last_element = 2'(3'(first_element) + beat_elements - 3'd1);
   assign fetch_fire = fetch_valid && fetch_grant;
 

@@ -29,6 +29,7 @@ module mfc_outbound_queue
   output logic                 candidate_valid,
   output line_request_t        candidate,
   output logic [81:0]          lane_line,
+  output logic [81:0]          lane_line_next,
 
   // Resources and lock-line decisions
   input  logic                 free_valid,
@@ -218,6 +219,11 @@ module mfc_outbound_queue
   assign candidate_valid = slot_valid_q[pick];
   assign candidate = slot_q[pick];
   assign lane_line = {slot_q[1].line, slot_q[0].line};
+
+  // Give the slot lines of the next cycle for compares made a cycle ahead
+  for (genvar l = 0; l < 2; l++) begin : g_line_next
+    assign lane_line_next[41*l +: 41] = (compare_valid_q && compare_q.kind[2] == 1'(l)) ? compare_q.line : slot_q[l].line;
+  end
 
   // Decide the picked slot
   logic issue_blocked;
