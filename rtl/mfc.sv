@@ -442,6 +442,7 @@ module mfc
   logic [81:0] snoop_line;
   logic [1:0]  snoop_hit;
   logic [1:0]  snoop_retry;
+  logic [1:0]  through_hit;
 
   mfc_snoop_unit u_snoop_unit (
     .clk           (core_clk),
@@ -456,7 +457,8 @@ module mfc
     .snoop_write   (snoop_write),
     .snoop_line    (snoop_line),
     .atomic_hit    (snoop_hit),
-    .atomic_retry  (snoop_retry)
+    .atomic_retry  (snoop_retry),
+    .tracker_hit   (through_hit)
   );
 
   // Tracker file
@@ -485,6 +487,11 @@ module mfc
   logic [INDEX_BITS-1:0] reissue_index;
   logic [INDEX_BITS-1:0] read_index;
   line_request_t         read_request;
+  logic                  locked_write;
+  logic                  locked_write_putllc;
+  logic [INDEX_BITS-1:0] locked_write_index;
+  logic                  through_valid;
+  logic [INDEX_BITS-1:0] through_index;
 
   mfc_tracker_file #(
     .LINE_TRACKERS (LINE_TRACKERS)
@@ -525,6 +532,9 @@ module mfc
     .retry_index      (retry_index),
     .reissue          (reissue),
     .reissue_index    (reissue_index),
+    .through_valid    (through_valid),
+    .through_index    (through_index),
+    .through_hit      (through_hit),
     .read_index       (read_index),
     .read_request     (read_request)
   );
@@ -596,6 +606,11 @@ module mfc
     .capture_data      (capture_data),
     .write_issued      (write_issued),
     .write_line        (write_line),
+    .locked_write        (locked_write),
+    .locked_write_putllc (locked_write_putllc),
+    .locked_write_index  (locked_write_index),
+    .through_valid     (through_valid),
+    .through_index     (through_index),
     .store_valid       (store_valid),
     .store_address     (store_address),
     .store_data        (store_data),
@@ -695,6 +710,9 @@ module mfc
     .cancel_index         (cancel_index),
     .write_issued         (write_issued),
     .write_line           (write_line),
+    .locked_write         (locked_write),
+    .locked_write_putllc  (locked_write_putllc),
+    .locked_write_index   (locked_write_index),
     .response_done_valid  (done_valid[1]),
     .response_done_slot   (done_slot[1*SLOT_BITS +: SLOT_BITS]),
     .response_done_status (done_status[3:2]),

@@ -62,9 +62,14 @@ module mfc_atomic_unit
   input  logic [1:0]                capture_number,
   input  logic [255:0]              capture_data,
 
-  // Own WRITE at the pins
+  // Own WRITE decided, and a lock-line WRITE at the pins
   input  logic                      write_issued,
   input  logic [40:0]               write_line,
+  input  logic                      locked_write,
+  input  logic                      locked_write_putllc,
+  input  logic [INDEX_BITS-1:0]     locked_write_index,
+  output logic                      through_valid,
+  output logic [INDEX_BITS-1:0]     through_index,
 
   // Held data to local store
   output logic                      store_valid,
@@ -466,6 +471,30 @@ module mfc_atomic_unit
   logic       owner_take;
   logic [1:0] leaving;
 
+  // Kill a GETLLAR at its acceptance if an own WRITE of its line has reached the pins
+  // since the cycle in which it was accepted at the pins. The decisions of the two
+  // cycles before are kept for a core command, of the cycle before for a proxy command.
+  logic [1:0]  recent_write_q;
+  logic [40:0] recent_line_q [2];
+  logic        accept_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_write_q <= '0;
+    end else begin
+      recent_write_q <= {recent_write_q[0], write_issued};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_line_q[0] <= write_line;
+    recent_line_q[1] <= recent_line_q[0];
+  end
+
+  assign accept_written = (write_issued && write_line == accept_line)
+                       || (recent_write_q[0] && recent_line_q[0] == accept_line)
+                       || (!accept[1] && recent_write_q[1] && recent_line_q[1] == accept_line);
+
   // Register the intake's GETLLARs first. They reach the issue stage several cycles
   // later, and a context switch in the cycle between still kills the reservation.
   logic                 leave_valid_q;
@@ -523,7 +552,7 @@ module mfc_atomic_unit
       end
 
       if (|accept) begin
-        pending_alive_q <= !context_switch;
+        pending_alive_q <= !context_switch && !accept_written;
       end else if (pending_kill) begin
         pending_alive_q <= 1'b0;
       end
@@ -577,6 +606,31 @@ module mfc_atomic_unit
   end
 
   assign reservation_valid = reserved_q;
+
+  // Report a write-through at the pins: a passed PUTLLC, or a PUTLLUC whose line is
+  // still held with no snoop of it in the pipeline
+  logic [LINES-1:0]      writing_line;
+  logic                  through_q;
+  logic [INDEX_BITS-1:0] through_index_q;
+
+  for (genvar l = 0; l < LINES; l++) begin : g_writing
+    assign writing_line[l] = state_q[l] == LINE_WRITING && !snoop_any[l] && tracker_q[l] == locked_write_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      through_q <= 1'b0;
+    end else begin
+      through_q <= locked_write && (locked_write_putllc || |writing_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    through_index_q <= locked_write_index;
+  end
+
+  assign through_valid = through_q;
+  assign through_index = through_index_q;
 
   // Line data, row = line x 4 + beat
   logic             write_enable;

@@ -21,7 +21,10 @@ module mfc_snoop_unit
 
   // Atomic unit results for the registered snoops
   input  logic [1:0]  atomic_hit,
-  input  logic [1:0]  atomic_retry
+  input  logic [1:0]  atomic_retry,
+
+  // Tracker result a cycle later, for write-throughs in flight
+  input  logic [1:0]  tracker_hit
 );
 
   logic [1:0]  input_valid_q;
@@ -66,9 +69,10 @@ module mfc_snoop_unit
       retry_q[2] <= atomic_retry & input_valid_q;
       for (int s = 3; s <= 4; s++) begin
         valid_q[s] <= valid_q[s-1];
-        hit_q[s] <= hit_q[s-1];
         retry_q[s] <= retry_q[s-1];
       end
+      hit_q[3] <= hit_q[2] | (tracker_hit & valid_q[2]);
+      hit_q[4] <= hit_q[3];
     end
   end
 

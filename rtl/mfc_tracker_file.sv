@@ -61,6 +61,11 @@ module mfc_tracker_file
   input  logic                  reissue,
   input  logic [INDEX_BITS-1:0] reissue_index,
 
+  // Write-throughs at the pins, and snoops that meet one
+  input  logic                  through_valid,
+  input  logic [INDEX_BITS-1:0] through_index,
+  output logic [1:0]            through_hit,
+
   // Read port for retire and retry
   input  logic [INDEX_BITS-1:0] read_index,
   output line_request_t         read_request
@@ -81,6 +86,7 @@ module mfc_tracker_file
   logic [LINE_TRACKERS-1:0] allocate_one_hot;
   logic [LINE_TRACKERS-1:0] exclusive_live;
   logic [LINE_TRACKERS-1:0] blockers_q;
+  logic [LINE_TRACKERS-1:0] through_q;
 
   // Pick the lowest tracker that is free or is released in this cycle
   mfc_first_one #(
@@ -154,6 +160,7 @@ module mfc_tracker_file
       if (!rst_n) begin
         state_q[i] <= TRACKER_FREE;
         mark_q[i] <= 1'b0;
+        through_q[i] <= 1'b0;
         match_q[0][i] <= 1'b0;
         match_q[1][i] <= 1'b0;
       end else begin
@@ -171,6 +178,13 @@ module mfc_tracker_file
           mark_q[i] <= 1'b0;
         end else if (mark_set) begin
           mark_q[i] <= 1'b1;
+        end
+
+        // Hold a sent write-through until its response
+        if (allocate_select[i] || response_hit) begin
+          through_q[i] <= 1'b0;
+        end else if (through_valid && through_index == INDEX_BITS'(i)) begin
+          through_q[i] <= 1'b1;
         end
 
         // Drop a match on an entry that is being reallocated
@@ -208,6 +222,10 @@ module mfc_tracker_file
   end
 
   assign hazard_conflict = |conflict;
+
+  // Answer HIT for a line whose write-through is sent and not yet answered
+  assign through_hit[0] = |(match_q[0] & through_q);
+  assign through_hit[1] = |(match_q[1] & through_q);
 
   // Remember what the oldest waiting request met, so it is compared again only once all of it has retired
   always_ff @(posedge clk) begin
