@@ -68,6 +68,7 @@
       "+test=workload",
       "+test=min_round_trip",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=lists",
       "+test=lock_line",
       "+test=hazards",
