@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi_proxy",
-      "+test=fabric_errors"
+      "+test=fabric_errors",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -331,6 +331,13 @@ module mfc_tb;
     return ticket.command.observed_status;
   endfunction
 
+  // Report only a wrong status
+  task automatic check_status(mfc_ticket ticket, int status, string what);
+    wait_done(ticket);
+    if (status_of(ticket) != status)
+      scoreboard.error($sformatf("%s: completed with status %0d, expected %0d", what, status_of(ticket), status));
+  endtask
+
   task automatic expect_status(mfc_ticket ticket, int status, string what);
     wait_done(ticket);
     if (status_of(ticket) != status)
@@ -681,6 +688,7 @@ module mfc_tb;
       "axi_reset": test_axi_reset();
       "axi_proxy": test_axi_proxy();
       "fabric_errors": test_fabric_errors();
+      "sweep": test_sweep();
       default: finish_run($sformatf("unknown test %s", test_name));
     endcase
 

@@ -147,6 +147,11 @@ package mfc_tb_pkg;
       return reads.size() + responses.size() + writes.size() + (stream != null);
     endfunction
 
+    // Bring a held read of the line forward to the given cycle
+    function void release_read(line_address_t line, longint when);
+      foreach (reads[index]) if (reads[index].line == line && reads[index].due > when) reads[index].due = when;
+    endfunction
+
     function int response_code(line_address_t line, bit is_write);
       if (error_line.exists(line)) return RSP_ERROR;
       if (retry_line.exists(line) && retry_line[line] > 0) begin

@@ -911,3 +911,151 @@
     end
     read_check(REG_ERROR_STATUS, "ERROR_STATUS after illegal commands");
   endtask
+
+  // Every byte offset, slow credits, every command slot and every line tracker
+  localparam logic [47:0] SWEEP_BASE = 48'h0000_6000_0000;
+  localparam int HOLD_CYCLES = 100000;
+
+  function automatic line_address_t sweep_line(int index);
+    return line_address_t'((SWEEP_BASE >> 7) + index);
+  endfunction
+
+  // Hold a read in the fabric until it is released
+  function automatic void hold_line(line_address_t line);
+    fabric.read_delay_line[line] = HOLD_CYCLES;
+  endfunction
+
+  task automatic release_and_wait(line_address_t line);
+    int waited;
+    fabric.release_read(line, scoreboard.cycle + 3);
+    waited = 0;
+    while (find_live(line, FAB_READ) >= 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    fabric.read_delay_line.delete(line);
+  endtask
+
+  task automatic test_sweep();
+    mfc_ticket ticket;
+    mfc_ticket holders [$];
+    mfc_ticket followers [$];
+    longint issued;
+    int tags_seen [int];
+    fabric.round_trip = 16;
+    fabric.jitter = 0;
+    fabric.credit_delay = 1;
+    max_cycles = 30000;
+
+    // One byte at every offset of a line, put and get
+    for (int offset = 0; offset < LINE_BYTES; offset++) begin
+      void'(issue(make(OP_PUT, offset % 32, 1, ls_of_line(offset) + 18'(offset),
+                       line_to_address(sweep_line(offset)) + 48'(offset))));
+      void'(issue(make(OP_GET, offset % 32, 1, ls_of_line(200 + offset) + 18'(offset),
+                       line_to_address(sweep_line(256 + offset)) + 48'(offset))));
+    end
+    quiesce();
+    $display("[%0d] single bytes at every offset done", scoreboard.cycle);
+
+    // Credits returned long after their commands
+    fabric.credit_delay = 40;
+    void'(issue(make(OP_GET, 1, 24 * LINE_BYTES, ls_of_line(400), line_to_address(sweep_line(1024)))));
+    void'(issue(make(OP_PUT, 2, 24 * LINE_BYTES, ls_of_line(430), line_to_address(sweep_line(1100)))));
+    quiesce();
+    fabric.credit_delay = 1;
+    $display("[%0d] slow credit return done", scoreboard.cycle);
+
+    // Illegal commands in every command slot, each behind one more held get
+    for (int slot = 0; slot < 64; slot++) begin
+      line_address_t line;
+      logic [127:0] word;
+      case (slot % 4)
+        0: word = make(7 + slot % 9, slot % 32, 16, 18'h0, SWEEP_BASE);
+        1: word = make(OP_GET, slot % 32, 3, 18'h0, SWEEP_BASE);
+        2: word = make(OP_PUT, slot % 32, 16, 18'h10, SWEEP_BASE + 48'h20);
+        default: word = make(OP_GETLLAR, slot % 32, 256, 18'h0, SWEEP_BASE);
+      endcase
+      ticket = issue(word);
+      wait_done(ticket);
+      if (status_of(ticket) != STATUS_ERROR)
+        scoreboard.error($sformatf("illegal command behind %0d held gets completed with status %0d", slot,
+                                   status_of(ticket)));
+      if (slot == 63) break;
+      line = sweep_line(2048 + slot);
+      hold_line(line);
+      holders.push_back(issue(make(OP_GET, slot % 32, LINE_BYTES, ls_of_line(500 + slot), line_to_address(line))));
+      wait_live(line, FAB_READ, issued);
+    end
+    $display("[%0d] illegal commands checked beside %0d held gets", scoreboard.cycle, holders.size());
+    for (int slot = 0; slot < 63; slot++) fabric.release_read(sweep_line(2048 + slot), scoreboard.cycle + 3);
+    foreach (holders[index]) check_status(holders[index], STATUS_OK, $sformatf("held get %0d", index));
+    quiesce();
+    for (int slot = 0; slot < 63; slot++) fabric.read_delay_line.delete(sweep_line(2048 + slot));
+
+    // Hold all trackers but one, then free them from the top, one a step
+    for (int line = 0; line < LINE_TRACKERS - 1; line++) hold_line(sweep_line(4096 + line));
+    for (int part = 0; part < 5; part++) begin
+      void'(issue(make(OP_GET, 3 + part, 19 * LINE_BYTES, ls_of_line(600 + 19 * part),
+                       line_to_address(sweep_line(4096 + 19 * part)))));
+    end
+    while (scoreboard.live.size() < LINE_TRACKERS - 1) @(posedge clk);
+    $display("[%0d] %0d trackers held", scoreboard.cycle, scoreboard.live.size());
+    for (int step = 0; step < LINE_TRACKERS; step++) begin
+      line_address_t line;
+      longint write_cycle;
+      int write_tag;
+
+      // Release the held read with the highest tag
+      if (step > 0) begin
+        int highest;
+        highest = -1;
+        foreach (scoreboard.live[tag]) if (scoreboard.live[tag].op == FAB_READ && tag > highest) highest = tag;
+        if (highest < 0) break;
+        release_and_wait(scoreboard.live[highest].line);
+      end
+
+      // Passed PUTLLC: READs answer HIT until DONE, a WRITE marks it, and its RETRY fails it
+      line = sweep_line(8192 + step);
+      ticket = issue(make(OP_GETLLAR, 31, LINE_BYTES, ls_of_line(700 + step % 8), line_to_address(line)));
+      check_status(ticket, STATUS_OK, $sformatf("GETLLAR of sweep step %0d", step));
+      fabric.write_delay_line[line] = 30;
+      fabric.retry_line[line] = 1;
+      ticket = issue(make(OP_PUTLLC, 31, LINE_BYTES, ls_of_line(710 + step % 8), line_to_address(line)));
+      wait_live(line, FAB_WRITE, write_cycle);
+      write_tag = -1;
+      foreach (scoreboard.live[tag]) if (scoreboard.live[tag].line == line) write_tag = tag;
+      tags_seen[write_tag] = 1;
+      snoop_at(write_cycle + 3, 0, line, 0);
+      snoop_at(write_cycle + 8, 1, line, 0);
+      snoop_at(write_cycle + 13, step & 1, line, 1);
+      expect_status(ticket, STATUS_FAIL, $sformatf("PUTLLC on tracker %0d snooped and retried", write_tag));
+      fabric.write_delay_line.delete(line);
+
+      // A plain get of the line finds no tracker left behind on it
+      followers.push_back(issue(make(OP_GET, 30, 8, ls_of_line(720 + step % 8) + 18'd8, line_to_address(line) + 48'd8)));
+    end
+    $display("[%0d] write-throughs sent on %0d different trackers", scoreboard.cycle, tags_seen.size());
+    foreach (followers[index]) check_status(followers[index], STATUS_OK, $sformatf("get after sweep step %0d", index));
+    quiesce();
+
+    // Every tracker can hold a line in the fabric at once
+    for (int line = 0; line < LINE_TRACKERS; line++) hold_line(sweep_line(12288 + line));
+    void'(issue(make(OP_GET, 8, LINE_TRACKERS * LINE_BYTES, ls_of_line(800), line_to_address(sweep_line(12288)))));
+    begin
+      int waited;
+      waited = 0;
+      while (scoreboard.live.size() < LINE_TRACKERS && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (scoreboard.live.size() < LINE_TRACKERS)
+      scoreboard.error($sformatf("only %0d of %0d trackers reached the fabric at once", scoreboard.live.size(),
+                                 LINE_TRACKERS));
+    else
+      $display("[%0d] all %0d trackers in the fabric at once", scoreboard.cycle, LINE_TRACKERS);
+    for (int line = 0; line < LINE_TRACKERS; line++) begin
+      fabric.release_read(sweep_line(12288 + line), scoreboard.cycle + 3);
+      fabric.read_delay_line.delete(sweep_line(12288 + line));
+    end
+  endtask
