@@ -546,8 +546,11 @@ Registers
 
 The AXI4-Lite slave decodes ``s_axi_awaddr`` and ``s_axi_araddr`` [7:2] and
 ignores bits [1:0]. In the writable registers ``s_axi_wstrb`` selects the byte
-lanes that are written, so a write with strobes 0 changes nothing and answers
-OKAY. Writes to read-only registers and reads of write-only registers answer
+lanes that are stored, so a write with strobes 0 stores nothing and answers
+OKAY. The actions of a write do not depend on the strobes: a write to
+PROXY_CMD3 queues the staged command and a write to PROXY_CLAIM releases the
+claim whatever the strobes are. A context switch through ATOMIC_CONTROL needs
+strobe 0 and data bit 0 set, because bit 0 lies in byte lane 0. Writes to read-only registers and reads of write-only registers answer
 OKAY, and such reads return 0. Unlisted addresses answer SLVERR on writes and
 reads, with read data 0. Bits not listed read 0 and ignore writes.
 
