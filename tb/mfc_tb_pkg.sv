@@ -356,6 +356,7 @@ package mfc_tb_pkg;
     bit axi_in_reset;
     int axi_low_edges;
     longint axi_reset_end;
+    int axi_edges_after_reset;
     bit axi_armed;
     int axi_zero_run;
     logic axi_phase_previous;
@@ -407,6 +408,7 @@ package mfc_tb_pkg;
       core_reset_start = -100;
       core_reset_end = -100;
       axi_reset_end = -100;
+      axi_edges_after_reset = -1;
       axi_zero_run = 0;
       axi_previous_valid = 0;
       credits = FAB_CMD_CREDITS;
@@ -675,7 +677,10 @@ package mfc_tb_pkg;
           axi_in_reset = 0;
           axi_low_edges = 0;
           axi_reset_end = cycle;
+          axi_edges_after_reset = 0;
           axi_armed = 1;
+        end else if (axi_edges_after_reset >= 0) begin
+          axi_edges_after_reset++;
         end
       end
     endfunction
@@ -694,6 +699,17 @@ package mfc_tb_pkg;
       if ((core_in_reset && cycle >= core_reset_start + 3) || (axi_in_reset && axi_low_edges >= 3)) begin
         if (p.s_axi_awready || p.s_axi_wready || p.s_axi_arready)
           error("AXI ready high while a domain is in reset");
+      end
+
+      // The ready outputs rise one axi_clk cycle after the edge that samples the AXI reset high
+      if (p.axi_phase === 1'b1 && axi_edges_after_reset == 1
+          && {p.s_axi_awready, p.s_axi_wready, p.s_axi_arready} !== 3'b000)
+        error("AXI ready high in the first axi_clk cycle after the AXI reset");
+      if (p.axi_phase === 1'b1 && axi_edges_after_reset == 2) begin
+        if (!core_in_reset && cycle > core_reset_end && {p.s_axi_awready, p.s_axi_wready, p.s_axi_arready} !== 3'b111)
+          error($sformatf("AXI ready outputs %b, not all high, in the second axi_clk cycle after the AXI reset",
+                          {p.s_axi_awready, p.s_axi_wready, p.s_axi_arready}));
+        axi_edges_after_reset = -1;
       end
     endfunction
 

@@ -679,6 +679,11 @@
     proxy_command(make(OP_GET, 9, 512, ls_of_line(1800), GENERAL_BASE + 48'h90000));
     quiesce();
     read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING at the end");
+
+    // A write started in the first axi_clk cycle after a reset completes
+    axi_reset(2);
+    write_register(REG_ATOMIC_CONTROL, 32'h0000_0090);
+    read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL written right after an AXI reset");
   endtask
 
   // Register map, claim and proxy commands
@@ -829,8 +834,71 @@
       read_check(REG_ERROR_STATUS, "ERROR_STATUS after a command into a full queue");
     end
     quiesce(30000);
+    read_check(REG_PROXY_QUEUE, "PROXY_QUEUE after the full queue");
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING after the full queue");
+    write_register(REG_ERROR_STATUS, 32'hF);
+
+    // Staging words written one byte lane at a time
+    begin
+      logic [127:0] word;
+      word = make(OP_GET, 14, 256, ls_of_line(330), GENERAL_BASE + 48'h5000);
+      read_check(REG_PROXY_CLAIM, "claim for a command staged by byte lanes");
+      for (int index = 0; index < 3; index++) begin
+        write_register(8'(4 * index), ~word[32*index +: 32]);
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [31:0] data;
+          data = ~word[32*index +: 32];
+          data[8*lane +: 8] = word[32*index + 8*lane +: 8];
+          write_register(8'(4 * index), data, 4'(1 << lane));
+        end
+      end
+      write_register(REG_PROXY_CMD3, 32'hFFFF_FF00, 4'b0001);
+      quiesce();
+      read_check(REG_PROXY_ERROR, "PROXY_ERROR after a command staged by byte lanes");
+      read_check(REG_ERROR_STATUS, "ERROR_STATUS after a command staged by byte lanes");
+    end
+
+    // Clear sticky bits one byte lane at a time
+    for (int index = 0; index < 4; index++) proxy_command(make(10, 1 + 8 * index, 16, 18'h0, GENERAL_BASE));
+    quiesce();
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR with a bit in every byte");
+    write_register(REG_PROXY_ERROR, 32'hFFFF_FFFF, 4'b0100);
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after clearing byte 2");
+    write_register(REG_ERROR_STATUS, 32'hF, 4'b1110);
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after a clear that skips byte 0");
+    write_register(REG_PROXY_ERROR, 32'hFFFF_FFFF, 4'b1011);
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after clearing the other bytes");
+    write_register(REG_ERROR_STATUS, 32'hF, 4'b0001);
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after clearing byte 0");
+
+    // Two proxy commands of every tag, the first held in the fabric
+    for (int tag = 0; tag < 32; tag++) begin
+      hold_line(line_address_t'((GENERAL_BASE + 48'h4_0000) >> 7) + 41'(tag));
+      proxy_command(make(OP_GET, tag, 128, ls_of_line(1200 + tag), GENERAL_BASE + 48'h4_0000 + 48'(128 * tag)));
+    end
+    for (int tag = 0; tag < 32; tag++) begin
+      proxy_command(make(OP_GET, tag, 64, ls_of_line(1240 + tag), GENERAL_BASE + 48'h5_0000 + 48'(128 * tag)));
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (scoreboard.commands.size() > 32 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    cycles(40);
+    read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING with one command of every tag left");
+    for (int tag = 0; tag < 32; tag++) begin
+      line_address_t line;
+      line = line_address_t'((GENERAL_BASE + 48'h4_0000) >> 7) + 41'(tag);
+      fabric.release_read(line, scoreboard.cycle + 3);
+      fabric.read_delay_line.delete(line);
+    end
+    quiesce();
     read_check(REG_PROXY_QUEUE, "PROXY_QUEUE at the end");
     read_check(REG_PROXY_OUTSTANDING, "PROXY_OUTSTANDING at the end");
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR at the end");
   endtask
 
   // Fabric RETRY and ERROR, and illegal commands
