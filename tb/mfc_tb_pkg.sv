@@ -113,6 +113,9 @@ package mfc_tb_pkg;
     mfc_fabric_transfer writes [$];
     longint credit_due [$];
     mfc_snoop snoops [$];
+    mfc_fabric_transfer strays [$];
+    int stray_beats [int];
+    int stray_responses [int];
     mfc_fabric_transfer stream;
     line_data_t stream_data;
     int stream_beat;
@@ -139,12 +142,26 @@ package mfc_tb_pkg;
       responses.delete();
       writes.delete();
       credit_due.delete();
+      strays.delete();
       stream = null;
       for (int index = snoops.size() - 1; index >= 0; index--) if (!snoops[index].forced) snoops.delete(index);
     endfunction
 
     function int outstanding();
-      return reads.size() + responses.size() + writes.size() + (stream != null);
+      return reads.size() + responses.size() + writes.size() + strays.size() + (stream != null);
+    endfunction
+
+    // Data line or response for a tag with nothing outstanding, which the block must drop
+    function void stray(int tag, bit data, int code, longint when);
+      mfc_fabric_transfer transfer;
+      transfer = new();
+      transfer.tag = tag;
+      transfer.op = data ? FAB_READ : FAB_WRITE;
+      transfer.line = 41'h155_5555_5555 + 41'(tag);
+      transfer.code = data ? -1 : code;
+      transfer.due = when;
+      transfer.beats = 0;
+      strays.push_back(transfer);
     endfunction
 
     // Bring a held read of the line forward to the given cycle
@@ -248,7 +265,19 @@ package mfc_tb_pkg;
             stream_beat = 0;
           end
         end
+        if (stream == null) begin
+          foreach (strays[position]) begin
+            if (strays[position].op == FAB_READ && strays[position].due <= cycle + 1) begin
+              stream = strays[position];
+              strays.delete(position);
+              stream_data = memory.read_fabric(stream.line);
+              stream_beat = 0;
+              break;
+            end
+          end
+        end
         if (stream != null) begin
+          if (stream.op == FAB_READ && stream.code < 0) stray_beats[stream.tag]++;
           drive.rd_valid = 1;
           drive.rd_tag = stream.tag[7:0];
           drive.rd_data = stream_data[256*stream_beat +: 256];
@@ -262,6 +291,17 @@ package mfc_tb_pkg;
           drive.rsp_code = responses[index].code[1:0];
           if (responses[index].op == FAB_WRITE && responses[index].code == RSP_DONE) apply_write(responses[index]);
           responses.delete(index);
+        end else begin
+          foreach (strays[position]) begin
+            if (strays[position].op == FAB_WRITE && strays[position].due <= cycle + 1) begin
+              drive.rsp_valid = 1;
+              drive.rsp_tag = strays[position].tag[7:0];
+              drive.rsp_code = strays[position].code[1:0];
+              stray_responses[strays[position].tag]++;
+              strays.delete(position);
+              break;
+            end
+          end
         end
       end
       for (int position = 0; position < snoops.size(); position++) begin
@@ -1182,6 +1222,11 @@ package mfc_tb_pkg;
       int tag;
       if (p.fab_rd_valid !== 1'b1) return;
       tag = p.fab_rd_tag;
+      if (!live.exists(tag) && fabric.stray_beats.exists(tag) && fabric.stray_beats[tag] > 0) begin
+        fabric.stray_beats[tag]--;
+        registers.error_status[2] = 1;
+        return;
+      end
       if (!live.exists(tag)) begin
         error($sformatf("testbench fabric returned data for tag %0d that is not live", tag));
         return;
@@ -1225,6 +1270,11 @@ package mfc_tb_pkg;
       int tag;
       if (p.fab_rsp_valid !== 1'b1) return;
       tag = p.fab_rsp_tag;
+      if (!live.exists(tag) && fabric.stray_responses.exists(tag) && fabric.stray_responses[tag] > 0) begin
+        fabric.stray_responses[tag]--;
+        registers.error_status[2] = 1;
+        return;
+      end
       if (!live.exists(tag)) begin
         error($sformatf("testbench fabric answered tag %0d that is not live", tag));
         return;

@@ -978,6 +978,37 @@
       expect_status(ticket, STATUS_OK, "largest legal get");
     end
     read_check(REG_ERROR_STATUS, "ERROR_STATUS after illegal commands");
+    write_register(REG_ERROR_STATUS, 32'hF);
+
+    // Data and responses for free trackers and tags beyond the tracker count are dropped
+    quiesce();
+    begin
+      int tags [$] = '{0, 7, LINE_TRACKERS - 1, LINE_TRACKERS, 127, 255};
+      foreach (tags[index]) begin
+        fabric.stray(tags[index], 1, 0, scoreboard.cycle + 2);
+        cycles(8);
+        read_check(REG_ERROR_STATUS, $sformatf("ERROR_STATUS after a data line for tag %0d", tags[index]));
+        write_register(REG_ERROR_STATUS, 32'h4);
+        for (int code = RSP_DONE; code <= RSP_ERROR; code++) begin
+          fabric.stray(tags[index], 0, code, scoreboard.cycle + 2);
+          cycles(8);
+          read_check(REG_ERROR_STATUS, $sformatf("ERROR_STATUS after response %0d for tag %0d", code, tags[index]));
+          write_register(REG_ERROR_STATUS, 32'h4);
+        end
+      end
+    end
+
+    // Tags beyond the tracker count in the middle of traffic
+    for (int index = 0; index < 8; index++) begin
+      software_ls_line(120 + index, pattern_line(32'hE0E0_0000 + index));
+      void'(issue(make(index % 2 ? OP_PUT : OP_GET, 20 + index, 512, ls_of_line(120 + 4 * index),
+                       line_to_address(base + 41'(400 + 4 * index)))));
+    end
+    for (int index = 0; index < 12; index++) begin
+      fabric.stray(LINE_TRACKERS + 3 * index, index % 2, index % 3, scoreboard.cycle + 30 + 7 * index);
+    end
+    quiesce();
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after stray tags in traffic");
   endtask
 
   // Every byte offset, slow credits, every command slot and every line tracker
