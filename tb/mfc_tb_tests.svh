@@ -461,6 +461,47 @@
       cycles(4);
     end
     quiesce();
+
+    // Write-throughs that wait behind a get of their line and are snooped meanwhile
+    fabric.round_trip = 40;
+    clear_atomic_lines();
+    for (int index = 0; index < 2; index++) begin
+      line_address_t line;
+      line = atomic_line(100 + index);
+      getllar(1, 30 + index, line, ticket, STATUS_OK, "GETLLAR before a write-through that waits");
+      fabric.read_delay_line[line] = 120;
+      void'(issue(make(OP_GET, 3, 128, ls_of_line(32 + index), line_to_address(line))));
+      wait_live(line, FAB_READ, issued);
+      ticket = issue(make(index == 0 ? OP_PUTLLUC : OP_PUTLLC, 1, 128, ls_of_line(420 + index), line_to_address(line)));
+      cycles(30);
+      snoop_at(scoreboard.cycle + 2, index, line, 1);
+      if (index == 0) begin
+        wait_live(line, FAB_WRITE, issued);
+        snoop_at(issued + 3, 1, line, 0);
+        expect_status(ticket, STATUS_OK, "PUTLLUC sent as a plain WRITE after a snoop while it waited");
+      end else begin
+        expect_status(ticket, STATUS_FAIL, "PUTLLC snooped while it waited behind a get of its line");
+      end
+      fabric.read_delay_line.delete(line);
+    end
+
+    // A sent PUTLLUC write-through answers HIT to READ, READ and WRITE until its DONE
+    begin
+      line_address_t line;
+      line = atomic_line(102);
+      getllar(1, 34, line, ticket, STATUS_OK, "GETLLAR before a snooped PUTLLUC write-through");
+      fabric.write_delay_line[line] = 40;
+      ticket = issue(make(OP_PUTLLUC, 1, 128, ls_of_line(422), line_to_address(line)));
+      wait_live(line, FAB_WRITE, issued);
+      snoop_at(issued + 4, 0, line, 0);
+      snoop_at(issued + 10, 1, line, 0);
+      snoop_at(issued + 16, 0, line, 1);
+      expect_status(ticket, STATUS_OK, "PUTLLUC write-through snooped by READ, READ and WRITE");
+      snoop_at(scoreboard.cycle + 8, 1, line, 0);
+      cycles(20);
+      fabric.write_delay_line.delete(line);
+    end
+    quiesce();
     $display("[%0d] lock-line summary: %0d READ_EXCL, %0d hits, %0d PUTLLC passed, %0d failed", scoreboard.cycle,
              scoreboard.excl_seen, scoreboard.atomic_hits, scoreboard.llc_passed, scoreboard.llc_failed);
   endtask
@@ -546,6 +587,34 @@
                        line_to_address(line + 41'd20) + 48'(32 * (index % 4)))));
     end
     quiesce();
+
+    // Two puts wait on two lines; a later get of the second line must wait behind its put
+    fabric.round_trip = 30;
+    fabric.jitter = 0;
+    for (int round = 0; round < 8; round++) begin
+      line_address_t first_line;
+      line_address_t second_line;
+      first_line = line + 41'(40 + 2 * round);
+      second_line = first_line + 41'd1;
+      software_ls_line(560 + round, pattern_line(32'h9900_0000 + round));
+      software_ls_line(570 + round, pattern_line(32'h9A00_0000 + round));
+      fabric.read_delay_line[first_line] = 60;
+      fabric.read_delay_line[second_line] = 110;
+      void'(issue(make(OP_GET, 24, 128, ls_of_line(660 + round), line_to_address(first_line))));
+      void'(issue(make(OP_GET, 25, 128, ls_of_line(670 + round), line_to_address(second_line))));
+      cycles(10);
+      void'(issue(make(OP_PUT, 26, 128, ls_of_line(570 + round), line_to_address(first_line))));
+      void'(issue(make(OP_PUT, 27, 128, ls_of_line(560 + round), line_to_address(second_line))));
+      cycles(75);
+      ticket = issue(make(OP_GET, 28, 128, ls_of_line(680 + round), line_to_address(second_line)));
+      wait_done(ticket);
+      if (actual.read_ls_line(680 + round) !== pattern_line(32'h9900_0000 + round))
+        scoreboard.error($sformatf("round %0d: a get that came while a put of its line waited did not see the put", round));
+      quiesce();
+      fabric.read_delay_line.delete(first_line);
+      fabric.read_delay_line.delete(second_line);
+    end
+    $display("[%0d] later gets waited behind waiting puts in 8 rounds", scoreboard.cycle);
 
     // Sub-line puts to one line from two tags
     for (int index = 0; index < 8; index++) begin
