@@ -814,12 +814,13 @@ package mfc_model_pkg;
       return 1;
     endfunction
 
+    // Address bits [1:0] are not decoded
     function logic [1:0] write_response(logic [7:0] address);
-      return address <= REG_ID && address[1:0] == 0 ? AXI_OKAY : AXI_SLVERR;
+      return address[7:2] <= REG_ID[7:2] ? AXI_OKAY : AXI_SLVERR;
     endfunction
 
     function logic [1:0] read_response(logic [7:0] address);
-      return address <= REG_ID && address[1:0] == 0 ? AXI_OKAY : AXI_SLVERR;
+      return address[7:2] <= REG_ID[7:2] ? AXI_OKAY : AXI_SLVERR;
     endfunction
   endclass
 

@@ -456,12 +456,14 @@ module mfc_tb;
 
   // Register effects of an accepted write
   // Register effects of an accepted write; strobes select the byte lanes written
-  function automatic mfc_command axi_write_effect(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+  function automatic mfc_command axi_write_effect(logic [7:0] byte_address, logic [31:0] data, logic [3:0] strobe,
                                                   longint accepted);
     mfc_register_model registers;
+    logic [7:0] address;
     logic [31:0] lanes;
     mfc_command queued;
     registers = scoreboard.registers;
+    address = {byte_address[7:2], 2'b00};
     lanes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
     queued = null;
     case (address)
@@ -474,7 +476,7 @@ module mfc_tb;
         if (strobe[0] && data[0]) scoreboard.context_switch(accepted, accepted + 10);
       end
       default: begin
-        if (address < REG_PROXY_CLAIM && address[1:0] == 0) begin
+        if (address < REG_PROXY_CLAIM) begin
           registers.staging[address[3:2]] = (registers.staging[address[3:2]] & ~lanes) | (data & lanes);
           if (address == REG_PROXY_CMD3) begin
             if (registers.claimed && !proxy_queue_full_expected) begin
@@ -608,7 +610,7 @@ module mfc_tb;
     longint accepted;
     axi_read(address, data, response, accepted);
     care = '1;
-    case (address)
+    case ({address[7:2], 2'b00})
       REG_PROXY_CLAIM: expected_value = {31'b0, scoreboard.registers.claim_read()};
       REG_PROXY_QUEUE: begin
         expected_value = PROXY_QUEUE_DEPTH;

@@ -789,6 +789,12 @@
     write_register(REG_ATOMIC_CONTROL, 32'h0000_0000, 4'hF, 2);
     read_check(REG_ATOMIC_CONTROL, "ATOMIC_CONTROL written address first");
 
+    // Byte address bits [1:0] are not decoded
+    read_check(REG_ID + 8'd3, "ID at byte offset 3");
+    write_register(REG_ATOMIC_CONTROL + 8'd2, 32'h0000_0060);
+    read_check(REG_ATOMIC_CONTROL + 8'd1, "ATOMIC_CONTROL written and read at byte offsets");
+    write_register(REG_ATOMIC_CONTROL, 32'h0000_0000);
+
     // Claim semantics
     read_check(REG_PROXY_CLAIM, "first claim");
     read_check(REG_PROXY_CLAIM, "second claim while held");
