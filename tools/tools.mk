@@ -25,7 +25,7 @@ EQUIV := eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Static timing and sign-off
-TIMER := sta -no_splash -exit
+TIMER := openroad -threads $(THREADS) -no_splash -exit
 SIGNOFF := signoff
 
 # Synthesize the mfc level
