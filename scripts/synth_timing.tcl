@@ -5,6 +5,15 @@ set sdc $env(TIMING_SDC)
 set report $env(TIMING_REPORT)
 set platform $env(FLOW_HOME)/platforms/asap7
 
+# Read the layout views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach suffix {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+    read_lef $platform/lef/$macro.lef
+}
+
 # Read the slow-corner libraries
 # Standard cells come first, since they set the units; the register files follow.
 foreach vt {RVT LVT SLVT} {
@@ -22,23 +31,46 @@ link_design mfc
 read_sdc $sdc
 puts "timing: $netlist with $sdc"
 
-# Write the summary and the worst paths
-set worst_setup [worst_slack -max]
-set worst_hold [worst_slack -min]
-set total_setup [total_negative_slack -max]
-puts "timing: setup WNS [format %.1f $worst_setup] ps, TNS [format %.1f $total_setup] ps, hold WNS [format %.1f $worst_hold] ps"
+proc summary {channel label} {
+    set line [format "%-10s setup WNS %8.1f ps, TNS %12.1f ps, hold WNS %7.1f ps" \
+        $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+    puts "timing: $line"
+    puts $channel $line
+}
 
 set channel [open $report w]
 puts $channel "netlist $netlist"
 puts $channel "constraints $sdc"
-puts $channel [format "setup_wns_ps %.1f" $worst_setup]
-puts $channel [format "setup_tns_ps %.1f" $total_setup]
-puts $channel [format "hold_wns_ps %.1f" $worst_hold]
+summary $channel netlist
+
+# Buffer the nets that synthesis leaves to layout
+# Clocks stay ideal and wires have no load, so these figures rank paths and do not
+# predict the placed design.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+repair_design
+summary $channel buffered
+
+# Count failing register inputs by unit
+set failing {}
+set worst {}
+foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= 0} continue
+    set unit [lindex [split [get_full_name $pin] /] 0]
+    dict incr failing $unit
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+        dict set worst $unit $slack
+    }
+}
+puts $channel "\nfailing register inputs by unit, after buffering"
+dict for {unit count} $failing {
+    puts $channel [format "%-28s %6d  worst %7.1f ps" $unit $count [dict get $worst $unit]]
+}
 close $channel
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 check_setup -verbose >> $report
 report_clock_properties >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -digits 1 >> $report
