@@ -300,6 +300,15 @@
     expect_status(ticket, status, what);
   endtask
 
+  // Report a local-store read of the line from a cycle on
+  function automatic bit local_store_read_since(int ls_line, longint since);
+    for (longint when = since; when <= scoreboard.cycle; when++) begin
+      if (scoreboard.history.exists(when) && scoreboard.history[when].request
+          && scoreboard.history[when].request_address[12:2] == 11'(ls_line)) return 1;
+    end
+    return 0;
+  endfunction
+
   // Snoop every held line so the atomic unit starts empty
   task automatic clear_atomic_lines();
     longint when;
@@ -501,6 +510,35 @@
       cycles(20);
       fabric.write_delay_line.delete(line);
     end
+    quiesce();
+
+    // Snooped WRITE between the local-store read of a passed PUTLLC and its WRITE
+    fabric.round_trip = 24;
+    for (int offset = 0; offset < 10; offset++) begin
+      line_address_t line;
+      longint start;
+      int waited;
+      line = atomic_line(110 + offset);
+      getllar(1, 36, line, ticket, STATUS_OK, "GETLLAR before a PUTLLC snooped on its way out");
+      ticket = issue(make(OP_PUTLLC, 1, 128, ls_of_line(424), line_to_address(line)));
+      start = scoreboard.cycle;
+      waited = 0;
+      while (!local_store_read_since(424, start) && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      snoop_at(scoreboard.cycle + offset, offset % 2, line, 1);
+      wait_done(ticket);
+      $display("[%0d] PUTLLC snooped %0d cycles after its local-store read: status %0d", scoreboard.cycle, offset,
+               status_of(ticket));
+    end
+
+    // GETLLAR hit while get lines retire to the local store in every cycle
+    getllar(1, 37, atomic_line(120), ticket, STATUS_OK, "GETLLAR holds a line before a get stream");
+    void'(issue(make(OP_GET, 4, 32 * LINE_BYTES, ls_of_line(1300), GENERAL_BASE + 48'h10_0000)));
+    cycles(fabric.round_trip + 20);
+    ticket = issue(make(OP_GETLLAR, 1, 128, ls_of_line(38), line_to_address(atomic_line(120))));
+    expect_status(ticket, STATUS_OK, "GETLLAR hit beside a stream of get retires");
     quiesce();
     $display("[%0d] lock-line summary: %0d READ_EXCL, %0d hits, %0d PUTLLC passed, %0d failed", scoreboard.cycle,
              scoreboard.excl_seen, scoreboard.atomic_hits, scoreboard.llc_passed, scoreboard.llc_failed);
@@ -1084,6 +1122,29 @@
     end
     quiesce();
     read_check(REG_ERROR_STATUS, "ERROR_STATUS after stray tags in traffic");
+
+    // RETRY of a READ_EXCL and of a write-through, without snoops
+    snoop_percent = 0;
+    fabric.jitter = 0;
+    fabric.round_trip = 30;
+    fabric.retry_line[base + 41'd230] = 1;
+    ticket = issue(make(OP_GETLLAR, 5, 128, ls_of_line(412), line_to_address(base + 41'd230)));
+    expect_status(ticket, STATUS_OK, "GETLLAR whose READ_EXCL is retried");
+    fabric.retry_line[base + 41'd230] = 1;
+    putllc(5, 102, base + 41'd230, STATUS_OK, "PUTLLC whose write-through is retried");
+
+    // ERROR on a READ_EXCL next to a snooped WRITE of its line
+    for (int offset = -2; offset <= 2; offset++) begin
+      line_address_t line;
+      longint issued;
+      line = base + 41'(242 + offset);
+      fabric.error_line[line] = 1;
+      ticket = issue(make(OP_GETLLAR, 5, 128, ls_of_line(413), line_to_address(line)));
+      wait_live(line, FAB_READ_EXCL, issued);
+      snoop_at(issued + fabric.round_trip + offset, offset & 1, line, 1);
+      expect_status(ticket, STATUS_ERROR, $sformatf("GETLLAR answered ERROR %0d cycles from a snoop", offset));
+    end
+    read_check(REG_ERROR_STATUS, "ERROR_STATUS after ERROR on READ_EXCL");
   endtask
 
   // Every byte offset, slow credits, every command slot and every line tracker
