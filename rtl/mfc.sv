@@ -487,11 +487,8 @@ module mfc
   logic [INDEX_BITS-1:0] reissue_index;
   logic [INDEX_BITS-1:0] read_index;
   line_request_t         read_request;
-  logic                  locked_write;
-  logic                  locked_write_putllc;
-  logic [INDEX_BITS-1:0] locked_write_index;
-  logic                  through_valid;
-  logic [INDEX_BITS-1:0] through_index;
+  logic                  launch_locked;
+  logic                  atomic_through;
 
   mfc_tracker_file #(
     .LINE_TRACKERS (LINE_TRACKERS)
@@ -503,6 +500,7 @@ module mfc
     .free_index       (free_index),
     .allocate         (allocate),
     .allocate_request (candidate),
+    .allocate_through (atomic_through),
     .hazard_line      (hazard_line),
     .hazard_is_read   (hazard_is_read),
     .hazard_conflict  (hazard_conflict),
@@ -526,14 +524,13 @@ module mfc
     .response_slot    (response_slot),
     .launch_index     (launch_check_index),
     .launch_mark      (launch_mark),
+    .launch_locked    (launch_locked),
     .cancel           (cancel),
     .cancel_index     (cancel_index),
     .retry_valid      (retry_valid),
     .retry_index      (retry_index),
     .reissue          (reissue),
     .reissue_index    (reissue_index),
-    .through_valid    (through_valid),
-    .through_index    (through_index),
     .through_hit      (through_hit),
     .read_index       (read_index),
     .read_request     (read_request)
@@ -584,6 +581,7 @@ module mfc
     .lane_line_next    (lane_line_next),
     .candidate_hit     (atomic_hit),
     .candidate_pass    (atomic_pass),
+    .candidate_through (atomic_through),
     .candidate_ready   (atomic_ready),
     .fill_pending      (fill_pending),
     .take              (take),
@@ -606,11 +604,6 @@ module mfc
     .capture_data      (capture_data),
     .write_issued      (write_issued),
     .write_line        (write_line),
-    .locked_write        (locked_write),
-    .locked_write_putllc (locked_write_putllc),
-    .locked_write_index  (locked_write_index),
-    .through_valid     (through_valid),
-    .through_index     (through_index),
     .store_valid       (store_valid),
     .store_address     (store_address),
     .store_data        (store_data),
@@ -710,9 +703,7 @@ module mfc
     .cancel_index         (cancel_index),
     .write_issued         (write_issued),
     .write_line           (write_line),
-    .locked_write         (locked_write),
-    .locked_write_putllc  (locked_write_putllc),
-    .locked_write_index   (locked_write_index),
+    .launch_locked        (launch_locked),
     .response_done_valid  (done_valid[1]),
     .response_done_slot   (done_slot[1*SLOT_BITS +: SLOT_BITS]),
     .response_done_status (done_status[3:2]),

@@ -35,6 +35,7 @@ module mfc_atomic_unit
   input  logic [81:0]               lane_line_next,
   output logic                      candidate_hit,
   output logic                      candidate_pass,
+  output logic                      candidate_through,
   output logic                      candidate_ready,
   output logic                      fill_pending,
   input  logic                      take,
@@ -62,14 +63,9 @@ module mfc_atomic_unit
   input  logic [1:0]                capture_number,
   input  logic [255:0]              capture_data,
 
-  // Own WRITE decided, and a lock-line WRITE at the pins
+  // Own WRITE decided
   input  logic                      write_issued,
   input  logic [40:0]               write_line,
-  input  logic                      locked_write,
-  input  logic                      locked_write_putllc,
-  input  logic [INDEX_BITS-1:0]     locked_write_index,
-  output logic                      through_valid,
-  output logic [INDEX_BITS-1:0]     through_index,
 
   // Held data to local store
   output logic                      store_valid,
@@ -270,6 +266,9 @@ module mfc_atomic_unit
 
   assign candidate_hit = getllar_hit;
   assign candidate_pass = putllc_pass && !(|put_snoop_write);
+
+  // A PUTLLUC writes through if its line is held and no snoop takes it in this cycle
+  assign candidate_through = put_held && !(|put_snooped);
 
   // Events of this cycle
   logic hit_taken;
@@ -606,31 +605,6 @@ module mfc_atomic_unit
   end
 
   assign reservation_valid = reserved_q;
-
-  // Report a write-through at the pins: a passed PUTLLC, or a PUTLLUC whose line is
-  // still held with no snoop of it in the pipeline
-  logic [LINES-1:0]      writing_line;
-  logic                  through_q;
-  logic [INDEX_BITS-1:0] through_index_q;
-
-  for (genvar l = 0; l < LINES; l++) begin : g_writing
-    assign writing_line[l] = state_q[l] == LINE_WRITING && !snoop_any[l] && tracker_q[l] == locked_write_index;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      through_q <= 1'b0;
-    end else begin
-      through_q <= locked_write && (locked_write_putllc || |writing_line);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    through_index_q <= locked_write_index;
-  end
-
-  assign through_valid = through_q;
-  assign through_index = through_index_q;
 
   // Line data, row = line x 4 + beat
   logic             write_enable;

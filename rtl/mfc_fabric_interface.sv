@@ -89,9 +89,7 @@ module mfc_fabric_interface
   output logic [INDEX_BITS-1:0] cancel_index,
   output logic                  write_issued,
   output logic [40:0]           write_line,
-  output logic                  locked_write,
-  output logic                  locked_write_putllc,
-  output logic [INDEX_BITS-1:0] locked_write_index,
+  output logic                  launch_locked,
 
   // Lines ended by a response or a cancelled WRITE
   output logic                  response_done_valid,
@@ -447,23 +445,8 @@ module mfc_fabric_interface
     end
   end
 
-  // Tell the atomic unit which lock-line WRITE is at the pins
-  logic locked_write_q;
-  logic locked_putllc_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      locked_write_q <= 1'b0;
-      locked_putllc_q <= 1'b0;
-    end else begin
-      locked_write_q <= launch_write && (launch_job_request.kind == KIND_PUTLLC || launch_job_request.kind == KIND_PUTLLUC);
-      locked_putllc_q <= launch_job_request.kind == KIND_PUTLLC;
-    end
-  end
-
-  assign locked_write = locked_write_q;
-  assign locked_write_putllc = locked_putllc_q;
-  assign locked_write_index = INDEX_BITS'(command_tag_q);
+  // Tell the tracker file that a lock-line WRITE leaves in this cycle
+  assign launch_locked = launch_write && (launch_job_request.kind == KIND_PUTLLC || launch_job_request.kind == KIND_PUTLLUC);
 
   assign fab_cmd_valid = command_valid_q;
   assign fab_cmd_op = command_op_q;

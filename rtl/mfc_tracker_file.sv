@@ -17,6 +17,7 @@ module mfc_tracker_file
   // Allocation
   input  logic                  allocate,
   input  line_request_t         allocate_request,
+  input  logic                  allocate_through,
 
   // Hazard compare of the next request
   input  logic [40:0]           hazard_line,
@@ -52,6 +53,7 @@ module mfc_tracker_file
   // WRITE launch check and cancel
   input  logic [INDEX_BITS-1:0] launch_index,
   output logic                  launch_mark,
+  input  logic                  launch_locked,
   input  logic                  cancel,
   input  logic [INDEX_BITS-1:0] cancel_index,
 
@@ -61,9 +63,7 @@ module mfc_tracker_file
   input  logic                  reissue,
   input  logic [INDEX_BITS-1:0] reissue_index,
 
-  // Write-throughs at the pins, and snoops that meet one
-  input  logic                  through_valid,
-  input  logic [INDEX_BITS-1:0] through_index,
+  // Snoops that meet a write-through in flight
   output logic [1:0]            through_hit,
 
   // Read port for retire and retry
@@ -86,7 +86,12 @@ module mfc_tracker_file
   logic [LINE_TRACKERS-1:0] allocate_one_hot;
   logic [LINE_TRACKERS-1:0] exclusive_live;
   logic [LINE_TRACKERS-1:0] blockers_q;
-  logic [LINE_TRACKERS-1:0] through_q;
+  logic [LINE_TRACKERS-1:0] launched_q;
+  logic [LINE_TRACKERS-1:0] sent_q;
+  logic [LINE_TRACKERS-1:0] launch_through;
+  logic                     sent_locked_q;
+  logic                     sent_valid_q;
+  logic [INDEX_BITS-1:0]    sent_index_q [1:2];
 
   // Pick the lowest tracker that is free or is released in this cycle
   mfc_first_one #(
@@ -120,6 +125,7 @@ module mfc_tracker_file
     logic response_frees;
     logic response_retries;
     logic [1:0] snoop_hit;
+    logic snooped_write;
     logic mark_set;
 
     assign live = state_q[i] == TRACKER_LIVE;
@@ -152,15 +158,22 @@ module mfc_tracker_file
                           && line_q[i] == snoop_line[41*p +: 41];
     end
 
-    // Mark a READ_EXCL on any snoop, a lock-line conditional put on a snooped WRITE
-    assign mark_set = (match_q[0][i] && (kind_q[i] == KIND_GETLLAR || (kind_q[i] == KIND_PUTLLC && snoop_write_q[0])))
-                   || (match_q[1][i] && (kind_q[i] == KIND_GETLLAR || (kind_q[i] == KIND_PUTLLC && snoop_write_q[1])));
+    // Mark a READ_EXCL on any snoop and a lock-line conditional put on a snooped WRITE.
+    // A lock-line unconditional put is marked by a snooped WRITE only until it leaves,
+    // and a marked one is a plain WRITE.
+    assign snooped_write = (match_q[0][i] && snoop_write_q[0]) || (match_q[1][i] && snoop_write_q[1]);
+    assign mark_set = ((match_q[0][i] || match_q[1][i]) && kind_q[i] == KIND_GETLLAR)
+                   || (snooped_write && kind_q[i] == KIND_PUTLLC)
+                   || (snooped_write && kind_q[i] == KIND_PUTLLUC && !launched_q[i] && !launch_through[i]);
+
+    assign launch_through[i] = launch_locked && launch_index == INDEX_BITS'(i) && !mark_q[i];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_q[i] <= TRACKER_FREE;
         mark_q[i] <= 1'b0;
-        through_q[i] <= 1'b0;
+        launched_q[i] <= 1'b0;
+        sent_q[i] <= 1'b0;
         match_q[0][i] <= 1'b0;
         match_q[1][i] <= 1'b0;
       end else begin
@@ -175,16 +188,22 @@ module mfc_tracker_file
         end
 
         if (allocate_select[i]) begin
-          mark_q[i] <= 1'b0;
+          mark_q[i] <= allocate_request.kind == KIND_PUTLLUC && !allocate_through;
         end else if (mark_set) begin
           mark_q[i] <= 1'b1;
         end
 
-        // Hold a sent write-through until its response
+        // Hold a write-through from its launch until its response
         if (allocate_select[i] || response_hit) begin
-          through_q[i] <= 1'b0;
-        end else if (through_valid && through_index == INDEX_BITS'(i)) begin
-          through_q[i] <= 1'b1;
+          launched_q[i] <= 1'b0;
+          sent_q[i] <= 1'b0;
+        end else begin
+          if (launch_through[i]) begin
+            launched_q[i] <= 1'b1;
+          end
+          if (sent_valid_q && sent_index_q[2] == INDEX_BITS'(i)) begin
+            sent_q[i] <= 1'b1;
+          end
         end
 
         // Drop a match on an entry that is being reallocated
@@ -221,11 +240,35 @@ module mfc_tracker_file
     end
   end
 
+  // Follow a launched write-through to the cycle after its WRITE reached the pins
+  // The launch comes late in its cycle, so whether it wrote through is read back from
+  // the launched flag a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_locked_q <= 1'b0;
+      sent_valid_q <= 1'b0;
+    end else begin
+      sent_locked_q <= launch_locked;
+      sent_valid_q <= sent_locked_q && launched_q[sent_index_q[1]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_index_q[1] <= launch_index;
+    sent_index_q[2] <= sent_index_q[1];
+  end
+
   assign hazard_conflict = |conflict;
 
-  // Answer HIT for a line whose write-through is sent and not yet answered
-  assign through_hit[0] = |(match_q[0] & through_q);
-  assign through_hit[1] = |(match_q[1] & through_q);
+  // Answer HIT for a write-through in flight
+  // A snooped WRITE already meets it from the launch cycle, which is when the WRITE
+  // can no longer be held back, so a PUTLLC that still leaves within 3 cycles of the
+  // snoop is ordered ahead of the snooping request. A snooped READ meets it once the
+  // WRITE is at the pins.
+  for (genvar p = 0; p < 2; p++) begin : g_through
+    assign through_hit[p] = snoop_write_q[p] ? |(match_q[p] & (launched_q | launch_through))
+                                             : |(match_q[p] & sent_q);
+  end
 
   // Remember what the oldest waiting request met, so it is compared again only once all of it has retired
   always_ff @(posedge clk) begin
