@@ -512,6 +512,26 @@
     end
     quiesce();
 
+    // A snooped READ takes the line from a sent PUTLLC write-through, which answers HIT until its DONE
+    begin
+      line_address_t line;
+      line = atomic_line(103);
+      getllar(1, 35, line, ticket, STATUS_OK, "GETLLAR before a write-through snooped by READs");
+      fabric.write_delay_line[line] = 40;
+      ticket = issue(make(OP_PUTLLC, 1, 128, ls_of_line(423), line_to_address(line)));
+      wait_live(line, FAB_WRITE, issued);
+      snoop_at(issued + 3, 0, line, 0);
+      snoop_at(issued + 9, 1, line, 0);
+      snoop_at(issued + 15, 0, line, 0);
+      expect_status(ticket, STATUS_OK, "PUTLLC write-through snooped by three READs");
+      fabric.write_delay_line.delete(line);
+      snoop_at(scoreboard.cycle + 8, 1, line, 0);
+      cycles(20);
+      issued = scoreboard.excl_seen;
+      getllar(1, 35, line, ticket, STATUS_OK, "GETLLAR after a snooped READ took the line");
+      if (scoreboard.excl_seen == issued) scoreboard.error("GETLLAR hit a line that a snooped READ had taken");
+    end
+
     // Snooped WRITE between the local-store read of a passed PUTLLC and its WRITE
     fabric.round_trip = 24;
     for (int offset = 0; offset < 10; offset++) begin
@@ -1180,7 +1200,7 @@
     fabric.round_trip = 16;
     fabric.jitter = 0;
     fabric.credit_delay = 1;
-    max_cycles = 30000;
+    max_cycles = 40000;
 
     // One byte at every offset of a line, put and get
     for (int offset = 0; offset < LINE_BYTES; offset++) begin
@@ -1244,7 +1264,10 @@
       if (step > 0) begin
         int highest;
         highest = -1;
-        foreach (scoreboard.live[tag]) if (scoreboard.live[tag].op == FAB_READ && tag > highest) highest = tag;
+        foreach (scoreboard.live[tag]) begin
+          if (scoreboard.live[tag].op == FAB_READ && scoreboard.live[tag].line >= sweep_line(4096)
+              && scoreboard.live[tag].line < sweep_line(4096 + LINE_TRACKERS) && tag > highest) highest = tag;
+        end
         if (highest < 0) break;
         release_and_wait(scoreboard.live[highest].line);
       end
@@ -1262,12 +1285,16 @@
       tags_seen[write_tag] = 1;
       snoop_at(write_cycle + 3, 0, line, 0);
       snoop_at(write_cycle + 8, 1, line, 0);
+      snoop_at(write_cycle + 9, 0, line, 0);
       snoop_at(write_cycle + 13, step & 1, line, 1);
       expect_status(ticket, STATUS_FAIL, $sformatf("PUTLLC on tracker %0d snooped and retried", write_tag));
       fabric.write_delay_line.delete(line);
 
-      // A plain get of the line finds no tracker left behind on it
+      // A plain get of the line finds no tracker left behind on it, and its READ answers snoops NULL
       followers.push_back(issue(make(OP_GET, 30, 8, ls_of_line(720 + step % 8) + 18'd8, line_to_address(line) + 48'd8)));
+      wait_live(line, FAB_READ, issued);
+      snoop_at(issued + 2, 0, line, 0);
+      snoop_at(issued + 3, 1, line, 0);
     end
     $display("[%0d] write-throughs sent on %0d different trackers", scoreboard.cycle, tags_seen.size());
     foreach (followers[index]) check_status(followers[index], STATUS_OK, $sformatf("get after sweep step %0d", index));
