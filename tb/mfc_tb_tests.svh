@@ -170,6 +170,7 @@
     ls_line += (offset + size + 127) / 128 + 1;
   endtask
 
+  // Random mix of every command with retries, snoops, remote writes and context switches
   task automatic test_random();
     int ls_line;
     fabric.round_trip = 24 + random.below(80);
@@ -322,6 +323,7 @@
     cycles(int'(when - scoreboard.cycle) + 20);
   endtask
 
+  // Reservation, held lines, snoops against fills and write-throughs, context switches
   task automatic test_lock_line();
     mfc_ticket ticket;
     longint issued;
@@ -1034,7 +1036,7 @@
     read_check(REG_PROXY_ERROR, "PROXY_ERROR at the end");
   endtask
 
-  // Fabric RETRY and ERROR, and illegal commands
+  // Fabric RETRY and ERROR, stray tags, and illegal commands
   task automatic test_fabric_errors();
     mfc_ticket ticket;
     line_address_t base;
@@ -1167,7 +1169,7 @@
     read_check(REG_ERROR_STATUS, "ERROR_STATUS after ERROR on READ_EXCL");
   endtask
 
-  // Every byte offset, slow credits, every command slot and every line tracker
+  // Sweep addresses and held reads
   localparam logic [47:0] SWEEP_BASE = 48'h0000_6000_0000;
   localparam int HOLD_CYCLES = 100000;
 
@@ -1191,6 +1193,7 @@
     fabric.read_delay_line.delete(line);
   endtask
 
+  // Every byte offset, slow credits, every command slot and every line tracker
   task automatic test_sweep();
     mfc_ticket ticket;
     mfc_ticket holders [$];
