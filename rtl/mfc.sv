@@ -603,6 +603,7 @@ module mfc
     .capture_number    (capture_number),
     .capture_data      (capture_data),
     .write_issued      (write_issued),
+    .write_locked      (launch_locked),
     .write_line        (write_line),
     .store_valid       (store_valid),
     .store_address     (store_address),

@@ -63,8 +63,9 @@ module mfc_atomic_unit
   input  logic [1:0]                capture_number,
   input  logic [255:0]              capture_data,
 
-  // Own WRITE decided
+  // Own WRITE decided, and whether it is a lock-line WRITE
   input  logic                      write_issued,
+  input  logic                      write_locked,
   input  logic [40:0]               write_line,
 
   // Held data to local store
@@ -276,7 +277,6 @@ module mfc_atomic_unit
   logic fill_allocated;
   logic putllc_allocated;
   logic putlluc_allocated;
-  logic put_allocated;
   logic reservation_from_candidate;
   logic [LINES-1:0] fill_beat;
   logic [LINES-1:0] install;
@@ -292,7 +292,6 @@ module mfc_atomic_unit
   assign fill_allocated = candidate_valid && allocate && candidate.kind == KIND_GETLLAR;
   assign putllc_allocated = candidate_valid && allocate && candidate.kind == KIND_PUTLLC;
   assign putlluc_allocated = candidate_valid && allocate && candidate.kind == KIND_PUTLLUC;
-  assign put_allocated = candidate_valid && allocate && candidate.kind == KIND_PUT;
   assign reservation_from_candidate = owner_valid_q && owner_slot_q == candidate.slot;
 
   for (genvar l = 0; l < LINES; l++) begin : g_event
@@ -358,6 +357,38 @@ module mfc_atomic_unit
     end
   end
 
+  // Follow own WRITEs to the pins
+  // A plain put's WRITE invalidates a held copy of its line and ends a reservation on
+  // it in the cycle it is at the pins, not at its decision, so that the line answers
+  // snoops as held until then. Lock-line requests of the line wait for the put's
+  // tracker, so none is decided in between.
+  logic [1:0]       recent_write_q;
+  logic [40:0]      recent_line_q [2];
+  logic             plain_write_q;
+  logic [LINES-1:0] plain_write_match;
+  logic             plain_write_reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_write_q <= '0;
+      plain_write_q <= 1'b0;
+    end else begin
+      recent_write_q <= {recent_write_q[0], write_issued};
+      plain_write_q <= write_issued && !write_locked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_line_q[0] <= write_line;
+    recent_line_q[1] <= recent_line_q[0];
+  end
+
+  for (genvar l = 0; l < LINES; l++) begin : g_plain_write
+    assign plain_write_match[l] = plain_write_q && state_q[l] == LINE_VALID && tag_q[l] == recent_line_q[0];
+  end
+
+  assign plain_write_reserved = plain_write_q && reserved_line_q == recent_line_q[0];
+
   // Line states
   for (genvar l = 0; l < LINES; l++) begin : g_line
     logic line_clk;
@@ -390,7 +421,7 @@ module mfc_atomic_unit
           state_q[l] <= LINE_INVALID;
         end else if (put_match[l] && (putllc_allocated || putlluc_allocated)) begin
           state_q[l] <= LINE_WRITING;
-        end else if (put_match[l] && put_allocated) begin
+        end else if (plain_write_match[l]) begin
           state_q[l] <= LINE_INVALID;
         end
 
@@ -473,22 +504,7 @@ module mfc_atomic_unit
   // Kill a GETLLAR at its acceptance if an own WRITE of its line has reached the pins
   // since the cycle in which it was accepted at the pins. The decisions of the two
   // cycles before are kept for a core command, of the cycle before for a proxy command.
-  logic [1:0]  recent_write_q;
-  logic [40:0] recent_line_q [2];
-  logic        accept_written;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      recent_write_q <= '0;
-    end else begin
-      recent_write_q <= {recent_write_q[0], write_issued};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    recent_line_q[0] <= write_line;
-    recent_line_q[1] <= recent_line_q[0];
-  end
+  logic accept_written;
 
   assign accept_written = (write_issued && write_line == accept_line)
                        || (recent_write_q[0] && recent_line_q[0] == accept_line)
@@ -582,7 +598,8 @@ module mfc_atomic_unit
   assign reservation_kill = context_switch
                          || (|reservation_snooped)
                          || (candidate_valid && (take || allocate) && candidate.kind == KIND_PUTLLC)
-                         || ((putlluc_allocated || put_allocated) && reserved_equal_q);
+                         || (putlluc_allocated && reserved_equal_q)
+                         || plain_write_reserved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
