@@ -153,8 +153,12 @@ set narrow_width [macro_width [lindex $proxy_queue 0 end]]
 set narrow_height [macro_height [lindex $proxy_queue 0 end]]
 set south_height [expr {ceil($narrow_height / $row_height) * $row_height}]
 set lower_row_y [expr {$core_y + $south_height}]
-set upper_row_y [expr {$lower_row_y + $wide_height}]
-set north_y [expr {$upper_row_y + $wide_height}]
+
+# Stand each row a few M4 tracks above the one below
+# Abutted rows left the lowest pins of the upper macros one track above the lower macros'
+# M4 obstruction, too close for the wire that enters them.
+set upper_row_y [expr {$lower_row_y + $wide_height + $::env(MACRO_ROW_GAP)}]
+set north_y [expr {$upper_row_y + $wide_height + $::env(MACRO_ROW_GAP)}]
 
 # Spread pairs evenly over a stretch of a row and return their x positions
 proc spread_pairs {count from to width} {
@@ -214,19 +218,25 @@ foreach stretch $stretches {
   }
 }
 
-# Place the lower row: list and outbound queues with lane 0's put pair, then each lane's put pair
+# Place the lower row: each lane's put pair, then lane 0's with the list and outbound queues
+set lane_x {}
 set lower_pairs [list [list $list_macro $outbound_macro]]
 foreach {west east} $put_buffer {
   lappend lower_pairs [list [lindex $west end] [lindex $east end]]
 }
-set lane_0_x [spread_pairs 2 $core_x [expr {$core_x + $lane_width}] $wide_width]
-put_pair {*}[lindex $lower_pairs 0] [lindex $lane_0_x 0] $lower_row_y
-put_pair {*}[lindex $lower_pairs 1] [lindex $lane_0_x 1] $lower_row_y
 for {set lane 1} {$lane < 4} {incr lane} {
   set from [expr {$core_x + $lane * $lane_width}]
   set x [spread_pairs 1 $from [expr {$from + $lane_width}] $wide_width]
   put_pair {*}[lindex $lower_pairs [expr {$lane + 1}]] $x $lower_row_y
+  lappend lane_x $x
 }
+
+# Spread lane 0's two pairs up to lane 1's pair
+# Within lane 0 alone the three channels came to 6.6 um, and the router could not reach
+# the register-file pins on both sides of the middle one.
+set lane_0_x [spread_pairs 2 $core_x [lindex $lane_x 0] $wide_width]
+put_pair {*}[lindex $lower_pairs 0] [lindex $lane_0_x 0] $lower_row_y
+put_pair {*}[lindex $lower_pairs 1] [lindex $lane_0_x 1] $lower_row_y
 
 # Place the command queue at the north-west and the atomic unit at the north-east, on the macro field
 set channel [expr {2.0 * $::env(MACRO_CHANNEL_MIN)}]
