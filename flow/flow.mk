@@ -15,14 +15,18 @@ RUNS_PICTURE ?= $(FLOW_DIR)/place/$(DESIGN_NAME).png
 
 # Settings that each stage reads
 SETUP_SETTINGS = DESIGN_NAME FLOW_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER DONT_USE_CELLS
-FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN MACRO_CHANNEL_MIN MACRO_HALO_X MACRO_HALO_Y \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN MACRO_CHANNEL_MIN MACRO_HALO_X MACRO_HALO_Y MACRO_ROW_GAP \
   TAP_DISTANCE TAP_CELL CONTROL_PIN_PITCH NORTH_PIN_LAYER SOUTH_PIN_LAYER WEST_PIN_LAYER
 POWER_SETTINGS = POWER_PIN_LAYER MACRO_HALO_X MACRO_HALO_Y
 PLACE_SETTINGS = SCAN_CHAINS AXI_SCAN_CHAIN SCAN_ENABLE_FANOUT SCAN_BUFFER PLACE_DENSITY PLACE_REPAIR_TIMING \
   SPARSE_UNITS SPARSE_PADDING_SITES
+CTS_SETTINGS = MACRO_HALO_X CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_NDR CTS_MAX_SKEW CTS_MAX_SLEW CTS_REPAIR_TNS CTS_HOLD_MARGIN
+ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENTS ROUTE_PIN_STRIP ROUTE_CONGESTION_ITERATIONS ROUTE_HOLD_MARGIN ROUTE_TIME_LIMIT CTS_REPAIR_TNS
+FINAL_SETTINGS = FILL_CELLS
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FLOW_SDC) \
-  $(foreach name,$(SETUP_SETTINGS) $(FLOORPLAN_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS),$(name)='$($(name))')
+  $(foreach name,$(SETUP_SETTINGS) $(FLOORPLAN_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) \
+    $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS),$(name)='$($(name))')
 
 # Key a stage on its scripts, settings and input files
 # Its inputs.sha1 changes only when their content does, so make reruns the stage then and not on a new date.
@@ -38,7 +42,7 @@ $(FLOW_DIR)/$(1)/$(DESIGN_NAME).odb: $(FLOW_DIR)/$(1)/inputs.sha1
 	@$(FLOW_ENV) STAGE_DIR=$$(@D) $(if $(5),INPUT_DB=$(5)) $(LAYOUT) -exit -no_init flow/$(1).tcl > $$(@D)/$(1).log 2>&1 \
 	  || { tail -30 $$(@D)/$(1).log; echo "flow: $(1) failed, see $$(@D)/$(1).log"; exit 1; }
 	@test $$@ -nt $$< || { tail -5 $$(@D)/$(1).log; echo "flow: $(1) wrote no database"; exit 1; }
-	@grep -E '^(floorplan|scan|place|power):' $$(@D)/$(1).log || true
+	@grep -E '^(floorplan|scan|place|power|cts|route|route_global|final):' $$(@D)/$(1).log || true
 
 flow-$(1): $(FLOW_DIR)/$(1)/$(DESIGN_NAME).odb
 endef
@@ -46,10 +50,16 @@ endef
 FLOORPLAN_DB = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).odb
 POWER_DB = $(FLOW_DIR)/power/$(DESIGN_NAME).odb
 PLACE_DB = $(FLOW_DIR)/place/$(DESIGN_NAME).odb
+CTS_DB = $(FLOW_DIR)/cts/$(DESIGN_NAME).odb
+ROUTE_DB = $(FLOW_DIR)/route/$(DESIGN_NAME).odb
+FINAL_DB = $(FLOW_DIR)/final/$(DESIGN_NAME).odb
 
 $(eval $(call flow_stage,floorplan,flow/setup.tcl flow/floorplan.tcl flow/scan.tcl,$(FLOW_NETLIST) $(FLOW_SDC),$(FLOORPLAN_SETTINGS),))
 $(eval $(call flow_stage,power,flow/setup.tcl flow/power.tcl,$(FLOORPLAN_DB) $(FLOW_SDC),$(POWER_SETTINGS),$(FLOORPLAN_DB)))
 $(eval $(call flow_stage,place,flow/setup.tcl flow/place.tcl flow/scan.tcl,$(POWER_DB) $(FLOW_SDC),$(PLACE_SETTINGS),$(POWER_DB)))
+$(eval $(call flow_stage,cts,flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/report.tcl,$(PLACE_DB) $(FLOW_SDC),$(CTS_SETTINGS),$(PLACE_DB)))
+$(eval $(call flow_stage,route,flow/setup.tcl flow/route.tcl flow/report.tcl,$(CTS_DB) $(FLOW_SDC),$(ROUTE_SETTINGS),$(CTS_DB)))
+$(eval $(call flow_stage,final,flow/setup.tcl flow/final.tcl flow/report.tcl,$(ROUTE_DB) $(FLOW_SDC),$(FINAL_SETTINGS),$(ROUTE_DB)))
 
 # Draw the placed layout
 $(RUNS_PICTURE): $(PLACE_DB) flow/picture.tcl
@@ -72,5 +82,66 @@ check-floorplan-bad:
 	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else echo "check-floorplan-bad: failed as expected"; fi
 
-.PHONY: FORCE flow-floorplan flow-power flow-place flow-picture check-floorplan check-floorplan-bad
+
+# GDS of the final layout with the kit's cells merged in
+STREAM ?= klayout -zz
+FINAL_GDS = $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	@$(STREAM) -rd def_file=$(FLOW_DIR)/final/$(DESIGN_NAME).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd design=$(DESIGN_NAME) -r flow/gds.py > $(FLOW_DIR)/final/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/final/gds.log; rm -f $@; echo "flow: gds failed"; exit 1; }
+	@grep '^gds:' $(FLOW_DIR)/final/gds.log
+
+flow-gds: $(FINAL_GDS)
+
+# Hand-off views: GDS, netlist, parasitics and timing model for each corner, abstract, constraints
+VIEW_DIR ?= build/views
+VIEW_CORNERS = SS FF
+VIEW_SDC = $(VIEW_DIR)/$(DESIGN_NAME)_model.sdc
+
+views: $(FINAL_GDS) $(FINAL_DB)
+	@mkdir -p $(VIEW_DIR)
+	@grep -v '^ *set_driving_cell' $(FLOW_SDC) > $(VIEW_SDC)
+	@$(foreach corner,$(VIEW_CORNERS),$(FLOW_ENV) SDC_FUNC=$(VIEW_SDC) INPUT_DB=$(FINAL_DB) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(corner) \
+	  $(if $(filter SS,$(corner)),VIEW_ABSTRACT=1) $(LAYOUT) -exit -no_init flow/views.tcl > $(VIEW_DIR)/views_$(corner).log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_$(corner).log; exit 1; }; grep '^views:' $(VIEW_DIR)/views_$(corner).log;)
+	@cp $(FINAL_GDS) $(FLOW_DIR)/final/$(DESIGN_NAME).v $(VIEW_DIR)/
+	@cp constraints/mfc_func.sdc constraints/mfc_shift.sdc $(VIEW_DIR)/
+	@rm $(VIEW_SDC)
+	@ls $(VIEW_DIR)
+
+# Draw the routed layout
+FINAL_PICTURE ?= $(FLOW_DIR)/final/$(DESIGN_NAME).png
+
+$(FINAL_PICTURE): $(FINAL_DB) flow/picture_final.tcl
+	@$(FLOW_ENV) DEF_FILE=$(FLOW_DIR)/final/$(DESIGN_NAME).def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_init flow/picture_final.tcl > $(FLOW_DIR)/final/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
+	@echo "flow: picture in $@"
+
+flow-picture-final: $(FINAL_PICTURE)
+
+# Hold the routed layout to its constraints, macros, supplies, wires and slack
+check-layout: $(FINAL_DB)
+	@$(FLOW_ENV) INPUT_DB=$(FINAL_DB) CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef \
+	  CHECK_DRC=$(FLOW_DIR)/route/drc.rpt CHECK_PENDING=signoff/pending \
+	  $(LAYOUT) -exit -no_init scripts/check_layout.tcl
+
+# Report skew and insertion delay of each clock over its registers and register files
+CLOCK_LIMITS ?= core_clk:40:450 axi_clk:40:800
+clock-report: $(FINAL_DB)
+	@$(foreach corner,SS FF,$(FLOW_ENV) CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=$(corner) \
+	  CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='$(CLOCK_LIMITS)' \
+	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:' &&) true
+
+# See the clock report fail on a tree with a long branch
+clock-report-bad:
+	@if $(FLOW_ENV) CLOCK_LAYOUT=tests/cases/clock_report_bad/layout.def CLOCK_CORNER=SS \
+	  CLOCK_SDC=tests/cases/clock_report_bad/clock.sdc CLOCK_LIMITS='core_clk:30:400' \
+	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:'; then \
+	  echo "clock-report-bad: the report passed a bad tree"; exit 1; \
+	else echo "clock-report-bad: failed as expected"; fi
+
+.PHONY: FORCE flow-floorplan flow-power flow-place flow-cts flow-route flow-final flow-gds flow-picture-final views check-layout clock-report clock-report-bad flow-picture check-floorplan check-floorplan-bad
 FORCE:

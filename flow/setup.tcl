@@ -12,14 +12,23 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
   read_lef $platform/lef/$macro.lef
 }
 
-# Read the slow corner
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# Read the corners that the stage times, the slow one unless it names more
+# The register files have only a typical view, which every corner reads. The kit holds two
+# fast RVT files of the simple cells, and the older one matches the other groups.
+if {![info exists corners]} {
+  set corners SS
 }
-foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+      read_liberty -corner $corner [lindex $files 0]
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # Read the design

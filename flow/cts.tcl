@@ -1,0 +1,227 @@
+# Clock tree
+
+set corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+# Find the core clock root behind its mux
+set clock_port_net [[$block findBTerm clk] getNet]
+set core_mux [[lindex [$clock_port_net getITerms] 0] getInst]
+set core_root [[$core_mux findITerm Y] getNet]
+
+# Take the register files off the core clock
+# The tree builder would give them a tree of their own, clocked well ahead of the registers.
+set macro_pins {}
+foreach iterm [$core_root getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_pins $inst [$iterm getMTerm]
+    $iterm disconnect
+  }
+}
+puts "cts: [dict size $macro_pins] register files held off [$core_root getName] during the tree"
+
+# Build the core and AXI trees
+set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr $::env(CTS_NDR)
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+
+# Drive the core clock mux straight from its port
+# The mux stands beside the clk pin, but the tree builder buffers that short net towards the
+# centre of the die and back, which adds about 100 ps to every register's latency.
+set net $clock_port_net
+set port_buffers {}
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "cts: [$net getName] between the clk port and [$core_mux getName] has [llength $loads] loads"
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {$inst eq $core_mux} {
+    break
+  }
+  lappend port_buffers $inst
+  set net [[$inst findITerm Y] getNet]
+}
+set mux_input [lindex $loads 0]
+$mux_input disconnect
+foreach inst $port_buffers {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+$mux_input connect $clock_port_net
+puts "cts: [llength $port_buffers] buffers taken out between the clk port and [$core_mux getName]"
+
+# Find the buffers of the ungated core tree and the leaves among them
+set leaves {}
+set tree_buffers {}
+set nets [list $core_root]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [lsearch -exact $::env(CTS_BUFFERS) [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    lappend nets $output
+    lappend tree_buffers $inst
+    foreach load [$output getITerms] {
+      if {[is_register [[$load getInst] getMaster]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+}
+
+# Hang each register file on the register tree
+# Its two clock pins load a leaf like a hundred registers would, so each register file gets a
+# buffer of its own beside its pins, fed by the same net as its nearest leaf buffer.
+set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set serial 0
+dict for {inst mterms} $macro_pins {
+  set pin_box [[$inst findITerm [[lindex $mterms 0] getName]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$serial]
+  set net [odb::dbNet_create $block clock_macro_net_$serial]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach mterm $mterms {
+    [$inst findITerm [$mterm getName]] connect $net
+  }
+
+  # Stand the buffer just outside the pin edge
+  set macro_box [$inst getBBox]
+  set gap [expr {round(($::env(MACRO_HALO_X) + 0.5) * $dbu)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $gap - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr serial
+}
+puts "cts: $serial register files hung on [llength $leaves] leaf buffers of the core tree"
+
+# Clock the AXI divider from the level of the core tree that lines the two trees up
+# As a leaf of the core tree the divider starts the AXI tree only when the core registers are
+# clocked, so AXI registers came about 370 ps late, and every crossing paid for that in hold buffers.
+estimate_parasitics -placement
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set axi_mux [[sta::sta_to_db_pin [lindex [get_property [get_clocks axi_clk] sources] 0]] getInst]
+set divider ""
+foreach iterm [$axi_mux getITerms] {
+  set chain {}
+  set load $iterm
+  while {$divider eq "" && [$load getIoType] eq "INPUT" && [$load getNet] ne "NULL"} {
+    set net [$load getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend chain [list $net $load]
+    if {[is_register [$driver getMaster]]} {
+      set divider $driver
+      set divider_chain $chain
+    } elseif {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      set load [$driver findITerm A]
+    } else {
+      break
+    }
+  }
+}
+set divider_clock [get_pins -of_objects [sta::db_inst_to_sta $divider] -filter "is_clock==1"]
+set axi_offset [expr {[mean_arrival [all_registers -clock axi_clk -clock_pins]] - [get_property $divider_clock arrival_max_rise]}]
+set target [expr {[mean_arrival [all_registers -clock core_clk -clock_pins]] - $axi_offset}]
+set best_net ""
+foreach inst [concat $core_mux $tree_buffers] {
+  set arrival [get_property [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction==output"] arrival_max_rise]
+  if {$best_net eq ""} {
+    set best_net $core_root
+    set best_error [expr {abs($arrival - $target)}]
+  }
+  if {abs($arrival - $target) < $best_error} {
+    set best_error [expr {abs($arrival - $target)}]
+    set best_net [[$inst findITerm Y] getNet]
+  }
+}
+set clock_iterm [sta::sta_to_db_pin $divider_clock]
+$clock_iterm disconnect
+$clock_iterm connect $best_net
+puts [format "cts: %s clocked from %s, aimed at %.1f ps" [$divider getName] [$best_net getName] $target]
+
+# Take the divider's data loads off its clock net
+# The divider now switches well before the core registers that read it, and hold repair
+# pads no clock net, so those loads get a data net of their own.
+foreach item $divider_chain {
+  lassign $item net clock_load
+  set data_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && $iterm ne $clock_load} {
+      lappend data_loads [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {[llength $data_loads] > 0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $data_loads \
+      -buffer_name divider_data_buffer -net_name divider_data
+    puts "cts: [llength $data_loads] data loads of [$net getName] moved to a net of their own"
+  }
+}
+detailed_placement
+
+# Time with propagated clocks from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+foreach corner $corners {
+  report_clock_skew -corner $corner -digits 1
+}
+
+# Repair limits, setup, then hold at both corners
+# Setup repair keeps every cell where it stands, because moving registers along late paths
+# stretched their leaf nets and tripled the skew of the tree.
+repair_design
+repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+write_stage
+
+# Report the tree and the timing at each corner
+estimate_parasitics -placement
+report_cts
+report_stage_timing cts
+report_stage_cells cts
