@@ -1,0 +1,152 @@
+# Routed layout check
+
+set corners {SS FF}
+set clock_tree_built 1
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+# Read the SDC again and note every query in it that matches nothing
+set empty_matches {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach command $queries {
+  rename $command unchecked_$command
+  proc $command {args} [format {
+    set result [unchecked_%1$s {*}$args]
+    if {[llength $result] == 0} {
+      lappend ::empty_matches "%1$s $args"
+    }
+    return $result
+  } $command]
+}
+read_sdc $::env(SDC_FUNC)
+foreach command $queries {
+  rename $command {}
+  rename unchecked_$command $command
+}
+
+# Read the misses that stand listed in the pending file
+set listed {}
+if {[file exists $::env(CHECK_PENDING)]} {
+  set channel [open $::env(CHECK_PENDING)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      dict set listed $key 1
+    }
+  }
+  close $channel
+}
+
+set passed 0
+set failed 0
+set misses 0
+proc result {key ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "check_layout: PASS $key: $detail"
+  } elseif {[dict exists $::listed $key]} {
+    incr ::misses
+    puts "check_layout: MISS $key (listed as pending): $detail"
+  } else {
+    incr ::failed
+    puts "check_layout: FAIL $key: $detail"
+  }
+}
+
+# Constraints
+result layout-sdc-matches [expr {[llength $empty_matches] == 0}] \
+  "[llength $empty_matches] SDC object queries match nothing [lrange $empty_matches 0 2]"
+set constrained [check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock]
+result layout-constrained [expr {$constrained == 1}] "check_setup finds no unconstrained endpoint, port or clock pin"
+
+# Macros
+set core [$block getCoreArea]
+set macros {}
+set faults {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+    lappend faults "$name is [$inst getPlacementStatus]"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend faults "$name stands in [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "$name leaves the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "$name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+result layout-macros [expr {[llength $macros] > 0 && [llength $faults] == 0}] \
+  "[llength $macros] macros, [llength $faults] faults [lrange $faults 0 2]"
+
+# Supplies
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set grid_faults 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    incr grid_faults
+    puts "check_layout: $net: $message"
+  }
+}
+result layout-supply [expr {[llength $open_supplies] == 0 && $grid_faults == 0}] \
+  "[llength $open_supplies] supply pins unconnected [lrange $open_supplies 0 2], $grid_faults grids with faults"
+
+# Routing
+set unrouted {}
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr signal_nets
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+result layout-unrouted [expr {$signal_nets > 0 && [llength $unrouted] == 0}] \
+  "[llength $unrouted] of $signal_nets nets without wires [lrange $unrouted 0 2]"
+set drc_report $::env(CHECK_DRC)
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  result layout-drc [expr {$violations == 0}] "$violations router violations in $drc_report"
+} else {
+  result layout-drc 0 "no router report at $drc_report"
+}
+
+# Slack at each corner on the extracted parasitics
+foreach corner $corners {
+  read_spef -corner $corner $::env(CHECK_SPEF)
+}
+foreach corner $corners {
+  foreach {check delay} {setup max hold min} {
+    set slack [worst_slack -$delay -corner $corner]
+    result "mfc:slack:$check/func/$corner" [expr {$slack >= 0}] \
+      [format "WNS %.1f ps, TNS %.1f ps" $slack [total_negative_slack -$delay -corner $corner]]
+  }
+}
+
+puts "check_layout: $passed passed, $failed failed, $misses listed misses"
+if {$failed > 0} {
+  exit 1
+}
