@@ -50,7 +50,8 @@ $(foreach mode,$(MODES),$(eval $(call synth_timing_rule,$(mode))))
 
 # Prove the synthesized netlist equal to the RTL
 # The checker refuses paths through links and inputs in its working folder, so it runs
-# in the real build folder with its inputs one level below.
+# in the real build folder with its inputs one level below. Where the reference holds
+# unknown values (reads past the end of an array), an x of the RTL may match any value.
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -66,6 +67,8 @@ $(BUILD)/equiv/synth.pass: $(call content_key,equiv_synth,$(SYNTH_KEY),$(EQUIV_V
 	$(SYNTH) ref --top mfc -G LINE_TRACKERS=$(LINE_TRACKERS) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    -o $$dir/in/ref.v --findings $$dir/in/findings.txt $(EQUIV_SOURCES) && \
 	cp $(BUILD)/synth/mfc.v $$dir/in/net.v && cp -r $(BUILD)/synth/stages $$dir/in/stages && \
+	golden_x=free && \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$dir/in/findings.txt; then golden_x=dont_care; fi && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -73,7 +76,7 @@ $(BUILD)/equiv/synth.pass: $(call content_key,equiv_synth,$(SYNTH_KEY),$(EQUIV_V
 	  echo "verilog_design2_top: mfc"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, scan_clk]"; \
 	  echo "control_rule: off"; \
