@@ -35,3 +35,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
+
+# Byte offset of AXI4-Lite addresses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is 32 bits wide and decoded on address bits [7:2]; the byte offset within a word carries no information, as the interface specification states"
