@@ -1,12 +1,19 @@
 Runs
 ====
 
-Each row is a run that decided something, with its record beside this file.
-Timing is setup in ``func`` at the slow corner, in ps. Area counts standard
-cells and macros.
+Each row is one run of the flow, from the commit named, as far as the stage given.
+Slack is in ps at the SS corner (0.63 V, 100 C) in the functional mode, and area is the
+standard-cell area in um2 (the register files add 6,997 um2 at 96 trackers and 8,098 um2
+at 128). Until layout, clocks are ideal, wires have no load, and high-fanout nets are
+buffered for slew and capacitance only, so a synthesis row ranks paths but does not
+predict the placed design. Overflow and DRC counts belong to routing and stay empty
+before it. The record of each run that decided something is the file named in the
+last column.
 
-==============================  ===========  =======  ========  ==================  ========  =====  =========
-Record                          Stage        WNS      TNS       Hold                Overflow  DRC    Area (um2)
-==============================  ===========  =======  ========  ==================  ========  =====  =========
-2026-12-20-first-placement      placement    -374.2   -191,156  not judged (ideal)  0         n/a    20,843
-==============================  ===========  =======  ========  ==================  ========  =====  =========
+==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
+Commit      Trackers  Stage reached  Cells     WNS      TNS       Hold WNS    Overflow  DRC   Area      Record
+==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
+b478588     128       synthesis      89,620    -654.9   -1.07e6   -20.9                       13,186    2026-12-20-first-synthesis.rst
+7c9d1eb     96        synthesis      77,510    -505.2   -5.25e5   -20.9                       11,294    2026-12-20-first-synthesis.rst
+d55fd02     96        synthesis      78,271    -15.7    -338.7    -20.9                       11,700    2026-12-20-first-synthesis.rst
+==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
