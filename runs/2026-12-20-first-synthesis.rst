@@ -112,11 +112,12 @@ Equivalence
 -----------
 
 The equivalence job proved the 96-tracker netlist of commit 30a85bb equal to the RTL in
-about two minutes, and ``make equiv`` did the same for commit d55fd02, with registers free, the 34 macros compared at their pins, and an unknown value of
-the RTL allowed to match any value. That last setting is needed because the RTL reads past
-the end of some tracker arrays, where simulation gives x. Two earlier jobs, one that
-required equal values even there and one that paired registers by name, ended without an
-answer (exit 2) after 30 and 6 minutes.
+about two minutes, and ``make equiv`` did the same for commit d55fd02, with registers
+free, the 34 macros compared at their pins, and an unknown value of the RTL allowed to
+match any value. That last setting is needed because the RTL reads past the end of some
+tracker arrays, where simulation gives x. Two earlier jobs, one that required equal values
+even there and one that paired registers by name, ended without an answer (exit 2) after
+30 and 6 minutes.
 
 What was not checked
 --------------------
