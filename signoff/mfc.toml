@@ -41,3 +41,9 @@ reason = "scan flops are swapped after the floorplan and chains stitched after g
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is 32 bits wide and decoded on address bits [7:2]; the byte offset within a word carries no information, as the interface specification states"
+
+# Coverage
+[[coverage.exclude]]
+module = "mfc_snoop_unit"
+text = ["end else if (retry_q[4][p]) begin"]
+reason = "the base revision never answers a snoop RETRY; the branch carries the response code that the late change uses"
