@@ -27,37 +27,29 @@ set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
-# Drive the core clock mux straight from its port
-# The mux stands beside the clk pin, but the tree builder buffers that short net towards the
-# centre of the die and back, which adds about 100 ps to every register's latency.
-set net $clock_port_net
-set port_buffers {}
-while {1} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
+# Keep each clock mux's select inverter beside its mux
+# The tree builder moves the core mux to the middle of its registers, and an inverter left at
+# the west edge drove the select pin over 110 um with a slew above the library's limit.
+set axi_mux [[sta::sta_to_db_pin [lindex [get_property [get_clocks axi_clk] sources] 0]] getInst]
+foreach mux [list $core_mux $axi_mux] {
+  foreach iterm [$mux getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set inverter [$driver getInst]
+      if {![$driver isOutputSignal] || ![regexp {^INV} [[$inverter getMaster] getName]]} {
+        continue
+      }
+      set select [[$inverter findITerm A] getNet]
+      if {$select ne "NULL" && [lsearch -exact [lmap pin [$select getITerms] {$pin getInst}] $mux] >= 0} {
+        lassign [$mux getLocation] x y
+        $inverter setLocation $x $y
+        puts "cts: [$inverter getName] moved beside [$mux getName]"
+      }
     }
   }
-  if {[llength $loads] != 1} {
-    error "cts: [$net getName] between the clk port and [$core_mux getName] has [llength $loads] loads"
-  }
-  set inst [[lindex $loads 0] getInst]
-  if {$inst eq $core_mux} {
-    break
-  }
-  lappend port_buffers $inst
-  set net [[$inst findITerm Y] getNet]
 }
-set mux_input [lindex $loads 0]
-$mux_input disconnect
-foreach inst $port_buffers {
-  set output [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-$mux_input connect $clock_port_net
-puts "cts: [llength $port_buffers] buffers taken out between the clk port and [$core_mux getName]"
 
 # Find the buffers of the ungated core tree and the leaves among them
 set leaves {}
@@ -135,7 +127,6 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-set axi_mux [[sta::sta_to_db_pin [lindex [get_property [get_clocks axi_clk] sources] 0]] getInst]
 set divider ""
 foreach iterm [$axi_mux getITerms] {
   set chain {}

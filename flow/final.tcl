@@ -28,13 +28,12 @@ puts "final: $open_supplies supply pins left unconnected"
 # Write the database before extraction, which drops the router's patches
 write_stage
 
-# Extract once and time both corners
+# Extract once and time both modes at both corners
 # The kit has one set of extraction rules, so the slow and fast corners read the same parasitics.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$::env(DESIGN_NAME).spef
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/$::env(DESIGN_NAME).spef
-}
+add_shift_mode
+read_spef $stage_dir/$::env(DESIGN_NAME).spef
 report_stage_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
 check_setup -verbose > $stage_dir/check_setup.rpt

@@ -10,6 +10,7 @@ endif
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/mfc.v
 FLOW_SDC ?= constraints/mfc_func.sdc
+FLOW_SHIFT_SDC ?= constraints/mfc_shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RUNS_PICTURE ?= $(FLOW_DIR)/place/$(DESIGN_NAME).png
 
@@ -24,7 +25,7 @@ CTS_SETTINGS = MACRO_HALO_X CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_NDR
 ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENTS ROUTE_PIN_STRIP ROUTE_CONGESTION_ITERATIONS ROUTE_HOLD_MARGIN ROUTE_TIME_LIMIT CTS_REPAIR_TNS
 FINAL_SETTINGS = FILL_CELLS
 
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FLOW_SDC) \
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FLOW_SDC) SDC_SHIFT=$(FLOW_SHIFT_SDC) \
   $(foreach name,$(SETUP_SETTINGS) $(FLOORPLAN_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) \
     $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS),$(name)='$($(name))')
 
@@ -57,9 +58,9 @@ FINAL_DB = $(FLOW_DIR)/final/$(DESIGN_NAME).odb
 $(eval $(call flow_stage,floorplan,flow/setup.tcl flow/floorplan.tcl flow/scan.tcl,$(FLOW_NETLIST) $(FLOW_SDC),$(FLOORPLAN_SETTINGS),))
 $(eval $(call flow_stage,power,flow/setup.tcl flow/power.tcl,$(FLOORPLAN_DB) $(FLOW_SDC),$(POWER_SETTINGS),$(FLOORPLAN_DB)))
 $(eval $(call flow_stage,place,flow/setup.tcl flow/place.tcl flow/scan.tcl,$(POWER_DB) $(FLOW_SDC),$(PLACE_SETTINGS),$(POWER_DB)))
-$(eval $(call flow_stage,cts,flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/report.tcl,$(PLACE_DB) $(FLOW_SDC),$(CTS_SETTINGS),$(PLACE_DB)))
-$(eval $(call flow_stage,route,flow/setup.tcl flow/route.tcl flow/report.tcl,$(CTS_DB) $(FLOW_SDC),$(ROUTE_SETTINGS),$(CTS_DB)))
-$(eval $(call flow_stage,final,flow/setup.tcl flow/final.tcl flow/report.tcl,$(ROUTE_DB) $(FLOW_SDC),$(FINAL_SETTINGS),$(ROUTE_DB)))
+$(eval $(call flow_stage,cts,flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/report.tcl,$(PLACE_DB) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(CTS_SETTINGS),$(PLACE_DB)))
+$(eval $(call flow_stage,route,flow/setup.tcl flow/route.tcl flow/report.tcl,$(CTS_DB) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(ROUTE_SETTINGS),$(CTS_DB)))
+$(eval $(call flow_stage,final,flow/setup.tcl flow/final.tcl flow/report.tcl,$(ROUTE_DB) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(FINAL_SETTINGS),$(ROUTE_DB)))
 
 # Draw the placed layout
 $(RUNS_PICTURE): $(PLACE_DB) flow/picture.tcl

@@ -23,6 +23,10 @@ stitch_scan_chains $::env(SCAN_CHAINS) $::env(AXI_SCAN_CHAIN) BUFx2_ASAP7_75t_R
 unset_dont_touch [get_nets scan_en]
 build_scan_enable_tree $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_BUFFER)
 
+# Buffer the ports
+# This follows the scan_en tree, so that the port's buffer drives the tree's trunk.
+buffer_ports
+
 # Repair slew, load and fanout, then setup
 estimate_parasitics -placement
 repair_design

@@ -4,11 +4,11 @@
 proc report_stage_timing {stage} {
   set report $::env(STAGE_DIR)/timing.rpt
   file delete $report
-  foreach corner $::corners {
+  foreach scene [lmap item [get_scenes] {get_name $item}] {
     foreach {check delay} {setup max hold min} {
-      report_checks -path_delay $delay -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
-      puts [format "%s: %s %s WNS %.1f ps, TNS %.1f ps" $stage $check $corner \
-        [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]
+      report_checks -path_delay $delay -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+      puts [format "%s: %s %s WNS %.1f ps, TNS %.1f ps" $stage $check $scene \
+        [worst_slack -$delay -scene $scene] [total_negative_slack -$delay -scene $scene]]
     }
   }
 }

@@ -58,6 +58,24 @@ if {[info exists ::env(INPUT_DB)]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Time the scan shift mode beside the functional one, at every corner of the session
+proc add_shift_mode {} {
+  set_mode func
+  read_sdc $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  foreach corner $::corners {
+    set libraries {}
+    foreach library [get_libs *] {
+      set name [get_name $library]
+      if {[string match *_${corner}_* $name] || [string match fakeregfile_* $name]} {
+        lappend libraries $name
+      }
+    }
+    define_scene shift_$corner -mode shift -liberty $libraries
+  }
+  set_mode func
+}
+
 # Write a stage's database and DEF
 proc write_stage {} {
   set directory $::env(STAGE_DIR)
