@@ -134,15 +134,16 @@ if {[file exists $drc_report]} {
   result layout-drc 0 "no router report at $drc_report"
 }
 
-# Slack at each corner on the extracted parasitics
+# Slack in each mode at each corner on the extracted parasitics
+add_shift_mode
+read_spef $::env(CHECK_SPEF)
 foreach corner $corners {
-  read_spef -corner $corner $::env(CHECK_SPEF)
-}
-foreach corner $corners {
-  foreach {check delay} {setup max hold min} {
-    set slack [worst_slack -$delay -corner $corner]
-    result "mfc:slack:$check/func/$corner" [expr {$slack >= 0}] \
-      [format "WNS %.1f ps, TNS %.1f ps" $slack [total_negative_slack -$delay -corner $corner]]
+  foreach {mode scene} [list func $corner shift shift_$corner] {
+    foreach {check delay} {setup max hold min} {
+      set slack [worst_slack -$delay -scene $scene]
+      result "mfc:slack:$check/$mode/$corner" [expr {$slack >= 0}] \
+        [format "WNS %.1f ps, TNS %.1f ps" $slack [total_negative_slack -$delay -scene $scene]]
+    }
   }
 }
 
