@@ -16,4 +16,6 @@ Commit      Trackers  Stage reached  Cells     WNS      TNS       Hold WNS    Ov
 b478588     128       synthesis      89,620    -654.9   -1.07e6   -20.9                       13,186    2026-12-20-first-synthesis.rst
 7c9d1eb     96        synthesis      77,510    -505.2   -5.25e5   -20.9                       11,294    2026-12-20-first-synthesis.rst
 d55fd02     96        synthesis      78,271    -15.7    -338.7    -20.9                       11,700    2026-12-20-first-synthesis.rst
+2abfb2d     96        routing        94,545    +32.4    0         +19.4       0         0     14,188    2026-12-20-first-route.rst
+6818f54     96        routing        107,836   -0.6     -1.1      +16.6       0         0     15,581    2026-12-20-first-route.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
