@@ -76,10 +76,16 @@ set_port_budget $core [get_ports cmd_*] 450 450
 # AXI4-Lite
 set_port_budget $axi [get_ports s_axi_*] 950 950
 
-# Resets, phase and test
+# Scan chain of the AXI domain
+# Chain 15 holds the AXI-domain flops, so its ends are timed on the clock that drives them.
+set axi_chain_ports [get_ports {scan_in[15] scan_out[15]}]
+set_port_budget $axi $axi_chain_ports 450 450
+
+# Resets, phase, test and the core scan chains
 set other_ports {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    if {![regexp {^(fab|snp|ls|cmd|s_axi)_} [get_name $port]]} {
+    set name [get_name $port]
+    if {![regexp {^(fab|snp|ls|cmd|s_axi)_} $name] && $name ni {scan_in[15] scan_out[15]}} {
         lappend other_ports $port
     }
 }
