@@ -823,7 +823,7 @@ module mfc
     .axi_clk                 (axi_clk),
     .axi_phase               (axi_phase),
     .core_rst_n              (core_rst_n[0]),
-    .core_reset_pin_n        (rst_n),
+    .core_early_rst_n        (port_rst_n),
     .axi_rst_n               (axi_rst_n),
     .axi_early_rst_n         (axi_early_rst_n),
     .scan_en                 (scan_en),

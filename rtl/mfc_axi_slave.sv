@@ -10,7 +10,7 @@ module mfc_axi_slave
   input  logic         axi_clk,
   input  logic         axi_phase,
   input  logic         core_rst_n,
-  input  logic         core_reset_pin_n,
+  input  logic         core_early_rst_n,
   input  logic         axi_rst_n,
   input  logic         axi_early_rst_n,
   input  logic         scan_en,
@@ -104,7 +104,7 @@ module mfc_axi_slave
   // Refresh the views read by the AXI domain between its edges
   always_ff @(posedge clk) begin
     if (!axi_phase) begin
-      core_notice_q <= core_reset_pin_n;
+      core_notice_q <= core_early_rst_n;
       free_view_q <= proxy_free_count;
       outstanding_view_q <= outstanding;
       reservation_view_q <= reservation_valid;
@@ -235,7 +235,7 @@ module mfc_axi_slave
 
   // Close the ready outputs while either domain is in reset. The AXI reset
   // closes them one edge early through its edge register, and a core reset
-  // is seen at the pin through core_notice_q.
+  // is seen through core_notice_q.
   assign s_axi_awready = awready_q & axi_rst_n & axi_early_rst_n;
   assign s_axi_wready = wready_q & axi_rst_n & axi_early_rst_n;
   assign s_axi_arready = arready_q & axi_rst_n & axi_early_rst_n;
