@@ -66,14 +66,16 @@ module mfc_axi_slave
   // Core domain
 
   // Every core register that the AXI domain samples changes only at core
-  // edges without an axi_clk edge, so it is steady when axi_clk rises. In
-  // simulation axi_clk rises a delta after clk and would otherwise take the
-  // new value.
+  // edges without an axi_clk edge, and every AXI register that the core
+  // domain samples is read only at those edges. In simulation axi_clk rises
+  // a few deltas after clk, and in the netlist the two trees have different
+  // depths, so a register read at a shared edge could give either value.
 
   logic                        core_notice_q;
   logic [5:0]                  free_view_q;
   logic [TAGS-1:0]             outstanding_view_q;
   logic                        reservation_view_q;
+  logic                        axi_live_q;
 
   logic                        push_request_q;
   logic                        context_request_q;
@@ -155,40 +157,51 @@ module mfc_axi_slave
 
   assign status_events = {fabric_error, illegal_proxy_command, illegal_core_command};
 
+  // Keep the AXI reset as it was before the last AXI edge, for the core
+  // edges at which axi_clk rises
+  always_ff @(posedge clk) begin
+    if (!axi_phase) begin
+      axi_live_q <= axi_rst_n;
+    end
+  end
+
   // Collect events and hand them over between AXI edges. While the AXI domain
   // is in reset, error and status events wait for it, and lost tags are
-  // dropped with the register they would set.
+  // dropped with the register they would set. The hand-over registers change
+  // only between AXI edges, a core reset included.
   always_ff @(posedge clk) begin
-    if (!axi_rst_n) begin
+    if (!axi_phase) begin
       lost_collect_q <= '0;
-      lost_handoff_q <= '0;
-    end else if (!axi_phase) begin
-      lost_collect_q <= '0;
-      lost_handoff_q <= lost_collect_q | lost_events;
-    end else begin
+      lost_handoff_q <= axi_rst_n ? lost_collect_q | lost_events : '0;
+    end else if (axi_live_q) begin
       lost_collect_q <= lost_collect_q | lost_events;
+    end else begin
+      lost_collect_q <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       error_collect_q <= '0;
-      error_handoff_q <= '0;
       status_collect_q <= '0;
-      status_handoff_q <= '0;
     end else if (!axi_phase && axi_rst_n) begin
       error_collect_q <= '0;
-      error_handoff_q <= error_collect_q | error_events;
       status_collect_q <= '0;
-      status_handoff_q <= status_collect_q | status_events;
-    end else if (!axi_phase) begin
-      error_collect_q <= error_collect_q | error_events;
-      error_handoff_q <= '0;
-      status_collect_q <= status_collect_q | status_events;
-      status_handoff_q <= '0;
     end else begin
       error_collect_q <= error_collect_q | error_events;
       status_collect_q <= status_collect_q | status_events;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!axi_phase) begin
+      if (core_rst_n && axi_rst_n) begin
+        error_handoff_q <= error_collect_q | error_events;
+        status_handoff_q <= status_collect_q | status_events;
+      end else begin
+        error_handoff_q <= '0;
+        status_handoff_q <= '0;
+      end
     end
   end
 
@@ -199,7 +212,9 @@ module mfc_axi_slave
       window_count_q <= '0;
     end else begin
       context_switch_q <= context_request_q & ~axi_phase;
-      window_count_q <= window_q;
+      if (!axi_phase) begin
+        window_count_q <= window_q;
+      end
     end
   end
 
