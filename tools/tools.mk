@@ -87,3 +87,40 @@ $(BUILD)/equiv/synth.pass: $(call content_key,equiv_synth,$(SYNTH_KEY),$(EQUIV_V
 	  echo "budget_wall_s: 3600"; } > $$dir/job.yaml && \
 	cd $$dir && $(EQUIV) --config job.yaml
 	touch $@
+
+# Prove the final netlist of the layout equal to the RTL
+# The layout adds scan, buffers and physical cells. Fill and tap cells carry no logic and
+# are left out of the copy; scan_out becomes an inner net of the copy and is taken off the
+# reference, and scan_en and test_mode are held at their functional values.
+FINAL_NETLIST ?= $(BUILD)/flow/final/mfc.v
+
+.PHONY: equiv-final
+equiv-final: $(BUILD)/equiv/final.pass
+
+$(BUILD)/equiv/final.pass: $(call content_key,equiv_final,$(SYNTH_KEY) $(FINAL_NETLIST),$(EQUIV_VERSION))
+	rm -f $@
+	dir=$$(realpath -m $(BUILD))/equiv/final && rm -rf $$dir && mkdir -p $$dir/in && \
+	$(SYNTH) ref --top mfc -G LINE_TRACKERS=$(LINE_TRACKERS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    --remove-port scan_out -o $$dir/in/ref.v --findings $$dir/in/findings.txt $(EQUIV_SOURCES) && \
+	grep -vE '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $(FINAL_NETLIST) | \
+	    sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' > $$dir/in/net.v && \
+	golden_x=free && \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$dir/in/findings.txt; then golden_x=dont_care; fi && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: mfc"; \
+	  echo "verilog_design2_top: mfc"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, scan_clk]"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: 3600"; } > $$dir/job.yaml && \
+	cd $$dir && $(EQUIV) --config job.yaml
+	touch $@
