@@ -59,14 +59,21 @@ step synthesis "synthesis" make synth
 step equiv-synth "equivalence of the synthesized netlist" make equiv
 
 # Layout through placement
-step layout "layout through placement" make flow-place
+step layout-place "layout through placement" make flow-place
 step floorplan-targets "floorplan and scan targets" make check-floorplan
 step floorplan-targets-bad "floorplan check on a bad layout" make check-floorplan-bad
-step vt-share "SLVT share of the placed design" tclsh scripts/check_vt.tcl build/flow/place/mfc.def
-step vt-share-bad "SLVT check on a bad layout" expect_failure tclsh scripts/check_vt.tcl tests/cases/vt_over_limit.def
 
 # Constraints and taps on the placed layout
 step signoff-early "early sign-off on the placed layout" signoff_step build/ci/early --early build/flow/place/mfc.def
+
+# Clock tree, routing and the final database
+step layout-route "layout through detailed routing" make flow-final
+step layout-checks "routed layout against the pending list" make check-layout
+step equiv-final "equivalence of the routed netlist" make equiv-final
+step vt-share "SLVT share of the routed design" tclsh scripts/check_vt.tcl build/flow/final/mfc.def
+step vt-share-bad "SLVT check on a bad layout" expect_failure tclsh scripts/check_vt.tcl tests/cases/vt_over_limit.def
+step clock-report "clock skew and insertion delay" make clock-report
+step clock-report-bad "clock report on a bad tree" make clock-report-bad
 
 # Four-state reset run
 step four-state "four-state reset check" make four-state
