@@ -44,7 +44,7 @@ Port            Dir Width Meaning
 clk             in  1     Core clock, 952 ps
 rst_n           in  1     Core-domain reset, synchronous, active low
 s_axi_aresetn   in  1     AXI-domain reset, synchronous, active low, sampled on ``axi_clk``
-axi_phase       out 1     High in every core cycle that ends in a rising edge of ``axi_clk``
+axi_phase       out 1     High in every core cycle that ends in a rising edge of ``axi_clk`` (decoded from the divider's registers)
 fab_in_reset    out 1     Registered copy of the core-domain reset, to the fabric stop
 scan_clk        in  1     Scan shift clock, 10 ns
 test_mode       in  1     Selects ``scan_clk`` at the roots of both clock trees
@@ -431,7 +431,7 @@ There is one reservation for the block, shared by core and proxy commands.
 ======= ===========================================================================================================
 Command Behaviour
 ======= ===========================================================================================================
-GETLLAR A hit in the eight held lines writes the held data to local store without a fabric access. A miss sends READ_EXCL, writes the fill to local store and installs it in the least recently used line. Both set the reservation on the line, replacing any earlier one
+GETLLAR A hit in the eight held lines writes the held data to local store without a fabric access. A miss sends READ_EXCL, writes the fill to local store and installs it in an invalid line, else in the least recently used line. Where all eight lines are held and the least recently used one has a write-through in flight, the fill replaces the lowest-numbered held line that is neither being read nor taking put data. Both set the reservation on the line, replacing any earlier one
 PUTLLC  Passes only if the reservation is valid for its line and the line is held. A pass ends the reservation, updates the held line and writes it through with a WRITE. A failure completes FAIL and sends nothing
 PUTLLUC Writes unconditionally and ends a reservation on the line. On a held line it updates the held copy and writes through, on any other line it is a plain WRITE
 ======= ===========================================================================================================
@@ -619,14 +619,16 @@ every tag whose ``PROXY_OUTSTANDING`` bit was set, it sets the ``PROXY_LOST``
 bit. Every command in the block is dropped without completion. Apart from
 ``PROXY_OUTSTANDING`` and ``PROXY_LOST``, a core reset leaves the registers,
 the staging words and the claim as they are. It does clear error and status
-events that have not yet reached ``PROXY_ERROR`` or ``ERROR_STATUS``, so an
-event in the 2 core cycles before the reset can be lost.
+events that are still in the core domain and have not yet been handed to the
+AXI domain, so an event in the 2 core cycles before the reset can be lost.
+Events already handed over are kept.
 
 Every valid output is low from cycle a + 2 to b + 2. The AXI ready outputs are
-low from cycle a + 3 to b + 2, or from a + 2 at one phase of the divider. One
-AXI handshake can still complete at the end of cycle a + 2, and a proxy
-command that it queues is reported in ``PROXY_LOST``. AXI transfers accepted
-before the reset still finish.
+low from cycle a + 3 at both phases of the divider, and rise again at the
+second or third ``axi_clk`` rising edge after cycle b + 2 (cycle b + 4 or
+b + 5, by phase). One AXI handshake can still complete at the end of cycle
+a + 2, and a proxy command that it queues is reported in ``PROXY_LOST``. AXI
+transfers accepted before the reset still finish.
 
 The clock divider runs through every reset. It restarts with ``axi_clk`` low
 in cycle a + 2, which can stretch one ``axi_clk`` period by a core cycle. Its

@@ -47,3 +47,8 @@ reason = "every register is 32 bits wide and decoded on address bits [7:2]; the 
 module = "mfc_snoop_unit"
 text = ["end else if (retry_q[4][p]) begin"]
 reason = "the base revision never answers a snoop RETRY; the branch carries the response code that the late change uses"
+
+[[coverage.exclude]]
+module = "mfc_atomic_unit"
+text = ["end else if (cancel_match[l]) begin"]
+reason = "a write-through is cancelled only after a snooped WRITE marked its tracker, and that snoop made the held line invalid in the cycle it arrived, so no line is still being written when the cancel comes"
