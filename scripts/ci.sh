@@ -52,7 +52,7 @@ signoff_step() {
 mkdir -p build/ci
 
 # Function: lock, design, bench and mutants
-step signoff-function "sign-off function checks" signoff_step build/ci/function --only lock,design,bench,mutants
+step signoff-function "sign-off function checks" signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 
 # Synthesis and its equivalence to the RTL
 step synthesis "synthesis" make synth
