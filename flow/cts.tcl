@@ -196,11 +196,53 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
-foreach corner $corners {
-  report_clock_skew -corner $corner -digits 1
-}
 
-# Repair limits, setup, then hold at both corners
+# Feed the AXI mux's scan input from the divider's clock net through a delay chain
+# From the scan_clk port the AXI tree started about 180 ps ahead of the core tree in shift,
+# because it skipped the core tree down to the divider and the divider's clock-to-output. Both
+# trees now start at the core mux in shift, and the chain stands in for the divider, so the AXI
+# tree keeps the offset of the functional mode, whose hold repair then covers the crossings. The
+# mux still selects scan_clk in shift and the divider otherwise, so its function is kept.
+add_shift_mode
+proc arrival_in {mode pin} {
+  set_mode $mode
+  set arrival [get_property $pin arrival_max_rise]
+  set_mode func
+  return $arrival
+}
+set scan_input [$axi_mux findITerm B1]
+set scan_pin [sta::db_to_sta_pin $scan_input]
+set divider_pin $divider_clock
+set offset [expr {[arrival_in func [sta::db_to_sta_pin [$axi_mux findITerm A1]]] - [arrival_in func $divider_pin]}]
+set chain_net [$clock_iterm getNet]
+set chain_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+lassign [$axi_mux getLocation] mux_x mux_y
+$scan_input disconnect
+$scan_input connect $chain_net
+estimate_parasitics -placement
+set lag [expr {[arrival_in shift $scan_pin] - [arrival_in shift $divider_pin]}]
+set stages 0
+while {$lag < $offset && $stages < 16} {
+  set buffer [odb::dbInst_create $block $chain_master axi_scan_delay_$stages]
+  set net [odb::dbNet_create $block axi_scan_delay_net_$stages]
+  $net setSigType CLOCK
+  $scan_input disconnect
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $net
+  $scan_input connect $net
+  $buffer setLocation $mux_x $mux_y
+  $buffer setPlacementStatus PLACED
+  set chain_net $net
+  incr stages
+  estimate_parasitics -placement
+  set lag [expr {[arrival_in shift $scan_pin] - [arrival_in shift $divider_pin]}]
+}
+puts [format "cts: %s fed through %d buffers, %.1f ps behind the divider clock against %.1f ps in func" \
+  [$axi_mux getName]/B1 $stages $lag $offset]
+detailed_placement
+estimate_parasitics -placement
+
+# Repair limits, setup, then hold at both corners of both modes
 # Setup repair keeps every cell where it stands, because moving registers along late paths
 # stretched their leaf nets and tripled the skew of the tree.
 repair_design

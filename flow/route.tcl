@@ -43,12 +43,13 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose \
   -congestion_report_file $stage_dir/congestion.rpt
 
-# Repair setup and hold on the global routes
+# Repair setup and hold on the global routes, in both modes
+add_shift_mode
 estimate_parasitics -global_routing
 report_stage_timing route_global
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS) -skip_cell_moves
+repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS) -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt

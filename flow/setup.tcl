@@ -73,6 +73,12 @@ proc add_shift_mode {} {
     }
     define_scene shift_$corner -mode shift -liberty $libraries
   }
+
+  # Read the shift constraints again now that the mode has scenes
+  # The port budgets count from the mean scan_clk arrival, which a mode without scenes cannot
+  # measure, so the first reading leaves every port on the ideal clock edge.
+  set_mode shift
+  read_sdc -mode shift $::env(SDC_SHIFT)
   set_mode func
 }
 
