@@ -45,6 +45,12 @@ proc clock_sinks {clock} {
   set registers {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
+
+    # Skip registers that the clock reaches only through a mux input held off by case analysis
+    # The AXI mux's scan input hangs on the core tree, and the register search follows it.
+    if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
+      continue
+    }
     if {[dict exists $::generators [get_full_name $cell]]} {
       puts [format "clock_report: %s clock generator %s at %.1f ps" $clock [get_full_name $pin] \
         [get_property $pin arrival_max_rise]]
