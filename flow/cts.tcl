@@ -116,6 +116,68 @@ dict for {inst mterms} $macro_pins {
 }
 puts "cts: $serial register files hung on [llength $leaves] leaf buffers of the core tree"
 
+# Move each register file's buffer to the tree net that clocks it at the register mean
+# From a leaf's input net the register files came up to 70 ps after the registers on the
+# routed layout, because their buffer and pins load the leaf level unlike a register cluster.
+# Only nets that start within reach of the buffer are taken, so the new wire stays short.
+proc is_block_pin {pin} {
+  return [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
+}
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![is_block_pin $pin]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set reach [expr {round($::env(CTS_MACRO_REACH) * $dbu)}]
+set tree_nets {}
+foreach inst [concat $core_mux $tree_buffers] {
+  set output [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x y
+  lappend tree_nets [list $output $x $y [get_property [sta::db_to_sta_pin [$inst findITerm Y]] arrival_max_rise]]
+}
+set moved 0
+for {set index 0} {$index < $serial} {incr index} {
+  set buffer [$block findInst clock_macro_buffer_$index]
+  set input [$buffer findITerm A]
+  set late 0.0
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      set late [expr {max($late, [get_property [sta::db_to_sta_pin $load] arrival_max_rise] - $register_mean)}]
+    }
+  }
+  set wanted [expr {[get_property [sta::db_to_sta_pin $input] arrival_max_rise] - $late}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set best_net [$input getNet]
+  set best_error [expr {abs($late)}]
+  foreach item $tree_nets {
+    lassign $item net x y arrival
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
+      continue
+    }
+    if {abs($arrival - $wanted) < $best_error} {
+      set best_error [expr {abs($arrival - $wanted)}]
+      set best_net $net
+    }
+  }
+  if {$best_net ne [$input getNet]} {
+    $input disconnect
+    $input connect $best_net
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set macro_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[is_block_pin $pin]} {
+    lappend macro_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+puts [format "cts: %d register-file buffers moved, register files at %.1f to %.1f ps against a register mean of %.1f ps" \
+  $moved [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $register_mean]
+
 # Clock the AXI divider from the level of the core tree that lines the two trees up
 # As a leaf of the core tree the divider starts the AXI tree only when the core registers are
 # clocked, so AXI registers came about 370 ps late, and every crossing paid for that in hold buffers.
