@@ -97,13 +97,14 @@ FINAL_NETLIST ?= $(BUILD)/flow/final/mfc.v
 .PHONY: equiv-final
 equiv-final: $(BUILD)/equiv/final.pass
 
-$(BUILD)/equiv/final.pass: $(call content_key,equiv_final,$(SYNTH_KEY) $(FINAL_NETLIST),$(EQUIV_VERSION))
+$(BUILD)/equiv/final.pass: $(call content_key,equiv_final,$(SYNTH_KEY) $(FINAL_NETLIST),$(EQUIV_VERSION)) | $(BUILD)/synth/mfc.v
 	rm -f $@
 	dir=$$(realpath -m $(BUILD))/equiv/final && rm -rf $$dir && mkdir -p $$dir/in && \
 	$(SYNTH) ref --top mfc -G LINE_TRACKERS=$(LINE_TRACKERS) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    --remove-port scan_out -o $$dir/in/ref.v --findings $$dir/in/findings.txt $(EQUIV_SOURCES) && \
 	grep -vE '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $(FINAL_NETLIST) | \
 	    sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' > $$dir/in/net.v && \
+	cp -r $(BUILD)/synth/stages $$dir/in/stages && \
 	golden_x=free && \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$dir/in/findings.txt; then golden_x=dont_care; fi && \
 	{ echo "input_paths:"; \
@@ -118,6 +119,7 @@ $(BUILD)/equiv/final.pass: $(call content_key,equiv_final,$(SYNTH_KEY) $(FINAL_N
 	  echo "clock: [clk, scan_clk]"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "control_rule: off"; \
+	  echo "hints: [in/stages]"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: equiv.log"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
