@@ -18,4 +18,7 @@ b478588     128       synthesis      89,620    -654.9   -1.07e6   -20.9         
 d55fd02     96        synthesis      78,271    -15.7    -338.7    -20.9                       11,700    2026-12-20-first-synthesis.rst
 2abfb2d     96        routing        94,545    +32.4    0         +19.4       0         0     14,188    2026-12-20-first-route.rst
 6818f54     96        routing        107,836   -0.6     -1.1      +16.6       0         0     15,581    2026-12-20-first-route.rst
+112310d     96        routing        103,318   -18.9    -49.6     +19.4       0         0     15,238    2026-12-20-shift-hold.rst
+87da326     96        routing        108,747   +38.2    0         +24.1       0         0     15,705    2026-12-20-shift-hold.rst
+de392fc     96        routing        105,311   +45.4    0         +31.5       0         0     15,461    2026-12-20-shift-hold.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
