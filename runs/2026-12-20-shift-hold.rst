@@ -133,5 +133,14 @@ come late. The routed netlist with the AXI mux's scan input moved was not
 proved equal to the RTL, and the scan chains were not flushed in simulation.
 The shift mode was not timed at TT. The register files have no GDS, so DRC and
 LVS were not run. Static IR drop, antennas and power were not measured.
-Sign-off was started on the last layout with the slack and electrical checks
-only, and its result is not part of this record.
+The sign-off command was run on the last layout with the slack and electrical
+checks only::
+
+    PASS  electrical   13 of 13 items passed, 817 s
+    PASS  slack        36 of 36 items passed, 820 s
+    figures: period_ns=0.952 setup_slack_ns=0.061474 hold_slack_ns=0.002795
+
+The thinnest hold end is ``func`` at FF, 2.8 ps from an AXI staging register
+into the proxy queue's register file, where the flow read 5.8 ps. Sign-off times
+one corner a session, so the AXI tree gets its own fast latency there. The
+other sign-off checks, the clock check among them, were not run.
