@@ -24,3 +24,48 @@ four-state-bad:
 	    grep -E '^four-state' $(FOUR_STATE_DIR)/four_state_bad.log | tail -3; \
 	    echo "four-state-bad: failed as expected"; \
 	fi
+
+# Scan shift on the final netlist
+# Fill and tap cells have no model and are left out of the copy. The chain lengths come
+# from the placement log, where the stitching reports each chain.
+SCAN_SHIFT_DIR := $(BUILD)/scan_shift
+SCAN_SHIFT_THREADS ?= 4
+SCAN_SHIFT_SIM = poppy sim --threads $(SCAN_SHIFT_THREADS) -nospecify --timescale 1ns/1ps
+SCAN_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SCAN_PLACE_LOG := $(BUILD)/flow/place/place.log
+SCAN_SHIFT_FILES := $(SCAN_SHIFT_DIR)/cells.v tests/icg_models.sv $(sort $(wildcard sim/models/*.sv)) \
+    tests/scan_shift_tb.sv
+SCAN_BROKEN_CHAIN := 3
+scan_lengths = $(shell awk '/^scan: chain/ {printf "+length%d=%d ", $$3, $$4}' $(SCAN_PLACE_LOG))
+copy_scan_netlist = grep -vE '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $(FINAL_NETLIST) \
+    > $(SCAN_SHIFT_DIR)/mfc.v
+
+.PHONY: scan-shift scan-shift-bad
+
+# Write cell models from the SS libraries of every Vt
+# Clock gates get no model here, so tests/icg_models.sv supplies them.
+$(SCAN_SHIFT_DIR)/cells.v:
+	@mkdir -p $(@D)
+	$(SYNTH) models $(addprefix --lib ,$(SCAN_CELL_LIBS)) -o $@
+
+# Shift a random stream through every chain
+scan-shift: $(SCAN_SHIFT_DIR)/cells.v
+	$(copy_scan_netlist)
+	$(SCAN_SHIFT_SIM) $(SCAN_SHIFT_FILES) $(SCAN_SHIFT_DIR)/mfc.v --top scan_shift_tb --seed 1 $(scan_lengths) \
+	    2>&1 | tee $(SCAN_SHIFT_DIR)/scan_shift.log
+	@grep -q '^SCAN PASS' $(SCAN_SHIFT_DIR)/scan_shift.log
+
+# See the check fail on a chain with one flop bypassed
+scan-shift-bad: $(SCAN_SHIFT_DIR)/cells.v
+	$(copy_scan_netlist)
+	python3 tests/break_scan_chain.py $(SCAN_SHIFT_DIR)/mfc.v $(SCAN_SHIFT_DIR)/mfc_broken.v --chain $(SCAN_BROKEN_CHAIN)
+	@$(SCAN_SHIFT_SIM) $(SCAN_SHIFT_FILES) $(SCAN_SHIFT_DIR)/mfc_broken.v --top scan_shift_tb --seed 1 $(scan_lengths) \
+	    > $(SCAN_SHIFT_DIR)/scan_shift_bad.log 2>&1; \
+	grep -E '^scan-shift: chain' $(SCAN_SHIFT_DIR)/scan_shift_bad.log; \
+	failed=$$(awk '/^scan-shift: chain .*FAIL$$/ {printf "%s ", $$3}' $(SCAN_SHIFT_DIR)/scan_shift_bad.log); \
+	if grep -q '^SCAN FAIL' $(SCAN_SHIFT_DIR)/scan_shift_bad.log && [ "$$failed" = "$(SCAN_BROKEN_CHAIN) " ]; then \
+	    echo "scan-shift-bad: chain $(SCAN_BROKEN_CHAIN) failed as expected"; \
+	else \
+	    echo "scan-shift-bad: expected a failure on chain $(SCAN_BROKEN_CHAIN) alone, got '$$failed'"; exit 1; \
+	fi
