@@ -74,6 +74,8 @@ step vt-share "SLVT share of the routed design" tclsh scripts/check_vt.tcl build
 step vt-share-bad "SLVT check on a bad layout" expect_failure tclsh scripts/check_vt.tcl tests/cases/vt_over_limit.def
 step clock-report "clock skew and insertion delay" make clock-report
 step clock-report-bad "clock report on a bad tree" make clock-report-bad
+step scan-shift "scan shift through every chain of the routed netlist" make scan-shift
+step scan-shift-bad "scan shift check on a broken chain" make scan-shift-bad
 
 # Four-state reset run
 step four-state "four-state reset check" make four-state
