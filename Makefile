@@ -56,6 +56,14 @@ test:
 ci:
 	scripts/ci.sh
 
-# Full sign-off
-signoff: synth $(SIGNOFF_PREREQUISITES)
-	$(SIGNOFF) run signoff/mfc.toml
+# Full sign-off: the layout from a clean checkout, the sign-off command and the own checks
+# The own checks run even when the command fails, so that one run reports every miss.
+signoff: synth flow-gds views
+	status=0; \
+	$(SIGNOFF) run signoff/mfc.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Checks the sign-off command does not make
+own-checks: four-state check-floorplan check-layout clock-report scan-shift equiv-final
+	tclsh scripts/check_vt.tcl $(BUILD)/flow/final/mfc.def
