@@ -197,11 +197,15 @@ Clocking
 ``core_clk`` on port ``clk`` has a period of 952 ps. ``axi_clk`` is
 ``core_clk`` divided by 2 by a synchronous divider register, so the two clocks
 have a fixed phase and there is no asynchronous crossing in the functional
-mode. The divider runs free, and ``axi_phase`` (a ``core_clk`` register) marks
-the core cycle that ends in an ``axi_clk`` rising edge, so that the AXI4-Lite
-master outside stays synchronous. A pulse from the core domain to the AXI
-domain is stretched until an ``axi_clk`` edge takes it, and a pulse into the
-core domain lasts exactly one core cycle.
+mode. The divider runs free, and ``axi_phase``, decoded by two gates from the
+divider's ``core_clk`` registers, marks the core cycle that ends in an
+``axi_clk`` rising edge, so that the AXI4-Lite master outside stays
+synchronous. A pulse from the core domain to the AXI domain is stretched until
+an ``axi_clk`` edge takes it, and a pulse into the core domain lasts exactly
+one core cycle. Registers of either domain that the other samples change only
+at core edges where ``axi_clk`` does not rise, so that a zero-delay simulation,
+in which the divided clock rises a few deltas after ``clk``, sees what the
+hardware sees.
 
 In scan shift, ``test_mode`` selects ``scan_clk`` (10 ns) at the root of both
 trees through the clock-mux wrappers ``u_core_clock_mux`` and
