@@ -21,4 +21,5 @@ d55fd02     96        synthesis      78,271    -15.7    -338.7    -20.9         
 112310d     96        routing        103,318   -18.9    -49.6     +19.4       0         0     15,238    2026-12-20-shift-hold.rst
 87da326     96        routing        108,747   +38.2    0         +24.1       0         0     15,705    2026-12-20-shift-hold.rst
 de392fc     96        routing        105,311   +45.4    0         +31.5       0         0     15,461    2026-12-20-shift-hold.rst
+de392fc     96        sign-off       105,311   met      0         met         0         0     15,461    2026-12-20-first-signoff.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
