@@ -3,10 +3,21 @@ First sign-off run
 
 The whole sign-off command ran once on the base revision: RTL at the freeze
 commit ``6e26748``, layout from commit ``de392fc`` (105,311 cells after
-routing, 34 register files), with ``-j 8`` and ``--record``. It took about
-80 minutes and up to 36 GB. An earlier attempt on an older layout was stopped
-by the machine running out of memory while a second sign-off subset ran
-beside it, so only one sign-off runs at a time.
+routing, 34 register files), with ``-j 8`` and ``--record``, and used up to
+36 GB. An earlier attempt on an older layout was stopped by the machine running
+out of memory while a second sign-off subset ran beside it, so only one
+sign-off runs at a time.
+
+The run was stopped after 97 minutes, before it ended. By then every check had
+given its verdict except ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``goals`` and ``record``, which wait for the timing audit. That
+audit runs one single-threaded session for each mode and corner and works
+through the ports one at a time; it had covered 318 of about 1,400 ports in 36
+minutes (about 7 s a port), so it would have needed about two more hours. These
+six checks are therefore not judged by this run, and ``runs/signoff.csv`` was
+not written. The early run of CI judges ``sdc``, ``constrained`` and
+``exceptions`` on the placed layout, where they pass, and the bench figures
+that ``goals`` reads are in the table of the README.
 
 .. image:: 2026-12-20-signoff-layout.png
    :alt: Register files, cells and clock wires of the routed layout
@@ -42,6 +53,12 @@ slack         pass      36 of 36, every mode at SS, TT and FF
 electrical    pass      13 of 13
 power         pass      4 of 4
 ir            fail      VDD 4.53% (31.7 mV), VSS 4.22% (29.5 mV) against 2%
+clocks        not run   the timing audit had not finished when the run was stopped
+sdc           not run   the same
+constrained   not run   the same
+exceptions    not run   the same
+goals         not run   the same
+record        not run   the same; runs/signoff.csv is not written yet
 ============  ========  ==================================================================
 
 Misses
