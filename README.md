@@ -17,8 +17,11 @@ cells and clock wires), the layout of the sign-off run
 
 ## Status
 
-The design is **not signed off**. The first whole sign-off run found the misses
-that stand in [signoff/pending](signoff/pending), each with its figure and cause.
+The design is **not signed off**. The first sign-off run judged every check but
+the six that wait for its timing audit (clocks, sdc, constrained, exceptions,
+goals, record), which had not finished when the run was stopped. Its two misses,
+the RTL reading of two reserved-bit register files and the static IR drop, stand
+in [signoff/pending](signoff/pending) with their figures and causes.
 The late change (the protection window of the ECO revision) is not built yet, so
 only the base revision exists.
 
@@ -41,7 +44,7 @@ report, a review or a failing test, named in its commit.
 | Get retire, north to south | 8 cycles | 8, every line | bench, all runs |
 | Put forward, south to north | 8 cycles | 8, every line | bench, all runs |
 | SLVT share | <= 25% of cells | 7.5% | [shift-hold](runs/2026-12-20-shift-hold.rst) |
-| Static IR drop | <= 2% per rail | see the sign-off record | [first-signoff](runs/2026-12-20-first-signoff.rst) |
+| Static IR drop | <= 2% per rail | VDD 4.53%, VSS 4.22% (miss, estimate) | [first-signoff](runs/2026-12-20-first-signoff.rst) |
 | Starting utilization | 62% | 62.2% at the floorplan, 68.8% routed | [first-placement](runs/2026-12-20-first-placement.rst), [shift-hold](runs/2026-12-20-shift-hold.rst) |
 | Outline | rectangle 1.4:1, long edges north and south | 215.6 x 153.9 um die (1.401:1) | [first-placement](runs/2026-12-20-first-placement.rst) |
 | Layers | signal M1 to M7, M8 and M9 power only | held by the flow and the layout check | [first-route](runs/2026-12-20-first-route.rst) |
