@@ -180,7 +180,7 @@ Bits      Field
 [24:10]   Size in bytes (for GETL and PUTL the size of the list)
 [42:25]   Local-store byte address (for GETL and PUTL the address of the list)
 [90:43]   Fabric byte address (GETL and PUTL use only bits [47:32])
-[127:91]  Reserved, ignored
+[127:91]  Reserved: must be zero; a set bit makes the command illegal
 ========= =================================================================================
 
 ====== ======= ==========================================================
@@ -215,6 +215,9 @@ and its list address is 8-byte aligned. GETLLAR, PUTLLC and PUTLLUC are legal
 with size 128 and both addresses 128-byte aligned. Local-store addresses wrap
 at 256 KB and fabric addresses at 2\ :sup:`48`, so a transfer that runs past
 the end continues at address 0.
+
+A command with any of the reserved bits [127:91] set is illegal, whatever its
+opcode and fields.
 
 An illegal command completes with ERROR, sets ``ERROR_STATUS`` bit 0 (core) or
 bit 1 (proxy) and issues no line. An illegal list element ends its command

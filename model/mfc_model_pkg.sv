@@ -320,6 +320,7 @@ package mfc_model_pkg;
     endfunction
 
     function bit command_legal();
+      if (word[127:91] != 0) return 0;
       case (op)
         OP_GET, OP_PUT: return transfer_legal(fabric_address, ls_address, size);
         OP_GETL, OP_PUTL: return size >= 8 && size <= MAX_TRANSFER && size % 8 == 0 && ls_address[2:0] == 0;

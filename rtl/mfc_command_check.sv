@@ -22,6 +22,7 @@ module mfc_command_check
   logic        transfer_legal;
   logic        list_legal;
   logic        lock_line_legal;
+  logic        reserved_clear;
 
   // Pick the fields that decide legality
   assign opcode = command[CMD_OP_LSB +: 4];
@@ -43,11 +44,14 @@ module mfc_command_check
   // Check a lock-line command for one whole line
   assign lock_line_legal = (size == 15'(LINE_BYTES)) & (fab_offset == '0) & (ls_offset == '0);
 
+  // Reserved bits [127:91] must be zero
+  assign reserved_clear = command[127:CMD_RESERVED_LSB] == '0;
+
   always_comb begin
     case (opcode)
-      OP_GET, OP_PUT: command_legal = transfer_legal;
-      OP_GETL, OP_PUTL: command_legal = list_legal;
-      OP_GETLLAR, OP_PUTLLC, OP_PUTLLUC: command_legal = lock_line_legal;
+      OP_GET, OP_PUT: command_legal = reserved_clear & transfer_legal;
+      OP_GETL, OP_PUTL: command_legal = reserved_clear & list_legal;
+      OP_GETLLAR, OP_PUTLLC, OP_PUTLLUC: command_legal = reserved_clear & lock_line_legal;
       default: command_legal = 1'b0;
     endcase
   end

@@ -45,6 +45,7 @@ package mfc_pkg;
   localparam int CMD_SIZE_LSB = 10;
   localparam int CMD_LS_ADDR_LSB = 25;
   localparam int CMD_FAB_ADDR_LSB = 43;
+  localparam int CMD_RESERVED_LSB = 91;
 
   // List element fields
   localparam int ELEM_FAB_ADDR_LSB = 0;

@@ -897,6 +897,7 @@
 
     // Illegal and failing proxy commands
     proxy_command(make(9, 11, 128, ls_of_line(300), GENERAL_BASE));
+    proxy_command(make(OP_GET, 13, 128, ls_of_line(302), GENERAL_BASE) | (128'd1 << 120));
     proxy_command(make(OP_PUTLLC, 12, 128, ls_of_line(301), line_to_address(atomic_line(3))));
     quiesce();
     read_check(REG_PROXY_ERROR, "PROXY_ERROR after illegal and failed proxy commands");
@@ -1105,6 +1106,10 @@
       words.push_back(make(OP_PUTLLUC, 1, 128, 18'h40, ERROR_BASE + 48'h40));
       words.push_back(make(OP_GETL, 1, 12, 18'h0, ERROR_BASE));
       words.push_back(make(OP_PUTL, 1, 16392, 18'h0, ERROR_BASE));
+      // A legal get with one reserved bit set, at either end of the reserved field
+      words.push_back(make(OP_GET, 1, 16, 18'h0, ERROR_BASE) | (128'd1 << 91));
+      words.push_back(make(OP_GET, 1, 16, 18'h0, ERROR_BASE) | (128'd1 << 127));
+      words.push_back(make(OP_GETLLAR, 1, 128, 18'h0, ERROR_BASE) | (128'd1 << 109));
       foreach (words[index]) begin
         ticket = issue(words[index]);
         expect_status(ticket, STATUS_ERROR, $sformatf("illegal command %0d", index));
