@@ -314,9 +314,13 @@ is 6 M5 tracks at 48 nm.
 Power grid
 ----------
 
-The standard-cell rows have M1 rails. Straps on M5 and M6 cover the whole core
-and the macros, and reach the macros' M4 supply stripes from M5. M8 and M9
-carry power only, and the block's supply pins are on M9. Signals route on M1
+The standard-cell rows have M1 and M2 rails. Straps on M5 and M6 (5.4 um
+pitch a net) cover the whole core and the macros, and reach the macros' M4
+supply stripes from M5, with extra M5 straps at 2.7 um over each macro. M7
+straps run at 10.8 um, and M8 and M9, which carry power only, at 10.8 um. The
+block's supply pins are on M9: each M9 strap's pin is split into 10.8 um
+segments (300 a rail), so that the parent grid's connection points, and the
+feed of the static drop analysis, spread over the whole core. Signals route on M1
 to M7. Static IR drop must stay within 2% per rail (12.6 mV at 0.63 V). The
 macros draw 21 x 1.2 + 1 x 1.2 + 12 x 0.5 = 32.4 mW in the analysis, and the
 cells draw what the workload's activity gives.
