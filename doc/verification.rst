@@ -176,7 +176,8 @@ compared with the reference model at the end. You select a run with
      - Reservation, hits, a plain put that releases a held lock, another
        tile's READ_EXCL, a snooped PUTLLC answered RETRY, snoops swept across
        fills and hits, context switches by pulse and by register, snooped
-       READ, PUTLLUC, both snoop ports on one line, LRU replacement, snoops in
+       READ, PUTLLUC, both snoop ports on one line, LRU replacement in fill
+       order and after hits have refreshed two of eight held lines, snoops in
        every window of a GETLLAR and PUTLLC pair
    * - ``hazards``
      - Same-line ordering: gets that keep a line live while a put waits,

@@ -452,6 +452,34 @@
     snoop_at(scoreboard.cycle + 2, 1, atomic_line(41), 0);
     cycles(12);
 
+    // Refresh two lines by hits, so the next fills replace the next oldest
+    clear_atomic_lines();
+    for (int index = 0; index < 8; index++) begin
+      getllar(1, 450 + index, atomic_line(200 + index), ticket, STATUS_OK, $sformatf("GETLLAR fills line %0d", 200 + index));
+    end
+    getllar(1, 458, atomic_line(200), ticket, STATUS_OK, "GETLLAR hit refreshes line 200");
+    getllar(1, 459, atomic_line(202), ticket, STATUS_OK, "GETLLAR hit refreshes line 202");
+    getllar(1, 460, atomic_line(208), ticket, STATUS_OK, "GETLLAR fill replaces line 201");
+    getllar(1, 461, atomic_line(209), ticket, STATUS_OK, "GETLLAR fill replaces line 203");
+
+    // Check that every line still held hits and a replaced one misses
+    begin
+      int held_lines [8] = '{200, 202, 204, 205, 206, 207, 208, 209};
+      int misses_before;
+      int misses;
+      misses_before = scoreboard.excl_seen;
+      foreach (held_lines[index]) begin
+        getllar(1, 462 + index, atomic_line(held_lines[index]), ticket, STATUS_OK,
+                $sformatf("GETLLAR hit on line %0d", held_lines[index]));
+      end
+      misses = scoreboard.excl_seen - misses_before;
+      if (misses != 0) scoreboard.error($sformatf("LRU order: %0d of the held lines missed", misses));
+      getllar(1, 470, atomic_line(201), ticket, STATUS_OK, "GETLLAR on replaced line 201");
+      misses = scoreboard.excl_seen - misses_before;
+      if (misses != 1) scoreboard.error($sformatf("LRU order: %0d READ_EXCL after the replaced line, expected 1", misses));
+      else $display("[%0d] LRU order: held lines hit, replaced line missed", scoreboard.cycle);
+    end
+
     // Snoops in every window of a GETLLAR and PUTLLC pair
     fabric.round_trip = 24;
     for (int step = 0; step < 30; step++) begin
