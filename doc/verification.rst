@@ -197,3 +197,73 @@ compared with the reference model at the end. You select a run with
    * - ``fabric_errors``
      - Retried reads and writes with the data finally checked, random retries
        under load, fabric ERROR on READ, WRITE and READ_EXCL, illegal commands
+
+With ``+porttrace=FILE`` the testbench also writes every input and output of
+``mfc`` in every cycle to FILE, one line a cycle in hex. Because the testbench
+reacts only to the outputs, two RTL trees that behave alike at the ports give
+identical files for the same run, so you can compare the files to see whether
+a change of the RTL reaches the ports at all.
+
+Mutation results
+================
+
+The mutation check left four mutants alive. Each was applied by hand to a
+copy of the RTL and run through all twelve testbench runs with
+``+porttrace``. All four pass every run, and the trace of every run is
+identical to that of the unchanged RTL. The table gives, for each, the state
+it touches and why no port sequence can reveal it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Mutant
+     - Caught by
+     - Why it cannot be seen at the ports
+   * - ``mfc_atomic_unit.sv:471``, reset value of ``older_q`` stuck at 1
+     - None
+     - Row l of ``older_q`` is read only through ``least_recent[l]``, which
+       also needs line l to be valid. Every valid line has been installed
+       since the last reset, and its install touched the line and cleared its
+       whole row. The reset value of a row is therefore overwritten before it
+       can be read, whatever it is
+   * - ``mfc_fabric_interface.sv:118``, ``rd_tag_q`` not reset
+     - None
+     - The register loads ``fab_rd_tag`` in every cycle out of reset, so it
+       differs from the RTL only during a core reset and in the first cycle
+       after it, when it holds the tag pins of the last reset cycle instead
+       of 0. ``rd_valid_q`` and ``rd_last_q`` are low from the reset in those
+       cycles, and every use of the tag (read buffer write, get retire,
+       tracker lookup, atomic fill and the error flag) is gated by one of
+       them
+   * - ``mfc_atomic_unit.sv:290``, ``candidate_valid`` stuck at 1 in
+       ``hit_taken``
+     - None
+     - The outbound queue raises ``take`` only through ``issue_go``, which is
+       ``candidate_valid`` and not blocked. The removed term is implied by
+       ``take`` in every state
+   * - ``mfc_local_store_interface.sv:108``, bit 5 of the next
+       ``buffer_line_q`` stuck at 0
+     - None
+     - The counter hands each put line a put-buffer line in rotation, and
+       the mutant rotates over 32 lines instead of 64. At most four put jobs
+       wait for local-store data and at most two more are read out for their
+       WRITE, so no more than six lines are in use at once. A line is handed
+       out again only after 32 more put lines, long after its WRITE has left.
+       Bit 5 only selects which of the two equal register-file banks holds
+       the line
+
+The testbench fabric drives ``fab_rd_tag`` to 0 while ``fab_rd_valid`` is
+low, so in these runs the unreset ``rd_tag_q`` also held 0 through each reset.
+A copy of the testbench that drove a changing tag while ``fab_rd_valid`` was
+low was therefore run as well, on ``core_reset``, ``axi_reset``,
+``lock_line``, ``fabric_errors`` and both ``random`` seeds. The register then
+held a nonzero tag in every reset, and the traces were again identical.
+
+Near the first mutant, a change of the recency update that made a touched
+line the oldest instead of the newest also passed every run, because the
+nine-line fill in ``lock_line`` replaces lines in index order. ``lock_line``
+now refreshes two of eight held lines by hits before two more fills and checks
+that every held line hits and a replaced line sends READ_EXCL. That change
+now fails ``lock_line`` ("missed although line ... is held"), and the first
+mutant still passes it with an identical trace.
