@@ -207,7 +207,7 @@ a change of the RTL reaches the ports at all.
 Mutation results
 ================
 
-The mutation check left four mutants alive. Each was applied by hand to a
+The mutation check left four mutants alive. Each was applied to a
 copy of the RTL and run through all twelve testbench runs with
 ``+porttrace``. All four pass every run, and the trace of every run is
 identical to that of the unchanged RTL. The table gives, for each, the state
