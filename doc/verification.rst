@@ -198,19 +198,16 @@ compared with the reference model at the end. You select a run with
      - Retried reads and writes with the data finally checked, random retries
        under load, fabric ERROR on READ, WRITE and READ_EXCL, illegal commands
 
-With ``+porttrace=FILE`` the testbench also writes every input and output of
-``mfc`` in every cycle to FILE, one line a cycle in hex. Because the testbench
-reacts only to the outputs, two RTL trees that behave alike at the ports give
-identical files for the same run, so you can compare the files to see whether
-a change of the RTL reaches the ports at all.
-
 Mutation results
 ================
 
 The mutation check left four mutants alive. Each was applied to a
-copy of the RTL and run through all twelve testbench runs with
-``+porttrace``. All four pass every run, and the trace of every run is
-identical to that of the unchanged RTL. The table gives, for each, the state
+copy of the RTL and run through all twelve testbench runs, with a copy of the
+testbench that also wrote every input and output of ``mfc`` in every cycle to a
+file (the committed testbench writes no files). All four pass every run, and
+the pin trace of every run is identical to that of the unchanged RTL. A mutant
+that marks a just-used lock line as the oldest, run the same way as a control,
+gave a different trace and fails ``lock_line``. The table gives, for each, the state
 it touches and why no port sequence can reveal it.
 
 .. list-table::

@@ -108,10 +108,6 @@ module mfc_tb;
   line_address_t snoop_pool [$];
   int same_line_percent = 20;
 
-  // Pin trace, one line a cycle, to compare two RTL trees
-  int trace_file = 0;
-  string trace_path;
-
   // Local-store read pipeline
   logic         ls_stage_valid = 1'b0;
   logic [12:0]  ls_stage_address = '0;
@@ -131,25 +127,6 @@ module mfc_tb;
   initial begin
     forever #5.0 scan_clk = ~scan_clk;
   end
-
-  // Open the pin trace named by +porttrace=FILE
-  initial begin
-    if ($value$plusargs("porttrace=%s", trace_path)) trace_file = $fopen(trace_path, "w");
-  end
-
-  // Write every input and output of this cycle in hex
-  function automatic void write_pin_trace();
-    $fwrite(trace_file, "%0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
-            scoreboard.cycle, axi_phase, fab_in_reset, cmd_ready, cmd_cpl_valid, cmd_cpl_tag, cmd_cpl_status,
-            fab_cmd_valid, fab_cmd_op, fab_cmd_addr, fab_cmd_tag, fab_wr_valid, fab_wr_data, fab_wr_be,
-            snp_rsp_valid, snp_rsp, ls_wr_valid, ls_wr_addr, ls_wr_data, ls_wr_be, ls_rd_valid, ls_rd_addr,
-            s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
-            s_axi_rresp, scan_out);
-    $fwrite(trace_file, " %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
-            rst_n, s_axi_aresetn, cmd_valid, cmd_data, cmd_ctx_switch, fab_cmd_credit, fab_rd_valid, fab_rd_tag,
-            fab_rd_data, fab_rsp_valid, fab_rsp_tag, fab_rsp_code, snp_valid, snp_write, snp_addr,
-            ls_rd_data_valid, ls_rd_data);
-  endfunction
 
   // Sample the pins just before each edge
   function automatic pins_t sample_pins();
@@ -210,7 +187,6 @@ module mfc_tb;
     bit checking;
     p = sample_pins();
     scoreboard.sample(p);
-    if (trace_file != 0) write_pin_trace();
     checking = scoreboard.armed && !scoreboard.core_in_reset;
 
     // Fabric sees commands and write beats
