@@ -22,4 +22,7 @@ d55fd02     96        synthesis      78,271    -15.7    -338.7    -20.9         
 87da326     96        routing        108,747   +38.2    0         +24.1       0         0     15,705    2026-12-20-shift-hold.rst
 de392fc     96        routing        105,311   +45.4    0         +31.5       0         0     15,461    2026-12-20-shift-hold.rst
 de392fc     96        sign-off       105,311   met      0         met         0         0     15,461    2026-12-20-first-signoff.rst
+0591087     96        routing        104,250   +35.2    0         +29.7       0         0               2026-12-20-power-grid.rst
+52ed130     96        routing        107,283   +34.2    0         +33.3       0         0     15,526    2026-12-20-power-grid.rst
+52ed130     96        sign-off       107,283   +39.5    0         +34.6       0         0     15,526    2026-12-20-second-signoff.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================

@@ -9,51 +9,64 @@ unit holds eight lock lines and one reservation for get-lock-line-and-reserve an
 the conditional and unconditional lock-line puts. The block is hardened flat in
 ASAP7 at 1.05 GHz with 96 line trackers and 34 register-file macros.
 
-![Routed layout](runs/2026-12-20-signoff-layout.png)
+![Routed layout](runs/2026-12-20-second-signoff-layout.png)
 
-The picture shows the routed base revision of commit `de392fc` (register files,
+The picture shows the routed base revision of commit `52ed130` (register files,
 cells and clock wires), the layout of the sign-off run
-[2026-12-20-first-signoff](runs/2026-12-20-first-signoff.rst).
+[2026-12-20-second-signoff](runs/2026-12-20-second-signoff.rst).
 
 ## Status
 
-The design is **not signed off**. The first sign-off run judged every check but
-the six that wait for its timing audit (clocks, sdc, constrained, exceptions,
-goals, record), which had not finished when the run was stopped. Its two misses,
-the RTL reading of two reserved-bit register files and the static IR drop, stand
-in [signoff/pending](signoff/pending) with their figures and causes.
+The design is **not signed off**. The second sign-off run judged every check
+(SIGNOFF FAIL, 25 passed). Its two planned fixes, the reserved-bit command check
+and the power grid, took effect: the RTL reading now keeps every register file,
+and the static drop is 1.70% on VDD and 1.80% on VSS. Both checks still failed
+in that run on pending rows that it read at its start and that no longer
+covered a failure; the rows are removed, and separate runs of the two checks
+pass. The timing audit found one new miss: the AXI clock divider's register,
+clocked early on purpose, also drives the `axi_phase` output, so the clocks
+check counts it as a port register 271.8 ps ahead of the mean. It stands in
+[signoff/pending](signoff/pending) with the planned fix, beside the own
+clock report's skew aim.
 The late change (the protection window of the ECO revision) is not built yet, so
 only the base revision exists.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+report, a review or a failing test, named in its commit. Since the freeze, commit
+`7e77ae6` made a set reserved command bit illegal, for the rtl check's report that
+the third slice of each command queue had no reader.
 
 ## Targets and results
 
+Figures are from the sign-off run on the layout of commit `52ed130`
+([second-signoff](runs/2026-12-20-second-signoff.rst)) unless the last column
+names another source.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 952 ps (1.05 GHz) | met in `func` at SS and FF | [first-signoff](runs/2026-12-20-first-signoff.rst) |
-| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +45.4 ps | [shift-hold](runs/2026-12-20-shift-hold.rst) |
-| Hold slack, `func`, SS / FF | >= 0 | +31.5 / +5.8 ps (sign-off FF +2.8 ps) | [shift-hold](runs/2026-12-20-shift-hold.rst) |
-| Hold slack, `shift`, SS / FF | >= 0 | +31.5 / +6.1 ps | [shift-hold](runs/2026-12-20-shift-hold.rst) |
-| Sign-off slack, every mode and corner | no negative slack | 36 of 36 items pass | [first-signoff](runs/2026-12-20-first-signoff.rst) |
+| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | second-signoff |
+| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +39.5 ps | second-signoff |
+| Hold slack, `func`, SS / FF | >= 0 | +34.6 / +9.9 ps | second-signoff |
+| Hold slack, `shift`, SS / FF | >= 0 | +34.6 / +9.9 ps | second-signoff |
+| Sign-off slack, every mode and corner | no negative slack | 36 of 36 items pass | second-signoff |
 | Get throughput | <= 4.0 cycles a line | 4.00 (2,048 cycles, 512 lines) | bench `+test=workload` |
 | Put throughput, both directions at once | <= 4.0 cycles a line | 4.00 (2,048 cycles, 512 lines) | bench `+test=workload` |
 | Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | bench `+test=workload` |
 | Snoop response | <= 5 cycles | 5, every snoop | bench, all runs |
 | Get retire, north to south | 8 cycles | 8, every line | bench, all runs |
 | Put forward, south to north | 8 cycles | 8, every line | bench, all runs |
-| SLVT share | <= 25% of cells | 7.5% | [shift-hold](runs/2026-12-20-shift-hold.rst) |
-| Static IR drop | <= 2% per rail | VDD 4.53%, VSS 4.22% (miss, estimate) | [first-signoff](runs/2026-12-20-first-signoff.rst) |
-| Starting utilization | 62% | 62.2% at the floorplan, 68.8% routed | [first-placement](runs/2026-12-20-first-placement.rst), [shift-hold](runs/2026-12-20-shift-hold.rst) |
+| SLVT share | <= 25% of cells | 3.5% | flow report of `52ed130` |
+| Static IR drop | <= 2% per rail | VDD 1.70%, VSS 1.80% (estimate) | second-signoff |
+| Starting utilization | 62% | 62.2% at the floorplan, 69.5% routed | flow report of `52ed130` |
 | Outline | rectangle 1.4:1, long edges north and south | 215.6 x 153.9 um die (1.401:1) | [first-placement](runs/2026-12-20-first-placement.rst) |
-| Layers | signal M1 to M7, M8 and M9 power only | held by the flow and the layout check | [first-route](runs/2026-12-20-first-route.rst) |
-| Scan | full scan, 16 chains | 16 chains (1,237 to 1,238 core flops, 297 AXI flops), shifted in simulation | CI `scan-shift` |
-| Size | about 85,000 cells as placed | 96 trackers: 78,986 synthesized, 105,311 after routing | [size-choice](runs/2026-12-20-size-choice.rst) |
+| Layers | signal M1 to M7, M8 and M9 power only | held by the flow and the layout check | second-signoff (routing) |
+| Scan | full scan, 16 chains | 16 chains (1,245 to 1,246 core flops, 297 AXI flops), shifted in simulation | CI `scan-shift` |
+| Size | about 85,000 cells as placed | 96 trackers: 78,477 synthesized, 89,737 placed, 107,283 after routing | second-signoff (size), flow report |
 
-Figures from the bench come from `make test` on the RTL at the freeze commit.
+Figures from the bench come from the sign-off run's bench on RTL `7e77ae6`.
 The register files have only an abstract typical model, so every figure that
-rests on them (their timing, power and IR load) is an estimate.
+rests on them (their timing, power and IR load) is an estimate. The sign-off
+run's power figure is 258.56 mW at the workload's activity.
 
 ## Using the repository
 
