@@ -112,5 +112,5 @@ file, and read +11.4 ps of hold at FF where the sign-off run read +9.9 ps and
 the one-corner session of the hand-off views +7.0 ps. Reading the parasitics
 for each corner on its own, or one corner a session, is the next change to the
 report. The own clock report still misses its skew aim (62.3 ps against 40 ps),
-which stands in ``signoff/pending``. Neither the pending rows for the clocks
-miss nor the CTS skew were worked on in this run.
+which stands in ``signoff/pending``. Neither that nor the clocks miss has been
+worked on since the run.
