@@ -125,3 +125,9 @@ max = 8
 figure = "bench_put_forward_cycles"
 min = 8
 max = 8
+
+# Outline from RTL freeze: 62% starting utilization at 1.4:1 for the frozen
+# netlist of 96 line trackers gives a die of about 33,990 um2
+[[goal]]
+figure = "die_area_um2"
+max = 34000
