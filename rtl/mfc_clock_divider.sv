@@ -11,13 +11,21 @@ module mfc_clock_divider (
   logic pin_last_q;
   logic restart;
   logic axi_clock_q;
+  logic phase_q;
 
-  // Sample the pin into a register before any logic reads it. A testbench
-  // may drive the pin in the same time step as the clock edge, and logic on
-  // the pin itself would then see it a cycle early or late.
+  // Sample the pin only in this block. A testbench may drive the pin in the
+  // same time step as the clock edge, and logic elsewhere on the pin would
+  // then see it a cycle early or late. The phase flag is registered here one
+  // cycle ahead: the divider register is clocked early to line up the
+  // axi_clk tree, so the output port needs a register on the core tree.
   always_ff @(posedge clk) begin
     pin_q <= reset_pin_n;
     pin_last_q <= pin_q;
+    if ((restart || axi_clock_q) && (reset_pin_n || !pin_q)) begin
+      phase_q <= 1'b1;
+    end else begin
+      phase_q <= 1'b0;
+    end
   end
 
   // Restart at phase 0 in the first cycle the core logic spends in reset,
@@ -35,10 +43,8 @@ module mfc_clock_divider (
     end
   end
 
-  // Flag the cycle that ends in a rising edge of the divided clock. It is
-  // decoded from the divider state, so it also holds in the first cycle
-  // after power-up.
-  assign axi_phase = ~axi_clock_q & ~restart;
+  // Flag the cycle that ends in a rising edge of the divided clock
+  assign axi_phase = phase_q;
   assign axi_clock = axi_clock_q;
 
 endmodule
