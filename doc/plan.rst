@@ -197,9 +197,9 @@ Clocking
 ``core_clk`` on port ``clk`` has a period of 952 ps. ``axi_clk`` is
 ``core_clk`` divided by 2 by a synchronous divider register, so the two clocks
 have a fixed phase and there is no asynchronous crossing in the functional
-mode. The divider runs free, and ``axi_phase``, decoded by two gates from the
-divider's ``core_clk`` registers, marks the core cycle that ends in an
-``axi_clk`` rising edge, so that the AXI4-Lite master outside stays
+mode. The divider runs free, and ``axi_phase``, from a register of its own that is
+loaded one cycle ahead from the divider's state, marks the core cycle that
+ends in an ``axi_clk`` rising edge, so that the AXI4-Lite master outside stays
 synchronous. A pulse from the core domain to the AXI domain is stretched until
 an ``axi_clk`` edge takes it, and a pulse into the core domain lasts exactly
 one core cycle. Registers of either domain that the other samples change only
@@ -211,6 +211,42 @@ In scan shift, ``test_mode`` selects ``scan_clk`` (10 ns) at the root of both
 trees through the clock-mux wrappers ``u_core_clock_mux`` and
 ``u_axi_clock_mux``, and ``scan_en`` opens every clock gate. Clock gates sit
 on tracker entries, queue staging registers and buffer data-path registers.
+
+Clock tree
+----------
+
+The tree builder makes the ``core_clk`` and ``axi_clk`` trees from the mux
+outputs. The register files are taken off the core tree while it is built,
+because the builder would clock them on a tree of their own well ahead of the
+registers. Each register file then gets a buffer beside its clock pins, and
+that buffer's source net and size are chosen by query: the delay from the
+buffer's input to the pins is measured at every size, and the pair of a
+tree net within 40 um and a size whose sum is nearest the mean register
+arrival is taken. The divider register is clocked from the level of the core
+tree that lines the ``axi_clk`` registers up with the ``core_clk`` registers.
+
+The skew aim follows from the port budgets. Sign-off counts every port budget
+from the mean clock arrival at the port registers and allows each port
+register 5% of the period (47.6 ps) from that mean. A tree whose registers and
+register files all lie within a 40 ps window keeps every port register inside
+that limit whatever the mean, with 7.6 ps to spare. The same 40 ps is 4.2% of
+the period against the setup budgets, and on the shortest paths it is what
+hold repair must pad at most, on top of the 8 ps hold uncertainty. The aim of
+450 ps of insertion delay keeps the tree's share of OCV (5% of the insertion
+delay on the unshared part) under about 20 ps.
+
+Repair margins
+--------------
+
+Setup repair on the global routes keeps 40 ps of margin, because detailed
+routing and extraction took up to 27 ps from a path's global-route slack.
+Hold repair there keeps 15 ps at both corners. A last repair then runs on the
+routed database: the wires are extracted, setup is repaired to 10 ps and hold
+to 10 ps on those parasitics with every unchanged cell locked in place, and
+only the nets of new and resized cells are routed again. The flow then times
+each corner in a session of its own on the final extraction, as sign-off
+does. Fast-corner hold kept 10 ps there and read within 1.5 ps of sign-off in
+earlier runs, so it stays positive at sign-off.
 
 Resets
 ======
@@ -230,38 +266,40 @@ Floorplan
 Die size
 --------
 
-The die is computed from the first synthesized and scan-swapped netlist at
+The outline was sized once, from the frozen netlist after the scan swap, at
 62% utilization and an aspect ratio of 1.4:1, with the long edges north and
 south. Utilization counts the standard cells of that netlist, the tap cells
-and the macros over the core area. The floorplan script computes the core
-from the netlist it reads and prints the die it chose.
-
-For the 96-tracker netlist the script gives the following. The core edges
-are rounded to the placement grid, and the die adds a 1.08 um margin on each
-side.
+and the macros over the core area. The core edges are rounded to the
+placement grid, and the die adds a 1.08 um margin on each side. The
+floorplan script takes the core as fixed settings (``CORE_WIDTH`` and
+``CORE_HEIGHT``), prints the starting utilization that they give the netlist
+it reads, and stops if that is more than 3 points over 62%. The late change
+keeps this outline, with the pins, macros and grid.
 
 =================================== ==========================
 Item                                Value
 =================================== ==========================
-Standard cells, with scan flops     12,615.7 um2
-Tap cells                           114.7 um2
+Standard cells, with scan flops     13,104.7 um2
+Tap cells                           116.1 um2
 34 macros                           7,358.6 um2
-Total at 62.0%                      20,089.0 / 0.62 = 32,402 um2
-Core                                213.408 x 151.740 um
-Die                                 215.568 x 153.900 um (1.401:1)
+Total at 62.0%                      20,579.4 / 0.62 = 33,193 um2
+Core                                216.000 x 153.630 um (569 rows)
+Die                                 218.160 x 155.790 um (1.400:1), 33,987.1 um2
 =================================== ==========================
+
+The die area is within the specification's goal of 34,000 um2.
 
 Bands and lanes
 ---------------
 
 The data flows from north to south, so the core is three horizontal bands
 sliced across the width into four 64-bit lanes. Bit i of every 256-bit bus
-has its pins above and below lane i / 64, which is 53.35 um wide.
+has its pins above and below lane i / 64, which is 54.0 um wide.
 
 ============= =========== =====================================================================================================
 Band          Height (um) Contents
 ============= =========== =====================================================================================================
-North         67.53       Fabric and snoop port registers along the edge, snoop pipelines at the centre, tracker compare part across the band, atomic unit and its 6 macros at the north-east, command queue macros and intake at the north-west
+North         69.42       Fabric and snoop port registers along the edge, snoop pipelines at the centre, tracker compare part across the band, atomic unit and its 6 macros at the north-east, command queue macros and intake at the north-west
 Macro field   67.20       Upper row: read buffer, 3 macros a lane. Lower row: put buffer, 2 macros a lane, list and outbound macros at the west end, lane data registers and the tracker payload part in the spare width
 South         17.01       Local-store port registers along the edge, proxy queue macros and the AXI slave at the south-west
 ============= =========== =====================================================================================================
@@ -283,8 +321,8 @@ wires. M5 and M7 cross the macros, which block M1 to M4 only.
 =========== ================= =================== ===================================================
 Row         Macros at T = 96  Macro width (um)    Channels (um)
 =========== ================= =================== ===================================================
-Upper       12 in 6 pairs     6 x 16.72 = 100.3   14.11 in lanes 0 and 3, 18.81 in lanes 1 and 2
-Lower       10 in 5 pairs     5 x 16.72 = 83.6    6.62 in lane 0, 18.29 in lanes 1 to 3
+Upper       12 in 6 pairs     6 x 16.72 = 100.3   14.46 in lanes 0 and 3, 19.28 in lanes 1 and 2
+Lower       10 in 5 pairs     5 x 16.72 = 83.6    13.07 at the west end, 18.64 in lanes 1 to 3
 =========== ================= =================== ===================================================
 
 Each lane of the read buffer has three macros, so one pair stands within the

@@ -116,10 +116,12 @@ dict for {inst mterms} $macro_pins {
 }
 puts "cts: $serial register files hung on [llength $leaves] leaf buffers of the core tree"
 
-# Move each register file's buffer to the tree net that clocks it at the register mean
-# From a leaf's input net the register files came up to 70 ps after the registers on the
-# routed layout, because their buffer and pins load the leaf level unlike a register cluster.
-# Only nets that start within reach of the buffer are taken, so the new wire stays short.
+# Balance each register file on the register mean by source net and buffer size
+# The tree's nets lie 20 to 40 ps apart in arrival, so a choice of net alone left the register
+# files spread over 60 ps, and which net came nearest changed with every new tree. The buffer's
+# size adds finer steps: the delay from each buffer's input to its register file's pins is
+# measured at every size, and each register file then takes the net within reach and the
+# size whose sum lies nearest the register mean.
 proc is_block_pin {pin} {
   return [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
 }
@@ -132,40 +134,72 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 set reach [expr {round($::env(CTS_MACRO_REACH) * $dbu)}]
-set tree_nets {}
-foreach inst [concat $core_mux $tree_buffers] {
-  set output [[$inst findITerm Y] getNet]
-  lassign [$inst getLocation] x y
-  lappend tree_nets [list $output $x $y [get_property [sta::db_to_sta_pin [$inst findITerm Y]] arrival_max_rise]]
-}
-set moved 0
-for {set index 0} {$index < $serial} {incr index} {
-  set buffer [$block findInst clock_macro_buffer_$index]
-  set input [$buffer findITerm A]
-  set late 0.0
+
+# Measure each buffer's delay to its pins at every size
+proc macro_pin_arrival {buffer} {
+  set latest 0.0
   foreach load [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$load getIoType] eq "INPUT"} {
-      set late [expr {max($late, [get_property [sta::db_to_sta_pin $load] arrival_max_rise] - $register_mean)}]
+      set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $load] arrival_max_rise])}]
     }
   }
-  set wanted [expr {[get_property [sta::db_to_sta_pin $input] arrival_max_rise] - $late}]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set best_net [$input getNet]
-  set best_error [expr {abs($late)}]
-  foreach item $tree_nets {
-    lassign $item net x y arrival
-    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} {
-      continue
+  return $latest
+}
+
+# Choose net and size for each register file, twice
+# The second pass starts from the first one's loads on the tree, which moved the nets'
+# arrivals by a few picoseconds.
+set moved 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  set tree_nets {}
+  foreach inst [concat $core_mux $tree_buffers] {
+    set output [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x y
+    lappend tree_nets [list $output $x $y [get_property [sta::db_to_sta_pin [$inst findITerm Y]] arrival_max_rise]]
+  }
+  set chosen_size {}
+  for {set index 0} {$index < $serial} {incr index} {
+    dict set chosen_size $index [[[$block findInst clock_macro_buffer_$index] getMaster] getName]
+  }
+  set buffer_delay {}
+  foreach size $::env(CTS_BUFFERS) {
+    set master [[ord::get_db] findMaster $size]
+    for {set index 0} {$index < $serial} {incr index} {
+      [$block findInst clock_macro_buffer_$index] swapMaster $master
     }
-    if {abs($arrival - $wanted) < $best_error} {
-      set best_error [expr {abs($arrival - $wanted)}]
-      set best_net $net
+    estimate_parasitics -placement
+    for {set index 0} {$index < $serial} {incr index} {
+      set buffer [$block findInst clock_macro_buffer_$index]
+      set input [get_property [sta::db_to_sta_pin [$buffer findITerm A]] arrival_max_rise]
+      dict set buffer_delay $index $size [expr {[macro_pin_arrival $buffer] - $input}]
     }
   }
-  if {$best_net ne [$input getNet]} {
-    $input disconnect
-    $input connect $best_net
-    incr moved
+  for {set index 0} {$index < $serial} {incr index} {
+    set buffer [$block findInst clock_macro_buffer_$index]
+    set input [$buffer findITerm A]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set best ""
+    foreach item $tree_nets {
+      lassign $item net x y arrival
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$distance > $reach && $net ne [$input getNet]} {
+        continue
+      }
+      foreach size $::env(CTS_BUFFERS) {
+        set error [expr {abs($arrival + [dict get $buffer_delay $index $size] - $register_mean)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          set best [list $error $net $size]
+        }
+      }
+    }
+    lassign $best error net size
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+      incr moved
+    }
   }
 }
 estimate_parasitics -placement

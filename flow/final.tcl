@@ -1,6 +1,6 @@
 # Final database
 
-set corners {SS FF}
+set corners {SS}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
@@ -28,13 +28,14 @@ puts "final: $open_supplies supply pins left unconnected"
 # Write the database before extraction, which drops the router's patches
 write_stage
 
-# Extract once and time both modes at both corners
-# The kit has one set of extraction rules, so the slow and fast corners read the same parasitics.
+set_via_resistance
+
+# Extract once for every corner
+# The kit has one set of extraction rules, so the slow and fast corners read the same
+# parasitics. Each corner is timed in a session of its own (final_timing.tcl).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$::env(DESIGN_NAME).spef
-add_shift_mode
 read_spef $stage_dir/$::env(DESIGN_NAME).spef
-report_stage_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
 check_setup -verbose > $stage_dir/check_setup.rpt
 report_stage_cells final

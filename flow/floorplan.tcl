@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# Size the die at the target utilization and aspect ratio, taps included
+# Take the frozen outline and report the utilization it gives this netlist
+# The core was sized once from the frozen netlist at the starting utilization and
+# aspect ratio (see the plan, Die size). The late change keeps this outline.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -38,29 +40,30 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set ratio $::env(DIE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-set tap_area 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_needed [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
-  set b [expr {-2.0 * $margin * ($ratio + 1.0)}]
-  set c [expr {4.0 * $margin * $margin - $core_needed}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-  set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-  set core_width [expr {round(($ratio * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-  set rows [expr {round($core_height / $row_height)}]
-  set taps [expr {$rows * (ceil($core_width / (2.0 * $::env(TAP_DISTANCE))) + 2)}]
-  set tap_area [expr {$taps * [master_area $tap_master]}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is off the placement grid"
 }
+set rows [expr {round($core_height / $row_height)}]
+set taps [expr {$rows * (ceil($core_width / (2.0 * $::env(TAP_DISTANCE))) + 2)}]
+set tap_area [expr {$taps * [master_area [[ord::get_db] findMaster $::env(TAP_CELL)]]}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
+set start_utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2 (scan flops counted), taps %.1f um2, %d macros %.1f um2" \
   $cell_area $tap_area $macro_count $macro_area]
-puts [format "floorplan: sized for %.1f%% utilization: core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1)" \
-  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}] \
-  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: frozen core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1, %.1f um2), starting utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {$die_width * $die_height}] $start_utilization]
+
+# Stop where the netlist has outgrown the outline
+if {$start_utilization > $::env(CORE_UTILIZATION) + 3.0} {
+  error [format "floorplan: starting utilization %.1f%% is over %s%% by more than 3 points" \
+    $start_utilization $::env(CORE_UTILIZATION)]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -16,7 +16,7 @@ RUNS_PICTURE ?= $(FLOW_DIR)/place/$(DESIGN_NAME).png
 
 # Settings that each stage reads
 SETUP_SETTINGS = DESIGN_NAME FLOW_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER DONT_USE_CELLS
-FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN MACRO_CHANNEL_MIN MACRO_HALO_X MACRO_HALO_Y MACRO_ROW_GAP \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_CHANNEL_MIN MACRO_HALO_X MACRO_HALO_Y MACRO_ROW_GAP \
   TAP_DISTANCE TAP_CELL CONTROL_PIN_PITCH NORTH_PIN_LAYER SOUTH_PIN_LAYER WEST_PIN_LAYER
 POWER_SETTINGS = POWER_PIN_LAYER POWER_PIN_SEGMENT POWER_M7_PITCH POWER_M7_WIDTH POWER_TOP_PITCH POWER_TOP_WIDTH \
   POWER_MACRO_M5_PITCH MACRO_HALO_X MACRO_HALO_Y
@@ -24,11 +24,12 @@ PLACE_SETTINGS = SCAN_CHAINS AXI_SCAN_CHAIN SCAN_ENABLE_FANOUT SCAN_BUFFER PLACE
   SPARSE_UNITS SPARSE_PADDING_SITES
 CTS_SETTINGS = MACRO_HALO_X CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_REACH CTS_NDR CTS_MAX_SKEW CTS_MAX_SLEW CTS_REPAIR_TNS CTS_HOLD_MARGIN
 ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENTS ROUTE_PIN_STRIP ROUTE_CONGESTION_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_TIME_LIMIT CTS_REPAIR_TNS
+REPAIR_SETTINGS = REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN ROUTE_TIME_LIMIT
 FINAL_SETTINGS = FILL_CELLS
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FLOW_SDC) SDC_SHIFT=$(FLOW_SHIFT_SDC) \
   $(foreach name,$(SETUP_SETTINGS) $(FLOORPLAN_SETTINGS) $(POWER_SETTINGS) $(PLACE_SETTINGS) \
-    $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS),$(name)='$($(name))')
+    $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(FINAL_SETTINGS),$(name)='$($(name))')
 
 # Key a stage on its scripts, settings and input files
 # Its inputs.sha1 changes only when their content does, so make reruns the stage then and not on a new date.
@@ -44,7 +45,7 @@ $(FLOW_DIR)/$(1)/$(DESIGN_NAME).odb: $(FLOW_DIR)/$(1)/inputs.sha1
 	@$(FLOW_ENV) STAGE_DIR=$$(@D) $(if $(5),INPUT_DB=$(5)) $(LAYOUT) -exit -no_init flow/$(1).tcl > $$(@D)/$(1).log 2>&1 \
 	  || { tail -30 $$(@D)/$(1).log; echo "flow: $(1) failed, see $$(@D)/$(1).log"; exit 1; }
 	@test $$@ -nt $$< || { tail -5 $$(@D)/$(1).log; echo "flow: $(1) wrote no database"; exit 1; }
-	@grep -E '^(floorplan|scan|place|power|cts|route|route_global|final):' $$(@D)/$(1).log || true
+	@grep -E '^(floorplan|scan|place|power|cts|route|route_global|repair|repair_routed|final):' $$(@D)/$(1).log || true
 
 flow-$(1): $(FLOW_DIR)/$(1)/$(DESIGN_NAME).odb
 endef
@@ -54,6 +55,7 @@ POWER_DB = $(FLOW_DIR)/power/$(DESIGN_NAME).odb
 PLACE_DB = $(FLOW_DIR)/place/$(DESIGN_NAME).odb
 CTS_DB = $(FLOW_DIR)/cts/$(DESIGN_NAME).odb
 ROUTE_DB = $(FLOW_DIR)/route/$(DESIGN_NAME).odb
+REPAIR_DB = $(FLOW_DIR)/repair/$(DESIGN_NAME).odb
 FINAL_DB = $(FLOW_DIR)/final/$(DESIGN_NAME).odb
 
 $(eval $(call flow_stage,floorplan,flow/setup.tcl flow/floorplan.tcl flow/scan.tcl,$(FLOW_NETLIST) $(FLOW_SDC),$(FLOORPLAN_SETTINGS),))
@@ -61,7 +63,22 @@ $(eval $(call flow_stage,power,flow/setup.tcl flow/power.tcl flow/power_grid.tcl
 $(eval $(call flow_stage,place,flow/setup.tcl flow/place.tcl flow/scan.tcl,$(POWER_DB) $(FLOW_SDC),$(PLACE_SETTINGS),$(POWER_DB)))
 $(eval $(call flow_stage,cts,flow/setup.tcl flow/cts.tcl flow/scan.tcl flow/report.tcl,$(PLACE_DB) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(CTS_SETTINGS),$(PLACE_DB)))
 $(eval $(call flow_stage,route,flow/setup.tcl flow/route.tcl flow/report.tcl,$(CTS_DB) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(ROUTE_SETTINGS),$(CTS_DB)))
-$(eval $(call flow_stage,final,flow/setup.tcl flow/final.tcl flow/report.tcl,$(ROUTE_DB) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(FINAL_SETTINGS),$(ROUTE_DB)))
+$(eval $(call flow_stage,repair,flow/setup.tcl flow/repair.tcl flow/report.tcl,$(ROUTE_DB) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(REPAIR_SETTINGS),$(ROUTE_DB)))
+$(eval $(call flow_stage,final,flow/setup.tcl flow/final.tcl flow/report.tcl,$(REPAIR_DB) $(FLOW_SDC) $(FLOW_SHIFT_SDC),$(FINAL_SETTINGS),$(REPAIR_DB)))
+
+# Time the final layout at each corner in a session of its own
+FINAL_CORNERS = SS FF
+FINAL_TIMING = $(foreach corner,$(FINAL_CORNERS),$(FLOW_DIR)/final/timing_$(corner).rpt)
+
+$(FLOW_DIR)/final/timing_%.rpt: $(FINAL_DB) flow/final_timing.tcl flow/setup.tcl flow/report.tcl
+	@$(FLOW_ENV) STAGE_DIR=$(@D) INPUT_DB=$(FINAL_DB) TIMING_CORNER=$* TIMING_REPORT=$@.new \
+	  TIMING_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef \
+	  $(LAYOUT) -exit -no_init flow/final_timing.tcl > $(@D)/timing_$*.log 2>&1 \
+	  || { tail -20 $(@D)/timing_$*.log; echo "flow: final timing at $* failed"; exit 1; }
+	@mv $@.new $@
+	@grep -E '^final_$*:' $(@D)/timing_$*.log
+
+flow-final-timing: $(FINAL_TIMING)
 
 # Draw the placed layout
 $(RUNS_PICTURE): $(PLACE_DB) flow/picture.tcl
@@ -95,7 +112,7 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 	  || { tail -20 $(FLOW_DIR)/final/gds.log; rm -f $@; echo "flow: gds failed"; exit 1; }
 	@grep '^gds:' $(FLOW_DIR)/final/gds.log
 
-flow-gds: $(FINAL_GDS)
+flow-gds: $(FINAL_GDS) $(FINAL_TIMING)
 
 # Hand-off views: GDS, netlist, parasitics and timing model for each corner, abstract, constraints
 VIEW_DIR ?= build/views
@@ -126,9 +143,9 @@ flow-picture-final: $(FINAL_PICTURE)
 
 # Hold the routed layout to its constraints, macros, supplies, wires and slack
 check-layout: $(FINAL_DB)
-	@$(FLOW_ENV) INPUT_DB=$(FINAL_DB) CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef \
-	  CHECK_DRC=$(FLOW_DIR)/route/drc.rpt CHECK_PENDING=signoff/pending \
-	  $(LAYOUT) -exit -no_init scripts/check_layout.tcl
+	@$(foreach corner,$(FINAL_CORNERS),$(FLOW_ENV) INPUT_DB=$(FINAL_DB) CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef \
+	  CHECK_DRC=$(FLOW_DIR)/repair/drc.rpt CHECK_PENDING=signoff/pending CHECK_CORNER=$(corner) \
+	  $(LAYOUT) -exit -no_init scripts/check_layout.tcl &&) true
 
 # Report skew and insertion delay of each clock over its registers and register files
 CLOCK_LIMITS ?= core_clk:40:450 axi_clk:40:800
@@ -145,5 +162,5 @@ clock-report-bad:
 	  echo "clock-report-bad: the report passed a bad tree"; exit 1; \
 	else echo "clock-report-bad: failed as expected"; fi
 
-.PHONY: FORCE flow-floorplan flow-power flow-place flow-cts flow-route flow-final flow-gds flow-picture-final views check-layout clock-report clock-report-bad flow-picture check-floorplan check-floorplan-bad
+.PHONY: FORCE flow-final-timing flow-floorplan flow-power flow-place flow-cts flow-route flow-repair flow-final flow-gds flow-picture-final views check-layout clock-report clock-report-bad flow-picture check-floorplan check-floorplan-bad
 FORCE:

@@ -3,6 +3,9 @@
 # Print setup and hold slack at each corner, and write the worst paths
 proc report_stage_timing {stage} {
   set report $::env(STAGE_DIR)/timing.rpt
+  if {[info exists ::env(TIMING_REPORT)]} {
+    set report $::env(TIMING_REPORT)
+  }
   file delete $report
   foreach scene [lmap item [get_scenes] {get_name $item}] {
     foreach {check delay} {setup max hold min} {

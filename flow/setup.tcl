@@ -89,3 +89,16 @@ proc write_stage {} {
   write_def $directory/$::env(DESIGN_NAME).def
   write_verilog $directory/$::env(DESIGN_NAME).v
 }
+
+# Give the cut layers the kit's via resistance before extraction
+# The technology LEF leaves them at zero, and the kit states them only for estimates, in
+# kilohms. Without them every via of a path was free in the extracted delays.
+proc set_via_resistance {} {
+  set rc_file [open $::platform/setRC.tcl]
+  foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $rc_file
+}

@@ -5,6 +5,7 @@ set target_utilization 62.0
 set placed_utilization_max 72.0
 set target_aspect_ratio 1.4
 set aspect_tolerance 0.01
+set max_die_area 34000.0
 set top_signal_layer M7
 set power_only_layers {M8 M9}
 set min_channel 6.0
@@ -96,6 +97,12 @@ set die_height [microns [$die dy]]
 set ratio [expr {$die_width / $die_height}]
 result [expr {abs($ratio - $target_aspect_ratio) <= $aspect_tolerance * $target_aspect_ratio}] outline \
   [format "die %.3f x %.3f um, %.3f:1, long edges north and south" $die_width $die_height $ratio]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+result [expr {abs($core_width - [setting CORE_WIDTH]) < 0.001 && abs($core_height - [setting CORE_HEIGHT]) < 0.001}] "frozen outline" \
+  [format "core %.3f x %.3f um, frozen at %s x %s um" $core_width $core_height [setting CORE_WIDTH] [setting CORE_HEIGHT]]
+result [expr {$die_width * $die_height <= $max_die_area}] "die area" \
+  [format "%.1f um2, at most %.0f um2" [expr {$die_width * $die_height}] $max_die_area]
 
 # Measure utilization: cells, taps and macros over the core
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]

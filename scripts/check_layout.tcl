@@ -1,6 +1,7 @@
 # Routed layout check
 
-set corners {SS FF}
+# Time one corner a session, as sign-off does
+set corners $::env(CHECK_CORNER)
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow setup.tcl]
 

@@ -4,12 +4,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-listed=0
-failures=()
+mkdir -p build/ci
+results=build/ci/results.txt
+: > "${results}"
 
-# Run one step and count it
+# Run one step and record its result
 # A step whose key stands in signoff/pending is a listed miss when it fails, and still runs.
 step() {
     local key=$1
@@ -18,15 +17,14 @@ step() {
     echo "=== ${name} [${key}]"
     local start=$SECONDS
     if "$@"; then
-        passed=$((passed + 1))
+        echo "pass ${name}" >> "${results}"
         echo "--- ${name}: pass ($((SECONDS - start)) s)"
     elif grep -qE "^${key}[[:space:]]" signoff/pending 2>/dev/null; then
-        listed=$((listed + 1))
+        echo "listed ${name}" >> "${results}"
         echo "--- ${name}: FAIL, listed in signoff/pending ($((SECONDS - start)) s)"
         grep -E "^${key}[[:space:]]" signoff/pending
     else
-        failed=$((failed + 1))
-        failures+=("${name}")
+        echo "fail ${name}" >> "${results}"
         echo "--- ${name}: FAIL ($((SECONDS - start)) s)"
     fi
 }
@@ -44,47 +42,67 @@ expect_failure() {
 signoff_step() {
     local out=$1
     shift
-    signoff run signoff/mfc.toml --out "${out}" "$@" 2>&1 | tee "${out}.log"
+    signoff run signoff/mfc.toml -j "${SIGNOFF_CORES}" --out "${out}" "$@" 2>&1 | tee "${out}.log"
     local status=${PIPESTATUS[0]}
     grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "${out}.log" && [ "${status}" -eq 0 ]
 }
 
-mkdir -p build/ci
+# Function checks and four-state runs, beside the layout
+# The layout takes 8 threads, the sign-off command 4 and the simulator and the
+# equivalence checker 3, so the lanes share 15 cores without waiting on each other.
+SIGNOFF_CORES=4
+function_lane() {
+    step signoff-function "sign-off function checks" signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+    step four-state "four-state reset check" make four-state THREADS=3
+    step four-state-bad "four-state check without reset" make four-state-bad THREADS=3
+}
 
-# Function: lock, design, bench and mutants
-step signoff-function "sign-off function checks" signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+# Synthesis, then its equivalence beside the layout
+layout_lane() {
+    step synthesis "synthesis" make synth THREADS=8
+    step equiv-synth "equivalence of the synthesized netlist" make equiv THREADS=3 > build/ci/equiv-synth.log 2>&1 &
+    local equiv=$!
 
-# Synthesis and its equivalence to the RTL
-step synthesis "synthesis" make synth
-step equiv-synth "equivalence of the synthesized netlist" make equiv
+    step layout-place "layout through placement" make flow-place
+    step floorplan-targets "floorplan and scan targets" make check-floorplan
+    step floorplan-targets-bad "floorplan check on a bad layout" make check-floorplan-bad
+    step signoff-early "early sign-off on the placed layout" signoff_step build/ci/early --early build/flow/place/mfc.def
 
-# Layout through placement
-step layout-place "layout through placement" make flow-place
-step floorplan-targets "floorplan and scan targets" make check-floorplan
-step floorplan-targets-bad "floorplan check on a bad layout" make check-floorplan-bad
+    step layout-route "layout through detailed routing" make flow-final flow-final-timing
+    step layout-checks "routed layout against the pending list" make check-layout
+    step equiv-final "equivalence of the routed netlist" make equiv-final THREADS=4
+    step vt-share "SLVT share of the routed design" tclsh scripts/check_vt.tcl build/flow/final/mfc.def
+    step vt-share-bad "SLVT check on a bad layout" expect_failure tclsh scripts/check_vt.tcl tests/cases/vt_over_limit.def
+    step clock-report "clock skew and insertion delay" make clock-report
+    step clock-report-bad "clock report on a bad tree" make clock-report-bad
+    step scan-shift "scan shift through every chain of the routed netlist" make scan-shift THREADS=4
+    step scan-shift-bad "scan shift check on a broken chain" make scan-shift-bad THREADS=4
 
-# Constraints and taps on the placed layout
-step signoff-early "early sign-off on the placed layout" signoff_step build/ci/early --early build/flow/place/mfc.def
+    wait ${equiv}
+    cat build/ci/equiv-synth.log
+}
 
-# Clock tree, routing and the final database
-step layout-route "layout through detailed routing" make flow-final
-step layout-checks "routed layout against the pending list" make check-layout
-step equiv-final "equivalence of the routed netlist" make equiv-final
-step vt-share "SLVT share of the routed design" tclsh scripts/check_vt.tcl build/flow/final/mfc.def
-step vt-share-bad "SLVT check on a bad layout" expect_failure tclsh scripts/check_vt.tcl tests/cases/vt_over_limit.def
-step clock-report "clock skew and insertion delay" make clock-report
-step clock-report-bad "clock report on a bad tree" make clock-report-bad
-step scan-shift "scan shift through every chain of the routed netlist" make scan-shift
-step scan-shift-bad "scan shift check on a broken chain" make scan-shift-bad
+# Run both lanes, each line tagged with its lane
+start=$SECONDS
+function_lane 2>&1 | sed -u 's/^/[function] /' &
+function_pid=$!
+layout_lane 2>&1 | sed -u 's/^/[layout] /' &
+layout_pid=$!
+wait ${function_pid} ${layout_pid}
 
-# Four-state reset run
-step four-state "four-state reset check" make four-state
-step four-state-bad "four-state check without reset" make four-state-bad
-
+# Count the results
+passed=$(grep -c '^pass ' "${results}")
+failed=$(grep -c '^fail ' "${results}")
+listed=$(grep -c '^listed ' "${results}")
 echo
-if [ ${failed} -gt 0 ]; then
-    printf 'failed: %s\n' "${failures[@]}"
+if [ "${failed}" -gt 0 ]; then
+    sed -n 's/^fail /failed: /p' "${results}"
 fi
 echo "listed misses: ${listed}"
-echo "${passed} passed, ${failed} failed"
-[ ${failed} -eq 0 ]
+echo "${passed} passed, ${failed} failed in $((SECONDS - start)) s"
+expected=18
+if [ "$((passed + failed + listed))" -ne "${expected}" ]; then
+    echo "ci: $((passed + failed + listed)) steps recorded, ${expected} expected"
+    exit 1
+fi
+[ "${failed}" -eq 0 ]
