@@ -7,6 +7,7 @@ SHELL := /bin/bash
 BUILD := build
 LINE_TRACKERS ?= 96
 THREADS ?= 3
+SIGNOFF_CORES ?= 8
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 MODES := func shift
@@ -60,7 +61,7 @@ ci:
 # The own checks run even when the command fails, so that one run reports every miss.
 signoff: synth flow-gds views
 	status=0; \
-	$(SIGNOFF) run signoff/mfc.toml || status=1; \
+	$(SIGNOFF) run signoff/mfc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

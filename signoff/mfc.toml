@@ -1,7 +1,6 @@
 # Sign-off configuration of the mfc level, base revision and late change
 include = ["signoff/mfc.limits.toml", "signoff/$variant.toml"]
 name = "mfc-$variant"
-design = "design.json"
 patience = 3
 
 [vars]
@@ -43,11 +42,6 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "every register is 32 bits wide and decoded on address bits [7:2]; the byte offset within a word carries no information, as the interface specification states"
 
 # Coverage
-[[coverage.exclude]]
-module = "mfc_snoop_unit"
-text = ["end else if (retry_q[4][p]) begin"]
-reason = "the base revision never answers a snoop RETRY; the branch carries the response code that the late change uses"
-
 [[coverage.exclude]]
 module = "mfc_atomic_unit"
 text = ["end else if (cancel_match[l]) begin"]
