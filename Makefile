@@ -26,6 +26,7 @@ include tools/tools.mk
 include tools/sim.mk
 -include murphi/model.mk
 -include flow/flow.mk
+-include eco/eco.mk
 
 .PHONY: all synth synth-timing equiv early model test signoff
 all: synth
