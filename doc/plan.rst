@@ -401,3 +401,18 @@ most 250 moved, and new flops join existing clock leaves and scan chains. The
 script reports its added and moved counts against those limits, its netlist
 is proved equivalent to the changed RTL, and it is signed off to the same
 targets as the base.
+
+The frozen RTL, bench and documents are never edited for the change. Its RTL,
+its revision of the interface specification and its bench cases are patches in
+``eco/``, one file for each kind. ``make eco-tree`` copies the frozen sources
+into ``build/eco/tree``, applies every patch there in name order and stops if
+one does not apply exactly. It also writes ``build/eco/design.json``, whose
+source, bench and constraint paths point into that tree, so that you can run
+the sign-off command on the eco revision from the project root. ``make
+eco-synth`` and ``make eco-equiv`` run the base synthesis and equivalence
+rules inside the patched tree, keyed on its content, and leave the netlist in
+``build/eco/synth``.
+
+Note that the base netlist has no core-domain copy of the window field,
+because synthesis removes that register while nothing reads it. The layout
+change therefore adds 8 flops, the counter and that copy.
