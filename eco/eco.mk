@@ -7,7 +7,8 @@ ECO_COPIED := Makefile design.json constraints doc model rtl scripts sim tb test
 ECO_SOURCES := $(shell find $(ECO_COPIED) -type f | sort)
 ECO_TREE_KEY := $(call content_key,eco_tree,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,$(ECO_PATCHES))
 
-# Path values of the design description that lie in the copied tree; keys are followed by a colon
+# Path values in the design description that lie in the copied tree
+# A key is followed by a colon, so it never matches.
 ECO_PATH_PATTERN := "((constraints|doc|model|rtl|sim|tb|tests)(/[^"]*)?)"([^:]|$$)
 
 .PHONY: eco-tree eco-synth eco-equiv
