@@ -49,3 +49,48 @@ eco-synth: eco-tree
 
 eco-equiv: eco-tree
 	$(ECO_MAKE) equiv
+
+# Layout of the eco revision on the routed base database
+# The patch is computed from the two synthesized netlists and the routed one; the ECO
+# script applies it, places, clocks and stitches the new flops, routes and repairs.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_DB := $(ECO_FLOW_DIR)/eco/$(DESIGN_NAME).odb
+ECO_FINAL_DB := $(ECO_FLOW_DIR)/final/$(DESIGN_NAME).odb
+ECO_FINAL_GDS := $(ECO_FLOW_DIR)/final/$(DESIGN_NAME).gds
+ECO_TIMING := $(foreach corner,$(FINAL_CORNERS),$(ECO_FLOW_DIR)/final/timing_$(corner).rpt)
+
+.PHONY: eco-layout eco-final-timing
+
+$(ECO_DB): $(call content_key,eco_layout,$(ECO_PATCH) $(FINAL_DB) flow/eco.tcl flow/setup.tcl flow/scan.tcl \
+    flow/report.tcl flow/settings.mk,$(REPAIR_SETTINGS)) | $(ECO_PATCH) $(FINAL_DB)
+	@mkdir -p $(@D)
+	@echo "eco: running the ECO on $(FINAL_DB)"
+	@$(FLOW_ENV) STAGE_DIR=$(@D) INPUT_DB=$(FINAL_DB) ECO_PATCH=$(ECO_PATCH) \
+	  $(LAYOUT) -exit -no_init flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -30 $(@D)/eco.log; echo "eco: the ECO failed, see $(@D)/eco.log"; exit 1; }
+	@grep -E '^(eco|eco_patched):' $(@D)/eco.log
+
+$(ECO_FINAL_DB): $(ECO_DB) flow/final.tcl flow/setup.tcl flow/report.tcl
+	@mkdir -p $(@D)
+	@$(FLOW_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ECO_DB) $(LAYOUT) -exit -no_init flow/final.tcl > $(@D)/final.log 2>&1 \
+	  || { tail -30 $(@D)/final.log; echo "eco: final stage failed"; exit 1; }
+	@grep -E '^final:' $(@D)/final.log
+
+$(ECO_FLOW_DIR)/final/timing_%.rpt: $(ECO_FINAL_DB) flow/final_timing.tcl flow/setup.tcl flow/report.tcl
+	@$(FLOW_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ECO_FINAL_DB) TIMING_CORNER=$* TIMING_REPORT=$@.new \
+	  TIMING_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef \
+	  $(LAYOUT) -exit -no_init flow/final_timing.tcl > $(@D)/timing_$*.log 2>&1 \
+	  || { tail -20 $(@D)/timing_$*.log; echo "eco: final timing at $* failed"; exit 1; }
+	@mv $@.new $@
+	@grep -E '^final_$*:' $(@D)/timing_$*.log
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DB) flow/gds.py
+	@$(STREAM) -rd def_file=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd design=$(DESIGN_NAME) -r flow/gds.py > $(ECO_FLOW_DIR)/final/gds.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW_DIR)/final/gds.log; rm -f $@; echo "eco: gds failed"; exit 1; }
+	@grep '^gds:' $(ECO_FLOW_DIR)/final/gds.log
+
+eco-final-timing: $(ECO_TIMING)
+
+eco-layout: $(ECO_FINAL_GDS) $(ECO_TIMING)

@@ -1,0 +1,349 @@
+# Late change on the routed base database
+
+set corners {SS FF}
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set stage_dir $::env(STAGE_DIR)
+
+# Note where every cell of the base stands and what it is
+set base_cells {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Take the fill out and start the incremental global route
+remove_fillers
+global_route -start_incremental
+
+# Procedures that the patch calls
+set added {}
+set added_flops {}
+set touched_nets {}
+set removed {}
+
+proc eco_add_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name is neither in the database nor made by the patch"
+  }
+  return $net
+}
+
+proc eco_add_cell {name master pins} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: cell $name of $master could not be made"
+  }
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect [eco_net $net]
+    lappend ::touched_nets $net
+  }
+  lappend ::added $inst
+  return $inst
+}
+
+# A new register is made as the scan twin of its flop
+proc eco_add_flop {name master pins} {
+  set twin [scan_twin [[ord::get_db] findMaster $master]]
+  if {$twin eq ""} {
+    error "eco: flop $name of $master has no scan twin"
+  }
+  set inst [eco_add_cell $name [$twin getName] $pins]
+  lappend ::added_flops $inst
+  return $inst
+}
+
+proc eco_connect {name pin net} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: cell $name is not in the database"
+  }
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend ::touched_nets [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  $iterm connect [eco_net $net]
+  lappend ::touched_nets $net
+}
+
+proc eco_remove_cell {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: cell $name is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend ::touched_nets [[$iterm getNet] getName]
+    }
+  }
+  lappend ::removed $name
+  odb::dbInst_destroy $inst
+}
+
+# Apply the patch
+source $::env(ECO_PATCH)
+puts "eco: [llength $added] cells added, [llength $added_flops] of them flops, [llength $removed] cells removed"
+
+# Drop nets that the removed cells left without pins
+set dropped 0
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr dropped
+  }
+}
+puts "eco: $dropped nets left without pins removed"
+
+# Put each new cell at the centre of the cells it connects to
+# New cells then stand beside the atomic-line register files and the snoop registers that they
+# serve. Cells that reach only other new cells are placed in a second pass.
+proc connected_centre {inst placed} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} {
+        continue
+      }
+      lassign [$neighbour getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set placed $base_cells
+set waiting $added
+for {set pass 0} {$pass < 4 && [llength $waiting] > 0} {incr pass} {
+  set next {}
+  foreach inst $waiting {
+    set centre [connected_centre $inst $placed]
+    if {$centre eq ""} {
+      lappend next $inst
+      continue
+    }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+  set waiting $next
+}
+if {[llength $waiting] > 0} {
+  error "eco: [llength $waiting] new cells reach no placed cell, such as [[lindex $waiting 0] getName]"
+}
+
+# Join each new flop to the clock leaf of the nearest register of its clock
+# The patch hangs a new flop on the root of its clock, as the synthesized netlist has it.
+# It is moved to the leaf of the nearest register that the same root clocks through buffers
+# alone, so the tree is not changed and no clock gate stands in front of the new flop.
+proc nearest_registers {inst clock count} {
+  lassign [$inst getLocation] x y
+  set candidates {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$register eq $inst || [[$register getMaster] isBlock] || [lsearch -exact $::added_flops $register] >= 0} {
+      continue
+    }
+    lassign [$register getLocation] rx ry
+    lappend candidates [list [expr {abs($rx - $x) + abs($ry - $y)}] $register]
+  }
+  return [lmap item [lrange [lsort -integer -index 0 $candidates] 0 [expr {$count - 1}]] {lindex $item 1}]
+}
+
+# Follow a clock net up through the tree's buffers to the net that feeds them
+# A leaf behind a clock gate ends at the gate's output, not at the root.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc chain_successor {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_scan_flop $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB)} [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return ""
+}
+
+foreach flop $added_flops {
+  set clock_iterm [$flop findITerm CLK]
+  if {[$clock_iterm getNet] eq "NULL"} {
+    error "eco: the patch left the clock of [$flop getName] open"
+  }
+  set clocks [get_property [sta::db_to_sta_pin $clock_iterm] clocks]
+  if {[llength $clocks] != 1} {
+    error "eco: [$flop getName] is on [llength $clocks] clocks"
+  }
+  set root [$clock_iterm getNet]
+  set neighbour ""
+  foreach candidate [nearest_registers $flop [get_name [lindex $clocks 0]] 200] {
+    if {[is_scan_flop [$candidate getMaster]] && [tree_root [[$candidate findITerm CLK] getNet]] eq $root
+        && [chain_successor $candidate] ne ""} {
+      set neighbour $candidate
+      break
+    }
+  }
+  if {$neighbour eq ""} {
+    error "eco: no register on an ungated leaf of [$root getName] near [$flop getName] is inside a chain"
+  }
+  set leaf [[$neighbour findITerm CLK] getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $leaf
+  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  puts "eco: [$flop getName] clocked from [$leaf getName] beside [$neighbour getName]"
+
+  # Insert the flop into the neighbour's chain, in front of the flop that follows it
+  # Hold buffers may stand on the chain between the two, so the scan input after the
+  # neighbour is found through buffers, and the new flop takes over that input's net.
+  set successor [chain_successor $neighbour]
+  set chain_net [$successor getNet]
+  $successor disconnect
+  $successor connect [[$flop findITerm QN] getNet]
+  [$flop findITerm SI] connect $chain_net
+  lappend touched_nets [$chain_net getName] [[[$flop findITerm QN] getNet] getName] [$leaf getName]
+  puts "eco: [$flop getName] joins the chain after [$neighbour getName], before [[$successor getInst] getName]"
+}
+
+# Legalize the new cells with every base cell locked
+proc legalize_new_cells {base_cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_new_cells $base_cells
+check_placement -verbose
+
+# Route the changed nets again
+proc reroute {nets} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -output_drc $::stage_dir/drc.rpt -verbose 1
+  return $rerouted
+}
+set rerouted [reroute $touched_nets]
+puts "eco: $rerouted nets routed again after the patch"
+
+# Repair setup and hold on the extracted wires
+# Only new and resized cells move, as in the base revision's last repair.
+set_via_resistance
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/patched.spef
+add_shift_mode
+read_spef $stage_dir/patched.spef
+report_stage_timing eco_patched
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+set repaired_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend repaired_nets [[$iterm getNet] getName]
+    }
+  }
+}
+legalize_new_cells $base_cells
+set rerouted [expr {$rerouted + [reroute $repaired_nets]}]
+
+# Count the change against the base
+set cells_added 0
+set cells_resized 0
+set cells_moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $base_cells $name]} {
+    incr cells_added
+    continue
+  }
+  lassign [dict get $base_cells $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    incr cells_resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr cells_moved
+  }
+}
+set cells_removed [expr {[dict size $base_cells] - ([llength [$block getInsts]] - $cells_added)}]
+puts [format "eco: cells added %d, resized %d (added and resized %d, limit 250), moved %d (limit 250), removed %d, nets routed again %d" \
+  $cells_added $cells_resized [expr {$cells_added + $cells_resized}] $cells_moved $cells_removed $rerouted]
+
+write_stage
+report_stage_cells eco
