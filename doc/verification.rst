@@ -198,6 +198,33 @@ compared with the reference model at the end. You select a run with
      - Retried reads and writes with the data finally checked, random retries
        under load, fabric ERROR on READ, WRITE and READ_EXCL, illegal commands
 
+Clock phase monitor
+-------------------
+
+A monitor checks ``axi_phase`` and the AXI slave outputs in every run, so a
+run fails at the first cycle that breaks one of these rules:
+
+* ``axi_phase`` is high and low in turn, one core cycle each.
+* For a core reset whose first ``rst_n`` low cycle is a, ``axi_phase`` is low
+  in cycle a + 1 and high in cycle a + 2. When it was already low in cycle a,
+  these are the two low cycles of the stretched ``axi_clk`` period, and no
+  other pair of low cycles is allowed.
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``,
+  ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rdata`` and ``s_axi_rresp``
+  change only at a core clock edge that ends a cycle with ``axi_phase`` high.
+* ``axi_phase`` is never unknown.
+
+The divider sees the reset pin two cycles late and its phase before that is
+arbitrary, so the monitor starts in cycle a + 3 of the reset that every run
+begins with. The ``core_reset`` run starts one reset in each phase and so
+covers the stretch once. The monitor prints its cycle, reset and output change
+counts at the end of each run.
+
+Two copies of the RTL, one with ``axi_phase`` inverted and one with it delayed
+by a register, fail ``core_reset`` and ``axi_proxy`` in cycle 6, when the AXI
+reset first moves the outputs. A copy that drives ``axi_phase`` from a
+register of its own, loaded with the phase of the next cycle, passes both.
+
 Mutation results
 ================
 

@@ -86,6 +86,7 @@ module mfc_tb;
   // Bench state
   mfc_memory_image actual;
   mfc_scoreboard scoreboard;
+  mfc_phase_monitor phase_monitor;
   mfc_fabric fabric;
   mfc_random random;
   string test_name = "workload";
@@ -187,6 +188,7 @@ module mfc_tb;
     bit checking;
     p = sample_pins();
     scoreboard.sample(p);
+    phase_monitor.sample(p);
     checking = scoreboard.armed && !scoreboard.core_in_reset;
 
     // Fabric sees commands and write beats
@@ -276,6 +278,7 @@ module mfc_tb;
 
   // End of run
   function automatic void finish_run(string reason);
+    phase_monitor.report();
     if (reason == "" && scoreboard.errors == 0) begin
       $display("[%0d] %0d commands completed, %0d get lines retired, %0d lines written, %0d snoops answered (%0d HIT)",
                scoreboard.cycle, scoreboard.completions, scoreboard.lines_retired, scoreboard.lines_written,
@@ -421,8 +424,10 @@ module mfc_tb;
   endfunction
 
   // Resets
-  task automatic core_reset(int length);
+  // phase 0 or 1 starts the reset in a cycle of that axi_phase; at 0 the divider restart stretches axi_clk
+  task automatic core_reset(int length, int phase = -1);
     @(posedge clk);
+    while (phase >= 0 && axi_phase !== 1'(phase ^ 1)) @(posedge clk);
     driver_hold <= 1'b1;
     rst_n <= 1'b0;
     $display("[%0d] core reset asserted", scoreboard.cycle);
@@ -665,6 +670,7 @@ module mfc_tb;
     random = new(longint'(seed));
     actual = new();
     scoreboard = new(actual);
+    phase_monitor = new(scoreboard);
     fabric = new(actual, random);
     scoreboard.fabric = fabric;
     scoreboard.trace = $test$plusargs("trace");

@@ -397,11 +397,6 @@ package mfc_tb_pkg;
     int axi_low_edges;
     longint axi_reset_end;
     int axi_edges_after_reset;
-    bit axi_armed;
-    int axi_zero_run;
-    logic axi_phase_previous;
-    logic [36:0] axi_outputs_previous;
-    bit axi_previous_valid;
     int credits;
     int line_read_beat;
     longint last_write_cycle;
@@ -439,7 +434,6 @@ package mfc_tb_pkg;
       max_errors = 20;
       first_error = "";
       armed = 0;
-      axi_armed = 0;
       core_in_reset = 0;
       core_pin_low = 0;
       core_reset_last = -100;
@@ -449,8 +443,6 @@ package mfc_tb_pkg;
       core_reset_end = -100;
       axi_reset_end = -100;
       axi_edges_after_reset = -1;
-      axi_zero_run = 0;
-      axi_previous_valid = 0;
       credits = FAB_CMD_CREDITS;
       line_read_beat = -1;
       last_write_cycle = -100;
@@ -655,19 +647,12 @@ package mfc_tb_pkg;
         error("unknown value on an address, tag, code or byte-enable output");
     endfunction
 
-    function void check_axi_outputs(pins_t p, bit axi_edge_before);
-      logic [36:0] now;
-      now = {p.s_axi_awready, p.s_axi_wready, p.s_axi_bvalid, p.s_axi_bresp, p.s_axi_arready, p.s_axi_rvalid,
-             p.s_axi_rdata[29:0]};
+    function void check_axi_outputs(pins_t p);
       if ($isunknown({p.s_axi_awready, p.s_axi_wready, p.s_axi_bvalid, p.s_axi_arready, p.s_axi_rvalid}))
         error("unknown value on an AXI handshake output");
       if (!p.s_axi_bvalid && p.s_axi_bresp !== 0) error("s_axi_bresp not zero while s_axi_bvalid is low");
       if (!p.s_axi_rvalid && (p.s_axi_rdata !== 0 || p.s_axi_rresp !== 0))
         error("s_axi_rdata or rresp not zero while s_axi_rvalid is low");
-      if (!axi_edge_before && axi_armed && axi_previous_valid && now !== axi_outputs_previous)
-        error("AXI outputs changed between axi_clk rising edges");
-      axi_outputs_previous = now;
-      axi_previous_valid = 1;
     endfunction
 
     // rst_n low at the pins in cycles a to b: the block acts as in reset in a + 2 to b + 2
@@ -718,7 +703,6 @@ package mfc_tb_pkg;
           axi_low_edges = 0;
           axi_reset_end = cycle;
           axi_edges_after_reset = 0;
-          axi_armed = 1;
         end else if (axi_edges_after_reset >= 0) begin
           axi_edges_after_reset++;
         end
@@ -751,15 +735,6 @@ package mfc_tb_pkg;
                           {p.s_axi_awready, p.s_axi_wready, p.s_axi_arready}));
         axi_edges_after_reset = -1;
       end
-    endfunction
-
-    function void check_axi_phase(pins_t p);
-      if (p.axi_phase === 1'b1 && axi_phase_previous === 1'b1) error("axi_phase high in two cycles in a row");
-      if (p.axi_phase === 1'b0) axi_zero_run++;
-      else axi_zero_run = 0;
-      if (axi_zero_run > 2 || (axi_zero_run == 2 && !(cycle >= core_reset_start && cycle <= core_reset_start + 6)))
-        error("axi_phase did not toggle");
-      axi_phase_previous = p.axi_phase;
     endfunction
 
     // Snoop responses due at this edge
@@ -1366,16 +1341,10 @@ package mfc_tb_pkg;
 
     // One clock edge
     function void sample(pins_t p);
-      bit axi_edge_before;
       cycle++;
-      axi_edge_before = axi_phase_previous === 1'b1;
       track_resets(p);
-      if (!armed) begin
-        axi_phase_previous = p.axi_phase;
-        return;
-      end
-      check_axi_phase(p);
-      check_axi_outputs(p, axi_edge_before);
+      if (!armed) return;
+      check_axi_outputs(p);
       check_reset_rules(p);
       if (core_in_reset) return;
       check_outputs(p);
@@ -1434,6 +1403,89 @@ package mfc_tb_pkg;
         end
       end
       $display("[%0d] memories compared: %0d differences", cycle, differences);
+    endfunction
+  endclass
+
+  // axi_phase and the AXI slave outputs, from the first reset on
+  class mfc_phase_monitor;
+    mfc_scoreboard scoreboard;
+    longint cycle;
+    longint first_reset;
+    longint reset_start;
+    logic rst_n_previous;
+    logic phase_previous;
+    logic [40:0] outputs_previous;
+    longint checked;
+    int restarts;
+    int stretches;
+    int output_changes;
+
+    function new(mfc_scoreboard scoreboard);
+      this.scoreboard = scoreboard;
+      cycle = 0;
+      first_reset = -1;
+      reset_start = -100;
+      rst_n_previous = 1'bx;
+      phase_previous = 1'bx;
+      outputs_previous = 'x;
+      checked = 0;
+      restarts = 0;
+      stretches = 0;
+      output_changes = 0;
+    endfunction
+
+    function void error(string message);
+      scoreboard.error({"axi_phase monitor: ", message});
+    endfunction
+
+    function void sample(pins_t p);
+      logic [40:0] outputs;
+      cycle++;
+      outputs = {p.s_axi_awready, p.s_axi_wready, p.s_axi_bvalid, p.s_axi_bresp, p.s_axi_arready, p.s_axi_rvalid,
+                 p.s_axi_rdata, p.s_axi_rresp};
+
+      // Note where rst_n falls at the pins
+      if (p.rst_n === 1'b0 && first_reset < 0) first_reset = cycle;
+      if (p.rst_n === 1'b0 && rst_n_previous === 1'b1) begin
+        reset_start = cycle;
+        restarts++;
+      end
+      rst_n_previous = p.rst_n;
+
+      // The divider first sees the reset two cycles after the pin, and its phase before is arbitrary
+      if (first_reset < 0 || cycle <= first_reset + 2) begin
+        phase_previous = p.axi_phase;
+        outputs_previous = outputs;
+        return;
+      end
+      checked++;
+
+      // Alternate, except low in cycle a + 1 of a core reset and high in a + 2
+      if ($isunknown(p.axi_phase)) begin
+        error("axi_phase unknown");
+      end else if (cycle == reset_start + 1) begin
+        if (p.axi_phase !== 1'b0) error("axi_phase high in cycle a + 1 of a core reset, where the divider restarts");
+        else if (phase_previous === 1'b0) stretches++;
+      end else if (cycle == reset_start + 2 && p.axi_phase !== 1'b1) begin
+        error("axi_phase low in cycle a + 2 of a core reset, which must end in a rising edge of axi_clk");
+      end else if (p.axi_phase === phase_previous) begin
+        error($sformatf("axi_phase %b in two cycles in a row", p.axi_phase));
+      end
+
+      // AXI outputs move only at the core edge that ends a cycle with axi_phase high
+      if (outputs !== outputs_previous) begin
+        output_changes++;
+        if (phase_previous !== 1'b1)
+          error($sformatf("AXI outputs changed from 0x%011h to 0x%011h after a cycle with axi_phase %b",
+                          outputs_previous, outputs, phase_previous));
+      end
+      phase_previous = p.axi_phase;
+      outputs_previous = outputs;
+    endfunction
+
+    function void report();
+      $display("[%0d] axi_phase monitor: %0d cycles from cycle %0d, %0d core resets (%0d stretched axi_clk), %0d AXI output changes",
+               cycle, checked, first_reset + 3, restarts, stretches, output_changes);
     endfunction
   endclass
 

@@ -738,7 +738,7 @@
 
     // Reset with a register read waiting and an access in the first cycle after it
     fork
-      core_reset(6);
+      core_reset(6, 1);
       begin
         cycles(2);
         read_check(REG_ID, "ID read held across the core reset");
@@ -776,8 +776,8 @@
     write_register(REG_ERROR_STATUS, 32'hF);
     read_check(REG_ERROR_STATUS, "ERROR_STATUS after clearing");
 
-    // A second reset from idle
-    core_reset(3);
+    // A second reset from idle, in the other axi_phase
+    core_reset(4, 0);
     cycles(4);
     read_check(REG_PROXY_LOST, "PROXY_LOST after a reset from idle");
     ticket = issue(make(OP_GET, 1, 256, ls_of_line(1900), GENERAL_BASE + 48'hA0000));
