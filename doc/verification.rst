@@ -164,7 +164,7 @@ compared with the reference model at the end. You select a run with
    * - ``min_round_trip``
      - The fabric's minimum round trip of 16 cycles with jitter, 160 random
        gets and puts of 1 byte to 6 lines, tracker indices reused quickly
-   * - ``random +seed=1``
+   * - ``random +seed=1``, ``random +seed=2``
      - A random mix of every command, illegal opcodes and sizes, fences, lists
        and lock-line commands, with fabric RETRY, snoops, remote writes and
        context switches
@@ -197,6 +197,12 @@ compared with the reference model at the end. You select a run with
    * - ``fabric_errors``
      - Retried reads and writes with the data finally checked, random retries
        under load, fabric ERROR on READ, WRITE and READ_EXCL, illegal commands
+   * - ``sweep``
+     - One byte at every offset of a line, credits returned 40 cycles late,
+       credits withheld for 300 cycles while 96 put lines queue and then
+       returned in a burst, an illegal command in every command slot, every
+       tracker with a write-through that is snooped and retried, and every
+       tracker in the fabric at once
 
 Clock phase monitor
 -------------------

@@ -283,6 +283,8 @@ module mfc_tb;
       $display("[%0d] %0d commands completed, %0d get lines retired, %0d lines written, %0d snoops answered (%0d HIT)",
                scoreboard.cycle, scoreboard.completions, scoreboard.lines_retired, scoreboard.lines_written,
                scoreboard.snoops_answered, scoreboard.hits_answered);
+      $display("[%0d] at most %0d plain put lines between their local-store read and their WRITE", scoreboard.cycle,
+               scoreboard.put_lines_held_max);
       $display("BENCH PASS");
     end else begin
       scoreboard.dump();

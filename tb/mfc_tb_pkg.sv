@@ -101,6 +101,7 @@ package mfc_tb_pkg;
     int round_trip;
     int jitter;
     int credit_delay;
+    bit credits_held;
     int retry_read_percent;
     int retry_write_percent;
     bit error_line [line_address_t];
@@ -129,6 +130,7 @@ package mfc_tb_pkg;
       round_trip = 40;
       jitter = 0;
       credit_delay = 2;
+      credits_held = 0;
       retry_read_percent = 0;
       retry_write_percent = 0;
       stream = null;
@@ -252,7 +254,7 @@ package mfc_tb_pkg;
       if (in_reset) begin
         discard();
       end else begin
-        if (credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
+        if (!credits_held && credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
           void'(credit_due.pop_front());
           drive.credit = 1;
         end
@@ -380,6 +382,7 @@ package mfc_tb_pkg;
     ls_history_t history [longint];
     longint put_read_due [longint];
     int put_read_line [longint];
+    int put_lines_held_max;
     int serial;
     longint cycle;
     int errors;
@@ -445,6 +448,7 @@ package mfc_tb_pkg;
       axi_edges_after_reset = -1;
       credits = FAB_CMD_CREDITS;
       line_read_beat = -1;
+      put_lines_held_max = 0;
       last_write_cycle = -100;
       snoop_latency_seen = 0;
       get_retire_seen = 0;
@@ -1101,6 +1105,7 @@ package mfc_tb_pkg;
       if (plain_put_source(line_read_ls)) begin
         put_read_due[cycle + 10] = 1;
         put_read_line[cycle + 10] = line_read_ls;
+        if (put_read_due.size() > put_lines_held_max) put_lines_held_max = put_read_due.size();
       end
     endfunction
 

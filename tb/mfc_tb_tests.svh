@@ -1233,6 +1233,7 @@
     mfc_ticket followers [$];
     longint issued;
     int tags_seen [int];
+    int written;
     fabric.round_trip = 16;
     fabric.jitter = 0;
     fabric.credit_delay = 1;
@@ -1255,6 +1256,24 @@
     quiesce();
     fabric.credit_delay = 1;
     $display("[%0d] slow credit return done", scoreboard.cycle);
+
+    // Credits withheld while 96 put lines queue, then returned in a burst
+    written = scoreboard.lines_written;
+    fabric.credits_held = 1;
+    for (int index = 0; index < 8; index++) begin
+      void'(issue(make(OP_PUT, 16 + index, 12 * LINE_BYTES, ls_of_line(1200 + 12 * index),
+                       line_to_address(sweep_line(1200 + 12 * index)))));
+    end
+    cycles(300);
+    written = scoreboard.lines_written - written;
+    if (written != FAB_CMD_CREDITS || scoreboard.credits != 0)
+      scoreboard.error($sformatf("credits withheld: %0d WRITEs sent, %0d credits left", written, scoreboard.credits));
+    else
+      $display("[%0d] credits withheld: %0d WRITEs sent, %0d put commands waiting", scoreboard.cycle, written,
+               scoreboard.commands.size());
+    fabric.credits_held = 0;
+    quiesce();
+    $display("[%0d] withheld credits returned, put stream done", scoreboard.cycle);
 
     // Illegal commands in every command slot, each behind one more held get
     for (int slot = 0; slot < 64; slot++) begin
