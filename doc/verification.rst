@@ -271,17 +271,20 @@ it touches and why no port sequence can reveal it.
      - None
      - The outbound queue raises ``take`` only through ``issue_go``, which is
        ``candidate_valid`` and not blocked. The removed term is implied by
-       ``take`` in every state
+       ``take`` in every state, also in reset and during scan shift, so the
+       mutant is the same logic function as the RTL. The mutation check
+       cannot prove this alone because ``take`` comes from another instance
    * - ``mfc_local_store_interface.sv:108``, bit 5 of the next
        ``buffer_line_q`` stuck at 0
      - None
      - The counter hands each put line a put-buffer line in rotation, and
-       the mutant rotates over 32 lines instead of 64. At most four put jobs
-       wait for local-store data and at most two more are read out for their
-       WRITE, so no more than six lines are in use at once. A line is handed
-       out again only after 32 more put lines, long after its WRITE has left.
-       Bit 5 only selects which of the two equal register-file banks holds
-       the line
+       the mutant rotates over 32 lines instead of 64. A put line takes its
+       buffer line at its first local-store read, which needs a fabric
+       credit and fewer than four put jobs waiting for data, and it is read
+       out for its WRITE 8 cycles after its first data beat. No more than six
+       lines are therefore in use at once. A line is handed out again only
+       after 32 more put lines, long after its WRITE has left. Bit 5 only
+       selects which of the two equal register-file banks holds the line
 
 The testbench fabric drives ``fab_rd_tag`` to 0 while ``fab_rd_valid`` is
 low, so in these runs the unreset ``rd_tag_q`` also held 0 through each reset.
@@ -289,6 +292,18 @@ A copy of the testbench that drove a changing tag while ``fab_rd_valid`` was
 low was therefore run as well, on ``core_reset``, ``axi_reset``,
 ``lock_line``, ``fabric_errors`` and both ``random`` seeds. The register then
 held a nonzero tag in every reset, and the traces were again identical.
+
+The last two rows were checked again with the present testbench, which
+adds the clock phase monitor and a step in ``sweep`` that withholds every
+fabric credit for 300 cycles while 96 put lines queue. Both mutants still
+pass all twelve runs. Withheld credits do not fill the put buffer, because a
+put line without a credit never reads local store. Every run prints the
+largest number of plain put lines seen at the ports between their first
+local-store read and their WRITE, and it is 3 or less in every run. A copy of
+the RTL that counted the put-buffer lines in use also reached 3 at most. As a
+control, bit 5 of the buffer line forced to 0 in the put buffer's write bank
+select alone, or in its read bank select alone, fails ``sweep`` in cycle 168
+with WRITE data that differs from the local store.
 
 Near the first mutant, a change of the recency update that made a touched
 line the oldest instead of the newest also passed every run, because the
