@@ -231,6 +231,37 @@ by a register, fail ``core_reset`` and ``axi_proxy`` in cycle 6, when the AXI
 reset first moves the outputs. A copy that drives ``axi_phase`` from a
 register of its own, loaded with the phase of the next cycle, passes both.
 
+Atomic unit cancel branch
+-------------------------
+
+Coverage excludes the cancel branch of the line state update in the atomic
+unit (``end else if (cancel_match[l]) begin``) as unreachable. A PUTLLC WRITE
+is cancelled only after a snooped WRITE of its line marked its tracker, and
+that snoop made the held line invalid in the cycle it arrived. The line is
+therefore no longer being written when the cancel comes, and the branch
+needs a line in that state.
+
+``tb/mfc_rtl_checks.sv`` binds a checker into every instance of
+``mfc_atomic_unit``. It takes the branch condition with the same priority as
+the state update and fails the run in the first cycle in which the branch is
+taken. Every run prints whether a checker was bound, how many WRITEs were
+cancelled and how often the branch was taken.
+
+The file is listed in ``tb/files.f``, the file list for runs of the testbench
+on the RTL, and not among the bench files of ``design.json``. The sign-off
+design check rejects a bench that reaches inside the design, and the
+synthesized and routed netlists have no ``mfc_atomic_unit`` to bind to. The
+bench runs of the sign-off command therefore do not carry this check, and
+print that no checker was bound.
+
+The branch was never taken in any of the twelve runs on the RTL with the
+checker bound. ``lock_line`` cancels 10 PUTLLC WRITEs, and each time the line
+was already invalid. The branch therefore serves no function in the base
+revision. A copy of the RTL in which a
+snooped WRITE no longer invalidates a line that is being written takes the
+branch 10 times in ``lock_line``, and the checker fails the run in cycle
+10,912, about 1,500 cycles before the first mismatch at the ports.
+
 Mutation results
 ================
 

@@ -32,4 +32,5 @@ sim/models/fakeregfile_64x64.sv
 +incdir+tb
 model/mfc_model_pkg.sv
 tb/mfc_tb_pkg.sv
+tb/mfc_rtl_checks.sv
 tb/mfc_tb.sv

@@ -92,6 +92,7 @@ module mfc_tb;
   string test_name = "workload";
   int seed = 1;
   longint max_cycles = 20000;
+  int cancel_reported = 0;
 
   // Command driver
   class mfc_ticket;
@@ -238,6 +239,12 @@ module mfc_tb;
     cmd_ctx_switch <= context_switch_request;
     context_switch_request = 1'b0;
 
+    // Checks bound into the RTL
+    if (cancel_taken > cancel_reported) begin
+      scoreboard.error("the atomic unit took its cancel branch");
+      cancel_reported = cancel_taken;
+    end
+
     // Watchdog
     if (scoreboard.cycle >= max_cycles) finish_run($sformatf("watchdog: run passed %0d cycles", max_cycles));
     if (scoreboard.errors >= scoreboard.max_errors) finish_run("too many mismatches");
@@ -279,6 +286,11 @@ module mfc_tb;
   // End of run
   function automatic void finish_run(string reason);
     phase_monitor.report();
+    if (cancel_checks == 0)
+      $display("[%0d] atomic unit cancel branch: not watched, no checker bound", scoreboard.cycle);
+    else
+      $display("[%0d] atomic unit cancel branch: watched in %0d instance, %0d cancelled WRITEs, taken %0d times",
+               scoreboard.cycle, cancel_checks, cancels_seen, cancel_taken);
     if (reason == "" && scoreboard.errors == 0) begin
       $display("[%0d] %0d commands completed, %0d get lines retired, %0d lines written, %0d snoops answered (%0d HIT)",
                scoreboard.cycle, scoreboard.completions, scoreboard.lines_retired, scoreboard.lines_written,

@@ -6,6 +6,11 @@ package mfc_tb_pkg;
 
   localparam int LINE_TRACKERS = 96;
 
+  // Counts of the checks bound into the RTL
+  int cancel_checks = 0;
+  int cancels_seen = 0;
+  int cancel_taken = 0;
+
   // Pins seen just before a clock edge
   typedef struct {
     logic         rst_n;
