@@ -257,10 +257,10 @@ print that no checker was bound.
 The branch was never taken in any of the twelve runs on the RTL with the
 checker bound. ``lock_line`` cancels 10 PUTLLC WRITEs, and each time the line
 was already invalid. The branch therefore serves no function in the base
-revision. A copy of the RTL in which a
-snooped WRITE no longer invalidates a line that is being written takes the
-branch 10 times in ``lock_line``, and the checker fails the run in cycle
-10,912, about 1,500 cycles before the first mismatch at the ports.
+revision. A copy of the RTL in which a snooped WRITE no longer invalidates a
+line that is being written takes the branch 10 times in ``lock_line``, and
+the checker fails the run in cycle 10,912, about 1,500 cycles before the
+first mismatch at the ports.
 
 Mutation results
 ================
