@@ -164,7 +164,7 @@ compared with the reference model at the end. You select a run with
    * - ``min_round_trip``
      - The fabric's minimum round trip of 16 cycles with jitter, 160 random
        gets and puts of 1 byte to 6 lines, tracker indices reused quickly
-   * - ``random +seed=1``
+   * - ``random +seed=1``, ``random +seed=2``
      - A random mix of every command, illegal opcodes and sizes, fences, lists
        and lock-line commands, with fabric RETRY, snoops, remote writes and
        context switches
@@ -197,6 +197,70 @@ compared with the reference model at the end. You select a run with
    * - ``fabric_errors``
      - Retried reads and writes with the data finally checked, random retries
        under load, fabric ERROR on READ, WRITE and READ_EXCL, illegal commands
+   * - ``sweep``
+     - One byte at every offset of a line, credits returned 40 cycles late,
+       credits withheld for 300 cycles while 96 put lines queue and then
+       returned in a burst, an illegal command in every command slot, every
+       tracker with a write-through that is snooped and retried, and every
+       tracker in the fabric at once
+
+Clock phase monitor
+-------------------
+
+A monitor checks ``axi_phase`` and the AXI slave outputs in every run, so a
+run fails at the first cycle that breaks one of these rules:
+
+* ``axi_phase`` is high and low in turn, one core cycle each.
+* For a core reset whose first ``rst_n`` low cycle is a, ``axi_phase`` is low
+  in cycle a + 1 and high in cycle a + 2. When it was already low in cycle a,
+  these are the two low cycles of the stretched ``axi_clk`` period, and no
+  other pair of low cycles is allowed.
+* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``,
+  ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rdata`` and ``s_axi_rresp``
+  change only at a core clock edge that ends a cycle with ``axi_phase`` high.
+* ``axi_phase`` is never unknown.
+
+The divider sees the reset pin two cycles late and its phase before that is
+arbitrary, so the monitor starts in cycle a + 3 of the reset that every run
+begins with. The ``core_reset`` run starts one reset in each phase and so
+covers the stretch once. The monitor prints its cycle, reset and output change
+counts at the end of each run.
+
+Two copies of the RTL, one with ``axi_phase`` inverted and one with it delayed
+by a register, fail ``core_reset`` and ``axi_proxy`` in cycle 6, when the AXI
+reset first moves the outputs. A copy that drives ``axi_phase`` from a
+register of its own, loaded with the phase of the next cycle, passes both.
+
+Atomic unit cancel branch
+-------------------------
+
+Coverage excludes the cancel branch of the line state update in the atomic
+unit (``end else if (cancel_match[l]) begin``) as unreachable. A PUTLLC WRITE
+is cancelled only after a snooped WRITE of its line marked its tracker, and
+that snoop made the held line invalid in the cycle it arrived. The line is
+therefore no longer being written when the cancel comes, and the branch
+needs a line in that state.
+
+``tb/mfc_rtl_checks.sv`` binds a checker into every instance of
+``mfc_atomic_unit``. It takes the branch condition with the same priority as
+the state update and fails the run in the first cycle in which the branch is
+taken. Every run prints whether a checker was bound, how many WRITEs were
+cancelled and how often the branch was taken.
+
+The file is listed in ``tb/files.f``, the file list for runs of the testbench
+on the RTL, and not among the bench files of ``design.json``. The sign-off
+design check rejects a bench that reaches inside the design, and the
+synthesized and routed netlists have no ``mfc_atomic_unit`` to bind to. The
+bench runs of the sign-off command therefore do not carry this check, and
+print that no checker was bound.
+
+The branch was never taken in any of the twelve runs on the RTL with the
+checker bound. ``lock_line`` cancels 10 PUTLLC WRITEs, and each time the line
+was already invalid. The branch therefore serves no function in the base
+revision. A copy of the RTL in which a snooped WRITE no longer invalidates a
+line that is being written takes the branch 10 times in ``lock_line``, and
+the checker fails the run in cycle 10,912, about 1,500 cycles before the
+first mismatch at the ports.
 
 Mutation results
 ================
@@ -238,17 +302,20 @@ it touches and why no port sequence can reveal it.
      - None
      - The outbound queue raises ``take`` only through ``issue_go``, which is
        ``candidate_valid`` and not blocked. The removed term is implied by
-       ``take`` in every state
+       ``take`` in every state, also in reset and during scan shift, so the
+       mutant is the same logic function as the RTL. The mutation check
+       cannot prove this alone because ``take`` comes from another instance
    * - ``mfc_local_store_interface.sv:108``, bit 5 of the next
        ``buffer_line_q`` stuck at 0
      - None
      - The counter hands each put line a put-buffer line in rotation, and
-       the mutant rotates over 32 lines instead of 64. At most four put jobs
-       wait for local-store data and at most two more are read out for their
-       WRITE, so no more than six lines are in use at once. A line is handed
-       out again only after 32 more put lines, long after its WRITE has left.
-       Bit 5 only selects which of the two equal register-file banks holds
-       the line
+       the mutant rotates over 32 lines instead of 64. A put line takes its
+       buffer line at its first local-store read, which needs a fabric
+       credit and fewer than four put jobs waiting for data, and it is read
+       out for its WRITE 8 cycles after its first data beat. No more than six
+       lines are therefore in use at once. A line is handed out again only
+       after 32 more put lines, long after its WRITE has left. Bit 5 only
+       selects which of the two equal register-file banks holds the line
 
 The testbench fabric drives ``fab_rd_tag`` to 0 while ``fab_rd_valid`` is
 low, so in these runs the unreset ``rd_tag_q`` also held 0 through each reset.
@@ -256,6 +323,18 @@ A copy of the testbench that drove a changing tag while ``fab_rd_valid`` was
 low was therefore run as well, on ``core_reset``, ``axi_reset``,
 ``lock_line``, ``fabric_errors`` and both ``random`` seeds. The register then
 held a nonzero tag in every reset, and the traces were again identical.
+
+The last two rows were checked again with the present testbench, which
+adds the clock phase monitor and a step in ``sweep`` that withholds every
+fabric credit for 300 cycles while 96 put lines queue. Both mutants still
+pass all twelve runs. Withheld credits do not fill the put buffer, because a
+put line without a credit never reads local store. Every run prints the
+largest number of plain put lines seen at the ports between their first
+local-store read and their WRITE, and it is 3 or less in every run. A copy of
+the RTL that counted the put-buffer lines in use also reached 3 at most. As a
+control, bit 5 of the buffer line forced to 0 in the put buffer's write bank
+select alone, or in its read bank select alone, fails ``sweep`` in cycle 168
+with WRITE data that differs from the local store.
 
 Near the first mutant, a change of the recency update that made a touched
 line the oldest instead of the newest also passed every run, because the

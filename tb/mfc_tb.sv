@@ -86,11 +86,13 @@ module mfc_tb;
   // Bench state
   mfc_memory_image actual;
   mfc_scoreboard scoreboard;
+  mfc_phase_monitor phase_monitor;
   mfc_fabric fabric;
   mfc_random random;
   string test_name = "workload";
   int seed = 1;
   longint max_cycles = 20000;
+  int cancel_reported = 0;
 
   // Command driver
   class mfc_ticket;
@@ -187,6 +189,7 @@ module mfc_tb;
     bit checking;
     p = sample_pins();
     scoreboard.sample(p);
+    phase_monitor.sample(p);
     checking = scoreboard.armed && !scoreboard.core_in_reset;
 
     // Fabric sees commands and write beats
@@ -236,6 +239,12 @@ module mfc_tb;
     cmd_ctx_switch <= context_switch_request;
     context_switch_request = 1'b0;
 
+    // Checks bound into the RTL
+    if (cancel_taken > cancel_reported) begin
+      scoreboard.error("the atomic unit took its cancel branch");
+      cancel_reported = cancel_taken;
+    end
+
     // Watchdog
     if (scoreboard.cycle >= max_cycles) finish_run($sformatf("watchdog: run passed %0d cycles", max_cycles));
     if (scoreboard.errors >= scoreboard.max_errors) finish_run("too many mismatches");
@@ -276,10 +285,18 @@ module mfc_tb;
 
   // End of run
   function automatic void finish_run(string reason);
+    phase_monitor.report();
+    if (cancel_checks == 0)
+      $display("[%0d] atomic unit cancel branch: not watched, no checker bound", scoreboard.cycle);
+    else
+      $display("[%0d] atomic unit cancel branch: watched in %0d instance, %0d cancelled WRITEs, taken %0d times",
+               scoreboard.cycle, cancel_checks, cancels_seen, cancel_taken);
     if (reason == "" && scoreboard.errors == 0) begin
       $display("[%0d] %0d commands completed, %0d get lines retired, %0d lines written, %0d snoops answered (%0d HIT)",
                scoreboard.cycle, scoreboard.completions, scoreboard.lines_retired, scoreboard.lines_written,
                scoreboard.snoops_answered, scoreboard.hits_answered);
+      $display("[%0d] at most %0d plain put lines between their local-store read and their WRITE", scoreboard.cycle,
+               scoreboard.put_lines_held_max);
       $display("BENCH PASS");
     end else begin
       scoreboard.dump();
@@ -421,8 +438,10 @@ module mfc_tb;
   endfunction
 
   // Resets
-  task automatic core_reset(int length);
+  // phase 0 or 1 starts the reset in a cycle of that axi_phase; at 0 the divider restart stretches axi_clk
+  task automatic core_reset(int length, int phase = -1);
     @(posedge clk);
+    while (phase >= 0 && axi_phase !== 1'(phase ^ 1)) @(posedge clk);
     driver_hold <= 1'b1;
     rst_n <= 1'b0;
     $display("[%0d] core reset asserted", scoreboard.cycle);
@@ -665,6 +684,7 @@ module mfc_tb;
     random = new(longint'(seed));
     actual = new();
     scoreboard = new(actual);
+    phase_monitor = new(scoreboard);
     fabric = new(actual, random);
     scoreboard.fabric = fabric;
     scoreboard.trace = $test$plusargs("trace");
