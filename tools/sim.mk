@@ -69,3 +69,23 @@ scan-shift-bad: $(SCAN_SHIFT_DIR)/cells.v
 	else \
 	    echo "scan-shift-bad: expected a failure on chain $(SCAN_BROKEN_CHAIN) alone, got '$$failed'"; exit 1; \
 	fi
+
+# Bench runs on the RTL with the internal checkers bound
+# The sign-off bench cannot reach inside the design, so the cancel-branch checker of the
+# atomic unit runs here, on the runs that exercise lock lines.
+RTL_CHECK_DIR := $(BUILD)/rtl_checks
+RTL_CHECK_RUNS := lock_line hazards random
+RTL_CHECK_FILES := rtl/mfc_pkg.sv $(filter-out rtl/mfc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+    $(sort $(wildcard sim/models/*.sv)) $(KIT_CELL_MODELS) tests/icg_models.sv model/mfc_model_pkg.sv \
+    tb/mfc_tb_pkg.sv tb/mfc_rtl_checks.sv tb/mfc_tb.sv
+
+.PHONY: rtl-checks
+rtl-checks:
+	@mkdir -p $(RTL_CHECK_DIR)
+	@status=0; for run in $(RTL_CHECK_RUNS); do \
+	    $(SIM) $(RTL_CHECK_FILES) -I tb --top mfc_tb +test=$$run > $(RTL_CHECK_DIR)/$$run.log 2>&1; \
+	    grep -E 'cancel branch|^BENCH' $(RTL_CHECK_DIR)/$$run.log | sed "s/^/rtl-checks: $$run: /"; \
+	    if ! grep -q '^BENCH PASS' $(RTL_CHECK_DIR)/$$run.log || ! grep -q 'cancel branch: watched' $(RTL_CHECK_DIR)/$$run.log; then \
+	        echo "rtl-checks: $$run FAIL"; status=1; \
+	    fi; \
+	done; exit $$status
