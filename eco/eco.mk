@@ -62,7 +62,7 @@ ECO_TIMING := $(foreach corner,$(FINAL_CORNERS),$(ECO_FLOW_DIR)/final/timing_$(c
 
 .PHONY: eco-layout eco-final-timing
 
-$(ECO_DB): $(call content_key,eco_layout,$(ECO_PATCH) $(FINAL_DB) flow/eco.tcl flow/setup.tcl flow/scan.tcl \
+$(ECO_DB): $(call content_key,eco_layout,$(wildcard $(ECO_PATCH) $(FINAL_DB)) flow/eco.tcl flow/setup.tcl flow/scan.tcl \
     flow/report.tcl flow/settings.mk,$(REPAIR_SETTINGS)) | $(ECO_PATCH) $(FINAL_DB)
 	@mkdir -p $(@D)
 	@echo "eco: running the ECO on $(FINAL_DB)"
@@ -94,3 +94,20 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DB) flow/gds.py
 eco-final-timing: $(ECO_TIMING)
 
 eco-layout: $(ECO_FINAL_GDS) $(ECO_TIMING)
+
+# Hand-off views of the eco revision, as for the base
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_VIEW_SDC = $(ECO_VIEW_DIR)/$(DESIGN_NAME)_model.sdc
+
+.PHONY: eco-views
+eco-views: $(ECO_FINAL_GDS) $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_VIEW_DIR)
+	@grep -v '^ *set_driving_cell' $(FLOW_SDC) > $(ECO_VIEW_SDC)
+	@$(foreach corner,$(VIEW_CORNERS),$(FLOW_ENV) SDC_FUNC=$(ECO_VIEW_SDC) INPUT_DB=$(ECO_FINAL_DB) VIEW_DIR=$(ECO_VIEW_DIR) \
+	  VIEW_CORNER=$(corner) $(if $(filter SS,$(corner)),VIEW_ABSTRACT=1) $(LAYOUT) -exit -no_init flow/views.tcl \
+	  > $(ECO_VIEW_DIR)/views_$(corner).log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/views_$(corner).log; exit 1; }; \
+	  grep '^views:' $(ECO_VIEW_DIR)/views_$(corner).log;)
+	@cp $(ECO_FINAL_GDS) $(ECO_FLOW_DIR)/final/$(DESIGN_NAME).v $(ECO_VIEW_DIR)/
+	@cp constraints/mfc_func.sdc constraints/mfc_shift.sdc $(ECO_VIEW_DIR)/
+	@rm $(ECO_VIEW_SDC)
+	@ls $(ECO_VIEW_DIR)

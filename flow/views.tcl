@@ -9,6 +9,7 @@ set views $::env(VIEW_DIR)
 set design $::env(DESIGN_NAME)
 
 # Extract the routed wires
+set_via_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${design}_$corners.spef
 read_spef $views/${design}_$corners.spef

@@ -53,6 +53,7 @@ signoff_step() {
 SIGNOFF_CORES=4
 function_lane() {
     step signoff-function "sign-off function checks" signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+    step rtl-checks "bench runs with the internal checkers" make rtl-checks THREADS=3
     step four-state "four-state reset check" make four-state THREADS=3
     step four-state-bad "four-state check without reset" make four-state-bad THREADS=3
 }
@@ -100,7 +101,7 @@ if [ "${failed}" -gt 0 ]; then
 fi
 echo "listed misses: ${listed}"
 echo "${passed} passed, ${failed} failed in $((SECONDS - start)) s"
-expected=18
+expected=19
 if [ "$((passed + failed + listed))" -ne "${expected}" ]; then
     echo "ci: $((passed + failed + listed)) steps recorded, ${expected} expected"
     exit 1
