@@ -24,7 +24,7 @@ index 47b31bb..c15f7a2 100644
      .beat_last        (beat_last),
      .beat_index       (beat_index),
 diff --git a/rtl/mfc_atomic_unit.sv b/rtl/mfc_atomic_unit.sv
-index ddc60b8..9e154fe 100644
+index ddc60b8..04fa440 100644
 --- a/rtl/mfc_atomic_unit.sv
 +++ b/rtl/mfc_atomic_unit.sv
 @@ -85,10 +85,8 @@ module mfc_atomic_unit
@@ -47,7 +47,7 @@ index ddc60b8..9e154fe 100644
    logic [LINES-1:0] filling;
    logic [LINES-1:0] line_busy;
    logic [1:0]       get_snooped;
-@@ -167,21 +166,31 @@ module mfc_atomic_unit
+@@ -167,21 +166,38 @@ module mfc_atomic_unit
        assign snoop_match[p][l] = snoop_valid[p] && state_q[l] != LINE_INVALID && tag_q[l] == snoop_line[41*p +: 41];
      end
      assign snoop_any[l] = snoop_match[0][l] || snoop_match[1][l];
@@ -55,28 +55,35 @@ index ddc60b8..9e154fe 100644
    end
  
 +  // Protection window
-+  // A snooped WRITE of the reserved line is retried while the line is held and the
-+  // count is not zero, and then has no other effect. The issue decisions mask it
-+  // without the held check, because they already require the line to be held.
++  // A snooped WRITE of the window line is retried while the count is not zero and the
++  // line is held under the reservation, and after a passing PUTLLC until its
++  // write-through leaves the writing state, so that the WRITE still gets out first.
 +  logic [3:0] window_q;
++  logic [2:0] window_line_q;
++  logic [1:0] window_state;
 +  logic       window_open;
++  logic       window_live;
 +  logic [1:0] window_snooped;
 +
 +  assign window_open = window_q != '0;
++  assign window_state = state_q[window_line_q];
++  assign window_live = window_open && (window_state == LINE_WRITING || (reserved_q && window_state == LINE_VALID));
 +
    for (genvar p = 0; p < 2; p++) begin : g_snoop
      logic [40:0] line;
++    logic        reserved_written;
      assign line = snoop_line[41*p +: 41];
      assign snoop_hit[p] = |(snoop_match[p] & held);
 -    assign get_snooped[p] = snoop_valid[p] && line == get_line;
 -    assign put_snooped[p] = snoop_valid[p] && line == put_line;
--    assign put_snoop_write[p] = put_snooped[p] && snoop_write[p];
-     assign reservation_snooped[p] = reserved_q && snoop_valid[p] && snoop_write[p] && line == reserved_line_q;
-+    assign window_snooped[p] = reservation_snooped[p] && window_open;
++    assign reserved_written = snoop_valid[p] && snoop_write[p] && line == reserved_line_q;
++    assign reservation_snooped[p] = reserved_q && reserved_written;
++    assign window_snooped[p] = window_live && reserved_written;
 +    assign snoop_retry[p] = window_snooped[p] && snoop_hit[p];
 +    assign get_snooped[p] = snoop_valid[p] && line == get_line && !window_snooped[p];
 +    assign put_snooped[p] = snoop_valid[p] && line == put_line && !window_snooped[p];
-+    assign put_snoop_write[p] = put_snooped[p] && snoop_write[p];
+     assign put_snoop_write[p] = put_snooped[p] && snoop_write[p];
+-    assign reservation_snooped[p] = reserved_q && snoop_valid[p] && snoop_write[p] && line == reserved_line_q;
    end
  
 -  // Snooped writes are never retried in this revision
@@ -85,7 +92,16 @@ index ddc60b8..9e154fe 100644
    always_comb begin
      held_line = 3'd0;
      for (int l = LINES - 1; l >= 0; l--) begin
-@@ -242,7 +251,7 @@ module mfc_atomic_unit
+@@ -206,7 +222,7 @@ module mfc_atomic_unit
+ 
+   for (genvar l = 0; l < LINES; l++) begin : g_victim
+     assign free_lines[l] = state_q[l] == LINE_INVALID && !line_busy[l];
+-    assign old_lines[l] = state_q[l] == LINE_VALID && !line_busy[l];
++    assign old_lines[l] = state_q[l] == LINE_VALID && !line_busy[l] && !(window_open && window_line_q == 3'(l));
+     assign least_recent[l] = old_lines[l] && &(older_q[l] | (LINES'(1) << l));
+   end
+ 
+@@ -242,7 +258,7 @@ module mfc_atomic_unit
  
    assign getllar_hit = get_held && !held_capturing && !(|get_snooped);
    assign putllc_pass = reserved_q && reserved_equal_q && put_held && !(|put_snooped)
@@ -94,7 +110,28 @@ index ddc60b8..9e154fe 100644
  
    always_comb begin
      candidate_ready = 1'b1;
-@@ -404,7 +413,7 @@ module mfc_atomic_unit
+@@ -286,6 +302,7 @@ module mfc_atomic_unit
+   logic [LINES-1:0] capture_match;
+   logic             install_reserves;
+   logic [40:0]      install_line;
++  logic [2:0]       install_index;
+ 
+   assign hit_taken = candidate_valid && take && candidate.kind == KIND_GETLLAR;
+   assign fail_taken = candidate_valid && take && candidate.kind == KIND_PUTLLC;
+@@ -307,10 +324,12 @@ module mfc_atomic_unit
+   always_comb begin
+     install_reserves = 1'b0;
+     install_line = '0;
++    install_index = '0;
+     for (int l = 0; l < LINES; l++) begin
+       if (install_ok[l] && owner_valid_q && owner_slot_q == fill_slot_q[l]) begin
+         install_reserves = 1'b1;
+         install_line = tag_q[l];
++        install_index = 3'(l);
+       end
+     end
+   end
+@@ -404,7 +423,7 @@ module mfc_atomic_unit
            killed_q[l] <= 1'b0;
          end else if (install[l]) begin
            state_q[l] <= install_ok[l] ? LINE_VALID : LINE_INVALID;
@@ -103,7 +140,7 @@ index ddc60b8..9e154fe 100644
            state_q[l] <= LINE_INVALID;
          end else if (snoop_any[l] && filling[l]) begin
            killed_q[l] <= 1'b1;
-@@ -596,7 +605,7 @@ module mfc_atomic_unit
+@@ -596,7 +615,7 @@ module mfc_atomic_unit
    logic reservation_kill;
  
    assign reservation_kill = context_switch
@@ -112,26 +149,40 @@ index ddc60b8..9e154fe 100644
                           || (candidate_valid && (take || allocate) && candidate.kind == KIND_PUTLLC)
                           || (putlluc_allocated && reserved_equal_q)
                           || plain_write_reserved;
-@@ -623,6 +632,25 @@ module mfc_atomic_unit
+@@ -623,6 +642,39 @@ module mfc_atomic_unit
  
    assign reservation_valid = reserved_q;
  
 +  // Count the window down by the snoops retried in the cycle
-+  // The count is loaded with a reservation set by a fill, kept by a GETLLAR hit and
-+  // cleared with the reservation, so it is never left non-zero without one.
++  // Only a fill that reserves loads the count. It is cleared as soon as the window is
++  // not live, so no count is left for a later hit of the line or of its slot.
 +  logic [4:0] window_left;
++  logic       window_close;
 +
 +  assign window_left = {1'b0, window_q} - 5'(snoop_retry[0]) - 5'(snoop_retry[1]);
++  assign window_close = !window_live
++                     || context_switch
++                     || (|(reservation_snooped & ~snoop_retry))
++                     || fail_taken
++                     || (putlluc_allocated && reserved_equal_q)
++                     || plain_write_reserved
++                     || (reserve_from_hit && held_line != window_line_q);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      window_q <= '0;
 +    end else if (install_reserves && !context_switch) begin
 +      window_q <= window_count;
-+    end else if (reservation_kill || window_left[4]) begin
++    end else if (window_close || window_left[4]) begin
 +      window_q <= '0;
 +    end else begin
 +      window_q <= window_left[3:0];
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (install_reserves) begin
++      window_line_q <= install_index;
 +    end
 +  end
 +
