@@ -453,4 +453,11 @@ rules inside the patched tree, keyed on its content, and leave the netlist in
 
 Note that the base netlist has no core-domain copy of the window field,
 because synthesis removes that register while nothing reads it. The layout
-change therefore adds 8 flops, the counter and that copy.
+change therefore adds 11 flops: the counter, the 3-bit index of the window
+line and that copy. Synthesized alone for area, the atomic unit grows from
+6,928 to 7,049 cells, so the change is about 125 cells with the four flops
+of the copy, within the limit of 250 but above the first estimate of 80
+gates. The window line index keeps the count on the line that loaded it and
+that line out of replacement, and the window stays open through a passed
+PUTLLC's write-through, because a writer held off by the window would
+otherwise return just after the decision and fail it.
