@@ -9,7 +9,9 @@ and the block's own hazards) and kept only faults that it could show with a
 failing case. Every finding was fixed in the plan, and no requirement was
 eased. Names in code type in the last column are testbench runs
 (``+test=NAME``) and the targets of ``make model`` (verification document).
-T is ``LINE_TRACKERS`` and R the fabric round trip.
+T is ``LINE_TRACKERS`` and R the fabric round trip. The rows from DR-15 on
+come from a later review of the late change's RTL and specification, and
+their fixes are in its eco revision.
 
 Findings
 ========
@@ -133,6 +135,80 @@ Findings
        and macros, and the die is computed from the first synthesis.
      - Floorplan script prints the utilization it was sized for (62.0%),
        First placement measures it
+   * - DR-15
+     - Late change: another tile's READ_EXCL of L is retried by the window
+       and comes back every R cycles. The PUTLLC of L passes and closes the
+       window at its decision, so the next snoop, before the PUTLLC's WRITE
+       is at the pins, answers HIT and the PUTLLC completes FAIL. The two
+       tiles then swap roles and can livelock.
+     - high
+     - After a passing PUTLLC the window stays open until the response that
+       ends its WRITE, and the count still drops, so the hold-off stays
+       bounded. A failing PUTLLC closes the window at its decision. RETRY
+       ends the snooping request, so the home of the line is free to serve
+       the WRITE and the deadlock of DR-3 does not arise.
+     - ``lock_window``, step with snooped WRITEs through a passed PUTLLC's
+       write-through (RETRY up to the DONE cycle, HIT after it, PUTLLC OK)
+   * - DR-16
+     - Late change: a snooped READ invalidates the window line and keeps the
+       reservation and the count. A later GETLLAR hit of another held line
+       carries that count to its line, and a retried snoop lets its PUTLLC
+       pass where the base revision fails it.
+     - medium
+     - The fill records the window line. The count is cleared as soon as
+       that line is no longer held, and a GETLLAR hit keeps it only on the
+       window line.
+     - ``lock_window``, steps with a hit after a READ of the window line and
+       a hit of another line inside the window (both HIT)
+   * - DR-17
+     - Late change: the reserved line is the least recently used after seven
+       later fills, and the next GETLLAR miss replaces it at allocation, so
+       the window shuts before that GETLLAR's fill.
+     - medium
+     - While the count is not zero the window line is left out of
+       replacement. A GETLLAR that finds no other line waits, as it does in
+       the base revision while every line is filling or writing through,
+       until a fill or write-through of another line completes, which needs
+       nothing from the waiting GETLLAR.
+     - ``lock_window``, step with seven fills behind the window line's fill
+       and then a miss (RETRY on the window line, lowest old line replaced)
+   * - DR-18
+     - Late change: two WRITE snoops of the window line in one cycle at count
+       1 are both retried, so a count of 15 allows 16 retries where the
+       specification said 15.
+     - medium
+     - The RTL is kept, because retrying only one of the pair would end the
+       reservation through the other. The specification bounds the retries
+       by the loaded count plus one, the extra one only for a pair at count
+       1.
+     - ``lock_window``, step with both snoop ports on the window line at
+       count 1 (the case of DR-12)
+   * - DR-19
+     - Late change: the specification gave two cycles for a context switch
+       written to ``ATOMIC_CONTROL``, which disagree for a snoop in the first
+       ``s_axi_bvalid`` cycle.
+     - medium
+     - The AXI slave passes the switch to the core domain at the first core
+       edge after the ``axi_clk`` edge that raises ``s_axi_bvalid``, so it
+       acts as ``cmd_ctx_switch`` in the first ``s_axi_bvalid`` cycle.
+       Registers gives that rule alone, and Late change refers to it.
+     - ``lock_window``, step with snoops in the first ``s_axi_bvalid`` cycle
+       of the write (RETRY) and in the next (HIT)
+   * - DR-20
+     - Late change: a write with strobes 0 and data bit 0 set is a context
+       switch under one sentence of Registers and not under the next. The
+       cycle from which fills load zero after an AXI reset is not given. The
+       field is called a count though it holds the length, and r is unclear
+       for a READ_EXCL that is retried and sent again.
+     - low
+     - The strobe rule of Registers names the context switch as its
+       exception. Fills load zero from cycle e + 5, where cycle e ends with
+       the ``axi_clk`` edge that first samples ``s_axi_aresetn`` low. The
+       field is named window length, and r is the first send, because the
+       READ_EXCL tracker stays live until it is sent again.
+     - ``lock_window``, steps with an AXI reset swept across the last read
+       beat and with a bit 0 write that leaves strobe 0 clear inside the
+       window (RETRY, reservation kept)
 
 Second reading
 ==============
