@@ -26,19 +26,20 @@ four-state-bad:
 	fi
 
 # Scan shift on the final netlist
-# Fill and tap cells have no model and are left out of the copy. The chain lengths come
-# from the placement log, where the stitching reports each chain.
-SCAN_SHIFT_DIR := $(BUILD)/scan_shift
+# Fill and tap cells have no model and are left out of the copy. The chain lengths are
+# traced in the netlist itself, so the ECO's inserted flops are counted.
+SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
 SCAN_SHIFT_THREADS ?= 4
 SCAN_SHIFT_SIM = poppy sim --threads $(SCAN_SHIFT_THREADS) -nospecify --timescale 1ns/1ps
 SCAN_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-SCAN_PLACE_LOG := $(BUILD)/flow/place/place.log
+SCAN_CHAIN_FILE = $(SCAN_SHIFT_DIR)/chains.txt
 SCAN_SHIFT_FILES := $(SCAN_SHIFT_DIR)/cells.v tests/icg_models.sv $(sort $(wildcard sim/models/*.sv)) \
     tests/scan_shift_tb.sv
 SCAN_BROKEN_CHAIN := 3
-scan_lengths = $(shell awk '/^scan: chain/ {printf "+length%d=%d ", $$3, $$4}' $(SCAN_PLACE_LOG))
-copy_scan_netlist = grep -vE '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $(FINAL_NETLIST) \
+scan_lengths = $$(awk '/^scan: chain/ {printf "+length%d=%d ", $$3, $$4}' $(SCAN_CHAIN_FILE))
+copy_scan_netlist = python3 scripts/scan_chains.py $(FINAL_NETLIST) > $(SCAN_CHAIN_FILE) && \
+    grep -vE '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $(FINAL_NETLIST) \
     > $(SCAN_SHIFT_DIR)/mfc.v
 
 .PHONY: scan-shift scan-shift-bad
