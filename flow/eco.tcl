@@ -201,7 +201,7 @@ proc chain_successor {flop} {
       if {[is_scan_flop $master] && [[$iterm getMTerm] getName] eq "SI"} {
         return $iterm
       }
-      if {[regexp {^(BUF|HB)} [$master getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
