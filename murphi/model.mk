@@ -1,7 +1,7 @@
 # Protocol models
 
 MODEL_DIR := build/murphi
-MODEL_NAMES := messages snoop_pipeline
+MODEL_NAMES := messages snoop_pipeline window
 MODEL_TIME_LIMIT := 300
 MODEL_CC := cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
@@ -12,6 +12,13 @@ MODEL_LIBS := -lpthread
 # it is, so only a state with no enabled rule counts as a deadlock there.
 MODEL_DEADLOCK_messages := stuttering
 MODEL_DEADLOCK_snoop_pipeline := stuck
+MODEL_DEADLOCK_window := stuttering
+
+# Constants set for each run
+# A model with settings is checked once for each CONSTANT=VALUE entry, in a
+# copy with that constant changed. Rules are switched off at the value that
+# the file itself sets.
+MODEL_SETTINGS_window := FIELD=0 FIELD=1 FIELD=2
 
 # Design rules that each model must show to be needed
 # Each entry is RULE=WORD: with RULE set to false the checker must report an
@@ -28,6 +35,17 @@ MODEL_RULES_snoop_pipeline := \
     HIT_MEETS_PIPELINE=stale \
     FILL_MEETS_PIPELINE=stale \
     WINDOW_COVERS_MATCH_STAGE=stale
+MODEL_RULES_window := \
+    SNOOP_RETRY_ENDS_REQUEST=wrote \
+    RETRIED_SNOOP_HAS_NO_EFFECT=fails \
+    COUNT_DROPS_ON_RETRY=count \
+    HIT_KEEPS_COUNT=closed \
+    MARKED_FILL_LOADS_NOTHING=closed \
+    PUTLLC_CLOSES_WINDOW=closed \
+    SWITCH_CLOSES_WINDOW=closed \
+    OWN_WRITE_CLOSES_WINDOW=closed \
+    GETLLAR_CLOSES_WINDOW=closed \
+    WINDOW_HOLDS_PASSED_PUTLLC=passed
 
 .PHONY: model model-tool $(MODEL_NAMES:%=model-%)
 .NOTPARALLEL: model
@@ -40,21 +58,30 @@ model-tool:
 	@command -v $(MODEL_CC) > /dev/null || { echo "model: no C compiler ($(MODEL_CC))"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 
-# Check the base rules, then each rule switched off
+# Check the base rules at each setting, then each rule switched off
 $(MODEL_NAMES:%=model-%): model-%: murphi/%.m | model-tool
-	@echo "model: $* with every rule"
-	@rumur --quiet --threads 1 --deadlock-detection $(MODEL_DEADLOCK_$*) \
-	    --output $(MODEL_DIR)/$*.c $<
-	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c $(MODEL_LIBS)
-	@status=0; timeout $(MODEL_TIME_LIMIT) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
-	tail -n 1 $(MODEL_DIR)/$*.log; \
-	if [ $$status -eq 124 ]; then \
-	    echo "model: $* ran past $(MODEL_TIME_LIMIT) s"; exit 1; \
-	fi; \
-	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$*.log; then \
-	    grep -m 1 -A 2 "error trace for" $(MODEL_DIR)/$*.log; \
-	    echo "model: $* FAILED, trace in $(MODEL_DIR)/$*.log"; exit 1; \
-	fi
+	@for setting in $(or $(MODEL_SETTINGS_$*),-); do \
+	    name=$*; source=$<; label=$*; \
+	    if [ "$$setting" != - ]; then \
+	        constant=$${setting%%=*}; value=$${setting#*=}; \
+	        name=$*-$$constant-$$value; source=$(MODEL_DIR)/$$name.m; label="$* ($$setting)"; \
+	        sed "s/^  $$constant: [0-9]*;/  $$constant: $$value;/" $< > $$source; \
+	        grep -q "^  $$constant: $$value;" $$source || { echo "model: no constant $$constant in $<"; exit 1; }; \
+	    fi; \
+	    echo "model: $$label with every rule"; \
+	    rumur --quiet --threads 1 --deadlock-detection $(MODEL_DEADLOCK_$*) \
+	        --output $(MODEL_DIR)/$$name.c $$source || exit 1; \
+	    $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c $(MODEL_LIBS) || exit 1; \
+	    status=0; timeout $(MODEL_TIME_LIMIT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 || status=$$?; \
+	    tail -n 1 $(MODEL_DIR)/$$name.log; \
+	    if [ $$status -eq 124 ]; then \
+	        echo "model: $$label ran past $(MODEL_TIME_LIMIT) s"; exit 1; \
+	    fi; \
+	    if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$$name.log; then \
+	        grep -m 1 -A 2 "error trace for" $(MODEL_DIR)/$$name.log; \
+	        echo "model: $$label FAILED, trace in $(MODEL_DIR)/$$name.log"; exit 1; \
+	    fi; \
+	done
 	@for entry in $(MODEL_RULES_$*); do \
 	    rule=$${entry%%=*}; word=$${entry#*=}; copy=$(MODEL_DIR)/$*-without-$$rule; \
 	    echo "model: $* without $$rule"; \
