@@ -18,11 +18,13 @@ MODEL_DEADLOCK_window := stuttering
 # A model with settings is checked once for each CONSTANT=VALUE entry, in a
 # copy with that constant changed. Rules are switched off at the value that
 # the file itself sets.
+MODEL_SETTINGS_snoop_pipeline := FIELD=0 FIELD=1
 MODEL_SETTINGS_window := FIELD=0 FIELD=1 FIELD=2
 
 # Design rules that each model must show to be needed
 # Each entry is RULE=WORD: with RULE set to false the checker must report an
-# error whose message contains WORD.
+# error whose message contains WORD. RULE=WORD,CONSTANT=VALUE,... also sets
+# constants for that run, for a rule that the default setting cannot reach.
 MODEL_RULES_messages := \
     EXCLUSIVE_AS_SNOOPED_WRITE=lost \
     MARKED_PUT_FAILS=lost \
@@ -34,7 +36,10 @@ MODEL_RULES_snoop_pipeline := \
     SNOOP_BEFORE_PUT=PUTLLC \
     HIT_MEETS_PIPELINE=stale \
     FILL_MEETS_PIPELINE=stale \
-    WINDOW_COVERS_MATCH_STAGE=stale
+    WINDOW_COVERS_MATCH_STAGE=stale \
+    RETRY_DECIDED_ONCE=RETRY,FIELD=1 \
+    RETRIED_SNOOP_KEEPS_HIT=held,FIELD=1 \
+    COUNT_STOPS_AT_ZERO=stale,FIELD=1,SNOOP_BUDGET=3
 MODEL_RULES_window := \
     SNOOP_RETRY_ENDS_REQUEST=wrote \
     RETRIED_SNOOP_HAS_NO_EFFECT=fails \
@@ -83,10 +88,16 @@ $(MODEL_NAMES:%=model-%): model-%: murphi/%.m | model-tool
 	    fi; \
 	done
 	@for entry in $(MODEL_RULES_$*); do \
-	    rule=$${entry%%=*}; word=$${entry#*=}; copy=$(MODEL_DIR)/$*-without-$$rule; \
-	    echo "model: $* without $$rule"; \
+	    rule=$${entry%%=*}; rest=$${entry#*=}; word=$${rest%%,*}; copy=$(MODEL_DIR)/$*-without-$$rule; \
+	    settings=; [ "$$rest" = "$$word" ] || settings=$$(echo $${rest#*,} | tr , ' '); \
+	    echo "model: $* without $$rule$${settings:+ ($$settings)}"; \
 	    sed "s/^  $$rule: true;/  $$rule: false;/" $< > $$copy.m; \
 	    grep -q "^  $$rule: false;" $$copy.m || { echo "model: no switch $$rule in $<"; exit 1; }; \
+	    for setting in $$settings; do \
+	        constant=$${setting%%=*}; value=$${setting#*=}; \
+	        sed -i "s/^  $$constant: [0-9]*;/  $$constant: $$value;/" $$copy.m; \
+	        grep -q "^  $$constant: $$value;" $$copy.m || { echo "model: no constant $$constant in $<"; exit 1; }; \
+	    done; \
 	    rumur --quiet --threads 1 --deadlock-detection $(MODEL_DEADLOCK_$*) \
 	        --output $$copy.c $$copy.m || exit 1; \
 	    $(MODEL_CC) $(MODEL_CFLAGS) -o $$copy $$copy.c $(MODEL_LIBS) || exit 1; \

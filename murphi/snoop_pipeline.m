@@ -7,6 +7,12 @@ const
   HIT_MEETS_PIPELINE: true;
   FILL_MEETS_PIPELINE: true;
   WINDOW_COVERS_MATCH_STAGE: true;
+  RETRY_DECIDED_ONCE: true;
+  RETRIED_SNOOP_KEEPS_HIT: true;
+  COUNT_STOPS_AT_ZERO: true;
+
+  -- ATOMIC_CONTROL [7:4], set for each run by the make fragment
+  FIELD: 0;
 
   -- Size of one run
   SNOOP_BUDGET: 2;
@@ -22,6 +28,7 @@ type
   TrackerIndex: 0..1;
   TagIndex: 0..1;
   Stage: 1..LATENCY;
+  Count: 0..15;
 
   SnoopInput: enum { NoSnoopInput, ReadInput, WriteInput };
   AtomicInput: enum { NoAtomic, GetLockLine, PutConditional, FabricReturn };
@@ -46,6 +53,7 @@ type
     write: boolean;
     line: Line;
     hit: boolean;
+    retry: boolean;
     tracker_match: array [TrackerIndex] of boolean;
     tag_match: array [TagIndex] of boolean;
   end;
@@ -53,6 +61,7 @@ type
   Response: record
     valid: boolean;
     hit: boolean;
+    retry: boolean;
   end;
 
   -- stale is checker state: a snooped WRITE of the line reached the snoop
@@ -88,14 +97,18 @@ var
   tag: array [TagIndex] of TagEntry;
   least_recent: TagIndex;
   reservation: ReservationState;
+  count: Count;
 
   snoops_left: 0..SNOOP_BUDGET;
   atomics_left: 0..ATOMIC_BUDGET;
   puts_left: 0..PUT_BUDGET;
   switches_left: 0..SWITCH_BUDGET;
 
-  -- checker state: snoop seen at the pins 1 to 5 cycles ago
+  -- checker state: snoop seen at the pins 1 to 5 cycles ago, whether it is
+  -- to be answered RETRY, and the count as the window rules give it
   history: array [Port] of array [Stage] of boolean;
+  retry_history: array [Port] of array [Stage] of boolean;
+  window_count: 0..FIELD;
 
 -- Clear a snoop address register
 procedure ClearAddress(var entry: SnoopAddress);
@@ -111,6 +124,7 @@ begin
   undefine entry.write;
   undefine entry.line;
   undefine entry.hit;
+  undefine entry.retry;
   undefine entry.tracker_match;
   undefine entry.tag_match;
 end;
@@ -119,6 +133,7 @@ procedure ClearResponse(var entry: Response);
 begin
   entry.valid := false;
   undefine entry.hit;
+  undefine entry.retry;
 end;
 
 procedure ClearTracker(var entry: TrackerEntry);
@@ -144,16 +159,27 @@ begin
   undefine entry.stale;
 end;
 
+-- Snooped WRITE of the reserved line meets an open window
+-- The decision is taken once, in the reservation stage, with the count as
+-- it stood at the start of the cycle.
+function Retried(p: Port): boolean;
+begin
+  return address[p].valid & address[p].write & count != 0
+         & reservation.valid & address[p].line = reservation.line;
+end;
+
 -- Line still in the first two stages
 -- These are the snoops that are registered but not yet applied to the tags
--- and trackers.
+-- and trackers. A snoop answered RETRY is never applied.
 function InWindow(line: Line): boolean;
 begin
   for p: Port do
-    if address[p].valid & address[p].line = line then
+    if address[p].valid & address[p].line = line
+       & !(RETRIED_SNOOP_KEEPS_HIT & Retried(p)) then
       return true;
     end;
-    if WINDOW_COVERS_MATCH_STAGE & match[p].valid & match[p].line = line then
+    if WINDOW_COVERS_MATCH_STAGE & match[p].valid & match[p].line = line
+       & !(RETRIED_SNOOP_KEEPS_HIT & match[p].retry) then
       return true;
     end;
   end;
@@ -176,6 +202,7 @@ begin
   return reservation.valid
          & exists p: Port do
              address[p].valid & address[p].write & address[p].line = reservation.line
+             & !Retried(p)
            end;
 end;
 
@@ -189,6 +216,7 @@ begin
     ClearResponse(pins[p]);
     for s: Stage do
       history[p][s] := false;
+      retry_history[p][s] := false;
     end;
   end;
   for i: TrackerIndex do
@@ -199,6 +227,8 @@ begin
   end;
   least_recent := 0;
   ClearReservation(reservation);
+  count := 0;
+  window_count := 0;
   snoops_left := SNOOP_BUDGET;
   atomics_left := ATOMIC_BUDGET;
   puts_left := PUT_BUDGET;
@@ -252,6 +282,10 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     next_tag: array [TagIndex] of TagEntry;
     next_least_recent: TagIndex;
     next_reservation: ReservationState;
+    next_count: Count;
+    next_window_count: 0..FIELD;
+    retried: 0..2;
+    expect_retry: array [Port] of boolean;
     next_match: array [Port] of MatchRegister;
     lost: boolean;
     hit: boolean;
@@ -289,6 +323,8 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     next_tag := tag;
     next_least_recent := least_recent;
     next_reservation := reservation;
+    next_count := count;
+    next_window_count := window_count;
     allocate := false;
     input_kind[0] := snoop0;
     input_kind[1] := snoop1;
@@ -302,6 +338,7 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
         next_match[p].write := address[p].write;
         next_match[p].line := address[p].line;
         next_match[p].hit := false;
+        next_match[p].retry := Retried(p);
         for i: TrackerIndex do
           next_match[p].tracker_match[i] := tracker[i].valid & tracker[i].line = address[p].line;
           if next_match[p].tracker_match[i] & tracker[i].kind = WriteThrough then
@@ -325,9 +362,25 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
       ClearReservation(next_reservation);
     end;
 
+    -- Count the snoops answered RETRY
+    retried := 0;
+    for p: Port do
+      if Retried(p) then
+        retried := retried + 1;
+      end;
+    end;
+    if retried <= count then
+      next_count := count - retried;
+    elsif COUNT_STOPS_AT_ZERO then
+      next_count := 0;
+    else
+      next_count := count + 16 - retried;
+    end;
+    next_window_count := (retried >= window_count) ? 0 : window_count - retried;
+
     -- Apply the match registers to tags and trackers
     for p: Port do
-      if match[p].valid then
+      if match[p].valid & !match[p].retry then
         for j: TagIndex do
           if match[p].tag_match[j] then
             ClearTag(next_tag[j]);
@@ -348,6 +401,10 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     -- Atomic unit operation
     switch atomic
     case GetLockLine:
+      if !(reservation.valid & reservation.line = atomic_line) then
+        next_count := 0;
+        next_window_count := 0;
+      end;
       hit := HeldTag(atomic_line) & !(HIT_MEETS_PIPELINE & InWindow(atomic_line));
       if hit then
         for j: TagIndex do
@@ -364,6 +421,8 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
       end;
 
     case PutConditional:
+      next_count := 0;
+      next_window_count := 0;
       if reservation.valid & reservation.line = atomic_line & HeldTag(atomic_line)
          & !(SNOOP_BEFORE_PUT & lost) then
         assert !reservation.stale "PUTLLC passes after a snooped WRITE of its line";
@@ -376,6 +435,7 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
       if tracker[returning].kind = ReadExclusive
          & !tracker[returning].marked & !context_switch
          & !(FILL_MEETS_PIPELINE & InWindow(tracker[returning].line)) then
+        assert !HeldTag(tracker[returning].line) "fill meets a held line";
         victim := least_recent;
         for j: TagIndex do
           if !tag[j].valid then
@@ -394,6 +454,8 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
         next_reservation.valid := true;
         next_reservation.line := tracker[returning].line;
         next_reservation.stale := tracker[returning].stale;
+        next_count := FIELD;
+        next_window_count := FIELD;
       end;
       ClearTracker(next_tracker[returning]);
 
@@ -432,6 +494,8 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
       end;
       if next_reservation.valid & next_reservation.line = put_line then
         ClearReservation(next_reservation);
+        next_count := 0;
+        next_window_count := 0;
       end;
       allocate := true;
       for i: TrackerIndex do
@@ -452,11 +516,21 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     -- Context switch
     if context_switch then
       ClearReservation(next_reservation);
+      next_count := 0;
+      next_window_count := 0;
       for i: TrackerIndex do
         if next_tracker[i].valid & next_tracker[i].kind = ReadExclusive then
           next_tracker[i].marked := true;
         end;
       end;
+    end;
+
+    -- Decide which entering snoops the window will retry
+    -- The reservation stage decides in the next cycle from the state that
+    -- this edge leaves, and the checker takes its count from the rules.
+    for p: Port do
+      expect_retry[p] := input_kind[p] = WriteInput & next_window_count != 0
+                         & next_reservation.valid & next_reservation.line = input_line[p];
     end;
 
     -- Shift the response stages
@@ -466,6 +540,12 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
       if match[p].valid then
         reduced[p].valid := true;
         reduced[p].hit := match[p].hit;
+        if RETRY_DECIDED_ONCE then
+          reduced[p].retry := match[p].retry;
+        else
+          reduced[p].retry := match[p].write & count != 0 & reservation.valid
+                              & match[p].line = reservation.line;
+        end;
       else
         ClearResponse(reduced[p]);
       end;
@@ -479,15 +559,17 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
       end;
       for s := LATENCY to 2 by -1 do
         history[p][s] := history[p][s - 1];
+        retry_history[p][s] := retry_history[p][s - 1];
       end;
       history[p][1] := input_kind[p] != NoSnoopInput;
+      retry_history[p][1] := expect_retry[p];
     end;
 
     -- Age the checker's copy of the data
     -- A snooped WRITE entering the address register makes every copy of its
-    -- line that exists after this edge stale.
+    -- line that exists after this edge stale, unless the window retries it.
     for p: Port do
-      if input_kind[p] = WriteInput then
+      if input_kind[p] = WriteInput & !expect_retry[p] then
         if next_reservation.valid & next_reservation.line = input_line[p] then
           next_reservation.stale := true;
         end;
@@ -509,6 +591,8 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     tag := next_tag;
     least_recent := next_least_recent;
     reservation := next_reservation;
+    count := next_count;
+    window_count := next_window_count;
 
     -- Spend the budgets
     snoops_left := snoops_left - ((snoop0 = NoSnoopInput ? 0 : 1) + (snoop1 = NoSnoopInput ? 0 : 1));
@@ -528,6 +612,11 @@ end;
 invariant "response exactly five cycles after the snoop"
   forall p: Port do
     pins[p].valid = history[p][LATENCY]
+  end;
+
+invariant "RETRY exactly for the snoops that meet an open window"
+  forall p: Port do
+    pins[p].valid -> pins[p].retry = retry_history[p][LATENCY]
   end;
 
 -- Reservation and held lines
@@ -587,3 +676,31 @@ liveness "pipeline drains and every tracker returns"
 --   state:   snoop in the match registers, tracker not yet marked
 --   outcome: as above. Hits and fills are refused while a snoop of their line
 --            is in the address register or the match registers of either port.
+--
+-- The remaining cases are taken with ATOMIC_CONTROL [7:4] set to 1.
+--
+-- RETRY_DECIDED_ONCE (7 states)
+--   action:  GETLLAR X fills, snooped WRITE of X at c in the cycle of the
+--            fill or later
+--   state:   the reservation stage retries the snoop in c+1 and the count
+--            drops to 0
+--   outcome: response RETRY at c+5, and X stays held. A response formed from
+--            the count of a later stage says HIT although the snoop had no
+--            effect, so the other tile's write would go ahead of a PUTLLC
+--            that can still pass.
+--
+-- RETRIED_SNOOP_KEEPS_HIT (6 states)
+--   action:  GETLLAR X fills, snooped WRITE of X at c, GETLLAR X in c+1 or c+2
+--   state:   the retried snoop is in the address or match registers
+--   outcome: the GETLLAR hits: no READ_EXCL, the held data goes to local
+--            store, and the response at c+5 is RETRY. Refusing the hit sends
+--            READ_EXCL for a line that stays held, and its fill meets the
+--            held line.
+--
+-- COUNT_STOPS_AT_ZERO (5 states, with 3 snoops)
+--   action:  GETLLAR X fills, snooped WRITEs of X on both ports at c, a
+--            third snooped WRITE of X at c+1
+--   state:   count 1 when the pair reaches the reservation stage
+--   outcome: RETRY on both ports at c+5, HIT at c+6, X invalidated and the
+--            reservation ended. A count that wraps below zero keeps the
+--            window open.
