@@ -2,30 +2,42 @@
 Sunward-MFC verification
 ========================
 
-The block is verified at two levels. Two small Murphi models check the
-lock-line and snoop protocol, and were run before the RTL was written. The
-self-checking testbench then checks the RTL at its ports against the interface
-specification and a reference model. The rules that the models showed to be
-needed stand in the interface specification (What the fabric must do, Snoops
-and Lock lines).
+The block is verified at two levels. Small Murphi models check the lock-line
+and snoop protocol, and were run before the RTL was written. A third model
+and an extension of the snoop pipeline model check the protection window of
+the eco revision. The self-checking testbench then checks the RTL at its ports
+against the interface specification and a reference model. The rules that the
+base models showed to be needed stand in the interface specification (What
+the fabric must do, Snoops and Lock lines). Two rules that the window model
+showed to be needed go beyond the Late change section as it reads now (see
+Window model).
 
 Protocol models
 ===============
 
 ``make model`` translates each model with rumur, compiles it with ``-O2
--mcx16`` and runs it on one thread. Each model is checked once with every
-design rule in place, and then once with each rule switched off, in which case
-the checker must report the error named in ``murphi/model.mk``. Every run is
-stopped after 300 s. The whole target takes about 4 min 46 s on one thread,
-so it runs outside CI. ``make model-messages`` and ``make model-snoop_pipeline``
-run one model each.
+-mcx16`` and runs it on one thread. Each model is checked with every design
+rule in place, the snoop pipeline model at window fields (``ATOMIC_CONTROL``
+[7:4]) of 0 and 1 and the window model at 0, 1 and 2. It is then checked once
+with each rule switched off, in which case the checker must report the error
+named in ``murphi/model.mk``. Every run is stopped after 300 s. The whole
+target takes about 15 min 30 s on one thread, so it runs outside CI.
+``make model-messages``, ``make model-snoop_pipeline`` and ``make
+model-window`` run one model each.
 
-============== ========= ================ ======
-Model          States    Rules fired      Time
-============== ========= ================ ======
-messages       1,952,994 8,311,056        61 s
-snoop_pipeline 440,340   3,294,258        109 s
-============== ========= ================ ======
+============== ===== ========= =========== ======
+Model          Field States    Rules fired Time
+============== ===== ========= =========== ======
+messages       0     1,952,994 8,311,056   78 s
+snoop_pipeline 0     440,340   3,294,258   141 s
+snoop_pipeline 1     648,979   4,492,733   187 s
+window         0     459,843   2,170,536   28 s
+window         1     686,461   3,186,192   46 s
+window         2     841,621   3,878,848   58 s
+============== ===== ========= =========== ======
+
+Field 0 leaves the snoop pipeline model with exactly the states and rule
+firings it had before the window was added.
 
 Message model
 -------------
@@ -49,7 +61,7 @@ anything counts as a deadlock.
 It leaves out the timing of the snoop pipeline, more than one line, more
 than one tracker a block (so no hazard waiting), credits, RETRY of READ and
 READ_EXCL, fabric ERROR, resets, the proxy path, byte enables and the late
-change.
+change, which the window model covers.
 
 Snoop pipeline model
 --------------------
@@ -70,10 +82,75 @@ it, and that the pipeline drains and every tracker returns. Every run ends in
 idle cycles that leave the state as it is, so only a state with no enabled
 rule counts as a deadlock here.
 
+With a window field of 1 the model also carries the window count. A snooped
+WRITE of the reserved line is retried in the reservation stage while the count
+is not zero, its match registers and response carry the decision, and it is
+never applied to the tags, the trackers or the reservation. The count is
+loaded by a fill that installs its line and cleared by a PUTLLC, a context
+switch, a plain put of the reserved line and a GETLLAR of another line. The
+checker keeps its own count by these rules and expects RETRY at the pins
+exactly for the WRITEs that reach the reservation stage while that count is
+not zero. A snoop answered RETRY makes no copy stale.
+This covers the count running out in the cycle of a PUTLLC decision, two
+snoops of the line in one cycle and a context switch beside a retried snoop.
+
 It leaves out the outbound queue (a request that finds no free tracker, or a
 tracker on its line, leaves the state unchanged), data values, the fabric's
-responses, the other tile, credits and the late change. Two trackers and two
-tags stand for the 96 trackers and eight lines.
+responses, the other tile and credits. Two trackers and two tags stand for the
+96 trackers and eight lines. It does not tell the decision of a PUTLLC from
+its WRITE at the pins, so the window closes at the decision here.
+
+Window model
+------------
+
+``murphi/window.m`` is the message model extended to two lines and the
+protection window. Each of the two blocks has one tracker, held copies of both
+lines (values 0 and 1), one reservation and the window count, and takes
+GETLLAR, PUTLLC, PUTLLUC, plain GET and context switches in any order. The
+window field is a constant of each run. The home of a line serves a request
+in one step: it snoops the other block, ends the request with RETRY if the
+snoop was answered RETRY, serves a WRITE ordered ahead by a HIT first, and
+completes the request. Replies travel on their own, so a snoop can still meet
+a fill or a RETRY on its way back. Every run takes less than a minute.
+
+It checks ownership, held data and the reservation as the message model does,
+on both lines, and that a PUTLLC succeeds only from the value it read, so at
+most one PUTLLC succeeds on one value of a line. It also checks these rules of
+the window against a copy of the window state that follows the events of the
+specification rather than the count:
+
+* RETRY is answered only while the window is open.
+* A block retries at most N snooped WRITEs of a line for each fill that
+  installed the line, N being the field.
+* A PUTLLC passes, and completes OK, if since the fill there was no snooped
+  READ of the line, no context switch, no own WRITE of the line, no GETLLAR of
+  another line and at most N snooped WRITEs of the line.
+* Every command can complete, and a state in which no rule changes anything
+  counts as a deadlock.
+
+With a field of 0 no snoop is retried and every base check holds. Two blocks
+whose windows hold back each other's WRITEs are reached (a PUTLLUC of a line
+that is not held is a plain WRITE and leaves the window of its block open).
+Because each retried snoop takes one from the count, both windows close after
+at most N retries each, and every command still completes. The count bounds how
+long one fill holds other tiles back. It does not make a PUTLLC pass whose
+core decides it after N snooped WRITEs of the line, and two such cores can
+still take the line from each other again and again, as in the base
+revision.
+
+Two of its rules change the Late change section as it reads now.
+``GETLLAR_CLOSES_WINDOW`` clears the count at a GETLLAR of another line.
+Without it, a GETLLAR hit moves the rest of one fill's count to another line,
+and a core that keeps filling other lines and hitting X can hold WRITEs of X
+back without limit. ``WINDOW_HOLDS_PASSED_PUTLLC`` keeps the window open from
+a passed PUTLLC until its WRITE is at the pins. Without it, a snooped WRITE in
+that gap makes the PUTLLC complete FAIL although it passed inside its window.
+
+It leaves out the timing of the snoop pipeline, more than two tiles (so a
+request never meets two windows), more than one tracker a block, plain PUT
+(a PUTLLUC of a line that is not held stands for an own plain WRITE), fabric
+RETRY and ERROR of the block's own requests, credits, resets and the proxy
+path.
 
 Rules switched off
 ------------------
@@ -133,10 +210,66 @@ also has the case.
      - as above
      - 4
      - ``lock_line``: the same sweep, fill 2 cycles after the snoop
+   * - ``RETRY_DECIDED_ONCE`` (snoop pipeline, field 1)
+     - invariant "RETRY exactly for the snoops that meet an open window"
+       failed
+     - 7
+     - Not yet in the testbench
+   * - ``RETRIED_SNOOP_KEEPS_HIT`` (snoop pipeline, field 1)
+     - fill meets a held line
+     - 6
+     - Not yet in the testbench
+   * - ``COUNT_STOPS_AT_ZERO`` (snoop pipeline, field 1, 3 snoops)
+     - invariant "stale reservation only while its snooped WRITE is in the
+       address register" failed
+     - 5
+     - Not yet in the testbench
+   * - ``SNOOP_RETRY_ENDS_REQUEST`` (window)
+     - invariant "reservation implies no other tile wrote since the
+       reserving read" failed
+     - 7
+     - Not yet in the testbench
+   * - ``RETRIED_SNOOP_HAS_NO_EFFECT`` (window)
+     - PUTLLC fails inside its window
+     - 7
+     - Not yet in the testbench
+   * - ``COUNT_DROPS_ON_RETRY`` (window)
+     - more snoops of the line retried than the count loaded by its fill
+     - 10
+     - Not yet in the testbench
+   * - ``HIT_KEEPS_COUNT`` (window)
+     - snoop retried after its window closed
+     - 8
+     - Not yet in the testbench
+   * - ``MARKED_FILL_LOADS_NOTHING`` (window)
+     - as above
+     - 12
+     - Not yet in the testbench
+   * - ``PUTLLC_CLOSES_WINDOW`` (window)
+     - as above
+     - 8
+     - Not yet in the testbench
+   * - ``SWITCH_CLOSES_WINDOW`` (window)
+     - as above
+     - 7
+     - Not yet in the testbench
+   * - ``OWN_WRITE_CLOSES_WINDOW`` (window)
+     - as above
+     - 7
+     - Not yet in the testbench
+   * - ``GETLLAR_CLOSES_WINDOW`` (window)
+     - as above
+     - 7
+     - Not yet in the testbench
+   * - ``WINDOW_HOLDS_PASSED_PUTLLC`` (window)
+     - PUTLLC passed inside its window completes FAIL
+     - 8
+     - Not yet in the testbench
 
 Trace lengths are in states. The closing comments of each model file give
 every counterexample as a sequence of actions at the ports, with the state and
-the outcome that the block must show.
+the outcome that the block must show. The window cases are for the eco
+revision, with ``ATOMIC_CONTROL`` [7:4] written before the first GETLLAR.
 
 Testbench
 =========

@@ -84,7 +84,7 @@ sign-off and is not part of this repository.
 | `make flow-final` | Floorplan, power grid, placement, clock tree, routing and the final database |
 | `make views` | Hand-off views: GDS, netlist, SPEF, LEF abstract, Liberty timing model, SDC |
 | `make signoff` | The layout and views from a clean checkout, then the whole sign-off and every own check |
-| `make model` | The two Murphi protocol models (about 5 minutes, outside CI) |
+| `make model` | The three Murphi protocol models, two of them at several window fields (about 16 minutes, outside CI) |
 
 `build/` holds every result and is never committed. Make it a link to a cache
 folder if you want results to outlive a work tree.
