@@ -26,6 +26,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
+# Repair slew and capacitance on the extracted wires
+# Hold buffers load nets that the earlier repairs left near the limits, and one build
+# left 40 pins over the library's 320 ps slew at the slow corner.
+repair_design
+
 # Legalize the new and resized cells around the locked rest
 set changed {}
 set locked {}

@@ -148,6 +148,15 @@ foreach corner $corners {
   }
 }
 
+# Slew and capacitance against the library's limits, as the sign-off electrical check reads them
+foreach {kind counter} {slew sta::max_slew_violation_count capacitance sta::max_capacitance_violation_count} {
+  if {[catch {$counter} count]} {
+    result "mfc:electrical:$kind/$corners" 0 "the timer could not count $kind violations: $count"
+  } else {
+    result "mfc:electrical:$kind/$corners" [expr {$count == 0}] "$count pins over the limit"
+  }
+}
+
 puts "check_layout: $passed passed, $failed failed, $misses listed misses"
 if {$failed > 0} {
   exit 1
