@@ -25,4 +25,9 @@ de392fc     96        sign-off       105,311   met      0         met         0 
 0591087     96        routing        104,250   +35.2    0         +29.7       0         0               2026-12-20-power-grid.rst
 52ed130     96        routing        107,283   +34.2    0         +33.3       0         0     15,526    2026-12-20-power-grid.rst
 52ed130     96        sign-off       107,283   +39.5    0         +34.6       0         0     15,526    2026-12-20-second-signoff.rst
+f898aa0     96        routing        104,928   -7.1     -7.1      +24.5       0         0     15,382    2026-12-20-closure-flow.rst
+trial       96        routing        106,443   +0.2     0         +23.7       0         0     15,472    2026-12-20-closure-flow.rst
+7386d3b     96        routing        107,943   +35.5    0         +34.5       0         0     15,611    2026-12-20-closure-flow.rst
+7386d3b     96        sign-off       107,943   met      0         met         0         0     15,611    2026-12-20-third-signoff.rst
+50a1840     96        routing        107,943   +35.1    0         +34.5       0         0     15,611    2026-12-20-closure-flow.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
