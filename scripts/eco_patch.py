@@ -1,0 +1,1381 @@
+#!/usr/bin/env python3
+# Functional patch of the late change
+
+import argparse
+import hashlib
+import os
+import random
+import re
+import sys
+import time
+
+START = time.time()
+
+
+def say(message):
+    print(f"eco-patch: [{time.time() - START:6.1f} s] {message}", flush=True)
+
+
+class PatchError(Exception):
+    pass
+
+
+# Cell functions
+
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "H", "L", "GCLK"}
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+DRIVE_SUFFIX = re.compile(r"x(\d+p\d+|p\d+|\d+)(DC)?f?$")
+AO_OA = re.compile(r"^(AO|OA)(I?)(\d+)$")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|FILL)")
+
+
+def family(master):
+    name = VT_SUFFIX.sub("", master)
+    return DRIVE_SUFFIX.sub("", name)
+
+
+def letter_pin(pins, letter):
+    if letter in pins:
+        return pins[letter]
+    return pins[letter + "1"]
+
+
+def cell_outputs(fam, pins, ops):
+    """Give the output values of a logic cell, or None for a cell without a function."""
+    AND, OR, XOR, INV, MAJ = ops.AND, ops.OR, ops.XOR, ops.INV, ops.MAJ
+
+    # Buffers and inverters
+    if fam in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+        return {"Y": pins["A"]}
+    if fam in ("INV", "CKINVDC"):
+        return {"Y": INV(pins["A"])}
+
+    # Simple gates
+    match = re.match(r"^(AND|OR|NAND|NOR)(\d)$", fam)
+    if match:
+        inputs = [pins[chr(ord("A") + i)] for i in range(int(match.group(2)))]
+        kind = match.group(1)
+        if kind in ("AND", "NAND"):
+            value = AND(*inputs)
+        else:
+            value = OR(*inputs)
+        return {"Y": INV(value) if kind.startswith("N") else value}
+    if fam == "XOR2":
+        return {"Y": XOR(pins["A"], pins["B"])}
+    if fam == "XNOR2":
+        return {"Y": INV(XOR(pins["A"], pins["B"]))}
+    if fam == "MAJ":
+        return {"Y": MAJ(pins["A"], pins["B"], pins["C"])}
+    if fam == "MAJI":
+        return {"Y": INV(MAJ(pins["A"], pins["B"], pins["C"]))}
+
+    # AND-OR and OR-AND groups, one digit a group
+    match = AO_OA.match(fam)
+    if match:
+        groups = []
+        for index, size in enumerate(match.group(3)):
+            letter = chr(ord("A") + index)
+            if size == "1":
+                groups.append([letter_pin(pins, letter)])
+            else:
+                groups.append([pins[f"{letter}{i + 1}"] for i in range(int(size))])
+        if match.group(1) == "AO":
+            value = OR(*[AND(*group) for group in groups])
+        else:
+            value = AND(*[OR(*group) for group in groups])
+        return {"Y": INV(value) if match.group(2) else value}
+    if fam == "A2O1A1I":
+        return {"Y": INV(AND(OR(AND(pins["A1"], pins["A2"]), pins["B"]), pins["C"]))}
+    if fam == "O2A1O1I":
+        return {"Y": INV(OR(AND(OR(pins["A1"], pins["A2"]), pins["B"]), pins["C"]))}
+
+    # Adders and ties
+    if fam == "FA":
+        carry_in = pins["CI"]
+        return {"CON": INV(MAJ(pins["A"], pins["B"], carry_in)),
+                "SN": INV(XOR(pins["A"], pins["B"], carry_in))}
+    if fam == "HA":
+        return {"CON": INV(AND(pins["A"], pins["B"])), "SN": INV(XOR(pins["A"], pins["B"]))}
+    if fam == "TIEHI":
+        return {"H": ops.ONE}
+    if fam == "TIELO":
+        return {"L": ops.ZERO}
+    return None
+
+
+def is_output_pin(pin):
+    base = pin.split("[")[0]
+    return base in OUTPUT_PINS or base.endswith("_out")
+
+
+# Structural signatures
+# Every distinct structure gets one number. Inverting cells are split into a positive
+# function and an inverter, so a double inversion cancels, and buffers vanish.
+
+class Signatures:
+    def __init__(self):
+        self.ids = {}
+        self.nodes = []
+        self.ZERO = self.node(("CONST", 0))
+        self.ONE = self.node(("CONST", 1))
+
+    def node(self, key):
+        found = self.ids.get(key)
+        if found is None:
+            found = len(self.nodes)
+            self.ids[key] = found
+            self.nodes.append(key)
+        return found
+
+    def leaf(self, *key):
+        return self.node(key)
+
+    def INV(self, child):
+        key = self.nodes[child]
+        if key[0] == "INV":
+            return key[1]
+        if child == self.ZERO:
+            return self.ONE
+        if child == self.ONE:
+            return self.ZERO
+        return self.node(("INV", child))
+
+    def _associative(self, kind, children, absorbing, neutral):
+        kept = []
+        for child in children:
+            if child == absorbing:
+                return absorbing
+            if child != neutral:
+                kept.append(child)
+        kept = sorted(set(kept))
+        if not kept:
+            return neutral
+        if len(kept) == 1:
+            return kept[0]
+        return self.node((kind, tuple(kept)))
+
+    def AND(self, *children):
+        return self._associative("AND", children, self.ZERO, self.ONE)
+
+    def OR(self, *children):
+        return self._associative("OR", children, self.ONE, self.ZERO)
+
+    def XOR(self, *children):
+        invert = False
+        kept = []
+        for child in children:
+            if child == self.ONE:
+                invert = not invert
+            elif child != self.ZERO:
+                kept.append(child)
+        kept.sort()
+        if not kept:
+            value = self.ZERO
+        elif len(kept) == 1:
+            value = kept[0]
+        else:
+            value = self.node(("XOR", tuple(kept)))
+        return self.INV(value) if invert else value
+
+    def MAJ(self, a, b, c):
+        children = [a, b, c]
+        if self.ZERO in children:
+            children.remove(self.ZERO)
+            return self.AND(*children)
+        if self.ONE in children:
+            children.remove(self.ONE)
+            return self.OR(*children)
+        return self.node(("MAJ", tuple(sorted(children))))
+
+
+class Values:
+    """Bit-parallel values, one bit a vector."""
+
+    def __init__(self, width):
+        self.mask = (1 << width) - 1
+        self.ZERO = 0
+        self.ONE = self.mask
+
+    def INV(self, a):
+        return a ^ self.mask
+
+    def AND(self, *xs):
+        value = self.mask
+        for x in xs:
+            value &= x
+        return value
+
+    def OR(self, *xs):
+        value = 0
+        for x in xs:
+            value |= x
+        return value
+
+    def XOR(self, *xs):
+        value = 0
+        for x in xs:
+            value ^= x
+        return value
+
+    def MAJ(self, a, b, c):
+        return (a & b) | (a & c) | (b & c)
+
+
+class Taint:
+    """Tells whether a value depends on a marked leaf."""
+
+    ZERO = ONE = False
+
+    def INV(self, a):
+        return a
+
+    def AND(self, *xs):
+        return any(xs)
+
+    OR = XOR = AND
+
+    def MAJ(self, a, b, c):
+        return a or b or c
+
+
+# Netlist reading
+
+class Cell:
+    __slots__ = ("name", "master", "family", "pins", "kind")
+
+    def __init__(self, name, master, pins):
+        self.name = name
+        self.master = master
+        self.family = family(master)
+        self.pins = pins
+        if PHYSICAL.match(self.family):
+            self.kind = "physical"
+        elif SEQUENTIAL.match(self.family):
+            self.kind = "register"
+        elif cell_outputs(self.family, _ANY_PINS, _PROBE) is not None:
+            self.kind = "logic"
+        else:
+            self.kind = "box"
+
+    def outputs(self):
+        return [(pin, net) for pin, net in self.pins.items() if is_output_pin(pin)]
+
+    def inputs(self):
+        return [(pin, net) for pin, net in self.pins.items() if not is_output_pin(pin)]
+
+
+class _AnyPins(dict):
+    def __missing__(self, key):
+        return 0
+
+
+class _Probe:
+    ZERO = ONE = 0
+
+    def INV(self, *xs):
+        return 0
+
+    AND = OR = XOR = MAJ = INV
+
+
+_ANY_PINS = _AnyPins()
+_PROBE = _Probe()
+
+CONSTANT_NETS = {"1'b0": 0, "1'b1": 1}
+NAME = r"\\\S+|[A-Za-z_][\w$]*"
+EXPRESSION_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-F_xXzZ]+|\d+|[{}\[\]:,]")
+DECLARATION = re.compile(r"^(input|output|inout|wire)\s*(\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\])?\s*(.*)$", re.S)
+INSTANCE = re.compile(rf"^({NAME})\s+({NAME})\s*\((.*)\)$", re.S)
+PIN = re.compile(rf"\.\s*({NAME})\s*\(")
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def stem(name):
+    """Drop the cell-type suffix that synthesis appends to a register name."""
+    return REGISTER_SUFFIX.sub("", name)
+
+
+class Netlist:
+    def __init__(self, path, label):
+        self.path = path
+        self.label = label
+        self.ports = {}
+        self.vectors = {}
+        self.cells = {}
+        self._endpoints = None
+        self.parse(path)
+        self.index()
+
+    def parse(self, path):
+        if not os.path.isfile(path):
+            raise PatchError(f"{self.label} netlist {path} is missing")
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"(^|\s)//[^\n]*", " ", text)
+        modules = re.findall(r"(?:^|\s)module\s", text)
+        if len(modules) != 1:
+            raise PatchError(f"{path} holds {len(modules)} modules, a flat netlist has one")
+        body = text[text.index("module"):]
+        body = body[:body.rindex("endmodule")]
+        statements = body.split(";")
+        header = re.match(rf"\s*module\s+({NAME})", statements[0])
+        self.module = plain(header.group(1))
+
+        for statement in statements[1:]:
+            statement = statement.strip()
+            if not statement:
+                continue
+            declaration = DECLARATION.match(statement)
+            if declaration:
+                self.declare(declaration)
+                continue
+            if statement.startswith("assign"):
+                self.assign(statement)
+                continue
+            instance = INSTANCE.match(statement)
+            if not instance:
+                raise PatchError(f"{path}: cannot read the statement '{statement[:80]}'")
+            self.instance(plain(instance.group(1)), plain(instance.group(2)), instance.group(3))
+
+    def declare(self, match):
+        kind, msb, lsb, names = match.group(1), match.group(3), match.group(4), match.group(5)
+        for name in re.findall(NAME, names):
+            name = plain(name)
+            if msb is not None:
+                first, last = int(msb), int(lsb)
+                step = -1 if first >= last else 1
+                bits = [f"{name}[{i}]" for i in range(first, last + step, step)]
+                self.vectors[name] = bits
+            else:
+                bits = [name]
+            if kind != "wire":
+                for bit in bits:
+                    self.ports[bit] = kind
+
+    def bits(self, expression):
+        tokens = EXPRESSION_TOKEN.findall(expression)
+        position = 0
+
+        def item():
+            nonlocal position
+            token = tokens[position]
+            position += 1
+            if token == "{":
+                if tokens[position].isdigit() and tokens[position + 1] == "{":
+                    count = int(tokens[position])
+                    position += 1
+                    inner = item()
+                    position += 1
+                    return inner * count
+                result = []
+                while True:
+                    result += item()
+                    token = tokens[position]
+                    position += 1
+                    if token == "}":
+                        return result
+            if "'" in token:
+                width, value = token.split("'")
+                value = value.lstrip("sS")
+                digits = value[1:].replace("_", "")
+                number = int(digits, {"b": 2, "h": 16, "d": 10, "o": 8}[value[0].lower()])
+                return [f"1'b{(number >> i) & 1}" for i in reversed(range(int(width)))]
+            name = plain(token)
+            if position < len(tokens) and tokens[position] == "[":
+                first = int(tokens[position + 1])
+                if tokens[position + 2] == ":":
+                    last = int(tokens[position + 3])
+                    position += 5
+                    step = -1 if first >= last else 1
+                    return [f"{name}[{i}]" for i in range(first, last + step, step)]
+                position += 3
+                return [f"{name}[{first}]"]
+            return list(self.vectors.get(name, [name]))
+
+        result = []
+        while position < len(tokens):
+            if tokens[position] == ",":
+                position += 1
+                continue
+            result += item()
+        return result
+
+    def assign(self, statement):
+        left, right = statement[len("assign"):].split("=", 1)
+        left_bits, right_bits = self.bits(left), self.bits(right)
+        if len(left_bits) != len(right_bits):
+            raise PatchError(f"{self.path}: widths differ in '{statement[:80]}'")
+        for target, source in zip(left_bits, right_bits):
+            name = f"assign:{target}"
+            self.cells[name] = Cell(name, "BUFx2_ASAP7_75t_R", {"A": source, "Y": target})
+
+    def instance(self, master, name, connections):
+        pins = {}
+        starts = list(PIN.finditer(connections))
+        for index, match in enumerate(starts):
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(connections)
+            expression = connections[match.end():end].rstrip().rstrip(",").rstrip()
+            if not expression.endswith(")"):
+                raise PatchError(f"{self.path}: cannot read the pins of {name}")
+            expression = expression[:-1].strip()
+            if not expression:
+                continue
+            pin = plain(match.group(1))
+            bits = self.bits(expression)
+            if len(bits) == 1 and "{" not in expression:
+                pins[pin] = bits[0]
+            else:
+                for offset, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - offset}]"] = bit
+        if name in self.cells:
+            raise PatchError(f"{self.path}: instance {name} appears twice")
+        self.cells[name] = Cell(name, master, pins)
+
+    def index(self):
+        self.driver = {}
+        self.loads = {}
+        for cell in self.cells.values():
+            self.connect_cell(cell)
+        self.by_stem = {}
+        for cell in self.cells.values():
+            if cell.kind == "register":
+                key = stem(cell.name)
+                if key in self.by_stem:
+                    raise PatchError(f"{self.label}: registers {self.by_stem[key]} and {cell.name} share a name")
+                self.by_stem[key] = cell.name
+
+    def copy(self):
+        """Give a copy that the patch can change without touching this netlist."""
+        other = Netlist.__new__(Netlist)
+        other.path, other.label, other.module = self.path, self.label, self.module
+        other.ports, other.vectors = self.ports, self.vectors
+        other.cells = dict(self.cells)
+        other.driver = dict(self.driver)
+        other.loads = {net: list(pins) for net, pins in self.loads.items()}
+        other.by_stem = dict(self.by_stem)
+        other._endpoints = None
+        return other
+
+    def connect_cell(self, cell):
+        for pin, net in cell.pins.items():
+            if is_output_pin(pin):
+                if net in self.driver:
+                    other = self.driver[net]
+                    raise PatchError(f"{self.label}: net {net} is driven by {other[0]}/{other[1]} and {cell.name}/{pin}")
+                self.driver[net] = (cell.name, pin)
+            else:
+                self.loads.setdefault(net, []).append((cell.name, pin))
+
+    def disconnect_cell(self, cell):
+        for pin, net in cell.pins.items():
+            if is_output_pin(pin):
+                if self.driver.get(net) == (cell.name, pin):
+                    del self.driver[net]
+            else:
+                loads = self.loads.get(net, [])
+                if (cell.name, pin) in loads:
+                    loads.remove((cell.name, pin))
+
+    def registers(self):
+        return {stem(name): cell for name, cell in self.cells.items() if cell.kind == "register"}
+
+    def endpoints(self):
+        """Give the pins whose values the logic computes: register data, box inputs, output ports."""
+        if self._endpoints is not None:
+            return self._endpoints
+        points = self._endpoints = {}
+        for cell in self.cells.values():
+            if cell.kind == "register":
+                if "D" in cell.pins:
+                    points[("D", stem(cell.name))] = cell.pins["D"]
+            elif cell.kind == "box":
+                for pin, net in cell.inputs():
+                    points[("PIN", cell.name, pin)] = net
+        for port, direction in self.ports.items():
+            if direction == "output":
+                points[("PORT", port)] = port
+        return points
+
+    def count(self, kind):
+        return sum(1 for cell in self.cells.values() if cell.kind == kind)
+
+
+# Cone evaluation
+# Nets are evaluated on demand, leaves first. A leaf is a port, a constant, a register
+# output by register name or an output of another box cell (macro, clock gate).
+
+class Evaluator:
+    def __init__(self, netlist, ops, leaf_value):
+        self.netlist = netlist
+        self.ops = ops
+        self.leaf_value = leaf_value
+        self.values = {}
+        self.undriven = set()
+
+    def leaf_key(self, net):
+        if net in CONSTANT_NETS:
+            return ("CONST", CONSTANT_NETS[net])
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            if self.netlist.ports.get(net) == "input":
+                return ("PORT", net)
+            return ("UNDRIVEN", net)
+        cell = self.netlist.cells[driver[0]]
+        if cell.kind == "register":
+            return ("REG", stem(cell.name), driver[1])
+        if cell.kind == "box":
+            return ("BOX", cell.name, driver[1])
+        return None
+
+    def value(self, net):
+        values = self.values
+        if net in values:
+            return values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                if key[0] == "CONST":
+                    values[current] = self.ops.ONE if key[1] else self.ops.ZERO
+                else:
+                    if key[0] == "UNDRIVEN":
+                        self.undriven.add(current)
+                    values[current] = self.leaf_value(key)
+                stack.pop()
+                continue
+            cell = self.netlist.cells[self.netlist.driver[current][0]]
+            pending = [n for _, n in cell.inputs() if n not in values]
+            if pending:
+                if len(stack) > 500000:
+                    raise PatchError(f"{self.netlist.label}: combinational loop through {current}")
+                stack.extend(pending)
+                continue
+            results = cell_outputs(cell.family, {pin: values[n] for pin, n in cell.inputs()}, self.ops)
+            for pin, out_net in cell.outputs():
+                values[out_net] = results[pin]
+            stack.pop()
+        return values[net]
+
+
+def leaf_values(seed, width):
+    """Give each leaf a fixed word of random vectors.
+
+    Uniform vectors almost never make two 41-bit lines equal, and the late change acts
+    only when they are. Three quarters of the vectors are therefore drawn by bus: a bus
+    (the bits of one name) follows a bit shared by the whole vector, takes a constant of
+    its own, or is random."""
+    quarter = width // 4
+    cache = {}
+
+    def bits(*key):
+        return random.Random(hashlib.sha256(repr((seed,) + key).encode()).digest()).getrandbits
+
+    shared = bits("shared")(width)
+
+    def value(key):
+        if key[0] == "PORT" and key[1] in ("scan_en", "test_mode"):
+            return 0
+        found = cache.get(key)
+        if found is not None:
+            return found
+        own = bits(*key)(width)
+        group = bits(key[0], re.sub(r"\[\d+\]$", "", str(key[1])))
+        first, second, constant = group(width), group(width), group(width)
+        follow = [first | second, first, 0]
+        fixed = [0, ~first & second, ~0]
+        found = own & ((1 << quarter) - 1)
+        for index in range(3):
+            mask = ((1 << quarter) - 1) << ((index + 1) * quarter)
+            if index == 2:
+                mask = ((1 << width) - 1) ^ ((1 << (3 * quarter)) - 1)
+            chosen = (shared & follow[index]) | (constant & fixed[index] & ~follow[index]) \
+                | (own & ~follow[index] & ~fixed[index])
+            found |= chosen & mask
+        cache[key] = found
+        return found
+
+    return value
+
+
+# Patch building
+
+def vt_of(master):
+    match = VT_SUFFIX.search(master)
+    return match.group(1) if match else "R"
+
+
+def patch_master(master):
+    """Keep the family and drive, move SLVT to LVT and a register to its scan twin."""
+    name = VT_SUFFIX.sub("", master)
+    vt = "L" if vt_of(master) == "SL" else vt_of(master)
+    match = re.match(r"^DFFHQN(x\d+)$", name)
+    if match:
+        name = "SDFH" + match.group(1)
+    return f"{name}_ASAP7_75t_{vt}"
+
+
+def tcl_word(text):
+    if re.fullmatch(r"[A-Za-z0-9_./:-]+", text):
+        return text
+    if re.search(r"[{}\\\s]", text):
+        raise PatchError(f"cannot quote the name '{text}' for Tcl")
+    return "{" + text + "}"
+
+
+def endpoint_text(point):
+    if point[0] == "D":
+        return f"{point[1]}/D"
+    if point[0] == "PIN":
+        return f"{point[1]}/{point[2]}"
+    return f"port {point[1]}"
+
+
+BUFFERS = ("BUF", "HB1", "HB2", "HB3", "HB4")
+INVERTER = "INVx1_ASAP7_75t_R"
+
+
+class Levels:
+    """Depth of logic, where a buffer keeps the depth of its input."""
+
+    ZERO = ONE = 0
+
+    def INV(self, a):
+        return a + 1
+
+    def AND(self, *xs):
+        return max(xs) + 1
+
+    OR = XOR = AND
+
+    def MAJ(self, a, b, c):
+        return max(a, b, c) + 1
+
+
+def all_nets(netlist):
+    return list(netlist.driver) + [p for p, d in netlist.ports.items() if d == "input"]
+
+
+def lively(value, width):
+    ones = bin(value).count("1")
+    return 8 <= ones <= width - 8
+
+
+class Builder:
+    """Build eco logic on a netlist, reusing every net whose target function it needs.
+
+    A net may only be read by the logic that replaces the driver of a net at a greater
+    depth of the original netlist, so that the patch can never close a loop."""
+
+    def __init__(self, eco, eco_values, netlist, targets, levels, patch, width, signatures):
+        self.eco, self.eco_values = eco, eco_values
+        self.netlist, self.targets, self.levels = netlist, targets, levels
+        self.patch, self.width = patch, width
+        self.signatures = signatures
+        self.index = {}
+        for net, value in targets.items():
+            if lively(value, width):
+                self.index.setdefault(value, []).append(net)
+
+        # Index every gate by its function of its input nets, seen through buffers and inverters
+        self.representation = {}
+        self.gates = {}
+        for cell in netlist.cells.values():
+            if cell.kind != "logic" or cell.family in BUFFERS:
+                continue
+            inputs = {pin: self.represent(net) for pin, net in cell.inputs()}
+            for pin, out in cell_outputs(cell.family, inputs, signatures).items():
+                self.gates.setdefault(out, []).append(cell.pins[pin])
+        self.realized = {}
+        self.inverted = {}
+        self.mask = (1 << width) - 1
+        self.reused = 0
+        self.matches_by_gate = 0
+
+    def represent(self, net):
+        """Give the structure of a net as a leaf, after its buffers and inverters."""
+        found = self.representation.get(net)
+        if found is not None:
+            return found
+        chain = []
+        current = net
+        while True:
+            driver = self.netlist.driver.get(current)
+            cell = self.netlist.cells[driver[0]] if driver else None
+            if cell is None or cell.kind != "logic" or cell.family not in BUFFERS + ("INV", "CKINVDC"):
+                break
+            chain.append(cell.family in BUFFERS)
+            current = cell.pins["A"]
+            if current in self.representation:
+                break
+        found = self.representation.get(current)
+        if found is None:
+            found = self.signatures.leaf("NET", current)
+        for buffered in reversed(chain):
+            found = found if buffered else self.signatures.INV(found)
+        self.representation[net] = found
+        return found
+
+    def gate_match(self, cell, inputs, bound):
+        """Find existing gates that compute the outputs of an eco gate from the same nets."""
+        structure = cell_outputs(cell.family, {pin: self.represent(net) for pin, net in inputs}, self.signatures)
+        found = {}
+        for pin, out in structure.items():
+            candidates = [c for c in self.gates.get(out, [])
+                          if self.level(c) < bound and c not in self.patch.detached
+                          and self.netlist.driver.get(c, ("",))[0] not in self.patch.removed]
+            if not candidates:
+                return None
+            found[pin] = min(candidates, key=lambda c: (len(self.netlist.loads.get(c, [])), c))
+        return found
+
+    def level(self, net):
+        if net in self.patch.levels:
+            return self.patch.levels[net]
+        return self.levels.get(net, 0) if self.levels is not None else 0
+
+    def usable(self, net, bound):
+        if net in CONSTANT_NETS:
+            return net
+        for candidate in self.realized.get(net, []):
+            if self.level(candidate) < bound:
+                return candidate
+        return None
+
+    def match(self, net, bound):
+        """Find a net that carries the target function of an eco net, or its complement
+        through a new inverter."""
+        value = self.eco_values.value(net)
+        found = self.pick(self.index.get(value), net, bound)
+        if found is not None:
+            return found
+        found = self.pick(self.index.get(value ^ self.mask), net, bound)
+        if found is None:
+            return None
+        inverted = self.inverted.get(found)
+        if inverted is None or self.level(inverted) >= bound:
+            inverted = self.patch.new_net(self.level(found))
+            self.patch.add_cell(INVERTER, [("A", found), ("Y", inverted)])
+            self.inverted[found] = inverted
+            self.representation[inverted] = self.signatures.INV(self.represent(found))
+        return inverted
+
+    def pick(self, candidates, net, bound):
+        """Prefer the net of the same name, then a net that no buffer drives, then the one
+        with the fewest loads."""
+        if not candidates:
+            return None
+        candidates = [c for c in candidates if self.level(c) < bound and c not in self.patch.detached]
+        if not candidates:
+            return None
+        if net in candidates:
+            return net
+
+        def rank(candidate):
+            driver = self.netlist.driver.get(candidate)
+            buffered = driver is not None and self.netlist.cells[driver[0]].family in BUFFERS
+            return (buffered, len(self.netlist.loads.get(candidate, [])), candidate)
+
+        return min(candidates, key=rank)
+
+    def realize(self, net, bound=float("inf")):
+        stack = [net]
+        expanded = set()
+        while stack:
+            current = stack[-1]
+            if self.usable(current, bound) is not None:
+                stack.pop()
+                continue
+            found = self.match(current, bound)
+            if found is not None:
+                self.realized.setdefault(current, []).append(found)
+                self.reused += 1
+                stack.pop()
+                continue
+            driver = self.eco.driver.get(current)
+            cell = self.eco.cells[driver[0]] if driver else None
+            if cell is None or cell.kind != "logic":
+                raise PatchError(f"eco net {current} has no match in the routed netlist and no logic to copy")
+            pending = [n for _, n in cell.inputs() if self.usable(n, bound) is None]
+            if pending:
+                if current in expanded:
+                    raise PatchError(f"eco net {current} cannot be built: its inputs loop or are missing")
+                expanded.add(current)
+                stack.extend(pending)
+                continue
+            inputs = [(pin, self.usable(n, bound)) for pin, n in cell.inputs()]
+            if cell.family in BUFFERS:
+                self.realized.setdefault(current, []).append(inputs[0][1])
+                stack.pop()
+                continue
+            existing = self.gate_match(cell, inputs, bound)
+            if existing is not None:
+                for pin, output_net in cell.outputs():
+                    self.realized.setdefault(output_net, []).append(existing[pin])
+                self.matches_by_gate += 1
+                stack.pop()
+                continue
+            depth = max([self.level(n) for _, n in inputs] + [0])
+            pins = list(inputs)
+            for pin, output_net in cell.outputs():
+                created = self.patch.new_net(depth)
+                self.realized.setdefault(output_net, []).append(created)
+                pins.append((pin, created))
+            self.patch.add_cell(patch_master(cell.master), pins)
+            stack.pop()
+        return self.usable(net, bound)
+
+
+class Patch:
+    def __init__(self):
+        self.nets = []
+        self.cells = []
+        self.flops = []
+        self.connections = []
+        self.removed = []
+        self.levels = {}
+        self.detached = set()
+        self.serial = {"net": 0, "cell": 0}
+
+    def new_net(self, level=0):
+        self.serial["net"] += 1
+        name = f"eco_net_{self.serial['net']}"
+        self.nets.append(name)
+        self.levels[name] = level
+        return name
+
+    def add_cell(self, master, pins):
+        self.serial["cell"] += 1
+        self.cells.append((f"eco_cell_{self.serial['cell']}", master, pins))
+
+    def driven_by_new_cell(self, net):
+        return any(net == n for _, _, pins in self.cells for pin, n in pins if is_output_pin(pin))
+
+    def rename(self, old, new):
+        """Let a new net take the name of the net whose driver it replaces."""
+        self.nets.remove(old)
+        self.levels[new] = self.levels.pop(old)
+        for cells in (self.cells, self.flops):
+            for index, (name, master, pins) in enumerate(cells):
+                cells[index] = (name, master, [(pin, new if net == old else net) for pin, net in pins])
+        self.connections = [(i, p, new if n == old else n) for i, p, n in self.connections]
+
+    def reconnect(self, instance, pin, net):
+        self.connections = [(i, p, n) for i, p, n in self.connections if (i, p) != (instance, pin)]
+        self.connections.append((instance, pin, net))
+
+    def text(self, header):
+        lines = [f"# {line}".rstrip() for line in header]
+        sections = (
+            ("Create the new nets", [f"eco_add_net {tcl_word(net)}" for net in self.nets]),
+            ("Remove the replaced drivers and the cells left without loads",
+             [f"eco_remove_cell {tcl_word(name)}" for name in self.removed]),
+            ("Reconnect the changed pins",
+             [f"eco_connect {tcl_word(i)} {tcl_word(p)} {tcl_word(n)}" for i, p, n in self.connections]),
+            ("Add the new gates", [self.cell_line("eco_add_cell", cell) for cell in self.cells]),
+            ("Add the new registers", [self.cell_line("eco_add_flop", flop) for flop in self.flops]),
+        )
+        for title, body in sections:
+            lines += ["", f"# {title}"] + body
+        return "\n".join(lines) + "\n"
+
+    @staticmethod
+    def cell_line(command, cell):
+        name, master, pins = cell
+        words = " ".join(f"{tcl_word(pin)} {tcl_word(net)}" for pin, net in pins if net is not None)
+        return f"{command} {tcl_word(name)} {master} {{{words}}}"
+
+
+def target_functions(eco_values, eco_base, eco, routed_values, routed, width):
+    """Give every routed net the function it must carry in the eco netlist.
+
+    The counterpart of a routed net is an eco net with the same function while the new
+    registers hold zero, which the late change keeps as the base behaviour. A net keeps its
+    function when any counterpart keeps it, and takes the eco function of its counterparts
+    when they all agree on one."""
+    by_base = {}
+    for net in all_nets(eco):
+        value = eco_base.value(net)
+        if lively(value, width):
+            by_base.setdefault(value, []).append(net)
+    targets = {}
+    changed = ambiguous = 0
+    mask = (1 << width) - 1
+    for net in all_nets(routed):
+        value = routed_values.value(net)
+        targets[net] = value
+        if not lively(value, width):
+            continue
+        functions = set()
+        for counterpart in by_base.get(value, []):
+            functions.add(eco_values.value(counterpart))
+        for counterpart in by_base.get(value ^ mask, []):
+            functions.add(eco_values.value(counterpart) ^ mask)
+        if not functions or value in functions:
+            continue
+        if len(functions) == 1:
+            targets[net] = functions.pop()
+            changed += 1
+        else:
+            ambiguous += 1
+    return targets, changed, ambiguous
+
+
+def replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width):
+    """Replace the driver of every routed net whose inputs no longer give its target."""
+    ops = Values(width)
+    points = []
+    for cell in routed.cells.values():
+        if cell.kind != "logic":
+            continue
+        results = cell_outputs(cell.family, {pin: targets[net] for pin, net in cell.inputs()}, ops)
+        for pin, net in cell.outputs():
+            if results[pin] != targets[net]:
+                points.append((levels.get(net, 0), net, cell.name, pin))
+    say(f"{len(points)} routed nets need a new driver")
+
+    missing = 0
+    mask = (1 << width) - 1
+    for level, net, instance, pin in sorted(points):
+        counterparts = eco_by_value.get(targets[net])
+        if counterparts:
+            replacement = builder.realize(min(counterparts), bound=level)
+        elif eco_by_value.get(targets[net] ^ mask):
+            complement = builder.realize(min(eco_by_value[targets[net] ^ mask]), bound=level)
+            replacement = patch.new_net(builder.level(complement))
+            patch.add_cell(INVERTER, [("A", complement), ("Y", replacement)])
+        else:
+            missing += 1
+            continue
+        cell = routed.cells[instance]
+        if replacement in patch.nets and patch.driven_by_new_cell(replacement) and replacement.startswith("eco_net_"):
+            patch.rename(replacement, net)
+            patch.levels[net] = level
+            for realized in builder.realized.values():
+                realized[:] = [net if r == replacement else r for r in realized]
+            patch.detached.add(replacement)
+        else:
+            for load_instance, load_pin in routed.loads.get(net, []):
+                patch.reconnect(load_instance, load_pin, replacement)
+            for index, (name, master, pins) in enumerate(patch.cells):
+                patch.cells[index] = (name, master, [(p, replacement if n == net else n) for p, n in pins])
+            patch.detached.add(net)
+            continue
+        if len(cell.outputs()) == 1:
+            patch.removed.append(instance)
+        else:
+            patch.reconnect(instance, pin, patch.new_net())
+    if missing:
+        say(f"{missing} of them have no eco counterpart and are left to the endpoint repair")
+
+
+def dead_cells(routed, patched):
+    """Find the routed cells whose outputs drive nothing once the patch is applied."""
+
+    def removable(cell):
+        if cell.kind != "logic" or cell.family in ("TIEHI", "TIELO") or cell.name.startswith("eco_"):
+            return False
+        if re.match(r"(clk|clock|cts)", cell.name, re.I):
+            return False
+        for _, net in cell.outputs():
+            if patched.ports.get(net) == "output" or net.startswith("clknet") or patched.loads.get(net):
+                return False
+        return True
+
+    queue = [net for net, pins in routed.loads.items() if len(patched.loads.get(net, [])) < len(pins)]
+    removed = []
+    while queue:
+        driver = patched.driver.get(queue.pop())
+        if driver is None:
+            continue
+        cell = patched.cells[driver[0]]
+        if not removable(cell):
+            continue
+        removed.append(cell.name)
+        patched.disconnect_cell(cell)
+        del patched.cells[cell.name]
+        queue += [net for _, net in cell.inputs()]
+    return removed
+
+
+# Patch checking
+
+PATCH_LINE = re.compile(r"^(eco_add_net|eco_add_cell|eco_add_flop|eco_connect|eco_remove_cell)\s+(.*)$")
+
+
+def tcl_words(text):
+    words = []
+    position = 0
+    while position < len(text):
+        if text[position].isspace():
+            position += 1
+            continue
+        if text[position] == "{":
+            depth = 0
+            for end in range(position, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            else:
+                raise PatchError(f"unbalanced braces in '{text}'")
+            words.append(text[position + 1:end])
+            position = end + 1
+        else:
+            end = position
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            words.append(text[position:end])
+            position = end
+    return words
+
+
+def apply_patch(routed, text):
+    """Apply the patch text to a copy of the routed netlist, and give the problems found."""
+    patched = routed.copy()
+    problems = []
+    known = set(routed.driver) | set(routed.ports) | set(routed.loads)
+    created = set()
+    undriven_before = {net for net, pins in routed.loads.items() if pins and net not in routed.driver
+                       and net not in CONSTANT_NETS and routed.ports.get(net) != "input"}
+
+    def need_net(net, where):
+        if net not in known and net not in created:
+            problems.append(f"{where}: net {net} is neither in the routed netlist nor created by the patch")
+
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        where = f"line {number}"
+        match = PATCH_LINE.match(line)
+        if not match:
+            problems.append(f"{where}: not a patch command: {line}")
+            continue
+        command, words = match.group(1), tcl_words(match.group(2))
+        if command == "eco_add_net":
+            if words[0] in known or words[0] in created:
+                problems.append(f"{where}: net {words[0]} exists already")
+            created.add(words[0])
+        elif command in ("eco_add_cell", "eco_add_flop"):
+            name, master, pin_words = words[0], words[1], tcl_words(words[2])
+            if name in patched.cells or len(pin_words) % 2:
+                problems.append(f"{where}: instance {name} exists already or has an odd pin list")
+                continue
+            pins = dict(zip(pin_words[0::2], pin_words[1::2]))
+            for net in pins.values():
+                need_net(net, where)
+            cell = Cell(name, master, pins)
+            expected = "register" if command == "eco_add_flop" else "logic"
+            if cell.kind != expected or vt_of(master) not in ("R", "L"):
+                problems.append(f"{where}: {master} is not an RVT or LVT {expected} cell")
+            patched.cells[name] = cell
+            try:
+                patched.connect_cell(cell)
+            except PatchError as error:
+                problems.append(f"{where}: {error}")
+            if cell.kind == "register":
+                patched.by_stem[stem(name)] = name
+        elif command == "eco_connect":
+            instance, pin, net = words
+            cell = patched.cells.get(instance)
+            if cell is None or pin not in cell.pins:
+                problems.append(f"{where}: no pin {instance}/{pin} in the routed netlist")
+                continue
+            need_net(net, where)
+            patched.disconnect_cell(cell)
+            cell = Cell(cell.name, cell.master, dict(cell.pins))
+            cell.pins[pin] = net
+            patched.cells[instance] = cell
+            patched.connect_cell(cell)
+        elif command == "eco_remove_cell":
+            cell = patched.cells.pop(words[0], None)
+            if cell is None:
+                problems.append(f"{where}: no instance {words[0]} to remove")
+                continue
+            patched.disconnect_cell(cell)
+
+    # Every load must still have a driver
+    for net, pins in patched.loads.items():
+        if (pins and net not in patched.driver and net not in CONSTANT_NETS
+                and patched.ports.get(net) != "input" and net not in undriven_before):
+            problems.append(f"net {net} has no driver but feeds {pins[0][0]}/{pins[0][1]}")
+    return patched, problems
+
+
+def check_patch(eco, routed, text, points, signatures, width, seed, label):
+    """Compare every changed endpoint of the patched netlist with the eco netlist."""
+    patched, problems = apply_patch(routed, text)
+    for problem in problems[:20]:
+        say(f"{label}: {problem}")
+    if problems:
+        say(f"{label}: {len(problems)} problems in the patch text")
+
+    values = leaf_values(seed, width)
+    eco_sim = Evaluator(eco, Values(width), values)
+    patched_sim = Evaluator(patched, Values(width), values)
+    eco_sig = Evaluator(eco, signatures, lambda key: signatures.leaf(*key))
+    patched_sig = Evaluator(patched, signatures, lambda key: signatures.leaf(*key))
+    eco_points, patched_points = eco.endpoints(), patched.endpoints()
+
+    identical = 0
+    mismatches = []
+    for point in points:
+        if point not in patched_points:
+            mismatches.append((point, "is missing in the patched netlist"))
+            continue
+        eco_net, patched_net = eco_points[point], patched_points[point]
+        if eco_sig.value(eco_net) == patched_sig.value(patched_net):
+            identical += 1
+        difference = eco_sim.value(eco_net) ^ patched_sim.value(patched_net)
+        if difference:
+            mismatches.append((point, f"differs on {bin(difference).count('1')} of {width} vectors"))
+    if patched_sim.undriven:
+        problems.append("undriven nets")
+        say(f"{label}: {len(patched_sim.undriven)} undriven nets in the patched cones, "
+            f"such as {sorted(patched_sim.undriven)[0]}")
+    say(f"{label}: {len(points)} endpoints, {identical} structurally identical to the eco netlist, "
+        f"{len(mismatches)} differ on {width} random vectors (seed {seed})")
+    for point, reason in mismatches[:20]:
+        say(f"{label}: MISMATCH {endpoint_text(point)} {reason}")
+    return not problems and not mismatches
+
+
+def swap_connection(text):
+    """Swap the nets of two reconnected pins, or two inputs of a new gate, for the self-test."""
+    lines = text.splitlines()
+    connects = [i for i, line in enumerate(lines) if line.startswith("eco_connect ")]
+    for first in connects:
+        for second in connects:
+            a = tcl_words(lines[first][len("eco_connect "):])
+            b = tcl_words(lines[second][len("eco_connect "):])
+            if a[2] != b[2]:
+                lines[first] = f"eco_connect {tcl_word(a[0])} {tcl_word(a[1])} {tcl_word(b[2])}"
+                lines[second] = f"eco_connect {tcl_word(b[0])} {tcl_word(b[1])} {tcl_word(a[2])}"
+                return "\n".join(lines) + "\n", f"{a[0]}/{a[1]} and {b[0]}/{b[1]}"
+    raise PatchError("the patch has no two reconnected pins to swap for the self-test")
+
+
+# Main flow
+
+def digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()[:16]
+
+
+def attach(point, net, patch, patched, new_registers):
+    """Connect an endpoint of the patched netlist to the net that now computes it."""
+    if point[0] == "PORT":
+        raise PatchError(f"output port {point[1]} changes, which the patch cannot reconnect")
+    if point[0] == "D" and point[1] in new_registers:
+        for index, (name, master, pins) in enumerate(patch.flops):
+            if stem(name) == point[1]:
+                patch.flops[index] = (name, master, [(p, net if p == "D" else n) for p, n in pins])
+        return
+    instance = patched.by_stem.get(point[1]) if point[0] == "D" else point[1]
+    pin = "D" if point[0] == "D" else point[2]
+    if instance not in patched.cells or pin not in patched.cells[instance].pins:
+        raise PatchError(f"{endpoint_text(point)} is not in the routed netlist")
+    if patched.cells[instance].pins[pin] != net:
+        patch.reconnect(instance, pin, net)
+
+
+def differing(eco, eco_values, patched, patched_values, skipped):
+    patched_points = patched.endpoints()
+    result = []
+    for point, net in sorted(eco.endpoints().items()):
+        if point in skipped:
+            continue
+        if point not in patched_points or eco_values.value(net) != patched_values.value(patched_points[point]):
+            result.append(point)
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compute the functional patch of the late change on the routed netlist.")
+    parser.add_argument("--base", required=True, help="synthesized base netlist")
+    parser.add_argument("--eco", required=True, help="synthesized eco netlist")
+    parser.add_argument("--routed", required=True, help="routed base netlist")
+    parser.add_argument("--out", help="patch to write")
+    parser.add_argument("--check", help="check this patch instead of computing one")
+    parser.add_argument("--vectors", type=int, default=2048, help="random vectors of the check")
+    parser.add_argument("--match-vectors", type=int, default=4096, help="random vectors that match functions")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--self-test", action="store_true",
+                        help="also check a copy with two connections swapped, which must fail")
+    args = parser.parse_args()
+    if bool(args.out) == bool(args.check):
+        parser.error("give one of --out and --check")
+
+    # Read the three netlists
+    netlists = {}
+    for label, path in (("base", args.base), ("eco", args.eco), ("routed", args.routed)):
+        netlist = netlists[label] = Netlist(path, label)
+        say(f"{label}: {path}: {len(netlist.cells)} cells, {netlist.count('register')} registers, "
+            f"{netlist.count('logic')} logic, {netlist.count('box')} other, {netlist.count('physical')} physical")
+    base, eco, routed = netlists["base"], netlists["eco"], netlists["routed"]
+
+    # Compare the next-state functions of base and eco
+    signatures = Signatures()
+    width = args.match_vectors
+    values = leaf_values(args.seed, width)
+    ops = Values(width)
+    new_registers = sorted(set(eco.registers()) - set(base.registers()))
+    gone_registers = sorted(set(base.registers()) - set(eco.registers()))
+    new_leaves = {("REG", name, pin) for name in new_registers for pin, _ in eco.registers()[name].outputs()}
+    base_sig = Evaluator(base, signatures, lambda key: signatures.leaf(*key))
+    eco_sig = Evaluator(eco, signatures, lambda key: signatures.leaf(*key))
+    base_values = Evaluator(base, ops, values)
+    eco_values = Evaluator(eco, ops, values)
+    eco_taint = Evaluator(eco, Taint(), lambda key: key in new_leaves)
+    base_points, eco_points = base.endpoints(), eco.endpoints()
+    changed = []
+    restructured = 0
+    for point, net in sorted(eco_points.items()):
+        if point not in base_points:
+            changed.append(point)
+        elif base_sig.value(base_points[point]) != eco_sig.value(net):
+            if eco_taint.value(net) or base_values.value(base_points[point]) != eco_values.value(net):
+                changed.append(point)
+            else:
+                restructured += 1
+    gone_points = sorted(p for p in set(base_points) - set(eco_points) if p[0] != "D")
+    say(f"compared {len(eco_points)} endpoints: {len(changed)} changed, "
+        f"{sum(1 for p in changed if p[0] == 'D' and p[1] in new_registers)} of them new registers; "
+        f"{restructured} differ in structure only and are equal on {width} vectors")
+    untainted = [p for p in changed if not eco_taint.value(eco_points[p])]
+    for point in untainted:
+        say(f"  changed without reading a new register: {endpoint_text(point)}")
+    for name in new_registers:
+        say(f"  new register {name}")
+    for name in gone_registers:
+        say(f"  only in the base netlist: register {name}")
+    for point in gone_points:
+        say(f"  only in the base netlist: {endpoint_text(point)}")
+
+    # Check that the routed netlist computes what the base does
+    routed_values = Evaluator(routed, ops, values)
+    routed_points = routed.endpoints()
+    drifted = [p for p in sorted(base_points) if p in routed_points
+               and base_values.value(base_points[p]) != routed_values.value(routed_points[p])]
+    say(f"routed netlist against the base: {len(drifted)} endpoints differ on {width} vectors")
+    for point in drifted[:4]:
+        say(f"  differs: {endpoint_text(point)}")
+
+    # The scan outputs and the like differ by design, and are left out of every comparison
+    points = sorted(set(eco_points) - set(drifted))
+    if args.check:
+        with open(args.check) as handle:
+            text = handle.read()
+        good = check_patch(eco, routed, text, points, signatures, args.vectors, args.seed + 1, "check")
+        say("PASS" if good else "FAIL")
+        return 0 if good else 1
+
+    # Give every routed net its eco function
+    eco_base = Evaluator(eco, ops, lambda key: 0 if key in new_leaves else values(key))
+    targets, retargeted, ambiguous = target_functions(eco_values, eco_base, eco, routed_values, routed, width)
+    say(f"routed nets whose function changes: {retargeted}; with counterparts that disagree: {ambiguous}")
+    level_of = Evaluator(routed, Levels(), lambda key: 0)
+    levels = {net: level_of.value(net) for net in all_nets(routed)}
+    eco_by_value = {}
+    for net in all_nets(eco):
+        if lively(eco_values.value(net), width):
+            eco_by_value.setdefault(eco_values.value(net), []).append(net)
+
+    # Add the new registers and replace the drivers of the changed nets
+    patch = Patch()
+    builder = Builder(eco, eco_values, routed, targets, levels, patch, width, signatures)
+    for name in new_registers:
+        cell = eco.cells[eco.by_stem[name]]
+        pins = [("D", None)]
+        for pin, net in cell.outputs():
+            builder.realized[net] = [patch.new_net()]
+            pins.append((pin, builder.realized[net][0]))
+        if "CLK" in cell.pins:
+            pins.append(("CLK", builder.realize(cell.pins["CLK"])))
+        patch.flops.append((cell.name, patch_master(cell.master), pins))
+    replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width)
+    say(f"after the driver replacement: {len(patch.cells)} gates, {len(patch.connections)} reconnected pins, "
+        f"{len(patch.removed)} replaced drivers; {builder.matches_by_gate} eco gates found as routed gates")
+
+    # Repair the endpoints that still differ, on the patched netlist
+    for repair in range(1, 4):
+        patched, problems = apply_patch(routed, patch.text([]))
+        if problems:
+            raise PatchError(f"the patch does not apply: {problems[0]}")
+        patched_values = Evaluator(patched, ops, values)
+        wrong = differing(eco, eco_values, patched, patched_values, set(drifted))
+        say(f"repair {repair}: {len(wrong)} endpoints differ from the eco netlist")
+        if not wrong:
+            break
+        actual = {net: patched_values.value(net) for net in all_nets(patched)}
+        fixer = Builder(eco, eco_values, patched, actual, None, patch, width, signatures)
+        for name in new_registers:
+            for pin, net in eco.cells[eco.by_stem[name]].outputs():
+                fixer.realized[net] = builder.realized[net]
+        for point in wrong:
+            attach(point, fixer.realize(eco_points[point]), patch, patched, set(new_registers))
+        say(f"repair {repair}: {len(patch.cells)} gates, {len(patch.connections)} reconnected pins")
+    else:
+        raise PatchError("endpoints still differ after three repairs")
+
+    # Remove the cells that drive nothing now
+    patch.removed += dead_cells(routed, patched)
+    added = len(patch.cells) + len(patch.flops)
+    counts = (f"cells added {added} ({len(patch.cells)} gates, {len(patch.flops)} flops), "
+              f"pins reconnected {len(patch.connections)}, cells removed {len(patch.removed)}")
+    say(f"patch: {counts}, nets added {len(patch.nets)}")
+    families = {}
+    for _, master, _ in patch.cells + patch.flops:
+        families[family(master)] = families.get(family(master), 0) + 1
+    say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
+
+    header = [
+        "Functional patch of the late change, for the layout ECO script to source",
+        "Generated by scripts/eco_patch.py from",
+        f"  base synthesized netlist  {args.base} (sha256 {digest(args.base)})",
+        f"  eco synthesized netlist   {args.eco} (sha256 {digest(args.eco)})",
+        f"  routed base netlist       {args.routed} (sha256 {digest(args.routed)})",
+        counts,
+        "Names are written without their Verilog escape. A new register keeps its eco name",
+        "and gets the clock root net of its domain, which the ECO script moves to a leaf.",
+    ]
+    text = patch.text(header)
+
+    # Check the patch on vectors it was not built with
+    good = check_patch(eco, routed, text, points, signatures, args.vectors, args.seed + 1, "check")
+    if args.self_test:
+        bad_text, what = swap_connection(text)
+        say(f"self-test: swapped the nets of {what}")
+        if check_patch(eco, routed, bad_text, points, signatures, args.vectors, args.seed + 1, "self-test"):
+            say("self-test: the check passed the swapped patch")
+            good = False
+        else:
+            say("self-test: the check failed on the swapped patch, as it must")
+    if not good:
+        say("FAIL, no patch written")
+        return 1
+
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    with open(args.out + ".tmp", "w") as handle:
+        handle.write(text)
+    os.replace(args.out + ".tmp", args.out)
+    say(f"wrote {args.out}: {counts}")
+    say("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except PatchError as error:
+        say(f"FAIL: {error}")
+        sys.exit(1)
