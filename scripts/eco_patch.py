@@ -41,18 +41,18 @@ def letter_pin(pins, letter):
     return pins[letter + "1"]
 
 
-def cell_outputs(fam, pins, ops):
-    """Give the output values of a logic cell, or None for a cell without a function."""
+def cell_outputs(cell_family, pins, ops):
+    """Give the outputs of a logic cell, or None for a cell without a function."""
     AND, OR, XOR, INV, MAJ = ops.AND, ops.OR, ops.XOR, ops.INV, ops.MAJ
 
     # Buffers and inverters
-    if fam in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+    if cell_family in ("BUF", "HB1", "HB2", "HB3", "HB4"):
         return {"Y": pins["A"]}
-    if fam in ("INV", "CKINVDC"):
+    if cell_family in ("INV", "CKINVDC"):
         return {"Y": INV(pins["A"])}
 
     # Simple gates
-    match = re.match(r"^(AND|OR|NAND|NOR)(\d)$", fam)
+    match = re.match(r"^(AND|OR|NAND|NOR)(\d)$", cell_family)
     if match:
         inputs = [pins[chr(ord("A") + i)] for i in range(int(match.group(2)))]
         kind = match.group(1)
@@ -61,17 +61,17 @@ def cell_outputs(fam, pins, ops):
         else:
             value = OR(*inputs)
         return {"Y": INV(value) if kind.startswith("N") else value}
-    if fam == "XOR2":
+    if cell_family == "XOR2":
         return {"Y": XOR(pins["A"], pins["B"])}
-    if fam == "XNOR2":
+    if cell_family == "XNOR2":
         return {"Y": INV(XOR(pins["A"], pins["B"]))}
-    if fam == "MAJ":
+    if cell_family == "MAJ":
         return {"Y": MAJ(pins["A"], pins["B"], pins["C"])}
-    if fam == "MAJI":
+    if cell_family == "MAJI":
         return {"Y": INV(MAJ(pins["A"], pins["B"], pins["C"]))}
 
     # AND-OR and OR-AND groups, one digit a group
-    match = AO_OA.match(fam)
+    match = AO_OA.match(cell_family)
     if match:
         groups = []
         for index, size in enumerate(match.group(3)):
@@ -85,21 +85,21 @@ def cell_outputs(fam, pins, ops):
         else:
             value = AND(*[OR(*group) for group in groups])
         return {"Y": INV(value) if match.group(2) else value}
-    if fam == "A2O1A1I":
+    if cell_family == "A2O1A1I":
         return {"Y": INV(AND(OR(AND(pins["A1"], pins["A2"]), pins["B"]), pins["C"]))}
-    if fam == "O2A1O1I":
+    if cell_family == "O2A1O1I":
         return {"Y": INV(OR(AND(OR(pins["A1"], pins["A2"]), pins["B"]), pins["C"]))}
 
     # Adders and ties
-    if fam == "FA":
+    if cell_family == "FA":
         carry_in = pins["CI"]
         return {"CON": INV(MAJ(pins["A"], pins["B"], carry_in)),
                 "SN": INV(XOR(pins["A"], pins["B"], carry_in))}
-    if fam == "HA":
+    if cell_family == "HA":
         return {"CON": INV(AND(pins["A"], pins["B"])), "SN": INV(XOR(pins["A"], pins["B"]))}
-    if fam == "TIEHI":
+    if cell_family == "TIEHI":
         return {"H": ops.ONE}
-    if fam == "TIELO":
+    if cell_family == "TIELO":
         return {"L": ops.ZERO}
     return None
 
@@ -190,7 +190,6 @@ class Signatures:
 
 
 class Values:
-    """Bit-parallel values, one bit a vector."""
 
     def __init__(self, width):
         self.mask = (1 << width) - 1
@@ -223,7 +222,6 @@ class Values:
 
 
 class Taint:
-    """Tells whether a value depends on a marked leaf."""
 
     ZERO = ONE = False
 
@@ -295,8 +293,19 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def database_name(name, escaped):
+    """Spell a name as the layout database does, which escapes / [ ] in names that were
+    escaped identifiers in Verilog."""
+    if name in escaped:
+        return re.sub(r"([/\[\]])", r"\\\1", name)
+    return name
+
+
+def netlist_name(name):
+    return re.sub(r"\\([/\[\]])", r"\1", name)
+
+
 def stem(name):
-    """Drop the cell-type suffix that synthesis appends to a register name."""
     return REGISTER_SUFFIX.sub("", name)
 
 
@@ -307,6 +316,7 @@ class Netlist:
         self.ports = {}
         self.vectors = {}
         self.cells = {}
+        self.escaped = set()
         self._endpoints = None
         self.parse(path)
         self.index()
@@ -341,11 +351,15 @@ class Netlist:
             instance = INSTANCE.match(statement)
             if not instance:
                 raise PatchError(f"{path}: cannot read the statement '{statement[:80]}'")
+            if instance.group(2).startswith("\\"):
+                self.escaped.add(plain(instance.group(2)))
             self.instance(plain(instance.group(1)), plain(instance.group(2)), instance.group(3))
 
     def declare(self, match):
         kind, msb, lsb, names = match.group(1), match.group(3), match.group(4), match.group(5)
         for name in re.findall(NAME, names):
+            if name.startswith("\\"):
+                self.escaped.add(plain(name))
             name = plain(name)
             if msb is not None:
                 first, last = int(msb), int(lsb)
@@ -451,10 +465,9 @@ class Netlist:
                 self.by_stem[key] = cell.name
 
     def copy(self):
-        """Give a copy that the patch can change without touching this netlist."""
         other = Netlist.__new__(Netlist)
         other.path, other.label, other.module = self.path, self.label, self.module
-        other.ports, other.vectors = self.ports, self.vectors
+        other.ports, other.vectors, other.escaped = self.ports, self.vectors, self.escaped
         other.cells = dict(self.cells)
         other.driver = dict(self.driver)
         other.loads = {net: list(pins) for net, pins in self.loads.items()}
@@ -486,7 +499,7 @@ class Netlist:
         return {stem(name): cell for name, cell in self.cells.items() if cell.kind == "register"}
 
     def endpoints(self):
-        """Give the pins whose values the logic computes: register data, box inputs, output ports."""
+        """Give the register data pins, other input pins of boxes and the output ports."""
         if self._endpoints is not None:
             return self._endpoints
         points = self._endpoints = {}
@@ -615,19 +628,14 @@ def vt_of(master):
 
 
 def patch_master(master):
-    """Keep the family and drive, move SLVT to LVT and a register to its scan twin."""
-    name = VT_SUFFIX.sub("", master)
     vt = "L" if vt_of(master) == "SL" else vt_of(master)
-    match = re.match(r"^DFFHQN(x\d+)$", name)
-    if match:
-        name = "SDFH" + match.group(1)
-    return f"{name}_ASAP7_75t_{vt}"
+    return f"{VT_SUFFIX.sub('', master)}_ASAP7_75t_{vt}"
 
 
 def tcl_word(text):
     if re.fullmatch(r"[A-Za-z0-9_./:-]+", text):
         return text
-    if re.search(r"[{}\\\s]", text):
+    if re.search(r"[{}\s]", text) or text.endswith("\\"):
         raise PatchError(f"cannot quote the name '{text}' for Tcl")
     return "{" + text + "}"
 
@@ -645,7 +653,6 @@ INVERTER = "INVx1_ASAP7_75t_R"
 
 
 class Levels:
-    """Depth of logic, where a buffer keeps the depth of its input."""
 
     ZERO = ONE = 0
 
@@ -700,9 +707,11 @@ class Builder:
         self.mask = (1 << width) - 1
         self.reused = 0
         self.matches_by_gate = 0
+        self.forbidden = set()
+        self.second = None
+        self.barred, self.barred_eco = set(), set()
 
     def represent(self, net):
-        """Give the structure of a net as a leaf, after its buffers and inverters."""
         found = self.representation.get(net)
         if found is not None:
             return found
@@ -726,12 +735,11 @@ class Builder:
         return found
 
     def gate_match(self, cell, inputs, bound):
-        """Find existing gates that compute the outputs of an eco gate from the same nets."""
         structure = cell_outputs(cell.family, {pin: self.represent(net) for pin, net in inputs}, self.signatures)
         found = {}
         for pin, out in structure.items():
             candidates = [c for c in self.gates.get(out, [])
-                          if self.level(c) < bound and c not in self.patch.detached
+                          if self.level(c) < bound and c not in self.patch.detached and c not in self.forbidden
                           and self.netlist.driver.get(c, ("",))[0] not in self.patch.removed]
             if not candidates:
                 return None
@@ -747,34 +755,40 @@ class Builder:
         if net in CONSTANT_NETS:
             return net
         for candidate in self.realized.get(net, []):
-            if self.level(candidate) < bound:
+            if self.level(candidate) < bound and candidate not in self.forbidden:
                 return candidate
         return None
 
     def match(self, net, bound):
-        """Find a net that carries the target function of an eco net, or its complement
-        through a new inverter."""
         value = self.eco_values.value(net)
         found = self.pick(self.index.get(value), net, bound)
         if found is not None:
             return found
-        found = self.pick(self.index.get(value ^ self.mask), net, bound)
+        found = self.pick(self.index.get(value ^ self.mask), net, bound, inverted=True)
         if found is None:
             return None
         inverted = self.inverted.get(found)
-        if inverted is None or self.level(inverted) >= bound:
+        if inverted is None or self.level(inverted) >= bound or inverted in self.forbidden:
             inverted = self.patch.new_net(self.level(found))
             self.patch.add_cell(INVERTER, [("A", found), ("Y", inverted)])
             self.inverted[found] = inverted
             self.representation[inverted] = self.signatures.INV(self.represent(found))
         return inverted
 
-    def pick(self, candidates, net, bound):
+    def pick(self, candidates, net, bound, inverted=False):
         """Prefer the net of the same name, then a net that no buffer drives, then the one
         with the fewest loads."""
         if not candidates:
             return None
-        candidates = [c for c in candidates if self.level(c) < bound and c not in self.patch.detached]
+        if net in self.barred_eco:
+            return None
+        candidates = [c for c in candidates if self.level(c) < bound and c not in self.patch.detached
+                      and c not in self.forbidden and c not in self.barred]
+        if self.second is not None and candidates:
+            eco_second, own_second, own_first = self.second
+            wanted = eco_second.value(net) ^ (self.mask if inverted else 0)
+            candidates = [c for c in candidates
+                          if own_first.value(c) != self.targets[c] or own_second.value(c) == wanted]
         if not candidates:
             return None
         if net in candidates:
@@ -786,6 +800,30 @@ class Builder:
             return (buffered, len(self.netlist.loads.get(candidate, [])), candidate)
 
         return min(candidates, key=rank)
+
+    def cost(self, net, limit):
+        """Count the eco gates that realizing a net would add, or None past a limit."""
+        count = 0
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or self.usable(current, float("inf")) is not None:
+                continue
+            seen.add(current)
+            value = self.eco_values.value(current)
+            if self.index.get(value) or self.index.get(value ^ self.mask):
+                count += 0 if self.index.get(value) else 1
+                continue
+            driver = self.eco.driver.get(current)
+            cell = self.eco.cells[driver[0]] if driver else None
+            if cell is None or cell.kind != "logic":
+                return None
+            count += 0 if cell.family in BUFFERS else 1
+            if count > limit:
+                return None
+            stack += [n for _, n in cell.inputs()]
+        return count
 
     def realize(self, net, bound=float("inf")):
         stack = [net]
@@ -861,7 +899,6 @@ class Patch:
         return any(net == n for _, _, pins in self.cells for pin, n in pins if is_output_pin(pin))
 
     def rename(self, old, new):
-        """Let a new net take the name of the net whose driver it replaces."""
         self.nets.remove(old)
         self.levels[new] = self.levels.pop(old)
         for cells in (self.cells, self.flops):
@@ -873,29 +910,31 @@ class Patch:
         self.connections = [(i, p, n) for i, p, n in self.connections if (i, p) != (instance, pin)]
         self.connections.append((instance, pin, net))
 
-    def text(self, header):
+    def text(self, header, escaped):
+        def word(name):
+            return tcl_word(database_name(name, escaped))
+
+        def cell_line(command, cell):
+            name, master, pins = cell
+            words = " ".join(f"{tcl_word(pin)} {word(net)}" for pin, net in pins if net is not None)
+            return f"{command} {word(name)} {master} {{{words}}}"
+
         lines = [f"# {line}".rstrip() for line in header]
         sections = (
-            ("Create the new nets", [f"eco_add_net {tcl_word(net)}" for net in self.nets]),
+            ("Create the new nets", [f"eco_add_net {word(net)}" for net in self.nets]),
             ("Remove the replaced drivers and the cells left without loads",
-             [f"eco_remove_cell {tcl_word(name)}" for name in self.removed]),
+             [f"eco_remove_cell {word(name)}" for name in self.removed]),
             ("Reconnect the changed pins",
-             [f"eco_connect {tcl_word(i)} {tcl_word(p)} {tcl_word(n)}" for i, p, n in self.connections]),
-            ("Add the new gates", [self.cell_line("eco_add_cell", cell) for cell in self.cells]),
-            ("Add the new registers", [self.cell_line("eco_add_flop", flop) for flop in self.flops]),
+             [f"eco_connect {word(i)} {tcl_word(p)} {word(n)}" for i, p, n in self.connections]),
+            ("Add the new gates", [cell_line("eco_add_cell", cell) for cell in self.cells]),
+            ("Add the new registers", [cell_line("eco_add_flop", flop) for flop in self.flops]),
         )
         for title, body in sections:
             lines += ["", f"# {title}"] + body
         return "\n".join(lines) + "\n"
 
-    @staticmethod
-    def cell_line(command, cell):
-        name, master, pins = cell
-        words = " ".join(f"{tcl_word(pin)} {tcl_word(net)}" for pin, net in pins if net is not None)
-        return f"{command} {tcl_word(name)} {master} {{{words}}}"
 
-
-def target_functions(eco_values, eco_base, eco, routed_values, routed, width):
+def target_functions(eco_values, eco_base, eco, routed_values, routed, width, barred):
     """Give every routed net the function it must carry in the eco netlist.
 
     The counterpart of a routed net is an eco net with the same function while the new
@@ -913,7 +952,7 @@ def target_functions(eco_values, eco_base, eco, routed_values, routed, width):
     for net in all_nets(routed):
         value = routed_values.value(net)
         targets[net] = value
-        if not lively(value, width):
+        if not lively(value, width) or net in barred:
             continue
         functions = set()
         for counterpart in by_base.get(value, []):
@@ -978,6 +1017,193 @@ def replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width
         say(f"{missing} of them have no eco counterpart and are left to the endpoint repair")
 
 
+class Rectifier:
+    """Repair wrong endpoints by changing one net near them.
+
+    A net x is forced to 0 and to 1 and the change is followed to every endpoint it
+    reaches. Where the two runs differ at an endpoint, x must take the value that gives
+    the eco function there, which fixes where x must be 1 and where it must be 0. That
+    requirement is then met by another net, or by an AND or OR of x with another net."""
+
+    GATES = {"AND2": "AND2x2_ASAP7_75t_R", "OR2": "OR2x2_ASAP7_75t_R"}
+
+    def __init__(self, eco, eco_values, patched, patched_values, fixer, width, targets):
+        self.eco, self.eco_values = eco, eco_values
+        self.patched, self.values = patched, patched_values
+        self.fixer, self.width, self.mask = fixer, width, (1 << width) - 1
+        self.targets = targets
+        self.pins_of = {}
+        for point, net in patched.endpoints().items():
+            if point in targets:
+                self.pins_of.setdefault(net, []).append(point)
+        self.existing = {}
+        for net in all_nets(patched):
+            value = patched_values.value(net)
+            if lively(value, width) and net not in fixer.barred:
+                self.existing.setdefault(value, net)
+        self.from_eco = {}
+        for net in all_nets(eco):
+            value = eco_values.value(net)
+            if lively(value, width) and value not in self.existing and net not in fixer.barred_eco:
+                self.from_eco.setdefault(value, net)
+
+    def fanout(self, net, limit):
+        cells, seen = [], set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for instance, _ in self.patched.loads.get(current, []):
+                cell = self.patched.cells.get(instance)
+                if cell is None or cell.kind != "logic" or instance in seen:
+                    continue
+                seen.add(instance)
+                cells.append(cell)
+                if len(cells) > limit:
+                    return None
+                stack += [out for _, out in cell.outputs()]
+        order, placed = [], set()
+        names = {cell.name for cell in cells}
+
+        def place(cell):
+            stack = [(cell, False)]
+            while stack:
+                current, ready = stack.pop()
+                if current.name in placed:
+                    continue
+                if ready:
+                    placed.add(current.name)
+                    order.append(current)
+                    continue
+                stack.append((current, True))
+                for _, input_net in current.inputs():
+                    driver = self.patched.driver.get(input_net)
+                    if driver and driver[0] in names and driver[0] not in placed:
+                        stack.append((self.patched.cells[driver[0]], False))
+
+        for cell in cells:
+            place(cell)
+        return order
+
+    def forced(self, net, order, value):
+        values = {net: value}
+        ops = self.fixer.eco_values.ops
+        for cell in order:
+            inputs = {pin: values[n] if n in values else self.values.value(n) for pin, n in cell.inputs()}
+            for pin, result in cell_outputs(cell.family, inputs, ops).items():
+                values[cell.pins[pin]] = result
+        return values
+
+    def requirement(self, net, limit=300):
+        order = self.fanout(net, limit)
+        if order is None:
+            return None
+        low, high = self.forced(net, order, 0), self.forced(net, order, self.mask)
+        must_one = must_zero = 0
+        reached = []
+        for reached_net in [net] + [out for cell in order for _, out in cell.outputs()]:
+            for point in self.pins_of.get(reached_net, []):
+                target = self.targets[point]
+                care = low[reached_net] ^ high[reached_net]
+                if ~care & (low[reached_net] ^ target) & self.mask:
+                    return None
+                must_one |= care & ~(high[reached_net] ^ target)
+                must_zero |= care & ~(low[reached_net] ^ target)
+                reached.append(point)
+        if must_one & must_zero or not reached:
+            return None
+        return must_one, must_zero & self.mask, reached, order
+
+    def find(self, one, zero, fanout_nets):
+        """Find a net that is 1 where one is set and 0 where zero is set, and its cost."""
+        best = None
+        for table, base_cost in ((self.existing, 0), (self.from_eco, None)):
+            for value, candidate in table.items():
+                for inverted in (False, True):
+                    v = value ^ self.mask if inverted else value
+                    if v & one != one or v & zero:
+                        continue
+                    if candidate in fanout_nets:
+                        continue
+                    cost = base_cost if base_cost is not None else self.fixer.cost(candidate, 400)
+                    if cost is None:
+                        continue
+                    cost += inverted
+                    if best is None or cost < best[0]:
+                        best = (cost, candidate, inverted, base_cost is None)
+            if best is not None and best[0] == 0:
+                break
+        return best
+
+    def solve(self, net):
+        found = self.requirement(net)
+        if found is None:
+            return None
+        must_one, must_zero, reached, order = found
+        fanout_nets = {net} | {out for cell in order for _, out in cell.outputs()}
+        current = self.values.value(net)
+        options = []
+        choice = self.find(must_one, must_zero, fanout_nets)
+        if choice:
+            options.append((choice[0], "replace", choice))
+        if must_one & ~current == 0:
+            choice = self.find(must_one, must_zero & current, fanout_nets)
+            if choice:
+                options.append((choice[0] + 1, "AND2", choice))
+        if must_zero & current == 0:
+            choice = self.find(must_one & ~current & self.mask, must_zero, fanout_nets)
+            if choice:
+                options.append((choice[0] + 1, "OR2", choice))
+        if not options:
+            return None
+        return min(options, key=lambda option: option[0]) + (reached, fanout_nets)
+
+    def apply(self, net, solution, patch):
+        cost, kind, (_, candidate, inverted, from_eco), reached, fanout_nets = solution
+        self.fixer.forbidden = fanout_nets
+        try:
+            source = self.fixer.realize(candidate) if from_eco else candidate
+        finally:
+            self.fixer.forbidden = set()
+        if inverted:
+            complement = patch.new_net()
+            patch.add_cell(INVERTER, [("A", source), ("Y", complement)])
+            source = complement
+        if kind != "replace":
+            gated = patch.new_net()
+            patch.add_cell(self.GATES[kind], [("A", net), ("B", source), ("Y", gated)])
+            source = gated
+        for instance, pin in self.patched.loads.get(net, []):
+            if instance.startswith("eco_cell_"):
+                for index, (name, master, pins) in enumerate(patch.cells):
+                    if name == instance:
+                        patch.cells[index] = (name, master, [(p, source if p == pin else n) for p, n in pins])
+            elif any(f[0] == instance for f in patch.flops):
+                for index, (name, master, pins) in enumerate(patch.flops):
+                    if name == instance:
+                        patch.flops[index] = (name, master, [(p, source if p == pin else n) for p, n in pins])
+            else:
+                patch.reconnect(instance, pin, source)
+        return reached
+
+    def candidates(self, point_net, depth):
+        found, frontier = [], [point_net]
+        seen = {point_net}
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                found.append(net)
+                driver = self.patched.driver.get(net)
+                cell = self.patched.cells[driver[0]] if driver else None
+                if cell is None or cell.kind != "logic":
+                    continue
+                for _, input_net in cell.inputs():
+                    if input_net not in seen and input_net not in CONSTANT_NETS:
+                        seen.add(input_net)
+                        following.append(input_net)
+            frontier = following
+        return found
+
+
 def dead_cells(routed, patched):
     """Find the routed cells whose outputs drive nothing once the patch is applied."""
 
@@ -1039,7 +1265,6 @@ def tcl_words(text):
 
 
 def apply_patch(routed, text):
-    """Apply the patch text to a copy of the routed netlist, and give the problems found."""
     patched = routed.copy()
     problems = []
     known = set(routed.driver) | set(routed.ports) | set(routed.loads)
@@ -1061,12 +1286,20 @@ def apply_patch(routed, text):
             problems.append(f"{where}: not a patch command: {line}")
             continue
         command, words = match.group(1), tcl_words(match.group(2))
+        if command in ("eco_add_cell", "eco_add_flop"):
+            pin_words = tcl_words(words[2])
+            pin_words[1::2] = [netlist_name(net) for net in pin_words[1::2]]
+            words = [netlist_name(words[0]), words[1], pin_words]
+        elif command == "eco_connect":
+            words = [netlist_name(words[0]), words[1], netlist_name(words[2])]
+        else:
+            words = [netlist_name(words[0])]
         if command == "eco_add_net":
             if words[0] in known or words[0] in created:
                 problems.append(f"{where}: net {words[0]} exists already")
             created.add(words[0])
         elif command in ("eco_add_cell", "eco_add_flop"):
-            name, master, pin_words = words[0], words[1], tcl_words(words[2])
+            name, master, pin_words = words
             if name in patched.cells or len(pin_words) % 2:
                 problems.append(f"{where}: instance {name} exists already or has an odd pin list")
                 continue
@@ -1112,7 +1345,6 @@ def apply_patch(routed, text):
 
 
 def check_patch(eco, routed, text, points, signatures, width, seed, label):
-    """Compare every changed endpoint of the patched netlist with the eco netlist."""
     patched, problems = apply_patch(routed, text)
     for problem in problems[:20]:
         say(f"{label}: {problem}")
@@ -1149,8 +1381,33 @@ def check_patch(eco, routed, text, points, signatures, width, seed, label):
     return not problems and not mismatches
 
 
+def audit(eco, routed, text, builders, width, seed):
+    """List the reused nets that disagree with their eco nets on the check's vectors."""
+    patched, _ = apply_patch(routed, text)
+    values = leaf_values(seed, width)
+    eco_check = Evaluator(eco, Values(width), values)
+    patched_check = Evaluator(patched, Values(width), values)
+    mask = (1 << width) - 1
+    wrong_nets, wrong_eco = set(), set()
+    for builder in builders:
+        for eco_net, nets in builder.realized.items():
+            for net in nets:
+                if net not in patched.driver and patched.ports.get(net) != "input":
+                    continue
+                difference = eco_check.value(eco_net) ^ patched_check.value(net)
+                if difference and difference != mask:
+                    if len(wrong_nets) + len(wrong_eco) < 10:
+                        say(f"audit: eco net {eco_net} was matched to {net}, which differs on "
+                            f"{bin(difference).count('1')} of {width} vectors")
+                    if net.startswith("eco_net_"):
+                        wrong_eco.add(eco_net)
+                    else:
+                        wrong_nets.add(net)
+    say(f"audit: {len(wrong_nets) + len(wrong_eco)} matches differ on the check's vectors")
+    return wrong_nets, wrong_eco
+
+
 def swap_connection(text):
-    """Swap the nets of two reconnected pins, or two inputs of a new gate, for the self-test."""
     lines = text.splitlines()
     connects = [i for i, line in enumerate(lines) if line.startswith("eco_connect ")]
     for first in connects:
@@ -1172,7 +1429,6 @@ def digest(path):
 
 
 def attach(point, net, patch, patched, new_registers):
-    """Connect an endpoint of the patched netlist to the net that now computes it."""
     if point[0] == "PORT":
         raise PatchError(f"output port {point[1]} changes, which the patch cannot reconnect")
     if point[0] == "D" and point[1] in new_registers:
@@ -1206,7 +1462,7 @@ def main():
     parser.add_argument("--routed", required=True, help="routed base netlist")
     parser.add_argument("--out", help="patch to write")
     parser.add_argument("--check", help="check this patch instead of computing one")
-    parser.add_argument("--vectors", type=int, default=2048, help="random vectors of the check")
+    parser.add_argument("--vectors", type=int, default=8192, help="random vectors of the check")
     parser.add_argument("--match-vectors", type=int, default=4096, help="random vectors that match functions")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--self-test", action="store_true",
@@ -1266,7 +1522,7 @@ def main():
     routed_points = routed.endpoints()
     drifted = [p for p in sorted(base_points) if p in routed_points
                and base_values.value(base_points[p]) != routed_values.value(routed_points[p])]
-    say(f"routed netlist against the base: {len(drifted)} endpoints differ on {width} vectors")
+    say(f"routed netlist against the base: {len(drifted)} endpoints differ on {width} vectors and are left out of every check")
     for point in drifted[:4]:
         say(f"  differs: {endpoint_text(point)}")
 
@@ -1279,89 +1535,177 @@ def main():
         say("PASS" if good else "FAIL")
         return 0 if good else 1
 
-    # Give every routed net its eco function
-    eco_base = Evaluator(eco, ops, lambda key: 0 if key in new_leaves else values(key))
-    targets, retargeted, ambiguous = target_functions(eco_values, eco_base, eco, routed_values, routed, width)
-    say(f"routed nets whose function changes: {retargeted}; with counterparts that disagree: {ambiguous}")
-    level_of = Evaluator(routed, Levels(), lambda key: 0)
-    levels = {net: level_of.value(net) for net in all_nets(routed)}
-    eco_by_value = {}
-    for net in all_nets(eco):
-        if lively(eco_values.value(net), width):
-            eco_by_value.setdefault(eco_values.value(net), []).append(net)
+    escaped = routed.escaped | eco.escaped
 
-    # Add the new registers and replace the drivers of the changed nets
-    patch = Patch()
-    builder = Builder(eco, eco_values, routed, targets, levels, patch, width, signatures)
-    for name in new_registers:
-        cell = eco.cells[eco.by_stem[name]]
-        pins = [("D", None)]
-        for pin, net in cell.outputs():
-            builder.realized[net] = [patch.new_net()]
-            pins.append((pin, builder.realized[net][0]))
-        if "CLK" in cell.pins:
-            pins.append(("CLK", builder.realize(cell.pins["CLK"])))
-        patch.flops.append((cell.name, patch_master(cell.master), pins))
-    replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width)
-    say(f"after the driver replacement: {len(patch.cells)} gates, {len(patch.connections)} reconnected pins, "
-        f"{len(patch.removed)} replaced drivers; {builder.matches_by_gate} eco gates found as routed gates")
+    # Find the clock root of a new register by structure
+    # The clock mux equals the clock port while test mode is held off, so simulation alone
+    # would name the port, which is not the root of the tree.
+    routed_sig = Evaluator(routed, signatures, lambda key: signatures.leaf(*key))
 
-    # Repair the endpoints that still differ, on the patched netlist
-    for repair in range(1, 4):
-        patched, problems = apply_patch(routed, patch.text([]))
-        if problems:
-            raise PatchError(f"the patch does not apply: {problems[0]}")
-        patched_values = Evaluator(patched, ops, values)
-        wrong = differing(eco, eco_values, patched, patched_values, set(drifted))
-        say(f"repair {repair}: {len(wrong)} endpoints differ from the eco netlist")
-        if not wrong:
-            break
-        actual = {net: patched_values.value(net) for net in all_nets(patched)}
-        fixer = Builder(eco, eco_values, patched, actual, None, patch, width, signatures)
+    def clock_root(net):
+        wanted = eco_sig.value(net)
+        roots = [n for n in all_nets(routed) if routed_sig.value(n) == wanted]
+        if not roots:
+            raise PatchError(f"the clock net {net} of a new register has no match in the routed netlist")
+        if net in roots:
+            return net
+        unbuffered = [n for n in roots if routed.driver.get(n) is None
+                      or routed.cells[routed.driver[n][0]].family not in BUFFERS]
+        return min(unbuffered or roots)
+
+    def build(barred, barred_eco):
+        # Give every routed net its eco function
+        eco_base = Evaluator(eco, ops, lambda key: 0 if key in new_leaves else values(key))
+        targets, retargeted, ambiguous = target_functions(eco_values, eco_base, eco, routed_values, routed, width, barred)
+        say(f"routed nets whose function changes: {retargeted}; with counterparts that disagree: {ambiguous}")
+        level_of = Evaluator(routed, Levels(), lambda key: 0)
+        levels = {net: level_of.value(net) for net in all_nets(routed)}
+        eco_by_value = {}
+        for net in all_nets(eco):
+            if lively(eco_values.value(net), width):
+                eco_by_value.setdefault(eco_values.value(net), []).append(net)
+
+        # Add the new registers and replace the drivers of the changed nets
+        patch = Patch()
+        second = leaf_values(args.seed + 2, width)
+        eco_second = Evaluator(eco, ops, second)
+        builder = Builder(eco, eco_values, routed, targets, levels, patch, width, signatures)
+        builder.second = (eco_second, Evaluator(routed, ops, second), routed_values)
+        builder.barred, builder.barred_eco = barred, barred_eco
+        builders = [builder]
         for name in new_registers:
-            for pin, net in eco.cells[eco.by_stem[name]].outputs():
-                fixer.realized[net] = builder.realized[net]
-        for point in wrong:
-            attach(point, fixer.realize(eco_points[point]), patch, patched, set(new_registers))
-        say(f"repair {repair}: {len(patch.cells)} gates, {len(patch.connections)} reconnected pins")
-    else:
-        raise PatchError("endpoints still differ after three repairs")
+            cell = eco.cells[eco.by_stem[name]]
+            pins = [("D", None)]
+            for pin, net in cell.outputs():
+                builder.realized[net] = [patch.new_net()]
+                pins.append((pin, builder.realized[net][0]))
+            if "CLK" in cell.pins:
+                pins.append(("CLK", clock_root(cell.pins["CLK"])))
+            patch.flops.append((cell.name, patch_master(cell.master), pins))
+        replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width)
+        say(f"after the driver replacement: {len(patch.cells)} gates, {len(patch.connections)} reconnected pins, "
+            f"{len(patch.removed)} replaced drivers; {builder.matches_by_gate} eco gates found as routed gates")
 
-    # Remove the cells that drive nothing now
-    patch.removed += dead_cells(routed, patched)
-    added = len(patch.cells) + len(patch.flops)
-    counts = (f"cells added {added} ({len(patch.cells)} gates, {len(patch.flops)} flops), "
-              f"pins reconnected {len(patch.connections)}, cells removed {len(patch.removed)}")
-    say(f"patch: {counts}, nets added {len(patch.nets)}")
-    families = {}
-    for _, master, _ in patch.cells + patch.flops:
-        families[family(master)] = families.get(family(master), 0) + 1
-    say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
+        # Repair the endpoints that still differ, on the patched netlist
+        # A third set of vectors checks every match by function and, once all endpoints agree,
+        # the whole patch, so that a match that held only by chance is caught here.
+        strict = set()
+        wanted = {point: eco_values.value(net) for point, net in eco_points.items() if point not in drifted}
+        for repair in range(1, 30):
+            patched, problems = apply_patch(routed, patch.text([], escaped))
+            if problems:
+                raise PatchError(f"the patch does not apply: {problems[0]}")
+            patched_values = Evaluator(patched, ops, values)
+            patched_second = Evaluator(patched, ops, second)
+            wrong = differing(eco, eco_values, patched, patched_values, set(drifted))
+            if not wrong:
+                wrong = differing(eco, eco_second, patched, patched_second, set(drifted))
+                if not wrong:
+                    say(f"repair {repair}: every endpoint agrees with the eco netlist on both sets of vectors")
+                    break
+                strict.update(wrong)
+                say(f"repair {repair}: {len(wrong)} endpoints differ on the second set of vectors, rebuilt from eco logic")
+            else:
+                say(f"repair {repair}: {len(wrong)} endpoints differ from the eco netlist")
+            actual = {net: patched_values.value(net) for net in all_nets(patched)}
+            fixer = Builder(eco, eco_values, patched, actual, None, patch, width, signatures)
+            fixer.second = (eco_second, patched_second, patched_values)
+            fixer.barred, fixer.barred_eco = barred, barred_eco
+            builders.append(fixer)
+            for name in new_registers:
+                for pin, net in eco.cells[eco.by_stem[name]].outputs():
+                    fixer.realized[net] = builder.realized[net]
 
-    header = [
-        "Functional patch of the late change, for the layout ECO script to source",
-        "Generated by scripts/eco_patch.py from",
-        f"  base synthesized netlist  {args.base} (sha256 {digest(args.base)})",
-        f"  eco synthesized netlist   {args.eco} (sha256 {digest(args.eco)})",
-        f"  routed base netlist       {args.routed} (sha256 {digest(args.routed)})",
-        counts,
-        "Names are written without their Verilog escape. A new register keeps its eco name",
-        "and gets the clock root net of its domain, which the ECO script moves to a leaf.",
-    ]
-    text = patch.text(header)
+            # Change one net near each wrong endpoint where that is cheaper than a copy
+            rectifier = Rectifier(eco, eco_values, patched, patched_values, fixer, width, wanted)
+            patched_points = patched.endpoints()
+            touched, repaired, copies = set(), set(), []
+            for point in wrong:
+                if point in repaired:
+                    continue
+                if point in strict or point not in patched_points:
+                    copies.append(point)
+                    continue
+                copy_cost = fixer.cost(eco_points[point], 400)
+                best = None
+                for net in rectifier.candidates(patched_points[point], 4):
+                    if net in patched.ports or net.startswith("eco_net_") or net in touched:
+                        continue
+                    solution = rectifier.solve(net)
+                    if solution is None or solution[4] & touched:
+                        continue
+                    if best is None or solution[0] < best[1][0]:
+                        best = (net, solution)
+                if best and (copy_cost is None or best[1][0] < copy_cost):
+                    reached = rectifier.apply(best[0], best[1], patch)
+                    repaired.update(reached)
+                    touched |= best[1][4]
+                    say(f"repair {repair}: {endpoint_text(point)} through {best[0]} ({best[1][1]}, cost {best[1][0]}"
+                        f" against {'over 400' if copy_cost is None else copy_cost} for a copy), {len(reached)} endpoints reached")
 
-    # Check the patch on vectors it was not built with
-    good = check_patch(eco, routed, text, points, signatures, args.vectors, args.seed + 1, "check")
+                    # Let the next fixes reuse what a costly one built
+                    if best[1][0] > 3:
+                        break
+                else:
+                    copies.append(point)
+            if not repaired:
+                for point in copies:
+                    say(f"repair {repair}: {endpoint_text(point)} copied from eco logic")
+                    attach(point, fixer.realize(eco_points[point]), patch, patched, set(new_registers))
+            say(f"repair {repair}: {len(patch.cells)} gates, {len(patch.connections)} reconnected pins")
+        else:
+            raise PatchError("endpoints still differ after 30 repairs")
+
+        return patch, builders, patched
+
+    # Build, check on fresh vectors, and bar the matches that a check proved wrong
+    barred, barred_eco = set(), set()
+    for attempt in range(1, 5):
+        patch, builders, patched = build(barred, barred_eco)
+        patch.removed += dead_cells(routed, patched)
+        added = len(patch.cells) + len(patch.flops)
+        counts = (f"cells added {added} ({len(patch.cells)} gates, {len(patch.flops)} flops), "
+                  f"pins reconnected {len(patch.connections)}, cells removed {len(patch.removed)}")
+        say(f"patch: {counts}, nets added {len(patch.nets)}")
+        families = {}
+        for _, master, _ in patch.cells + patch.flops:
+            families[family(master)] = families.get(family(master), 0) + 1
+        say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
+        header = [
+            "Functional patch of the late change, for the layout ECO script to source",
+            "Generated by scripts/eco_patch.py from",
+            f"  base synthesized netlist  {args.base} (sha256 {digest(args.base)})",
+            f"  eco synthesized netlist   {args.eco} (sha256 {digest(args.eco)})",
+            f"  routed base netlist       {args.routed} (sha256 {digest(args.routed)})",
+            counts,
+            "Names are spelled as the layout database spells them. A new register keeps its eco",
+            "name and gets the clock root net of its domain, which the ECO script moves to a leaf.",
+        ]
+        text = patch.text(header, escaped)
+        check_seed = args.seed + 10 + attempt
+        good = check_patch(eco, routed, text, points, signatures, args.vectors, check_seed, "check")
+        if good:
+            break
+        wrong_nets, wrong_eco = audit(eco, routed, text, builders, args.vectors, check_seed)
+        if not wrong_nets and not wrong_eco:
+            break
+        barred |= wrong_nets
+        barred_eco |= wrong_eco
+        say(f"attempt {attempt}: {len(wrong_nets)} nets and {len(wrong_eco)} eco nets are barred from "
+            f"matching by simulation, and the patch is built again")
+
     if args.self_test:
         bad_text, what = swap_connection(text)
         say(f"self-test: swapped the nets of {what}")
-        if check_patch(eco, routed, bad_text, points, signatures, args.vectors, args.seed + 1, "self-test"):
+        if check_patch(eco, routed, bad_text, points, signatures, args.vectors, check_seed, "self-test"):
             say("self-test: the check passed the swapped patch")
             good = False
         else:
             say("self-test: the check failed on the swapped patch, as it must")
     if not good:
-        say("FAIL, no patch written")
+        with open(args.out + ".rejected", "w") as handle:
+            handle.write(text)
+        say(f"FAIL, no patch written; the rejected one is in {args.out}.rejected")
         return 1
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
