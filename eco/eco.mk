@@ -111,3 +111,22 @@ eco-views: $(ECO_FINAL_GDS) $(ECO_FINAL_DB)
 	@cp constraints/mfc_func.sdc constraints/mfc_shift.sdc $(ECO_VIEW_DIR)/
 	@rm $(ECO_VIEW_SDC)
 	@ls $(ECO_VIEW_DIR)
+
+# Functional patch of the late change
+# The patch is computed from the two synthesized netlists and the routed one, so it is keyed
+# on their content and on the script. It needs make synth, eco-synth and the base layout.
+ECO_PATCH_BASE ?= $(BUILD)/synth/mfc.v
+ECO_PATCH_ECO ?= $(ECO_DIR)/synth/mfc.v
+ECO_PATCH_ROUTED ?= $(FINAL_NETLIST)
+ECO_PATCH_INPUTS = $(ECO_PATCH_BASE) $(ECO_PATCH_ECO) $(ECO_PATCH_ROUTED)
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): $(call content_key,eco_patch,$(wildcard $(ECO_PATCH_INPUTS)) scripts/eco_patch.py,$(ECO_PATCH_INPUTS))
+	@for netlist in $(ECO_PATCH_INPUTS); do \
+	    [ -f $$netlist ] || { echo "eco-patch: $$netlist is missing"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE) --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) \
+	    --out $@ --self-test 2>&1 | tee $(@D)/patch.log
