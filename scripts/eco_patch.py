@@ -1616,9 +1616,18 @@ def main():
                 for pin, net in eco.cells[eco.by_stem[name]].outputs():
                     fixer.realized[net] = builder.realized[net]
 
+            # Build the new registers' logic first, so that the repairs below can reuse it
+            patched_points = patched.endpoints()
+            fresh = [point for point in wrong if point not in patched_points]
+            if fresh:
+                for point in fresh:
+                    say(f"repair {repair}: {endpoint_text(point)} copied from eco logic")
+                    attach(point, fixer.realize(eco_points[point]), patch, patched, set(new_registers))
+                say(f"repair {repair}: {len(patch.cells)} gates, {len(patch.connections)} reconnected pins")
+                continue
+
             # Change one net near each wrong endpoint where that is cheaper than a copy
             rectifier = Rectifier(eco, eco_values, patched, patched_values, fixer, width, wanted)
-            patched_points = patched.endpoints()
             touched, repaired, copies = set(), set(), []
             for point in wrong:
                 if point in repaired:
