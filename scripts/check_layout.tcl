@@ -149,13 +149,13 @@ foreach corner $corners {
 }
 
 # Slew and capacitance against the library's limits, as the sign-off electrical check reads them
-foreach {kind counter} {slew sta::max_slew_violation_count capacitance sta::max_capacitance_violation_count} {
-  if {[catch {$counter} count]} {
-    result "mfc:electrical:$kind/$corners" 0 "the timer could not count $kind violations: $count"
-  } else {
-    result "mfc:electrical:$kind/$corners" [expr {$count == 0}] "$count pins over the limit"
-  }
-}
+set limits_report [file join [file dirname $::env(CHECK_SPEF)] check_limits_$corners.rpt]
+report_check_types -max_slew -max_capacitance -violators > $limits_report
+set limits_file [open $limits_report]
+set limits_text [read $limits_file]
+close $limits_file
+set over [regexp -all {\(VIOLATED\)} $limits_text]
+result "mfc:electrical:limits/$corners" [expr {$over == 0}] "$over pins over the slew or capacitance limit (report in $limits_report)"
 
 puts "check_layout: $passed passed, $failed failed, $misses listed misses"
 if {$failed > 0} {
