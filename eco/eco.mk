@@ -130,3 +130,13 @@ $(ECO_PATCH): $(call content_key,eco_patch,$(wildcard $(ECO_PATCH_INPUTS)) scrip
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE) --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) \
 	    --out $@ --self-test 2>&1 | tee $(@D)/patch.log
+
+# Prove the ECO's routed netlist equal to the patched RTL, as equiv-final does for the base
+.PHONY: eco-equiv-final
+eco-equiv-final: eco-tree
+	$(ECO_MAKE) equiv-final FINAL_NETLIST=$(abspath $(ECO_FLOW_DIR)/final/$(DESIGN_NAME).v)
+
+# Shift through every chain of the ECO's routed netlist, the inserted flops included
+.PHONY: eco-scan-shift
+eco-scan-shift:
+	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).v SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift

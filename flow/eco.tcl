@@ -212,6 +212,32 @@ proc chain_successor {flop} {
   return ""
 }
 
+# Find the scan output that a flop's chain ends at
+proc chain_output {flop} {
+  set last $flop
+  while {[set next [chain_successor $last]] ne ""} {
+    set last [$next getInst]
+  }
+  set nets [list [[$last findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Spread the new flops over the chains, one a chain while chains remain
+# The chains then stay within one flop of each other's length.
+set chain_load {}
+set chain_limit [expr {([llength $added_flops] + $::env(SCAN_CHAINS) - 2) / ($::env(SCAN_CHAINS) - 1)}]
 foreach flop $added_flops {
   set clock_iterm [$flop findITerm CLK]
   if {[$clock_iterm getNet] eq "NULL"} {
@@ -223,12 +249,28 @@ foreach flop $added_flops {
   }
   set root [$clock_iterm getNet]
   set neighbour ""
-  foreach candidate [nearest_registers $flop [get_name [lindex $clocks 0]] 200] {
-    if {[is_scan_flop [$candidate getMaster]] && [tree_root [[$candidate findITerm CLK] getNet]] eq $root
-        && [chain_successor $candidate] ne ""} {
+  set fallback ""
+  foreach candidate [nearest_registers $flop [get_name [lindex $clocks 0]] 2000] {
+    if {![is_scan_flop [$candidate getMaster]] || [tree_root [[$candidate findITerm CLK] getNet]] ne $root
+        || [chain_successor $candidate] eq ""} {
+      continue
+    }
+    if {$fallback eq ""} {
+      set fallback $candidate
+    }
+    set chain [chain_output $candidate]
+    if {![dict exists $chain_load $chain] || [dict get $chain_load $chain] < $chain_limit} {
       set neighbour $candidate
       break
     }
+  }
+
+  # A domain with one chain takes all its new flops there
+  if {$neighbour eq ""} {
+    set neighbour $fallback
+  }
+  if {$neighbour ne ""} {
+    dict incr chain_load [chain_output $neighbour]
   }
   if {$neighbour eq ""} {
     error "eco: no register on an ungated leaf of [$root getName] near [$flop getName] is inside a chain"
@@ -248,7 +290,7 @@ foreach flop $added_flops {
   $successor connect [[$flop findITerm QN] getNet]
   [$flop findITerm SI] connect $chain_net
   lappend touched_nets [$chain_net getName] [[[$flop findITerm QN] getNet] getName] [$leaf getName]
-  puts "eco: [$flop getName] joins the chain after [$neighbour getName], before [[$successor getInst] getName]"
+  puts "eco: [$flop getName] joins the chain to [chain_output $flop] after [$neighbour getName]"
 }
 
 # Legalize the new cells with every base cell locked

@@ -12,8 +12,8 @@ gds = "build/eco/flow/final/mfc.gds"
 start = "build/flow/final/mfc.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["eco_*"]
-reason = "the ECO's new flops (named eco_ and by their registers) hang on existing clock leaves as the requirements ask; M8 and M9 carry power only and stay as the base grid drew them"
+except = ["u_atomic_unit/window_q*", "u_atomic_unit/window_line_q*", "u_axi_slave/window_count_q*"]
+reason = "the late change's new flops (the window count, the window line and the core copy of the window field) hang on existing ungated clock leaves as the requirements ask; M8 and M9 carry power only and stay as the base grid drew them"
 
 # Size of the change
 [[goal]]
