@@ -48,9 +48,10 @@ signoff_step() {
 }
 
 # Function checks and four-state runs, beside the layout
-# The layout takes 8 threads, the sign-off command 4 and the simulator and the
-# equivalence checker 3, so the lanes share 15 cores without waiting on each other.
-SIGNOFF_CORES=4
+# The layout takes 8 threads and the sign-off command 6. The synthesis equivalence
+# (3 threads) overlaps only the first minutes of the layout, and the layout lane is
+# done well before the function checks, whose bench runs and mutants set the time.
+SIGNOFF_CORES=6
 function_lane() {
     step signoff-function "sign-off function checks" signoff_step build/ci/function --only lock,design,bench,coverage,mutants
     step rtl-checks "bench runs with the internal checkers" make rtl-checks THREADS=3
