@@ -118,15 +118,17 @@ Findings
        the 4-bit counter to 15.
      - low
      - The counter drops by the number retried and stops at zero.
-     - Late-change bench case with both snoop ports on the protected line,
-       on the eco revision (not yet built)
+     - ``lock_window`` step ``pair`` (both snoop ports on the window line at
+       count 1) on the eco revision, and ``make model`` (window at field 1)
    * - DR-13
      - The snoop pipeline uses all 5 cycles, so the late change has no stage
        of its own.
      - low
      - The window check sits beside the reservation compare in the existing
        stage.
-     - Eco sign-off timing at the slow corner (not yet run)
+     - The eco netlist's synthesis timing estimate (+11.3 ps, snoop line to
+       ``reserved_line_q``); eco sign-off timing at the slow corner not yet
+       run
    * - DR-14
      - The core area was computed from placed cell area, which gives
        31,900 um2 rather than the 30,500 um2 stated.
