@@ -337,6 +337,58 @@ compared with the reference model at the end. You select a run with
        tracker with a write-through that is snooped and retried, and every
        tracker in the fabric at once
 
+Eco revision
+------------
+
+The eco revision's bench and reference model are ``eco/bench.patch``, which
+``make eco-tree`` applies with the RTL and specification patches to a copy of
+the tree. The sign-off command takes at most twelve runs, so in the patched
+``design.json`` the run ``lock_window`` takes the place of ``lock_line``. It
+runs every ``lock_line`` step first and then 14 window cases, which you can
+also run one at a time with ``+test=lock_window +window_case=NAME``. The
+reference model predicts every snoop response and PUTLLC outcome with the
+window. Every other run is unchanged, and all twelve pass on both revisions
+with the window field at 0. ``lock_window`` answers 69 snoops with RETRY, so it
+reaches the snoop unit's RETRY branch, which coverage excludes in the base
+revision only.
+
+The window cases are a count of zero, snooped WRITEs retried until the PUTLLC
+passes, the count running out (one and two snoops a cycle), a pair of snoops at
+count 1, a context switch by pulse and by ``ATOMIC_CONTROL``, a core reset,
+a snoop beside the PUTLLC decision, snooped READs, an own PUT, PUTL and
+PUTLLUC, a GETLLAR hit that keeps the count and one of another line that clears
+it, a fill that may not replace the window line, the window held through a
+passed PUTLLC's write-through, and the field written, read back and cleared by
+an AXI reset. Twelve of the 14 cases fail on the base RTL with a non-zero
+field; the other two (``field`` and ``hit``) pass there, as the base behaves as
+the eco revision is specified to in them.
+
+Faults planted by hand in a copy of the patched RTL, each against its case:
+
+=========================================================== ==========================
+Fault                                                       Caught by
+=========================================================== ==========================
+Count wraps to 15 instead of stopping at zero               ``pair``
+Retried snoop still invalidates the line                    ``putllc``
+GETLLAR hit of another line keeps the count                 ``hit``
+Window closes at the PUTLLC decision, not at its DONE       ``write_through``
+Fill replaces the window line                               ``replacement``
+Field not cleared by an AXI reset                           ``field``
+Own-PUT term removed from the window close                  nothing
+=========================================================== ==========================
+
+The last fault changes nothing at the ports: the PUT's WRITE also invalidates
+the held line, which shuts the window in the same cycle.
+
+Known gaps: the specification does not say which line a fill replaces when the
+least recently used line is the window line (the RTL takes the lowest-numbered
+other held line, the model the next least recently used, and they agree in the
+cases run). PUTLLC, PUTLLUC and GETLLAR-hit decisions are not visible at the
+pins, so in those intervals the model accepts either RETRY or the base answer
+and checks the PUTLLC's outcome once the response shows which it was. A field
+write close to a fill's last beat is modelled but not swept, and no run
+retries a remote write that changes data.
+
 Clock phase monitor
 -------------------
 
