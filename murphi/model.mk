@@ -15,9 +15,9 @@ MODEL_DEADLOCK_snoop_pipeline := stuck
 MODEL_DEADLOCK_window := stuttering
 
 # Constants set for each run
-# A model with settings is checked once for each CONSTANT=VALUE entry, in a
-# copy with that constant changed. Rules are switched off at the value that
-# the file itself sets.
+# A model with settings is checked once for each entry, in a copy with the
+# constants of that entry changed (CONSTANT=VALUE, several joined by commas).
+# Rules are switched off at the values that the file itself sets.
 MODEL_SETTINGS_snoop_pipeline := FIELD=0 FIELD=1
 MODEL_SETTINGS_window := FIELD=0 FIELD=1 FIELD=2
 
@@ -68,10 +68,13 @@ $(MODEL_NAMES:%=model-%): model-%: murphi/%.m | model-tool
 	@for setting in $(or $(MODEL_SETTINGS_$*),-); do \
 	    name=$*; source=$<; label=$*; \
 	    if [ "$$setting" != - ]; then \
-	        constant=$${setting%%=*}; value=$${setting#*=}; \
-	        name=$*-$$constant-$$value; source=$(MODEL_DIR)/$$name.m; label="$* ($$setting)"; \
-	        sed "s/^  $$constant: [0-9]*;/  $$constant: $$value;/" $< > $$source; \
-	        grep -q "^  $$constant: $$value;" $$source || { echo "model: no constant $$constant in $<"; exit 1; }; \
+	        name=$*-$$(echo $$setting | tr ',=' '--'); source=$(MODEL_DIR)/$$name.m; label="$* ($$setting)"; \
+	        cp $< $$source; \
+	        for pair in $$(echo $$setting | tr , ' '); do \
+	            constant=$${pair%%=*}; value=$${pair#*=}; \
+	            sed -i "s/^  $$constant: [0-9]*;/  $$constant: $$value;/" $$source; \
+	            grep -q "^  $$constant: $$value;" $$source || { echo "model: no constant $$constant in $<"; exit 1; }; \
+	        done; \
 	    fi; \
 	    echo "model: $$label with every rule"; \
 	    rumur --quiet --threads 1 --deadlock-detection $(MODEL_DEADLOCK_$*) \
