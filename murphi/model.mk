@@ -19,7 +19,7 @@ MODEL_DEADLOCK_window := stuttering
 # constants of that entry changed (CONSTANT=VALUE, several joined by commas).
 # Rules are switched off at the values that the file itself sets.
 MODEL_SETTINGS_snoop_pipeline := FIELD=0 FIELD=1
-MODEL_SETTINGS_window := FIELD=0 FIELD=1 FIELD=2
+MODEL_SETTINGS_window := FIELD=0 FIELD=1 FIELD=2 FIELD=2,SLOTS=1
 
 # Design rules that each model must show to be needed
 # Each entry is RULE=WORD: with RULE set to false the checker must report an
@@ -43,14 +43,15 @@ MODEL_RULES_snoop_pipeline := \
 MODEL_RULES_window := \
     SNOOP_RETRY_ENDS_REQUEST=wrote \
     RETRIED_SNOOP_HAS_NO_EFFECT=fails \
-    COUNT_DROPS_ON_RETRY=count \
-    HIT_KEEPS_COUNT=closed \
-    MARKED_FILL_LOADS_NOTHING=closed \
-    PUTLLC_CLOSES_WINDOW=closed \
-    SWITCH_CLOSES_WINDOW=closed \
-    OWN_WRITE_CLOSES_WINDOW=closed \
-    GETLLAR_CLOSES_WINDOW=closed \
-    WINDOW_HOLDS_PASSED_PUTLLC=passed
+    COUNT_DROPS_ON_RETRY=outside \
+    HIT_KEEPS_COUNT=outside \
+    MARKED_FILL_LOADS_NOTHING=outside \
+    SWITCH_CLOSES_WINDOW=outside \
+    OWN_WRITE_CLOSES_WINDOW=outside \
+    OTHER_HIT_CLOSES_WINDOW=outside \
+    WINDOW_FOLLOWS_LINE=outside \
+    WINDOW_HOLDS_PASSED_PUTLLC=inside \
+    FILL_SPARES_WINDOW_LINE=replaced,SLOTS=1
 
 .PHONY: model model-tool $(MODEL_NAMES:%=model-%)
 .NOTPARALLEL: model

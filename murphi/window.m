@@ -8,14 +8,19 @@ const
   COUNT_DROPS_ON_RETRY: true;
   HIT_KEEPS_COUNT: true;
   MARKED_FILL_LOADS_NOTHING: true;
-  PUTLLC_CLOSES_WINDOW: true;
   SWITCH_CLOSES_WINDOW: true;
   OWN_WRITE_CLOSES_WINDOW: true;
-  GETLLAR_CLOSES_WINDOW: true;
+  OTHER_HIT_CLOSES_WINDOW: true;
+  WINDOW_FOLLOWS_LINE: true;
   WINDOW_HOLDS_PASSED_PUTLLC: true;
+  FILL_SPARES_WINDOW_LINE: true;
 
   -- ATOMIC_CONTROL [7:4] of both tiles, set for each run by the make fragment
   FIELD: 2;
+
+  -- Lines that one block can hold at once
+  -- With one, a GETLLAR miss of the other line has to replace the held line.
+  SLOTS: 2;
 
 type
   Tile: scalarset(2);
@@ -55,17 +60,22 @@ type
     read_value: Value;
     read_line: Line;
     count: Count;
+    window_line: Line;
     tracker: Tracker;
     reply: Reply;
     reply_data: Value;
 
     -- checker state only
+    -- spec_left and spec_line are the window as the specification's count
+    -- table gives it. undisturbed: since the last GETLLAR was accepted, of
+    -- got_line, every snoop of that line was answered RETRY and there was
+    -- no context switch and no own WRITE of the line.
     clean: boolean;
     applied: boolean;
-    window_open: boolean;
-    retries: array [Line] of Count;
-    promised: boolean;
-    write_snoops: Count;
+    spec_left: Count;
+    spec_line: Line;
+    undisturbed: boolean;
+    got_line: Line;
   end;
 
 var
@@ -115,18 +125,6 @@ begin
   return block[t].reserved_line = l;
 end;
 
--- Line register of the reservation names this line
--- The window compare uses the register without its valid bit, because the
--- window of a passed PUTLLC outlives the reservation. The count alone says
--- whether the window is open.
-function WindowLine(t: Tile; l: Line): boolean;
-begin
-  if isundefined(block[t].reserved_line) then
-    return false;
-  end;
-  return block[t].reserved_line = l;
-end;
-
 function ReadLine(t: Tile; l: Line): boolean;
 begin
   if isundefined(block[t].read_line) then
@@ -135,37 +133,106 @@ begin
   return block[t].read_line = l;
 end;
 
--- Close the window
--- window_open follows the events of the specification and count follows
--- the design, so a design rule that is switched off leaves the count
--- running after the checker has closed the window.
-procedure CloseWindow(t: Tile; design: boolean);
+function GotLine(t: Tile; l: Line): boolean;
 begin
-  if design then
-    block[t].count := 0;
+  if !block[t].undisturbed then
+    return false;
   end;
-  block[t].window_open := false;
+  return block[t].got_line = l;
+end;
+
+function HeldLines(t: Tile): 0..2;
+var
+  lines: 0..2;
+begin
+  lines := 0;
+  for l: Line do
+    if block[t].held[l] then
+      lines := lines + 1;
+    end;
+  end;
+  return lines;
+end;
+
+-- Write-through of the line not yet ended by its response
+function WritingThrough(t: Tile; l: Line): boolean;
+begin
+  return OnLine(t, l) & block[t].tracker.operation = Write & block[t].tracker.write_through;
+end;
+
+-- Window of the design
+-- The count is live while the window line is held under the reservation
+-- or by its write-through, as the line state of the RTL gives it.
+function WindowLive(t: Tile): boolean;
+var
+  l: Line;
+begin
+  if block[t].count = 0 then
+    return false;
+  end;
+  l := block[t].window_line;
+  return block[t].held[l] & (block[t].reservation | WritingThrough(t, l));
+end;
+
+function WindowOn(t: Tile; l: Line): boolean;
+begin
+  if !WindowLive(t) then
+    return false;
+  end;
+  return block[t].window_line = l;
+end;
+
+-- Window of the specification
+-- Open while the count is not zero and either the reservation is valid
+-- with the window line held, or a passed PUTLLC of the window line holds
+-- it and the response that ends its WRITE has not come.
+function SpecHolds(t: Tile): boolean;
+var
+  l: Line;
+begin
+  if isundefined(block[t].spec_line) then
+    return false;
+  end;
+  l := block[t].spec_line;
+  if !block[t].held[l] then
+    return false;
+  end;
+  return block[t].reservation
+         | (OnLine(t, l) & block[t].tracker.conditional & block[t].command = PutConditional);
+end;
+
+function SpecOn(t: Tile; l: Line): boolean;
+begin
+  if block[t].spec_left = 0 | !SpecHolds(t) then
+    return false;
+  end;
+  return block[t].spec_line = l;
 end;
 
 -- Forget state that can no longer matter
 -- A value left in a register that nothing reads again would only multiply
--- the states.
+-- the states. Clearing the count once its window is not live is itself a
+-- design rule.
 procedure Tidy(t: Tile);
 begin
   if !block[t].reservation then
     block[t].clean := false;
-    if block[t].count = 0 then
-      undefine block[t].reserved_line;
-      block[t].window_open := false;
-    end;
+    undefine block[t].reserved_line;
   end;
-  for l: Line do
-    if !block[t].held[l] & !WindowLine(t, l) then
-      block[t].retries[l] := 0;
-    end;
+  if WINDOW_FOLLOWS_LINE & !WindowLive(t) then
+    block[t].count := 0;
   end;
-  if !block[t].promised then
-    block[t].write_snoops := 0;
+  if block[t].count = 0 then
+    undefine block[t].window_line;
+  end;
+  if !SpecHolds(t) then
+    block[t].spec_left := 0;
+  end;
+  if block[t].spec_left = 0 then
+    undefine block[t].spec_line;
+  end;
+  if !block[t].undisturbed then
+    undefine block[t].got_line;
   end;
   if isundefined(block[t].read_value) then
     undefine block[t].read_line;
@@ -206,6 +273,43 @@ begin
   SendReply(t, Done);
 end;
 
+-- Send a waiting READ_EXCL
+-- A block that holds as many lines as it has slots drops the other line
+-- when the READ_EXCL is sent, unless that line carries the window.
+procedure SendReadExclusive(t: Tile);
+begin
+  if HeldLines(t) = SLOTS then
+    for v: Line do
+      if block[t].held[v] & block[t].tracker.line != v then
+        if FILL_SPARES_WINDOW_LINE & block[t].count != 0 then
+          if block[t].window_line = v then
+            return;
+          end;
+        end;
+        if block[t].spec_left != 0 then
+          assert block[t].spec_line != v "window line replaced while its count is not zero";
+        end;
+        Invalidate(t, v);
+      end;
+    end;
+  end;
+  block[t].tracker.phase := Issued;
+end;
+
+-- End a PUTLLC that passed
+procedure EndPassedPut(t: Tile; ok: boolean);
+begin
+  if ok then
+    assert block[t].applied "PUTLLC completes OK without its write";
+  else
+    assert !block[t].undisturbed "PUTLLC completes FAIL although every snoop of its line was retried";
+    assert !block[t].applied "FAIL after the write was applied";
+  end;
+  block[t].spec_left := 0;
+  block[t].undisturbed := false;
+  undefine block[t].read_value;
+end;
+
 startstate
 begin
   for t: Tile do
@@ -213,21 +317,22 @@ begin
     for l: Line do
       block[t].held[l] := false;
       undefine block[t].line_data[l];
-      block[t].retries[l] := 0;
     end;
     block[t].reservation := false;
     undefine block[t].reserved_line;
     undefine block[t].read_value;
     undefine block[t].read_line;
     block[t].count := 0;
+    undefine block[t].window_line;
     ReleaseTracker(t);
     block[t].reply := NoReply;
     undefine block[t].reply_data;
     block[t].clean := false;
     block[t].applied := false;
-    block[t].window_open := false;
-    block[t].promised := false;
-    block[t].write_snoops := 0;
+    block[t].spec_left := 0;
+    undefine block[t].spec_line;
+    block[t].undisturbed := false;
+    undefine block[t].got_line;
   end;
   for l: Line do
     home_value[l] := 0;
@@ -243,13 +348,25 @@ ruleset t: Tile do
       block[t].command = Idle & block[t].held[l]
     ==>
     begin
-      if !ReservedOn(t, l) then
-        CloseWindow(t, GETLLAR_CLOSES_WINDOW);
-        block[t].promised := false;
+      block[t].undisturbed := true;
+      block[t].got_line := l;
+      if block[t].spec_left != 0 then
+        if block[t].spec_line != l then
+          block[t].spec_left := 0;
+        end;
+      end;
+
+      -- Keep the count only on the window line
+      if block[t].count != 0 & OTHER_HIT_CLOSES_WINDOW then
+        if block[t].window_line != l then
+          block[t].count := 0;
+        end;
       end;
       if !HIT_KEEPS_COUNT then
         block[t].count := FIELD;
+        block[t].window_line := l;
       end;
+
       block[t].reservation := true;
       block[t].reserved_line := l;
       block[t].read_value := block[t].line_data[l];
@@ -258,18 +375,18 @@ ruleset t: Tile do
       Tidy(t);
     end;
 
-    rule "GETLLAR misses and issues READ_EXCL"
+    -- The window and the reservation stay as they are until the fill
+    rule "GETLLAR misses"
       block[t].command = Idle & !block[t].held[l]
     ==>
     begin
-      if !ReservedOn(t, l) then
-        CloseWindow(t, GETLLAR_CLOSES_WINDOW);
-      end;
-      block[t].promised := false;
+      block[t].undisturbed := true;
+      block[t].got_line := l;
       block[t].command := GetLockLine;
       block[t].tracker.operation := ReadExclusive;
       block[t].tracker.line := l;
-      block[t].tracker.phase := Issued;
+      block[t].tracker.phase := Waiting;
+      SendReadExclusive(t);
       Tidy(t);
     end;
 
@@ -278,13 +395,14 @@ ruleset t: Tile do
         block[t].command = Idle
       ==>
       begin
-        if WindowLine(t, l) then
-          CloseWindow(t, OWN_WRITE_CLOSES_WINDOW);
-        end;
-        if ReadLine(t, l) then
-          block[t].promised := false;
+        if GotLine(t, l) then
+          block[t].undisturbed := false;
         end;
         if ReservedOn(t, l) then
+          block[t].spec_left := 0;
+          if OWN_WRITE_CLOSES_WINDOW then
+            block[t].count := 0;
+          end;
           block[t].reservation := false;
         end;
         block[t].command := PutUnconditional;
@@ -312,6 +430,14 @@ ruleset t: Tile do
 
   end;
 
+  rule "waiting GETLLAR sends READ_EXCL"
+    block[t].tracker.operation = ReadExclusive & block[t].tracker.phase = Waiting
+  ==>
+  begin
+    SendReadExclusive(t);
+    Tidy(t);
+  end;
+
   -- Decide a PUTLLC of the line of the last GETLLAR
   rule "PUTLLC passes"
     block[t].command = Idle & !isundefined(block[t].read_value)
@@ -321,7 +447,7 @@ ruleset t: Tile do
     l: Line;
   begin
     l := block[t].read_line;
-    if !WINDOW_HOLDS_PASSED_PUTLLC & PUTLLC_CLOSES_WINDOW then
+    if !WINDOW_HOLDS_PASSED_PUTLLC then
       block[t].count := 0;
     end;
     block[t].reservation := false;
@@ -342,9 +468,9 @@ ruleset t: Tile do
     & !(ReservedOn(t, block[t].read_line) & block[t].held[block[t].read_line])
   ==>
   begin
-    assert !block[t].promised "PUTLLC fails inside its window";
-    CloseWindow(t, PUTLLC_CLOSES_WINDOW);
-    block[t].promised := false;
+    assert !block[t].undisturbed "PUTLLC fails although every snoop of its line was retried";
+    block[t].spec_left := 0;
+    block[t].count := 0;
     block[t].reservation := false;
     undefine block[t].read_value;
     Tidy(t);
@@ -354,8 +480,11 @@ ruleset t: Tile do
     true
   ==>
   begin
-    CloseWindow(t, SWITCH_CLOSES_WINDOW);
-    block[t].promised := false;
+    block[t].spec_left := 0;
+    block[t].undisturbed := false;
+    if SWITCH_CLOSES_WINDOW then
+      block[t].count := 0;
+    end;
     block[t].reservation := false;
     if block[t].tracker.operation = ReadExclusive then
       block[t].tracker.marked := true;
@@ -365,22 +494,11 @@ ruleset t: Tile do
   end;
 
   -- Send a waiting WRITE
-  -- Once the WRITE of a passed PUTLLC is in the fabric, a snooped WRITE
-  -- answers HIT and the fabric serves this WRITE first, so the window has
-  -- done its work.
   rule "WRITE issues"
-    block[t].tracker.phase = Waiting
+    block[t].tracker.operation = Write & block[t].tracker.phase = Waiting
     & !(block[t].tracker.conditional & block[t].tracker.marked)
   ==>
   begin
-    if block[t].tracker.conditional then
-      if WINDOW_HOLDS_PASSED_PUTLLC then
-        CloseWindow(t, PUTLLC_CLOSES_WINDOW);
-      else
-        block[t].window_open := false;
-      end;
-      block[t].promised := false;
-    end;
     block[t].tracker.phase := Issued;
     Tidy(t);
   end;
@@ -390,10 +508,7 @@ ruleset t: Tile do
     & block[t].tracker.conditional & block[t].tracker.marked
   ==>
   begin
-    assert !block[t].promised "PUTLLC passed inside its window completes FAIL";
-    assert !block[t].applied "FAIL after the write was applied";
-    CloseWindow(t, PUTLLC_CLOSES_WINDOW);
-    undefine block[t].read_value;
+    EndPassedPut(t, false);
     Complete(t);
     Tidy(t);
   end;
@@ -415,6 +530,7 @@ ruleset t: Tile do
       block[t].read_line := l;
       if !block[t].tracker.marked then
         assert !block[t].tracker.switched "reservation set after a context switch";
+        assert HeldLines(t) < SLOTS "fill finds no free line";
         block[t].held[l] := true;
         block[t].line_data[l] := block[t].reply_data;
         block[t].reservation := true;
@@ -423,11 +539,10 @@ ruleset t: Tile do
 
         -- Load the window
         block[t].count := FIELD;
-        block[t].window_open := true;
-        block[t].retries[l] := 0;
-        block[t].promised := FIELD != 0;
-        block[t].write_snoops := 0;
-      elsif !MARKED_FILL_LOADS_NOTHING then
+        block[t].window_line := l;
+        block[t].spec_left := FIELD;
+        block[t].spec_line := l;
+      elsif !MARKED_FILL_LOADS_NOTHING & !isundefined(block[t].window_line) then
         block[t].count := FIELD;
       end;
     elsif block[t].tracker.operation != Read then
@@ -447,8 +562,7 @@ ruleset t: Tile do
       error "DONE without a WRITE in flight";
     end;
     if block[t].tracker.conditional then
-      assert block[t].applied "PUTLLC completes OK without its write";
-      undefine block[t].read_value;
+      EndPassedPut(t, true);
     end;
     Complete(t);
     block[t].reply := NoReply;
@@ -468,9 +582,7 @@ ruleset t: Tile do
     if block[t].tracker.operation != Write then
       block[t].tracker.phase := Issued;
     elsif block[t].tracker.conditional & block[t].tracker.marked then
-      assert !block[t].promised "PUTLLC passed inside its window completes FAIL";
-      assert !block[t].applied "FAIL after the write was applied";
-      undefine block[t].read_value;
+      EndPassedPut(t, false);
       Complete(t);
     else
       block[t].tracker.phase := Waiting;
@@ -490,25 +602,21 @@ var
 begin
   write_ahead := false;
 
-  -- Count the snoops against the promise
-  if block[t].promised & ReadLine(t, l) then
-    if kind = SnoopRead | block[t].write_snoops = FIELD then
-      block[t].promised := false;
-    else
-      block[t].write_snoops := block[t].write_snoops + 1;
-    end;
-  end;
-
   -- Answer RETRY inside the window
-  retry := kind = SnoopWrite & block[t].count != 0 & WindowLine(t, l);
+  retry := kind = SnoopWrite & WindowOn(t, l);
+  if kind = SnoopWrite & SpecOn(t, l) then
+    assert retry "snooped WRITE not retried inside its window";
+    block[t].spec_left := block[t].spec_left - 1;
+  else
+    assert !retry "snoop retried outside its window";
+  end;
   if retry then
-    assert block[t].window_open "snoop retried after its window closed";
-    assert block[t].retries[l] < FIELD "more snoops of the line retried than the count loaded by its fill";
-    block[t].retries[l] := block[t].retries[l] + 1;
     if COUNT_DROPS_ON_RETRY then
       block[t].count := block[t].count - 1;
     end;
     answer := Retry;
+  elsif GotLine(t, l) then
+    block[t].undisturbed := false;
   end;
 
   -- Act on the snoop as in the base revision
@@ -530,6 +638,7 @@ begin
     end;
     if kind = SnoopWrite then
       if ReservedOn(t, l) then
+        block[t].spec_left := 0;
         block[t].reservation := false;
       end;
       if OnLine(t, l) & block[t].tracker.conditional then
@@ -618,6 +727,12 @@ invariant "reservation implies no other tile wrote since the reserving read"
     block[t].reservation -> block[t].clean
   end;
 
+-- Window
+invariant "a reservation inside the window is on the window line"
+  forall t: Tile do
+    (block[t].spec_left != 0 & block[t].reservation) -> block[t].reserved_line = block[t].spec_line
+  end;
+
 -- Progress
 ruleset t: Tile do
   liveness "every command completes"
@@ -662,24 +777,23 @@ end;
 --            retried snoops in place of the context switch: the snoop after
 --            the hit answers HIT as well.
 --
--- MARKED_FILL_LOADS_NOTHING (12 states)
+-- MARKED_FILL_LOADS_NOTHING (16 states)
 --   action:  GETLLAR X fills, GETLLAR Y misses, snooped WRITE of Y before
---            the fill of Y, fill of Y, snooped WRITE of X
---   state:   the fill of Y installs nothing, the reservation is still on X,
---            and the GETLLAR of Y has closed the window
---   outcome: the snoop of X answers HIT and invalidates X.
+--            the fill of Y, snooped WRITE of X, fill of Y, two more snooped
+--            WRITEs of X
+--   state:   the fill of Y installs nothing, and the reservation and the
+--            window stay on X with count 1
+--   outcome: RETRY, then RETRY, then HIT. X is invalidated by the last
+--            snoop. A marked fill that loaded the count would give X a
+--            third retry.
 --
--- PUTLLC_CLOSES_WINDOW (8 states)
---   action:  GETLLAR X fills, PUTLLC X passes and its WRITE is sent,
---            snooped WRITE of X before the DONE
---   state:   write-through of X in the fabric
---   outcome: response HIT, and the fabric serves the PUTLLC first. RETRY
---            here would answer for a window that no longer exists.
---
--- SWITCH_CLOSES_WINDOW (7 states)
---   action:  GETLLAR X fills, context switch, snooped WRITE of X
---   state:   line X held, no reservation
---   outcome: response HIT, X invalidated.
+-- SWITCH_CLOSES_WINDOW (8 states)
+--   action:  GETLLAR X fills, PUTLLC X passes with its WRITE held back (no
+--            credit), context switch, snooped WRITE of X
+--   state:   write-through of X not yet sent, count 2
+--   outcome: response HIT, X invalidated, and the PUTLLC completes FAIL
+--            without sending its WRITE. The write-through alone keeps the
+--            line in the window, so the switch has to clear the count.
 --
 -- OWN_WRITE_CLOSES_WINDOW (7 states)
 --   action:  GETLLAR X fills, PUTLLUC X with its WRITE held back (no
@@ -688,22 +802,35 @@ end;
 --   outcome: response HIT, X invalidated, and the PUTLLUC goes out as a
 --            plain WRITE.
 --
--- GETLLAR_CLOSES_WINDOW (7 states)
---   action:  GETLLAR X fills, GETLLAR Y misses, snooped WRITE of X while the
---            READ_EXCL of Y is in flight
---   state:   line X held, reservation still on X until the fill of Y
---   outcome: response HIT, X invalidated. Without the rule the response is
---            RETRY, and after the fill of Y a GETLLAR X hit moves the rest
---            of the count of Y back to X, so that X is protected by more
---            retries than its own fill loaded. Repeated fills of other
---            lines can then hold a WRITE of X back for as long as the core
---            keeps them up.
+-- OTHER_HIT_CLOSES_WINDOW (10 states)
+--   action:  GETLLAR X fills, GETLLAR Y fills, GETLLAR X hits, snooped
+--            WRITE of Y
+--   state:   X and Y held, reservation on X from the hit, window line Y
+--   outcome: response HIT, Y invalidated. Without the rule the count of
+--            the fill of Y keeps protecting Y, which the core no longer
+--            reserves.
 --
--- WINDOW_HOLDS_PASSED_PUTLLC (8 states)
+-- WINDOW_FOLLOWS_LINE (11 states)
+--   action:  GETLLAR X fills, PUTLLC X passes and its WRITE is answered
+--            DONE, GETLLAR X hits, snooped WRITE of X
+--   state:   line X held, reservation on X from the hit, count 0 since the
+--            DONE
+--   outcome: response HIT, X invalidated, and a PUTLLC X fails. A count
+--            left behind by the DONE would come back with the hit.
+--
+-- WINDOW_HOLDS_PASSED_PUTLLC (7 states)
 --   action:  GETLLAR X fills, PUTLLC X passes with its WRITE held back (no
 --            credit), snooped WRITE of X, credit returned
 --   state:   reservation consumed, write-through of X not yet sent, count 2
 --   outcome: response RETRY, the WRITE is sent and answered DONE, and the
 --            PUTLLC completes OK. Without the rule the snoop answers HIT
---            and the PUTLLC completes FAIL without sending its WRITE,
---            although it passed inside its window.
+--            and the PUTLLC completes FAIL without sending its WRITE.
+--
+-- FILL_SPARES_WINDOW_LINE (5 states, SLOTS 1)
+--   action:  GETLLAR X fills, then GETLLAR Y misses while every other held
+--            line is older than X (in the block, seven fills of other lines
+--            accepted before the GETLLAR X)
+--   state:   count 2, X the least recently used line
+--   outcome: the fill of Y replaces another line, and a snooped WRITE of X
+--            still answers RETRY. With one line a block, as here, the
+--            GETLLAR Y waits until the window closes.
