@@ -10,6 +10,7 @@ const
   RETRY_DECIDED_ONCE: true;
   RETRIED_SNOOP_KEEPS_HIT: true;
   COUNT_STOPS_AT_ZERO: true;
+  WINDOW_FOLLOWS_LINE: true;
 
   -- ATOMIC_CONTROL [7:4], set for each run by the make fragment
   FIELD: 0;
@@ -98,6 +99,7 @@ var
   least_recent: TagIndex;
   reservation: ReservationState;
   count: Count;
+  window_line: Line;
 
   snoops_left: 0..SNOOP_BUDGET;
   atomics_left: 0..ATOMIC_BUDGET;
@@ -105,10 +107,12 @@ var
   switches_left: 0..SWITCH_BUDGET;
 
   -- checker state: snoop seen at the pins 1 to 5 cycles ago, whether it is
-  -- to be answered RETRY, and the count as the window rules give it
+  -- to be answered RETRY, and the count and window line as the window rules
+  -- give them
   history: array [Port] of array [Stage] of boolean;
   retry_history: array [Port] of array [Stage] of boolean;
   window_count: 0..FIELD;
+  rule_line: Line;
 
 -- Clear a snoop address register
 procedure ClearAddress(var entry: SnoopAddress);
@@ -159,13 +163,37 @@ begin
   undefine entry.stale;
 end;
 
--- Snooped WRITE of the reserved line meets an open window
+function TrackerOnLine(line: Line): boolean;
+begin
+  return exists i: TrackerIndex do tracker[i].valid & tracker[i].line = line end;
+end;
+
+function HeldTag(line: Line): boolean;
+begin
+  return exists j: TagIndex do tag[j].valid & tag[j].line = line end;
+end;
+
+function WritingThrough(line: Line): boolean;
+begin
+  return exists i: TrackerIndex do
+           tracker[i].valid & tracker[i].kind = WriteThrough & tracker[i].line = line
+         end;
+end;
+
+-- Window line held under the reservation or by its write-through
+function WindowLive(): boolean;
+begin
+  return count != 0 & HeldTag(window_line)
+         & (reservation.valid | WritingThrough(window_line));
+end;
+
+-- Snooped WRITE of the window line meets an open window
 -- The decision is taken once, in the reservation stage, with the count as
 -- it stood at the start of the cycle.
 function Retried(p: Port): boolean;
 begin
-  return address[p].valid & address[p].write & count != 0
-         & reservation.valid & address[p].line = reservation.line;
+  return address[p].valid & address[p].write & WindowLive()
+         & address[p].line = window_line;
 end;
 
 -- Line still in the first two stages
@@ -184,16 +212,6 @@ begin
     end;
   end;
   return false;
-end;
-
-function TrackerOnLine(line: Line): boolean;
-begin
-  return exists i: TrackerIndex do tracker[i].valid & tracker[i].line = line end;
-end;
-
-function HeldTag(line: Line): boolean;
-begin
-  return exists j: TagIndex do tag[j].valid & tag[j].line = line end;
 end;
 
 -- Snooped WRITE of the line reaches the reservation compare this cycle
@@ -228,7 +246,9 @@ begin
   least_recent := 0;
   ClearReservation(reservation);
   count := 0;
+  undefine window_line;
   window_count := 0;
+  undefine rule_line;
   snoops_left := SNOOP_BUDGET;
   atomics_left := ATOMIC_BUDGET;
   puts_left := PUT_BUDGET;
@@ -283,8 +303,11 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     next_least_recent: TagIndex;
     next_reservation: ReservationState;
     next_count: Count;
+    next_window_line: Line;
     next_window_count: 0..FIELD;
+    next_rule_line: Line;
     retried: 0..2;
+    expected: 0..2;
     expect_retry: array [Port] of boolean;
     next_match: array [Port] of MatchRegister;
     lost: boolean;
@@ -325,6 +348,8 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     next_reservation := reservation;
     next_count := count;
     next_window_count := window_count;
+    if count = 0 then undefine next_window_line; else next_window_line := window_line; end;
+    if window_count = 0 then undefine next_rule_line; else next_rule_line := rule_line; end;
     allocate := false;
     input_kind[0] := snoop0;
     input_kind[1] := snoop1;
@@ -363,10 +388,15 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     end;
 
     -- Count the snoops answered RETRY
+    -- The checker counts the snoops that it expected to be retried.
     retried := 0;
+    expected := 0;
     for p: Port do
       if Retried(p) then
         retried := retried + 1;
+      end;
+      if retry_history[p][1] then
+        expected := expected + 1;
       end;
     end;
     if retried <= count then
@@ -376,7 +406,19 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     else
       next_count := count + 16 - retried;
     end;
-    next_window_count := (retried >= window_count) ? 0 : window_count - retried;
+    next_window_count := (expected >= window_count) ? 0 : window_count - expected;
+
+    -- Clear the count once the window line is not live
+    -- A snooped READ of the line in the reservation stage invalidates it at
+    -- this edge, so the count goes with it.
+    if WINDOW_FOLLOWS_LINE & count != 0 then
+      if !WindowLive()
+         | exists p: Port do
+             address[p].valid & !address[p].write & address[p].line = window_line
+           end then
+        next_count := 0;
+      end;
+    end;
 
     -- Apply the match registers to tags and trackers
     for p: Port do
@@ -401,12 +443,19 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     -- Atomic unit operation
     switch atomic
     case GetLockLine:
-      if !(reservation.valid & reservation.line = atomic_line) then
-        next_count := 0;
-        next_window_count := 0;
-      end;
       hit := HeldTag(atomic_line) & !(HIT_MEETS_PIPELINE & InWindow(atomic_line));
       if hit then
+        -- Keep the count only on the window line
+        if count != 0 then
+          if window_line != atomic_line then
+            next_count := 0;
+          end;
+        end;
+        if window_count != 0 then
+          if rule_line != atomic_line then
+            next_window_count := 0;
+          end;
+        end;
         for j: TagIndex do
           if tag[j].valid & tag[j].line = atomic_line then
             next_reservation.valid := true;
@@ -420,15 +469,17 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
         allocate_kind := ReadExclusive;
       end;
 
+    -- A passed PUTLLC keeps the window through its write-through
     case PutConditional:
-      next_count := 0;
-      next_window_count := 0;
       if reservation.valid & reservation.line = atomic_line & HeldTag(atomic_line)
          & !(SNOOP_BEFORE_PUT & lost) then
         assert !reservation.stale "PUTLLC passes after a snooped WRITE of its line";
         ClearReservation(next_reservation);
         allocate := true;
         allocate_kind := WriteThrough;
+      else
+        next_count := 0;
+        next_window_count := 0;
       end;
 
     case FabricReturn:
@@ -455,7 +506,26 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
         next_reservation.line := tracker[returning].line;
         next_reservation.stale := tracker[returning].stale;
         next_count := FIELD;
+        next_window_line := tracker[returning].line;
         next_window_count := FIELD;
+        next_rule_line := tracker[returning].line;
+      end;
+
+      -- Close the window at the response that ends its write-through
+      -- This matters only after a GETLLAR hit of the line during the
+      -- write-through, which the block holds back until the tracker retires
+      -- and this model lets through.
+      if tracker[returning].kind = WriteThrough then
+        if count != 0 then
+          if window_line = tracker[returning].line then
+            next_count := 0;
+          end;
+        end;
+        if window_count != 0 then
+          if rule_line = tracker[returning].line then
+            next_window_count := 0;
+          end;
+        end;
       end;
       ClearTracker(next_tracker[returning]);
 
@@ -525,12 +595,33 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
       end;
     end;
 
+    -- Close the checker's window once neither the reservation nor a
+    -- write-through holds its line
+    if next_window_count != 0 then
+      if !next_reservation.valid
+         & !exists i: TrackerIndex do
+              next_tracker[i].valid & next_tracker[i].kind = WriteThrough
+              & next_tracker[i].line = next_rule_line
+            end then
+        next_window_count := 0;
+      end;
+    end;
+
     -- Decide which entering snoops the window will retry
     -- The reservation stage decides in the next cycle from the state that
-    -- this edge leaves, and the checker takes its count from the rules.
+    -- this edge leaves, and the checker takes its count from the rules. A
+    -- snooped READ of the window line closes the window for the snoops
+    -- that follow it, but not for a WRITE beside it on the other port.
     for p: Port do
       expect_retry[p] := input_kind[p] = WriteInput & next_window_count != 0
-                         & next_reservation.valid & next_reservation.line = input_line[p];
+                         & next_rule_line = input_line[p];
+    end;
+    for p: Port do
+      if input_kind[p] = ReadInput & next_window_count != 0 then
+        if next_rule_line = input_line[p] then
+          next_window_count := 0;
+        end;
+      end;
     end;
 
     -- Shift the response stages
@@ -543,8 +634,7 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
         if RETRY_DECIDED_ONCE then
           reduced[p].retry := match[p].retry;
         else
-          reduced[p].retry := match[p].write & count != 0 & reservation.valid
-                              & match[p].line = reservation.line;
+          reduced[p].retry := match[p].write & WindowLive() & match[p].line = window_line;
         end;
       else
         ClearResponse(reduced[p]);
@@ -592,7 +682,9 @@ ruleset choice0: SnoopChoice; choice1: SnoopChoice; event: Event do
     least_recent := next_least_recent;
     reservation := next_reservation;
     count := next_count;
+    if next_count = 0 then undefine window_line; else window_line := next_window_line; end;
     window_count := next_window_count;
+    if next_window_count = 0 then undefine rule_line; else rule_line := next_rule_line; end;
 
     -- Spend the budgets
     snoops_left := snoops_left - ((snoop0 = NoSnoopInput ? 0 : 1) + (snoop1 = NoSnoopInput ? 0 : 1));
@@ -618,6 +710,9 @@ invariant "RETRY exactly for the snoops that meet an open window"
   forall p: Port do
     pins[p].valid -> pins[p].retry = retry_history[p][LATENCY]
   end;
+
+invariant "a reservation inside the window is on the window line"
+  (window_count != 0 & reservation.valid) -> reservation.line = rule_line;
 
 -- Reservation and held lines
 invariant "stale reservation only while its snooped WRITE is in the address register"
@@ -680,8 +775,8 @@ liveness "pipeline drains and every tracker returns"
 -- The remaining cases are taken with ATOMIC_CONTROL [7:4] set to 1.
 --
 -- RETRY_DECIDED_ONCE (7 states)
---   action:  GETLLAR X fills, snooped WRITE of X at c in the cycle of the
---            fill or later
+--   action:  GETLLAR X fills, snooped WRITE of X at c in the cycle after the
+--            last fill beat or later
 --   state:   the reservation stage retries the snoop in c+1 and the count
 --            drops to 0
 --   outcome: response RETRY at c+5, and X stays held. A response formed from
@@ -704,3 +799,12 @@ liveness "pipeline drains and every tracker returns"
 --   outcome: RETRY on both ports at c+5, HIT at c+6, X invalidated and the
 --            reservation ended. A count that wraps below zero keeps the
 --            window open.
+--
+-- WINDOW_FOLLOWS_LINE (5 states)
+--   action:  GETLLAR X fills, snooped READ of X at c in the cycle after the
+--            last fill beat, snooped WRITE of X at c+1 on the same port
+--   state:   count 1 when the READ reaches the reservation stage
+--   outcome: HIT at c+5, and NULL rather than RETRY at c+6, because the
+--            READ has invalidated X. The WRITE ends the reservation, so a
+--            PUTLLC X fails. A WRITE on the other port at c is still
+--            retried.
