@@ -8,9 +8,8 @@ and an extension of the snoop pipeline model check the protection window of
 the eco revision. The self-checking testbench then checks the RTL at its ports
 against the interface specification and a reference model. The rules that the
 base models showed to be needed stand in the interface specification (What
-the fabric must do, Snoops and Lock lines). Two rules that the window model
-showed to be needed go beyond the Late change section as it reads now (see
-Window model).
+the fabric must do, Snoops and Lock lines). The window models follow the Late
+change section of the eco revision's specification.
 
 Protocol models
 ===============
@@ -18,23 +17,26 @@ Protocol models
 ``make model`` translates each model with rumur, compiles it with ``-O2
 -mcx16`` and runs it on one thread. Each model is checked with every design
 rule in place, the snoop pipeline model at window fields (``ATOMIC_CONTROL``
-[7:4]) of 0 and 1 and the window model at 0, 1 and 2. It is then checked once
-with each rule switched off, in which case the checker must report the error
-named in ``murphi/model.mk``. Every run is stopped after 300 s. The whole
-target takes about 15 min 30 s on one thread, so it runs outside CI.
-``make model-messages``, ``make model-snoop_pipeline`` and ``make
-model-window`` run one model each.
+[7:4]) of 0 and 1, and the window model at 0, 1 and 2 and once more at 2 with
+one held line a block. It is then checked once with each rule switched off,
+in which case the checker must report the error named in
+``murphi/model.mk``. Every run is stopped after 300 s. The whole target takes
+about 16 min 40 s on one thread, so it runs outside CI. ``make model-messages``,
+``make model-snoop_pipeline`` and ``make model-window`` run one model each.
 
-============== ===== ========= =========== ======
-Model          Field States    Rules fired Time
-============== ===== ========= =========== ======
-messages       0     1,952,994 8,311,056   78 s
-snoop_pipeline 0     440,340   3,294,258   141 s
-snoop_pipeline 1     648,979   4,492,733   187 s
-window         0     459,843   2,170,536   28 s
-window         1     686,461   3,186,192   46 s
-window         2     841,621   3,878,848   58 s
-============== ===== ========= =========== ======
+============== ===== ========== ========= =========== ======
+Model          Field Held lines States    Rules fired Time
+============== ===== ========== ========= =========== ======
+messages       0     1          1,952,994 8,311,056   78 s
+snoop_pipeline 0     2          440,340   3,294,258   139 s
+snoop_pipeline 1     2          617,823   4,305,439   179 s
+window         0     2          369,788   1,720,192   22 s
+window         1     2          506,392   2,358,908   33 s
+window         2     2          547,504   2,541,852   32 s
+window         2     1          260,041   1,207,550   14 s
+============== ===== ========== ========= =========== ======
+
+Held lines is the number of lines that one block can hold at once.
 
 Field 0 leaves the snoop pipeline model with exactly the states and rule
 firings it had before the window was added.
@@ -82,75 +84,129 @@ it, and that the pipeline drains and every tracker returns. Every run ends in
 idle cycles that leave the state as it is, so only a state with no enabled
 rule counts as a deadlock here.
 
-With a window field of 1 the model also carries the window count. A snooped
-WRITE of the reserved line is retried in the reservation stage while the count
-is not zero, its match registers and response carry the decision, and it is
-never applied to the tags, the trackers or the reservation. The count is
-loaded by a fill that installs its line and cleared by a PUTLLC, a context
-switch, a plain put of the reserved line and a GETLLAR of another line. The
-checker keeps its own count by these rules and expects RETRY at the pins
-exactly for the WRITEs that reach the reservation stage while that count is
-not zero. A snoop answered RETRY makes no copy stale.
-This covers the count running out in the cycle of a PUTLLC decision, two
-snoops of the line in one cycle and a context switch beside a retried snoop.
+With a window field of 1 the model also carries the window count and the
+window line, which a fill that installs its line loads. A snooped WRITE of the
+window line is retried in the reservation stage while the count is not zero
+and the line is held, under the reservation or by the write-through of a
+passed PUTLLC. Its match registers and response carry the decision, and it is
+never applied to the tags, the trackers or the reservation. A GETLLAR hit
+keeps the count on the window line and clears it on any other line, and a
+GETLLAR miss leaves it until its fill. A passed PUTLLC keeps it until the
+response that ends its write-through (the return of its tracker), and a
+failing PUTLLC, a context switch and a plain put of the reserved line clear
+it. A snooped READ of the window line clears it in the reservation stage.
+
+The checker keeps its own count and window line by the rules of Late change
+and expects RETRY at the pins exactly for the WRITEs that meet the window it
+holds open. A snoop answered RETRY makes no copy stale. This covers the count
+running out in the cycle of a PUTLLC decision, two snoops of the line in one
+cycle at count 1, a context switch beside a retried snoop, and a snooped READ
+beside a WRITE or one cycle before it.
 
 It leaves out the outbound queue (a request that finds no free tracker, or a
 tracker on its line, leaves the state unchanged), data values, the fabric's
-responses, the other tile and credits. Two trackers and two tags stand for the
-96 trackers and eight lines. It does not tell the decision of a PUTLLC from
-its WRITE at the pins, so the window closes at the decision here.
+responses other than the return of a tracker, the other tile and credits. Two
+trackers and two tags stand for the 96 trackers and eight lines. Four
+features of the base model differ from the RTL and are kept, so that field 0
+stays as it was:
+
+* A snoop is applied to the atomic tags from the match registers, a cycle
+  later than the atomic unit of the RTL applies it. The window therefore
+  follows a snooped READ from the reservation stage, as the RTL does.
+* A fill chooses the line it replaces when it returns, not when its READ_EXCL
+  is allocated. The same fill moves the window to its own line, so the rule
+  that no fill replaces the window line cannot be seen here, and the window
+  model checks it.
+* A failing PUTLLC leaves the reservation in place, where Lock lines ends
+  it. The failing PUTLLC still clears the count.
+* A GETLLAR hit is taken while a tracker of its line is live. The block holds
+  such a GETLLAR back until the tracker retires (Requests that meet), so at
+  the ports no hit comes between a passed PUTLLC and the response that ends
+  its write-through. The model still clears the count at that response, as
+  the count table of Late change gives it.
 
 Window model
 ------------
 
 ``murphi/window.m`` is the message model extended to two lines and the
 protection window. Each of the two blocks has one tracker, held copies of both
-lines (values 0 and 1), one reservation and the window count, and takes
-GETLLAR, PUTLLC, PUTLLUC, plain GET and context switches in any order. The
-window field is a constant of each run. The home of a line serves a request
-in one step: it snoops the other block, ends the request with RETRY if the
-snoop was answered RETRY, serves a WRITE ordered ahead by a HIT first, and
-completes the request. Replies travel on their own, so a snoop can still meet
-a fill or a RETRY on its way back. Every run takes less than a minute.
+lines (values 0 and 1), one reservation, the window count and the window line,
+and takes GETLLAR, PUTLLC, PUTLLUC, plain GET and context switches in any
+order. The window field is a constant of each run. The home of a line serves
+a request in one step: it snoops the other block, ends the request with RETRY
+if the snoop was answered RETRY, serves a WRITE ordered ahead by a HIT first,
+and completes the request. Replies travel on their own, so a snoop can still
+meet a fill, a DONE or a RETRY on its way back.
 
-It checks ownership, held data and the reservation as the message model does,
-on both lines, and that a PUTLLC succeeds only from the value it read, so at
-most one PUTLLC succeeds on one value of a line. It also checks these rules of
-the window against a copy of the window state that follows the events of the
-specification rather than the count:
+The constant ``SLOTS`` is the number of lines that a block can hold. At 2 no
+line is ever replaced. At 1 every GETLLAR miss of the other line drops the
+held line when its READ_EXCL is sent, unless that line carries the window. The
+GETLLAR then waits until the window closes, where the RTL would replace one of
+its other seven lines.
 
-* RETRY is answered only while the window is open.
-* A block retries at most N snooped WRITEs of a line for each fill that
-  installed the line, N being the field.
-* A PUTLLC passes, and completes OK, if since the fill there was no snooped
-  READ of the line, no context switch, no own WRITE of the line, no GETLLAR of
-  another line and at most N snooped WRITEs of the line.
+The block follows the RTL. Its window is live while the count is not zero and
+the window line is held, either under the reservation or by a write-through,
+and the count is cleared as soon as the window is not live. A fill that
+installs its line and sets the reservation loads the count. A GETLLAR hit of
+another line, a failing PUTLLC, a PUTLLUC of the reserved line and a context
+switch clear it, the last even during a write-through. The checker keeps a
+second count and window line, which follow the count table of Late change and
+its definition of an open window, and checks these rules:
+
+* A snooped WRITE is answered RETRY exactly when it meets the window that the
+  checker holds open. Each retry takes one from the checker's count, so one
+  fill retries at most N snooped WRITEs, N being the field.
+* A PUTLLC passes and completes OK if, since its GETLLAR was accepted, every
+  snoop of its line was answered RETRY and there was no context switch and no
+  own WRITE of the line. This is PUTLLC outcome in Late change, and at field 0
+  the first rule of Lock lines.
+* A reservation inside the window lies on the window line.
+* No fill replaces the window line while the count is not zero.
+* Ownership, held data and the reservation hold as in the message model, on
+  both lines, and a PUTLLC succeeds only from the value it read, so at most
+  one PUTLLC succeeds on one value of a line.
 * Every command can complete, and a state in which no rule changes anything
   counts as a deadlock.
 
-With a field of 0 no snoop is retried and every base check holds. Two blocks
-whose windows hold back each other's WRITEs are reached (a PUTLLUC of a line
-that is not held is a plain WRITE and leaves the window of its block open).
-Because each retried snoop takes one from the count, both windows close after
-at most N retries each, and every command still completes. The count bounds how
-long one fill holds other tiles back. It does not make a PUTLLC pass whose
-core decides it after N snooped WRITEs of the line, and two such cores can
-still take the line from each other again and again, as in the base
-revision.
+No setting finds an error with every rule in place, so the rules of Late
+change break none of these properties in this model. With a field of 0 no
+snoop is retried and every base check holds. The runs reach a window that
+stays open across a GETLLAR miss of the other line, a RETRY while the DONE of
+a passed PUTLLC is on its way back, and two blocks whose windows hold back
+each other's WRITEs (a PUTLLUC of a line that is not held is a plain WRITE and
+leaves the window of its block open). Because each retried snoop takes one
+from the count, both windows close after at most N retries each, and every
+command still completes. The count bounds how long one fill holds other tiles
+back. It does not make a PUTLLC pass whose core decides it after N snooped
+WRITEs of the line, and two such cores can still take the line from each other
+again and again, as in the base revision. Completion is checked only as
+reachable from every state, so a livelock such as that of design review
+finding DR-15 is not detected by the model. The model instead checks that the
+window holds through the write-through, which removes its cause.
 
-Two of its rules change the Late change section as it reads now.
-``GETLLAR_CLOSES_WINDOW`` clears the count at a GETLLAR of another line.
-Without it, a GETLLAR hit moves the rest of one fill's count to another line,
-and a core that keeps filling other lines and hitting X can hold WRITEs of X
-back without limit. ``WINDOW_HOLDS_PASSED_PUTLLC`` keeps the window open from
-a passed PUTLLC until its WRITE is at the pins. Without it, a snooped WRITE in
-that gap makes the PUTLLC complete FAIL although it passed inside its window.
+A snooped READ of the window line clears the count in the RTL, but here the
+line comes back only with a fill, which loads the count again. This model
+therefore shows ``WINDOW_FOLLOWS_LINE`` only through the DONE of a passed
+PUTLLC, and the snoop pipeline model shows the READ at its cycle. The rule
+that a failing PUTLLC and the response of a passed one clear the count was
+switched off here as ``PUTLLC_CLOSES_WINDOW`` before. It is no longer in the
+list, because both events end the window's hold on its line, so
+``WINDOW_FOLLOWS_LINE`` clears the count anyway. They would differ only after
+a GETLLAR hit of the line during the write-through, which the block holds
+back until the write-through's tracker retires.
+``GETLLAR_CLOSES_WINDOW``, which closed the window at any GETLLAR of another
+line, is replaced by ``OTHER_HIT_CLOSES_WINDOW``, because Late change now
+leaves the window open across a GETLLAR miss until its fill and keeps the count
+at a hit of the window line.
 
-It leaves out the timing of the snoop pipeline, more than two tiles (so a
-request never meets two windows), more than one tracker a block, plain PUT
-(a PUTLLUC of a line that is not held stands for an own plain WRITE), fabric
-RETRY and ERROR of the block's own requests, credits, resets and the proxy
-path.
+It leaves out the timing of the snoop pipeline (two snoops in one cycle and
+the cycle in which each event takes effect are in the snoop pipeline model),
+more than two tiles (so a request never meets two windows), more than one
+tracker a block, plain PUT (a PUTLLUC of a line that is not held stands for an
+own plain WRITE), fabric RETRY and ERROR of the block's own requests, credits,
+resets and the proxy path. The field is constant in each run, so a write of
+the field or an AXI reset while a window is open is not covered, and a PUTLLC
+is always of the line of the last GETLLAR.
 
 Rules switched off
 ------------------
@@ -214,7 +270,8 @@ also has the case.
      - invariant "RETRY exactly for the snoops that meet an open window"
        failed
      - 7
-     - Not yet in the testbench
+     - ``lock_window`` case ``fill_edge``: snooped WRITE swept across the
+       last fill beat
    * - ``RETRIED_SNOOP_KEEPS_HIT`` (snoop pipeline, field 1)
      - fill meets a held line
      - 6
@@ -223,53 +280,72 @@ also has the case.
      - invariant "stale reservation only while its snooped WRITE is in the
        address register" failed
      - 5
-     - Not yet in the testbench
+     - ``lock_window`` case ``pair``: both ports on the window line at count 1
+   * - ``WINDOW_FOLLOWS_LINE`` (snoop pipeline, field 1)
+     - as above
+     - 5
+     - ``lock_window`` cases ``pair`` (READ beside a retried WRITE) and
+       ``read`` (WRITE long after a READ). A WRITE one cycle after the READ
+       is not yet in the testbench
    * - ``SNOOP_RETRY_ENDS_REQUEST`` (window)
      - invariant "reservation implies no other tile wrote since the
        reserving read" failed
      - 7
-     - Not yet in the testbench
+     - ``lock_window`` case ``putllc``: retried snoops, then the PUTLLC passes
    * - ``RETRIED_SNOOP_HAS_NO_EFFECT`` (window)
-     - PUTLLC fails inside its window
+     - PUTLLC fails although every snoop of its line was retried
      - 7
-     - Not yet in the testbench
+     - ``lock_window`` case ``putllc``: reservation bit read after two
+       retried snoops
    * - ``COUNT_DROPS_ON_RETRY`` (window)
-     - more snoops of the line retried than the count loaded by its fill
+     - snoop retried outside its window
      - 10
-     - Not yet in the testbench
+     - ``lock_window`` case ``putllc``: the window runs out
    * - ``HIT_KEEPS_COUNT`` (window)
-     - snoop retried after its window closed
+     - as above
      - 8
-     - Not yet in the testbench
+     - ``lock_window`` case ``putllc``: a hit after the PUTLLC answers HIT.
+       A hit after a context switch is not yet in the testbench
    * - ``MARKED_FILL_LOADS_NOTHING`` (window)
      - as above
-     - 12
-     - Not yet in the testbench
-   * - ``PUTLLC_CLOSES_WINDOW`` (window)
-     - as above
-     - 8
+     - 16
      - Not yet in the testbench
    * - ``SWITCH_CLOSES_WINDOW`` (window)
      - as above
-     - 7
-     - Not yet in the testbench
+     - 8
+     - Not yet in the testbench (case ``switch`` has the context switch
+       before the PUTLLC only)
    * - ``OWN_WRITE_CLOSES_WINDOW`` (window)
      - as above
      - 7
-     - Not yet in the testbench
-   * - ``GETLLAR_CLOSES_WINDOW`` (window)
+     - ``lock_window`` case ``own_write``, with the snoop after the
+       PUTLLUC's DONE. A snoop before its WRITE is sent is not yet in the
+       testbench
+   * - ``OTHER_HIT_CLOSES_WINDOW`` (window)
      - as above
-     - 7
-     - Not yet in the testbench
+     - 10
+     - ``lock_window`` case ``hit``: a hit of another line inside the window
+   * - ``WINDOW_FOLLOWS_LINE`` (window)
+     - as above
+     - 11
+     - ``lock_window`` case ``putllc``: a hit after the PUTLLC answers HIT
    * - ``WINDOW_HOLDS_PASSED_PUTLLC`` (window)
-     - PUTLLC passed inside its window completes FAIL
-     - 8
-     - Not yet in the testbench
+     - snooped WRITE not retried inside its window
+     - 7
+     - ``lock_window`` cases ``decision`` and ``write_through``
+   * - ``FILL_SPARES_WINDOW_LINE`` (window, one line a block)
+     - window line replaced while its count is not zero
+     - 5
+     - ``lock_window`` case ``replacement``
 
 Trace lengths are in states. The closing comments of each model file give
 every counterexample as a sequence of actions at the ports, with the state and
 the outcome that the block must show. The window cases are for the eco
 revision, with ``ATOMIC_CONTROL`` [7:4] written before the first GETLLAR.
+``lock_window`` is the run that the eco revision's bench adds, and a case of
+it is selected with ``+window_case=NAME``. With every rule in place, neither
+window model found a counterexample at any setting, so no rule of Late change
+had to be kept against a failing property.
 
 Testbench
 =========
