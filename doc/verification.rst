@@ -21,19 +21,19 @@ rule in place, the snoop pipeline model at window fields (``ATOMIC_CONTROL``
 one held line a block. It is then checked once with each rule switched off,
 in which case the checker must report the error named in
 ``murphi/model.mk``. Every run is stopped after 300 s. The whole target takes
-about 16 min 40 s on one thread, so it runs outside CI. ``make model-messages``,
+about 16 min on one thread, so it runs outside CI. ``make model-messages``,
 ``make model-snoop_pipeline`` and ``make model-window`` run one model each.
 
 ============== ===== ========== ========= =========== ======
 Model          Field Held lines States    Rules fired Time
 ============== ===== ========== ========= =========== ======
-messages       0     1          1,952,994 8,311,056   78 s
-snoop_pipeline 0     2          440,340   3,294,258   139 s
-snoop_pipeline 1     2          617,823   4,305,439   179 s
-window         0     2          369,788   1,720,192   22 s
-window         1     2          506,392   2,358,908   33 s
-window         2     2          547,504   2,541,852   32 s
-window         2     1          260,041   1,207,550   14 s
+messages       0     1          1,952,994 8,311,056   75 s
+snoop_pipeline 0     2          440,340   3,294,258   128 s
+snoop_pipeline 1     2          617,823   4,305,439   169 s
+window         0     2          369,788   1,720,192   21 s
+window         1     2          506,392   2,358,908   32 s
+window         2     2          547,504   2,541,852   34 s
+window         2     1          260,041   1,207,550   16 s
 ============== ===== ========== ========= =========== ======
 
 Held lines is the number of lines that one block can hold at once.
