@@ -15,11 +15,11 @@ MODEL_DEADLOCK_snoop_pipeline := stuck
 MODEL_DEADLOCK_window := stuttering
 
 # Constants set for each run
-# A model with settings is checked once for each CONSTANT=VALUE entry, in a
-# copy with that constant changed. Rules are switched off at the value that
-# the file itself sets.
+# A model with settings is checked once for each entry, in a copy with the
+# constants of that entry changed (CONSTANT=VALUE, several joined by commas).
+# Rules are switched off at the values that the file itself sets.
 MODEL_SETTINGS_snoop_pipeline := FIELD=0 FIELD=1
-MODEL_SETTINGS_window := FIELD=0 FIELD=1 FIELD=2
+MODEL_SETTINGS_window := FIELD=0 FIELD=1 FIELD=2 FIELD=2,SLOTS=1
 
 # Design rules that each model must show to be needed
 # Each entry is RULE=WORD: with RULE set to false the checker must report an
@@ -39,18 +39,20 @@ MODEL_RULES_snoop_pipeline := \
     WINDOW_COVERS_MATCH_STAGE=stale \
     RETRY_DECIDED_ONCE=RETRY,FIELD=1 \
     RETRIED_SNOOP_KEEPS_HIT=held,FIELD=1 \
-    COUNT_STOPS_AT_ZERO=stale,FIELD=1,SNOOP_BUDGET=3
+    COUNT_STOPS_AT_ZERO=stale,FIELD=1,SNOOP_BUDGET=3 \
+    WINDOW_FOLLOWS_LINE=stale,FIELD=1
 MODEL_RULES_window := \
     SNOOP_RETRY_ENDS_REQUEST=wrote \
     RETRIED_SNOOP_HAS_NO_EFFECT=fails \
-    COUNT_DROPS_ON_RETRY=count \
-    HIT_KEEPS_COUNT=closed \
-    MARKED_FILL_LOADS_NOTHING=closed \
-    PUTLLC_CLOSES_WINDOW=closed \
-    SWITCH_CLOSES_WINDOW=closed \
-    OWN_WRITE_CLOSES_WINDOW=closed \
-    GETLLAR_CLOSES_WINDOW=closed \
-    WINDOW_HOLDS_PASSED_PUTLLC=passed
+    COUNT_DROPS_ON_RETRY=outside \
+    HIT_KEEPS_COUNT=outside \
+    MARKED_FILL_LOADS_NOTHING=outside \
+    SWITCH_CLOSES_WINDOW=outside \
+    OWN_WRITE_CLOSES_WINDOW=outside \
+    OTHER_HIT_CLOSES_WINDOW=outside \
+    WINDOW_FOLLOWS_LINE=outside \
+    WINDOW_HOLDS_PASSED_PUTLLC=inside \
+    FILL_SPARES_WINDOW_LINE=replaced,SLOTS=1
 
 .PHONY: model model-tool $(MODEL_NAMES:%=model-%)
 .NOTPARALLEL: model
@@ -68,10 +70,13 @@ $(MODEL_NAMES:%=model-%): model-%: murphi/%.m | model-tool
 	@for setting in $(or $(MODEL_SETTINGS_$*),-); do \
 	    name=$*; source=$<; label=$*; \
 	    if [ "$$setting" != - ]; then \
-	        constant=$${setting%%=*}; value=$${setting#*=}; \
-	        name=$*-$$constant-$$value; source=$(MODEL_DIR)/$$name.m; label="$* ($$setting)"; \
-	        sed "s/^  $$constant: [0-9]*;/  $$constant: $$value;/" $< > $$source; \
-	        grep -q "^  $$constant: $$value;" $$source || { echo "model: no constant $$constant in $<"; exit 1; }; \
+	        name=$*-$$(echo $$setting | tr ',=' '--'); source=$(MODEL_DIR)/$$name.m; label="$* ($$setting)"; \
+	        cp $< $$source; \
+	        for pair in $$(echo $$setting | tr , ' '); do \
+	            constant=$${pair%%=*}; value=$${pair#*=}; \
+	            sed -i "s/^  $$constant: [0-9]*;/  $$constant: $$value;/" $$source; \
+	            grep -q "^  $$constant: $$value;" $$source || { echo "model: no constant $$constant in $<"; exit 1; }; \
+	        done; \
 	    fi; \
 	    echo "model: $$label with every rule"; \
 	    rumur --quiet --threads 1 --deadlock-detection $(MODEL_DEADLOCK_$*) \
