@@ -26,10 +26,13 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
-# Repair slew and capacitance on the extracted wires
-# Hold buffers load nets that the earlier repairs left near the limits, and one build
-# left 40 pins over the library's 320 ps slew at the slow corner.
+# Repair slew and capacitance on the extracted wires, the scan enable tree included
+# Both modes hold scan_en constant, so the timer gives its nets no slew, but sign-off
+# judges them as wired: one build left 38 scan-enable pins at up to 338 ps against the
+# library's 320 ps. The case analysis is lifted for this repair alone.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the new and resized cells around the locked rest
 set changed {}

@@ -149,8 +149,12 @@ foreach corner $corners {
 }
 
 # Slew and capacitance against the library's limits, as the sign-off electrical check reads them
+# The scan enable is held constant in both modes, so its case analysis is lifted here
+# to give its nets a slew, as sign-off does.
 set limits_report [file join [file dirname $::env(CHECK_SPEF)] check_limits_$corners.rpt]
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators > $limits_report
+set_case_analysis 0 [get_ports scan_en]
 set limits_file [open $limits_report]
 set limits_text [read $limits_file]
 close $limits_file
