@@ -636,7 +636,8 @@ transfers accepted before the reset still finish.
 The clock divider runs through every reset. It restarts with ``axi_clk`` low
 in cycle a + 2, which can stretch one ``axi_clk`` period by a core cycle. Its
 phase after power-up is arbitrary, so follow ``axi_phase`` rather than
-counting cycles.
+counting cycles. ``axi_phase`` follows the divider from the first core reset
+on; before it, the flag may be in the opposite phase.
 
 AXI reset
 ---------

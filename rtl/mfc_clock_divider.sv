@@ -12,6 +12,7 @@ module mfc_clock_divider (
   logic restart;
   logic axi_clock_q;
   logic phase_q;
+  logic divider_copy_q;
 
   // Sample the pin only in this block. A testbench may drive the pin in the
   // same time step as the clock edge, and logic elsewhere on the pin would
@@ -21,7 +22,7 @@ module mfc_clock_divider (
   always_ff @(posedge clk) begin
     pin_q <= reset_pin_n;
     pin_last_q <= pin_q;
-    if ((restart || axi_clock_q) && (reset_pin_n || !pin_q)) begin
+    if ((restart || divider_copy_q) && (reset_pin_n || !pin_q)) begin
       phase_q <= 1'b1;
     end else begin
       phase_q <= 1'b0;
@@ -40,6 +41,19 @@ module mfc_clock_divider (
       axi_clock_q <= 1'b0;
     end else begin
       axi_clock_q <= 1'b1;
+    end
+  end
+
+  // Keep a copy of the divider state on the core tree for the phase flag
+  // The divider register is clocked well ahead of the core registers, so a
+  // core register that read it would race it in a simulation without delays.
+  // The copy toggles by the same rule, so it equals the divider from the
+  // first restart on.
+  always_ff @(posedge clk) begin
+    if (restart || divider_copy_q) begin
+      divider_copy_q <= 1'b0;
+    end else begin
+      divider_copy_q <= 1'b1;
     end
   end
 
