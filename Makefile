@@ -29,7 +29,7 @@ include tools/sim.mk
 -include flow/flow.mk
 -include eco/eco.mk
 
-.PHONY: all synth synth-timing equiv early model test signoff
+.PHONY: all synth synth-timing equiv early model test signoff signoff-base own-checks
 all: synth
 
 # Synthesis
@@ -58,9 +58,19 @@ test:
 ci:
 	scripts/ci.sh
 
-# Full sign-off: the layout from a clean checkout, the sign-off command and the own checks
-# The own checks run even when the command fails, so that one run reports every miss.
+# Full sign-off of both revisions: the layouts from a clean checkout, the sign-off command
+# on each and the own checks. Everything runs even when a step fails, so that one run
+# reports every miss. signoff-base alone takes the base revision.
 signoff: synth flow-gds views
+	status=0; \
+	$(SIGNOFF) run signoff/mfc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-layout eco-views || status=1; \
+	$(SIGNOFF) run signoff/mfc.toml -D variant=eco -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+signoff-base: synth flow-gds views
 	status=0; \
 	$(SIGNOFF) run signoff/mfc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -140,3 +140,27 @@ eco-equiv-final: eco-tree
 .PHONY: eco-scan-shift
 eco-scan-shift:
 	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).v SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift
+
+# Own checks of the eco revision, as own-checks makes them for the base
+# The frozen tree's four-state run and internal-checker bench runs are made in the patched tree.
+.PHONY: eco-check-layout eco-clock-report eco-own-checks
+eco-check-layout: $(ECO_FINAL_DB)
+	@$(foreach corner,$(FINAL_CORNERS),$(FLOW_ENV) INPUT_DB=$(ECO_FINAL_DB) \
+	  CHECK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CHECK_DRC=$(ECO_FLOW_DIR)/eco/drc.rpt \
+	  CHECK_PENDING=signoff/pending CHECK_CORNER=$(corner) $(LAYOUT) -exit -no_init scripts/check_layout.tcl &&) true
+
+eco-clock-report: $(ECO_FINAL_DB)
+	@$(foreach corner,SS FF,$(FLOW_ENV) CLOCK_LAYOUT=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=$(corner) \
+	  CLOCK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='$(CLOCK_LIMITS)' \
+	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:' &&) true
+
+eco-own-checks: eco-tree
+	status=0; \
+	$(ECO_MAKE) four-state || status=1; \
+	$(ECO_MAKE) rtl-checks || status=1; \
+	$(MAKE) eco-check-layout || status=1; \
+	$(MAKE) eco-clock-report || status=1; \
+	$(MAKE) eco-scan-shift || status=1; \
+	$(MAKE) eco-equiv-final || status=1; \
+	tclsh scripts/check_vt.tcl $(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def || status=1; \
+	exit $$status
