@@ -34,14 +34,16 @@ Clocks
 
 Drive ``clk`` with the tile's core clock (952 ps). The block makes
 ``axi_clk`` itself by dividing ``clk`` by 2 and drives out its phase on
-``axi_phase``. The AXI4-Lite master must run on the core clock and use
+``axi_phase``, from a register clocked with the core registers, so the pin
+behaves as every other output of the core clock. The AXI4-Lite master must run on the core clock and use
 ``axi_phase`` as its clock enable: it changes its outputs and samples the
 block's outputs only at the end of core cycles in which ``axi_phase`` is high.
 In your timing, the paths between that master and the ``s_axi_*`` pins are
 two-cycle paths on the core clock, because of that enable. The block's own
 budget for them is 950 ps outside the block in the 1,905 ps ``axi_clk``
 period. A core reset resets the divider phase, so the master must follow
-``axi_phase`` and never count cycles.
+``axi_phase`` and never count cycles. ``axi_phase`` is valid from the first
+core reset on, so apply one at power-up before the master starts.
 
 ``scan_clk`` (10 ns) is used only in scan shift. Tie ``test_mode`` and
 ``scan_en`` low in functional use.
@@ -85,27 +87,54 @@ pins along their whole length. The specification's static IR-drop limit of
 2% per rail is met inside the block from its M9 pins, so the drop of the
 tile's grid up to those pins adds to it and must be budgeted by the tile.
 
+Revisions
+=========
+
+Both revisions are delivered: ``base``, and ``eco``, which adds the protection
+window of the late change (the interface specification of the eco revision,
+Late change). The ``eco`` revision was made on the routed base database by an
+ECO, so it has the same pins, outline, macros, clock tree and power grid, and
+you can swap it in without changing the tile floorplan or its grid. With
+``ATOMIC_CONTROL`` [7:4] at 0, its reset value, the ``eco`` revision behaves
+exactly as the base revision at every port.
+
+Take ``base`` while the fabric does not accept RETRY in answer to a snoop of a
+lock line. Take ``eco`` once it does: every snoop response of RETRY makes the
+fabric send that snoop's request again, as for any other RETRY. Software then
+chooses the window length at run time through ``ATOMIC_CONTROL`` [7:4].
+
 Hand-off views
 ==============
 
-Both revisions are delivered: ``base``, and ``eco``, which adds the protection
-window of the late change. The ``eco`` revision has the same pins, outline,
-macros and power grid, so you can swap it in without changing the tile
-floorplan. Every view below is built by the Makefile from the routed database
-of its revision.
+Every view below is built by the Makefile from the routed database of its
+revision: ``make views`` writes those of the base revision to
+``build/views``, and ``make eco-views`` those of the eco revision to
+``build/eco/views``.
 
 =================== ==========================================================================
 View                Contents
 =================== ==========================================================================
-GDS                 Full layout with the macros merged in
+GDS                 Full layout with the standard cells merged in; the register files are
+                    left as empty cells with their names (see below)
 Netlist             Verilog gate-level netlist after routing, with scan chains and clock tree
-SPEF                Parasitics extracted from the routed database
+SPEF                Parasitics extracted from the routed database, at the slow and the fast
+                    corner (the kit has one set of extraction rules, so they are the same)
 LEF abstract        Outline, pins with layers, supply pins on M9, blockages on M1 to M9
 Liberty             Timing model of the block at the slow corner (setup) and the fast corner
-                    (hold), functional and shift modes
+                    (hold), each written in a session with that corner alone, from
+                    constraints without the input driving cell, so the clock port's driver
+                    is not counted into every arc
 SDC                 Constraints of the functional and shift modes, as used at sign-off
 =================== ==========================================================================
 
-The Liberty model and the SPEF rest on the abstract SRAM timing views, so the
-timing they give near the macros is an estimate. The project's README states
-whether each revision has passed sign-off.
+Register files
+==============
+
+The 34 register files are the kit's abstract macros: a LEF, a Liberty view at
+one typical corner, which sign-off uses at every corner with a 10% derate, and
+no layout. Their GDS is not delivered, so the GDS holds an empty cell for
+each. Every timing, power and IR-drop figure that includes them is therefore
+an estimate, and the tile must take the register files' final views from the
+memory supplier.
+
+The project's README states whether each revision has passed sign-off.
