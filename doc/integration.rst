@@ -35,15 +35,15 @@ Clocks
 Drive ``clk`` with the tile's core clock (952 ps). The block makes
 ``axi_clk`` itself by dividing ``clk`` by 2 and drives out its phase on
 ``axi_phase``, from a register clocked with the core registers, so the pin
-behaves as every other output of the core clock. The AXI4-Lite master must run on the core clock and use
+behaves as every other output of the core clock. The divider register
+follows that register one cycle later. The AXI4-Lite master must run on the core clock and use
 ``axi_phase`` as its clock enable: it changes its outputs and samples the
 block's outputs only at the end of core cycles in which ``axi_phase`` is high.
 In your timing, the paths between that master and the ``s_axi_*`` pins are
 two-cycle paths on the core clock, because of that enable. The block's own
 budget for them is 950 ps outside the block in the 1,905 ps ``axi_clk``
 period. A core reset resets the divider phase, so the master must follow
-``axi_phase`` and never count cycles. ``axi_phase`` is valid from the first
-core reset on, so apply one at power-up before the master starts.
+``axi_phase`` and never count cycles.
 
 ``scan_clk`` (10 ns) is used only in scan shift. Tie ``test_mode`` and
 ``scan_en`` low in functional use.
