@@ -86,6 +86,15 @@ pins along their whole length. The specification's static IR-drop limit of
 2% per rail is met inside the block from its M9 pins, so the drop of the
 tile's grid up to those pins adds to it and must be budgeted by the tile.
 
+The fourth sign-off run of the base revision measured 257.7 mW at the
+workload's activity (229.2 mW of it counted in the register files, from
+their Liberty views and the specification's figures) and a static drop of 1.70% (11.9 mV) on the
+worst rail. The tile's grid may therefore drop at most 0.30% (1.9 mV) up to
+the block's pins for the 2% limit to hold from the tile's supply. Both
+figures rest on the register files' abstract views and are estimates; the
+eco revision adds about 400 cells to the base and has not had its own power
+or drop run.
+
 Revisions
 =========
 

@@ -7,66 +7,87 @@ coherent fabric to the north, moves the data between the fabric and the tile's
 local store to the south, and answers the fabric's snoops on two ports. An atomic
 unit holds eight lock lines and one reservation for get-lock-line-and-reserve and
 the conditional and unconditional lock-line puts. The block is hardened flat in
-ASAP7 at 1.05 GHz with 96 line trackers and 34 register-file macros.
+ASAP7 at 1.05 GHz with 96 line trackers and 34 register-file macros. It ships in
+two revisions: `base`, and `eco`, which adds the protection window of the late
+change by an ECO on the routed base database.
 
-![Routed layout](runs/2026-12-20-second-signoff-layout.png)
+![Routed layout](runs/2026-12-20-fourth-signoff-layout.png)
 
-The picture shows the routed base revision of commit `52ed130` (register files,
+The picture shows the routed base revision of commit `50a1840` (register files,
 cells and clock wires), the layout of the sign-off run
-[2026-12-20-second-signoff](runs/2026-12-20-second-signoff.rst).
+[2026-12-20-fourth-signoff](runs/2026-12-20-fourth-signoff.rst).
 
 ## Status
 
-The design is **not signed off**. The second sign-off run judged every check
-(SIGNOFF FAIL, 25 passed). Its two planned fixes, the reserved-bit command check
-and the power grid, took effect: the RTL reading now keeps every register file,
-and the static drop is 1.70% on VDD and 1.80% on VSS. Both checks still failed
-in that run on pending rows that it read at its start and that no longer
-covered a failure; the rows are removed, and separate runs of the two checks
-pass. The timing audit found one new miss: the AXI clock divider's register,
-clocked early on purpose, also drives the `axi_phase` output, so the clocks
-check counts it as a port register 271.8 ps ahead of the mean. It stands in
-[signoff/pending](signoff/pending) with the planned fix, beside the own
-clock report's skew aim.
-The late change (the protection window of the ECO revision) is not built yet, so
-only the base revision exists.
+Neither revision is signed off, and release 1.0 has not been made.
+
+The fourth sign-off run, a whole `make signoff` of the base revision from a
+clean checkout of commit `50a1840`, judged every check: SIGNOFF FAIL, with 25
+checks passed and two failed
+([fourth-signoff](runs/2026-12-20-fourth-signoff.rst)). The clocks check now
+passes, with `axi_phase` on a register of its own, and the die meets the
+outline goal of 34,000 um2. The two failures:
+
+- electrical: 38 scan-enable pins at up to 337.5 ps of slew against 320 ps,
+  unseen by the flow because both modes hold `scan_en` constant. Fixed in the
+  flow (`b36deb0`), and a run of the electrical check alone on that layout
+  passed 13 of 13.
+- gatesim: the routed netlist's `core_reset` run, simulated without cell
+  delays, lets the `axi_phase` register take the early-clocked divider's new
+  value. Two RTL fixes were tried and both failed gatesim in other ways, so
+  the divider is back in the judged form and the miss stands in
+  [signoff/pending](signoff/pending) with both attempts.
+
+The own clock report misses its 40 ps skew aim (listed in signoff/pending);
+the scan shift, four-state, floorplan, layout, SLVT and equivalence checks
+pass.
+
+The eco revision is built as patches in `eco/` (RTL, specification, bench and
+reference model), reviewed, model-checked, and passes all twelve bench runs on
+the patched RTL; its synthesized netlist is proved equal to the patched RTL.
+Its layout ECO runs end to end on the routed base database (patch, placement,
+clock leaves, scan chains, routing, repair), but the first trial's patch was
+too large and too deep: 2,516 cells added or resized against the limit of 250,
+and -872 ps of setup at SS
+([first-eco](runs/2026-12-20-first-eco.rst)). Its equivalence to the patched RTL
+was not proved, and no sign-off run of `mfc-eco` has been made.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Since the freeze, commit
-`7e77ae6` made a set reserved command bit illegal, for the rtl check's report that
-the third slice of each command queue had no reader.
+report, a review or a failing test, named in its commit. Since the freeze,
+`7e77ae6` made a set reserved command bit illegal (rtl check), `f898aa0` and
+`acc5673` moved `axi_phase` onto a register of its own fed from the core tree
+(clocks check, then gatesim).
 
 ## Targets and results
 
-Figures are from the sign-off run on the layout of commit `52ed130`
-([second-signoff](runs/2026-12-20-second-signoff.rst)) unless the last column
-names another source.
+Base figures are from the fourth sign-off run on the layout of commit `50a1840`
+([fourth-signoff](runs/2026-12-20-fourth-signoff.rst)) unless the cell names
+another source. The eco revision has had no sign-off run; its column gives the
+figures of the first ECO trial on the routed base database (commit `fb3b0b2`,
+[first-eco](runs/2026-12-20-first-eco.rst)).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base | ECO |
 |---|---|---|---|
-| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | second-signoff |
-| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +39.5 ps | second-signoff |
-| Hold slack, `func`, SS / FF | >= 0 | +34.6 / +9.9 ps | second-signoff |
-| Hold slack, `shift`, SS / FF | >= 0 | +34.6 / +9.9 ps | second-signoff |
-| Sign-off slack, every mode and corner | no negative slack | 36 of 36 items pass | second-signoff |
-| Get throughput | <= 4.0 cycles a line | 4.00 (2,048 cycles, 512 lines) | bench `+test=workload` |
-| Put throughput, both directions at once | <= 4.0 cycles a line | 4.00 (2,048 cycles, 512 lines) | bench `+test=workload` |
-| Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | bench `+test=workload` |
-| Snoop response | <= 5 cycles | 5, every snoop | bench, all runs |
-| Get retire, north to south | 8 cycles | 8, every line | bench, all runs |
-| Put forward, south to north | 8 cycles | 8, every line | bench, all runs |
-| SLVT share | <= 25% of cells | 3.5% | flow report of `52ed130` |
-| Static IR drop | <= 2% per rail | VDD 1.70%, VSS 1.80% (estimate) | second-signoff |
-| Starting utilization | 62% | 62.2% at the floorplan, 69.5% routed | flow report of `52ed130` |
-| Outline | rectangle 1.4:1, long edges north and south | 215.6 x 153.9 um die (1.401:1) | [first-placement](runs/2026-12-20-first-placement.rst) |
-| Layers | signal M1 to M7, M8 and M9 power only | held by the flow and the layout check | second-signoff (routing) |
-| Scan | full scan, 16 chains | 16 chains (1,245 to 1,246 core flops, 297 AXI flops), shifted in simulation | CI `scan-shift` |
-| Size | about 85,000 cells as placed | 96 trackers: 78,477 synthesized, 89,737 placed, 107,283 after routing | second-signoff (size), flow report |
+| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | not met in the trial |
+| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +44.4 ps | -872.3 ps (flow report) |
+| Hold slack, `func`, SS / FF | >= 0 | +33.1 / +13.1 ps | +34.8 / +13.5 ps (flow report) |
+| Hold slack, `shift`, SS / FF | >= 0 | +33.1 / +13.1 ps | +34.8 / +13.5 ps (flow report) |
+| Slew and capacitance | Liberty's limits | 38 scan-enable pins over (fixed in `b36deb0`) | not judged |
+| Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | bench passes on the patched RTL |
+| Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | same bench |
+| Snoop response, get retire, put forward | 5, 8, 8 cycles | 5, 8, 8 in every run | same bench |
+| SLVT share | <= 25% of cells | 4.9% (flow report) | 4.8% (flow report) |
+| Static IR drop | <= 2% per rail | 1.70% worst rail (estimate) | not judged |
+| Power at the workload | none | 257.7 mW (estimate) | not judged |
+| Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987.1 um2 | the same (frozen check) |
+| Layers | signal M1 to M7, M8 and M9 power only | held (routing, frozen M8 and M9 in the ECO) | held |
+| Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 11 new flops in chains |
+| Cells added or resized by the ECO | <= 250 | | 2,516 (patch 396) |
+| Cells moved by the ECO | <= 250 | | 18 |
+| Size | about 85,000 cells | 79,338 synthesized, 107,943 routed | 110,046 routed |
 
-Figures from the bench come from the sign-off run's bench on RTL `7e77ae6`.
 The register files have only an abstract typical model, so every figure that
-rests on them (their timing, power and IR load) is an estimate. The sign-off
-run's power figure is 258.56 mW at the workload's activity.
+rests on them (their timing, power and IR load) is an estimate.
 
 ## Using the repository
 
@@ -78,13 +99,15 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 40 minutes): RTL checks with the bench, coverage and mutants, synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT, scan-shift and four-state checks, each also seen to fail on a bad input |
+| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input (2,525 s in a trial beside a sign-off run) |
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
-| `make flow-final` | Floorplan, power grid, placement, clock tree, routing and the final database |
-| `make views` | Hand-off views: GDS, netlist, SPEF, LEF abstract, Liberty timing model, SDC |
-| `make signoff` | The layout and views from a clean checkout, then the whole sign-off and every own check |
-| `make model` | The three Murphi protocol models, two of them at several window fields (about 16 minutes, outside CI) |
+| `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
+| `make views` | Hand-off views of the base revision: GDS, netlist, SPEF, LEF abstract, Liberty timing model, SDC |
+| `make eco-tree`, `eco-synth`, `eco-equiv` | The eco revision: the patched copy of the tree, its synthesis and its equivalence |
+| `make eco-patch`, `eco-layout`, `eco-views` | The ECO's functional patch, the ECO on the routed base database, and its views |
+| `make signoff` | Both revisions from a clean checkout, the sign-off command on each, and every own check (`signoff-base` takes the base alone) |
+| `make model` | The Murphi protocol models, two of them at several window fields (about 16 minutes, outside CI) |
 
 `build/` holds every result and is never committed. Make it a link to a cache
 folder if you want results to outlive a work tree.
@@ -93,7 +116,7 @@ folder if you want results to outlive a work tree.
 
 - [doc/plan.rst](doc/plan.rst): the specification of the block, with its floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, protocols, registers, resets and the outcome of every request that can meet another on one address or resource
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, both revisions
 - [doc/verification.rst](doc/verification.rst): protocol models and testbench runs
-- [doc/design_review.rst](doc/design_review.rst): the review of the plan and what covers each finding
+- [doc/design_review.rst](doc/design_review.rst): the reviews of the plan and of the late change, and what covers each finding
 - [runs/README.rst](runs/README.rst): the table of runs and their records
