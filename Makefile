@@ -64,16 +64,16 @@ ci:
 signoff: synth flow-gds views
 	status=0; \
 	$(SIGNOFF) run signoff/mfc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-layout eco-views || status=1; \
 	$(SIGNOFF) run signoff/mfc.toml -D variant=eco -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 signoff-base: synth flow-gds views
 	status=0; \
 	$(SIGNOFF) run signoff/mfc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # Checks the sign-off command does not make
