@@ -30,8 +30,10 @@ trial       96        routing        106,443   +0.2     0         +23.7       0 
 7386d3b     96        routing        107,943   +35.5    0         +34.5       0         0     15,611    2026-12-20-closure-flow.rst
 7386d3b     96        sign-off       107,943   met      0         met         0         0     15,611    2026-12-20-third-signoff.rst
 50a1840     96        routing        107,943   +35.1    0         +34.5       0         0     15,611    2026-12-20-closure-flow.rst
+50a1840     96        sign-off       107,943   +44.4    0         +33.1       0         0     15,552    2026-12-20-fourth-signoff.rst
 fb3b0b2     96        ECO            110,046   -872.3   -1.53e4   +34.8       0         0     15,784    2026-12-20-first-eco.rst
 b36deb0     96        routing        107,945   +35.1    0         +34.5       0         0     15,611    2026-12-20-fourth-signoff.rst
 acc5673     96        routing        106,790   +52.4    0         +25.1       0         0     15,512    2026-12-20-fourth-signoff.rst
 aa730b2     96        routing        106,482   +18.9    0         +32.5       0         0     15,492    2026-12-20-fourth-signoff.rst
+89c964e     96        routing        107,945   +35.1    0         +34.5       0         0     15,611    2026-12-20-fourth-signoff.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
