@@ -221,6 +221,30 @@ class Values:
         return (a & b) | (a & c) | (b & c)
 
 
+class Support:
+    """Sets of leaves as bits of an integer."""
+
+    ZERO = ONE = 0
+
+    def INV(self, a):
+        return a
+
+    def AND(self, *xs):
+        value = 0
+        for x in xs:
+            value |= x
+        return value
+
+    OR = XOR = AND
+
+    def MAJ(self, a, b, c):
+        return a | b | c
+
+
+def support_key(key):
+    return key[:2]
+
+
 class Taint:
 
     ZERO = ONE = False
@@ -580,20 +604,34 @@ class Evaluator:
         return values[net]
 
 
-def leaf_values(seed, width):
+def leaf_values(seed, width, periods):
     """Give each leaf a fixed word of random vectors.
 
     Uniform vectors almost never make two 41-bit lines equal, and the late change acts
-    only when they are. Three quarters of the vectors are therefore drawn by bus: a bus
-    (the bits of one name) follows a bit shared by the whole vector, takes a constant of
-    its own, or is random."""
+    only when they are. A quarter of the vectors are uniform. In the others each bus (the
+    bits of one name) follows a pattern of the vector, takes a constant, or draws bits of
+    its own at a density of its own. Bit i of a pattern repeats with a period drawn from
+    the common bus widths, so that a 41-bit field of an 82-bit bus can equal a 41-bit
+    bus. A following bit is flipped at random one time in 64, so that two compares of the
+    same pattern come out differently in some vectors."""
     quarter = width // 4
+    full = (1 << width) - 1
+    uniform = (1 << quarter) - 1
     cache = {}
 
     def bits(*key):
         return random.Random(hashlib.sha256(repr((seed,) + key).encode()).digest()).getrandbits
 
-    shared = bits("shared")(width)
+    # Give each structured vector a period and a pattern
+    draw = bits("period")
+    choice = [draw(width) for _ in range(len(periods))]
+    left = full ^ uniform
+    period_mask = {}
+    for index, period in enumerate(periods):
+        mask = left if index == len(periods) - 1 else left & choice[index]
+        period_mask[period] = mask
+        left &= ~mask
+    pattern = {period: [bits("pattern", period, i)(width) for i in range(period)] for period in periods}
 
     def value(key):
         if key[0] == "PORT" and key[1] in ("scan_en", "test_mode"):
@@ -601,19 +639,36 @@ def leaf_values(seed, width):
         found = cache.get(key)
         if found is not None:
             return found
-        own = bits(*key)(width)
-        group = bits(key[0], re.sub(r"\[\d+\]$", "", str(key[1])))
-        first, second, constant = group(width), group(width), group(width)
-        follow = [first | second, first, 0]
-        fixed = [0, ~first & second, ~0]
-        found = own & ((1 << quarter) - 1)
-        for index in range(3):
-            mask = ((1 << quarter) - 1) << ((index + 1) * quarter)
-            if index == 2:
-                mask = ((1 << width) - 1) ^ ((1 << (3 * quarter)) - 1)
-            chosen = (shared & follow[index]) | (constant & fixed[index] & ~follow[index]) \
-                | (own & ~follow[index] & ~fixed[index])
-            found |= chosen & mask
+        match = re.match(r"^(.*)\[(\d+)\]$", str(key[1]))
+        bus, index = (match.group(1), int(match.group(2))) if match else (str(key[1]), 0)
+        if key[0] == "REG" and key[2] in ("QN",):
+            pin = "Q"
+        else:
+            pin = key[2] if len(key) > 2 else ""
+        group = bits(key[0], bus, pin)
+        one, two, three = group(width), group(width), group(width)
+        own = bits(*key)
+        own_first, own_second = own(width), own(width)
+        flip = own(width) & own(width) & own(width) & own(width) & own(width) & own(width)
+
+        # Follow the pattern in half the vectors, hold a constant in an eighth
+        follow = one
+        constant = ~one & two & ~three
+        density = (own_first | own_second, own_first, own_first & own_second)
+        drawn = ~one & ~(two & ~three)
+        dense = drawn & two & three
+        sparse = drawn & ~two & ~three
+        middle = drawn & ~dense & ~sparse
+        patterned = 0
+        for period, mask in period_mask.items():
+            patterned |= mask & pattern[period][index % period]
+        chosen = (follow & (patterned ^ flip)) | (constant & three) \
+            | (dense & density[0]) | (middle & density[1]) | (sparse & density[2])
+        found = (own_first & uniform) | (chosen & full & ~uniform)
+
+        # A register's QN is the complement of its Q
+        if key[0] == "REG" and key[2] == "QN":
+            found ^= full
         cache[key] = found
         return found
 
@@ -621,6 +676,22 @@ def leaf_values(seed, width):
 
 
 # Patch building
+
+def bus_periods(netlist, count=3):
+    """Give the periods of the structured vectors: 1, and the commonest widths of register
+    buses of 8 bits or more."""
+    widths = {}
+    for name in netlist.registers():
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        if match:
+            widths[match.group(1)] = max(widths.get(match.group(1), 0), int(match.group(2)) + 1)
+    counts = {}
+    for width in widths.values():
+        if width >= 8:
+            counts[width] = counts.get(width, 0) + 1
+    common = sorted(counts, key=lambda width: (-counts[width], width))[:count]
+    return (1,) + tuple(common)
+
 
 def vt_of(master):
     match = VT_SUFFIX.search(master)
@@ -710,6 +781,12 @@ class Builder:
         self.forbidden = set()
         self.second = None
         self.barred, self.barred_eco = set(), set()
+        self.leaf_bits = {}
+        self.eco_support = Evaluator(eco, Support(), self.leaf_bit)
+        self.own_support = None
+        self.leaf_nets = None
+        self.tried = set()
+        self.resubstituted = 0
 
     def represent(self, net):
         found = self.representation.get(net)
@@ -825,6 +902,130 @@ class Builder:
             stack += [n for _, n in cell.inputs()]
         return count
 
+    def leaf_bit(self, key):
+        key = support_key(key)
+        bit = self.leaf_bits.get(key)
+        if bit is None:
+            bit = self.leaf_bits[key] = 1 << len(self.leaf_bits)
+        return bit
+
+    def divisors(self, support, bound, limit=20000):
+        """Give the nets of the netlist that read only leaves of a support, or None past a limit."""
+        if self.leaf_nets is None:
+            self.leaf_nets = {}
+            reader = Evaluator(self.netlist, None, None)
+            for candidate in all_nets(self.netlist):
+                key = reader.leaf_key(candidate)
+                if key is not None and key[0] != "CONST":
+                    self.leaf_nets.setdefault(support_key(key), []).append(candidate)
+        queue = []
+        for key, bit in self.leaf_bits.items():
+            if bit & support:
+                queue += self.leaf_nets.get(key, [])
+        found = set()
+        while queue:
+            current = queue.pop()
+            if current in found:
+                continue
+            found.add(current)
+            if len(found) > limit:
+                return None
+            for instance, _ in self.netlist.loads.get(current, []):
+                cell = self.netlist.cells.get(instance)
+                if cell is None or cell.kind != "logic" or instance in self.patch.removed:
+                    continue
+                if all(n in found or n in CONSTANT_NETS for _, n in cell.inputs()):
+                    queue += [n for _, n in cell.outputs() if n not in found]
+        return [n for n in found if self.level(n) < bound and n not in self.patch.detached
+                and n not in self.forbidden and n not in self.barred]
+
+    def resubstitute(self, net, bound, limit):
+        """Build an eco net as an AND or an OR of nets that exist, where that is cheaper than a
+        copy of its eco logic.
+
+        The candidates read only leaves that the eco net reads. Each literal of an AND must be
+        1 wherever the eco net is 1, and the literals are picked greedily until every vector
+        where the eco net is 0 is covered; an OR is the dual. The result must also hold on the
+        second set of vectors."""
+        if self.second is None or net in self.barred_eco:
+            return None
+        support = self.eco_support.value(net)
+        if bin(support).count("1") > 400:
+            return None
+        candidates = self.divisors(support, bound)
+        if candidates is None:
+            return None
+        eco_second, own_second, own_first = self.second
+        wanted, wanted_second = self.eco_values.value(net), eco_second.value(net)
+        mask = self.mask
+        literals = []
+        for candidate in candidates:
+            value = self.targets.get(candidate)
+            if value is None or value == 0 or value == mask or own_first.value(candidate) != value:
+                continue
+            literals.append((candidate, value, own_second.value(candidate)))
+        for eco_net, nets in self.realized.items():
+            for candidate in nets:
+                if (candidate.startswith("eco_net_") and self.level(candidate) < bound
+                        and candidate not in self.forbidden and self.eco_support.value(eco_net) & ~support == 0):
+                    value = self.eco_values.value(eco_net)
+                    if value not in (0, mask):
+                        literals.append((candidate, value, eco_second.value(eco_net)))
+
+        best = None
+        for kind in ("AND", "OR"):
+            # An OR of literals is the complement of an AND of their complements
+            target = wanted if kind == "AND" else wanted ^ mask
+            usable = []
+            for candidate, value, second in literals:
+                for inverted in (False, True):
+                    v = value ^ mask if inverted != (kind == "OR") else value
+                    if target & ~v == 0:
+                        usable.append((candidate, inverted, v, second ^ (mask if inverted else 0)))
+            chosen, uncovered = [], ~target & mask
+            while uncovered and len(chosen) < 12 and usable:
+                pick = max(usable, key=lambda literal: bin(uncovered & ~literal[2]).count("1"))
+                if not uncovered & ~pick[2]:
+                    break
+                chosen.append(pick)
+                uncovered &= pick[2]
+            if uncovered or not chosen:
+                continue
+            second = mask
+            for literal in chosen:
+                second &= literal[3] if kind == "AND" else literal[3] ^ mask
+            if (second if kind == "AND" else second ^ mask) != wanted_second:
+                continue
+            cost = -(-(len(chosen) - 1) // 3) + sum(1 for literal in chosen if literal[1])
+            if best is None or cost < best[0]:
+                best = (cost, kind, chosen)
+        if best is None or best[0] >= limit:
+            return None
+
+        # Build the literals, then a tree of AND or OR gates of up to four inputs
+        cost, kind, chosen = best
+        nets = []
+        for candidate, inverted, _, _ in chosen:
+            if inverted:
+                complement = self.inverted.get(candidate)
+                if complement is None or self.level(complement) >= bound or complement in self.forbidden:
+                    complement = self.patch.new_net(self.level(candidate))
+                    self.patch.add_cell(INVERTER, [("A", candidate), ("Y", complement)])
+                    self.inverted[candidate] = complement
+                nets.append(complement)
+            else:
+                nets.append(candidate)
+        while len(nets) > 1:
+            group, nets = nets[:4], nets[4:]
+            depth = max(self.level(n) for n in group)
+            created = self.patch.new_net(depth)
+            pins = [(chr(ord("A") + i), n) for i, n in enumerate(group)]
+            self.patch.add_cell(f"{kind}{len(group)}x1_ASAP7_75t_R" if len(group) > 2 else f"{kind}2x2_ASAP7_75t_R",
+                                pins + [("Y", created)])
+            nets.append(created)
+        self.resubstituted += 1
+        return nets[0]
+
     def realize(self, net, bound=float("inf")):
         stack = [net]
         expanded = set()
@@ -839,6 +1040,15 @@ class Builder:
                 self.reused += 1
                 stack.pop()
                 continue
+            if current not in self.tried:
+                self.tried.add(current)
+                copy_cost = self.cost(current, 400)
+                if copy_cost is None or copy_cost > 1:
+                    built = self.resubstitute(current, bound, 400 if copy_cost is None else copy_cost)
+                    if built is not None:
+                        self.realized.setdefault(current, []).append(built)
+                        stack.pop()
+                        continue
             driver = self.eco.driver.get(current)
             cell = self.eco.cells[driver[0]] if driver else None
             if cell is None or cell.kind != "logic":
@@ -1023,27 +1233,30 @@ class Rectifier:
     A net x is forced to 0 and to 1 and the change is followed to every endpoint it
     reaches. Where the two runs differ at an endpoint, x must take the value that gives
     the eco function there, which fixes where x must be 1 and where it must be 0. That
-    requirement is then met by another net, or by an AND or OR of x with another net."""
+    requirement is then met by another net, or by an AND or OR of x with another net.
+    It is worked out on both sets of vectors, and a candidate must meet it on both."""
 
     GATES = {"AND2": "AND2x2_ASAP7_75t_R", "OR2": "OR2x2_ASAP7_75t_R"}
 
-    def __init__(self, eco, eco_values, patched, patched_values, fixer, width, targets):
-        self.eco, self.eco_values = eco, eco_values
-        self.patched, self.values = patched, patched_values
+    def __init__(self, eco, views, patched, fixer, width):
+        # A view is the eco and patched evaluators of one set of vectors and the eco
+        # function of every endpoint on it
+        self.eco, self.patched = eco, patched
+        self.views = views
         self.fixer, self.width, self.mask = fixer, width, (1 << width) - 1
-        self.targets = targets
         self.pins_of = {}
         for point, net in patched.endpoints().items():
-            if point in targets:
+            if point in views[0][2]:
                 self.pins_of.setdefault(net, []).append(point)
+        first_eco, first_patched = views[0][0], views[0][1]
         self.existing = {}
         for net in all_nets(patched):
-            value = patched_values.value(net)
+            value = first_patched.value(net)
             if lively(value, width) and net not in fixer.barred:
                 self.existing.setdefault(value, net)
         self.from_eco = {}
         for net in all_nets(eco):
-            value = eco_values.value(net)
+            value = first_eco.value(net)
             if lively(value, width) and value not in self.existing and net not in fixer.barred_eco:
                 self.from_eco.setdefault(value, net)
 
@@ -1084,37 +1297,52 @@ class Rectifier:
             place(cell)
         return order
 
-    def forced(self, net, order, value):
+    def forced(self, net, order, value, patched_values):
         values = {net: value}
         ops = self.fixer.eco_values.ops
         for cell in order:
-            inputs = {pin: values[n] if n in values else self.values.value(n) for pin, n in cell.inputs()}
+            inputs = {pin: values[n] if n in values else patched_values.value(n) for pin, n in cell.inputs()}
             for pin, result in cell_outputs(cell.family, inputs, ops).items():
                 values[cell.pins[pin]] = result
         return values
 
     def requirement(self, net, limit=300):
+        """Give, for each view, where x must be 1 and where 0, with the endpoints reached."""
         order = self.fanout(net, limit)
         if order is None:
             return None
-        low, high = self.forced(net, order, 0), self.forced(net, order, self.mask)
-        must_one = must_zero = 0
+        reached_nets = [net] + [out for cell in order for _, out in cell.outputs()]
+        needs = []
         reached = []
-        for reached_net in [net] + [out for cell in order for _, out in cell.outputs()]:
-            for point in self.pins_of.get(reached_net, []):
-                target = self.targets[point]
-                care = low[reached_net] ^ high[reached_net]
-                if ~care & (low[reached_net] ^ target) & self.mask:
-                    return None
-                must_one |= care & ~(high[reached_net] ^ target)
-                must_zero |= care & ~(low[reached_net] ^ target)
-                reached.append(point)
-        if must_one & must_zero or not reached:
+        for _, patched_values, targets in self.views:
+            low = self.forced(net, order, 0, patched_values)
+            high = self.forced(net, order, self.mask, patched_values)
+            must_one = must_zero = 0
+            for reached_net in reached_nets:
+                for point in self.pins_of.get(reached_net, []):
+                    target = targets[point]
+                    care = low[reached_net] ^ high[reached_net]
+                    if ~care & (low[reached_net] ^ target) & self.mask:
+                        return None
+                    must_one |= care & ~(high[reached_net] ^ target)
+                    must_zero |= care & ~(low[reached_net] ^ target)
+                    if len(needs) == 0:
+                        reached.append(point)
+            if must_one & must_zero:
+                return None
+            needs.append((must_one & self.mask, must_zero & self.mask, patched_values.value(net)))
+        if not reached:
             return None
-        return must_one, must_zero & self.mask, reached, order
+        return needs, reached, order
 
-    def find(self, one, zero, fanout_nets):
-        """Find a net that is 1 where one is set and 0 where zero is set, and its cost."""
+    def second_value(self, candidate, from_eco):
+        eco_second, patched_second = self.views[1][0], self.views[1][1]
+        return eco_second.value(candidate) if from_eco else patched_second.value(candidate)
+
+    def find(self, needs, fanout_nets):
+        """Find a net that is 1 where one is set and 0 where zero is set in each view, and its cost."""
+        one, zero = needs[0]
+        second_one, second_zero = needs[1]
         best = None
         for table, base_cost in ((self.existing, 0), (self.from_eco, None)):
             for value, candidate in table.items():
@@ -1123,6 +1351,9 @@ class Rectifier:
                     if v & one != one or v & zero:
                         continue
                     if candidate in fanout_nets:
+                        continue
+                    second = self.second_value(candidate, base_cost is None) ^ (self.mask if inverted else 0)
+                    if second & second_one != second_one or second & second_zero:
                         continue
                     cost = base_cost if base_cost is not None else self.fixer.cost(candidate, 400)
                     if cost is None:
@@ -1138,19 +1369,18 @@ class Rectifier:
         found = self.requirement(net)
         if found is None:
             return None
-        must_one, must_zero, reached, order = found
+        needs, reached, order = found
         fanout_nets = {net} | {out for cell in order for _, out in cell.outputs()}
-        current = self.values.value(net)
         options = []
-        choice = self.find(must_one, must_zero, fanout_nets)
+        choice = self.find([(one, zero) for one, zero, _ in needs], fanout_nets)
         if choice:
             options.append((choice[0], "replace", choice))
-        if must_one & ~current == 0:
-            choice = self.find(must_one, must_zero & current, fanout_nets)
+        if all(one & ~current == 0 for one, _, current in needs):
+            choice = self.find([(one, zero & current) for one, zero, current in needs], fanout_nets)
             if choice:
                 options.append((choice[0] + 1, "AND2", choice))
-        if must_zero & current == 0:
-            choice = self.find(must_one & ~current & self.mask, must_zero, fanout_nets)
+        if all(zero & current == 0 for _, zero, current in needs):
+            choice = self.find([(one & ~current & self.mask, zero) for one, zero, current in needs], fanout_nets)
             if choice:
                 options.append((choice[0] + 1, "OR2", choice))
         if not options:
@@ -1351,7 +1581,7 @@ def check_patch(eco, routed, text, points, signatures, width, seed, label):
     if problems:
         say(f"{label}: {len(problems)} problems in the patch text")
 
-    values = leaf_values(seed, width)
+    values = leaf_values(seed, width, bus_periods(eco))
     eco_sim = Evaluator(eco, Values(width), values)
     patched_sim = Evaluator(patched, Values(width), values)
     eco_sig = Evaluator(eco, signatures, lambda key: signatures.leaf(*key))
@@ -1384,7 +1614,7 @@ def check_patch(eco, routed, text, points, signatures, width, seed, label):
 def audit(eco, routed, text, builders, width, seed):
     """List the reused nets that disagree with their eco nets on the check's vectors."""
     patched, _ = apply_patch(routed, text)
-    values = leaf_values(seed, width)
+    values = leaf_values(seed, width, bus_periods(eco))
     eco_check = Evaluator(eco, Values(width), values)
     patched_check = Evaluator(patched, Values(width), values)
     mask = (1 << width) - 1
@@ -1482,7 +1712,9 @@ def main():
     # Compare the next-state functions of base and eco
     signatures = Signatures()
     width = args.match_vectors
-    values = leaf_values(args.seed, width)
+    periods = bus_periods(eco)
+    say(f"structured vectors repeat with periods {', '.join(map(str, periods))}")
+    values = leaf_values(args.seed, width, periods)
     ops = Values(width)
     new_registers = sorted(set(eco.registers()) - set(base.registers()))
     gone_registers = sorted(set(base.registers()) - set(eco.registers()))
@@ -1567,7 +1799,7 @@ def main():
 
         # Add the new registers and replace the drivers of the changed nets
         patch = Patch()
-        second = leaf_values(args.seed + 2, width)
+        second = leaf_values(args.seed + 2, width, periods)
         eco_second = Evaluator(eco, ops, second)
         builder = Builder(eco, eco_values, routed, targets, levels, patch, width, signatures)
         builder.second = (eco_second, Evaluator(routed, ops, second), routed_values)
@@ -1584,7 +1816,8 @@ def main():
             patch.flops.append((cell.name, patch_master(cell.master), pins))
         replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width)
         say(f"after the driver replacement: {len(patch.cells)} gates, {len(patch.connections)} reconnected pins, "
-            f"{len(patch.removed)} replaced drivers; {builder.matches_by_gate} eco gates found as routed gates")
+            f"{len(patch.removed)} replaced drivers; {builder.matches_by_gate} eco gates found as routed gates, "
+            f"{builder.resubstituted} eco nets built from routed nets")
 
         # Repair the endpoints that still differ, on the patched netlist
         # A third set of vectors checks every match by function and, once all endpoints agree,
@@ -1627,7 +1860,9 @@ def main():
                 continue
 
             # Change one net near each wrong endpoint where that is cheaper than a copy
-            rectifier = Rectifier(eco, eco_values, patched, patched_values, fixer, width, wanted)
+            wanted_second = {point: eco_second.value(net) for point, net in eco_points.items() if point not in drifted}
+            rectifier = Rectifier(eco, [(eco_values, patched_values, wanted), (eco_second, patched_second, wanted_second)],
+                                  patched, fixer, width)
             touched, repaired, copies = set(), set(), []
             for point in wrong:
                 if point in repaired:
@@ -1672,10 +1907,13 @@ def main():
     for attempt in range(1, 5):
         patch, builders, patched = build(barred, barred_eco)
         patch.removed += dead_cells(routed, patched)
+        gone = set(patch.removed)
+        patch.connections = [c for c in patch.connections if c[0] not in gone]
         added = len(patch.cells) + len(patch.flops)
         counts = (f"cells added {added} ({len(patch.cells)} gates, {len(patch.flops)} flops), "
                   f"pins reconnected {len(patch.connections)}, cells removed {len(patch.removed)}")
-        say(f"patch: {counts}, nets added {len(patch.nets)}")
+        say(f"patch: {counts}, nets added {len(patch.nets)}; "
+            f"{sum(b.resubstituted for b in builders)} eco nets built from routed nets")
         families = {}
         for _, master, _ in patch.cells + patch.flops:
             families[family(master)] = families.get(family(master), 0) + 1
