@@ -39,6 +39,11 @@ $(BUILD)/synth/mfc.v: $(SYNTH_KEY)
 	    $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl 2>&1 | tee $(@D)/synth.log
 	@cat $(@D)/cell_counts.txt
 
+# Resynthesize the gates of the late change's functional patch as one cone
+# The patch script writes the cone and reads back the netlist; the layout bars are passed in.
+ECO_CONE_SCRIPT := tools/cone.tcl
+ECO_CONE_SYNTH := SYNTH_THREADS=1 $(SYNTH) $(ECO_CONE_SCRIPT)
+
 # Time the synthesized netlist in each mode
 define synth_timing_rule
 $(BUILD)/sta/synth_$(1).rpt: $$(call content_key,synth_timing_$(1),$(SYNTH_KEY) constraints/mfc_$(1).sdc scripts/synth_timing.tcl,) | $(BUILD)/synth/mfc.v
