@@ -6,6 +6,7 @@ import hashlib
 import os
 import random
 import re
+import subprocess
 import sys
 import time
 
@@ -878,19 +879,23 @@ class Builder:
 
         return min(candidates, key=rank)
 
-    def cost(self, net, limit):
-        """Count the eco gates that realizing a net would add, or None past a limit."""
+    def cost(self, net, limit, bound=float("inf")):
+        """Count the eco gates that realizing a net below a level would add, or None past a limit."""
         count = 0
         seen = set()
         stack = [net]
+
+        def reachable(value):
+            return any(self.level(c) < bound for c in self.index.get(value, []))
+
         while stack:
             current = stack.pop()
-            if current in seen or self.usable(current, float("inf")) is not None:
+            if current in seen or self.usable(current, bound) is not None:
                 continue
             seen.add(current)
             value = self.eco_values.value(current)
-            if self.index.get(value) or self.index.get(value ^ self.mask):
-                count += 0 if self.index.get(value) else 1
+            if reachable(value) or reachable(value ^ self.mask):
+                count += 0 if reachable(value) else 1
                 continue
             driver = self.eco.driver.get(current)
             cell = self.eco.cells[driver[0]] if driver else None
@@ -936,8 +941,8 @@ class Builder:
                     continue
                 if all(n in found or n in CONSTANT_NETS for _, n in cell.inputs()):
                     queue += [n for _, n in cell.outputs() if n not in found]
-        return [n for n in found if self.level(n) < bound and n not in self.patch.detached
-                and n not in self.forbidden and n not in self.barred]
+        return sorted(n for n in found if self.level(n) < bound and n not in self.patch.detached
+                      and n not in self.forbidden and n not in self.barred)
 
     def resubstitute(self, net, bound, limit):
         """Build an eco net as an AND or an OR of nets that exist, where that is cheaper than a
@@ -1042,7 +1047,7 @@ class Builder:
                 continue
             if current not in self.tried:
                 self.tried.add(current)
-                copy_cost = self.cost(current, 400)
+                copy_cost = self.cost(current, 400, bound)
                 if copy_cost is None or copy_cost > 1:
                     built = self.resubstitute(current, bound, 400 if copy_cost is None else copy_cost)
                     if built is not None:
@@ -1179,8 +1184,12 @@ def target_functions(eco_values, eco_base, eco, routed_values, routed, width, ba
     return targets, changed, ambiguous
 
 
-def replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width):
-    """Replace the driver of every routed net whose inputs no longer give its target."""
+def replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width, limit):
+    """Replace the driver of every routed net whose inputs no longer give its target.
+
+    A net whose new driver would take more than limit gates below its level is left to the
+    endpoint repair. The target of a net deep in the changed logic is only a guess from a
+    net of the same base function, and a one-net repair downstream is often far cheaper."""
     ops = Values(width)
     points = []
     for cell in routed.cells.values():
@@ -1195,7 +1204,14 @@ def replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width
     missing = 0
     mask = (1 << width) - 1
     for level, net, instance, pin in sorted(points):
+        before = len(patch.cells)
         counterparts = eco_by_value.get(targets[net])
+        source = min(counterparts) if counterparts else min(eco_by_value.get(targets[net] ^ mask, [""]))
+        cost = builder.cost(source, limit, level) if source else None
+        if cost is None:
+            say(f"  {net} (level {level}) would take over {limit} gates and is left to the endpoint repair")
+            missing += 1
+            continue
         if counterparts:
             replacement = builder.realize(min(counterparts), bound=level)
         elif eco_by_value.get(targets[net] ^ mask):
@@ -1206,6 +1222,7 @@ def replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width
             missing += 1
             continue
         cell = routed.cells[instance]
+        say(f"  new driver of {net} (level {level}): {len(patch.cells) - before} gates")
         if replacement in patch.nets and patch.driven_by_new_cell(replacement) and replacement.startswith("eco_net_"):
             patch.rename(replacement, net)
             patch.levels[net] = level
@@ -1571,7 +1588,41 @@ def apply_patch(routed, text):
         if (pins and net not in patched.driver and net not in CONSTANT_NETS
                 and patched.ports.get(net) != "input" and net not in undriven_before):
             problems.append(f"net {net} has no driver but feeds {pins[0][0]}/{pins[0][1]}")
+
+    # No gate may reach itself without a register between
+    looped = loop_net(patched)
+    if looped is not None:
+        problems.append(f"net {looped} lies on a combinational loop")
     return patched, problems
+
+
+def loop_net(netlist):
+    """Give a net on a combinational loop, or None."""
+    waiting = {}
+    ready = []
+    for cell in netlist.cells.values():
+        if cell.kind != "logic":
+            continue
+        count = 0
+        for _, net in cell.inputs():
+            driver = netlist.driver.get(net)
+            if driver is not None and netlist.cells[driver[0]].kind == "logic":
+                count += 1
+        waiting[cell.name] = count
+        if count == 0:
+            ready.append(cell.name)
+    while ready:
+        cell = netlist.cells[ready.pop()]
+        for _, net in cell.outputs():
+            for instance, _ in netlist.loads.get(net, []):
+                if instance in waiting:
+                    waiting[instance] -= 1
+                    if waiting[instance] == 0:
+                        ready.append(instance)
+    for name, count in waiting.items():
+        if count > 0:
+            return netlist.cells[name].outputs()[0][1]
+    return None
 
 
 def check_patch(eco, routed, text, points, signatures, width, seed, label):
@@ -1651,6 +1702,263 @@ def swap_connection(text):
     raise PatchError("the patch has no two reconnected pins to swap for the self-test")
 
 
+def close_loop(text):
+    """Feed the output of the last added gate that reads another added gate back into that input."""
+    lines = text.splitlines()
+    for index in reversed(range(len(lines))):
+        if not lines[index].startswith("eco_add_cell "):
+            continue
+        name, master, pin_text = tcl_words(lines[index][len("eco_add_cell "):])
+        words = tcl_words(pin_text)
+        pins = list(zip(words[0::2], words[1::2]))
+        outputs = [net for pin, net in pins if is_output_pin(pin)]
+        for position, (pin, net) in enumerate(pins):
+            if not is_output_pin(pin) and net.startswith("eco_net_"):
+                pins[position] = (pin, outputs[0])
+                body = " ".join(f"{p} {n}" for p, n in pins)
+                lines[index] = f"eco_add_cell {tcl_word(name)} {master} {{{body}}}"
+                return "\n".join(lines) + "\n", f"{name}/{pin}"
+    raise PatchError("the patch has no added gate that reads another for the self-test")
+
+
+# Cone resynthesis
+
+class Expression:
+    """Write a cell function as a Verilog expression."""
+
+    ZERO, ONE = "1'b0", "1'b1"
+
+    def INV(self, a):
+        return f"~{a}"
+
+    def AND(self, *xs):
+        return "(" + " & ".join(xs) + ")"
+
+    def OR(self, *xs):
+        return "(" + " | ".join(xs) + ")"
+
+    def XOR(self, *xs):
+        return "(" + " ^ ".join(xs) + ")"
+
+    def MAJ(self, a, b, c):
+        return f"(({a} & {b}) | ({a} & {c}) | ({b} & {c}))"
+
+
+def cone_of(patch):
+    """Give the inputs and outputs of the gates that a patch adds."""
+    driven = {net for _, _, pins in patch.cells for pin, net in pins if is_output_pin(pin)}
+    read = [net for _, _, pins in patch.cells for pin, net in pins if not is_output_pin(pin)]
+    inputs = sorted({net for net in read if net not in driven and net not in CONSTANT_NETS})
+    outputs = set()
+    for _, _, pins in patch.flops:
+        outputs |= {net for pin, net in pins if not is_output_pin(pin) and net in driven}
+    outputs |= {net for _, _, net in patch.connections if net in driven}
+    outputs |= {net for net in driven if not net.startswith("eco_net_")}
+    return inputs, sorted(outputs)
+
+
+def complement_nets(routed, patch):
+    """Give, for routed nets, a routed net of the opposite polarity that an inverter joins."""
+    gone = set(patch.removed)
+    found = {}
+    for cell in routed.cells.values():
+        if cell.kind != "logic" or cell.family not in ("INV", "CKINVDC") or cell.name in gone:
+            continue
+        a, y = cell.pins["A"], cell.pins["Y"]
+        if y not in patch.detached and a not in patch.detached:
+            found.setdefault(a, y)
+            found.setdefault(y, a)
+    return found
+
+
+def value_complements(routed, patch, text, nets, views, width):
+    """Give, for nets of the patched netlist, a net of the opposite function on every view.
+
+    A net in the fanout of what the patch changes is passed over, so that feeding the cone
+    from it can close no loop."""
+    patched, _ = apply_patch(routed, text)
+    inputs, outputs = cone_of(patch)
+    unsafe = set()
+    queue = list(outputs) + [net for _, _, net in patch.connections]
+    while queue:
+        net = queue.pop()
+        if net in unsafe:
+            continue
+        unsafe.add(net)
+        for instance, _ in patched.loads.get(net, []):
+            cell = patched.cells.get(instance)
+            if cell is not None and cell.kind == "logic":
+                queue += [out for _, out in cell.outputs()]
+    mask = (1 << width) - 1
+    evaluators = [Evaluator(patched, Values(width), values) for values in views]
+    wanted = {}
+    for net in nets:
+        value = evaluators[0].value(net) ^ mask
+        if lively(value, width):
+            wanted.setdefault(value, []).append(net)
+    found = {}
+    for candidate in all_nets(patched):
+        if candidate in unsafe or candidate.startswith("eco_net_"):
+            continue
+        for net in wanted.get(evaluators[0].value(candidate), []):
+            if net not in found and all(evaluator.value(candidate) == evaluator.value(net) ^ mask
+                                        for evaluator in evaluators[1:]):
+                found[net] = candidate
+    return found
+
+
+def resynthesize(patch, command, folder, flipped, complements):
+    """Build the added gates again as one cone with the synthesis command, or give None.
+
+    Inputs in flipped are fed from their complement nets, so that the cone can take the
+    polarity that it needs without an inverter."""
+    inputs, outputs = cone_of(patch)
+    port = {}
+    for index, net in enumerate(inputs):
+        port[net] = f"in_{index}"
+    for index, net in enumerate(outputs):
+        port[net] = f"out_{index}"
+    wires = {}
+
+    def name(net):
+        if net in CONSTANT_NETS:
+            return net
+        if net in port:
+            return port[net]
+        return wires.setdefault(net, f"w_{len(wires)}")
+
+    declared = [f"input {port[net]}_n" if net in flipped else f"input {port[net]}" for net in inputs]
+    declared += [f"output {port[net]}" for net in outputs]
+    body = [f"  assign {port[net]} = ~{port[net]}_n;" for net in inputs if net in flipped]
+    ops = Expression()
+    for _, master, pins in patch.cells:
+        pin_map = dict(pins)
+        results = cell_outputs(family(master), {p: name(n) for p, n in pins if not is_output_pin(p)}, ops)
+        for pin, expression in results.items():
+            if pin in pin_map:
+                body.append(f"  assign {name(pin_map[pin])} = {expression};")
+    lines = ["module eco_cone (" + ", ".join(declared) + ");"]
+    lines += [f"  wire {port[net]};" for net in inputs if net in flipped]
+    lines += [f"  wire {wire};" for wire in wires.values()] + body + ["endmodule"]
+
+    os.makedirs(folder, exist_ok=True)
+    source, netlist_path = os.path.join(folder, "eco_cone.v"), os.path.join(folder, "eco_cone_out.v")
+    with open(source, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    if os.path.exists(netlist_path):
+        os.remove(netlist_path)
+    environment = dict(os.environ, CONE_TOP="eco_cone", CONE_VERILOG=source, CONE_NETLIST=netlist_path)
+    with open(os.path.join(folder, "synthesis.log"), "w") as log:
+        result = subprocess.run(command, shell=True, env=environment, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.isfile(netlist_path):
+        say(f"cone synthesis failed (exit {result.returncode}), see {folder}/synthesis.log")
+        return None
+    cone = Netlist(netlist_path, "cone")
+
+    # Join the cone's ports to the patch nets
+    outside = {}
+    for net in inputs:
+        outside[port[net] + "_n" if net in flipped else port[net]] = complements[net] if net in flipped else net
+    result = Patch()
+    result.serial = dict(patch.serial)
+    result.removed = list(patch.removed)
+    result.detached = set(patch.detached)
+    alias = {}
+    for net in outputs:
+        source_net = port[net]
+        seen = set()
+        while source_net not in outside and source_net not in seen:
+            seen.add(source_net)
+            driver = cone.driver.get(source_net)
+            if driver is None or not driver[0].startswith("assign:"):
+                break
+            source_net = cone.cells[driver[0]].pins["A"]
+        alias[net] = source_net
+
+    def patch_net(cone_net):
+        if cone_net in CONSTANT_NETS:
+            return cone_net
+        if cone_net not in outside:
+            outside[cone_net] = result.new_net()
+        return outside[cone_net]
+
+    # A routed net keeps its name, so the gate that drives it in the cone drives it here
+    for net in outputs:
+        source_net = alias[net]
+        if not net.startswith("eco_net_") and source_net not in outside and source_net not in CONSTANT_NETS:
+            outside[source_net] = net
+    for cell in cone.cells.values():
+        if cell.name.startswith("assign:"):
+            continue
+        if cell.kind != "logic":
+            say(f"cone synthesis gave the cell {cell.name} of {cell.master}, which is not plain logic")
+            return None
+        result.add_cell(patch_master(cell.master), [(pin, patch_net(net)) for pin, net in cell.pins.items()])
+
+    # Give the remaining outputs their source, through a buffer where a routed net needs a driver
+    substitute = {}
+    for net in outputs:
+        source_net = patch_net(alias[net])
+        if source_net == net:
+            continue
+        if net.startswith("eco_net_"):
+            substitute[net] = source_net
+        elif source_net in CONSTANT_NETS:
+            result.add_cell(*tie_cell(source_net, net))
+        else:
+            result.add_cell("BUFx2_ASAP7_75t_R", [("A", source_net), ("Y", net)])
+    for net, value in substitute.items():
+        if value in CONSTANT_NETS:
+            tie = result.new_net()
+            result.add_cell(*tie_cell(value, tie))
+            substitute[net] = tie
+    result.flops = [(n, m, [(p, substitute.get(x, x)) for p, x in pins]) for n, m, pins in patch.flops]
+    result.connections = [(i, p, substitute.get(x, x)) for i, p, x in patch.connections]
+    used = {x for _, _, pins in result.cells + result.flops for _, x in pins} | {x for _, _, x in result.connections}
+    created = [net for net in patch.nets + result.nets if net in used]
+    result.nets = list(dict.fromkeys(created))
+
+    # Note the inputs that feed inverters alone, whose complement would serve better
+    inverted = set()
+    for net in inputs:
+        cone_port = port[net] + "_n" if net in flipped else port[net]
+        loads = cone.loads.get(cone_port, [])
+        if loads and all(cone.cells[i].family in ("INV", "CKINVDC") for i, _ in loads):
+            inverted.add(net)
+    return result, inverted
+
+
+def chain_depth(patch):
+    """Give the most added gates on one path."""
+    driver = {}
+    for cell in patch.cells:
+        for pin, net in cell[2]:
+            if is_output_pin(pin):
+                driver[net] = cell
+    depth = {}
+
+    def reach(cell):
+        stack = [cell]
+        while stack:
+            current = stack[-1]
+            inputs = [driver[net] for pin, net in current[2] if not is_output_pin(pin) and net in driver]
+            pending = [c for c in inputs if c[0] not in depth]
+            if pending:
+                stack += pending
+                continue
+            depth[current[0]] = 1 + max([depth[c[0]] for c in inputs] + [0])
+            stack.pop()
+        return depth[cell[0]]
+
+    return max([reach(cell) for cell in patch.cells] + [0])
+
+
+def tie_cell(value, net):
+    if value == "1'b1":
+        return "TIEHIx1_ASAP7_75t_R", [("H", net)]
+    return "TIELOx1_ASAP7_75t_R", [("L", net)]
+
+
 # Main flow
 
 def digest(path):
@@ -1695,6 +2003,10 @@ def main():
     parser.add_argument("--vectors", type=int, default=8192, help="random vectors of the check")
     parser.add_argument("--match-vectors", type=int, default=4096, help="random vectors that match functions")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--driver-limit", type=int, default=12,
+                        help="most gates for the new driver of a routed net whose function changes")
+    parser.add_argument("--cone-synthesis", help="command that synthesizes a cone: it reads CONE_VERILOG and "
+                        "writes CONE_NETLIST for the module CONE_TOP")
     parser.add_argument("--self-test", action="store_true",
                         help="also check a copy with two connections swapped, which must fail")
     args = parser.parse_args()
@@ -1814,7 +2126,7 @@ def main():
             if "CLK" in cell.pins:
                 pins.append(("CLK", clock_root(cell.pins["CLK"])))
             patch.flops.append((cell.name, patch_master(cell.master), pins))
-        replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width)
+        replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width, args.driver_limit)
         say(f"after the driver replacement: {len(patch.cells)} gates, {len(patch.connections)} reconnected pins, "
             f"{len(patch.removed)} replaced drivers; {builder.matches_by_gate} eco gates found as routed gates, "
             f"{builder.resubstituted} eco nets built from routed nets")
@@ -1902,22 +2214,15 @@ def main():
 
         return patch, builders, patched
 
-    # Build, check on fresh vectors, and bar the matches that a check proved wrong
-    barred, barred_eco = set(), set()
-    for attempt in range(1, 5):
-        patch, builders, patched = build(barred, barred_eco)
-        patch.removed += dead_cells(routed, patched)
-        gone = set(patch.removed)
-        patch.connections = [c for c in patch.connections if c[0] not in gone]
+    def describe(patch):
         added = len(patch.cells) + len(patch.flops)
-        counts = (f"cells added {added} ({len(patch.cells)} gates, {len(patch.flops)} flops), "
-                  f"pins reconnected {len(patch.connections)}, cells removed {len(patch.removed)}")
-        say(f"patch: {counts}, nets added {len(patch.nets)}; "
-            f"{sum(b.resubstituted for b in builders)} eco nets built from routed nets")
+        inverters = sum(1 for _, master, _ in patch.cells if family(master) in ("INV", "CKINVDC"))
+        counts = (f"cells added {added} ({len(patch.cells)} gates of which {inverters} inverters, "
+                  f"{len(patch.flops)} flops), pins reconnected {len(patch.connections)}, "
+                  f"cells removed {len(patch.removed)}")
         families = {}
         for _, master, _ in patch.cells + patch.flops:
             families[family(master)] = families.get(family(master), 0) + 1
-        say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
         header = [
             "Functional patch of the late change, for the layout ECO script to source",
             "Generated by scripts/eco_patch.py from",
@@ -1928,7 +2233,20 @@ def main():
             "Names are spelled as the layout database spells them. A new register keeps its eco",
             "name and gets the clock root net of its domain, which the ECO script moves to a leaf.",
         ]
-        text = patch.text(header, escaped)
+        return counts, families, patch.text(header, escaped)
+
+    # Build, check on fresh vectors, and bar the matches that a check proved wrong
+    barred, barred_eco = set(), set()
+    for attempt in range(1, 5):
+        patch, builders, patched = build(barred, barred_eco)
+        patch.removed += dead_cells(routed, patched)
+        gone = set(patch.removed)
+        patch.connections = [c for c in patch.connections if c[0] not in gone]
+        counts, families, text = describe(patch)
+        say(f"patch: {counts}, nets added {len(patch.nets)}; "
+            f"{sum(b.resubstituted for b in builders)} eco nets built from routed nets; "
+            f"up to {chain_depth(patch)} added gates in a row")
+        say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
         check_seed = args.seed + 10 + attempt
         good = check_patch(eco, routed, text, points, signatures, args.vectors, check_seed, "check")
         if good:
@@ -1941,6 +2259,43 @@ def main():
         say(f"attempt {attempt}: {len(wrong_nets)} nets and {len(wrong_eco)} eco nets are barred from "
             f"matching by simulation, and the patch is built again")
 
+    # Build the added gates again as one cone, and feed inputs that only meet inverters
+    # from their complements
+    if good and args.cone_synthesis:
+        folder = os.path.join(os.path.dirname(os.path.abspath(args.out)), "cone")
+        complements = complement_nets(routed, patch)
+        views = [values, leaf_values(args.seed + 2, width, periods)]
+        flipped = set()
+        for round_number in range(1, 5):
+            built = resynthesize(patch, args.cone_synthesis, folder, flipped, complements)
+            if built is None:
+                break
+            candidate, inverted = built
+            candidate_counts, candidate_families, candidate_text = describe(candidate)
+            say(f"cone synthesis {round_number}, {len(flipped)} inputs taken from their complements: {candidate_counts}; "
+                f"up to {chain_depth(candidate)} added gates in a row")
+            if len(candidate.cells) >= len(patch.cells):
+                say(f"cone synthesis {round_number}: no gain, the patch before it is kept")
+                break
+            if not check_patch(eco, routed, candidate_text, points, signatures, args.vectors, check_seed,
+                               f"cone check {round_number}"):
+                say(f"cone synthesis {round_number}: the check failed, and the patch before it is kept")
+                break
+            patch, counts, families, text = candidate, candidate_counts, candidate_families, candidate_text
+            flipped = {complements.get(net, net) if net in flipped else net for net in inverted}
+            missing = [net for net in flipped if net not in complements]
+            if missing:
+                found = value_complements(routed, patch, text, missing, views, width)
+                say(f"cone synthesis {round_number}: {len(missing)} inputs that meet only inverters have no "
+                    f"complement through an inverter; {len(found)} have one by function")
+                for net, complement in found.items():
+                    complements[net] = complement
+                    complements.setdefault(complement, net)
+            flipped = {net for net in flipped if net in complements}
+            if not flipped:
+                break
+        say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
+
     if args.self_test:
         bad_text, what = swap_connection(text)
         say(f"self-test: swapped the nets of {what}")
@@ -1949,6 +2304,13 @@ def main():
             good = False
         else:
             say("self-test: the check failed on the swapped patch, as it must")
+        looped_text, where = close_loop(text)
+        _, problems = apply_patch(routed, looped_text)
+        if any("combinational loop" in problem for problem in problems):
+            say(f"self-test: a patch with {where} fed from its own output fails on its loop, as it must")
+        else:
+            say(f"self-test: a patch with {where} fed from its own output was not found to loop")
+            good = False
     if not good:
         with open(args.out + ".rejected", "w") as handle:
             handle.write(text)
