@@ -115,6 +115,7 @@ eco-views: $(ECO_FINAL_GDS) $(ECO_FINAL_DB)
 # Functional patch of the late change
 # The patch is computed from the two synthesized netlists and the routed one, so it is keyed
 # on their content and on the script. It needs make synth, eco-synth and the base layout.
+# Its added gates are synthesized again as one cone, with the layout's cell bars.
 ECO_PATCH_BASE ?= $(BUILD)/synth/mfc.v
 ECO_PATCH_ECO ?= $(ECO_DIR)/synth/mfc.v
 ECO_PATCH_ROUTED ?= $(FINAL_NETLIST)
@@ -123,10 +124,12 @@ ECO_PATCH_INPUTS = $(ECO_PATCH_BASE) $(ECO_PATCH_ECO) $(ECO_PATCH_ROUTED)
 .PHONY: eco-patch
 eco-patch: $(ECO_PATCH)
 
-$(ECO_PATCH): $(call content_key,eco_patch,$(wildcard $(ECO_PATCH_INPUTS)) scripts/eco_patch.py,$(ECO_PATCH_INPUTS))
+$(ECO_PATCH): $(call content_key,eco_patch,$(wildcard $(ECO_PATCH_INPUTS)) scripts/eco_patch.py $(ECO_CONE_SCRIPT),\
+    $(ECO_PATCH_INPUTS) $(DONT_USE_CELLS) $(SYNTH_VERSION))
 	@for netlist in $(ECO_PATCH_INPUTS); do \
 	    [ -f $$netlist ] || { echo "eco-patch: $$netlist is missing"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE) --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) \
+	CONE_DONT_USE="$(DONT_USE_CELLS)" python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE) \
+	    --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) --cone-synthesis "$(ECO_CONE_SYNTH)" \
 	    --out $@ --self-test 2>&1 | tee $(@D)/patch.log
