@@ -246,6 +246,38 @@ def support_key(key):
     return key[:2]
 
 
+class Supports:
+    """Give the leaves that nets read, as bits that mean the same leaf in every netlist.
+
+    A match by simulation can join two nets that differ only in a rare case; a net that reads
+    a leaf which its counterpart does not read is never taken for it."""
+
+    def __init__(self, *kept):
+        self.bits = {}
+        self.kept = [Evaluator(netlist, Support(), self.bit) for netlist in kept]
+        self.latest = None
+
+    def bit(self, key):
+        key = support_key(key)
+        found = self.bits.get(key)
+        if found is None:
+            found = self.bits[key] = 1 << len(self.bits)
+        return found
+
+    def of(self, netlist):
+        """Give the evaluator of a netlist; of the patched copies only the latest is kept."""
+        for evaluator in self.kept:
+            if evaluator.netlist is netlist:
+                return evaluator
+        if self.latest is None or self.latest.netlist is not netlist:
+            self.latest = Evaluator(netlist, Support(), self.bit)
+        return self.latest
+
+    def within(self, netlist, net, other_netlist, other_net):
+        """Tell whether a net reads only leaves that another net reads."""
+        return self.of(netlist).value(net) & ~self.of(other_netlist).value(other_net) == 0
+
+
 class Taint:
 
     ZERO = ONE = False
@@ -605,16 +637,19 @@ class Evaluator:
         return values[net]
 
 
-def leaf_values(seed, width, periods):
+def leaf_values(seed, width, shape):
     """Give each leaf a fixed word of random vectors.
 
     Uniform vectors almost never make two 41-bit lines equal, and the late change acts
     only when they are. A quarter of the vectors are uniform. In the others each bus (the
     bits of one name) follows a pattern of the vector, takes a constant, or draws bits of
-    its own at a density of its own. Bit i of a pattern repeats with a period drawn from
-    the common bus widths, so that a 41-bit field of an 82-bit bus can equal a 41-bit
-    bus. A following bit is flipped at random one time in 64, so that two compares of the
-    same pattern come out differently in some vectors."""
+    its own at a density of its own. In half of them bit i of the pattern repeats with a
+    period drawn from the common bus widths, so that a 41-bit field of an 82-bit bus can
+    equal a 41-bit bus. In the other half a leaf that an equality compare joins to other
+    leaves takes the bit of their group, so that fields at any offset can be equal. A
+    following bit is flipped at random one time in 64, so that two compares of the same
+    pattern come out differently in some vectors."""
+    periods, groups = shape
     quarter = width // 4
     full = (1 << width) - 1
     uniform = (1 << quarter) - 1
@@ -633,6 +668,8 @@ def leaf_values(seed, width, periods):
         period_mask[period] = mask
         left &= ~mask
     pattern = {period: [bits("pattern", period, i)(width) for i in range(period)] for period in periods}
+    grouped = (full ^ uniform) & bits("grouped")(width)
+    group_bits = {}
 
     def value(key):
         if key[0] == "PORT" and key[1] in ("scan_en", "test_mode"):
@@ -663,6 +700,11 @@ def leaf_values(seed, width, periods):
         patterned = 0
         for period, mask in period_mask.items():
             patterned |= mask & pattern[period][index % period]
+        group = groups.get(key[:2])
+        if group is not None:
+            if group not in group_bits:
+                group_bits[group] = bits("group", group)(width)
+            patterned = (patterned & ~grouped) | (group_bits[group] & grouped)
         chosen = (follow & (patterned ^ flip)) | (constant & three) \
             | (dense & density[0]) | (middle & density[1]) | (sparse & density[2])
         found = (own_first & uniform) | (chosen & full & ~uniform)
@@ -677,6 +719,70 @@ def leaf_values(seed, width, periods):
 
 
 # Patch building
+
+def equality_groups(netlist, depth=3):
+    """Group the leaves that an equality compare joins: a gate whose fanin, a few levels
+    deep, reads exactly two leaves and gives their XOR or XNOR puts both in one group."""
+    reader = Evaluator(netlist, None, None)
+    parent = {}
+
+    def root(key):
+        while parent.get(key, key) != key:
+            key = parent[key]
+        return key
+
+    def cone_leaves(net):
+        leaves, stack, seen = {}, [(net, 0)], set()
+        while stack:
+            current, level = stack.pop()
+            if current in seen or current in CONSTANT_NETS:
+                continue
+            seen.add(current)
+            key = reader.leaf_key(current)
+            if key is not None:
+                if key[0] in ("REG", "PORT"):
+                    leaves[current] = key
+                    if len(set(k[:2] for k in leaves.values())) > 2:
+                        return None
+                    continue
+                return None
+            if level >= depth:
+                return None
+            cell = netlist.cells[netlist.driver[current][0]]
+            stack += [(n, level + 1) for _, n in cell.inputs()]
+        return leaves
+
+    for cell in netlist.cells.values():
+        if cell.kind != "logic" or cell.family in BUFFERS + ("INV", "CKINVDC"):
+            continue
+        for _, out in cell.outputs():
+            leaves = cone_leaves(out)
+            if not leaves:
+                continue
+            names = sorted(set(key[:2] for key in leaves.values()))
+            if len(names) != 2:
+                continue
+
+            # Give the two leaves the four pairs of values, with a register's QN as the complement
+            def value(key):
+                bit = 0b1010 if key[:2] == names[0] else 0b1100
+                return bit ^ 0b1111 if key[0] == "REG" and key[2] == "QN" else bit
+
+            result = Evaluator(netlist, Values(4), value).value(out)
+            if result in (0b0110, 0b1001):
+                parent[root(names[0])] = root(names[1])
+    return {key: root(key) for key in set(parent) | set(parent.values())}
+
+
+SHAPES = {}
+
+
+def vector_shape(netlist):
+    """Give the periods and equality groups of the structured vectors, found once a netlist."""
+    if id(netlist) not in SHAPES:
+        SHAPES[id(netlist)] = (bus_periods(netlist), equality_groups(netlist))
+    return SHAPES[id(netlist)]
+
 
 def bus_periods(netlist, count=3):
     """Give the periods of the structured vectors: 1, and the commonest widths of register
@@ -755,7 +861,7 @@ class Builder:
     A net may only be read by the logic that replaces the driver of a net at a greater
     depth of the original netlist, so that the patch can never close a loop."""
 
-    def __init__(self, eco, eco_values, netlist, targets, levels, patch, width, signatures):
+    def __init__(self, eco, eco_values, netlist, targets, levels, patch, width, signatures, supports):
         self.eco, self.eco_values = eco, eco_values
         self.netlist, self.targets, self.levels = netlist, targets, levels
         self.patch, self.width = patch, width
@@ -773,7 +879,8 @@ class Builder:
                 continue
             inputs = {pin: self.represent(net) for pin, net in cell.inputs()}
             for pin, out in cell_outputs(cell.family, inputs, signatures).items():
-                self.gates.setdefault(out, []).append(cell.pins[pin])
+                if pin in cell.pins:
+                    self.gates.setdefault(out, []).append(cell.pins[pin])
         self.realized = {}
         self.inverted = {}
         self.mask = (1 << width) - 1
@@ -782,9 +889,8 @@ class Builder:
         self.forbidden = set()
         self.second = None
         self.barred, self.barred_eco = set(), set()
-        self.leaf_bits = {}
-        self.eco_support = Evaluator(eco, Support(), self.leaf_bit)
-        self.own_support = None
+        self.supports = supports
+        self.eco_support = supports.of(eco)
         self.leaf_nets = None
         self.tried = set()
         self.resubstituted = 0
@@ -861,10 +967,11 @@ class Builder:
         if net in self.barred_eco:
             return None
         candidates = [c for c in candidates if self.level(c) < bound and c not in self.patch.detached
-                      and c not in self.forbidden and c not in self.barred]
+                      and c not in self.forbidden and c not in self.barred
+                      and self.supports.within(self.netlist, c, self.eco, net)]
         if self.second is not None and candidates:
             eco_second, own_second, own_first = self.second
-            wanted = eco_second.value(net) ^ (self.mask if inverted else 0)
+            wanted = eco_second.value(net) ^ (eco_second.ops.mask if inverted else 0)
             candidates = [c for c in candidates
                           if own_first.value(c) != self.targets[c] or own_second.value(c) == wanted]
         if not candidates:
@@ -907,13 +1014,6 @@ class Builder:
             stack += [n for _, n in cell.inputs()]
         return count
 
-    def leaf_bit(self, key):
-        key = support_key(key)
-        bit = self.leaf_bits.get(key)
-        if bit is None:
-            bit = self.leaf_bits[key] = 1 << len(self.leaf_bits)
-        return bit
-
     def divisors(self, support, bound, limit=20000):
         """Give the nets of the netlist that read only leaves of a support, or None past a limit."""
         if self.leaf_nets is None:
@@ -924,7 +1024,7 @@ class Builder:
                 if key is not None and key[0] != "CONST":
                     self.leaf_nets.setdefault(support_key(key), []).append(candidate)
         queue = []
-        for key, bit in self.leaf_bits.items():
+        for key, bit in self.supports.bits.items():
             if bit & support:
                 queue += self.leaf_nets.get(key, [])
         found = set()
@@ -962,7 +1062,7 @@ class Builder:
             return None
         eco_second, own_second, own_first = self.second
         wanted, wanted_second = self.eco_values.value(net), eco_second.value(net)
-        mask = self.mask
+        mask, second_mask = self.mask, eco_second.ops.mask
         literals = []
         for candidate in candidates:
             value = self.targets.get(candidate)
@@ -986,7 +1086,7 @@ class Builder:
                 for inverted in (False, True):
                     v = value ^ mask if inverted != (kind == "OR") else value
                     if target & ~v == 0:
-                        usable.append((candidate, inverted, v, second ^ (mask if inverted else 0)))
+                        usable.append((candidate, inverted, v, second ^ (second_mask if inverted else 0)))
             chosen, uncovered = [], ~target & mask
             while uncovered and len(chosen) < 12 and usable:
                 pick = max(usable, key=lambda literal: bin(uncovered & ~literal[2]).count("1"))
@@ -996,10 +1096,10 @@ class Builder:
                 uncovered &= pick[2]
             if uncovered or not chosen:
                 continue
-            second = mask
+            second = second_mask
             for literal in chosen:
-                second &= literal[3] if kind == "AND" else literal[3] ^ mask
-            if (second if kind == "AND" else second ^ mask) != wanted_second:
+                second &= literal[3] if kind == "AND" else literal[3] ^ second_mask
+            if (second if kind == "AND" else second ^ second_mask) != wanted_second:
                 continue
             cost = -(-(len(chosen) - 1) // 3) + sum(1 for literal in chosen if literal[1])
             if best is None or cost < best[0]:
@@ -1149,7 +1249,7 @@ class Patch:
         return "\n".join(lines) + "\n"
 
 
-def target_functions(eco_values, eco_base, eco, routed_values, routed, width, barred):
+def target_functions(eco_values, eco_base, eco, routed_values, routed, width, barred, supports):
     """Give every routed net the function it must carry in the eco netlist.
 
     The counterpart of a routed net is an eco net with the same function while the new
@@ -1171,9 +1271,11 @@ def target_functions(eco_values, eco_base, eco, routed_values, routed, width, ba
             continue
         functions = set()
         for counterpart in by_base.get(value, []):
-            functions.add(eco_values.value(counterpart))
+            if supports.within(routed, net, eco, counterpart):
+                functions.add(eco_values.value(counterpart))
         for counterpart in by_base.get(value ^ mask, []):
-            functions.add(eco_values.value(counterpart) ^ mask)
+            if supports.within(routed, net, eco, counterpart):
+                functions.add(eco_values.value(counterpart) ^ mask)
         if not functions or value in functions:
             continue
         if len(functions) == 1:
@@ -1316,11 +1418,12 @@ class Rectifier:
 
     def forced(self, net, order, value, patched_values):
         values = {net: value}
-        ops = self.fixer.eco_values.ops
+        ops = patched_values.ops
         for cell in order:
             inputs = {pin: values[n] if n in values else patched_values.value(n) for pin, n in cell.inputs()}
             for pin, result in cell_outputs(cell.family, inputs, ops).items():
-                values[cell.pins[pin]] = result
+                if pin in cell.pins:
+                    values[cell.pins[pin]] = result
         return values
 
     def requirement(self, net, limit=300):
@@ -1332,14 +1435,15 @@ class Rectifier:
         needs = []
         reached = []
         for _, patched_values, targets in self.views:
+            mask = patched_values.ops.mask
             low = self.forced(net, order, 0, patched_values)
-            high = self.forced(net, order, self.mask, patched_values)
+            high = self.forced(net, order, mask, patched_values)
             must_one = must_zero = 0
             for reached_net in reached_nets:
                 for point in self.pins_of.get(reached_net, []):
                     target = targets[point]
                     care = low[reached_net] ^ high[reached_net]
-                    if ~care & (low[reached_net] ^ target) & self.mask:
+                    if ~care & (low[reached_net] ^ target) & mask:
                         return None
                     must_one |= care & ~(high[reached_net] ^ target)
                     must_zero |= care & ~(low[reached_net] ^ target)
@@ -1347,7 +1451,7 @@ class Rectifier:
                         reached.append(point)
             if must_one & must_zero:
                 return None
-            needs.append((must_one & self.mask, must_zero & self.mask, patched_values.value(net)))
+            needs.append((must_one & mask, must_zero & mask, patched_values.value(net), mask))
         if not reached:
             return None
         return needs, reached, order
@@ -1356,20 +1460,24 @@ class Rectifier:
         eco_second, patched_second = self.views[1][0], self.views[1][1]
         return eco_second.value(candidate) if from_eco else patched_second.value(candidate)
 
-    def find(self, needs, fanout_nets):
-        """Find a net that is 1 where one is set and 0 where zero is set in each view, and its cost."""
+    def find(self, needs, fanout_nets, allowed):
+        """Find a net that is 1 where one is set and 0 where zero is set in each view, and its cost.
+
+        The net may read only leaves in allowed."""
         one, zero = needs[0]
         second_one, second_zero = needs[1]
         best = None
+        patched_support = self.fixer.supports.of(self.patched)
         for table, base_cost in ((self.existing, 0), (self.from_eco, None)):
+            support = patched_support if base_cost is not None else self.fixer.eco_support
             for value, candidate in table.items():
                 for inverted in (False, True):
                     v = value ^ self.mask if inverted else value
                     if v & one != one or v & zero:
                         continue
-                    if candidate in fanout_nets:
+                    if candidate in fanout_nets or support.value(candidate) & ~allowed:
                         continue
-                    second = self.second_value(candidate, base_cost is None) ^ (self.mask if inverted else 0)
+                    second = self.second_value(candidate, base_cost is None) ^ (self.views[1][1].ops.mask if inverted else 0)
                     if second & second_one != second_one or second & second_zero:
                         continue
                     cost = base_cost if base_cost is not None else self.fixer.cost(candidate, 400)
@@ -1388,37 +1496,196 @@ class Rectifier:
             return None
         needs, reached, order = found
         fanout_nets = {net} | {out for cell in order for _, out in cell.outputs()}
+        eco_points = self.eco.endpoints()
+        allowed = 0
+        for point in reached:
+            allowed |= self.fixer.eco_support.value(eco_points[point])
         options = []
-        choice = self.find([(one, zero) for one, zero, _ in needs], fanout_nets)
+        choice = self.find([(one, zero) for one, zero, _, _ in needs], fanout_nets, allowed)
         if choice:
             options.append((choice[0], "replace", choice))
-        if all(one & ~current == 0 for one, _, current in needs):
-            choice = self.find([(one, zero & current) for one, zero, current in needs], fanout_nets)
+        if all(one & ~current == 0 for one, _, current, _ in needs):
+            choice = self.find([(one, zero & current) for one, zero, current, _ in needs], fanout_nets, allowed)
             if choice:
                 options.append((choice[0] + 1, "AND2", choice))
-        if all(zero & current == 0 for _, zero, current in needs):
-            choice = self.find([(one & ~current & self.mask, zero) for one, zero, current in needs], fanout_nets)
+        if all(zero & current == 0 for _, zero, current, _ in needs):
+            choice = self.find([(one & ~current & mask, zero) for one, zero, current, mask in needs], fanout_nets,
+                               allowed)
             if choice:
                 options.append((choice[0] + 1, "OR2", choice))
+        if not options or min(option[0] for option in options) > 2:
+            plan = self.function_plan(net, needs, fanout_nets, allowed)
+            if plan:
+                options.append((plan[0], "function", plan))
         if not options:
             return None
         return min(options, key=lambda option: option[0]) + (reached, fanout_nets)
 
+    def function_plan(self, net, needs, fanout_nets, allowed, most=6):
+        """Find a few nets on which the value that x needs is a function, and that function.
+
+        Nets are taken from the fanin of x and from the patch's own nets, one at a time, each
+        the one that leaves the fewest pairs of a vector where x must be 1 and one where it
+        must be 0 with the same values, over the first two sets of vectors. The function is
+        then read off those vectors as a sum of cubes, with unseen values free, and must
+        hold on the third set."""
+        patched_support = self.fixer.supports.of(self.patched)
+        searched = [(self.views[index][1], needs[index]) for index in (0, 1)]
+        pool, frontier, seen = [], [net], {net}
+        for _ in range(6):
+            following = []
+            for current in frontier:
+                pool.append(current)
+                driver = self.patched.driver.get(current)
+                cell = self.patched.cells[driver[0]] if driver else None
+                if cell is None or cell.kind != "logic":
+                    continue
+                for _, input_net in cell.inputs():
+                    if input_net not in seen and input_net not in CONSTANT_NETS:
+                        seen.add(input_net)
+                        following.append(input_net)
+            frontier = following
+        pool += [n for n in self.fixer.patch.nets if n in self.patched.driver and n not in seen]
+        candidates = []
+        for candidate in pool:
+            if candidate in fanout_nets and candidate != net:
+                continue
+            if candidate != net and patched_support.value(candidate) & ~allowed:
+                continue
+            values = [evaluator.value(candidate) for evaluator, _ in searched]
+            if any(value in (0, need[3]) for value, (_, need) in zip(values, searched)):
+                continue
+            candidates.append((candidate, values))
+
+        # A class is the vectors of each searched set that share the chosen nets' values
+        def conflicts(classes):
+            total = 0
+            for masks in classes.values():
+                ones = sum((m & need[0]).bit_count() for m, (_, need) in zip(masks, searched))
+                zeros = sum((m & need[1]).bit_count() for m, (_, need) in zip(masks, searched))
+                total += ones * zeros
+            return total
+
+        def split(classes, values):
+            result = {}
+            for key, masks in classes.items():
+                high = [m & v for m, v in zip(masks, values)]
+                low = [m & ~v & need[3] for m, v, (_, need) in zip(masks, values, searched)]
+                for bit, part in ((1, high), (0, low)):
+                    if any(m & (need[0] | need[1]) for m, (_, need) in zip(part, searched)):
+                        result[key + (bit,)] = part
+            return result
+
+        chosen = []
+        classes = {(): [need[3] for _, need in searched]}
+        current = conflicts(classes)
+        while current and len(chosen) < most:
+            best = None
+            for candidate, values in candidates:
+                trial = split(classes, values)
+                left = conflicts(trial)
+                if best is None or left < best[0]:
+                    best = (left, candidate, trial)
+            if best is None or best[0] >= current:
+                return None
+            current, classes = best[0], best[2]
+            chosen.append(best[1])
+        if current:
+            return None
+
+        # Read the function off the classes, then check it on the third set
+        table = {}
+        for key, masks in classes.items():
+            if any(m & need[0] for m, (_, need) in zip(masks, searched)):
+                table[key] = 1
+            elif any(m & need[1] for m, (_, need) in zip(masks, searched)):
+                table[key] = 0
+        third = self.views[2][1]
+        one, zero, _, third_mask = needs[2]
+        groups = [(one | zero, ())]
+        for divisor in chosen:
+            value = third.value(divisor)
+            groups = [(g & value, key + (1,)) for g, key in groups] + \
+                     [(g & ~value & third_mask, key + (0,)) for g, key in groups]
+            groups = [(g, key) for g, key in groups if g]
+        for g, key in groups:
+            if (g & one and table.get(key) != 1) or (g & zero and table.get(key) != 0):
+                return None
+
+        # Grow each 1-pattern into a cube that meets no 0-pattern
+        offs = [key for key, value in table.items() if value == 0]
+        cubes = []
+        for key in sorted(k for k, v in table.items() if v == 1):
+            if any(all(cube[i] is None or cube[i] == key[i] for i in range(len(key))) for cube in cubes):
+                continue
+            cube = list(key)
+            for position in range(len(cube)):
+                trial = cube[:position] + [None] + cube[position + 1:]
+                if not any(all(trial[i] is None or trial[i] == off[i] for i in range(len(off))) for off in offs):
+                    cube = trial
+            cubes.append(cube)
+        literals = sum(1 for cube in cubes for bit in cube if bit is not None)
+        cost = literals + len(cubes) - 1 if cubes else 1
+        return (cost, chosen, cubes)
+
+    def build_function(self, plan, patch):
+        _, chosen, cubes = plan
+        if not cubes:
+            tie = patch.new_net()
+            patch.add_cell("TIELOx1_ASAP7_75t_R", [("L", tie)])
+            return tie
+        inverted = {}
+        terms = []
+        for cube in cubes:
+            nets = []
+            for bit, divisor in zip(cube, chosen):
+                if bit is None:
+                    continue
+                if bit == 0:
+                    if divisor not in inverted:
+                        inverted[divisor] = patch.new_net()
+                        patch.add_cell(INVERTER, [("A", divisor), ("Y", inverted[divisor])])
+                    nets.append(inverted[divisor])
+                else:
+                    nets.append(divisor)
+            terms.append(self.tree("AND", nets, patch))
+        return self.tree("OR", terms, patch)
+
+    def tree(self, kind, nets, patch):
+        if not nets:
+            tie = patch.new_net()
+            patch.add_cell("TIEHIx1_ASAP7_75t_R" if kind == "AND" else "TIELOx1_ASAP7_75t_R",
+                           [("H" if kind == "AND" else "L", tie)])
+            return tie
+        nets = list(nets)
+        while len(nets) > 1:
+            group, nets = nets[:4], nets[4:]
+            created = patch.new_net()
+            size = len(group)
+            master = f"{kind}{size}x1_ASAP7_75t_R" if size > 2 else f"{kind}2x2_ASAP7_75t_R"
+            patch.add_cell(master, [(chr(ord("A") + i), n) for i, n in enumerate(group)] + [("Y", created)])
+            nets.append(created)
+        return nets[0]
+
     def apply(self, net, solution, patch):
-        cost, kind, (_, candidate, inverted, from_eco), reached, fanout_nets = solution
-        self.fixer.forbidden = fanout_nets
-        try:
-            source = self.fixer.realize(candidate) if from_eco else candidate
-        finally:
-            self.fixer.forbidden = set()
-        if inverted:
-            complement = patch.new_net()
-            patch.add_cell(INVERTER, [("A", source), ("Y", complement)])
-            source = complement
-        if kind != "replace":
-            gated = patch.new_net()
-            patch.add_cell(self.GATES[kind], [("A", net), ("B", source), ("Y", gated)])
-            source = gated
+        cost, kind, choice, reached, fanout_nets = solution
+        if kind == "function":
+            source = self.build_function(choice, patch)
+        else:
+            _, candidate, inverted, from_eco = choice
+            self.fixer.forbidden = fanout_nets
+            try:
+                source = self.fixer.realize(candidate) if from_eco else candidate
+            finally:
+                self.fixer.forbidden = set()
+            if inverted:
+                complement = patch.new_net()
+                patch.add_cell(INVERTER, [("A", source), ("Y", complement)])
+                source = complement
+            if kind != "replace":
+                gated = patch.new_net()
+                patch.add_cell(self.GATES[kind], [("A", net), ("B", source), ("Y", gated)])
+                source = gated
         for instance, pin in self.patched.loads.get(net, []):
             if instance.startswith("eco_cell_"):
                 for index, (name, master, pins) in enumerate(patch.cells):
@@ -1625,14 +1892,19 @@ def loop_net(netlist):
     return None
 
 
+LAST_MISMATCHES = []
+
+
 def check_patch(eco, routed, text, points, signatures, width, seed, label):
     patched, problems = apply_patch(routed, text)
     for problem in problems[:20]:
         say(f"{label}: {problem}")
     if problems:
         say(f"{label}: {len(problems)} problems in the patch text")
+    if any("combinational loop" in problem for problem in problems):
+        return False
 
-    values = leaf_values(seed, width, bus_periods(eco))
+    values = leaf_values(seed, width, vector_shape(eco))
     eco_sim = Evaluator(eco, Values(width), values)
     patched_sim = Evaluator(patched, Values(width), values)
     eco_sig = Evaluator(eco, signatures, lambda key: signatures.leaf(*key))
@@ -1659,13 +1931,14 @@ def check_patch(eco, routed, text, points, signatures, width, seed, label):
         f"{len(mismatches)} differ on {width} random vectors (seed {seed})")
     for point, reason in mismatches[:20]:
         say(f"{label}: MISMATCH {endpoint_text(point)} {reason}")
+    LAST_MISMATCHES[:] = [point for point, _ in mismatches]
     return not problems and not mismatches
 
 
 def audit(eco, routed, text, builders, width, seed):
     """List the reused nets that disagree with their eco nets on the check's vectors."""
     patched, _ = apply_patch(routed, text)
-    values = leaf_values(seed, width, bus_periods(eco))
+    values = leaf_values(seed, width, vector_shape(eco))
     eco_check = Evaluator(eco, Values(width), values)
     patched_check = Evaluator(patched, Values(width), values)
     mask = (1 << width) - 1
@@ -1721,6 +1994,69 @@ def close_loop(text):
     raise PatchError("the patch has no added gate that reads another for the self-test")
 
 
+def write_patched(routed, text, path, renamed):
+    """Write the routed netlist with a patch applied, keeping every untouched statement as it is.
+
+    A register in renamed is written under its new name."""
+    patched, problems = apply_patch(routed, text)
+    if problems:
+        raise PatchError(f"the patch does not apply: {problems[0]}")
+    touched, removed, added, nets = set(), set(), [], []
+    for line in text.splitlines():
+        match = PATCH_LINE.match(line.strip())
+        if not match:
+            continue
+        words = tcl_words(match.group(2))
+        name = netlist_name(words[0])
+        if match.group(1) == "eco_connect":
+            touched.add(name)
+        elif match.group(1) == "eco_remove_cell":
+            removed.add(name)
+        elif match.group(1) == "eco_add_net":
+            nets.append(name)
+        else:
+            added.append(name)
+    bits = {bit for vector in routed.vectors.values() for bit in vector}
+
+    def net_word(net):
+        if net in CONSTANT_NETS or net in bits:
+            return net
+        if net in routed.escaped or not re.fullmatch(r"[A-Za-z_][\w$]*", net):
+            return f"\\{net} "
+        return net
+
+    def instance_text(cell):
+        name = renamed.get(cell.name, cell.name)
+        name = name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+        pins = ", ".join(f".{pin}({net_word(net)})" for pin, net in cell.pins.items())
+        return f"{cell.master} {name} ({pins});"
+
+    with open(routed.path) as handle:
+        source = handle.read()
+    source = re.sub(r"/\*.*?\*/", " ", source, flags=re.S)
+    body = source[:source.rindex("endmodule")]
+    lines = []
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        instance = INSTANCE.match(statement)
+        if instance and not DECLARATION.match(statement) and not statement.startswith(("module", "assign")):
+            name = plain(instance.group(2))
+            if name in removed:
+                continue
+            if name in touched or name in renamed:
+                lines.append(instance_text(patched.cells[name]))
+                continue
+        lines.append(statement + ";")
+        if statement.startswith("module"):
+            lines += [f"wire {net_word(net)};" for net in nets]
+    lines += [instance_text(patched.cells[name]) for name in added]
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 # Cone resynthesis
 
 class Expression:
@@ -1757,29 +2093,12 @@ def cone_of(patch):
     return inputs, sorted(outputs)
 
 
-def complement_nets(routed, patch):
-    """Give, for routed nets, a routed net of the opposite polarity that an inverter joins."""
-    gone = set(patch.removed)
-    found = {}
-    for cell in routed.cells.values():
-        if cell.kind != "logic" or cell.family not in ("INV", "CKINVDC") or cell.name in gone:
-            continue
-        a, y = cell.pins["A"], cell.pins["Y"]
-        if y not in patch.detached and a not in patch.detached:
-            found.setdefault(a, y)
-            found.setdefault(y, a)
-    return found
-
-
-def value_complements(routed, patch, text, nets, views, width):
-    """Give, for nets of the patched netlist, a net of the opposite function on every view.
-
-    A net in the fanout of what the patch changes is passed over, so that feeding the cone
-    from it can close no loop."""
-    patched, _ = apply_patch(routed, text)
+def changed_fanout(patched, patch):
+    """Give the nets that the patch drives or reconnects, and every net in their fanout."""
     inputs, outputs = cone_of(patch)
     unsafe = set()
     queue = list(outputs) + [net for _, _, net in patch.connections]
+    queue += [net for _, _, pins in patch.cells for pin, net in pins if is_output_pin(pin)]
     while queue:
         net = queue.pop()
         if net in unsafe:
@@ -1789,11 +2108,37 @@ def value_complements(routed, patch, text, nets, views, width):
             cell = patched.cells.get(instance)
             if cell is not None and cell.kind == "logic":
                 queue += [out for _, out in cell.outputs()]
-    mask = (1 << width) - 1
-    evaluators = [Evaluator(patched, Values(width), values) for values in views]
+    return unsafe
+
+
+def complement_nets(routed, patch, text):
+    """Give, for nets of the patched netlist, a net of the opposite polarity that an inverter
+    joins, where neither lies in the fanout of what the patch changes."""
+    patched, _ = apply_patch(routed, text)
+    unsafe = changed_fanout(patched, patch)
+    found = {}
+    for cell in patched.cells.values():
+        if cell.kind != "logic" or cell.family not in ("INV", "CKINVDC") or cell.name.startswith("eco_"):
+            continue
+        a, y = cell.pins["A"], cell.pins.get("Y")
+        if y is None or a in unsafe or y in unsafe:
+            continue
+        found.setdefault(a, y)
+        found.setdefault(y, a)
+    return found
+
+
+def value_complements(routed, patch, text, nets, views, width, supports):
+    """Give, for nets of the patched netlist, a net of the opposite function on every view.
+
+    A net in the fanout of what the patch changes is passed over, so that feeding the cone
+    from it can close no loop."""
+    patched, _ = apply_patch(routed, text)
+    unsafe = changed_fanout(patched, patch)
+    evaluators = [Evaluator(patched, Values(view_width), values) for values, view_width in views]
     wanted = {}
     for net in nets:
-        value = evaluators[0].value(net) ^ mask
+        value = evaluators[0].value(net) ^ evaluators[0].ops.mask
         if lively(value, width):
             wanted.setdefault(value, []).append(net)
     found = {}
@@ -1801,8 +2146,9 @@ def value_complements(routed, patch, text, nets, views, width):
         if candidate in unsafe or candidate.startswith("eco_net_"):
             continue
         for net in wanted.get(evaluators[0].value(candidate), []):
-            if net not in found and all(evaluator.value(candidate) == evaluator.value(net) ^ mask
-                                        for evaluator in evaluators[1:]):
+            if net not in found and all(evaluator.value(candidate) == evaluator.value(net) ^ evaluator.ops.mask
+                                        for evaluator in evaluators[1:]) \
+                    and supports.within(patched, candidate, patched, net):
                 found[net] = candidate
     return found
 
@@ -2000,11 +2346,14 @@ def main():
     parser.add_argument("--routed", required=True, help="routed base netlist")
     parser.add_argument("--out", help="patch to write")
     parser.add_argument("--check", help="check this patch instead of computing one")
-    parser.add_argument("--vectors", type=int, default=8192, help="random vectors of the check")
+    parser.add_argument("--vectors", type=int, default=16384, help="random vectors of the check")
     parser.add_argument("--match-vectors", type=int, default=4096, help="random vectors that match functions")
+    parser.add_argument("--second-vectors", type=int, default=32768,
+                        help="random vectors that every match, cover and repair must also hold on")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--driver-limit", type=int, default=12,
                         help="most gates for the new driver of a routed net whose function changes")
+    parser.add_argument("--write-patched", help="with --check, write the routed netlist with the patch applied")
     parser.add_argument("--cone-synthesis", help="command that synthesizes a cone: it reads CONE_VERILOG and "
                         "writes CONE_NETLIST for the module CONE_TOP")
     parser.add_argument("--self-test", action="store_true",
@@ -2024,13 +2373,15 @@ def main():
     # Compare the next-state functions of base and eco
     signatures = Signatures()
     width = args.match_vectors
-    periods = bus_periods(eco)
-    say(f"structured vectors repeat with periods {', '.join(map(str, periods))}")
+    periods = vector_shape(eco)
+    say(f"structured vectors repeat with periods {', '.join(map(str, periods[0]))}, and {len(periods[1])} leaves "
+        f"fall into {len(set(periods[1].values()))} groups that equality compares join")
     values = leaf_values(args.seed, width, periods)
     ops = Values(width)
     new_registers = sorted(set(eco.registers()) - set(base.registers()))
     gone_registers = sorted(set(base.registers()) - set(eco.registers()))
     new_leaves = {("REG", name, pin) for name in new_registers for pin, _ in eco.registers()[name].outputs()}
+    supports = Supports(eco, routed)
     base_sig = Evaluator(base, signatures, lambda key: signatures.leaf(*key))
     eco_sig = Evaluator(eco, signatures, lambda key: signatures.leaf(*key))
     base_values = Evaluator(base, ops, values)
@@ -2061,7 +2412,18 @@ def main():
     for point in gone_points:
         say(f"  only in the base netlist: {endpoint_text(point)}")
 
-    # Check that the routed netlist computes what the base does
+    # Check that the routed netlist is a layout of the base
+    # Its registers must be those of the base, or a base and an eco netlist of another
+    # revision would be compared with it.
+    routed_only = sorted(set(routed.registers()) - set(base.registers()))
+    base_only = sorted(set(base.registers()) - set(routed.registers()))
+    if routed_only or base_only:
+        for name in routed_only[:4]:
+            say(f"  only in the routed netlist: register {name}")
+        for name in base_only[:4]:
+            say(f"  only in the base netlist: register {name}")
+        raise PatchError(f"the routed netlist has {len(routed_only)} registers that the base lacks and lacks "
+                         f"{len(base_only)} of the base's, so the two are not of one revision")
     routed_values = Evaluator(routed, ops, values)
     routed_points = routed.endpoints()
     drifted = [p for p in sorted(base_points) if p in routed_points
@@ -2076,6 +2438,13 @@ def main():
         with open(args.check) as handle:
             text = handle.read()
         good = check_patch(eco, routed, text, points, signatures, args.vectors, args.seed + 1, "check")
+        if good and args.write_patched:
+            # Give a register the eco netlist's name where synthesis named it otherwise
+            eco_names = {stem(name): name for name, cell in eco.cells.items() if cell.kind == "register"}
+            renamed = {name: eco_names[stem(name)] for name, cell in routed.cells.items()
+                       if cell.kind == "register" and eco_names.get(stem(name), name) != name}
+            write_patched(routed, text, args.write_patched, renamed)
+            say(f"wrote the patched netlist {args.write_patched}, with {len(renamed)} registers under their eco names")
         say("PASS" if good else "FAIL")
         return 0 if good else 1
 
@@ -2098,9 +2467,12 @@ def main():
         return min(unbuffered or roots)
 
     def build(barred, barred_eco):
+        repairs.clear()
+
         # Give every routed net its eco function
         eco_base = Evaluator(eco, ops, lambda key: 0 if key in new_leaves else values(key))
-        targets, retargeted, ambiguous = target_functions(eco_values, eco_base, eco, routed_values, routed, width, barred)
+        targets, retargeted, ambiguous = target_functions(eco_values, eco_base, eco, routed_values, routed, width, barred,
+                                                          supports)
         say(f"routed nets whose function changes: {retargeted}; with counterparts that disagree: {ambiguous}")
         level_of = Evaluator(routed, Levels(), lambda key: 0)
         levels = {net: level_of.value(net) for net in all_nets(routed)}
@@ -2111,10 +2483,14 @@ def main():
 
         # Add the new registers and replace the drivers of the changed nets
         patch = Patch()
-        second = leaf_values(args.seed + 2, width, periods)
-        eco_second = Evaluator(eco, ops, second)
-        builder = Builder(eco, eco_values, routed, targets, levels, patch, width, signatures)
-        builder.second = (eco_second, Evaluator(routed, ops, second), routed_values)
+        second = leaf_values(args.seed + 2, args.second_vectors, periods)
+        second_ops = Values(args.second_vectors)
+        eco_second = Evaluator(eco, second_ops, second)
+        third = leaf_values(args.seed + 4, args.second_vectors // 2, periods)
+        third_ops = Values(args.second_vectors // 2)
+        eco_third = Evaluator(eco, third_ops, third)
+        builder = Builder(eco, eco_values, routed, targets, levels, patch, width, signatures, supports)
+        builder.second = (eco_second, Evaluator(routed, second_ops, second), routed_values)
         builder.barred, builder.barred_eco = barred, barred_eco
         builders = [builder]
         for name in new_registers:
@@ -2141,7 +2517,7 @@ def main():
             if problems:
                 raise PatchError(f"the patch does not apply: {problems[0]}")
             patched_values = Evaluator(patched, ops, values)
-            patched_second = Evaluator(patched, ops, second)
+            patched_second = Evaluator(patched, second_ops, second)
             wrong = differing(eco, eco_values, patched, patched_values, set(drifted))
             if not wrong:
                 wrong = differing(eco, eco_second, patched, patched_second, set(drifted))
@@ -2153,7 +2529,7 @@ def main():
             else:
                 say(f"repair {repair}: {len(wrong)} endpoints differ from the eco netlist")
             actual = {net: patched_values.value(net) for net in all_nets(patched)}
-            fixer = Builder(eco, eco_values, patched, actual, None, patch, width, signatures)
+            fixer = Builder(eco, eco_values, patched, actual, None, patch, width, signatures, supports)
             fixer.second = (eco_second, patched_second, patched_values)
             fixer.barred, fixer.barred_eco = barred, barred_eco
             builders.append(fixer)
@@ -2173,8 +2549,10 @@ def main():
 
             # Change one net near each wrong endpoint where that is cheaper than a copy
             wanted_second = {point: eco_second.value(net) for point, net in eco_points.items() if point not in drifted}
-            rectifier = Rectifier(eco, [(eco_values, patched_values, wanted), (eco_second, patched_second, wanted_second)],
-                                  patched, fixer, width)
+            patched_third = Evaluator(patched, third_ops, third)
+            wanted_third = {point: eco_third.value(net) for point, net in eco_points.items() if point not in drifted}
+            rectifier = Rectifier(eco, [(eco_values, patched_values, wanted), (eco_second, patched_second, wanted_second),
+                                        (eco_third, patched_third, wanted_third)], patched, fixer, width)
             touched, repaired, copies = set(), set(), []
             for point in wrong:
                 if point in repaired:
@@ -2185,7 +2563,7 @@ def main():
                 copy_cost = fixer.cost(eco_points[point], 400)
                 best = None
                 for net in rectifier.candidates(patched_points[point], 4):
-                    if net in patched.ports or net.startswith("eco_net_") or net in touched:
+                    if net in patched.ports or net.startswith("eco_net_") or net in touched or net in barred_repairs:
                         continue
                     solution = rectifier.solve(net)
                     if solution is None or solution[4] & touched:
@@ -2194,6 +2572,7 @@ def main():
                         best = (net, solution)
                 if best and (copy_cost is None or best[1][0] < copy_cost):
                     reached = rectifier.apply(best[0], best[1], patch)
+                    repairs.append((best[0], set(reached)))
                     repaired.update(reached)
                     touched |= best[1][4]
                     say(f"repair {repair}: {endpoint_text(point)} through {best[0]} ({best[1][1]}, cost {best[1][0]}"
@@ -2235,8 +2614,9 @@ def main():
         ]
         return counts, families, patch.text(header, escaped)
 
-    # Build, check on fresh vectors, and bar the matches that a check proved wrong
+    # Build, check on fresh vectors, and bar the matches and repairs that a check proved wrong
     barred, barred_eco = set(), set()
+    repairs, barred_repairs = [], set()
     for attempt in range(1, 5):
         patch, builders, patched = build(barred, barred_eco)
         patch.removed += dead_cells(routed, patched)
@@ -2252,19 +2632,24 @@ def main():
         if good:
             break
         wrong_nets, wrong_eco = audit(eco, routed, text, builders, args.vectors, check_seed)
-        if not wrong_nets and not wrong_eco:
+
+        # A one-net repair that reached a wrong endpoint is not tried again
+        missed = set(LAST_MISMATCHES)
+        wrong_repairs = {net for net, reached in repairs if reached & missed}
+        if not wrong_nets and not wrong_eco and not wrong_repairs:
             break
         barred |= wrong_nets
         barred_eco |= wrong_eco
+        barred_repairs.update(wrong_repairs)
         say(f"attempt {attempt}: {len(wrong_nets)} nets and {len(wrong_eco)} eco nets are barred from "
-            f"matching by simulation, and the patch is built again")
+            f"matching by simulation, {len(wrong_repairs)} nets from one-net repairs, and the patch is built again")
 
     # Build the added gates again as one cone, and feed inputs that only meet inverters
     # from their complements
     if good and args.cone_synthesis:
         folder = os.path.join(os.path.dirname(os.path.abspath(args.out)), "cone")
-        complements = complement_nets(routed, patch)
-        views = [values, leaf_values(args.seed + 2, width, periods)]
+        complements = complement_nets(routed, patch, text)
+        views = [(values, width), (leaf_values(args.seed + 2, args.second_vectors, periods), args.second_vectors)]
         flipped = set()
         for round_number in range(1, 5):
             built = resynthesize(patch, args.cone_synthesis, folder, flipped, complements)
@@ -2285,7 +2670,7 @@ def main():
             flipped = {complements.get(net, net) if net in flipped else net for net in inverted}
             missing = [net for net in flipped if net not in complements]
             if missing:
-                found = value_complements(routed, patch, text, missing, views, width)
+                found = value_complements(routed, patch, text, missing, views, width, supports)
                 say(f"cone synthesis {round_number}: {len(missing)} inputs that meet only inverters have no "
                     f"complement through an inverter; {len(found)} have one by function")
                 for net, complement in found.items():
