@@ -131,3 +131,31 @@ $(BUILD)/equiv/final.pass: $(call content_key,equiv_final,$(SYNTH_KEY) $(FINAL_N
 	  echo "budget_wall_s: 3600"; } > $$dir/job.yaml && \
 	cd $$dir && $(EQUIV) --config job.yaml
 	touch $@
+
+# Prove the routed base netlist with the late change's patch equal to the eco netlist
+# Registers are paired by name, and the patched netlist takes the eco netlist's name for a
+# register that synthesis named otherwise. Scan is held off and scan_out is an inner net
+# of both, as in the proof of the final netlist.
+.PHONY: eco-patch-equiv
+eco-patch-equiv: eco-patch
+	dir=$$(realpath -m $(BUILD))/eco/patch_equiv && rm -rf $$dir && mkdir -p $$dir/in && \
+	python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE) --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) \
+	    --check $(ECO_PATCH) --write-patched $$dir/in/patched.v && \
+	grep -vE '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $$dir/in/patched.v | \
+	    sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+	    > $$dir/in/net.v && rm $$dir/in/patched.v && \
+	sed -e 's/^\( *\)scan_out, */\1/' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+	    $(ECO_PATCH_ECO) > $$dir/in/ref.v && \
+	{ echo "input_paths: [in/ref.v, in/net.v]"; \
+	  echo "verilog_design1_top: mfc"; \
+	  echo "verilog_design2_top: mfc"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [clk, scan_clk]"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: 1800"; } > $$dir/job.yaml && \
+	cd $$dir && $(EQUIV) --config job.yaml
