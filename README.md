@@ -50,7 +50,10 @@ clock leaves, scan chains, routing, repair), but the first trial's patch was
 too large and too deep: 2,516 cells added or resized against the limit of 250,
 and -872 ps of setup at SS
 ([first-eco](runs/2026-12-20-first-eco.rst)). Its equivalence to the patched RTL
-was not proved, and no sign-off run of `mfc-eco` has been made.
+was not proved, and no sign-off run of `mfc-eco` has been made. The patch
+script has since been reworked (the added gates synthesized again as one cone,
+checks on rare cases); it gave 227 to 265 cells in its development runs and
+has not yet been run through the layout.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
