@@ -52,8 +52,11 @@ and -872 ps of setup at SS
 ([first-eco](runs/2026-12-20-first-eco.rst)). Its equivalence to the patched RTL
 was not proved, and no sign-off run of `mfc-eco` has been made. The patch
 script has since been reworked (the added gates synthesized again as one cone,
-checks on rare cases); it gave 227 to 265 cells in its development runs and
-has not yet been run through the layout.
+checks on rare cases). On one consistent set of netlists it gave 265 cells,
+still over the limit, and the equivalence checker found that patch not
+equivalent at two points (`u_atomic_unit/state_q[3][0]` and `[3][1]`), so
+its random check can still pass a false match. It has not been run through
+the layout.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
