@@ -35,7 +35,8 @@ Clocks
 Drive ``clk`` with the tile's core clock (952 ps). The block makes
 ``axi_clk`` itself by dividing ``clk`` by 2 and drives out its phase on
 ``axi_phase``, from a register clocked with the core registers, so the pin
-behaves as every other output of the core clock. The AXI4-Lite master must run on the core clock and use
+behaves as every other output of the core clock. The divider register
+follows that register one cycle later. The AXI4-Lite master must run on the core clock and use
 ``axi_phase`` as its clock enable: it changes its outputs and samples the
 block's outputs only at the end of core cycles in which ``axi_phase`` is high.
 In your timing, the paths between that master and the ``s_axi_*`` pins are

@@ -44,7 +44,7 @@ Port            Dir Width Meaning
 clk             in  1     Core clock, 952 ps
 rst_n           in  1     Core-domain reset, synchronous, active low
 s_axi_aresetn   in  1     AXI-domain reset, synchronous, active low, sampled on ``axi_clk``
-axi_phase       out 1     High in every core cycle that ends in a rising edge of ``axi_clk`` (from a register of its own, clocked with the core registers)
+axi_phase       out 1     High in every core cycle that ends in a rising edge of ``axi_clk`` (from a register clocked with the core registers, which the divider follows)
 fab_in_reset    out 1     Registered copy of the core-domain reset, to the fabric stop
 scan_clk        in  1     Scan shift clock, 10 ns
 test_mode       in  1     Selects ``scan_clk`` at the roots of both clock trees

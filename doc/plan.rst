@@ -197,9 +197,10 @@ Clocking
 ``core_clk`` on port ``clk`` has a period of 952 ps. ``axi_clk`` is
 ``core_clk`` divided by 2 by a synchronous divider register, so the two clocks
 have a fixed phase and there is no asynchronous crossing in the functional
-mode. The divider runs free, and ``axi_phase``, from a register of its own that is
-loaded one cycle ahead from the divider's state, marks the core cycle that
-ends in an ``axi_clk`` rising edge, so that the AXI4-Lite master outside stays
+mode. The divider runs free: a phase register on the core tree toggles every
+cycle, and the divider register, clocked ahead to line up the ``axi_clk``
+tree, follows it one cycle later. ``axi_phase`` is the phase register, and
+marks the core cycle that ends in an ``axi_clk`` rising edge, so that the AXI4-Lite master outside stays
 synchronous. A pulse from the core domain to the AXI domain is stretched until
 an ``axi_clk`` edge takes it, and a pulse into the core domain lasts exactly
 one core cycle. Registers of either domain that the other samples change only

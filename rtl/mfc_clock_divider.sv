@@ -8,39 +8,32 @@ module mfc_clock_divider (
 );
 
   logic pin_q;
-  logic pin_last_q;
-  logic restart;
-  logic axi_clock_q;
   logic phase_q;
+  logic axi_clock_q;
 
-  // Sample the pin only in this block. A testbench may drive the pin in the
-  // same time step as the clock edge, and logic elsewhere on the pin would
-  // then see it a cycle early or late. The phase flag is registered here one
-  // cycle ahead: the divider register is clocked early to line up the
-  // axi_clk tree, so the output port needs a register on the core tree.
+  // Toggle the phase flag, or hold it low in the first cycle the core logic
+  // spends in reset, two cycles after the pin goes low. The pin is sampled
+  // only in this block: a testbench may drive it in the same time step as
+  // the clock edge, and logic elsewhere on the pin would then see it a cycle
+  // early or late. The if form lets four-state simulation settle on a phase
+  // after power-up instead of staying unknown.
   always_ff @(posedge clk) begin
     pin_q <= reset_pin_n;
-    pin_last_q <= pin_q;
-    if ((restart || axi_clock_q) && (reset_pin_n || !pin_q)) begin
-      phase_q <= 1'b1;
-    end else begin
+    if (phase_q || (!reset_pin_n && pin_q)) begin
       phase_q <= 1'b0;
+    end else begin
+      phase_q <= 1'b1;
     end
   end
 
-  // Restart at phase 0 in the first cycle the core logic spends in reset,
-  // two cycles after the pin goes low. The divider itself is never reset.
-  assign restart = ~pin_q & pin_last_q;
-
-  // Toggle, or hold low one extra cycle on a restart. The phase after
-  // power-up is arbitrary, and the if form lets four-state simulation
-  // settle on one instead of staying unknown.
+  // Follow the flag one cycle later with the divided clock
+  // The divider register is clocked well ahead of the core registers to line
+  // up the axi_clk tree. It reads the flag on the core tree, and no core
+  // register reads it, so a simulation without cell delays sees no race.
+  // The clock is low in every cycle after one with the flag low, so a
+  // restart holds it low one extra cycle. The divider itself is never reset.
   always_ff @(posedge clk) begin
-    if (restart || axi_clock_q) begin
-      axi_clock_q <= 1'b0;
-    end else begin
-      axi_clock_q <= 1'b1;
-    end
+    axi_clock_q <= phase_q;
   end
 
   // Flag the cycle that ends in a rising edge of the divided clock
