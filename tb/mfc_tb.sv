@@ -443,10 +443,15 @@ module mfc_tb;
     @(posedge clk);
     while (phase >= 0 && axi_phase !== 1'(phase ^ 1)) @(posedge clk);
     driver_hold <= 1'b1;
-    rst_n <= 1'b0;
+    // Drive the pin at the falling edge, half a cycle from any rising edge.
+    // Driven at the rising edge, a simulation without cell delays may let a
+    // register of the netlist take the new value at that edge, a cycle early.
+    @(negedge clk);
+    rst_n = 1'b0;
     $display("[%0d] core reset asserted", scoreboard.cycle);
     cycles(length);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     driver_hold <= 1'b0;
     $display("[%0d] core reset released", scoreboard.cycle);
   endtask
