@@ -29,7 +29,7 @@ include tools/sim.mk
 -include flow/flow.mk
 -include eco/eco.mk
 
-.PHONY: all synth synth-timing equiv early model test signoff signoff-base own-checks
+.PHONY: all synth synth-timing equiv early model test signoff signoff-base signoff-eco own-checks
 all: synth
 
 # Synthesis
@@ -60,7 +60,8 @@ ci:
 
 # Full sign-off of both revisions: the layouts from a clean checkout, the sign-off command
 # on each and the own checks. Everything runs even when a step fails, so that one run
-# reports every miss. signoff-base alone takes the base revision.
+# reports every miss. signoff-base takes the base revision alone, and signoff-eco the eco
+# revision on the base layout that build/ holds or makes.
 signoff: synth flow-gds views
 	status=0; \
 	$(SIGNOFF) run signoff/mfc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -74,6 +75,13 @@ signoff-base: synth flow-gds views
 	status=0; \
 	$(SIGNOFF) run signoff/mfc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-eco: synth flow-gds
+	status=0; \
+	$(MAKE) eco-layout eco-views || status=1; \
+	$(SIGNOFF) run signoff/mfc.toml -D variant=eco -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 # Checks the sign-off command does not make
