@@ -64,6 +64,8 @@ layout_lane() {
     step synthesis "synthesis" make synth THREADS=8
     step equiv-synth "equivalence of the synthesized netlist" make equiv THREADS=3 > build/ci/equiv-synth.log 2>&1 &
     local equiv=$!
+    eco_synthesis > build/ci/eco-synth.log 2>&1 &
+    local eco=$!
 
     step layout-place "layout through placement" make flow-place
     step floorplan-targets "floorplan and scan targets" make check-floorplan
@@ -79,9 +81,23 @@ layout_lane() {
     step clock-report-bad "clock report on a bad tree" make clock-report-bad
     step scan-shift "scan shift through every chain of the routed netlist" make scan-shift THREADS=4
     step scan-shift-bad "scan shift check on a broken chain" make scan-shift-bad THREADS=4
+    wait ${eco}
+    eco_layout
 
     wait ${equiv}
     cat build/ci/equiv-synth.log
+    cat build/ci/eco-synth.log
+}
+
+# The eco revision: its synthesis and equivalence beside the base layout, then the ECO on
+# the routed base database and the equivalence of its netlist
+eco_synthesis() {
+    step eco-synth "synthesis of the eco revision" make eco-synth THREADS=3
+    step eco-equiv "equivalence of the eco synthesized netlist" make eco-equiv THREADS=3
+}
+eco_layout() {
+    step eco-layout "ECO on the routed base database" make eco-patch eco-layout
+    step eco-equiv-final "equivalence of the ECO's routed netlist" make eco-equiv-final THREADS=4
 }
 
 # Run both lanes, each line tagged with its lane
@@ -102,7 +118,7 @@ if [ "${failed}" -gt 0 ]; then
 fi
 echo "listed misses: ${listed}"
 echo "${passed} passed, ${failed} failed in $((SECONDS - start)) s"
-expected=19
+expected=23
 if [ "$((passed + failed + listed))" -ne "${expected}" ]; then
     echo "ci: $((passed + failed + listed)) steps recorded, ${expected} expected"
     exit 1
