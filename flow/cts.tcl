@@ -269,6 +269,26 @@ $clock_iterm disconnect
 $clock_iterm connect $best_net
 puts [format "cts: %s clocked from %s, aimed at %.1f ps" [$divider getName] [$best_net getName] $target]
 
+# Drive the divider's clock pin through a buffer beside the net's driver
+# The net that lines the trees up is driven from the middle of the die, and the divider stands
+# at the west edge beside the AXI mux. On the bare wire one layout gave its clock pin 103 ps of
+# slew at TT, against the 60 ps that sign-off allows a clock pin there.
+foreach iterm [$best_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [[$iterm getInst] getLocation] source_x source_y
+  }
+}
+set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] divider_clock_buffer]
+set divider_net [odb::dbNet_create $block divider_clock_net]
+$divider_net setSigType CLOCK
+$clock_iterm disconnect
+[$divider_buffer findITerm A] connect $best_net
+[$divider_buffer findITerm Y] connect $divider_net
+$clock_iterm connect $divider_net
+$divider_buffer setLocation $source_x $source_y
+$divider_buffer setPlacementStatus PLACED
+puts "cts: [$divider getName] clocked through [$divider_buffer getName] from beside the driver of [$best_net getName]"
+
 # Take the divider's data loads off its clock net
 # The divider now switches well before the core registers that read it, and hold repair
 # pads no clock net, so those loads get a data net of their own.
