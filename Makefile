@@ -85,5 +85,5 @@ signoff-eco: synth flow-gds
 	exit $$status
 
 # Checks the sign-off command does not make
-own-checks: four-state check-floorplan check-layout clock-report scan-shift equiv-final
+own-checks: four-state check-floorplan check-layout clock-report clock-slew scan-shift equiv-final
 	tclsh scripts/check_vt.tcl $(BUILD)/flow/final/mfc.def

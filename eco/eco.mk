@@ -156,6 +156,9 @@ eco-clock-report: $(ECO_FINAL_DB)
 	@$(foreach corner,SS FF,$(FLOW_ENV) CLOCK_LAYOUT=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=$(corner) \
 	  CLOCK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='$(CLOCK_LIMITS)' \
 	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:' &&) true
+	@$(FLOW_ENV) CLOCK_LAYOUT=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=TT CLOCK_PIN_SLEW=$(CLOCK_PIN_SLEW) \
+	  CLOCK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='' \
+	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:'
 
 eco-own-checks: eco-tree
 	status=0; \

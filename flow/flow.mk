@@ -149,10 +149,19 @@ check-layout: $(FINAL_DB)
 
 # Report skew and insertion delay of each clock over its registers and register files
 CLOCK_LIMITS ?= core_clk:40:450 axi_clk:40:800
+
+# Clock-pin slew of every register at TT, in ps, the sign-off limit for ASAP7
+CLOCK_PIN_SLEW ?= 60
 clock-report: $(FINAL_DB)
 	@$(foreach corner,SS FF,$(FLOW_ENV) CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=$(corner) \
 	  CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='$(CLOCK_LIMITS)' \
 	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:' &&) true
+
+# Hold the clock pins of every register to the slew limit at TT
+clock-slew: $(FINAL_DB)
+	@$(FLOW_ENV) CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=TT CLOCK_PIN_SLEW=$(CLOCK_PIN_SLEW) \
+	  CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='' \
+	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:'
 
 # See the clock report fail on a tree with a long branch
 clock-report-bad:
@@ -161,6 +170,11 @@ clock-report-bad:
 	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:'; then \
 	  echo "clock-report-bad: the report passed a bad tree"; exit 1; \
 	else echo "clock-report-bad: failed as expected"; fi
+	@if $(FLOW_ENV) CLOCK_LAYOUT=tests/cases/clock_slew_bad/layout.def CLOCK_CORNER=TT CLOCK_PIN_SLEW=$(CLOCK_PIN_SLEW) \
+	  CLOCK_SDC=tests/cases/clock_slew_bad/clock.sdc CLOCK_LIMITS='' \
+	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:'; then \
+	  echo "clock-report-bad: the slew check passed flops on a weak driver"; exit 1; \
+	else echo "clock-report-bad: the slew check failed as expected"; fi
 
-.PHONY: FORCE flow-final-timing flow-floorplan flow-power flow-place flow-cts flow-route flow-repair flow-final flow-gds flow-picture-final views check-layout clock-report clock-report-bad flow-picture check-floorplan check-floorplan-bad
+.PHONY: FORCE flow-final-timing flow-floorplan flow-power flow-place flow-cts flow-route flow-repair flow-final flow-gds flow-picture-final views check-layout clock-report clock-slew clock-report-bad flow-picture check-floorplan check-floorplan-bad
 FORCE:

@@ -78,7 +78,8 @@ layout_lane() {
     step vt-share "SLVT share of the routed design" tclsh scripts/check_vt.tcl build/flow/final/mfc.def
     step vt-share-bad "SLVT check on a bad layout" expect_failure tclsh scripts/check_vt.tcl tests/cases/vt_over_limit.def
     step clock-report "clock skew and insertion delay" make clock-report
-    step clock-report-bad "clock report on a bad tree" make clock-report-bad
+    step clock-slew "clock-pin slew at TT" make clock-slew
+    step clock-report-bad "clock report and slew check on bad trees" make clock-report-bad
     step scan-shift "scan shift through every chain of the routed netlist" make scan-shift THREADS=4
     step scan-shift-bad "scan shift check on a broken chain" make scan-shift-bad THREADS=4
     wait ${eco}
@@ -118,7 +119,7 @@ if [ "${failed}" -gt 0 ]; then
 fi
 echo "listed misses: ${listed}"
 echo "${passed} passed, ${failed} failed in $((SECONDS - start)) s"
-expected=23
+expected=24
 if [ "$((passed + failed + listed))" -ne "${expected}" ]; then
     echo "ci: $((passed + failed + listed)) steps recorded, ${expected} expected"
     exit 1

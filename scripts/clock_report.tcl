@@ -148,8 +148,39 @@ foreach limit $limits {
     $verdict $clock $skew $max_skew $latest $max_latency]
 }
 
+# Hold every register's clock pin to the slew limit of this corner
+# Clock generators count too, since the AXI divider hangs on an upper level of the core tree.
+if {[info exists ::env(CLOCK_PIN_SLEW)]} {
+  set slew_limit $::env(CLOCK_PIN_SLEW)
+  set worst 0.0
+  set worst_pin ""
+  set pins 0
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    incr pins
+    if {$slew > $slew_limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set verdict PASS
+  if {$pins == 0 || $over > 0} {
+    set verdict FAIL
+    incr failed
+  }
+  puts [format "clock_report: %s register clock-pin slew at most %.1f ps (limit %s) at %s, %d of %d pins over" \
+    $verdict $worst $slew_limit $worst_pin $over $pins]
+}
+
 if {$failed > 0} {
-  puts "clock_report: $failed of [llength $limits] clocks over their limits"
+  puts "clock_report: $failed checks over their limits"
   exit 1
 }
 puts "clock_report: every clock within its limits"
