@@ -36,4 +36,7 @@ b36deb0     96        routing        107,945   +35.1    0         +34.5       0 
 acc5673     96        routing        106,790   +52.4    0         +25.1       0         0     15,512    2026-12-20-fourth-signoff.rst
 aa730b2     96        routing        106,482   +18.9    0         +32.5       0         0     15,492    2026-12-20-fourth-signoff.rst
 89c964e     96        routing        107,945   +35.1    0         +34.5       0         0     15,611    2026-12-20-fourth-signoff.rst
+4834d16     96        routing        106,482   +18.9    0         +32.5       0         0     15,435    2026-12-21-fifth-signoff.rst
+4834d16     96        sign-off       106,482   +36.7    0         +33.0       0         0     15,435    2026-12-21-fifth-signoff.rst
+b3e0665     96        routing        106,174   +47.6    0         +32.1       0         0     15,423    2026-12-21-fifth-signoff.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
