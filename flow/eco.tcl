@@ -279,6 +279,7 @@ foreach flop $added_flops {
   $clock_iterm disconnect
   $clock_iterm connect $leaf
   [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  lappend touched_nets [[[$flop findITerm SE] getNet] getName]
   puts "eco: [$flop getName] clocked from [$leaf getName] beside [$neighbour getName]"
 
   # Insert the flop into the neighbour's chain, in front of the flop that follows it
@@ -344,9 +345,52 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Keep the repair to the patch
+# Base cells off the changed nets and the nets the patch left alone are not touched, so
+# the repair sizes only new cells and the ends of changed nets and buffers only changed
+# nets. A base path whose slack moved by extraction alone is then left for the report.
+set open_cells {}
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict set open_cells [[$iterm getInst] getName] 1
+  }
+}
+set open_nets [lsort -unique $touched_nets]
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name] && ![dict exists $open_cells $name]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [lsearch -sorted -exact $open_nets [$net getName]] < 0} {
+    $net setDoNotTouch 1
+  }
+}
+puts "eco: repair may change [dict size $open_cells] cells on [llength $open_nets] changed nets, $kept base cells kept"
+
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+
+# Repair slew and capacitance on the changed nets, the scan enable included
+# The new flops' scan enable joins an existing net, which the modes hold constant.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set repaired_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
