@@ -24,7 +24,7 @@ index 47b31bb..c15f7a2 100644
      .beat_last        (beat_last),
      .beat_index       (beat_index),
 diff --git a/rtl/mfc_atomic_unit.sv b/rtl/mfc_atomic_unit.sv
-index ddc60b8..04fa440 100644
+index ddc60b8..f51b9ac 100644
 --- a/rtl/mfc_atomic_unit.sv
 +++ b/rtl/mfc_atomic_unit.sv
 @@ -85,10 +85,8 @@ module mfc_atomic_unit
@@ -47,7 +47,7 @@ index ddc60b8..04fa440 100644
    logic [LINES-1:0] filling;
    logic [LINES-1:0] line_busy;
    logic [1:0]       get_snooped;
-@@ -167,21 +166,38 @@ module mfc_atomic_unit
+@@ -167,21 +166,39 @@ module mfc_atomic_unit
        assign snoop_match[p][l] = snoop_valid[p] && state_q[l] != LINE_INVALID && tag_q[l] == snoop_line[41*p +: 41];
      end
      assign snoop_any[l] = snoop_match[0][l] || snoop_match[1][l];
@@ -69,21 +69,21 @@ index ddc60b8..04fa440 100644
 +  assign window_state = state_q[window_line_q];
 +  assign window_live = window_open && (window_state == LINE_WRITING || (reserved_q && window_state == LINE_VALID));
 +
++  // Take the window snoop from the window line's own tag match
++  // While the window is live that tag equals reserved_line_q, so no second compare of
++  // the snooped line is needed. A live window line is held, so the snoop also hits.
    for (genvar p = 0; p < 2; p++) begin : g_snoop
      logic [40:0] line;
-+    logic        reserved_written;
      assign line = snoop_line[41*p +: 41];
      assign snoop_hit[p] = |(snoop_match[p] & held);
 -    assign get_snooped[p] = snoop_valid[p] && line == get_line;
 -    assign put_snooped[p] = snoop_valid[p] && line == put_line;
-+    assign reserved_written = snoop_valid[p] && snoop_write[p] && line == reserved_line_q;
-+    assign reservation_snooped[p] = reserved_q && reserved_written;
-+    assign window_snooped[p] = window_live && reserved_written;
-+    assign snoop_retry[p] = window_snooped[p] && snoop_hit[p];
++    assign window_snooped[p] = window_live && snoop_write[p] && snoop_match[p][window_line_q];
++    assign snoop_retry[p] = window_snooped[p];
 +    assign get_snooped[p] = snoop_valid[p] && line == get_line && !window_snooped[p];
 +    assign put_snooped[p] = snoop_valid[p] && line == put_line && !window_snooped[p];
      assign put_snoop_write[p] = put_snooped[p] && snoop_write[p];
--    assign reservation_snooped[p] = reserved_q && snoop_valid[p] && snoop_write[p] && line == reserved_line_q;
+     assign reservation_snooped[p] = reserved_q && snoop_valid[p] && snoop_write[p] && line == reserved_line_q;
    end
  
 -  // Snooped writes are never retried in this revision
@@ -92,7 +92,7 @@ index ddc60b8..04fa440 100644
    always_comb begin
      held_line = 3'd0;
      for (int l = LINES - 1; l >= 0; l--) begin
-@@ -206,7 +222,7 @@ module mfc_atomic_unit
+@@ -206,7 +223,7 @@ module mfc_atomic_unit
  
    for (genvar l = 0; l < LINES; l++) begin : g_victim
      assign free_lines[l] = state_q[l] == LINE_INVALID && !line_busy[l];
@@ -101,7 +101,7 @@ index ddc60b8..04fa440 100644
      assign least_recent[l] = old_lines[l] && &(older_q[l] | (LINES'(1) << l));
    end
  
-@@ -242,7 +258,7 @@ module mfc_atomic_unit
+@@ -242,7 +259,7 @@ module mfc_atomic_unit
  
    assign getllar_hit = get_held && !held_capturing && !(|get_snooped);
    assign putllc_pass = reserved_q && reserved_equal_q && put_held && !(|put_snooped)
@@ -110,7 +110,7 @@ index ddc60b8..04fa440 100644
  
    always_comb begin
      candidate_ready = 1'b1;
-@@ -286,6 +302,7 @@ module mfc_atomic_unit
+@@ -286,6 +303,7 @@ module mfc_atomic_unit
    logic [LINES-1:0] capture_match;
    logic             install_reserves;
    logic [40:0]      install_line;
@@ -118,7 +118,7 @@ index ddc60b8..04fa440 100644
  
    assign hit_taken = candidate_valid && take && candidate.kind == KIND_GETLLAR;
    assign fail_taken = candidate_valid && take && candidate.kind == KIND_PUTLLC;
-@@ -307,10 +324,12 @@ module mfc_atomic_unit
+@@ -307,10 +325,12 @@ module mfc_atomic_unit
    always_comb begin
      install_reserves = 1'b0;
      install_line = '0;
@@ -131,7 +131,7 @@ index ddc60b8..04fa440 100644
        end
      end
    end
-@@ -404,7 +423,7 @@ module mfc_atomic_unit
+@@ -404,7 +424,7 @@ module mfc_atomic_unit
            killed_q[l] <= 1'b0;
          end else if (install[l]) begin
            state_q[l] <= install_ok[l] ? LINE_VALID : LINE_INVALID;
@@ -140,7 +140,7 @@ index ddc60b8..04fa440 100644
            state_q[l] <= LINE_INVALID;
          end else if (snoop_any[l] && filling[l]) begin
            killed_q[l] <= 1'b1;
-@@ -596,7 +615,7 @@ module mfc_atomic_unit
+@@ -596,7 +616,7 @@ module mfc_atomic_unit
    logic reservation_kill;
  
    assign reservation_kill = context_switch
@@ -149,7 +149,7 @@ index ddc60b8..04fa440 100644
                           || (candidate_valid && (take || allocate) && candidate.kind == KIND_PUTLLC)
                           || (putlluc_allocated && reserved_equal_q)
                           || plain_write_reserved;
-@@ -623,6 +642,39 @@ module mfc_atomic_unit
+@@ -623,6 +643,39 @@ module mfc_atomic_unit
  
    assign reservation_valid = reserved_q;
  
