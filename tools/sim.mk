@@ -73,9 +73,11 @@ scan-shift-bad: $(SCAN_SHIFT_DIR)/cells.v
 
 # Bench runs on the RTL with the internal checkers bound
 # The sign-off bench cannot reach inside the design, so the cancel-branch checker of the
-# atomic unit runs here, on the runs that exercise lock lines.
+# atomic unit runs here, on the runs that exercise lock lines. Every checker named in
+# RTL_CHECK_REPORTS must report that it watched (a dot stands for a space).
 RTL_CHECK_DIR := $(BUILD)/rtl_checks
-RTL_CHECK_RUNS := lock_line hazards random
+RTL_CHECK_RUNS ?= lock_line hazards random
+RTL_CHECK_REPORTS ?= cancel.branch
 RTL_CHECK_FILES := rtl/mfc_pkg.sv $(filter-out rtl/mfc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
     $(sort $(wildcard sim/models/*.sv)) $(KIT_CELL_MODELS) tests/icg_models.sv model/mfc_model_pkg.sv \
     tb/mfc_tb_pkg.sv tb/mfc_rtl_checks.sv tb/mfc_tb.sv
@@ -85,8 +87,11 @@ rtl-checks:
 	@mkdir -p $(RTL_CHECK_DIR)
 	@status=0; for run in $(RTL_CHECK_RUNS); do \
 	    $(SIM) $(RTL_CHECK_FILES) -I tb --top mfc_tb +test=$$run > $(RTL_CHECK_DIR)/$$run.log 2>&1; \
-	    grep -E 'cancel branch|^BENCH' $(RTL_CHECK_DIR)/$$run.log | sed "s/^/rtl-checks: $$run: /"; \
-	    if ! grep -q '^BENCH PASS' $(RTL_CHECK_DIR)/$$run.log || ! grep -q 'cancel branch: watched' $(RTL_CHECK_DIR)/$$run.log; then \
+	    grep -E ': watched|^BENCH|^FATAL' $(RTL_CHECK_DIR)/$$run.log | sed "s/^/rtl-checks: $$run: /"; \
+	    watched=1; for report in $(RTL_CHECK_REPORTS); do \
+	        grep -q "$$report: watched" $(RTL_CHECK_DIR)/$$run.log || watched=0; \
+	    done; \
+	    if ! grep -q '^BENCH PASS' $(RTL_CHECK_DIR)/$$run.log || [ $$watched = 0 ]; then \
 	        echo "rtl-checks: $$run FAIL"; status=1; \
 	    fi; \
 	done; exit $$status
