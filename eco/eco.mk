@@ -146,7 +146,11 @@ eco-scan-shift:
 
 # Own checks of the eco revision, as own-checks makes them for the base
 # The frozen tree's four-state run and internal-checker bench runs are made in the patched tree.
-.PHONY: eco-check-layout eco-clock-report eco-own-checks
+# The eco bench binds a second checker, which holds the window line's tag to the reserved
+# line while the window is live, and lock_window is added to the runs that it watches.
+ECO_RTL_CHECKS := RTL_CHECK_RUNS="lock_line hazards random lock_window" RTL_CHECK_REPORTS="cancel.branch window.tag"
+
+.PHONY: eco-check-layout eco-clock-report eco-own-checks eco-rtl-checks
 eco-check-layout: $(ECO_FINAL_DB)
 	@$(foreach corner,$(FINAL_CORNERS),$(FLOW_ENV) INPUT_DB=$(ECO_FINAL_DB) \
 	  CHECK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CHECK_DRC=$(ECO_FLOW_DIR)/eco/drc.rpt \
@@ -157,10 +161,13 @@ eco-clock-report: $(ECO_FINAL_DB)
 	  CLOCK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='$(CLOCK_LIMITS)' \
 	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:' &&) true
 
+eco-rtl-checks: eco-tree
+	$(ECO_MAKE) rtl-checks $(ECO_RTL_CHECKS)
+
 eco-own-checks: eco-tree
 	status=0; \
 	$(ECO_MAKE) four-state || status=1; \
-	$(ECO_MAKE) rtl-checks || status=1; \
+	$(ECO_MAKE) rtl-checks $(ECO_RTL_CHECKS) || status=1; \
 	$(MAKE) eco-check-layout || status=1; \
 	$(MAKE) eco-clock-report || status=1; \
 	$(MAKE) eco-scan-shift || status=1; \
