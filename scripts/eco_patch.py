@@ -1240,7 +1240,8 @@ class Patch:
             ("Remove the replaced drivers and the cells left without loads",
              [f"eco_remove_cell {word(name)}" for name in self.removed]),
             ("Reconnect the changed pins",
-             [f"eco_connect {word(i)} {tcl_word(p)} {word(n)}" for i, p, n in self.connections]),
+             [f"eco_connect {word(i)} {tcl_word(p)} {word(n)}" for i, p, n in self.connections
+              if i not in self.removed]),
             ("Add the new gates", [cell_line("eco_add_cell", cell) for cell in self.cells]),
             ("Add the new registers", [cell_line("eco_add_flop", flop) for flop in self.flops]),
         )
@@ -1330,6 +1331,8 @@ def replace_drivers(routed, targets, levels, builder, patch, eco_by_value, width
             patch.levels[net] = level
             for realized in builder.realized.values():
                 realized[:] = [net if r == replacement else r for r in realized]
+            builder.inverted = {(net if k == replacement else k): (net if v == replacement else v)
+                                for k, v in builder.inverted.items()}
             patch.detached.add(replacement)
         else:
             for load_instance, load_pin in routed.loads.get(net, []):
@@ -2470,7 +2473,9 @@ def main():
         repairs.clear()
 
         # Give every routed net its eco function
-        eco_base = Evaluator(eco, ops, lambda key: 0 if key in new_leaves else values(key))
+        # A new register that holds zero reads 1 at its QN
+        eco_base = Evaluator(eco, ops, lambda key: (ops.ONE if key[2] == "QN" else 0) if key in new_leaves
+                             else values(key))
         targets, retargeted, ambiguous = target_functions(eco_values, eco_base, eco, routed_values, routed, width, barred,
                                                           supports)
         say(f"routed nets whose function changes: {retargeted}; with counterparts that disagree: {ambiguous}")
