@@ -3,11 +3,14 @@
 
 import argparse
 import hashlib
+import json
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
+import tempfile
 import time
 
 START = time.time()
@@ -19,6 +22,10 @@ def say(message):
 
 class PatchError(Exception):
     pass
+
+
+class Refuted(Exception):
+    """The solver refuted a patch; build it again with the counterexamples among the vectors."""
 
 
 # Cell functions
@@ -637,6 +644,9 @@ class Evaluator:
         return values[net]
 
 
+COUNTEREXAMPLES = []
+
+
 def leaf_values(seed, width, shape):
     """Give each leaf a fixed word of random vectors.
 
@@ -648,7 +658,8 @@ def leaf_values(seed, width, shape):
     equal a 41-bit bus. In the other half a leaf that an equality compare joins to other
     leaves takes the bit of their group, so that fields at any offset can be equal. A
     following bit is flipped at random one time in 64, so that two compares of the same
-    pattern come out differently in some vectors."""
+    pattern come out differently in some vectors. The first vectors are the solver's
+    counterexamples to earlier patches, where they give the leaf a value."""
     periods, groups = shape
     quarter = width // 4
     full = (1 << width) - 1
@@ -708,11 +719,32 @@ def leaf_values(seed, width, shape):
         chosen = (follow & (patterned ^ flip)) | (constant & three) \
             | (dense & density[0]) | (middle & density[1]) | (sparse & density[2])
         found = (own_first & uniform) | (chosen & full & ~uniform)
+        example_key = ("REG", key[1]) if key[0] == "REG" else key
+        for position, example in enumerate(COUNTEREXAMPLES[:quarter]):
+            if example_key in example:
+                found = (found & ~(1 << position)) | (example[example_key] << position)
 
         # A register's QN is the complement of its Q
         if key[0] == "REG" and key[2] == "QN":
             found ^= full
         cache[key] = found
+        return found
+
+    return value
+
+
+def example_values(examples):
+    """Give each leaf a word with one vector a counterexample, 0 where it gives no value."""
+
+    def value(key):
+        if key[0] == "PORT" and key[1] in ("scan_en", "test_mode"):
+            return 0
+        found = 0
+        example_key = ("REG", key[1]) if key[0] == "REG" else key
+        for position, example in enumerate(examples):
+            found |= example.get(example_key, 0) << position
+        if key[0] == "REG" and key[2] == "QN":
+            found ^= (1 << len(examples)) - 1
         return found
 
     return value
@@ -1938,10 +1970,9 @@ def check_patch(eco, routed, text, points, signatures, width, seed, label):
     return not problems and not mismatches
 
 
-def audit(eco, routed, text, builders, width, seed):
-    """List the reused nets that disagree with their eco nets on the check's vectors."""
+def audit(eco, routed, text, builders, width, values):
+    """List the reused nets that disagree with their eco nets on some vectors."""
     patched, _ = apply_patch(routed, text)
-    values = leaf_values(seed, width, vector_shape(eco))
     eco_check = Evaluator(eco, Values(width), values)
     patched_check = Evaluator(patched, Values(width), values)
     mask = (1 << width) - 1
@@ -1952,7 +1983,7 @@ def audit(eco, routed, text, builders, width, seed):
                 if net not in patched.driver and patched.ports.get(net) != "input":
                     continue
                 difference = eco_check.value(eco_net) ^ patched_check.value(net)
-                if difference and difference != mask:
+                if difference and (difference != mask or width < 64):
                     if len(wrong_nets) + len(wrong_eco) < 10:
                         say(f"audit: eco net {eco_net} was matched to {net}, which differs on "
                             f"{bin(difference).count('1')} of {width} vectors")
@@ -2308,6 +2339,258 @@ def tie_cell(value, net):
     return "TIELOx1_ASAP7_75t_R", [("L", net)]
 
 
+# Proof of the patch
+# The endpoints that the patch reaches are proved equal to the eco netlist by a SAT solver,
+# with registers paired by name and scan held off. Both cones are hashed into one
+# and-inverter graph first, so that logic of the same structure becomes one node.
+
+class Aig:
+    """And-inverter graph; a literal is twice the node number, plus one when inverted."""
+
+    ZERO, ONE = 0, 1
+
+    def __init__(self):
+        self.nodes = [None]
+        self.table = {}
+        self.leaves = {}
+        self.key_of = {}
+
+    def leaf(self, key):
+        found = self.leaves.get(key)
+        if found is None:
+            found = self.leaves[key] = 2 * len(self.nodes)
+            self.key_of[len(self.nodes)] = key
+            self.nodes.append(None)
+        return found
+
+    def INV(self, a):
+        return a ^ 1
+
+    def and2(self, a, b):
+        if a > b:
+            a, b = b, a
+        if a == 0 or a == b ^ 1:
+            return 0
+        if a == 1 or a == b:
+            return b
+        found = self.table.get((a, b))
+        if found is None:
+            found = self.table[(a, b)] = 2 * len(self.nodes)
+            self.nodes.append((a, b))
+        return found
+
+    def AND(self, *xs):
+        value = 1
+        for x in xs:
+            value = self.and2(value, x)
+        return value
+
+    def OR(self, *xs):
+        return self.AND(*[x ^ 1 for x in xs]) ^ 1
+
+    def xor2(self, a, b):
+        return self.and2(self.and2(a, b ^ 1) ^ 1, self.and2(a ^ 1, b) ^ 1) ^ 1
+
+    def XOR(self, *xs):
+        value = 0
+        for x in xs:
+            value = self.xor2(value, x)
+        return value
+
+    def MAJ(self, a, b, c):
+        return self.OR(self.and2(a, b), self.and2(a, c), self.and2(b, c))
+
+    def cone(self, roots):
+        """Give the and-nodes under some literals, inputs first."""
+        order, seen, stack = [], set(), [(r >> 1, False) for r in roots]
+        while stack:
+            node, expanded = stack.pop()
+            if expanded:
+                order.append(node)
+                continue
+            if node in seen or self.nodes[node] is None:
+                continue
+            seen.add(node)
+            stack.append((node, True))
+            a, b = self.nodes[node]
+            stack += [(a >> 1, False), (b >> 1, False)]
+        return order
+
+    def evaluate(self, literal, leaf_bits, memo):
+        stack = [literal >> 1]
+        while stack:
+            node = stack[-1]
+            if node in memo:
+                stack.pop()
+                continue
+            entry = self.nodes[node]
+            if entry is None:
+                memo[node] = leaf_bits.get(self.key_of.get(node), 0)
+                stack.pop()
+                continue
+            pending = [x >> 1 for x in entry if x >> 1 not in memo]
+            if pending:
+                stack += pending
+                continue
+            memo[node] = (memo[entry[0] >> 1] ^ (entry[0] & 1)) & (memo[entry[1] >> 1] ^ (entry[1] & 1))
+            stack.pop()
+        return memo[literal >> 1] ^ (literal & 1)
+
+
+def aig_leaf(aig):
+    def value(key):
+        if key[0] == "PORT" and key[1] in ("scan_en", "test_mode"):
+            return aig.ZERO
+        if key[0] == "REG":
+            return aig.leaf(("REG", key[1])) ^ (1 if key[2] == "QN" else 0)
+        return aig.leaf(key)
+    return value
+
+
+def reached_points(routed, patched, points):
+    """Give the endpoints whose cone in the patched netlist holds a new or changed cell."""
+    changed = set()
+    for name, cell in patched.cells.items():
+        before = routed.cells.get(name)
+        if before is None or before.pins != cell.pins:
+            changed |= {net for _, net in cell.outputs()}
+    queue = list(changed)
+    while queue:
+        for instance, _ in patched.loads.get(queue.pop(), []):
+            cell = patched.cells.get(instance)
+            if cell is not None and cell.kind == "logic":
+                for _, net in cell.outputs():
+                    if net not in changed:
+                        changed.add(net)
+                        queue.append(net)
+    routed_points, patched_points = routed.endpoints(), patched.endpoints()
+    return [point for point in points if point not in routed_points or point not in patched_points
+            or patched_points[point] in changed or patched_points[point] != routed_points[point]]
+
+
+def prove(eco, routed, text, points, solver, budget, label, extra=(), most=48):
+    """Prove the reached endpoints of a patched netlist, and those in extra, equal to the
+    eco netlist.
+
+    Give the verdict (True proved, False refuted, None undecided), the endpoints found to
+    differ and the counterexamples, one map of leaves to values each."""
+    patched, problems = apply_patch(routed, text)
+    if problems:
+        say(f"{label}: the patch does not apply, {problems[0]}")
+        return False, [], []
+    reached = reached_points(routed, patched, points)
+    reached += sorted(set(extra) & set(points) - set(reached))
+    aig = Aig()
+    eco_aig, patched_aig = Evaluator(eco, aig, aig_leaf(aig)), Evaluator(patched, aig, aig_leaf(aig))
+    eco_points, patched_points = eco.endpoints(), patched.endpoints()
+    miters = {}
+    missing = []
+    for point in reached:
+        if point not in patched_points:
+            missing.append(point)
+            continue
+        miter = aig.xor2(eco_aig.value(eco_points[point]), patched_aig.value(patched_points[point]))
+        if miter == 1:
+            missing.append(point)
+        elif miter != 0:
+            miters[point] = miter
+    say(f"{label}: {len(reached)} endpoints reached by the patch or the change, "
+        f"{len(reached) - len(miters) - len(missing)} identical after hashing, {len(miters)} left to the solver, "
+        f"{len(missing)} missing or constant different")
+    if missing:
+        for point in missing[:4]:
+            say(f"{label}: DIFFERS {endpoint_text(point)}")
+        return False, missing, []
+
+    # Prove one endpoint at a time on its own cone, and try each counterexample on the
+    # endpoints after it before the solver is asked
+    folder = tempfile.mkdtemp(prefix="eco_proof_")
+    failing, counterexamples, memos = [], [], []
+    started = time.time()
+    verdict = True
+    proved = nodes = 0
+    try:
+        for number, (point, miter) in enumerate(sorted(miters.items()), 1):
+            if number % 250 == 0:
+                say(f"{label}: {number} of {len(miters)} endpoints, {proved} proved, {len(failing)} differ")
+            if any(aig.evaluate(miter, example, memo) for example, memo in zip(counterexamples, memos)):
+                failing.append(point)
+                continue
+            if len(counterexamples) >= most:
+                continue
+            left = budget - (time.time() - started)
+            if left <= 0:
+                say(f"{label}: the budget of {budget:.0f} s ran out at {endpoint_text(point)}")
+                verdict = None if verdict else verdict
+                break
+            answer, size = satisfy(aig, miter, solver, folder, left)
+            nodes = max(nodes, size)
+            if answer is True:
+                proved += 1
+                continue
+            if answer is None:
+                say(f"{label}: no answer for {endpoint_text(point)}")
+                verdict = None if verdict else verdict
+                break
+            counterexamples.append(answer)
+            memos.append({})
+            failing.append(point)
+            verdict = False
+            say(f"{label}: counterexample {len(counterexamples)} at {endpoint_text(point)}")
+    finally:
+        shutil.rmtree(folder, ignore_errors=True)
+    say(f"{label}: {'PROVED' if verdict else 'REFUTED' if verdict is False else 'UNDECIDED'} "
+        f"in {time.time() - started:.1f} s: {proved} endpoints proved, {len(failing)} differ on "
+        f"{len(counterexamples)} counterexamples, {len(miters) - proved - len(failing)} left open; "
+        f"{len(aig.nodes)} graph nodes, at most {nodes} in one cone")
+    for point in failing[:8]:
+        say(f"{label}: DIFFERS {endpoint_text(point)}")
+    return verdict, failing, counterexamples
+
+
+def satisfy(aig, literal, solver, folder, timeout):
+    """Ask the solver for leaf values that make a literal 1.
+
+    Give True when there are none, the values when there are, or None without an answer,
+    and the size of the cone."""
+    order = aig.cone([literal])
+    variable = {node: index + 2 for index, node in enumerate(order)}
+    leaves = sorted({x >> 1 for node in order for x in aig.nodes[node] if aig.nodes[x >> 1] is None and x >> 1}
+                    | ({literal >> 1} if aig.nodes[literal >> 1] is None else set()))
+    for index, node in enumerate(leaves, len(variable) + 2):
+        variable[node] = index
+
+    def lit(x):
+        if x >> 1 == 0:
+            return -1 if x & 1 == 0 else 1
+        return -variable[x >> 1] if x & 1 else variable[x >> 1]
+
+    clauses = ["1 0", f"{lit(literal)} 0"]
+    for node in order:
+        a, b = aig.nodes[node]
+        n = variable[node]
+        clauses += [f"{-n} {lit(a)} 0", f"{-n} {lit(b)} 0", f"{n} {-lit(a)} {-lit(b)} 0"]
+    path = os.path.join(folder, "miter.cnf")
+    with open(path, "w") as handle:
+        handle.write(f"p cnf {len(variable) + 1} {len(clauses)}\n" + "\n".join(clauses) + "\n")
+    try:
+        result = subprocess.run(solver.split() + [path], capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return None, len(order)
+    words = result.stdout.split()
+    if "unsat" in words or "UNSATISFIABLE" in words:
+        return True, len(order)
+    if "sat" not in words and "SATISFIABLE" not in words:
+        say(f"the solver gave no verdict (exit {result.returncode}): {result.stdout[:200]}")
+        return None, len(order)
+    truth = {int(w) for w in words if re.fullmatch(r"-?\d+", w) and w != "0"}
+    values = {aig.key_of[node]: 1 if variable[node] in truth else 0 for node in leaves}
+    if not aig.evaluate(literal, values, {}):
+        say("the solver's model does not satisfy the miter")
+        return None, len(order)
+    return values, len(order)
+
+
 # Main flow
 
 def digest(path):
@@ -2342,7 +2625,7 @@ def differing(eco, eco_values, patched, patched_values, skipped):
     return result
 
 
-def main():
+def arguments():
     parser = argparse.ArgumentParser(description="Compute the functional patch of the late change on the routed netlist.")
     parser.add_argument("--base", required=True, help="synthesized base netlist")
     parser.add_argument("--eco", required=True, help="synthesized eco netlist")
@@ -2361,14 +2644,29 @@ def main():
                         "writes CONE_NETLIST for the module CONE_TOP")
     parser.add_argument("--self-test", action="store_true",
                         help="also check a copy with two connections swapped, which must fail")
+    parser.add_argument("--solver", default="yices-sat --model",
+                        help="SAT solver command that reads a DIMACS file and prints a model")
+    parser.add_argument("--proof-budget", type=float, default=900, help="seconds for one proof")
+    parser.add_argument("--proof-rounds", type=int, default=1,
+                        help="most builds, each with the counterexamples of the proofs before it")
+    parser.add_argument("--attempts", type=int, default=6,
+                        help="most builds that bar the matches found wrong by the check or the proof")
+    parser.add_argument("--counterexamples", help="JSON file of counterexamples: read at the start if it exists, "
+                        "written after each refuted build")
     args = parser.parse_args()
     if bool(args.out) == bool(args.check):
         parser.error("give one of --out and --check")
+    return args
 
+
+def main(args, last=True):
     # Read the three netlists
     netlists = {}
     for label, path in (("base", args.base), ("eco", args.eco), ("routed", args.routed)):
-        netlist = netlists[label] = Netlist(path, label)
+        if label in READ:
+            netlists[label] = READ[label]
+            continue
+        netlist = netlists[label] = READ[label] = Netlist(path, label)
         say(f"{label}: {path}: {len(netlist.cells)} cells, {netlist.count('register')} registers, "
             f"{netlist.count('logic')} logic, {netlist.count('box')} other, {netlist.count('physical')} physical")
     base, eco, routed = netlists["base"], netlists["eco"], netlists["routed"]
@@ -2441,6 +2739,10 @@ def main():
         with open(args.check) as handle:
             text = handle.read()
         good = check_patch(eco, routed, text, points, signatures, args.vectors, args.seed + 1, "check")
+        if good:
+            verdict, _, _ = prove(eco, routed, text, points, args.solver, args.proof_budget, "proof",
+                                  extra=changed)
+            good = verdict is True
         if good and args.write_patched:
             # Give a register the eco netlist's name where synthesis named it otherwise
             eco_names = {stem(name): name for name, cell in eco.cells.items() if cell.kind == "register"}
@@ -2622,7 +2924,8 @@ def main():
     # Build, check on fresh vectors, and bar the matches and repairs that a check proved wrong
     barred, barred_eco = set(), set()
     repairs, barred_repairs = [], set()
-    for attempt in range(1, 5):
+    proved, text_proved = None, None
+    for attempt in range(1, args.attempts + 1):
         patch, builders, patched = build(barred, barred_eco)
         patch.removed += dead_cells(routed, patched)
         gone = set(patch.removed)
@@ -2634,9 +2937,26 @@ def main():
         say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
         check_seed = args.seed + 10 + attempt
         good = check_patch(eco, routed, text, points, signatures, args.vectors, check_seed, "check")
-        if good:
-            break
-        wrong_nets, wrong_eco = audit(eco, routed, text, builders, args.vectors, check_seed)
+        wrong_nets, wrong_eco = set(), set()
+        if not good:
+            wrong_nets, wrong_eco = audit(eco, routed, text, builders, args.vectors,
+                                          leaf_values(check_seed, args.vectors, vector_shape(eco)))
+
+        # Prove the patch, and audit its matches on the counterexamples where it fails
+        if good or not wrong_nets | wrong_eco:
+            proved, failing, examples = prove(eco, routed, text, points, args.solver, args.proof_budget, "proof",
+                                              extra=set(changed) | set(LAST_MISMATCHES))
+            if proved is True and good:
+                text_proved = text
+                break
+            if proved is None:
+                break
+            if not last:
+                COUNTEREXAMPLES.extend(examples)
+                raise Refuted(f"{len(failing)} endpoints differ on {len(examples)} counterexamples")
+            good = False
+            LAST_MISMATCHES[:] = failing
+            wrong_nets, wrong_eco = audit(eco, routed, text, builders, len(examples), example_values(examples))
 
         # A one-net repair that reached a wrong endpoint is not tried again
         missed = set(LAST_MISMATCHES)
@@ -2686,6 +3006,28 @@ def main():
                 break
         say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
 
+    # Prove every endpoint that the patch reaches or that the change reaches, and build
+    # again from the counterexamples
+    # The random check missed real differences before, so its pass is not enough, and the
+    # endpoints that it found wrong are proved too, which gives the next build their vectors.
+    # A patch that cone synthesis changed is proved again.
+    if proved is None or text_proved != text:
+        verdict, failing, examples = prove(eco, routed, text, points, args.solver, args.proof_budget, "proof",
+                                           extra=set(changed) | set(LAST_MISMATCHES))
+    else:
+        verdict, failing, examples = proved, [], []
+    if verdict is False and not last:
+        COUNTEREXAMPLES.extend(examples)
+        raise Refuted(f"{len(failing)} endpoints differ on {len(examples)} counterexamples")
+    if verdict is False:
+        say(f"proof: {len(failing)} endpoints differ on {len(examples)} counterexamples in the last build")
+        good = False
+    elif verdict is None:
+        say("proof: undecided, which is not a pass")
+        good = False
+    elif not good:
+        say("proof: the endpoints that the random check found wrong were proved equal, which cannot be")
+
     if args.self_test:
         bad_text, what = swap_connection(text)
         say(f"self-test: swapped the nets of {what}")
@@ -2694,6 +3036,12 @@ def main():
             good = False
         else:
             say("self-test: the check failed on the swapped patch, as it must")
+        verdict, _, examples = prove(eco, routed, bad_text, points, args.solver, args.proof_budget, "self-test proof")
+        if verdict is False and examples:
+            say("self-test: the solver refuted the swapped patch with a counterexample, as it must")
+        else:
+            say("self-test: the solver did not refute the swapped patch")
+            good = False
         looped_text, where = close_loop(text)
         _, problems = apply_patch(routed, looped_text)
         if any("combinational loop" in problem for problem in problems):
@@ -2716,9 +3064,30 @@ def main():
     return 0
 
 
+READ = {}
+
+
+def rounds():
+    args = arguments()
+    if args.counterexamples and os.path.isfile(args.counterexamples):
+        with open(args.counterexamples) as handle:
+            COUNTEREXAMPLES.extend({tuple(key): bit for key, bit in example} for example in json.load(handle))
+        say(f"read {len(COUNTEREXAMPLES)} counterexamples from {args.counterexamples}")
+    for build in range(1, args.proof_rounds + 1):
+        try:
+            return main(args, last=build == args.proof_rounds)
+        except Refuted as error:
+            say(f"build {build}: the solver refuted the patch, {error}; "
+                f"{len(COUNTEREXAMPLES)} counterexamples become vectors of the next build")
+            if args.counterexamples:
+                with open(args.counterexamples, "w") as handle:
+                    json.dump([sorted(example.items()) for example in COUNTEREXAMPLES], handle)
+    return 1
+
+
 if __name__ == "__main__":
     try:
-        sys.exit(main())
+        sys.exit(rounds())
     except PatchError as error:
         say(f"FAIL: {error}")
         sys.exit(1)
