@@ -124,11 +124,12 @@ Findings
      - The snoop pipeline uses all 5 cycles, so the late change has no stage
        of its own.
      - low
-     - The window check sits beside the reservation compare in the existing
-       stage.
-     - The eco netlist's synthesis timing estimate (+11.3 ps, snoop line to
-       ``reserved_line_q``); eco sign-off timing at the slow corner not yet
-       run
+     - The window check sits in the existing stage and takes the window
+       line's tag match from the compares of the held lines, which the stage
+       makes anyway.
+     - The eco netlist's synthesis timing estimate (clock met, +5.2 ps on the
+       worst path, which is not a snoop path); eco sign-off timing at the slow
+       corner not yet run
    * - DR-14
      - The core area was computed from placed cell area, which gives
        31,900 um2 rather than the 30,500 um2 stated.

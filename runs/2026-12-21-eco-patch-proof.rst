@@ -1,0 +1,133 @@
+Proof of the ECO patch
+======================
+
+The functional patch of the late change was computed again on the base set of
+commit ``4834d16`` (synthesized netlist and routed netlist of one whole build),
+against eco netlists of two RTL forms of the change. The patch script now
+proves its result with a SAT solver before it writes it. No patch has passed
+that proof yet, so ``make eco-patch`` writes none and ``make eco-patch-equiv``
+was not reached.
+
+Window snoop
+------------
+
+The eco RTL compared each snooped line with ``reserved_line_q`` in a compare of
+its own, because the base merges ``reserved_q`` into its reservation compare.
+While the window is live, the window line is held and its tag equals
+``reserved_line_q``: the reserving fill loads both from that line, the tag
+cannot change while the line is VALID or WRITING, the line is left out of
+replacement, and a GETLLAR hit of another line closes the window in the cycle
+in which it moves the reserved line. The retried snoop is therefore taken from
+the existing tag match of the window line, ``snoop_match[p][window_line_q]``
+with ``snoop_write[p]``, and the eco RTL adds no compare of the snooped line.
+
+The invariant is checked by a bound checker in the eco bench, not argued in
+the specification. ``make eco-rtl-checks`` runs ``lock_line``, ``hazards``,
+``random`` and ``lock_window`` with it, and each stops at the first cycle in
+which a live window line's tag differs from ``reserved_line_q``. All four pass,
+but only ``lock_window`` opens a window (4,300 live cycles, 74 retried snoops),
+so the invariant is seen on directed cases alone. With the window kept across a
+GETLLAR hit of another line, a fault put in a copy of the RTL, the checker
+stopped ``lock_window`` with::
+
+    protection window tag: line 2 holds 00000800182 while the reserved line is 00000800181
+
+=========================================  ===========================  ===========================
+Figure                                     Own compare (main)           Tag match (``59d54cf``)
+=========================================  ===========================  ===========================
+Eco netlist                                79,560 cells, 11,784.2 um2   80,206 cells, 11,816.3 um2
+Eco netlist against patched RTL            not run here                 proved, 52 s
+``lock_window``                            not run here                 pass, 4.7 s
+Eco sign-off bench (lock, design, bench)   not run here                 16 of 16, 28 min 24 s
+=========================================  ===========================  ===========================
+
+Proof
+-----
+
+The script hashes the cone of every endpoint in both netlists into one
+and-inverter graph, with registers paired by name, the new registers free and
+``scan_en`` and ``test_mode`` at 0. It then asks the solver, one endpoint at a
+time, for leaf values under which the patched routed netlist and the eco
+netlist differ. It proves every endpoint that the patch reaches and every one
+whose function the change reaches, which is also the claim of
+``make eco-patch-equiv``. A solver model is simulated again on both netlists
+before it counts, and a proof without an answer is a failure. Each
+counterexample is tried on the later endpoints before the solver is asked, so
+one proof of the 1,708 reached endpoints takes about 20 s.
+
+The same prover, with the new registers held at zero, found the base and eco
+netlists equal at 25,102 of 25,105 endpoints, with none different and three
+left without an answer after 60 s each. The eco netlist thus keeps the base
+behaviour while the window is shut, as Late change requires.
+
+Patches that pass the random check are wrong in rare cases. The three
+patches below were built on the same base set. The first is the one that the
+script of ``4834d16`` wrote and passed for the RTL of main. The second is that
+script's patch for the tag-match RTL, which its random check rejected at
+``u_atomic_unit/reserved_q``. The third is the last of six builds of the
+present script (``make eco-patch``, 25 min 24 s).
+
+====================================  ====================  ====================  ====================
+Patch                                 Own compare,          Tag match,            Tag match,
+                                      old script            old script            this script
+====================================  ====================  ====================  ====================
+Cells added                           212                   232                   342
+Gates, of them inverters              201, 50               221, 75               331, 105
+Flops                                 11                    11                    11
+Pins reconnected                      23                    22                    18
+Cells removed                         46                    25                    72
+Random check, endpoints that differ   0                     1                     4
+Proof, endpoints that differ          437                   not run               374
+Equivalence checker                   NOT-EQUIVALENT        NOT-EQUIVALENT        not run
+====================================  ====================  ====================  ====================
+
+The proof stops asking the solver after 48 counterexamples, so each count of
+differing endpoints is a floor. The equivalence checker, with registers paired
+as in ``make eco-patch-equiv`` and run by hand on the patched netlists, named
+``u_atomic_unit/state_q[0][0]``, ``[0][1]`` and ``[2][0]`` for the first patch
+and the D pins of the seven atomic-unit window registers for the second. The
+endpoints that the proof found different include ``capturing_q``,
+``line_fill_slot_q`` and ``line_tag_q`` of the atomic unit and tracker and
+fabric state behind the issue stage. Their counterexamples hold a live window
+with a snooped line equal to a held tag, so the random vectors almost never
+meet them. A counterexample was simulated on both netlists for
+``capturing_q[0]``, whose register has an ungated clock, and the two next
+states differed.
+
+The script of ``4834d16`` gave the new registers a one at QN when it meant
+them to hold zero, so its counterparts of routed nets were taken with the
+window open on line 7. With that mended, 96 routed nets change function
+instead of 22, and none has counterparts that disagree instead of 5.
+
+Counterexamples as vectors
+--------------------------
+
+Two ways of feeding the counterexamples back were tried, and neither
+converged:
+
+* As the first vectors of every set (``--proof-rounds``): the next build had
+  941 routed nets that change and 484 that need a new driver, and after seven
+  repairs it had 615 gates and 430 endpoints still wrong.
+* In the audit of the matches alone (the default): each build bars the
+  matches that a counterexample shows wrong. Over six builds the patch grew
+  from 274 to 342 cells, and the last still differed at 374 endpoints.
+
+The endpoints that differ lie behind the issue decision and the choice of the
+line to replace. The counterparts of routed nets are matched on random
+vectors, and in these rare cases the replaced drivers and matches of a build
+give other functions than the eco netlist. Where the first difference arises
+in the routed logic was not traced.
+
+Not done
+--------
+
+* No patch passed the proof, so the size goal of about 150 cells, the
+  ``make eco-patch-equiv`` run and the layout ECO were not reached.
+* The self-test saw the solver refute the swapped patch, but the patch itself
+  was refuted too, so that run does not show the swap caught on its own. The
+  proof of the base against the eco netlist above is the run where it proved.
+* The cone synthesis only runs on a patch that passes the random check, so no
+  synthesized size exists for the tag-match form.
+* The invariant checker sees windows in ``lock_window`` only.
+* The eco netlist's snoop paths were not timed apart from the synthesis
+  estimate, which meets the clock with 5.2 ps to spare on its worst path.

@@ -50,13 +50,15 @@ clock leaves, scan chains, routing, repair), but the first trial's patch was
 too large and too deep: 2,516 cells added or resized against the limit of 250,
 and -872 ps of setup at SS
 ([first-eco](runs/2026-12-20-first-eco.rst)). Its equivalence to the patched RTL
-was not proved, and no sign-off run of `mfc-eco` has been made. The patch
-script has since been reworked (the added gates synthesized again as one cone,
-checks on rare cases). On one consistent set of netlists it gave 265 cells,
-still over the limit, and the equivalence checker found that patch not
-equivalent at two points (`u_atomic_unit/state_q[3][0]` and `[3][1]`), so
-its random check can still pass a false match. It has not been run through
-the layout.
+was not proved, and no sign-off run of `mfc-eco` has been made. The window
+snoop now takes the window line's own tag match, so the change adds no
+compare of the snooped line, and a checker in the eco bench holds that line's
+tag to the reserved line. The patch script now proves every endpoint that the
+patch or the change reaches with a SAT solver before it writes a patch. No
+patch has passed that proof: patches that pass the random check differ from
+the eco netlist at several hundred endpoints in rare cases, so `make
+eco-patch` writes none and the layout ECO waits for one
+([eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst)).
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
@@ -110,7 +112,7 @@ sign-off and is not part of this repository.
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
 | `make views` | Hand-off views of the base revision: GDS, netlist, SPEF, LEF abstract, Liberty timing model, SDC |
-| `make eco-tree`, `eco-synth`, `eco-equiv` | The eco revision: the patched copy of the tree, its synthesis and its equivalence |
+| `make eco-tree`, `eco-synth`, `eco-equiv`, `eco-rtl-checks` | The eco revision: the patched copy of the tree, its synthesis, its equivalence and its bench runs with the internal checkers |
 | `make eco-patch`, `eco-layout`, `eco-views` | The ECO's functional patch, the ECO on the routed base database, and its views |
 | `make signoff` | Both revisions from a clean checkout, the sign-off command on each, and every own check (`signoff-base` takes the base alone) |
 | `make model` | The Murphi protocol models, two of them at several window fields (about 16 minutes, outside CI) |
