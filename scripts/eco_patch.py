@@ -3042,6 +3042,18 @@ def main(args, last=True):
         else:
             say("self-test: the solver did not refute the swapped patch")
             good = False
+
+        # See the solver prove the routed netlist equal to the base where the patch reaches
+        patched, _ = apply_patch(routed, text)
+        reached = [p for p in reached_points(routed, patched, points) if p in base_points]
+        verdict, _, _ = prove(base, routed, "", reached, args.solver, args.proof_budget, "self-test base proof",
+                              extra=reached)
+        if verdict is True:
+            say(f"self-test: the solver proved the routed netlist equal to the base at the {len(reached)} "
+                f"endpoints that the patch reaches, as it must")
+        else:
+            say("self-test: the solver did not prove the routed netlist equal to the base")
+            good = False
         looped_text, where = close_loop(text)
         _, problems = apply_patch(routed, looped_text)
         if any("combinational loop" in problem for problem in problems):
