@@ -58,14 +58,19 @@ one proof of the 1,708 reached endpoints takes about 20 s.
 The same prover, with the new registers held at zero, found the base and eco
 netlists equal at 25,102 of 25,105 endpoints, with none different and three
 left without an answer after 60 s each. The eco netlist thus keeps the base
-behaviour while the window is shut, as Late change requires.
+behaviour while the window is shut, as Late change requires. The self-test now
+asks for two results on every run: the solver must refute the patch with two
+connections swapped, and it must prove the routed netlist equal to the base
+synthesized netlist at every endpoint that the patch reaches (10,056 endpoints
+for the last patch below, 8 of them equal after hashing and the rest proved in
+114 s).
 
 Patches that pass the random check are wrong in rare cases. The three
 patches below were built on the same base set. The first is the one that the
 script of ``4834d16`` wrote and passed for the RTL of main. The second is that
 script's patch for the tag-match RTL, which its random check rejected at
 ``u_atomic_unit/reserved_q``. The third is the last of six builds of the
-present script (``make eco-patch``, 25 min 24 s).
+present script (``make eco-patch``, 29 min 43 s with the self-test).
 
 ====================================  ====================  ====================  ====================
 Patch                                 Own compare,          Tag match,            Tag match,
@@ -118,14 +123,38 @@ vectors, and in these rare cases the replaced drivers and matches of a build
 give other functions than the eco netlist. Where the first difference arises
 in the routed logic was not traced.
 
+Routed nets of the base signals
+-------------------------------
+
+To see where a smaller cut could lie, a copy of the base RTL with 88 signals of
+the atomic unit brought out to a port was synthesized, and the prover searched
+the routed netlist for a net equal to each. Nets were proved for
+``get_snooped``, ``put_snooped``, all 16 bits of ``snoop_match``,
+``snoop_any`` of six lines, ``old_lines`` and ``held`` of every line,
+``hit_taken``, ``fail_taken``, ``held_line``, ``getllar_hit``, ``putllc_pass``,
+``victim_line`` and ``filling``. None was found for ``reservation_snooped``
+(merged with ``reserved_q``), ``snoop_any`` of lines 6 and 7,
+``candidate_ready``, ``candidate_through``, ``victim_found`` and
+``reservation_kill``. A second search, with candidates of the same leaf
+support where the random vectors hold almost only zeros, proved nets for
+``put_held``, ``install_reserves``, ``reserve_from_hit``, ``snoop_hit[0]`` and
+for ``install_select`` and ``plain_write_match`` of five lines each. It found
+none for the other three lines of each, for ``putlluc_allocated``,
+``reservation_from_candidate``, ``snoop_hit[1]``, the PUTLLC decision that ends
+the reservation, or a compare of a line's tag with the last plain WRITE.
+
+A patch that drives the eco form of these signals into the proved nets, rather
+than matching counterparts on random vectors, would need the missing ones built
+again: the window line's index from all eight ``install_select`` bits, and the
+reservation kill without the merged reservation compare. It was not built.
+
 Not done
 --------
 
 * No patch passed the proof, so the size goal of about 150 cells, the
   ``make eco-patch-equiv`` run and the layout ECO were not reached.
-* The self-test saw the solver refute the swapped patch, but the patch itself
-  was refuted too, so that run does not show the swap caught on its own. The
-  proof of the base against the eco netlist above is the run where it proved.
+* The solver refuted the swapped patch, but the patch itself was refuted too,
+  so these runs do not show the swap caught on its own.
 * The cone synthesis only runs on a patch that passes the random check, so no
   synthesized size exists for the tag-match form.
 * The invariant checker sees windows in ``lock_window`` only.
