@@ -11,88 +11,90 @@ ASAP7 at 1.05 GHz with 96 line trackers and 34 register-file macros. It ships in
 two revisions: `base`, and `eco`, which adds the protection window of the late
 change by an ECO on the routed base database.
 
-![Routed layout](runs/2026-12-20-fourth-signoff-layout.png)
+![Routed layout](runs/2026-12-21-fifth-signoff-layout.png)
 
-The picture shows the routed base revision of commit `50a1840` (register files,
+The picture shows the routed base revision of commit `4834d16` (register files,
 cells and clock wires), the layout of the sign-off run
-[2026-12-20-fourth-signoff](runs/2026-12-20-fourth-signoff.rst).
+[2026-12-21-fifth-signoff](runs/2026-12-21-fifth-signoff.rst).
 
 ## Status
 
 Neither revision is signed off, and release 1.0 has not been made.
 
-The fourth sign-off run, a whole `make signoff` of the base revision from a
-clean checkout of commit `50a1840`, judged every check: SIGNOFF FAIL, with 25
-checks passed and two failed
-([fourth-signoff](runs/2026-12-20-fourth-signoff.rst)). The clocks check now
-passes, with `axi_phase` on a register of its own, and the die meets the
-outline goal of 34,000 um2. The two failures:
+The fifth sign-off run, a whole `make signoff-base` from a clean checkout of
+commit `4834d16`, judged every check: SIGNOFF FAIL, with 26 checks passed and
+one failed ([fifth-signoff](runs/2026-12-21-fifth-signoff.rst)). Gatesim and
+electrical, the two failures of the fourth run, now pass. The failure:
 
-- electrical: 38 scan-enable pins at up to 337.5 ps of slew against 320 ps,
-  unseen by the flow because both modes hold `scan_en` constant. Fixed in the
-  flow (`b36deb0`), and a run of the electrical check alone on that layout
-  passed 13 of 13.
-- gatesim: the routed netlist's `core_reset` run, simulated without cell
-  delays, lets the `axi_phase` register take the early-clocked divider's new
-  value. Two RTL fixes were tried and both failed gatesim in other ways, so
-  the divider is back in the judged form and the miss stands in
-  [signoff/pending](signoff/pending) with both attempts.
+- clocks: the AXI divider register's clock pin had 103.27 ps of slew at TT
+  against 60 ps, the one pin of 18,975 over. The divider hung on the core
+  root 113 um from the clock mux that drives it. Commit `b3e0665` drives it
+  through a buffer beside the mux, and the own check `make clock-slew`
+  (`ca1da17`), which times every register's clock pin at TT, reads 53.0 ps on
+  the rebuilt layout. No whole sign-off run has been made on that layout yet.
 
-The own clock report misses its 40 ps skew aim (listed in signoff/pending);
-the scan shift, four-state, floorplan, layout, SLVT and equivalence checks
-pass.
+Of the own checks on the fifth run's layout, the four-state run, the floorplan
+and layout checks, the scan shift and the routed netlist's equivalence passed.
+The clock report misses its own 40 ps skew aim (core 49.3 ps; the registers
+alone spread over 46.8 ps), listed in [signoff/pending](signoff/pending) with
+three attempts.
 
 The eco revision is built as patches in `eco/` (RTL, specification, bench and
-reference model), reviewed, model-checked, and passes all twelve bench runs on
-the patched RTL; its synthesized netlist is proved equal to the patched RTL.
-Its layout ECO runs end to end on the routed base database (patch, placement,
-clock leaves, scan chains, routing, repair), but the first trial's patch was
-too large and too deep: 2,516 cells added or resized against the limit of 250,
-and -872 ps of setup at SS
-([first-eco](runs/2026-12-20-first-eco.rst)). Its equivalence to the patched RTL
-was not proved, and no sign-off run of `mfc-eco` has been made. The window
-snoop now takes the window line's own tag match, so the change adds no
-compare of the snooped line, and a checker in the eco bench holds that line's
-tag to the reserved line. The patch script now proves every endpoint that the
-patch or the change reaches with a SAT solver before it writes a patch. No
-patch has passed that proof: patches that pass the random check differ from
-the eco netlist at several hundred endpoints in rare cases, so `make
-eco-patch` writes none and the layout ECO waits for one
-([eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst)).
+reference model). The change was reviewed (findings DR-15 to DR-20) and
+model-checked in its first form; the later form of the window snoop below was
+checked by the bench and its checker only. It passes the sign-off bench
+checks on the patched RTL (16 of 16), and its synthesized netlist is proved
+equal to the patched RTL. The window snoop takes the window line's own tag
+match, so the change adds no compare of the snooped line, and a checker in the
+eco bench holds that line's tag to the reserved line (`make eco-rtl-checks`).
+The layout ECO script runs end to end on the routed base database (patch,
+placement, clock leaves, scan chains, routing, repair limited to the patch),
+but it has no correct patch to apply. The first trial's patch was too large
+and too deep (2,516 cells added or resized against the limit of 250, -872 ps of
+setup at SS, [first-eco](runs/2026-12-20-first-eco.rst)). The patch script
+now proves every endpoint that the patch or the change reaches with a SAT
+solver before it writes a patch, and no patch has passed that proof: patches
+that pass the random check differ from the eco netlist at several hundred
+endpoints in rare cases (212 to 342 cells, 374 to 437 endpoints refuted), so
+`make eco-patch` writes none
+([eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst)). No sign-off run of
+`mfc-eco` has been made, and its rows stand in `signoff/pending`.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
 `7e77ae6` made a set reserved command bit illegal (rtl check), `f898aa0` and
 `acc5673` moved `axi_phase` onto a register of its own fed from the core tree
-(clocks check, then gatesim).
+(clocks check, then gatesim), and `7e53cc2` made the divider follow that
+register, so that no core register reads the early-clocked divider (gatesim).
 
 ## Targets and results
 
-Base figures are from the fourth sign-off run on the layout of commit `50a1840`
-([fourth-signoff](runs/2026-12-20-fourth-signoff.rst)) unless the cell names
+Base figures are from the fifth sign-off run on the layout of commit `4834d16`
+([fifth-signoff](runs/2026-12-21-fifth-signoff.rst)) unless the cell names
 another source. The eco revision has had no sign-off run; its column gives the
-figures of the first ECO trial on the routed base database (commit `fb3b0b2`,
-[first-eco](runs/2026-12-20-first-eco.rst)).
+figures of the first ECO trial on the routed base database of commit `50a1840`
+(commit `fb3b0b2`, [first-eco](runs/2026-12-20-first-eco.rst)).
 
 | Target | Specification | Base | ECO |
 |---|---|---|---|
 | Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | not met in the trial |
-| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +44.4 ps | -872.3 ps (flow report) |
-| Hold slack, `func`, SS / FF | >= 0 | +33.1 / +13.1 ps | +34.8 / +13.5 ps (flow report) |
-| Hold slack, `shift`, SS / FF | >= 0 | +33.1 / +13.1 ps | +34.8 / +13.5 ps (flow report) |
-| Slew and capacitance | Liberty's limits | 38 scan-enable pins over (fixed in `b36deb0`) | not judged |
+| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +36.7 ps | -872.3 ps (flow report) |
+| Hold slack, `func`, SS / FF | >= 0 | +33.0 / +10.1 ps | +34.8 / +13.5 ps (flow report) |
+| Hold slack, `shift`, FF | >= 0 | +11.7 ps | +13.5 ps (flow report) |
+| Clock-pin slew at TT | <= 60 ps | 103.27 ps on the divider, 1 of 18,975 pins (fixed in `b3e0665`: 53.0 ps by the own check) | not judged |
+| Slew and capacitance | Liberty's limits | met (worst slew 266.9 ps against 320 ps) | not judged |
 | Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | bench passes on the patched RTL |
 | Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | same bench |
 | Snoop response, get retire, put forward | 5, 8, 8 cycles | 5, 8, 8 in every run | same bench |
-| SLVT share | <= 25% of cells | 4.9% (flow report) | 4.8% (flow report) |
+| SLVT share | <= 25% of cells | 5.0% (flow report) | 4.8% (flow report) |
 | Static IR drop | <= 2% per rail | 1.70% worst rail (estimate) | not judged |
-| Power at the workload | none | 257.7 mW (estimate) | not judged |
-| Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987.1 um2 | the same (frozen check) |
-| Layers | signal M1 to M7, M8 and M9 power only | held (routing, frozen M8 and M9 in the ECO) | held |
+| Power at the workload | none | 257.4 mW (estimate) | not judged |
+| Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (frozen check) |
+| Layers | signal M1 to M7, M8 and M9 power only | held | held |
 | Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 11 new flops in chains |
 | Cells added or resized by the ECO | <= 250 | | 2,516 (patch 396) |
 | Cells moved by the ECO | <= 250 | | 18 |
-| Size | about 85,000 cells | 79,338 synthesized, 107,943 routed | 110,046 routed |
+| Size | about 85,000 cells | 80,235 synthesized, 106,482 routed | 110,046 routed |
 
 The register files have only an abstract typical model, so every figure that
 rests on them (their timing, power and IR load) is an estimate.
@@ -114,7 +116,7 @@ sign-off and is not part of this repository.
 | `make views` | Hand-off views of the base revision: GDS, netlist, SPEF, LEF abstract, Liberty timing model, SDC |
 | `make eco-tree`, `eco-synth`, `eco-equiv`, `eco-rtl-checks` | The eco revision: the patched copy of the tree, its synthesis, its equivalence and its bench runs with the internal checkers |
 | `make eco-patch`, `eco-layout`, `eco-views` | The ECO's functional patch, the ECO on the routed base database, and its views |
-| `make signoff` | Both revisions from a clean checkout, the sign-off command on each, and every own check (`signoff-base` takes the base alone) |
+| `make signoff` | Both revisions from a clean checkout, the sign-off command on each, and every own check (`signoff-base` takes the base alone, `signoff-eco` the eco revision on the base layout in `build/`) |
 | `make model` | The Murphi protocol models, two of them at several window fields (about 16 minutes, outside CI) |
 
 `build/` holds every result and is never committed. Make it a link to a cache
