@@ -109,7 +109,7 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input (2,525 s in a trial beside a sign-off run) |
+| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence. A trial of commit `7351a80` in a fresh clone: 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist), 2,822 s, of which the ECO patch step took 1,658 s before it failed |
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
