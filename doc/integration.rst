@@ -126,13 +126,14 @@ View                Contents
 GDS                 Full layout with the standard cells merged in; the register files are
                     left as empty cells with their names (see below)
 Netlist             Verilog gate-level netlist after routing, with scan chains and clock tree
-SPEF                Parasitics extracted from the routed database, at the slow and the fast
-                    corner (the kit has one set of extraction rules, so they are the same)
+SPEF                Parasitics extracted from the routed database at the slow, typical and
+                    fast corners, each in a session of its own (the kit has one set of
+                    extraction rules, so the three files hold the same values)
 LEF abstract        Outline, pins with layers, supply pins on M9, blockages on M1 to M9
-Liberty             Timing model of the block at the slow corner (setup) and the fast corner
-                    (hold), each written in a session with that corner alone, from
-                    constraints without the input driving cell, so the clock port's driver
-                    is not counted into every arc
+Liberty             Timing model of the block at the slow corner (setup), the typical corner
+                    and the fast corner (hold), each written in a session with that corner
+                    alone, from constraints without the input driving cell, so the clock
+                    port's driver is not counted into every arc
 SDC                 Constraints of the functional and shift modes, as used at sign-off
 =================== ==========================================================================
 

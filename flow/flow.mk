@@ -116,7 +116,7 @@ flow-gds: $(FINAL_GDS) $(FINAL_TIMING)
 
 # Hand-off views: GDS, netlist, parasitics and timing model for each corner, abstract, constraints
 VIEW_DIR ?= build/views
-VIEW_CORNERS = SS FF
+VIEW_CORNERS = SS TT FF
 VIEW_SDC = $(VIEW_DIR)/$(DESIGN_NAME)_model.sdc
 
 views: $(FINAL_GDS) $(FINAL_DB)
