@@ -73,6 +73,11 @@ layout_lane() {
     step signoff-early "early sign-off on the placed layout" signoff_step build/ci/early --early build/flow/place/mfc.def
 
     step layout-route "layout through detailed routing" make flow-final flow-final-timing
+
+    # The ECO (one thread) starts from the routed database beside the base layout's own checks
+    wait ${eco}
+    eco_layout > build/ci/eco-layout.log 2>&1 &
+    local eco_layout=$!
     step layout-checks "routed layout against the pending list" make check-layout
     step equiv-final "equivalence of the routed netlist" make equiv-final THREADS=4
     step vt-share "SLVT share of the routed design" tclsh scripts/check_vt.tcl build/flow/final/mfc.def
@@ -82,12 +87,11 @@ layout_lane() {
     step clock-report-bad "clock report and slew check on bad trees" make clock-report-bad
     step scan-shift "scan shift through every chain of the routed netlist" make scan-shift THREADS=4
     step scan-shift-bad "scan shift check on a broken chain" make scan-shift-bad THREADS=4
-    wait ${eco}
-    eco_layout
 
-    wait ${equiv}
+    wait ${equiv} ${eco_layout}
     cat build/ci/equiv-synth.log
     cat build/ci/eco-synth.log
+    cat build/ci/eco-layout.log
 }
 
 # The eco revision: its synthesis and equivalence beside the base layout, then the ECO on

@@ -2591,6 +2591,491 @@ def satisfy(aig, literal, solver, folder, timeout):
     return values, len(order)
 
 
+# Patch by structural hashing
+# Both netlists are hashed into one and-inverter graph, with registers paired by name,
+# the new registers free and scan held off. An eco net whose node is also the node of a
+# routed net is equal to that net by construction, so the patch reads the routed net; an
+# eco net whose node is only the complement of a routed net reads it through an inverter;
+# any other eco net gets a copy of its eco driver, whose inputs are found the same way.
+# Every net that the patch reads is thus proved equal to the eco net that it stands for,
+# with no vectors involved, and the whole patch is proved again after it is built.
+
+def hashed_patch(eco, routed, changed, points, new_registers, clock_root, solver, most_added=None):
+    aig = Aig()
+    leaf = aig_leaf(aig)
+    eco_aig, routed_aig = Evaluator(eco, aig, leaf), Evaluator(routed, aig, leaf)
+
+    # Index the routed nets by node; the net of an unbuffered driver is preferred, then
+    # the one with fewest loads, then the name, so that the choice repeats
+    def preference(net):
+        driver = routed.driver.get(net)
+        buffered = driver is not None and routed.cells[driver[0]].family in BUFFERS
+        return (buffered, len(routed.loads.get(net, [])), net)
+
+    by_node = {}
+    skipped = 0
+    for net in sorted(all_nets(routed)):
+        if net.startswith("clknet") or routed.ports.get(net) == "input" and net in ("scan_en", "test_mode"):
+            skipped += 1
+            continue
+        literal = routed_aig.value(net)
+        if literal in (0, 1):
+            continue
+        by_node.setdefault(literal, []).append(net)
+    best = {literal: min(nets, key=preference) for literal, nets in by_node.items()}
+    say(f"hashing: {len(best)} nodes of the graph carried by routed nets, {skipped} clock and scan nets left out")
+
+    patch = Patch()
+    realized = {}
+    counts = {"reused": 0, "inverted": 0, "copied": 0, "tied": 0}
+
+    # New registers: their outputs are new nets, and their nodes are free leaves
+    for name in new_registers:
+        cell = eco.cells[eco.by_stem[name]]
+        pins = [("D", None)]
+        for pin, net in cell.outputs():
+            created = patch.new_net()
+            realized[eco_aig.value(net)] = created
+            pins.append((pin, created))
+        if "CLK" in cell.pins:
+            pins.append(("CLK", clock_root(cell.pins["CLK"])))
+        patch.flops.append((cell.name, patch_master(cell.master), pins))
+
+    def found(literal):
+        if literal in realized:
+            return realized[literal]
+        if literal in best:
+            counts["reused"] += 1
+            realized[literal] = best[literal]
+            return best[literal]
+        if literal in (0, 1):
+            created = patch.new_net()
+            master, pins = tie_cell("1'b1" if literal else "1'b0", created)
+            patch.add_cell(master, pins)
+            counts["tied"] += 1
+            realized[literal] = created
+            return created
+        return None
+
+    def realize(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            literal = eco_aig.value(current)
+            if found(literal) is not None:
+                stack.pop()
+                continue
+            if literal ^ 1 in best or literal ^ 1 in realized:
+                source = found(literal ^ 1)
+                created = patch.new_net()
+                patch.add_cell(INVERTER, [("A", source), ("Y", created)])
+                counts["inverted"] += 1
+                realized[literal] = created
+                stack.pop()
+                continue
+            driver = eco.driver.get(current)
+            cell = eco.cells[driver[0]] if driver else None
+            if cell is None or cell.kind != "logic":
+                raise PatchError(f"eco net {current} has no routed net of its function and no logic to copy")
+            pending = [n for _, n in cell.inputs() if found(eco_aig.value(n)) is None
+                       and eco_aig.value(n) ^ 1 not in best and eco_aig.value(n) ^ 1 not in realized]
+            pending = [n for n in pending if n not in stack]
+            if pending:
+                if len(stack) > 100000:
+                    raise PatchError(f"eco net {current} cannot be built: its inputs loop")
+                stack.extend(pending)
+                continue
+            inputs = []
+            for pin, n in cell.inputs():
+                value = eco_aig.value(n)
+                if found(value) is None:
+                    stack.append(n)
+                    break
+                inputs.append((pin, found(value)))
+            else:
+                if cell.family in BUFFERS:
+                    realized[literal] = inputs[0][1]
+                    stack.pop()
+                    continue
+                pins = list(inputs)
+                for pin, out in cell.outputs():
+                    created = patch.new_net()
+                    realized.setdefault(eco_aig.value(out), created)
+                    pins.append((pin, created))
+                patch.add_cell(patch_master(cell.master), pins)
+                counts["copied"] += 1
+                stack.pop()
+        return found(eco_aig.value(net))
+
+    # The endpoints to drive: those found changed, and every other one whose node differs
+    # from its routed node and which the solver does not prove equal to it
+    # The changed endpoints differ from the base on the vectors or read a new register, so
+    # their copies alone are a floor of the patch: past the limit, nothing more is proved.
+    eco_points, routed_points = eco.endpoints(), routed.endpoints()
+    for point in changed:
+        realize(eco_points[point])
+    floor = len(patch.cells) + len(patch.flops)
+    if most_added is not None and floor > most_added:
+        raise PatchError(f"the copies of the {len(changed)} changed endpoints' cones alone add {floor} cells, over the "
+                         f"limit of {most_added} added or resized cells, so the other endpoints are not proved and no "
+                         f"patch is written; eco nodes found as routed nets {counts['reused']}, through an inverter "
+                         f"{counts['inverted']}, copied gates {counts['copied']}")
+    changed = set(changed)
+    folder = tempfile.mkdtemp(prefix="eco_hash_")
+    equal = proved_equal = 0
+    try:
+        for point in points:
+            if point in changed:
+                continue
+            if point not in routed_points:
+                changed.add(point)
+                continue
+            miter = aig.xor2(eco_aig.value(eco_points[point]), routed_aig.value(routed_points[point]))
+            if miter == 0:
+                equal += 1
+                continue
+            answer, _ = satisfy(aig, miter, solver, folder, 120) if miter != 1 else (False, 0)
+            if answer is None:
+                raise PatchError(f"the solver gave no answer for {endpoint_text(point)}")
+            if answer is True:
+                proved_equal += 1
+            else:
+                changed.add(point)
+    finally:
+        shutil.rmtree(folder, ignore_errors=True)
+    changed = sorted(changed)
+    say(f"hashing: {equal} endpoints equal by hashing, {proved_equal} proved equal by the solver, "
+        f"{len(changed)} to drive")
+    attached = 0
+    for point in changed:
+        net = realize(eco_points[point])
+        if point[0] == "PORT":
+            raise PatchError(f"output port {point[1]} changes, which the patch cannot reconnect")
+        if point[0] == "D" and point[1] in new_registers:
+            for index, (name, master, pins) in enumerate(patch.flops):
+                if stem(name) == point[1]:
+                    patch.flops[index] = (name, master, [(p, net if p == "D" else n) for p, n in pins])
+            continue
+        if point not in routed_points:
+            raise PatchError(f"{endpoint_text(point)} is not in the routed netlist")
+        instance = routed.by_stem.get(point[1]) if point[0] == "D" else point[1]
+        pin = "D" if point[0] == "D" else point[2]
+        if routed.cells[instance].pins[pin] != net:
+            patch.reconnect(instance, pin, net)
+            attached += 1
+    say(f"hashing: {len(changed)} changed endpoints, {attached} pins reconnected; eco nodes found as routed nets "
+        f"{counts['reused']}, through an inverter {counts['inverted']}, copied gates {counts['copied']}, "
+        f"tie cells {counts['tied']}")
+    return patch
+
+
+# Patch by cuts at the changed signals
+# The eco netlist is hashed into one and-inverter graph twice: once with the new registers
+# free (F, the eco function) and once with them at their reset values (Z, which the late
+# change keeps equal to the base), beside the routed netlist (R). An eco net whose F and Z
+# differ is tainted: the window reaches it. A routed net proved to carry Z of a tainted
+# eco net is its counterpart. In eco order, each counterpart that the routed logic after
+# the cuts made so far does not already bring to F is cut: its loads move to a new net
+# that carries F, copied from the eco driver. Endpoints still not equal to the eco netlist
+# then read a copy of their eco cone. New logic reads only routed nets outside the fan-out
+# of the cuts, so no loop can close, and every net that it reads is proved equal to the
+# eco net that it stands for. The whole patch is proved again after it is built.
+
+class ProofCache:
+    """Prove pairs of graph literals equal, once each; an undecided pair counts as unequal."""
+
+    def __init__(self, aig, solver, folder, timeout=60):
+        self.aig, self.solver, self.folder, self.timeout = aig, solver, folder, timeout
+        self.known = {}
+        self.calls = 0
+        self.undecided = 0
+
+    def equal(self, a, b):
+        if a == b:
+            return True
+        if a == b ^ 1 or {a, b} <= {0, 1}:
+            return False
+        key = (min(a, b), max(a, b))
+        if key not in self.known:
+            self.calls += 1
+            answer, _ = satisfy(self.aig, self.aig.xor2(a, b), self.solver, self.folder, self.timeout)
+            self.undecided += answer is None
+            self.known[key] = answer is True
+        return self.known[key]
+
+
+def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, seed, most_candidates=6):
+    started = time.time()
+    aig = Aig()
+    leaf = aig_leaf(aig)
+    new_names = set(new_registers)
+
+    def closed(key):
+        if key[0] == "REG" and key[1] in new_names:
+            return 1 if key[2] == "QN" else 0
+        return leaf(key)
+
+    F, Z, R = Evaluator(eco, aig, leaf), Evaluator(eco, aig, closed), Evaluator(routed, aig, leaf)
+
+    # Signatures on structured vectors, for candidates that hashing does not join
+    width = 2048
+    values = leaf_values(seed, width, vector_shape(eco))
+    ops = Values(width)
+    new_leaves = {("REG", name, pin) for name in new_registers for pin, _ in eco.registers()[name].outputs()}
+    SZ = Evaluator(eco, ops, lambda key: (ops.ONE if key[2] == "QN" else 0) if key in new_leaves else values(key))
+    SR = Evaluator(routed, ops, values)
+    SF = Evaluator(eco, ops, values)
+
+    def usable(net):
+        return not net.startswith("clknet") and net not in ("scan_en", "test_mode") and R.value(net) not in (0, 1)
+
+    def buffered(net):
+        driver = routed.driver.get(net)
+        return driver is not None and routed.cells[driver[0]].family in BUFFERS
+
+    def preference(net):
+        return (buffered(net), len(routed.loads.get(net, [])), net)
+
+    routed_nets = sorted(n for n in all_nets(routed) if usable(n))
+    by_literal, by_signature = {}, {}
+    for net in routed_nets:
+        by_literal.setdefault(R.value(net), []).append(net)
+        by_signature.setdefault(SR.value(net), []).append(net)
+    for table in (by_literal, by_signature):
+        for key in table:
+            table[key].sort(key=preference)
+    folder = tempfile.mkdtemp(prefix="eco_cut_")
+    proofs = ProofCache(aig, solver, folder)
+    say(f"cut: graph of {len(aig.nodes)} nodes, {len(by_literal)} routed nodes, {len(by_signature)} signatures "
+        f"({time.time() - started:.0f} s)")
+
+    def routed_equal(literal, signature, barred=(), every=False):
+        """Give routed nets proved to carry a literal, each with whether through a complement:
+        the first found, or with every=True each one that no buffer drives."""
+        found = []
+        for inverted in (False, True):
+            for net in by_literal.get(literal ^ inverted, []):
+                if net not in barred and (net, inverted) not in found:
+                    found.append((net, inverted))
+                    if not every:
+                        return found
+        # A signature that the vectors seldom move joins many nets, of which few are equal:
+        # only the first two are tried
+        limit = most_candidates if lively(signature, width) else 2
+        for inverted in (False, True):
+            tried = 0
+            for net in by_signature.get(signature ^ (ops.mask if inverted else 0), []):
+                if net in barred or (net, inverted) in found:
+                    continue
+                if tried == limit:
+                    break
+                tried += 1
+                if proofs.equal(R.value(net), literal ^ inverted):
+                    found.append((net, inverted))
+                    if not every:
+                        return found
+        if every:
+            found = [(net, inverted) for net, inverted in found if not buffered(net)]
+        return found
+
+    # Eco order of the tainted nets
+    eco_nets = all_nets(eco)
+    tainted = {n for n in eco_nets if F.value(n) != Z.value(n)}
+    order, seen = [], set()
+    for root in sorted(tainted):
+        stack = [(root, False)]
+        while stack:
+            net, expanded = stack.pop()
+            if expanded:
+                order.append(net)
+                continue
+            if net in seen or net not in tainted:
+                continue
+            seen.add(net)
+            stack.append((net, True))
+            driver = eco.driver.get(net)
+            if driver and eco.cells[driver[0]].kind == "logic":
+                stack += [(n, False) for _, n in eco.cells[driver[0]].inputs()]
+    say(f"cut: {len(tainted)} tainted eco nets of {len(eco_nets)}")
+
+    # Routed fan-out, for the patched values and the nets that new logic may not read
+    def fanout_nets(net):
+        result = []
+        for instance, _ in routed.loads.get(net, []):
+            cell = routed.cells.get(instance)
+            if cell is not None and cell.kind == "logic":
+                result += [n for _, n in cell.outputs()]
+        return result
+
+    # The patched netlist as the cuts so far leave it, as graph and as signatures
+    P = Evaluator(routed, aig, leaf)
+    PS = Evaluator(routed, ops, values)
+    cuts = {}
+    disturbed = set()
+
+    def cut(net, literal, signature):
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            for out in fanout_nets(current):
+                if out not in disturbed:
+                    disturbed.add(out)
+                    P.values.pop(out, None)
+                    PS.values.pop(out, None)
+                    queue.append(out)
+        disturbed.add(net)
+        P.values[net] = literal
+        PS.values[net] = signature
+
+    # Choose the cuts: every unbuffered counterpart of a tainted net
+    automatic = counterparts = 0
+    for number, net in enumerate(order, 1):
+        if number % 250 == 0:
+            say(f"cut: {number} of {len(order)} tainted nets, {counterparts} counterparts, {len(cuts)} cuts, "
+                f"{proofs.calls} proofs")
+        literal, closed_literal = F.value(net), Z.value(net)
+        if closed_literal in (0, 1):
+            continue
+        for counterpart, inverted in routed_equal(closed_literal, SZ.value(net), barred=cuts, every=True):
+            counterparts += 1
+            signature = SF.value(net) ^ (ops.mask if inverted else 0)
+            if PS.value(counterpart) == signature and proofs.equal(P.value(counterpart), literal ^ inverted):
+                automatic += 1
+                continue
+            cuts[counterpart] = (net, inverted)
+            cut(counterpart, literal ^ inverted, signature)
+    say(f"cut: {counterparts} counterparts of tainted nets, {automatic} of them follow from the cuts "
+        f"before them, {len(cuts)} cuts; {len(disturbed)} routed nets after the cuts; {proofs.calls} proofs, "
+        f"{proofs.undecided} undecided ({time.time() - started:.0f} s)")
+
+    # Build the new logic
+    patch = Patch()
+    realized = {}
+    counts = {"reused": 0, "inverted": 0, "copied": 0, "tied": 0}
+
+    for name in new_registers:
+        cell = eco.cells[eco.by_stem[name]]
+        pins = [("D", None)]
+        for pin, net in cell.outputs():
+            created = patch.new_net()
+            realized[F.value(net)] = created
+            pins.append((pin, created))
+        if "CLK" in cell.pins:
+            pins.append(("CLK", clock_root(name)))
+        patch.flops.append((cell.name, patch_master(cell.master), pins))
+
+    def lookup(net):
+        literal = F.value(net)
+        if literal in realized:
+            return realized[literal]
+        if literal in (0, 1):
+            created = patch.new_net()
+            master, pins = tie_cell("1'b1" if literal else "1'b0", created)
+            patch.add_cell(master, pins)
+            counts["tied"] += 1
+            realized[literal] = created
+            return created
+        if net in tainted:
+            return None
+        found = routed_equal(literal, SF.value(net), barred=disturbed)
+        if not found:
+            return None
+        source, inverted = found[0]
+        if inverted:
+            created = patch.new_net()
+            patch.add_cell(INVERTER, [("A", source), ("Y", created)])
+            counts["inverted"] += 1
+            source = created
+        else:
+            counts["reused"] += 1
+        realized[literal] = source
+        return source
+
+    def realize(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if lookup(current) is not None:
+                stack.pop()
+                continue
+            driver = eco.driver.get(current)
+            cell = eco.cells[driver[0]] if driver else None
+            if cell is None or cell.kind != "logic":
+                raise PatchError(f"eco net {current} has no routed net of its function outside the cuts' "
+                                 f"fan-out and no logic to copy")
+            pending = [n for _, n in cell.inputs() if lookup(n) is None]
+            if pending:
+                if len(stack) > 200000:
+                    raise PatchError(f"eco net {current} cannot be built: its inputs loop")
+                stack += pending
+                continue
+            inputs = [(pin, lookup(n)) for pin, n in cell.inputs()]
+            if cell.family in BUFFERS:
+                realized[F.value(current)] = inputs[0][1]
+                stack.pop()
+                continue
+            pins = list(inputs)
+            for pin, out in cell.outputs():
+                created = patch.new_net()
+                realized.setdefault(F.value(out), created)
+                pins.append((pin, created))
+            patch.add_cell(patch_master(cell.master), pins)
+            counts["copied"] += 1
+            stack.pop()
+        return lookup(net)
+
+    # Move the loads of each cut to its new net
+    moved = 0
+    for counterpart, (net, inverted) in sorted(cuts.items()):
+        source = realize(net)
+        if inverted:
+            created = patch.new_net()
+            patch.add_cell(INVERTER, [("A", source), ("Y", created)])
+            counts["inverted"] += 1
+            source = created
+        for instance, pin in sorted(routed.loads.get(counterpart, [])):
+            patch.reconnect(instance, pin, source)
+            moved += 1
+    say(f"cut: {len(cuts)} cuts built, {moved} load pins moved; {counts['copied']} gates copied so far")
+
+    # Drive the endpoints that the cuts do not bring to the eco function
+    eco_points, routed_points = eco.endpoints(), routed.endpoints()
+    changed = set(changed)
+    copied_points = 0
+    try:
+        for point in points:
+            if point[0] == "PORT" or point in routed_points and point not in changed \
+                    and routed_points[point] not in disturbed:
+                continue
+            literal = F.value(eco_points[point])
+            if point in routed_points and PS.value(routed_points[point]) == SF.value(eco_points[point]) \
+                    and proofs.equal(P.value(routed_points[point]), literal):
+                continue
+            source = realize(eco_points[point])
+            copied_points += 1
+            if point[0] == "D" and point[1] in new_names:
+                for index, (name, master, pins) in enumerate(patch.flops):
+                    if stem(name) == point[1]:
+                        patch.flops[index] = (name, master, [(p, source if p == "D" else n) for p, n in pins])
+                continue
+            if point not in routed_points:
+                raise PatchError(f"{endpoint_text(point)} is not in the routed netlist")
+            instance = routed.by_stem.get(point[1]) if point[0] == "D" else point[1]
+            pin = "D" if point[0] == "D" else point[2]
+            patch.reconnect(instance, pin, source)
+        for point in points:
+            if point[0] == "PORT":
+                literal = F.value(eco_points[point])
+                if point not in routed_points or not proofs.equal(P.value(routed_points[point]), literal):
+                    raise PatchError(f"output port {point[1]} changes, which the patch cannot reconnect")
+    finally:
+        shutil.rmtree(folder, ignore_errors=True)
+    say(f"cut: {copied_points} endpoints read copies of their eco cone; eco nets found as routed nets "
+        f"{counts['reused']}, through an inverter {counts['inverted']}, copied gates {counts['copied']}, "
+        f"tie cells {counts['tied']}; {proofs.calls} proofs in all ({time.time() - started:.0f} s)")
+    return patch
+
+
 # Main flow
 
 def digest(path):
@@ -2646,6 +3131,14 @@ def arguments():
                         help="also check a copy with two connections swapped, which must fail")
     parser.add_argument("--solver", default="yices-sat --model",
                         help="SAT solver command that reads a DIMACS file and prints a model")
+    parser.add_argument("--match", choices=("cut", "hashing", "vectors"), default="hashing",
+                        help="hashing: copy the cone of every changed endpoint onto routed nets that hashing proves "
+                        "equal; cut: move the loads of routed nets proved to carry changed signals to copies of "
+                        "their eco logic; vectors: find routed counterparts by random vectors and repair")
+    parser.add_argument("--source", help="with --match cut, a synthesis of the eco RTL that keeps the changed "
+                        "signals as nets, from which the cuts and their logic are taken")
+    parser.add_argument("--most-added", type=int, default=250,
+                        help="most cells that a patch of --match cut or hashing may add; a larger one is not written")
     parser.add_argument("--proof-budget", type=float, default=900, help="seconds for one proof")
     parser.add_argument("--proof-rounds", type=int, default=1,
                         help="most builds, each with the counterexamples of the proofs before it")
@@ -2925,7 +3418,41 @@ def main(args, last=True):
     barred, barred_eco = set(), set()
     repairs, barred_repairs = [], set()
     proved, text_proved = None, None
-    for attempt in range(1, args.attempts + 1):
+    if args.match in ("cut", "hashing"):
+        if args.match == "cut":
+            # The cuts may be taken from a second synthesis of the eco RTL that keeps the changed
+            # signals as nets; the proofs below still compare with the eco netlist
+            source = eco
+            if args.source:
+                source = Netlist(args.source, "source")
+                if set(source.registers()) != set(eco.registers()) or set(source.endpoints()) != set(eco_points):
+                    raise PatchError(f"the source netlist {args.source} has other registers or endpoints than the "
+                                     f"eco netlist")
+                say(f"source: {args.source}: {len(source.cells)} cells, the cuts are taken from it")
+            patch = cut_patch(source, routed, changed, points, new_registers,
+                              lambda name: clock_root(eco.cells[eco.by_stem[name]].pins["CLK"]),
+                              args.solver, args.seed)
+        else:
+            patch = hashed_patch(eco, routed, changed, points, new_registers, clock_root, args.solver, args.most_added)
+        patched, problems = apply_patch(routed, patch.text([], escaped))
+        if problems:
+            raise PatchError(f"the patch does not apply: {problems[0]}")
+        patch.removed += dead_cells(routed, patched)
+        gone = set(patch.removed)
+        patch.connections = [c for c in patch.connections if c[0] not in gone]
+        counts, families, text = describe(patch)
+        say(f"patch: {counts}, nets added {len(patch.nets)}; up to {chain_depth(patch)} added gates in a row")
+        say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
+        added = len(patch.cells) + len(patch.flops)
+        if added > args.most_added:
+            with open(args.out + ".rejected", "w") as handle:
+                handle.write(text)
+            say(f"FAIL: the patch adds {added} cells, over the limit of {args.most_added} added or resized cells, "
+                f"so no patch is written and it is not proved; the rejected one is in {args.out}.rejected")
+            return 1
+        check_seed = args.seed + 11
+        good = check_patch(eco, routed, text, points, signatures, args.vectors, check_seed, "check")
+    for attempt in range(1, args.attempts + 1 if args.match == "vectors" else 1):
         patch, builders, patched = build(barred, barred_eco)
         patch.removed += dead_cells(routed, patched)
         gone = set(patch.removed)
