@@ -4,9 +4,12 @@ Proof of the ECO patch
 The functional patch of the late change was computed again on the base set of
 commit ``4834d16`` (synthesized netlist and routed netlist of one whole build),
 against eco netlists of two RTL forms of the change. The patch script now
-proves its result with a SAT solver before it writes it. No patch has passed
-that proof yet, so ``make eco-patch`` writes none and ``make eco-patch-equiv``
-was not reached.
+proves its result with a SAT solver before it writes it. No patch built from
+random-vector matches passed that proof. Two later ways of building it, on the
+layout of commit ``b3e0665`` (section Patches proved by construction), give
+patches correct by construction, one of them proved, but of 18,107 cells and
+more than 1,596 gates against the limit of 250, so ``make eco-patch`` writes
+none and ``make eco-patch-equiv`` was not reached.
 
 Window snoop
 ------------
@@ -148,11 +151,65 @@ than matching counterparts on random vectors, would need the missing ones built
 again: the window line's index from all eight ``install_select`` bits, and the
 reservation kill without the merged reservation compare. It was not built.
 
+Patches proved by construction (commit ``17d1ed3``)
+---------------------------------------------------
+
+Two further ways of building the patch were tried on the layout of commit
+``b3e0665`` (routed netlist of 86,888 logic cells and 18,975 registers) and the
+eco netlist of the tag-match RTL (80,206 cells). Both hash the eco and the
+routed netlist into one and-inverter graph, with registers paired by name, the
+new registers free and scan held off, so that every routed net that a patch
+reads is equal to the eco net that it stands for by construction, with no
+vectors involved.
+
+Of 25,132 endpoints, 1,699 change (11 of them the new registers): 957 in the
+tracker file, 565 in the atomic unit, 84 in the local-store interface, 55 in
+the fabric interface, 24 in the outbound queue, 8 in the command unit, 4 in the
+AXI slave and 2 in the snoop unit. The window reaches 3,172 eco nets; only 3
+of them, with the window shut, hash to the node of a routed net, and of the
+other 80,418 eco nets 47,023 do. The two syntheses thus share little structure
+away from the registers.
+
+* **Copy of the changed cones** (``--match hashing``, ``python3
+  scripts/eco_patch.py`` by hand, 14 min 13 s). Each changed endpoint reads a
+  copy of its eco cone down to routed nets of the same node (17,059 found, 2,010
+  more through an inverter); 8,869 other endpoints were equal after hashing and
+  14,548 proved equal by the solver. The patch added 18,107 cells (16,086
+  copied gates, 2,010 inverters, 11 flops), reconnected 1,688 pins and removed
+  15,339 cells, with up to 25 added gates in a row. The solver proved it at all
+  11,095 endpoints that it reaches (1,886 equal after hashing, 9,209 in 173 s).
+  It is correct and 72 times the limit of 250 cells.
+* **Cuts at proved counterparts** (``--match cut``). In eco order, each tainted
+  eco net whose window-shut function a routed net is proved to carry is a
+  counterpart; where the routed logic after the cuts so far does not already
+  give the eco function, the routed net's loads move to a copy of the eco
+  driver. Taken from the eco netlist, 852 cuts were needed for 1,102
+  counterparts after 1,750 of the 3,172 tainted nets, and the run was stopped.
+  Taken from a second synthesis of the eco RTL, made by hand from a copy of the
+  patched tree with ``(* keep *)`` on 16 changed signals (``get_snooped``,
+  ``put_snooped``, ``snoop_taken``, ``old_lines``, ``tracker_snoop_write``,
+  ``snoop_retry`` and others; 79,287 cells), the cuts went through all 2,989
+  tainted nets: 2,718 counterparts, 1,122 of them already right after the cuts
+  before them, 1,596 cuts, 8,000 solver calls (3 undecided, taken as unequal),
+  26 min. Each cut adds at least one gate, so this form is over the limit as
+  well; its build then stopped on an eco net that had no routed net of its
+  function outside the cuts' fan-out. The kept synthesis is not part of make.
+
+The cuts show where the size comes from: even where a routed net carries a
+changed signal, the routed logic after it mostly does not read that net but a
+merged form of the signal's inputs, so the change has to be made again at each
+of those places. ``make eco-patch`` now builds by hashing and refuses a patch
+over 250 cells as soon as the copies of the changed endpoints' cones pass it
+(69 s), without proving the rest; it writes no patch.
+
 Not done
 --------
 
-* No patch passed the proof, so the size goal of about 150 cells, the
-  ``make eco-patch-equiv`` run and the layout ECO were not reached.
+* No patch both passed the proof and kept within 250 cells, so the size goal
+  of about 150 cells, the ``make eco-patch-equiv`` run and the layout ECO were
+  not reached.
+* A rectification that takes its points on the routed structure (routed nets
+  whose function changes, whichever eco net they match) was not tried.
 * The solver refuted the swapped patch, but the patch itself was refuted too,
   so these runs do not show the swap caught on its own.
 * The cone synthesis only runs on a patch that passes the random check, so no
