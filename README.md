@@ -49,16 +49,24 @@ match, so the change adds no compare of the snooped line, and a checker in the
 eco bench holds that line's tag to the reserved line (`make eco-rtl-checks`).
 The layout ECO script runs end to end on the routed base database (patch,
 placement, clock leaves, scan chains, routing, repair limited to the patch),
-but it has no correct patch to apply. The first trial's patch was too large
-and too deep (2,516 cells added or resized against the limit of 250, -872 ps of
-setup at SS, [first-eco](runs/2026-12-20-first-eco.rst)). The patch script
-now proves every endpoint that the patch or the change reaches with a SAT
-solver before it writes a patch, and no patch has passed that proof: patches
-that pass the random check differ from the eco netlist at several hundred
-endpoints in rare cases (212 to 342 cells, 374 to 437 endpoints refuted), so
-`make eco-patch` writes none
-([eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst)). No sign-off run of
-`mfc-eco` has been made, and its rows stand in `signoff/pending`.
+but it has no patch within the limit of 250 cells added or resized to apply.
+Five ways of building the patch were tried
+([eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst), the first in
+[first-eco](runs/2026-12-20-first-eco.rst)). The first patch was too large and
+too deep (2,516 cells added or resized, -872 ps of setup at SS). Patches built
+from matches on random vectors (212 to 342 cells) were refuted by the SAT
+proof at 374 to 437 endpoints. A copy of every changed endpoint's eco cone onto
+routed nets that structural hashing proves equal is correct by construction and
+was proved at all 11,095 endpoints that it reaches, but adds 18,107 cells; cuts
+at routed nets proved to carry the changed signals needed 1,596 of them. The
+base's flat synthesis and the eco synthesis share little structure: only 3 of
+the 3,172 eco nets that the window reaches, and 47,023 of the other 80,418,
+hash to a routed net, and the routed logic after a changed signal mostly reads a
+merged form of its inputs, so the change has to be made again at each such
+place. `make eco-patch` therefore writes no patch, and refuses one over 250
+cells as soon as that is seen (69 s on the layout of `b3e0665`). No ECO layout,
+eco views or sign-off run of `mfc-eco` exist, and its rows stand in
+`signoff/pending`.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
@@ -113,7 +121,7 @@ sign-off and is not part of this repository.
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
-| `make views` | Hand-off views of the base revision: GDS, netlist, SPEF, LEF abstract, Liberty timing model, SDC |
+| `make views` | Hand-off views of the base revision: GDS, netlist, LEF abstract, SPEF and Liberty timing model at SS, TT and FF (each corner in a session of its own), SDC of both modes |
 | `make eco-tree`, `eco-synth`, `eco-equiv`, `eco-rtl-checks` | The eco revision: the patched copy of the tree, its synthesis, its equivalence and its bench runs with the internal checkers |
 | `make eco-patch`, `eco-layout`, `eco-views` | The ECO's functional patch, the ECO on the routed base database, and its views |
 | `make signoff` | Both revisions from a clean checkout, the sign-off command on each, and every own check (`signoff-base` takes the base alone, `signoff-eco` the eco revision on the base layout in `build/`) |
