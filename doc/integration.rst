@@ -92,20 +92,29 @@ workload's activity (229.2 mW of it counted in the register files, from
 their Liberty views and the specification's figures) and a static drop of 1.70% (11.9 mV) on the
 worst rail. The tile's grid may therefore drop at most 0.30% (1.9 mV) up to
 the block's pins for the 2% limit to hold from the tile's supply. Both
-figures rest on the register files' abstract views and are estimates; the
-eco revision adds about 400 cells to the base and has not had its own power
-or drop run.
+figures rest on the register files' abstract views and are estimates. The
+eco revision has no layout yet (see Revisions), so it has had no power or drop
+run of its own.
 
 Revisions
 =========
 
-Both revisions are delivered: ``base``, and ``eco``, which adds the protection
-window of the late change (the interface specification of the eco revision,
-Late change). The ``eco`` revision was made on the routed base database by an
-ECO, so it has the same pins, outline, macros, clock tree and power grid, and
-you can swap it in without changing the tile floorplan or its grid. With
-``ATOMIC_CONTROL`` [7:4] at 0, its reset value, the ``eco`` revision behaves
-exactly as the base revision at every port.
+The block is specified in two revisions: ``base``, and ``eco``, which adds the
+protection window of the late change (the interface specification of the eco
+revision, Late change). The ``eco`` revision is made on the routed base
+database by an ECO, so that it keeps the same pins, outline, macros, clock
+tree and power grid and can be swapped in without changing the tile floorplan
+or its grid. With ``ATOMIC_CONTROL`` [7:4] at 0, its reset value, the ``eco``
+revision is specified to behave as the base revision at every port. Its
+synthesized netlist, with the window's new registers held at zero, was proved
+equal to the base netlist at 25,102 of 25,105 endpoints, none found different
+and three left undecided.
+
+At this commit only the base revision has a layout and views. The eco RTL,
+its synthesis and its bench runs exist, but no functional patch of the routed
+base within the specification's limit of 250 cells added or resized has been
+found, so the ECO layout, its views and its sign-off are not delivered. The
+project's README states what was tried and where each revision stands.
 
 Take ``base`` while the fabric does not accept RETRY in answer to a snoop of a
 lock line. Take ``eco`` once it does: every snoop response of RETRY makes the
@@ -117,8 +126,8 @@ Hand-off views
 
 Every view below is built by the Makefile from the routed database of its
 revision: ``make views`` writes those of the base revision to
-``build/views``, and ``make eco-views`` those of the eco revision to
-``build/eco/views``.
+``build/views``, and ``make eco-views`` is to write those of the eco revision
+to ``build/eco/views`` once its layout exists.
 
 =================== ==========================================================================
 View                Contents
