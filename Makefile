@@ -29,7 +29,7 @@ include tools/sim.mk
 -include flow/flow.mk
 -include eco/eco.mk
 
-.PHONY: all synth synth-timing equiv early model test signoff signoff-base signoff-eco own-checks
+.PHONY: all synth synth-timing equiv early model test signoff signoff-base signoff-eco own-checks check-vt
 all: synth
 
 # Synthesis
@@ -85,5 +85,8 @@ signoff-eco: synth flow-gds
 	exit $$status
 
 # Checks the sign-off command does not make
-own-checks: four-state check-floorplan check-layout clock-report clock-slew scan-shift equiv-final
+# Each is a prerequisite of its own, so that make -k runs every one after a failure
+own-checks: four-state check-floorplan check-layout clock-report clock-slew scan-shift equiv-final check-vt
+
+check-vt: $(FINAL_DB)
 	tclsh scripts/check_vt.tcl $(BUILD)/flow/final/mfc.def
