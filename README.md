@@ -11,33 +11,39 @@ ASAP7 at 1.05 GHz with 96 line trackers and 34 register-file macros. It ships in
 two revisions: `base`, and `eco`, which adds the protection window of the late
 change by an ECO on the routed base database.
 
-![Routed layout](runs/2026-12-21-fifth-signoff-layout.png)
+![Routed layout](runs/2026-12-21-sixth-signoff-layout.png)
 
-The picture shows the routed base revision of commit `4834d16` (register files,
+The picture shows the routed base revision of commit `6aeaeb5` (register files,
 cells and clock wires), the layout of the sign-off run
-[2026-12-21-fifth-signoff](runs/2026-12-21-fifth-signoff.rst).
+[2026-12-21-sixth-signoff](runs/2026-12-21-sixth-signoff.rst).
 
 ## Status
 
-Neither revision is signed off, and release 1.0 has not been made.
+**Base: SIGNOFF PASS** (`mfc-base`, commit `6aeaeb5`). **Eco: not signed off;
+it has no layout.** Release 1.0 has not been made, because it needs both
+revisions signed off in one `make signoff`.
 
-The fifth sign-off run, a whole `make signoff-base` from a clean checkout of
-commit `4834d16`, judged every check: SIGNOFF FAIL, with 26 checks passed and
-one failed ([fifth-signoff](runs/2026-12-21-fifth-signoff.rst)). Gatesim and
-electrical, the two failures of the fourth run, now pass. The failure:
+| | Base | Eco |
+|---|---|---|
+| Sign-off command | SIGNOFF PASS, 27 checks passed, sixth run, commit `6aeaeb5` | not run: no ECO layout |
+| Own checks | all pass but the clock report's own skew aim (46.7 ps against 40 ps, listed) | bench checks, synthesis and its equivalence pass; ECO patch, layout and their checks not made (listed) |
+| Hand-off views | built (`make views`) | not built |
 
-- clocks: the AXI divider register's clock pin had 103.27 ps of slew at TT
-  against 60 ps, the one pin of 18,975 over. The divider hung on the core
-  root 113 um from the clock mux that drives it. Commit `b3e0665` drives it
-  through a buffer beside the mux, and the own check `make clock-slew`
-  (`ca1da17`), which times every register's clock pin at TT, reads 53.0 ps on
-  the rebuilt layout. No whole sign-off run has been made on that layout yet.
-
-Of the own checks on the fifth run's layout, the four-state run, the floorplan
-and layout checks, the scan shift and the routed netlist's equivalence passed.
-The clock report misses its own 40 ps skew aim (core 49.3 ps; the registers
-alone spread over 46.8 ps), listed in [signoff/pending](signoff/pending) with
-three attempts.
+The sixth sign-off run, a whole `make signoff-base` from a clean checkout of
+commit `6aeaeb5`, gave SIGNOFF PASS for `mfc-base` with 27 checks passed and
+none failed ([sixth-signoff](runs/2026-12-21-sixth-signoff.rst)). The fifth
+run's one failure, 103.27 ps of clock-pin slew at TT on the AXI divider against
+60 ps, was fixed in the clock script (`b3e0665`: the divider is clocked through
+a root buffer beside the core clock mux) and reads 54.9 ps. The own checks
+(`make -k own-checks`) on that run's layout passed: four-state, floorplan
+(21 of 21), layout at SS and FF, clock-pin slew at TT, scan shift through all 16
+chains, routed-netlist equivalence, and the SLVT count (6.91%, run by hand,
+since make skipped it; `2eb4ca9` makes it run). The one own check that
+fails is the clock report's 40 ps core skew aim (46.7 ps; the registers alone
+spread over 39.2 ps and the register files over 40.1 ps), listed in
+[signoff/pending](signoff/pending) with three attempts; a fourth, wider choice
+of source nets for the register files at the clock-tree stage, was tried on a
+scratch build and gave 58.8 ps, and was not taken.
 
 The eco revision is built as patches in `eco/` (RTL, specification, bench and
 reference model). The change was reviewed (findings DR-15 to DR-20) and
@@ -77,32 +83,35 @@ register, so that no core register reads the early-clocked divider (gatesim).
 
 ## Targets and results
 
-Base figures are from the fifth sign-off run on the layout of commit `4834d16`
-([fifth-signoff](runs/2026-12-21-fifth-signoff.rst)) unless the cell names
-another source. The eco revision has had no sign-off run; its column gives the
-figures of the first ECO trial on the routed base database of commit `50a1840`
-(commit `fb3b0b2`, [first-eco](runs/2026-12-20-first-eco.rst)).
+Base figures are from the sixth sign-off run (SIGNOFF PASS) on the layout of
+commit `6aeaeb5` ([sixth-signoff](runs/2026-12-21-sixth-signoff.rst)) unless
+the cell names another source. The eco revision has no layout and has had no
+sign-off run. Its column gives the eco RTL's bench and synthesis results and,
+where marked, the figures of the only ECO layout made, the first trial on the
+routed base database of commit `50a1840` (commit `fb3b0b2`,
+[first-eco](runs/2026-12-20-first-eco.rst)), whose patch was later found
+wrong.
 
-| Target | Specification | Base | ECO |
+| Target | Specification | Base (`6aeaeb5`, sixth run) | ECO |
 |---|---|---|---|
-| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | not met in the trial |
-| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +36.7 ps | -872.3 ps (flow report) |
-| Hold slack, `func`, SS / FF | >= 0 | +33.0 / +10.1 ps | +34.8 / +13.5 ps (flow report) |
-| Hold slack, `shift`, FF | >= 0 | +11.7 ps | +13.5 ps (flow report) |
-| Clock-pin slew at TT | <= 60 ps | 103.27 ps on the divider, 1 of 18,975 pins (fixed in `b3e0665`: 53.0 ps by the own check) | not judged |
-| Slew and capacitance | Liberty's limits | met (worst slew 266.9 ps against 320 ps) | not judged |
+| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | not met in the first trial |
+| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +63.9 ps | -872.3 ps (first trial, flow report) |
+| Hold slack, `func`, SS / FF | >= 0 | +33.4 / +7.8 ps | +34.8 / +13.5 ps (first trial, flow report) |
+| Hold slack, `shift`, FF | >= 0 | +12.7 ps | +13.5 ps (first trial, flow report) |
+| Clock-pin slew at TT | <= 60 ps | 54.9 ps, worst pin the AXI divider, 0 of 18,975 pins over | not judged |
+| Slew and capacitance | Liberty's limits | met (worst slew 286.9 ps against 320 ps at SS) | not judged |
 | Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | bench passes on the patched RTL |
 | Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | same bench |
 | Snoop response, get retire, put forward | 5, 8, 8 cycles | 5, 8, 8 in every run | same bench |
-| SLVT share | <= 25% of cells | 5.0% (flow report) | 4.8% (flow report) |
+| SLVT share | <= 25% of cells | 6.91% (own check on the run's layout) | 4.8% (first trial, flow report) |
 | Static IR drop | <= 2% per rail | 1.70% worst rail (estimate) | not judged |
 | Power at the workload | none | 257.4 mW (estimate) | not judged |
 | Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (frozen check) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
-| Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 11 new flops in chains |
-| Cells added or resized by the ECO | <= 250 | | 2,516 (patch 396) |
-| Cells moved by the ECO | <= 250 | | 18 |
-| Size | about 85,000 cells | 80,235 synthesized, 106,482 routed | 110,046 routed |
+| Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 11 new flops in chains (first trial) |
+| Cells added or resized by the ECO | <= 250 | | no patch within the limit: smallest proved patch 18,107 cells (`17d1ed3`, [eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst)); first trial 2,516 |
+| Cells moved by the ECO | <= 250 | | 18 (first trial) |
+| Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 80,206 synthesized; 110,046 routed in the first trial |
 
 The register files have only an abstract typical model, so every figure that
 rests on them (their timing, power and IR load) is an estimate.
