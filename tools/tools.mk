@@ -159,3 +159,53 @@ eco-patch-equiv: eco-patch
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: 1800"; } > $$dir/job.yaml && \
 	cd $$dir && $(EQUIV) --config job.yaml
+
+# Prove a surviving mutant equal to the RTL
+# The mutation check found no run that kills the mutant with candidate_valid stuck at 1 in
+# hit_taken (mfc_atomic_unit.sv), because take implies candidate_valid through another
+# instance. The mutant RTL, elaborated by the synthesis tool's reference mode, is proved
+# equal to the synthesized base netlist as make equiv proves the RTL itself, so the mutant is
+# equal to the RTL. As a bad input, take stuck at 1 in the same line must not be proved equal.
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proof
+MUTANT_LINE := assign hit_taken = candidate_valid \&\& take \&\& candidate.kind == KIND_GETLLAR;
+MUTANT_SURVIVOR := assign hit_taken = take \&\& candidate.kind == KIND_GETLLAR;
+MUTANT_BAD := assign hit_taken = candidate_valid \&\& candidate.kind == KIND_GETLLAR;
+
+.PHONY: mutant-proof
+mutant-proof: $(BUILD)/synth/mfc.v
+	@dir=$$(realpath -m $(MUTANT_PROOF_DIR)) && rm -rf $$dir && mkdir -p $$dir && \
+	for form in survivor bad; do \
+	  mkdir -p $$dir/$$form/rtl $$dir/$$form/in && cp $(EQUIV_SOURCES) $$dir/$$form/rtl/ && \
+	  if [ $$form = survivor ]; then line='$(MUTANT_SURVIVOR)'; else line='$(MUTANT_BAD)'; fi && \
+	  sed -i "s/^\( *\)$(MUTANT_LINE)/\1$$line/" $$dir/$$form/rtl/mfc_atomic_unit.sv && \
+	  if cmp -s rtl/mfc_atomic_unit.sv $$dir/$$form/rtl/mfc_atomic_unit.sv; then \
+	    echo "mutant-proof: the line of the mutant is not in rtl/mfc_atomic_unit.sv"; exit 1; fi && \
+	  $(SYNTH) ref --top mfc -G LINE_TRACKERS=$(LINE_TRACKERS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	      -o $$dir/$$form/in/ref.v --findings $$dir/$$form/in/findings.txt \
+	      $(addprefix $$dir/$$form/,$(EQUIV_SOURCES)) > $$dir/$$form/ref.log 2>&1 || \
+	      { tail -5 $$dir/$$form/ref.log; exit 1; }; \
+	  cp $(BUILD)/synth/mfc.v $$dir/$$form/in/net.v && cp -r $(BUILD)/synth/stages $$dir/$$form/in/stages && \
+	  golden_x=free && \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $$dir/$$form/in/findings.txt; then golden_x=dont_care; fi && \
+	  { echo "input_paths:"; \
+	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	    echo "verilog_design1_top: mfc"; \
+	    echo "verilog_design2_top: mfc"; \
+	    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
+	    echo "mode: replace"; \
+	    echo "golden_x: $$golden_x"; \
+	    echo "coarse_cells: true"; \
+	    echo "clock: [clk, scan_clk]"; \
+	    echo "control_rule: off"; \
+	    echo "hints: [in/stages]"; \
+	    echo "report_json: report.json"; \
+	    echo "log_file: equiv.log"; \
+	    echo "threads: $(EQUIV_THREADS)"; \
+	    echo "budget_wall_s: 1800"; } > $$dir/$$form/job.yaml && \
+	  (cd $$dir/$$form && $(EQUIV) --config job.yaml > run.log 2>&1); \
+	  echo "mutant-proof: $$form: $$(grep -o 'Verdict: [A-Z-]*' $$dir/$$form/run.log | tail -1)"; \
+	done; \
+	grep -q 'Verdict: EQUIVALENT' $$dir/survivor/run.log && ! grep -q 'Verdict: EQUIVALENT' $$dir/bad/run.log && \
+	echo "mutant-proof: PASS, the surviving mutant is proved equal to the synthesized base and the bad form is not" || \
+	{ echo "mutant-proof: FAIL"; exit 1; }
