@@ -526,7 +526,9 @@ first mismatch at the ports.
 Mutation results
 ================
 
-The mutation check left four mutants alive. Each was applied to a
+The mutation check left four mutants alive. One of them is proved equal to
+the RTL by the equivalence checker (``make mutant-proof``); the other three
+stay listed as not killed, with the argument below. Each was applied to a
 copy of the RTL and run through all twelve testbench runs, with a copy of the
 testbench that also wrote every input and output of ``mfc`` in every cycle to a
 file (the committed testbench writes no files). All four pass every run, and
@@ -560,12 +562,17 @@ it touches and why no port sequence can reveal it.
        them
    * - ``mfc_atomic_unit.sv:290``, ``candidate_valid`` stuck at 1 in
        ``hit_taken``
-     - None
+     - Proof (``make mutant-proof``)
      - The outbound queue raises ``take`` only through ``issue_go``, which is
        ``candidate_valid`` and not blocked. The removed term is implied by
        ``take`` in every state, also in reset and during scan shift, so the
        mutant is the same logic function as the RTL. The mutation check
-       cannot prove this alone because ``take`` comes from another instance
+       cannot prove this alone because ``take`` comes from another instance.
+       ``make mutant-proof`` elaborates the mutant RTL and proves it equal to
+       the synthesized base netlist, as ``make equiv`` proves the RTL itself;
+       the checker proved it equal, with an accepted certificate. As a bad
+       input, the same line with ``take`` stuck at 1 is not proved equal (the
+       checker reached no verdict, which the target counts as a failure)
    * - ``mfc_local_store_interface.sv:108``, bit 5 of the next
        ``buffer_line_q`` stuck at 0
      - None

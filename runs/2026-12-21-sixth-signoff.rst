@@ -57,7 +57,7 @@ lock          n/a       the clean checkout had no lock folder beside it
 Own checks after the command (``make -k own-checks``): the four-state run
 passed, the floorplan check 21 of 21, the layout check 11 of 11 at SS and at
 FF, the clock-pin slew at TT (53.0 ps against 60 ps), the scan shift through
-all 16 chains, and the routed netlist's equivalence (EQUIVALENT). The clock
+all 16 chains, and the routed netlist's equivalence (proved equal). The clock
 report failed on its own skew aim, core 46.7 ps against 40 ps (AXI 7.4 ps),
 the miss listed in ``signoff/pending``. Make then skipped the SLVT count once
 more, because it was the own-checks rule's own recipe; run by hand on this
