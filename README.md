@@ -41,9 +41,12 @@ chains, routed-netlist equivalence, and the SLVT count (6.91%, run by hand,
 since make skipped it; `2eb4ca9` makes it run). The one own check that
 fails is the clock report's 40 ps core skew aim (46.7 ps; the registers alone
 spread over 39.2 ps and the register files over 40.1 ps), listed in
-[signoff/pending](signoff/pending) with three attempts; a fourth, wider choice
-of source nets for the register files at the clock-tree stage, was tried on a
-scratch build and gave 58.8 ps, and was not taken.
+[signoff/pending](signoff/pending) with four attempts; the last, a wider
+choice of source nets for the register files at the clock-tree stage, gave
+58.8 ps on a scratch build and was not taken. Of the four mutation survivors,
+`candidate_valid` stuck at 1 in `hit_taken` is now proved equal to the RTL
+(`make mutant-proof`); the other three stay listed as not killed, with their
+arguments in [doc/verification.rst](doc/verification.rst).
 
 The eco revision is built as patches in `eco/` (RTL, specification, bench and
 reference model). The change was reviewed (findings DR-15 to DR-20) and
