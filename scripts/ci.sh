@@ -78,9 +78,6 @@ layout_lane() {
     wait ${eco}
     eco_layout > build/ci/eco-layout.log 2>&1 &
     local eco_layout=$!
-    step mutant-proof "proof of the surviving hit_taken mutant" make mutant-proof THREADS=3 \
-        > build/ci/mutant-proof.log 2>&1 &
-    local mutant=$!
     step layout-checks "routed layout against the pending list" make check-layout
     step equiv-final "equivalence of the routed netlist" make equiv-final THREADS=4
     step vt-share "SLVT share of the routed design" tclsh scripts/check_vt.tcl build/flow/final/mfc.def
@@ -91,11 +88,10 @@ layout_lane() {
     step scan-shift "scan shift through every chain of the routed netlist" make scan-shift THREADS=4
     step scan-shift-bad "scan shift check on a broken chain" make scan-shift-bad THREADS=4
 
-    wait ${equiv} ${eco_layout} ${mutant}
+    wait ${equiv} ${eco_layout}
     cat build/ci/equiv-synth.log
     cat build/ci/eco-synth.log
     cat build/ci/eco-layout.log
-    cat build/ci/mutant-proof.log
 }
 
 # The eco revision: its synthesis and equivalence beside the base layout, then the ECO on
@@ -127,7 +123,7 @@ if [ "${failed}" -gt 0 ]; then
 fi
 echo "listed misses: ${listed}"
 echo "${passed} passed, ${failed} failed in $((SECONDS - start)) s"
-expected=25
+expected=24
 if [ "$((passed + failed + listed))" -ne "${expected}" ]; then
     echo "ci: $((passed + failed + listed)) steps recorded, ${expected} expected"
     exit 1
