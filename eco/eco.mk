@@ -121,18 +121,28 @@ ECO_PATCH_ECO ?= $(ECO_DIR)/synth/mfc.v
 ECO_PATCH_ROUTED ?= $(FINAL_NETLIST)
 ECO_PATCH_INPUTS = $(ECO_PATCH_BASE) $(ECO_PATCH_ECO) $(ECO_PATCH_ROUTED)
 
+# Cut the routed logic at the signals that the eco RTL keeps as nets
+# The loads of each routed net that carries a cut's base function move to a copy of the
+# cut's eco logic. The valid of a snoop is cut only inside the compares with the issue
+# slots' lines, because the line matches and the trackers read it unchanged.
+ECO_CUTS := ^u_atomic_unit/(snoop_match|reservation_write|fill_victim)\[|^u_atomic_unit/fill_ready$$
+ECO_INNER_CUTS := ^u_atomic_unit/snoop_taken\[
+ECO_INSIDE := ^u_atomic_unit/(get_snooped|put_snooped)\[
+ECO_PATCH_ARGS = --match cut --cuts '$(ECO_CUTS)' --inner-cuts '$(ECO_INNER_CUTS)' --inside '$(ECO_INSIDE)' \
+    --workers $(THREADS)
+
 .PHONY: eco-patch
 eco-patch: $(ECO_PATCH)
 
 $(ECO_PATCH): $(call content_key,eco_patch,$(wildcard $(ECO_PATCH_INPUTS)) scripts/eco_patch.py $(ECO_CONE_SCRIPT),\
-    $(ECO_PATCH_INPUTS) $(DONT_USE_CELLS) $(SYNTH_VERSION))
+    $(ECO_PATCH_INPUTS) $(DONT_USE_CELLS) $(SYNTH_VERSION) $(ECO_CUTS) $(ECO_INNER_CUTS) $(ECO_INSIDE))
 	@for netlist in $(ECO_PATCH_INPUTS); do \
 	    [ -f $$netlist ] || { echo "eco-patch: $$netlist is missing"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
 	CONE_DONT_USE="$(DONT_USE_CELLS)" python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE) \
 	    --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) --cone-synthesis "$(ECO_CONE_SYNTH)" \
-	    --out $@ --self-test 2>&1 | tee $(@D)/patch.log
+	    $(ECO_PATCH_ARGS) --out $@ --self-test 2>&1 | tee $(@D)/patch.log
 
 # Prove the ECO's routed netlist equal to the patched RTL, as equiv-final does for the base
 .PHONY: eco-equiv-final

@@ -2468,7 +2468,7 @@ def reached_points(routed, patched, points):
             or patched_points[point] in changed or patched_points[point] != routed_points[point]]
 
 
-def prove(eco, routed, text, points, solver, budget, label, extra=(), most=48):
+def prove(eco, routed, text, points, solver, budget, label, extra=(), most=48, workers=1):
     """Prove the reached endpoints of a patched netlist, and those in extra, equal to the
     eco netlist.
 
@@ -2502,11 +2502,22 @@ def prove(eco, routed, text, points, solver, budget, label, extra=(), most=48):
             say(f"{label}: DIFFERS {endpoint_text(point)}")
         return False, missing, []
 
+    # With several workers, prove every endpoint side by side first; only those that differ
+    # or have no answer go on to the solver one at a time below, for their counterexamples
+    started = time.time()
+    proved_first = 0
+    if workers > 1 and miters:
+        keys = sorted(miters)
+        answers = equal_many(aig, [(miters[key], 0) for key in keys], solver, workers, timeout=budget)
+        proved_first = sum(1 for answer in answers if answer)
+        miters = {key: miters[key] for key, answer in zip(keys, answers) if not answer}
+        say(f"{label}: {proved_first} endpoints proved on {workers} workers, {len(miters)} left "
+            f"({time.time() - started:.0f} s)")
+
     # Prove one endpoint at a time on its own cone, and try each counterexample on the
     # endpoints after it before the solver is asked
     folder = tempfile.mkdtemp(prefix="eco_proof_")
     failing, counterexamples, memos = [], [], []
-    started = time.time()
     verdict = True
     proved = nodes = 0
     try:
@@ -2539,9 +2550,10 @@ def prove(eco, routed, text, points, solver, budget, label, extra=(), most=48):
             say(f"{label}: counterexample {len(counterexamples)} at {endpoint_text(point)}")
     finally:
         shutil.rmtree(folder, ignore_errors=True)
+    proved += proved_first
     say(f"{label}: {'PROVED' if verdict else 'REFUTED' if verdict is False else 'UNDECIDED'} "
         f"in {time.time() - started:.1f} s: {proved} endpoints proved, {len(failing)} differ on "
-        f"{len(counterexamples)} counterexamples, {len(miters) - proved - len(failing)} left open; "
+        f"{len(counterexamples)} counterexamples, {len(miters) + proved_first - proved - len(failing)} left open; "
         f"{len(aig.nodes)} graph nodes, at most {nodes} in one cone")
     for point in failing[:8]:
         say(f"{label}: DIFFERS {endpoint_text(point)}")
@@ -2589,6 +2601,38 @@ def satisfy(aig, literal, solver, folder, timeout):
         say("the solver's model does not satisfy the miter")
         return None, len(order)
     return values, len(order)
+
+
+# Proofs side by side
+# The graph is shared with forked workers, each of which writes its own CNF files.
+_SHARED_AIG = None
+
+
+def _equal_in_worker(job):
+    a, b, solver, timeout = job
+    if a == b:
+        return True
+    if a == b ^ 1 or {a, b} <= {0, 1}:
+        return False
+    folder = tempfile.mkdtemp(prefix="eco_worker_")
+    try:
+        answer, _ = satisfy(_SHARED_AIG, _SHARED_AIG.xor2(a, b), solver, folder, timeout)
+    finally:
+        shutil.rmtree(folder, ignore_errors=True)
+    return answer is True if answer is not None else None
+
+
+def equal_many(aig, pairs, solver, workers, timeout=60):
+    """Prove pairs of literals equal; give True, False or None (no answer) for each."""
+    global _SHARED_AIG
+    jobs = [(a, b, solver, timeout) for a, b in pairs]
+    if workers <= 1 or len(jobs) < 2 * workers:
+        _SHARED_AIG = aig
+        return [_equal_in_worker(job) for job in jobs]
+    import multiprocessing
+    _SHARED_AIG = aig
+    with multiprocessing.get_context("fork").Pool(workers) as pool:
+        return pool.map(_equal_in_worker, jobs, chunksize=8)
 
 
 # Patch by structural hashing
@@ -2804,7 +2848,8 @@ class ProofCache:
         return self.known[key]
 
 
-def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, seed, most_candidates=6):
+def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, seed, most_candidates=6, named=None,
+              inner=None, inside=None, workers=1):
     started = time.time()
     aig = Aig()
     leaf = aig_leaf(aig)
@@ -2878,6 +2923,54 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
             found = [(net, inverted) for net, inverted in found if not buffered(net)]
         return found
 
+    # Candidates near an eco net, for functions that the vectors seldom move
+    # The routed cones of the registers that the eco net reaches hold the routed net of its
+    # function, if there is one. Each candidate of the same signature is proved.
+    def local_equal(eco_net, literal, signature, barred=(), every=False, depth=6, most=12000, reach=400):
+        stems, seen, queue = [], {eco_net}, [eco_net]
+        while queue and len(stems) < reach:
+            current = queue.pop(0)
+            for instance, _ in eco.loads.get(current, []):
+                cell = eco.cells[instance]
+                if cell.kind == "register":
+                    if stem(instance) in routed.by_stem and stem(instance) not in stems:
+                        stems.append(stem(instance))
+                elif cell.kind == "logic":
+                    for _, out in cell.outputs():
+                        if out not in seen:
+                            seen.add(out)
+                            queue.append(out)
+        nets, frontier = set(), [routed.cells[routed.by_stem[name]].pins.get("D") for name in stems]
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                if net is None or net in nets or len(nets) >= most:
+                    continue
+                nets.add(net)
+                driver = routed.driver.get(net)
+                if driver is not None and routed.cells[driver[0]].kind == "logic":
+                    following += [n for _, n in routed.cells[driver[0]].inputs()]
+            frontier = following
+        candidates = []
+        for inverted in (False, True):
+            wanted = signature ^ (ops.mask if inverted else 0)
+            candidates += [(net, inverted) for net in sorted(nets)
+                           if net not in barred and usable(net) and SR.value(net) == wanted]
+
+        # Many candidates share a signature that the vectors seldom move: prove them side by side
+        pairs = [(R.value(net), literal ^ inverted) for net, inverted in candidates]
+        unknown = [pair for pair in pairs if (min(pair), max(pair)) not in proofs.known]
+        if len(unknown) > 2 * workers:
+            for pair, answer in zip(unknown, equal_many(aig, unknown, solver, workers)):
+                proofs.known[(min(pair), max(pair))] = answer is True
+        found = []
+        for (net, inverted), pair in zip(candidates, pairs):
+            if proofs.equal(*pair):
+                found.append((net, inverted))
+                if not every:
+                    return found
+        return found
+
     # Eco order of the tainted nets
     eco_nets = all_nets(eco)
     tainted = {n for n in eco_nets if F.value(n) != Z.value(n)}
@@ -2912,12 +3005,14 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
     PS = Evaluator(routed, ops, values)
     cuts = {}
     disturbed = set()
+    reached = set()
 
     def cut(net, literal, signature):
         queue = [net]
         while queue:
             current = queue.pop()
             for out in fanout_nets(current):
+                reached.add(out)
                 if out not in disturbed:
                     disturbed.add(out)
                     P.values.pop(out, None)
@@ -2927,8 +3022,55 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
         P.values[net] = literal
         PS.values[net] = signature
 
-    # Choose the cuts: every unbuffered counterpart of a tainted net
+    # Move only some loads of a net: the cells that read it there see the new value
+    # These cuts come after all others, so no later cut clears the values set here.
+    def cut_loads(loads, literal, signature):
+        pins_of = {}
+        for instance, pin in loads:
+            pins_of.setdefault(instance, set()).add(pin)
+        for instance, pins in sorted(pins_of.items()):
+            cell = routed.cells[instance]
+            queue = [out for _, out in cell.outputs()]
+            reached.update(queue)
+            while queue:
+                current = queue.pop()
+                for out in fanout_nets(current):
+                    reached.add(out)
+                    if out not in disturbed:
+                        disturbed.add(out)
+                        P.values.pop(out, None)
+                        PS.values.pop(out, None)
+                        queue.append(out)
+            graph = cell_outputs(cell.family, {p: literal if p in pins else P.value(n) for p, n in cell.inputs()}, aig)
+            words = cell_outputs(cell.family, {p: signature if p in pins else PS.value(n) for p, n in cell.inputs()},
+                                 ops)
+            for pin, out in cell.outputs():
+                disturbed.add(out)
+                P.values[out] = graph[pin]
+                PS.values[out] = words[pin]
+
+    # Choose the cuts: every unbuffered counterpart of a tainted net, or with named cuts,
+    # of each tainted net whose name they match
     automatic = counterparts = 0
+    partial = {}
+    inner_order = []
+    if inner is not None:
+        inner_order = [net for net in order if inner.search(net)]
+        if not inner_order:
+            raise PatchError(f"no tainted eco net matches the inner cuts {inner.pattern}")
+    if named is not None:
+        order = [net for net in order if named.search(net) and net not in inner_order]
+        if not order:
+            raise PatchError(f"no tainted eco net matches the cuts {named.pattern}")
+        say(f"cut: {len(order)} tainted eco nets match the cuts {named.pattern}")
+
+        # An eco net that the window does not reach may still lie after a cut in the routed
+        # netlist, where the eco RTL reads a signal before the cut and the base after it.
+        # Such a net comes last, and its counterpart is cut back to its base function.
+        kept = sorted(net for net in eco.driver if named.search(net) and net not in tainted)
+        order += kept
+        if kept:
+            say(f"cut: {len(kept)} eco nets that the window does not reach match the cuts too")
     for number, net in enumerate(order, 1):
         if number % 250 == 0:
             say(f"cut: {number} of {len(order)} tainted nets, {counterparts} counterparts, {len(cuts)} cuts, "
@@ -2936,7 +3078,15 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
         literal, closed_literal = F.value(net), Z.value(net)
         if closed_literal in (0, 1):
             continue
-        for counterpart, inverted in routed_equal(closed_literal, SZ.value(net), barred=cuts, every=True):
+        found = routed_equal(closed_literal, SZ.value(net), barred=cuts, every=True)
+        if named is not None:
+            # Copies of a gate that sizing made for its loads hash apart when their cells
+            # differ, and a function that the vectors seldom move finds them only nearby
+            found += [entry for entry in local_equal(net, closed_literal, SZ.value(net), barred=cuts, every=True)
+                      if entry not in found and not buffered(entry[0])]
+        if named is not None and not found:
+            raise PatchError(f"the cut {net} has no routed net of its base function")
+        for counterpart, inverted in found:
             counterparts += 1
             signature = SF.value(net) ^ (ops.mask if inverted else 0)
             if PS.value(counterpart) == signature and proofs.equal(P.value(counterpart), literal ^ inverted):
@@ -2944,14 +3094,67 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
                 continue
             cuts[counterpart] = (net, inverted)
             cut(counterpart, literal ^ inverted, signature)
+
+    # Inner cuts move only the loads of their counterparts inside the routed cones of the
+    # counterparts of the eco nets that bound them, where the base function reads the signal
+    # exactly as the eco function reads the eco net. Their counterparts keep their other loads.
+    if inner_order:
+        bounds = [n for n in eco.driver if inside.search(n)]
+        cone_cells = set()
+        stack = []
+        for bound in bounds:
+            found = routed_equal(Z.value(bound), SZ.value(bound), every=True)
+            if not found:
+                raise PatchError(f"the bound {bound} of the inner cuts has no routed net of its base function")
+            stack += [candidate for candidate, _ in found]
+        bound_nets = set(stack)
+        while stack:
+            driver = routed.driver.get(stack.pop())
+            if driver is None or driver[0] in cone_cells or routed.cells[driver[0]].kind != "logic":
+                continue
+            cone_cells.add(driver[0])
+            stack += [n for _, n in routed.cells[driver[0]].inputs()]
+        # The other cuts keep their base function for the logic that reads them, so their cones stay,
+        # up to the bounds
+        stack = list(cuts)
+        kept = set()
+        while stack:
+            current = stack.pop()
+            if current in bound_nets:
+                continue
+            driver = routed.driver.get(current)
+            if driver is None or driver[0] in kept or routed.cells[driver[0]].kind != "logic":
+                continue
+            kept.add(driver[0])
+            stack += [n for _, n in routed.cells[driver[0]].inputs()]
+        say(f"cut: {len(inner_order)} inner cuts inside the cones of {len(bounds)} bounds ({len(cone_cells)} cells, "
+            f"{len(cone_cells & kept)} of them left out as they drive other cuts)")
+        cone_cells -= kept
+        for net in inner_order:
+            literal, closed_literal = F.value(net), Z.value(net)
+            # Buffered copies count too: the loads inside the bounds may hang on any of them
+            found = [(n, inverted) for inverted in (0, 1) for n in by_literal.get(closed_literal ^ inverted, [])]
+            loads = [(counterpart, inverted, [(i, p) for i, p in routed.loads.get(counterpart, []) if i in cone_cells])
+                     for counterpart, inverted in found]
+            loads = [entry for entry in loads if entry[2]]
+            if not loads:
+                raise PatchError(f"the inner cut {net} has no routed net of its base function read inside its bounds")
+            for counterpart, inverted, moved in loads:
+                counterparts += 1
+                partial[counterpart] = (net, inverted, moved)
+                cut_loads(moved, literal ^ inverted, SF.value(net) ^ (ops.mask if inverted else 0))
     say(f"cut: {counterparts} counterparts of tainted nets, {automatic} of them follow from the cuts "
-        f"before them, {len(cuts)} cuts; {len(disturbed)} routed nets after the cuts; {proofs.calls} proofs, "
-        f"{proofs.undecided} undecided ({time.time() - started:.0f} s)")
+        f"before them, {len(cuts)} cuts, {len(partial)} inner cuts; {len(disturbed)} routed nets after the cuts; "
+        f"{proofs.calls} proofs, {proofs.undecided} undecided ({time.time() - started:.0f} s)")
 
     # Build the new logic
+    # Once the cuts are made, an endpoint's logic may read a routed net after the cuts that
+    # carries a tainted eco net's function, proved on the patched graph. Logic that drives a
+    # cut never does, so no loop can close through the cuts.
     patch = Patch()
     realized = {}
-    counts = {"reused": 0, "inverted": 0, "copied": 0, "tied": 0}
+    counts = {"reused": 0, "inverted": 0, "copied": 0, "tied": 0, "after cuts": 0}
+    after_cuts = [False]
 
     for name in new_registers:
         cell = eco.cells[eco.by_stem[name]]
@@ -2976,8 +3179,28 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
             realized[literal] = created
             return created
         if net in tainted:
+            if not after_cuts[0] or Z.value(net) in (0, 1):
+                return None
+            candidates = routed_equal(Z.value(net), SZ.value(net), every=True) \
+                or local_equal(net, Z.value(net), SZ.value(net), every=True)
+            for candidate, inverted in candidates:
+                if candidate in disturbed and candidate not in cuts \
+                        and PS.value(candidate) == SF.value(net) ^ (ops.mask if inverted else 0) \
+                        and proofs.equal(P.value(candidate), literal ^ inverted):
+                    source = candidate
+                    if inverted:
+                        source = patch.new_net()
+                        patch.add_cell(INVERTER, [("A", candidate), ("Y", source)])
+                        counts["inverted"] += 1
+                    counts["after cuts"] += 1
+                    realized[literal] = source
+                    return source
             return None
-        found = routed_equal(literal, SF.value(net), barred=disturbed)
+        # A cut keeps its driver and its base function, unless it lies after another cut
+        barred = disturbed.difference(set(cuts) - reached)
+        found = routed_equal(literal, SF.value(net), barred=barred)
+        if not found and named is not None and not lively(SF.value(net), width):
+            found = local_equal(net, literal, SF.value(net), barred=barred)
         if not found:
             return None
         source, inverted = found[0]
@@ -3026,30 +3249,47 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
 
     # Move the loads of each cut to its new net
     moved = 0
-    for counterpart, (net, inverted) in sorted(cuts.items()):
+    every_cut = {counterpart: (net, inverted, sorted(routed.loads.get(counterpart, [])))
+                 for counterpart, (net, inverted) in cuts.items()}
+    every_cut.update(partial)
+    for counterpart, (net, inverted, loads) in sorted(every_cut.items()):
         source = realize(net)
         if inverted:
             created = patch.new_net()
             patch.add_cell(INVERTER, [("A", source), ("Y", created)])
             counts["inverted"] += 1
             source = created
-        for instance, pin in sorted(routed.loads.get(counterpart, [])):
+        for instance, pin in loads:
             patch.reconnect(instance, pin, source)
             moved += 1
     say(f"cut: {len(cuts)} cuts built, {moved} load pins moved; {counts['copied']} gates copied so far")
 
     # Drive the endpoints that the cuts do not bring to the eco function
+    after_cuts[0] = named is not None
     eco_points, routed_points = eco.endpoints(), routed.endpoints()
     changed = set(changed)
     copied_points = 0
+
+    # Prove the endpoints after the cuts first, side by side; those of another signature differ
+    def after_cuts_point(point):
+        return not (point[0] == "PORT" or point in routed_points and point not in changed
+                    and routed_points[point] not in disturbed)
+
+    pairs, keys = [], []
+    for point in points:
+        if after_cuts_point(point) and point in routed_points \
+                and PS.value(routed_points[point]) == SF.value(eco_points[point]):
+            keys.append(point)
+            pairs.append((P.value(routed_points[point]), F.value(eco_points[point])))
+    began = time.time()
+    # An endpoint without an answer counts as different and reads a copy of its eco cone
+    answers = equal_many(aig, pairs, solver, workers, timeout=1800)
+    following = {point for point, answer in zip(keys, answers) if answer}
+    say(f"cut: {len(pairs)} endpoints after the cuts with the eco signature proved on {workers} workers, "
+        f"{len(following)} equal, {sum(a is None for a in answers)} without an answer ({time.time() - began:.0f} s)")
     try:
         for point in points:
-            if point[0] == "PORT" or point in routed_points and point not in changed \
-                    and routed_points[point] not in disturbed:
-                continue
-            literal = F.value(eco_points[point])
-            if point in routed_points and PS.value(routed_points[point]) == SF.value(eco_points[point]) \
-                    and proofs.equal(P.value(routed_points[point]), literal):
+            if not after_cuts_point(point) or point in following:
                 continue
             source = realize(eco_points[point])
             copied_points += 1
@@ -3072,7 +3312,8 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
         shutil.rmtree(folder, ignore_errors=True)
     say(f"cut: {copied_points} endpoints read copies of their eco cone; eco nets found as routed nets "
         f"{counts['reused']}, through an inverter {counts['inverted']}, copied gates {counts['copied']}, "
-        f"tie cells {counts['tied']}; {proofs.calls} proofs in all ({time.time() - started:.0f} s)")
+        f"tie cells {counts['tied']}, routed nets after the cuts {counts['after cuts']}; {proofs.calls} proofs in all "
+        f"({time.time() - started:.0f} s)")
     return patch
 
 
@@ -3137,6 +3378,12 @@ def arguments():
                         "their eco logic; vectors: find routed counterparts by random vectors and repair")
     parser.add_argument("--source", help="with --match cut, a synthesis of the eco RTL that keeps the changed "
                         "signals as nets, from which the cuts and their logic are taken")
+    parser.add_argument("--cuts", help="with --match cut, a pattern of the eco nets to cut at (the signals that the "
+                        "eco RTL keeps); without it every tainted net's counterpart is a cut")
+    parser.add_argument("--inner-cuts", help="with --cuts, a pattern of eco nets whose counterparts are cut only where "
+                        "they are read inside the routed cones of the eco nets that --inside names")
+    parser.add_argument("--inside", help="with --inner-cuts, a pattern of the eco nets that bound the inner cuts")
+    parser.add_argument("--workers", type=int, default=1, help="solver processes that run side by side")
     parser.add_argument("--most-added", type=int, default=250,
                         help="most cells that a patch of --match cut or hashing may add; a larger one is not written")
     parser.add_argument("--proof-budget", type=float, default=900, help="seconds for one proof")
@@ -3234,7 +3481,7 @@ def main(args, last=True):
         good = check_patch(eco, routed, text, points, signatures, args.vectors, args.seed + 1, "check")
         if good:
             verdict, _, _ = prove(eco, routed, text, points, args.solver, args.proof_budget, "proof",
-                                  extra=changed)
+                                  extra=changed, workers=args.workers)
             good = verdict is True
         if good and args.write_patched:
             # Give a register the eco netlist's name where synthesis named it otherwise
@@ -3431,7 +3678,9 @@ def main(args, last=True):
                 say(f"source: {args.source}: {len(source.cells)} cells, the cuts are taken from it")
             patch = cut_patch(source, routed, changed, points, new_registers,
                               lambda name: clock_root(eco.cells[eco.by_stem[name]].pins["CLK"]),
-                              args.solver, args.seed)
+                              args.solver, args.seed, named=re.compile(args.cuts) if args.cuts else None,
+                              inner=re.compile(args.inner_cuts) if args.inner_cuts else None,
+                              inside=re.compile(args.inside) if args.inside else None, workers=args.workers)
         else:
             patch = hashed_patch(eco, routed, changed, points, new_registers, clock_root, args.solver, args.most_added)
         patched, problems = apply_patch(routed, patch.text([], escaped))
@@ -3444,12 +3693,14 @@ def main(args, last=True):
         say(f"patch: {counts}, nets added {len(patch.nets)}; up to {chain_depth(patch)} added gates in a row")
         say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
         added = len(patch.cells) + len(patch.flops)
-        if added > args.most_added:
+        if added > args.most_added and not args.cone_synthesis:
             with open(args.out + ".rejected", "w") as handle:
                 handle.write(text)
             say(f"FAIL: the patch adds {added} cells, over the limit of {args.most_added} added or resized cells, "
                 f"so no patch is written and it is not proved; the rejected one is in {args.out}.rejected")
             return 1
+        if added > args.most_added:
+            say(f"patch: {added} cells added, over the limit of {args.most_added}; cone synthesis comes first")
         check_seed = args.seed + 11
         good = check_patch(eco, routed, text, points, signatures, args.vectors, check_seed, "check")
     for attempt in range(1, args.attempts + 1 if args.match == "vectors" else 1):
@@ -3472,7 +3723,7 @@ def main(args, last=True):
         # Prove the patch, and audit its matches on the counterexamples where it fails
         if good or not wrong_nets | wrong_eco:
             proved, failing, examples = prove(eco, routed, text, points, args.solver, args.proof_budget, "proof",
-                                              extra=set(changed) | set(LAST_MISMATCHES))
+                                              extra=set(changed) | set(LAST_MISMATCHES), workers=args.workers)
             if proved is True and good:
                 text_proved = text
                 break
@@ -3533,6 +3784,15 @@ def main(args, last=True):
                 break
         say("added cells by function: " + ", ".join(f"{k} {v}" for k, v in sorted(families.items())))
 
+    # Hold the patch to the limit once cone synthesis has had its turn
+    added = len(patch.cells) + len(patch.flops)
+    if args.match in ("cut", "hashing") and added > args.most_added:
+        with open(args.out + ".rejected", "w") as handle:
+            handle.write(text)
+        say(f"FAIL: the patch adds {added} cells, over the limit of {args.most_added} added or resized cells, "
+            f"so no patch is written and it is not proved; the rejected one is in {args.out}.rejected")
+        return 1
+
     # Prove every endpoint that the patch reaches or that the change reaches, and build
     # again from the counterexamples
     # The random check missed real differences before, so its pass is not enough, and the
@@ -3540,7 +3800,7 @@ def main(args, last=True):
     # A patch that cone synthesis changed is proved again.
     if proved is None or text_proved != text:
         verdict, failing, examples = prove(eco, routed, text, points, args.solver, args.proof_budget, "proof",
-                                           extra=set(changed) | set(LAST_MISMATCHES))
+                                           extra=set(changed) | set(LAST_MISMATCHES), workers=args.workers)
     else:
         verdict, failing, examples = proved, [], []
     if verdict is False and not last:
@@ -3563,7 +3823,8 @@ def main(args, last=True):
             good = False
         else:
             say("self-test: the check failed on the swapped patch, as it must")
-        verdict, _, examples = prove(eco, routed, bad_text, points, args.solver, args.proof_budget, "self-test proof")
+        verdict, _, examples = prove(eco, routed, bad_text, points, args.solver, args.proof_budget, "self-test proof",
+                                     workers=args.workers)
         if verdict is False and examples:
             say("self-test: the solver refuted the swapped patch with a counterexample, as it must")
         else:
@@ -3574,7 +3835,7 @@ def main(args, last=True):
         patched, _ = apply_patch(routed, text)
         reached = [p for p in reached_points(routed, patched, points) if p in base_points]
         verdict, _, _ = prove(base, routed, "", reached, args.solver, args.proof_budget, "self-test base proof",
-                              extra=reached)
+                              extra=reached, workers=args.workers)
         if verdict is True:
             say(f"self-test: the solver proved the routed netlist equal to the base at the {len(reached)} "
                 f"endpoints that the patch reaches, as it must")
