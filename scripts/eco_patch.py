@@ -3283,7 +3283,7 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
             pairs.append((P.value(routed_points[point]), F.value(eco_points[point])))
     began = time.time()
     # An endpoint without an answer counts as different and reads a copy of its eco cone
-    answers = equal_many(aig, pairs, solver, workers, timeout=1800)
+    answers = equal_many(aig, pairs, solver, workers, timeout=300)
     following = {point for point, answer in zip(keys, answers) if answer}
     say(f"cut: {len(pairs)} endpoints after the cuts with the eco signature proved on {workers} workers, "
         f"{len(following)} equal, {sum(a is None for a in answers)} without an answer ({time.time() - began:.0f} s)")
