@@ -454,11 +454,25 @@ rules inside the patched tree, keyed on its content, and leave the netlist in
 
 Note that the base netlist has no core-domain copy of the window field,
 because synthesis removes that register while nothing reads it. The layout
-change therefore adds 11 flops: the counter, the 3-bit index of the window
-line and that copy. Synthesized alone for area, the atomic unit grows from
-6,928 to 7,049 cells, so the change is about 125 cells with the four flops
-of the copy, within the limit of 250 but above the first estimate of 80
-gates. The window line index keeps the count on the line that loaded it and
-that line out of replacement, and the window stays open through a passed
-PUTLLC's write-through, because a writer held off by the window would
-otherwise return just after the decision and fail it.
+change therefore adds 16 flops: the counter, the one-hot window line and that
+copy. The window line keeps the count on the line that loaded it and that line
+out of replacement, and the window stays open through a passed PUTLLC's
+write-through, because a writer held off by the window would otherwise return
+just after the decision and fail it.
+
+The base was synthesized flat, so its logic after a changed signal mostly
+reads a merged form of that signal's inputs, and a copy of each changed
+endpoint's eco cone would be far over the limit. The eco RTL is therefore
+written so that the change acts at a few signals that the routed netlist
+carries as nets, and marks them keep: the matches of the snooped lines with
+the held lines, the reserved-line term of a snooped WRITE, the line that a
+fill replaces and whether a fill can be placed. The replacement itself stays
+the base revision's, and the window line is swapped out of its choice. ``make
+eco-patch`` moves the loads of each routed net that carries such a signal's
+base function to a copy of its eco logic. The valid of a snoop is replaced by
+its retried-out form only inside the compares with the issue slots' lines,
+because the line matches, the snoop unit and the trackers read it unchanged.
+A SAT solver proves every endpoint of the patched netlist equal to the eco
+netlist, and ``make eco-patch-equiv`` proves the two equal with registers
+paired. The properties of the design that this form of the RTL relies on are
+held by a checker in the eco bench, as the verification document describes.

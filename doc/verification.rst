@@ -456,6 +456,40 @@ Own-PUT term removed from the window close                  nothing
 The last fault changes nothing at the ports: the PUT's WRITE also invalidates
 the held line, which shuts the window in the same cycle.
 
+Window checker
+~~~~~~~~~~~~~~
+
+The eco RTL is written so that the ECO on the routed base database can reach it
+(see Late change in the plan). It takes the window snoop from the window line's
+own tag match, takes a retried snoop out of every other match of the atomic
+unit, loads the one-hot window line from the lines that install, keeps the base
+revision's choice of the line that a fill replaces and swaps the window line
+out of it, and leaves the snooped and plain WRITEs of the reserved line out of
+the window's close. Each of these rests on a property of the design rather than
+of the RTL, so the eco bench binds a checker into the atomic unit
+(``mfc_window_check`` in the patched ``tb/mfc_rtl_checks.sv``), which fails the
+run in the first cycle that breaks one of them:
+
+* While the window is live, the window line's tag is the reserved line. A
+  window kept across a GETLLAR hit of another line broke it.
+* A retried snoop matches the window line and no other line. A window snoop
+  taken from the match of any line broke it.
+* At most one line installs in a cycle. A copy in which every line installs
+  with any fourth beat broke it.
+* At most one line is the least recently used. A copy in which every old line
+  counts as least recently used broke it.
+* A snooped WRITE of the reserved line that is not retried, or a plain WRITE of
+  it, leaves the window shut in the next cycle, unless a fill loads it again. A
+  window held whatever the state of its line broke it.
+
+``make eco-rtl-checks`` runs ``lock_line``, ``hazards``, ``random`` and
+``lock_window`` with the checker. All four pass. ``lock_window`` keeps a window
+live for 4,300 cycles, retries 74 snoops and writes the reserved line 15 times
+inside a live window, while the other three runs open no window, so the
+properties are seen on the directed cases alone. Each fault above was planted
+in a copy of the patched RTL, and ``lock_window`` stopped at the checker's
+message for it.
+
 Known gaps: the specification does not say which line a fill replaces when the
 least recently used line is the window line (the RTL takes the lowest-numbered
 other held line, the model the next least recently used, and they agree in the

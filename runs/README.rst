@@ -40,4 +40,5 @@ aa730b2     96        routing        106,482   +18.9    0         +32.5       0 
 4834d16     96        sign-off       106,482   +36.7    0         +33.0       0         0     15,435    2026-12-21-fifth-signoff.rst
 b3e0665     96        routing        106,174   +47.6    0         +32.1       0         0     15,423    2026-12-21-fifth-signoff.rst
 6aeaeb5     96        sign-off       106,174   +63.9    0         +33.4       0         0     15,423    2026-12-21-sixth-signoff.rst
+d0c8cfa     96        ECO patch      371                                                          2026-12-21-eco-cuts.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================

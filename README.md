@@ -50,32 +50,35 @@ arguments in [doc/verification.rst](doc/verification.rst).
 
 The eco revision is built as patches in `eco/` (RTL, specification, bench and
 reference model). The change was reviewed (findings DR-15 to DR-20) and
-model-checked in its first form; the later form of the window snoop below was
-checked by the bench and its checker only. It passes the sign-off bench
-checks on the patched RTL (16 of 16), and its synthesized netlist is proved
-equal to the patched RTL. The window snoop takes the window line's own tag
-match, so the change adds no compare of the snooped line, and a checker in the
-eco bench holds that line's tag to the reserved line (`make eco-rtl-checks`).
+model-checked in its first form; the later forms of the RTL were checked by
+the bench and its checker only. The eco RTL is now written so that the change
+acts at signals that the routed base netlist carries as nets, which it keeps
+(commit `6dc44dc`): a retried snoop is taken out of the atomic unit at the raw
+line matches, the reserved-line term and the slot compares, the window line is
+one-hot, and the base replacement stays with the window line swapped out of
+its choice. On that RTL the eco sign-off bench passes 16 of 16 runs, the
+synthesized netlist is proved equal to the patched RTL, and the eco bench's
+window checker holds the five properties that the form relies on, each seen to
+fail on a planted fault (`make eco-rtl-checks`).
+
 The layout ECO script runs end to end on the routed base database (patch,
 placement, clock leaves, scan chains, routing, repair limited to the patch),
 but it has no patch within the limit of 250 cells added or resized to apply.
-Five ways of building the patch were tried
-([eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst), the first in
+Six ways of building the patch were tried
+([eco-cuts](runs/2026-12-21-eco-cuts.rst),
+[eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst), the first in
 [first-eco](runs/2026-12-20-first-eco.rst)). The first patch was too large and
 too deep (2,516 cells added or resized, -872 ps of setup at SS). Patches built
 from matches on random vectors (212 to 342 cells) were refuted by the SAT
-proof at 374 to 437 endpoints. A copy of every changed endpoint's eco cone onto
-routed nets that structural hashing proves equal is correct by construction and
-was proved at all 11,095 endpoints that it reaches, but adds 18,107 cells; cuts
-at routed nets proved to carry the changed signals needed 1,596 of them. The
-base's flat synthesis and the eco synthesis share little structure: only 3 of
-the 3,172 eco nets that the window reaches, and 47,023 of the other 80,418,
-hash to a routed net, and the routed logic after a changed signal mostly reads a
-merged form of its inputs, so the change has to be made again at each such
-place. `make eco-patch` therefore writes no patch, and refuses one over 250
-cells as soon as that is seen (69 s on the layout of `b3e0665`). No ECO layout,
-eco views or sign-off run of `mfc-eco` exist, and its rows stand in
-`signoff/pending`.
+proof. Copies of the changed endpoints' eco cones onto routed nets that
+hashing proves equal added 18,107 cells, and cuts at every routed net that
+carries a changed signal needed 1,596 cuts, because the base's flat synthesis
+reads merged forms of the changed signals. The sixth way cuts only at the
+eco RTL's kept signals (`make eco-patch`, 28 to 38 cuts) and proves every
+endpoint after the cuts: its best build added 371 cells, 293 after cone
+synthesis, of which 110 feed one register, `u_atomic_unit/reserved_equal_q`,
+whose proof gave no answer in 300 s. No ECO layout, eco views or sign-off run
+of `mfc-eco` exist, and their rows stand in `signoff/pending`.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
@@ -112,9 +115,9 @@ wrong.
 | Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (frozen check) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
 | Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 11 new flops in chains (first trial) |
-| Cells added or resized by the ECO | <= 250 | | no patch within the limit: smallest proved patch 18,107 cells (`17d1ed3`, [eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst)); first trial 2,516 |
+| Cells added or resized by the ECO | <= 250 | | no patch within the limit: smallest build 293 cells after cone synthesis, not proved ([eco-cuts](runs/2026-12-21-eco-cuts.rst), build A); first trial 2,516 |
 | Cells moved by the ECO | <= 250 | | 18 (first trial) |
-| Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 80,206 synthesized; 110,046 routed in the first trial |
+| Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 79,023 synthesized (`6dc44dc`); 110,046 routed in the first trial |
 
 The register files have only an abstract typical model, so every figure that
 rests on them (their timing, power and IR load) is an estimate.
