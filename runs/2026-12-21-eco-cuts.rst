@@ -4,9 +4,12 @@ ECO patch by cuts at kept signals
 The functional patch of the late change was built a sixth way, on the routed
 base netlist of commit ``f1e1a08`` (a fresh ``make flow-gds THREADS=8``: 106,174
 cells, SLVT 6.9%, the same figures as the layout of ``b3e0665`` that the sixth
-sign-off run passed). No patch within the limit of 250 added or resized cells
-came out of it, so the ECO layout, its equivalence and an ``mfc-eco`` sign-off
-run were again not made.
+sign-off run passed). Its last build, on the committed eco RTL, gave a patch
+of 179 cells after cone synthesis, within the limit of 250 added or resized
+cells, and passed the random check. Its SAT proof of every endpoint that it
+reaches was still running when this record was written, so the patch is not
+yet written by ``make eco-patch``, and the ECO layout, its equivalence and an
+``mfc-eco`` sign-off run were not made.
 
 Eco RTL in a form that the patch can reach
 ------------------------------------------
@@ -57,50 +60,62 @@ Build                                           A             B             C
 ==============================================  ============  ============  ============
 Cuts (routed nets), inner cuts                  37, 3         38, 3         28, 3
 Gates copied for the cuts                       111           111           100
-Endpoints proved after the cuts                 1,688 of      516 of 558    1,581 of
+Endpoints proved after the cuts                 1,688 of      516 of 558    1,689 of
                                                 1,691                       1,691
-Endpoints without an answer                     3 (300 s)     1 (300 s)     2 or more
-                                                                            (1,800 s)
-Endpoints reading a copy of their eco cone      23            not finished  not finished
-Cells added (gates, inverters, flops)           371 (355,
-                                                100, 16)
-After cone synthesis                            293 (277,
-                                                59, 16)
+Endpoints without an answer                     3 (300 s)     1 (300 s)     2 (300 s)
+Endpoints reading a copy of their eco cone      23            not finished  22
+Cells added (gates, inverters, flops)           371 (355,                   222 (206,
+                                                100, 16)                    61, 16)
+After cone synthesis                            293 (277,                   179 (163,
+                                                59, 16)                     47, 16)
+Cells removed                                   105                         33
+Random check of 16,384 vectors                  passed                      passed
 ==============================================  ============  ============  ============
 
 Builds A and B ran on working forms of the eco RTL and of the script between
 ``f1e1a08`` and ``6dc44dc`` that were not committed as such; C is ``6dc44dc``
 with the script of ``d0c8cfa``, whose cut list ``make eco-patch`` passes. The
 Cells column of the runs table gives A's count. A cuts the line matches, the
-reserved-line term, the replacement candidates and the chosen line. Of its 182 gates for endpoints, 110 feed
-``u_atomic_unit/reserved_equal_q``, whose proof gave no answer in 300 s: its next
-state holds eight 41-bit compares of the put line with the held tags, reached
-only through the retried-out matches of the installing line, and the solver
-cannot match the two syntheses' compare trees in time. The new registers' next
-states took 55 gates, and 13 went to ``u_outbound_queue/slot_conflict_q``. B
-fed the installing line's check from the raw matches, so that
-``reserved_equal_q`` no longer changes, and cut the routed check back to its
-base function, but 41 bits of ``reserved_line_q`` were then proved different,
-since the routed install logic also reads the matches outside that check. C is
-the committed RTL (the replacement swapped rather than rebuilt, which saves 11
-gates of cuts) with 1,800 s for each proof. Its solver proved 108 endpoints
-different from the eco netlist, which A had not had, and it was stopped before
-it listed them or finished, so which routed logic reads the replacement around
-``fill_victim`` was not traced. Each of those endpoints would read a copy of its
-eco cone, so its patch would again be over the limit.
+reserved-line term, the replacement candidates and the chosen line. Of its 182
+gates for endpoints, 110 feed ``u_atomic_unit/reserved_equal_q``, whose proof
+gave no answer in 300 s: its next state holds eight 41-bit compares of the put
+line with the held tags, reached only through the retried-out matches of the
+installing line, and the solver cannot match the two syntheses' compare trees
+in time. The new registers' next states took 55 gates, and 13 went to
+``u_outbound_queue/slot_conflict_q``. B fed the installing line's check from
+the raw matches, so that ``reserved_equal_q`` no longer changes, and cut the
+routed check back to its base function, but 41 bits of ``reserved_line_q`` were
+then proved different, since the routed install logic also reads the matches
+outside that check. C is the committed RTL (the replacement swapped rather than
+rebuilt, which saves 11 gates of cuts). Its first build, with 1,800 s for each
+proof, counted 108 endpoints as not equal and was stopped before it listed
+them. Two later builds of the same RTL and routed netlist with 300 s for each
+proof, one by hand on 4 solver processes and one in the CI trial of ``0f04ecd``
+on 3, proved 1,689 of the 1,691 endpoints and left only
+``u_outbound_queue/slot_conflict_q[0]`` and ``[1]`` without an answer, so the
+108 were not reproduced, and why that build differed was not found.
 
 Proving the endpoints after the cuts on 8 solver processes took 627 s for A,
 against 1,242 s one at a time, most of it the endpoints that end without an
 answer.
 
+In C, ``reserved_equal_q`` was proved equal after the cuts, and 22 endpoints
+read copies of their eco cones: the 16 new registers, the two snoop-unit
+``retry_q[2]`` bits, the trackers' two ``snoop_write_q`` bits, and the two
+``slot_conflict_q`` bits without an answer. The copied gates are 172, 100 of
+them for the cuts, and 34 inverters take routed nets of the other polarity;
+cone synthesis brings the 206 gates down to 163, 47 of them inverters::
+
+    cut: 22 endpoints read copies of their eco cone; eco nets found as routed nets 96, through an inverter 34, copied gates 172, ...
+    patch: cells added 222 (206 gates of which 61 inverters, 16 flops), pins reconnected 67, cells removed 33, nets added 223; ...
+    check: 25121 endpoints, 9374 structurally identical to the eco netlist, 0 differ on 16384 random vectors (seed 12)
+    cone synthesis 1, 0 inputs taken from their complements: cells added 179 (163 gates of which 47 inverters, 16 flops), ...
+    proof: 9782 endpoints reached by the patch or the change, 5 identical after hashing, 9777 left to the solver, ...
+
 What follows
 ------------
 
-The next attempt must keep ``reserved_equal_q`` and the routed install logic
-out of the cuts' reach, for example by taking the retried snoop out of the
-matches only for the held lines (the state update and the snoop response) and
-not for the filling line that installs, which needs a cut per consumer of the
-matches instead of one per match, or must prove that endpoint by sweeping the
-equal compare nodes of the two netlists first. The layout ECO, its equivalence,
-the eco views and the ``mfc-eco`` sign-off run follow on a patch within the
-limit.
+The SAT proof and the self-test of ``make eco-patch`` must finish and pass,
+``make eco-patch-equiv`` must prove the patched netlist equal to the eco
+netlist, and the layout ECO then has 71 cells of the 250 left for its repair.
+Its equivalence, the eco views and the ``mfc-eco`` sign-off run follow.

@@ -74,11 +74,13 @@ proof. Copies of the changed endpoints' eco cones onto routed nets that
 hashing proves equal added 18,107 cells, and cuts at every routed net that
 carries a changed signal needed 1,596 cuts, because the base's flat synthesis
 reads merged forms of the changed signals. The sixth way cuts only at the
-eco RTL's kept signals (`make eco-patch`, 28 to 38 cuts) and proves every
-endpoint after the cuts: its best build added 371 cells, 293 after cone
-synthesis, of which 110 feed one register, `u_atomic_unit/reserved_equal_q`,
-whose proof gave no answer in 300 s. No ECO layout, eco views or sign-off run
-of `mfc-eco` exist, and their rows stand in `signoff/pending`.
+eco RTL's kept signals (`make eco-patch`, 28 cuts) and proves every endpoint
+after the cuts. On the committed eco RTL it builds a patch of 222 cells, 179
+after cone synthesis (163 gates and 16 flops), within the limit of 250, which
+passed the random check; its SAT proof of the 9,782 endpoints that it reaches
+had not finished at landing, so `make eco-patch` has not yet written it. No ECO
+layout, eco views or sign-off run of `mfc-eco` exist, and their rows stand in
+`signoff/pending`.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
@@ -115,7 +117,7 @@ wrong.
 | Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (frozen check) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
 | Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 11 new flops in chains (first trial) |
-| Cells added or resized by the ECO | <= 250 | | no patch within the limit: smallest build 293 cells after cone synthesis, not proved ([eco-cuts](runs/2026-12-21-eco-cuts.rst), build A); first trial 2,516 |
+| Cells added or resized by the ECO | <= 250 | | functional patch 179 cells after cone synthesis, random check passed, SAT proof not finished ([eco-cuts](runs/2026-12-21-eco-cuts.rst), build C); no layout yet; first trial 2,516 |
 | Cells moved by the ECO | <= 250 | | 18 (first trial) |
 | Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 79,023 synthesized (`6dc44dc`); 110,046 routed in the first trial |
 
