@@ -135,12 +135,18 @@ $(BUILD)/equiv/final.pass: $(call content_key,equiv_final,$(SYNTH_KEY) $(FINAL_N
 # Prove the routed base netlist with the late change's patch equal to the eco netlist
 # Registers are paired by name, and the patched netlist takes the eco netlist's name for a
 # register that synthesis named otherwise. Scan is held off and scan_out is an inner net
-# of both, as in the proof of the final netlist.
-.PHONY: eco-patch-equiv
+# of both, as in the proof of the final netlist. make eco-patch proves each patch this way
+# before it writes it; eco-patch-equiv proves the written one again.
+ECO_PATCH_CHECKED ?= $(ECO_PATCH)
+
+.PHONY: eco-patch-equiv eco-patch-prove
 eco-patch-equiv: eco-patch
+	$(MAKE) eco-patch-prove
+
+eco-patch-prove:
 	dir=$$(realpath -m $(BUILD))/eco/patch_equiv && rm -rf $$dir && mkdir -p $$dir/in && \
 	python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE) --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) \
-	    --check $(ECO_PATCH) --write-patched $$dir/in/patched.v && \
+	    --check $(ECO_PATCH_CHECKED) --skip-proof --write-patched $$dir/in/patched.v && \
 	grep -vE '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $$dir/in/patched.v | \
 	    sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
 	    > $$dir/in/net.v && rm $$dir/in/patched.v && \
