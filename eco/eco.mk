@@ -129,7 +129,11 @@ ECO_CUTS := ^u_atomic_unit/(snoop_match|reservation_write|fill_victim)\[|^u_atom
 ECO_INNER_CUTS := ^u_atomic_unit/snoop_taken\[
 ECO_INSIDE := ^u_atomic_unit/(get_snooped|put_snooped)\[
 ECO_PATCH_ARGS = --match cut --cuts '$(ECO_CUTS)' --inner-cuts '$(ECO_INNER_CUTS)' --inside '$(ECO_INSIDE)' \
-    --workers $(THREADS)
+    --workers $(THREADS) --skip-proof
+
+# The patch is proved by the equivalence checker, with registers paired, before it is kept
+# The solver proofs of every endpoint that the patch reaches did not end in hours.
+ECO_PATCH_UNPROVED := $(ECO_DIR)/patch.unproved.tcl
 
 .PHONY: eco-patch
 eco-patch: $(ECO_PATCH)
@@ -142,7 +146,9 @@ $(ECO_PATCH): $(call content_key,eco_patch,$(wildcard $(ECO_PATCH_INPUTS)) scrip
 	@mkdir -p $(@D)
 	CONE_DONT_USE="$(DONT_USE_CELLS)" python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE) \
 	    --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) --cone-synthesis "$(ECO_CONE_SYNTH)" \
-	    $(ECO_PATCH_ARGS) --out $@ --self-test 2>&1 | tee $(@D)/patch.log
+	    $(ECO_PATCH_ARGS) --out $(ECO_PATCH_UNPROVED) --self-test 2>&1 | tee $(@D)/patch.log
+	$(MAKE) eco-patch-prove ECO_PATCH_CHECKED=$(ECO_PATCH_UNPROVED) 2>&1 | tee $(@D)/patch_equiv.log
+	mv $(ECO_PATCH_UNPROVED) $@
 
 # Prove the ECO's routed netlist equal to the patched RTL, as equiv-final does for the base
 .PHONY: eco-equiv-final

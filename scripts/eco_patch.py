@@ -2849,7 +2849,7 @@ class ProofCache:
 
 
 def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, seed, most_candidates=6, named=None,
-              inner=None, inside=None, workers=1):
+              inner=None, inside=None, workers=1, trust_open=False):
     started = time.time()
     aig = Aig()
     leaf = aig_leaf(aig)
@@ -3282,9 +3282,10 @@ def cut_patch(eco, routed, changed, points, new_registers, clock_root, solver, s
             keys.append(point)
             pairs.append((P.value(routed_points[point]), F.value(eco_points[point])))
     began = time.time()
-    # An endpoint without an answer counts as different and reads a copy of its eco cone
+    # An endpoint without an answer counts as different and reads a copy of its eco cone,
+    # unless the equivalence checker proves the patch, which then decides it
     answers = equal_many(aig, pairs, solver, workers, timeout=300)
-    following = {point for point, answer in zip(keys, answers) if answer}
+    following = {point for point, answer in zip(keys, answers) if answer or answer is None and trust_open}
     say(f"cut: {len(pairs)} endpoints after the cuts with the eco signature proved on {workers} workers, "
         f"{len(following)} equal, {sum(a is None for a in answers)} without an answer ({time.time() - began:.0f} s)")
     try:
@@ -3387,6 +3388,9 @@ def arguments():
     parser.add_argument("--most-added", type=int, default=250,
                         help="most cells that a patch of --match cut or hashing may add; a larger one is not written")
     parser.add_argument("--proof-budget", type=float, default=900, help="seconds for one proof")
+    parser.add_argument("--skip-proof", action="store_true",
+                        help="leave the proof of the patch to the equivalence checker: the random check and the "
+                        "self-test's check and loop cases still run, and the solver proofs do not")
     parser.add_argument("--proof-rounds", type=int, default=1,
                         help="most builds, each with the counterexamples of the proofs before it")
     parser.add_argument("--attempts", type=int, default=6,
@@ -3479,7 +3483,9 @@ def main(args, last=True):
         with open(args.check) as handle:
             text = handle.read()
         good = check_patch(eco, routed, text, points, signatures, args.vectors, args.seed + 1, "check")
-        if good:
+        if good and args.skip_proof:
+            say("proof: not made here, the equivalence checker proves the patched netlist")
+        elif good:
             verdict, _, _ = prove(eco, routed, text, points, args.solver, args.proof_budget, "proof",
                                   extra=changed, workers=args.workers)
             good = verdict is True
@@ -3680,7 +3686,8 @@ def main(args, last=True):
                               lambda name: clock_root(eco.cells[eco.by_stem[name]].pins["CLK"]),
                               args.solver, args.seed, named=re.compile(args.cuts) if args.cuts else None,
                               inner=re.compile(args.inner_cuts) if args.inner_cuts else None,
-                              inside=re.compile(args.inside) if args.inside else None, workers=args.workers)
+                              inside=re.compile(args.inside) if args.inside else None, workers=args.workers,
+                              trust_open=args.skip_proof)
         else:
             patch = hashed_patch(eco, routed, changed, points, new_registers, clock_root, args.solver, args.most_added)
         patched, problems = apply_patch(routed, patch.text([], escaped))
@@ -3798,7 +3805,10 @@ def main(args, last=True):
     # The random check missed real differences before, so its pass is not enough, and the
     # endpoints that it found wrong are proved too, which gives the next build their vectors.
     # A patch that cone synthesis changed is proved again.
-    if proved is None or text_proved != text:
+    if args.skip_proof:
+        say("proof: not made here, the equivalence checker proves the patched netlist before the layout uses it")
+        verdict, failing, examples = True, [], []
+    elif proved is None or text_proved != text:
         verdict, failing, examples = prove(eco, routed, text, points, args.solver, args.proof_budget, "proof",
                                            extra=set(changed) | set(LAST_MISMATCHES), workers=args.workers)
     else:
@@ -3823,25 +3833,28 @@ def main(args, last=True):
             good = False
         else:
             say("self-test: the check failed on the swapped patch, as it must")
-        verdict, _, examples = prove(eco, routed, bad_text, points, args.solver, args.proof_budget, "self-test proof",
-                                     workers=args.workers)
-        if verdict is False and examples:
-            say("self-test: the solver refuted the swapped patch with a counterexample, as it must")
+        if args.skip_proof:
+            say("self-test: the solver cases are not run, as the proof is left to the equivalence checker")
         else:
-            say("self-test: the solver did not refute the swapped patch")
-            good = False
+            verdict, _, examples = prove(eco, routed, bad_text, points, args.solver, args.proof_budget,
+                                         "self-test proof", workers=args.workers)
+            if verdict is False and examples:
+                say("self-test: the solver refuted the swapped patch with a counterexample, as it must")
+            else:
+                say("self-test: the solver did not refute the swapped patch")
+                good = False
 
-        # See the solver prove the routed netlist equal to the base where the patch reaches
-        patched, _ = apply_patch(routed, text)
-        reached = [p for p in reached_points(routed, patched, points) if p in base_points]
-        verdict, _, _ = prove(base, routed, "", reached, args.solver, args.proof_budget, "self-test base proof",
-                              extra=reached, workers=args.workers)
-        if verdict is True:
-            say(f"self-test: the solver proved the routed netlist equal to the base at the {len(reached)} "
-                f"endpoints that the patch reaches, as it must")
-        else:
-            say("self-test: the solver did not prove the routed netlist equal to the base")
-            good = False
+            # See the solver prove the routed netlist equal to the base where the patch reaches
+            patched, _ = apply_patch(routed, text)
+            reached = [p for p in reached_points(routed, patched, points) if p in base_points]
+            verdict, _, _ = prove(base, routed, "", reached, args.solver, args.proof_budget, "self-test base proof",
+                                  extra=reached, workers=args.workers)
+            if verdict is True:
+                say(f"self-test: the solver proved the routed netlist equal to the base at the {len(reached)} "
+                    f"endpoints that the patch reaches, as it must")
+            else:
+                say("self-test: the solver did not prove the routed netlist equal to the base")
+                good = False
         looped_text, where = close_loop(text)
         _, problems = apply_patch(routed, looped_text)
         if any("combinational loop" in problem for problem in problems):
