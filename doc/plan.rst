@@ -472,7 +472,6 @@ eco-patch`` moves the loads of each routed net that carries such a signal's
 base function to a copy of its eco logic. The valid of a snoop is replaced by
 its retried-out form only inside the compares with the issue slots' lines,
 because the line matches, the snoop unit and the trackers read it unchanged.
-A SAT solver proves every endpoint of the patched netlist equal to the eco
-netlist, and ``make eco-patch-equiv`` proves the two equal with registers
-paired. The properties of the design that this form of the RTL relies on are
+The equivalence checker proves the patched netlist equal to the eco netlist,
+with registers paired, before ``make eco-patch`` keeps the patch. The properties of the design that this form of the RTL relies on are
 held by a checker in the eco bench, as the verification document describes.

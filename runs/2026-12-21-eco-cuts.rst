@@ -4,12 +4,12 @@ ECO patch by cuts at kept signals
 The functional patch of the late change was built a sixth way, on the routed
 base netlist of commit ``f1e1a08`` (a fresh ``make flow-gds THREADS=8``: 106,174
 cells, SLVT 6.9%, the same figures as the layout of ``b3e0665`` that the sixth
-sign-off run passed). Its last build, on the committed eco RTL, gave a patch
-of 179 cells after cone synthesis, within the limit of 250 added or resized
-cells, and passed the random check. Its SAT proof of every endpoint that it
-reaches was still running when this record was written, so the patch is not
-yet written by ``make eco-patch``, and the ECO layout, its equivalence and an
-``mfc-eco`` sign-off run were not made.
+sign-off run passed). On the committed eco RTL, ``make eco-patch THREADS=8``
+(commit ``c6433c4``) now writes a patch of 162 cells
+(146 gates and 16 flops), within the limit of 250 added or resized cells, and
+the equivalence checker proved the patched routed netlist equal to the eco
+netlist with registers paired. The ECO layout, its equivalence, the eco views
+and an ``mfc-eco`` sign-off run were not made in this session.
 
 Eco RTL in a form that the patch can reach
 ------------------------------------------
@@ -112,10 +112,52 @@ cone synthesis brings the 206 gates down to 163, 47 of them inverters::
     cone synthesis 1, 0 inputs taken from their complements: cells added 179 (163 gates of which 47 inverters, 16 flops), ...
     proof: 9782 endpoints reached by the patch or the change, 5 identical after hashing, 9777 left to the solver, ...
 
+Proof by the equivalence checker
+--------------------------------
+
+The script's own proof of C's patch, every reached endpoint on the solver, had
+not ended after an hour on 8 processes, with many proofs of 10 minutes and more,
+and it was stopped. A build of C taken at the same time counted a third
+endpoint without an answer and came to 307 cells, which shows that the result
+depended on the machine's load. That rejected patch was applied and proved by
+the equivalence checker against the eco netlist with registers paired
+(``make eco-patch-prove``), in about four minutes::
+
+    No difference was found.
+    Verdict: EQUIVALENT (exit 0)
+
+So the cuts are correct on the whole netlist, not only on the vectors. ``make
+eco-patch`` now leaves the proof to the checker (``--skip-proof``): it writes
+the patch as unproved, proves it with ``eco-patch-prove`` and only then keeps
+it, and an endpoint that the solver leaves without an answer after the cuts is
+no longer copied, since the checker decides it.
+
+Written patch
+-------------
+
+With the proof left to the checker, an endpoint without an answer is no longer
+copied, so 20 endpoints read copies of their eco cones (the 16 new registers,
+the two ``retry_q[2]`` bits and the trackers' two ``snoop_write_q`` bits). The
+random check failed on the first swapped patch of the self-test, as it must,
+and the patch was kept only after the checker's proof (``make eco-patch``,
+860 s for the script, about two minutes for the proof)::
+
+    patch: cells added 198 (182 gates of which 50 inverters, 16 flops), pins reconnected 65, cells removed 11, ...
+    cone synthesis 1, 0 inputs taken from their complements: cells added 163 (147 gates of which 41 inverters, 16 flops), ...
+    cone synthesis 2, 2 inputs taken from their complements: cells added 162 (146 gates of which 41 inverters, 16 flops), ...
+    self-test: MISMATCH u_tracker_file/snoop_write_q[1]/D differs on 2640 of 16384 vectors
+    wrote build/eco/patch.unproved.tcl: cells added 162 (146 gates of which 41 inverters, 16 flops), pins reconnected 65, cells removed 11
+    Verdict: EQUIVALENT (exit 0)
+
+The script's line for the endpoints after the cuts still counts the two
+endpoints without an answer among the equal ones ("1691 equal, 2 without an
+answer"); the count of proved endpoints is 1,689.
+
 What follows
 ------------
 
-The SAT proof and the self-test of ``make eco-patch`` must finish and pass,
-``make eco-patch-equiv`` must prove the patched netlist equal to the eco
-netlist, and the layout ECO then has 71 cells of the 250 left for its repair.
-Its equivalence, the eco views and the ``mfc-eco`` sign-off run follow.
+The layout ECO places the 162 cells beside the atomic unit, joins the 16 flops
+to existing clock leaves and chains, and routes and repairs, with 88 cells of
+the 250 left for its repair. Its equivalence to the eco RTL, its own checks,
+the eco views and the ``mfc-eco`` sign-off run follow, then ``make signoff`` of
+both revisions and the release.

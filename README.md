@@ -26,7 +26,7 @@ revisions signed off in one `make signoff`.
 | | Base | Eco |
 |---|---|---|
 | Sign-off command | SIGNOFF PASS, 27 checks passed, sixth run, commit `6aeaeb5` | not run: no ECO layout |
-| Own checks | all pass but the clock report's own skew aim (46.7 ps against 40 ps, listed) | bench checks, synthesis and its equivalence pass; ECO patch, layout and their checks not made (listed) |
+| Own checks | all pass but the clock report's own skew aim (46.7 ps against 40 ps, listed) | bench checks, synthesis and its equivalence pass; the ECO patch (162 cells) is proved; ECO layout and its checks not made (listed) |
 | Hand-off views | built (`make views`) | not built |
 
 The sixth sign-off run, a whole `make signoff-base` from a clean checkout of
@@ -74,13 +74,13 @@ proof. Copies of the changed endpoints' eco cones onto routed nets that
 hashing proves equal added 18,107 cells, and cuts at every routed net that
 carries a changed signal needed 1,596 cuts, because the base's flat synthesis
 reads merged forms of the changed signals. The sixth way cuts only at the
-eco RTL's kept signals (`make eco-patch`, 28 cuts) and proves every endpoint
-after the cuts. On the committed eco RTL it builds a patch of 222 cells, 179
-after cone synthesis (163 gates and 16 flops), within the limit of 250, which
-passed the random check; its SAT proof of the 9,782 endpoints that it reaches
-had not finished at landing, so `make eco-patch` has not yet written it. No ECO
-layout, eco views or sign-off run of `mfc-eco` exist, and their rows stand in
-`signoff/pending`.
+eco RTL's kept signals (`make eco-patch`, 28 cuts) and leaves the proof to the
+equivalence checker. On the committed eco RTL (commit `c6433c4`) it writes a
+patch of 162 cells (146 gates and 16 flops, 11 cells removed), within the limit
+of 250, and the checker proves the patched routed netlist equal to the eco
+netlist with registers paired. The ECO layout has not yet been run with it, so
+no ECO layout, eco views or sign-off run of `mfc-eco` exist, and their rows
+stand in `signoff/pending`.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
@@ -117,7 +117,7 @@ wrong.
 | Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (frozen check) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
 | Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 11 new flops in chains (first trial) |
-| Cells added or resized by the ECO | <= 250 | | functional patch 179 cells after cone synthesis, random check passed, SAT proof not finished ([eco-cuts](runs/2026-12-21-eco-cuts.rst), build C); no layout yet; first trial 2,516 |
+| Cells added or resized by the ECO | <= 250 | | functional patch 162 cells, proved equal to the eco netlist (`c6433c4`, [eco-cuts](runs/2026-12-21-eco-cuts.rst)); no ECO layout yet, so its repair is not counted; first trial 2,516 |
 | Cells moved by the ECO | <= 250 | | 18 (first trial) |
 | Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 79,023 synthesized (`6dc44dc`); 110,046 routed in the first trial |
 
@@ -134,7 +134,7 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time, and the ECO step now fails in 77 s |
+| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time. A trial of `0f04ecd` the same way: 21 passed, 0 failed, 3 listed misses, 4,263 s, because its ECO step now builds the cut patch (its script's own SAT proof, since replaced by the equivalence checker's, was still running when a stop meant for another run ended the step at about 63 minutes); with the patch written, the ECO step goes on to the ECO layout, so CI is well over its 30-minute aim and its time at `c6433c4` was not measured |
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
