@@ -153,11 +153,51 @@ The script's line for the endpoints after the cuts still counts the two
 endpoints without an answer among the equal ones ("1691 equal, 2 without an
 answer"); the count of proved endpoints is 1,689.
 
+A wrong patch that the random check passes is caught by the checker: with the
+nets of two moved loads of the cuts swapped (``_112941_/A1`` and
+``_112937_/A1``, the retried-out valid of the two snoop ports in one slot
+compare), the random check found no difference on 16,384 vectors and
+``make eco-patch-prove`` ended ``Verdict: NOT-EQUIVALENT (exit 1)``.
+
+ECO layout
+----------
+
+``make eco-layout THREADS=8`` then ran with the written patch on the routed base
+database (about six minutes to the final timing). The counts are within the
+limits and the routing is clean, but setup at SS fails by far:
+
+======================================  ==================  ==================
+Figure                                  ECO layout          Limit
+======================================  ==================  ==================
+Cells added and resized                 163 + 3 = 166       250
+Cells moved                             1                   250
+Cells removed                           11
+Nets routed again                       304
+Router violations at the end            0                   0
+Setup at SS, after the patch            -814.3 ps
+Setup at SS, final (flow report)        -753.7 ps,          0
+                                        TNS -843,192 ps
+Hold at SS / FF, final                  +32.1 / +10.8 ps    0
+Setup at FF, final                      +104.9 ps           0
+Hold in ``shift`` at FF                 +12.9 ps            0
+======================================  ==================  ==================
+
+The 16 flops joined ungated leaves of the core tree beside atomic-unit and
+AXI-slave registers and were spread over nine chains. The worst path runs from
+``u_atomic_unit/reserved_q`` through the window snoop (``eco_cell_347`` to
+``eco_cell_368``, 560 ps), the retried-out reserved-line term and the base
+PUTLLC decision that gives ``fail_taken`` (240 ps), and the window's close
+(``eco_cell_426`` to ``eco_cell_464``, 390 ps) to ``u_atomic_unit/window_q[2]``,
+1,971.8 ps of arrival against 1,218.1 ps required. The added gates are x1 and
+x2 cells of about 60 to 100 ps each at SS, and the repair, kept to the patch's
+nets, resized three cells and added one. The next ECO layout must shorten that
+chain in the eco RTL (for example, a register on a term of the window's close
+where the specification's cycle rules leave room, which was not checked, or
+the window snoop from fewer levels) and let the repair size the new cells,
+within the 84 cells left.
+
 What follows
 ------------
 
-The layout ECO places the 162 cells beside the atomic unit, joins the 16 flops
-to existing clock leaves and chains, and routes and repairs, with 88 cells of
-the 250 left for its repair. Its equivalence to the eco RTL, its own checks,
-the eco views and the ``mfc-eco`` sign-off run follow, then ``make signoff`` of
-both revisions and the release.
+The eco-equiv-final proof, the eco own checks and views and the ``mfc-eco``
+sign-off run follow once the ECO layout meets setup at SS.

@@ -41,4 +41,5 @@ aa730b2     96        routing        106,482   +18.9    0         +32.5       0 
 b3e0665     96        routing        106,174   +47.6    0         +32.1       0         0     15,423    2026-12-21-fifth-signoff.rst
 6aeaeb5     96        sign-off       106,174   +63.9    0         +33.4       0         0     15,423    2026-12-21-sixth-signoff.rst
 d0c8cfa     96        ECO patch      371                                                          2026-12-21-eco-cuts.rst
+c6433c4     96        ECO            106,326   -753.7   -8.43e5  +32.1       0         0               2026-12-21-eco-cuts.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================

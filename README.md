@@ -20,13 +20,13 @@ cells and clock wires), the layout of the sign-off run
 ## Status
 
 **Base: SIGNOFF PASS** (`mfc-base`, commit `6aeaeb5`). **Eco: not signed off;
-it has no layout.** Release 1.0 has not been made, because it needs both
-revisions signed off in one `make signoff`.
+its ECO layout misses setup at SS by 753.7 ps.** Release 1.0 has not been made,
+because it needs both revisions signed off in one `make signoff`.
 
 | | Base | Eco |
 |---|---|---|
-| Sign-off command | SIGNOFF PASS, 27 checks passed, sixth run, commit `6aeaeb5` | not run: no ECO layout |
-| Own checks | all pass but the clock report's own skew aim (46.7 ps against 40 ps, listed) | bench checks, synthesis and its equivalence pass; the ECO patch (162 cells) is proved; ECO layout and its checks not made (listed) |
+| Sign-off command | SIGNOFF PASS, 27 checks passed, sixth run, commit `6aeaeb5` | not run: the ECO layout misses setup |
+| Own checks | all pass but the clock report's own skew aim (46.7 ps against 40 ps, listed) | bench checks, synthesis and its equivalence pass; the ECO patch (162 cells) is proved; the ECO layout's own checks and equivalence not run (listed) |
 | Hand-off views | built (`make views`) | not built |
 
 The sixth sign-off run, a whole `make signoff-base` from a clean checkout of
@@ -78,9 +78,12 @@ eco RTL's kept signals (`make eco-patch`, 28 cuts) and leaves the proof to the
 equivalence checker. On the committed eco RTL (commit `c6433c4`) it writes a
 patch of 162 cells (146 gates and 16 flops, 11 cells removed), within the limit
 of 250, and the checker proves the patched routed netlist equal to the eco
-netlist with registers paired. The ECO layout has not yet been run with it, so
-no ECO layout, eco views or sign-off run of `mfc-eco` exist, and their rows
-stand in `signoff/pending`.
+netlist with registers paired, and catches a wrong patch that the random check
+passes. The ECO layout with it (`make eco-layout`) stays within the limits (163
+cells added and 3 resized against 250, 1 moved, router clean) but misses setup
+at SS by 753.7 ps, on a path from `reserved_q` through the window snoop, the
+PUTLLC decision and the window's close, so no eco views or sign-off run of
+`mfc-eco` exist, and their rows stand in `signoff/pending`.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
@@ -93,33 +96,33 @@ register, so that no core register reads the early-clocked divider (gatesim).
 
 Base figures are from the sixth sign-off run (SIGNOFF PASS) on the layout of
 commit `6aeaeb5` ([sixth-signoff](runs/2026-12-21-sixth-signoff.rst)) unless
-the cell names another source. The eco revision has no layout and has had no
-sign-off run. Its column gives the eco RTL's bench and synthesis results and,
-where marked, the figures of the only ECO layout made, the first trial on the
-routed base database of commit `50a1840` (commit `fb3b0b2`,
-[first-eco](runs/2026-12-20-first-eco.rst)), whose patch was later found
-wrong.
+the cell names another source. The eco revision has had no sign-off run. Its
+column gives the eco RTL's bench and synthesis results and, where marked, the
+flow report of the ECO layout made with the proved patch of commit `c6433c4`
+on the routed base database of `f1e1a08`
+([eco-cuts](runs/2026-12-21-eco-cuts.rst)), which misses setup at SS; the
+first trial's figures are in [first-eco](runs/2026-12-20-first-eco.rst).
 
 | Target | Specification | Base (`6aeaeb5`, sixth run) | ECO |
 |---|---|---|---|
-| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | not met in the first trial |
-| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +63.9 ps | -872.3 ps (first trial, flow report) |
-| Hold slack, `func`, SS / FF | >= 0 | +33.4 / +7.8 ps | +34.8 / +13.5 ps (first trial, flow report) |
-| Hold slack, `shift`, FF | >= 0 | +12.7 ps | +13.5 ps (first trial, flow report) |
+| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | not met at SS (ECO layout of `c6433c4`) |
+| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +63.9 ps | -753.7 ps (ECO layout of `c6433c4`, flow report) |
+| Hold slack, `func`, SS / FF | >= 0 | +33.4 / +7.8 ps | +32.1 / +10.8 ps (ECO layout of `c6433c4`, flow report) |
+| Hold slack, `shift`, FF | >= 0 | +12.7 ps | +12.9 ps (ECO layout of `c6433c4`, flow report) |
 | Clock-pin slew at TT | <= 60 ps | 54.9 ps, worst pin the AXI divider, 0 of 18,975 pins over | not judged |
 | Slew and capacitance | Liberty's limits | met (worst slew 286.9 ps against 320 ps at SS) | not judged |
 | Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | bench passes on the patched RTL |
 | Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | same bench |
 | Snoop response, get retire, put forward | 5, 8, 8 cycles | 5, 8, 8 in every run | same bench |
-| SLVT share | <= 25% of cells | 6.91% (own check on the run's layout) | 4.8% (first trial, flow report) |
+| SLVT share | <= 25% of cells | 6.91% (own check on the run's layout) | 6.9% (ECO layout of `c6433c4`, flow report) |
 | Static IR drop | <= 2% per rail | 1.70% worst rail (estimate) | not judged |
 | Power at the workload | none | 257.4 mW (estimate) | not judged |
 | Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (frozen check) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
-| Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 11 new flops in chains (first trial) |
-| Cells added or resized by the ECO | <= 250 | | functional patch 162 cells, proved equal to the eco netlist (`c6433c4`, [eco-cuts](runs/2026-12-21-eco-cuts.rst)); no ECO layout yet, so its repair is not counted; first trial 2,516 |
-| Cells moved by the ECO | <= 250 | | 18 (first trial) |
-| Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 79,023 synthesized (`6dc44dc`); 110,046 routed in the first trial |
+| Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 16 new flops in nine chains (ECO layout of `c6433c4`) |
+| Cells added or resized by the ECO | <= 250 | | 163 added + 3 resized = 166 (ECO layout of `c6433c4`, [eco-cuts](runs/2026-12-21-eco-cuts.rst)), setup not met; first trial 2,516 |
+| Cells moved by the ECO | <= 250 | | 1 (ECO layout of `c6433c4`) |
+| Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 79,023 synthesized (`6dc44dc`); 106,326 routed (ECO layout of `c6433c4`) |
 
 The register files have only an abstract typical model, so every figure that
 rests on them (their timing, power and IR load) is an estimate.
