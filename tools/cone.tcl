@@ -6,7 +6,8 @@ set threads [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 1}]
 set_thread_count $threads
 
 # Read the RVT and LVT cells
-# The layout ECO takes no SLVT cell, and a cone without a clock is built for area.
+# A cone without a clock is built for area; the layout ECO gives the new gates their
+# threshold voltage.
 foreach vt {RVT LVT} {
     foreach group {INVBUF SIMPLE AO OA} {
         set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
