@@ -464,14 +464,34 @@ The base was synthesized flat, so its logic after a changed signal mostly
 reads a merged form of that signal's inputs, and a copy of each changed
 endpoint's eco cone would be far over the limit. The eco RTL is therefore
 written so that the change acts at a few signals that the routed netlist
-carries as nets, and marks them keep: the matches of the snooped lines with
-the held lines, the reserved-line term of a snooped WRITE, the line that a
-fill replaces and whether a fill can be placed. The replacement itself stays
-the base revision's, and the window line is swapped out of its choice. ``make
+carries as nets, and marks them keep: the matches of the snooped line with
+the held lines and with the issue slots' lines, the reserved-line term of a
+snooped WRITE, each line's load of a new tag and whether a fill can be placed.
+The replacement itself stays the base revision's, and the window line is
+swapped out of its choice. ``make
 eco-patch`` moves the loads of each routed net that carries such a signal's
-base function to a copy of its eco logic. The valid of a snoop is replaced by
-its retried-out form only inside the compares with the issue slots' lines,
-because the line matches, the snoop unit and the trackers read it unchanged.
-The equivalence checker proves the patched netlist equal to the eco netlist,
-with registers paired, before ``make eco-patch`` keeps the patch. The properties of the design that this form of the RTL relies on are
-held by a checker in the eco bench, as the verification document describes.
+base function to a copy of its eco logic. The equivalence checker proves the
+patched netlist equal to the eco netlist, with registers paired, before ``make
+eco-patch`` keeps the patch.
+
+The compares of a snooped line with the held lines, the issue slots' lines and
+the reserved line arrive late in the cycle, and the base closed their paths
+with about 80 to 150 ps to spare at the slow corner. So each of these signals
+takes a retried snoop out one gate after its base function, by a term that
+registers alone decide. As the window line is one-hot, the window is taken as
+live line by line (open, the window line, and held), without first reducing it
+over the lines: a line's match drops a snooped WRITE where the window is live
+at that line, the issue slots' matches drop it by the registered compares of
+each slot's line with the tag of the line where the window is live, and the
+reserved-line WRITE drops it while the window is open and its line held. In
+the replacement, each line's load of a new tag is the base revision's load, or
+in its place the other old line's where the window line would be replaced,
+chosen one gate after the base load; and whether a fill waits (no free line
+and no old line but the window line) is found from the line sets beside the
+base choice. The events that close the window late in the cycle (a failing
+PUTLLC, a PUTLLUC of the reserved line, a hit that reserves another line) clear
+the count in the last gate before its register. In the ECO, the new gates
+start as SLVT cells of the size that synthesis chose, new flops with more than
+four loads take the x4 scan flop, and the repair sizes from there. The
+properties of the design that this form of the RTL relies on are held by a
+checker in the eco bench, as the verification document describes.

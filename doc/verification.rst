@@ -462,11 +462,14 @@ Window checker
 The eco RTL is written so that the ECO on the routed base database can reach it
 (see Late change in the plan). It takes the window snoop from the window line's
 own tag match, takes a retried snoop out of every other match of the atomic
-unit, loads the one-hot window line from the lines that install, keeps the base
-revision's choice of the line that a fill replaces and swaps the window line
-out of it, and leaves the snooped and plain WRITEs of the reserved line out of
-the window's close. Each of these rests on a property of the design rather than
-of the RTL, so the eco bench binds a checker into the atomic unit
+unit by terms that registers decide (whether the window is live at a line, the
+registered compares of the issue slots' lines with the tag of the line where
+the window is live, whether the window is open and its line held), loads the
+one-hot window line from the lines that install, keeps the base revision's
+choice of the line that a fill replaces and swaps the window line out of it,
+and leaves the snooped and plain WRITEs of the reserved line out of the
+window's close. Each of these rests on a property of the design rather than of
+the RTL, so the eco bench binds a checker into the atomic unit
 (``mfc_window_check`` in the patched ``tb/mfc_rtl_checks.sv``), which fails the
 run in the first cycle that breaks one of them:
 
@@ -474,6 +477,10 @@ run in the first cycle that breaks one of them:
   window kept across a GETLLAR hit of another line broke it.
 * A retried snoop matches the window line and no other line. A window snoop
   taken from the match of any line broke it.
+* While the window is live, the registered compare of each issue slot's line
+  with the window line's tag equals the compare of the two (a slot that was
+  never loaded is left out). A copy whose registered put-slot compare reads
+  false at the window line while the window is live broke it.
 * At most one line installs in a cycle. A copy in which every line installs
   with any fourth beat broke it.
 * At most one line is the least recently used. A copy in which every old line

@@ -123,12 +123,10 @@ ECO_PATCH_INPUTS = $(ECO_PATCH_BASE) $(ECO_PATCH_ECO) $(ECO_PATCH_ROUTED)
 
 # Cut the routed logic at the signals that the eco RTL keeps as nets
 # The loads of each routed net that carries a cut's base function move to a copy of the
-# cut's eco logic. The valid of a snoop is cut only inside the compares with the issue
-# slots' lines, because the line matches and the trackers read it unchanged.
-ECO_CUTS := ^u_atomic_unit/(snoop_match|reservation_write|fill_victim)\[|^u_atomic_unit/fill_ready$$
-ECO_INNER_CUTS := ^u_atomic_unit/snoop_taken\[
-ECO_INSIDE := ^u_atomic_unit/(get_snooped|put_snooped)\[
-ECO_PATCH_ARGS = --match cut --cuts '$(ECO_CUTS)' --inner-cuts '$(ECO_INNER_CUTS)' --inside '$(ECO_INSIDE)' \
+# cut's eco logic. Each cut takes a retried snoop out by a term that registers decide, one
+# gate after the base function, so the late compares of the snooped line gain one gate.
+ECO_CUTS := ^u_atomic_unit/(snoop_match|get_snooped|put_snooped|reservation_write|fill_victim)\[|^u_atomic_unit/fill_ready$$
+ECO_PATCH_ARGS = --match cut --cuts '$(ECO_CUTS)' \
     --workers $(THREADS) --skip-proof
 
 # The patch is proved by the equivalence checker, with registers paired, before it is kept
@@ -139,7 +137,7 @@ ECO_PATCH_UNPROVED := $(ECO_DIR)/patch.unproved.tcl
 eco-patch: $(ECO_PATCH)
 
 $(ECO_PATCH): $(call content_key,eco_patch,$(wildcard $(ECO_PATCH_INPUTS)) scripts/eco_patch.py $(ECO_CONE_SCRIPT),\
-    $(ECO_PATCH_INPUTS) $(DONT_USE_CELLS) $(SYNTH_VERSION) $(ECO_CUTS) $(ECO_INNER_CUTS) $(ECO_INSIDE))
+    $(ECO_PATCH_INPUTS) $(DONT_USE_CELLS) $(SYNTH_VERSION) $(ECO_CUTS))
 	@for netlist in $(ECO_PATCH_INPUTS); do \
 	    [ -f $$netlist ] || { echo "eco-patch: $$netlist is missing"; exit 1; }; \
 	done
