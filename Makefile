@@ -61,12 +61,13 @@ ci:
 # Full sign-off of both revisions: the layouts from a clean checkout, the sign-off command
 # on each and the own checks. Everything runs even when a step fails, so that one run
 # reports every miss. signoff-base takes the base revision alone, and signoff-eco the eco
-# revision on the base layout that build/ holds or makes.
+# revision on the base layout that build/ holds or makes. The ECO's stages run as make calls
+# of their own, because each stage's key is taken from the content of the stage before it.
 signoff: synth flow-gds views
 	status=0; \
 	$(SIGNOFF) run signoff/mfc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) eco-layout eco-views || status=1; \
+	{ $(MAKE) eco-synth && $(MAKE) eco-patch && $(MAKE) eco-layout eco-views; } || status=1; \
 	$(SIGNOFF) run signoff/mfc.toml -D variant=eco -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
@@ -79,7 +80,7 @@ signoff-base: synth flow-gds views
 
 signoff-eco: synth flow-gds
 	status=0; \
-	$(MAKE) eco-layout eco-views || status=1; \
+	{ $(MAKE) eco-synth && $(MAKE) eco-patch && $(MAKE) eco-layout eco-views; } || status=1; \
 	$(SIGNOFF) run signoff/mfc.toml -D variant=eco -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status

@@ -101,7 +101,8 @@ eco_synthesis() {
     step eco-equiv "equivalence of the eco synthesized netlist" make eco-equiv THREADS=3
 }
 eco_layout() {
-    step eco-layout "ECO on the routed base database" make eco-patch eco-layout
+    step eco-patch "functional patch of the late change" make eco-patch
+    step eco-layout "ECO on the routed base database" make eco-layout
     step eco-equiv-final "equivalence of the ECO's routed netlist" make eco-equiv-final THREADS=4
 }
 
@@ -123,7 +124,7 @@ if [ "${failed}" -gt 0 ]; then
 fi
 echo "listed misses: ${listed}"
 echo "${passed} passed, ${failed} failed in $((SECONDS - start)) s"
-expected=24
+expected=25
 if [ "$((passed + failed + listed))" -ne "${expected}" ]; then
     echo "ci: $((passed + failed + listed)) steps recorded, ${expected} expected"
     exit 1
