@@ -115,7 +115,9 @@ eco-views: $(ECO_FINAL_GDS) $(ECO_FINAL_DB)
 # Functional patch of the late change
 # The patch is computed from the two synthesized netlists and the routed one, so it is keyed
 # on their content and on the script. It needs make synth, eco-synth and the base layout.
-# Its added gates are synthesized again as one cone, with the layout's cell bars.
+# Its added gates are copied as the eco synthesis built them, for its clock: built again
+# as one cone for area, they came out fewer but deeper, and the ECO layout missed setup
+# by more.
 ECO_PATCH_BASE ?= $(BUILD)/synth/mfc.v
 ECO_PATCH_ECO ?= $(ECO_DIR)/synth/mfc.v
 ECO_PATCH_ROUTED ?= $(FINAL_NETLIST)
@@ -143,7 +145,7 @@ $(ECO_PATCH): $(call content_key,eco_patch,$(wildcard $(ECO_PATCH_INPUTS)) scrip
 	done
 	@mkdir -p $(@D)
 	CONE_DONT_USE="$(DONT_USE_CELLS)" python3 scripts/eco_patch.py --base $(ECO_PATCH_BASE) \
-	    --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) --cone-synthesis "$(ECO_CONE_SYNTH)" \
+	    --eco $(ECO_PATCH_ECO) --routed $(ECO_PATCH_ROUTED) \
 	    $(ECO_PATCH_ARGS) --out $(ECO_PATCH_UNPROVED) --self-test 2>&1 | tee $(@D)/patch.log
 	$(MAKE) eco-patch-prove ECO_PATCH_CHECKED=$(ECO_PATCH_UNPROVED) 2>&1 | tee $(@D)/patch_equiv.log
 	mv $(ECO_PATCH_UNPROVED) $@

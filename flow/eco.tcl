@@ -94,6 +94,48 @@ proc eco_remove_cell {name} {
 source $::env(ECO_PATCH)
 puts "eco: [llength $added] cells added, [llength $added_flops] of them flops, [llength $removed] cells removed"
 
+# Give the new gates the fastest threshold voltage
+# The patch's gates lie on paths that the base closed without them: the window snoop
+# stands between the line compare and every use of the snoop, and the window's close
+# after the conditional put's decision. So they start as SLVT cells of the size that
+# synthesis chose, and the repair sizes them from there. The new flops keep the base
+# flops' flavour, for which the clock tree and hold margins were made.
+set swapped 0
+foreach inst $added {
+  if {[lsearch -exact $added_flops $inst] >= 0} {
+    continue
+  }
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[RL]$} $name {_ASAP7_75t_SL} fast] && $fast ne $name} {
+    set master [[ord::get_db] findMaster $fast]
+    if {$master eq "NULL"} {
+      error "eco: $name has no SLVT twin $fast"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+puts "eco: $swapped new gates given SLVT"
+
+# Size the new flops for their loads
+# A new flop's output reaches every use of its bit in the new logic, up to a dozen pins,
+# and the flop stands on an existing clock leaf, apart from some of its loads: with the
+# x1 drive of the base flops that took 170 to 190 ps at the slow corner. Every new flop
+# takes the strongest scan flop of its flavour, since the repair sizes no flop.
+set upsized 0
+foreach inst $added_flops {
+  set name [[$inst getMaster] getName]
+  if {[regsub {^(SDF[HL])x[123]_} $name {\1x4_} strong]} {
+    set master [[ord::get_db] findMaster $strong]
+    if {$master eq "NULL"} {
+      error "eco: $name has no x4 twin $strong"
+    }
+    $inst swapMaster $master
+    incr upsized
+  }
+}
+puts "eco: $upsized new flops given x4 drive"
+
 # Drop nets that the removed cells left without pins
 set dropped 0
 foreach name [lsort -unique $touched_nets] {
@@ -346,19 +388,95 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Give the drivers that the patch's loads slowed a stronger cell
+# A base driver of a changed net now charges the new loads too. Where its output's slew
+# at the slow corner passes 100 ps, some three to four times that of the nets around it
+# on these paths, every path through it slows, and the repair sizes no flop. Such a
+# driver on a path within the repair's margin takes the next stronger cell of its
+# function and flavour (a flop the x4 one); a base cell counts as resized.
+proc stronger_master {master} {
+  if {![regexp {^(.*)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> function drive fast suffix]} {
+    return NULL
+  }
+  # A flop takes the strongest of its kind at once, since none is stronger than x4
+  set sizes {2 3 4 5 6 8 10 12 16}
+  if {[is_register $master]} {
+    set sizes {4}
+  }
+  foreach size $sizes {
+    if {$size <= $drive} {
+      continue
+    }
+    foreach ending [list $fast "" f] {
+      set stronger [[ord::get_db] findMaster ${function}x${size}${ending}_$suffix]
+      if {$stronger ne "NULL"} {
+        return $stronger
+      }
+    }
+  }
+  return NULL
+}
+proc strengthen_slow_drivers {when} {
+  set block [ord::get_db_block]
+  set strengthened 0
+  # A cell that took another size loads its own drivers differently, so the nets into the
+  # cells that changed size count as changed nets here too
+  set nets $::touched_nets
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [dict get $::masters $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      # The database escapes the hierarchy and brackets of flattened names; the timer
+      # takes them plain, with brackets escaped for its pattern
+      set plain [string map {"\\" ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $plain]]
+      if {[llength $pin] != 1} {
+        error "eco: the timer has no pin $plain"
+      }
+      if {[get_property $pin slew_max] <= 100 || [get_property $pin slack_max] >= $::env(ROUTE_SETUP_MARGIN)} {
+        continue
+      }
+      set stronger [stronger_master [$inst getMaster]]
+      if {$stronger ne "NULL"} {
+        puts [format "eco: %s (%s) drives a changed net at %.0f ps; %s takes its place" $plain \
+          [[$inst getMaster] getName] [get_property $pin slew_max] [$stronger getName]]
+        # The repair's bars on base cells do not hold for this step
+        set barred [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $stronger
+        $inst setDoNotTouch $barred
+        incr strengthened
+      }
+    }
+  }
+  puts "eco: $strengthened drivers of changed nets given a stronger cell $when"
+}
+strengthen_slow_drivers "before the repair"
+
 # Keep the repair to the patch
-# Base cells off the changed nets and the nets the patch left alone are not touched, so
-# the repair sizes only new cells and the ends of changed nets and buffers only changed
-# nets. A base path whose slack moved by extraction alone is then left for the report.
+# The repair sizes the new cells alone, and gives them other threshold voltages, but adds
+# no buffer and resizes no base cell, so that it adds nothing to the counts against the
+# limits. Base cells and the nets the patch left alone are not touched; a base path whose
+# slack moved by extraction alone is then left for the report.
 set open_cells {}
-foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    dict set open_cells [[$iterm getInst] getName] 1
-  }
+foreach inst $added {
+  dict set open_cells [$inst getName] 1
 }
 set open_nets [lsort -unique $touched_nets]
 set kept 0
@@ -374,10 +492,58 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-puts "eco: repair may change [dict size $open_cells] cells on [llength $open_nets] changed nets, $kept base cells kept"
+puts "eco: repair may size [dict size $open_cells] new cells on [llength $open_nets] changed nets, $kept base cells kept"
 
+# Cell area counts for little in a change of some hundred cells on a core with room,
+# so the repair may spend area to gain time. It aims at the margin of the base's route
+# repair, because with the final repair's smaller margin it stopped short of the new
+# cells' sizes that the paths need.
+set_opt_config -area_per_period 30
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_cell_moves
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence size,vt_swap
+
+# Then size the base cells on the changed nets too
+# The patch loads base nets that the base sized for fewer pins, and its cuts feed base
+# cells from new drivers, so a path can need a base cell of another size. Each one
+# counts as resized against the limit; buffers are still not added.
+set opened 0
+foreach name $open_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] && ![is_register [$inst getMaster]]} {
+      $inst setDoNotTouch 0
+      incr opened
+    }
+  }
+}
+puts "eco: repair may also size $opened base cells on the changed nets"
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence size,vt_swap
+
+# The new gates stay SLVT
+# Sizing may give a new gate a slower flavour where its path had slack when the repair
+# looked at it, and then a later move used that slack. The paths through new gates are
+# the late ones, so each new gate takes the SLVT flavour again at the size chosen.
+set reswapped 0
+foreach inst $added {
+  if {[lsearch -exact $added_flops $inst] >= 0} {
+    continue
+  }
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[RL]$} $name {_ASAP7_75t_SL} fast] && $fast ne $name} {
+    $inst swapMaster [[ord::get_db] findMaster $fast]
+    incr reswapped
+  }
+}
+puts "eco: $reswapped new gates given SLVT again after the setup repair"
+
+# Sizing a driver's loads loads it more, so the drivers are looked at again, and the
+# repair sizes once more for what they changed
+strengthen_slow_drivers "after the repair"
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence size,vt_swap
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
 # Repair slew and capacitance on the changed nets, the scan enable included
