@@ -93,8 +93,8 @@ their Liberty views and the specification's figures) and a static drop of 1.70% 
 worst rail. The tile's grid may therefore drop at most 0.30% (1.9 mV) up to
 the block's pins for the 2% limit to hold from the tile's supply. Both
 figures rest on the register files' abstract views and are estimates. The
-eco revision has no layout yet (see Revisions), so it has had no power or drop
-run of its own.
+eco revision's layout (see Revisions) has had no power or drop run of its own;
+it adds 212 cells to the base's 106,174 and keeps its grid.
 
 Revisions
 =========
@@ -110,11 +110,12 @@ synthesized netlist, with the window's new registers held at zero, was proved
 equal to the base netlist at 25,102 of 25,105 endpoints, none found different
 and three left undecided.
 
-At this commit only the base revision has a layout and views. The eco RTL,
-its synthesis and its bench runs exist, but no functional patch of the routed
-base within the specification's limit of 250 cells added or resized has been
-found, so the ECO layout, its views and its sign-off are not delivered. The
-project's README states what was tried and where each revision stands.
+Both revisions have a layout and views. The ECO adds 212 cells and resizes 28
+of the routed base (against the specification's limit of 250) and moves 23;
+the flow's reports meet setup and hold at every corner. The base revision is
+signed off; the eco revision has been judged by the sign-off command only in
+partial runs, so it is not signed off. The project's README states where each
+revision stands.
 
 Take ``base`` while the fabric does not accept RETRY in answer to a snoop of a
 lock line. Take ``eco`` once it does: every snoop response of RETRY makes the
@@ -126,8 +127,8 @@ Hand-off views
 
 Every view below is built by the Makefile from the routed database of its
 revision: ``make views`` writes those of the base revision to
-``build/views``, and ``make eco-views`` is to write those of the eco revision
-to ``build/eco/views`` once its layout exists.
+``build/views``, and ``make eco-views`` writes those of the eco revision to
+``build/eco/views``, each corner in a session of its own as for the base.
 
 =================== ==========================================================================
 View                Contents

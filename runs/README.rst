@@ -42,4 +42,21 @@ b3e0665     96        routing        106,174   +47.6    0         +32.1       0 
 6aeaeb5     96        sign-off       106,174   +63.9    0         +33.4       0         0     15,423    2026-12-21-sixth-signoff.rst
 d0c8cfa     96        ECO patch      371                                                          2026-12-21-eco-cuts.rst
 c6433c4     96        ECO            106,326   -753.7   -8.43e5  +32.1       0         0               2026-12-21-eco-cuts.rst
+trial       96        ECO            106,326   -353.0             +32.1                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,341   -230.5   -1.81e5   +32.1                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,357   -83.3    -1.56e4   +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,359   -46.4    -3.44e3   +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,481   +12.0    0         +31.9                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,353   -162.3   -7.17e4   +32.0                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,353   -65.8    -6.12e3   +31.9                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,352   -24.8    -317      +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,358   -74.1    -7.14e3   +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,374   -15.5    -134      +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,352   -24.0    -244      +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,374   -16.0    -95       +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,374   -15.6    -89       +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,374   -9.9     -32       +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,374   -4.2     -14       +32.2                                 2026-12-21-eco-timing.rst
+trial       96        ECO            106,374   -1.3     -1.5      +32.2                                 2026-12-21-eco-timing.rst
+c2b3199     96        ECO            106,374   +8.6     0         +32.2                 0               2026-12-21-eco-timing.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
