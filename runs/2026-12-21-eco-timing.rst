@@ -131,3 +131,54 @@ What was not run in this session: a whole ``mfc-eco`` sign-off run (about 3.5
 hours, which did not fit after the layout closed), and therefore ``make
 signoff`` of both revisions and the release. The checks that were run on the
 eco revision are listed in the README with their results.
+
+Partial sign-off runs of ``mfc-eco``
+------------------------------------
+
+``signoff run signoff/mfc.toml -D variant=eco --only ...``, each with its own
+``--out``; every verdict line is SIGNOFF PARTIAL, since each left checks out.
+On the eco RTL of ``7d3dec2`` (the eco tree was rebuilt to a trial form and
+back while these ran; the report's input hashes are those of ``7d3dec2``)::
+
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  bench        16 of 16 items passed, 2744 s
+    PASS  coverage     4 of 4 items passed, 2751 s
+    PASS  mutants      2 of 2 items passed, 4576 s
+
+On the ECO layout of ``c2b3199``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 104 s
+    PASS  structure    7 of 7 items passed, 137 s
+    PASS  placement    4 of 4 items passed, 142 s
+    PASS  grid         7 of 7 items passed, 278 s
+    PASS  crossings    2 of 2 items passed, 331 s
+    PASS  frozen       10 of 10 items passed, 521 s
+    PASS  equiv        6 of 6 items passed, 619 s
+    PASS  macros       15 of 15 items passed, 632 s
+    PASS  rtl          6 of 6 items passed, 712 s
+    PASS  parasitics   3 of 3 items passed, 779 s
+    PASS  electrical   13 of 13 items passed, 779 s
+    PASS  slack        36 of 36 items passed, 785 s
+    PASS  corners      11 of 11 items passed, 785 s
+    PASS  routing      6 of 6 items passed, 1312 s
+    PASS  lvs          7 of 7 items passed, 358 s
+    PASS  drc          3 of 3 items passed, 1535 s
+
+In a third partial run the antenna check reported N/A (the kit has no antenna
+rules). Not judged: the timing audits behind clocks, sdc, constrained and
+exceptions (single-threaded, still running after 80 minutes) and power and ir
+(not ended) were stopped for the end of the session; goals, gatesim, rebuilt,
+levels, faults and record were not run. The ECO's own goals on the cell
+counts were read from the ECO script's report (240 added or resized, 23
+moved), not from the sign-off command.
+
+Own checks on the same layout: ``make eco-check-layout`` 11 of 11 at SS and at
+FF; ``make eco-scan-shift`` SCAN PASS through all 16 chains; the SLVT count
+7.06% (PASS against 25%); four-state PASS (200 cycles, 0 unknown control
+outputs); ``make eco-clock-report`` FAIL at SS on the 40 ps core skew aim
+(46.7 ps, the base's tree; axi_clk 7.3 ps passes), and the clock-pin slew at
+TT, run by hand, 53.1 ps with 0 of 18,991 pins over 60 ps. ``make
+eco-equiv-final``: INCONCLUSIVE (exit 2), also with the base synthesis's
+stages as hints and with the resets named (by hand, budget used up at
+2,561 s); listed in ``signoff/pending``.

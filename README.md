@@ -19,15 +19,17 @@ cells and clock wires), the layout of the sign-off run
 
 ## Status
 
-**Base: SIGNOFF PASS** (`mfc-base`, commit `6aeaeb5`). **Eco: not signed off;
-its ECO layout misses setup at SS by 753.7 ps.** Release 1.0 has not been made,
-because it needs both revisions signed off in one `make signoff`.
+**Base: SIGNOFF PASS** (`mfc-base`, commit `6aeaeb5`). **Eco: the ECO layout
+meets its limits and timing in the flow's reports (commit `c2b3199`), but the
+revision is not signed off: no whole `mfc-eco` sign-off run has been made.**
+Release 1.0 has not been made, because it needs both revisions signed off in
+one `make signoff`.
 
 | | Base | Eco |
 |---|---|---|
-| Sign-off command | SIGNOFF PASS, 27 checks passed, sixth run, commit `6aeaeb5` | not run: the ECO layout misses setup |
-| Own checks | all pass but the clock report's own skew aim (46.7 ps against 40 ps, listed) | bench checks, synthesis and its equivalence pass; the ECO patch (162 cells) is proved; the ECO layout's own checks and equivalence not run (listed) |
-| Hand-off views | built (`make views`) | not built |
+| Sign-off command | SIGNOFF PASS, 27 checks passed, sixth run, commit `6aeaeb5` | no whole run; partial runs on the ECO layout of `c2b3199`, see below |
+| Own checks | all pass but the clock report's own skew aim (46.7 ps against 40 ps, listed) | bench checks (4 of 4), four-state, layout checks at SS and FF (11 of 11 each), scan shift through all 16 chains, SLVT 7.06% pass; clock report misses the same 40 ps aim (46.7 ps, the base's tree); routed-netlist equivalence INCONCLUSIVE (listed) |
+| Hand-off views | built (`make views`) | built (`make eco-views`) |
 
 The sixth sign-off run, a whole `make signoff-base` from a clean checkout of
 commit `6aeaeb5`, gave SIGNOFF PASS for `mfc-base` with 27 checks passed and
@@ -51,39 +53,50 @@ arguments in [doc/verification.rst](doc/verification.rst).
 The eco revision is built as patches in `eco/` (RTL, specification, bench and
 reference model). The change was reviewed (findings DR-15 to DR-20) and
 model-checked in its first form; the later forms of the RTL were checked by
-the bench and its checker only. The eco RTL is now written so that the change
-acts at signals that the routed base netlist carries as nets, which it keeps
-(commit `6dc44dc`): a retried snoop is taken out of the atomic unit at the raw
-line matches, the reserved-line term and the slot compares, the window line is
-one-hot, and the base replacement stays with the window line swapped out of
-its choice. On that RTL the eco sign-off bench passes 16 of 16 runs, the
-synthesized netlist is proved equal to the patched RTL, and the eco bench's
-window checker holds the five properties that the form relies on, each seen to
-fail on a planted fault (`make eco-rtl-checks`).
+the bench and its checker only. The eco RTL is written so that the change acts
+at signals that the routed base netlist carries as nets, which it keeps, and
+since `7d3dec2` so that each late compare of a snooped line gains one gate: a
+retried snoop is taken out of each use by a term that registers decide (the
+window taken as live line by line, the registered slot compares, "window open
+and its line held"), and the window's late closing events clear the count in
+the last gate. `make eco-rtl-checks` passes 4 of 4 runs, and the bench's
+window checker holds the six properties that the form relies on, each seen to
+fail on a planted fault.
 
-The layout ECO script runs end to end on the routed base database (patch,
-placement, clock leaves, scan chains, routing, repair limited to the patch),
-but it has no patch within the limit of 250 cells added or resized to apply.
-Six ways of building the patch were tried
-([eco-cuts](runs/2026-12-21-eco-cuts.rst),
-[eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst), the first in
-[first-eco](runs/2026-12-20-first-eco.rst)). The first patch was too large and
-too deep (2,516 cells added or resized, -872 ps of setup at SS). Patches built
-from matches on random vectors (212 to 342 cells) were refuted by the SAT
-proof. Copies of the changed endpoints' eco cones onto routed nets that
-hashing proves equal added 18,107 cells, and cuts at every routed net that
-carries a changed signal needed 1,596 cuts, because the base's flat synthesis
-reads merged forms of the changed signals. The sixth way cuts only at the
-eco RTL's kept signals (`make eco-patch`, 28 cuts) and leaves the proof to the
-equivalence checker. On the committed eco RTL (commit `c6433c4`) it writes a
-patch of 162 cells (146 gates and 16 flops, 11 cells removed), within the limit
-of 250, and the checker proves the patched routed netlist equal to the eco
-netlist with registers paired, and catches a wrong patch that the random check
-passes. The ECO layout with it (`make eco-layout`) stays within the limits (163
-cells added and 3 resized against 250, 1 moved, router clean) but misses setup
-at SS by 753.7 ps, on a path from `reserved_q` through the window snoop, the
-PUTLLC decision and the window's close, so no eco views or sign-off run of
-`mfc-eco` exist, and their rows stand in `signoff/pending`.
+`make eco-patch` (cuts at the kept signals, proof by the equivalence checker
+with registers paired) writes 206 cells (190 gates, 16 flops). `make
+eco-layout` applies them to the routed base database of `f1e1a08`, joins the
+new flops to existing clock leaves and scan chains, routes the changed nets,
+sizes (new gates SLVT, new flops x4, stronger cells for the base drivers that
+the new loads slowed, then the repair by sizes only) and reports: 212 cells
+added and 28 resized, 240 against the limit of 250; 23 moved against 250;
+router clean; setup +8.6 ps at SS, hold +32.2 ps at SS and +10.7 ps at FF,
+shift hold +12.9 ps at FF (flow report, each corner in a session of its own).
+The first ECO layout with a proved patch had missed setup by 753.7 ps; the
+sixteen trials between are in [eco-timing](runs/2026-12-21-eco-timing.rst),
+and the earlier ways of building the patch in
+[eco-cuts](runs/2026-12-21-eco-cuts.rst),
+[eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst) and
+[first-eco](runs/2026-12-20-first-eco.rst).
+
+The sign-off command has judged the eco revision only in partial runs
+(`signoff run signoff/mfc.toml -D variant=eco --only ...`, SIGNOFF PARTIAL).
+On the eco RTL of `7d3dec2` design, bench (16 of 16), coverage and mutants
+passed (the eco tree was rebuilt twice while they ran, to a trial form and
+back; the report's input hashes are those of `7d3dec2`). On the ECO layout of
+`c2b3199`: lock, size, structure, crossings, frozen (10 of 10: ports, pins,
+pin order, outline, clock tree with the new flops excepted, M8 and M9),
+placement, grid, macros, equiv, rtl, parasitics, electrical, slack (36 of 36),
+corners and routing passed, and in a second partial run drc (3 of 3) and lvs
+(7 of 7); antenna is not applicable (the kit has no antenna rules). The
+timing audits of clocks, sdc, constrained and exceptions were still running
+after 80 minutes, and power and ir had not ended, when they were stopped for
+the end of the session; goals, gatesim, rebuilt, levels, faults and record
+were not run. A whole `mfc-eco` run and `make signoff` of both revisions have
+not been run, so the eco revision is not signed off and release 1.0 is not
+made. The own routed-netlist equivalence of the ECO (`make eco-equiv-final`)
+ends without an answer (listed in `signoff/pending` with what was tried),
+while the sign-off command's rtl and equiv checks passed on the same netlist.
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
@@ -96,33 +109,33 @@ register, so that no core register reads the early-clocked divider (gatesim).
 
 Base figures are from the sixth sign-off run (SIGNOFF PASS) on the layout of
 commit `6aeaeb5` ([sixth-signoff](runs/2026-12-21-sixth-signoff.rst)) unless
-the cell names another source. The eco revision has had no sign-off run. Its
-column gives the eco RTL's bench and synthesis results and, where marked, the
-flow report of the ECO layout made with the proved patch of commit `c6433c4`
-on the routed base database of `f1e1a08`
-([eco-cuts](runs/2026-12-21-eco-cuts.rst)), which misses setup at SS; the
-first trial's figures are in [first-eco](runs/2026-12-20-first-eco.rst).
+the cell names another source. The eco revision has had no whole sign-off run.
+Its column gives the eco RTL's bench and synthesis results and the flow report
+and own checks of the ECO layout of commit `c2b3199` on the routed base
+database of `f1e1a08` ([eco-timing](runs/2026-12-21-eco-timing.rst)); the
+earlier ECO layouts are in the same record and in
+[eco-cuts](runs/2026-12-21-eco-cuts.rst).
 
 | Target | Specification | Base (`6aeaeb5`, sixth run) | ECO |
 |---|---|---|---|
-| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | not met at SS (ECO layout of `c6433c4`) |
-| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +63.9 ps | -753.7 ps (ECO layout of `c6433c4`, flow report) |
-| Hold slack, `func`, SS / FF | >= 0 | +33.4 / +7.8 ps | +32.1 / +10.8 ps (ECO layout of `c6433c4`, flow report) |
-| Hold slack, `shift`, FF | >= 0 | +12.7 ps | +12.9 ps (ECO layout of `c6433c4`, flow report) |
-| Clock-pin slew at TT | <= 60 ps | 54.9 ps, worst pin the AXI divider, 0 of 18,975 pins over | not judged |
-| Slew and capacitance | Liberty's limits | met (worst slew 286.9 ps against 320 ps at SS) | not judged |
+| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | met in `func` at SS, TT and FF (flow report and views sessions) |
+| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +63.9 ps | +8.6 ps (flow report) |
+| Hold slack, `func`, SS / FF | >= 0 | +33.4 / +7.8 ps | +32.2 / +10.7 ps (flow report) |
+| Hold slack, `shift`, FF | >= 0 | +12.7 ps | +12.9 ps (flow report) |
+| Clock-pin slew at TT | <= 60 ps | 54.9 ps, worst pin the AXI divider, 0 of 18,975 pins over | 53.1 ps, worst pin the AXI divider, 0 of 18,991 pins over (own clock report at TT, run by hand, since `make eco-clock-report` stops at the SS skew aim) |
+| Slew and capacitance | Liberty's limits | met (worst slew 286.9 ps against 320 ps at SS) | 0 pins over at SS and FF (own layout check) |
 | Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | bench passes on the patched RTL |
 | Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | same bench |
 | Snoop response, get retire, put forward | 5, 8, 8 cycles | 5, 8, 8 in every run | same bench |
-| SLVT share | <= 25% of cells | 6.91% (own check on the run's layout) | 6.9% (ECO layout of `c6433c4`, flow report) |
+| SLVT share | <= 25% of cells | 6.91% (own check on the run's layout) | 7.06% (own check) |
 | Static IR drop | <= 2% per rail | 1.70% worst rail (estimate) | not judged |
 | Power at the workload | none | 257.4 mW (estimate) | not judged |
-| Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (frozen check) |
+| Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (sign-off `frozen`, 10 of 10, partial run) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
-| Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 16 new flops in nine chains (ECO layout of `c6433c4`) |
-| Cells added or resized by the ECO | <= 250 | | 163 added + 3 resized = 166 (ECO layout of `c6433c4`, [eco-cuts](runs/2026-12-21-eco-cuts.rst)), setup not met; first trial 2,516 |
-| Cells moved by the ECO | <= 250 | | 1 (ECO layout of `c6433c4`) |
-| Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 79,023 synthesized (`6dc44dc`); 106,326 routed (ECO layout of `c6433c4`) |
+| Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 16 new flops in eight chains; shift through all 16 chains passes (own check) |
+| Cells added or resized by the ECO | <= 250 | | 212 added + 28 resized = 240 (ECO layout of `c2b3199`); first ECO with a proved patch 166 at -753.7 ps, first trial 2,516 |
+| Cells moved by the ECO | <= 250 | | 23 (ECO layout of `c2b3199`) |
+| Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 79,180 synthesized (`7d3dec2`); 106,374 routed (ECO layout of `c2b3199`) |
 
 The register files have only an abstract typical model, so every figure that
 rests on them (their timing, power and IR load) is an estimate.
@@ -137,7 +150,7 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time. A trial of `0f04ecd` the same way: 21 passed, 0 failed, 3 listed misses, 4,263 s, because its ECO step now builds the cut patch (its script's own SAT proof, since replaced by the equivalence checker's, was still running when a stop meant for another run ended the step at about 63 minutes); with the patch written, the ECO step goes on to the ECO layout, so CI is well over its 30-minute aim and its time at `c6433c4` was not measured |
+| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time. A trial of `0f04ecd` the same way: 21 passed, 0 failed, 3 listed misses, 4,263 s, because its ECO step now builds the cut patch (its script's own SAT proof, since replaced by the equivalence checker's, was still running when a stop meant for another run ended the step at about 63 minutes); with the patch written, the ECO step goes on to the ECO layout, so CI is well over its 30-minute aim. Since `a709d1f` the patch is a step of its own (25 steps), each ECO stage a make call of its own; CI's time at `c2b3199` was not measured |
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
