@@ -14,10 +14,10 @@ Pins
 ============ ============================================================================ ============
 Edge         Ports                                                                        Layers
 ============ ============================================================================ ============
-North        ``fab_*``, ``snp_*``, ``fab_in_reset``                                       M5, M7
-South        ``ls_*``                                                                     M5, M7
+North        ``fab_*``, ``snp_*``, ``fab_in_reset``                                       M5
+South        ``ls_*``                                                                     M5
 West         ``cmd_*`` (upper third), clocks, resets, ``axi_phase``, scan (middle),
-             ``s_axi_*`` (lower third)                                                    M4, M6
+             ``s_axi_*`` (lower third)                                                    M4
 East         none
 ============ ============================================================================ ============
 

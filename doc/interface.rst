@@ -477,15 +477,17 @@ at the second core clock edge after the ``axi_clk`` edge that raises
   completes there was no snoop of L, no context switch and no PUT, PUTL or
   PUTLLUC of L. A fabric RETRY of its WRITE does not change this.
 * A PUTLLC fails if, before it was accepted, a snoop of L arrived after r
-  (miss) or p (hit), a context switch came in or after cycle p, or a WRITE of
-  a PUT, PUTL or PUTLLUC line of L reached the pins after p.
-* A snooped WRITE of L at the pins in cycle s, later than r (miss) or p
-  (hit), is never followed by the WRITE of the PUTLLC that relies on this
-  GETLLAR after cycle s + 3. A PUTLLC that had passed but whose WRITE
-  was not at the pins by then completes FAIL, and so does one whose WRITE is
-  answered RETRY after such a snoop. Its WRITE is not sent again.
-* In every other case, for example a snoop between p and r, the PUTLLC may
-  pass or fail.
+  (miss) or after the first local-store beat of the hit (hit), a context
+  switch came in or after cycle p, or a WRITE of a PUT, PUTL or PUTLLUC line
+  of L reached the pins after p.
+* A snooped WRITE of L at the pins in cycle s, after r (miss) or after the
+  first local-store beat of the hit (hit), is never followed by the WRITE of
+  the PUTLLC that relies on this GETLLAR after cycle s + 3. A PUTLLC that had
+  passed but whose WRITE was not at the pins by then completes FAIL, and so
+  does one whose WRITE is answered RETRY after such a snoop. Its WRITE is not
+  sent again.
+* In every other case, for example a snoop between p and r, or between p and
+  the first local-store beat of the hit, the PUTLLC may pass or fail.
 
 A GETLLAR hit or a fill that meets a snoop of L still in the snoop pipeline is
 handled as a miss, or installs nothing, so a reservation can never be set
@@ -628,10 +630,10 @@ Events already handed over are kept.
 
 Every valid output is low from cycle a + 2 to b + 2. The AXI ready outputs are
 low from cycle a + 3 at both phases of the divider, and rise again at the
-second or third ``axi_clk`` rising edge after cycle b + 2 (cycle b + 4 or
-b + 5, by phase). One AXI handshake can still complete at the end of cycle
-a + 2, and a proxy command that it queues is reported in ``PROXY_LOST``. AXI
-transfers accepted before the reset still finish.
+first ``axi_clk`` rising edge after cycle b + 2, so they are high from cycle
+b + 4 or b + 5, by phase. One AXI handshake can still complete at the end of
+cycle a + 2, and a proxy command that it queues is reported in
+``PROXY_LOST``. AXI transfers accepted before the reset still finish.
 
 The clock divider runs through every reset. It restarts with ``axi_clk`` low
 in cycle a + 2, which can stretch one ``axi_clk`` period by a core cycle. Its

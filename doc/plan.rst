@@ -346,17 +346,17 @@ South       573    ``ls_*``
 West        276    ``cmd_*`` in the upper third, clocks, resets, ``axi_phase`` and scan in the middle, ``s_axi_*`` in the lower third
 =========== ====== ====================================================================
 
-Signal pins on the north and south edges are on M5 and M7, and on the west
-edge on M4 and M6. The north edge gives about 0.30 um of edge per pin, which
-is 6 M5 tracks at 48 nm.
+Signal pins on the north and south edges are on M5, and on the west edge on
+M4. The north edge gives about 0.30 um of edge per pin, which is 6 M5 tracks
+at 48 nm.
 
 Power grid
 ----------
 
 The standard-cell rows have M1 and M2 rails. Straps on M5 and M6 (5.4 um
 pitch a net) cover the whole core and the macros, and reach the macros' M4
-supply stripes from M5, with extra M5 straps at 2.7 um over each macro. M7
-straps run at 10.8 um, and M8 and M9, which carry power only, at 10.8 um. The
+supply stripes from M5, with extra M5 straps at 1.35 um over each macro. M7
+straps run at 5.4 um, and M8 and M9, which carry power only, at 10.8 um. The
 block's supply pins are on M9: each M9 strap's pin is split into 10.8 um
 segments (300 a rail), so that the parent grid's connection points, and the
 feed of the static drop analysis, spread over the whole core. Signals route on M1
