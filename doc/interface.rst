@@ -73,7 +73,10 @@ cmd_ctx_switch in  1     One-cycle pulse: context switch
 
 A command is accepted in every cycle in which ``cmd_valid`` and ``cmd_ready``
 are both high. The queue holds 32 commands. ``cmd_ready`` is low while the
-core domain is in reset and while the queue is full.
+core domain is in reset and while the queue is full. It is registered: it is
+high in a cycle if the queue, counting the commands accepted up to the cycle
+before, has a free entry. A command leaves the queue no later than its
+completion.
 
 AXI4-Lite slave (west)
 ----------------------
@@ -107,7 +110,9 @@ s_axi_rresp    out 2     Read response: 0 OKAY, 2 SLVERR
 ============== === ===== ===================================================
 
 The slave has no protection signals. It takes one write and one read at a
-time, and the address and data of a write may arrive in either order. The
+time. While a response waits, the slave takes the address and data of one
+more write, or the address of one more read, and serves it after that
+response. The address and data of a write may arrive in either order. The
 ready outputs are low while either domain is in reset, in the cycles given in
 Resets.
 
@@ -175,7 +180,7 @@ registers (word 0 holds bits [31:0]).
 Bits      Field
 ========= =================================================================================
 [3:0]     Opcode (table below)
-[4]       Fence: the command starts only after every earlier command of its tag and source has completed
+[4]       Fence: the command's first line request comes after every earlier command of its tag and source has retired its last line (see Completion)
 [9:5]     Tag
 [24:10]   Size in bytes (for GETL and PUTL the size of the list)
 [42:25]   Local-store byte address (for GETL and PUTL the address of the list)
@@ -384,7 +389,8 @@ a plain WRITE.
      - HIT
      - HIT even when an earlier snooped READ has invalidated the line. A held
        line is invalidated, and the fabric serves the WRITE first (see What
-       the fabric must do)
+       the fabric must do). A snoop in the cycle of that DONE may answer
+       either way
    * - In a write-through not yet sent, or waiting to be sent again after
        RETRY, by a WRITE snoop
      - As held
@@ -434,7 +440,7 @@ There is one reservation for the block, shared by core and proxy commands.
 ======= ===========================================================================================================
 Command Behaviour
 ======= ===========================================================================================================
-GETLLAR A hit in the eight held lines writes the held data to local store without a fabric access. A miss sends READ_EXCL, writes the fill to local store and installs it in an invalid line, else in the least recently used line. Where all eight lines are held and the least recently used one has a write-through in flight, the fill replaces the lowest-numbered held line that is neither being read nor taking put data. Both set the reservation on the line, replacing any earlier one
+GETLLAR A hit in the eight held lines writes the held data to local store without a fabric access. A miss sends READ_EXCL, writes the fill to local store and installs it in an invalid line, else in the least recently used line. A line counts as used when it is installed or hit by a GETLLAR. Where all eight lines are held and the least recently used one has a write-through in flight, the fill replaces the lowest-numbered held line that is neither being read nor taking put data. Only the GETLLAR accepted last sets the reservation; the hit or fill of an older one sets none
 PUTLLC  Passes only if the reservation is valid for its line and the line is held. A pass ends the reservation, updates the held line and writes it through with a WRITE. A failure completes FAIL and sends nothing
 PUTLLUC Writes unconditionally and ends a reservation on the line. On a held line it updates the held copy and writes through, on any other line it is a plain WRITE
 ======= ===========================================================================================================
@@ -460,7 +466,8 @@ A context switch is a cycle with ``cmd_ctx_switch`` high, or a write of 1 to
 A context switch, or an own WRITE of the line (PUT, PUTL or PUTLLUC), acts on
 a GETLLAR from the cycle in which the GETLLAR is accepted. If either comes in
 or after that cycle and before the GETLLAR completes, the GETLLAR completes
-normally and writes local store, but sets no reservation.
+normally and writes local store, but sets no reservation. Its fill still
+installs the line.
 
 The reservation compare and the loss decision take one cycle. A snooped WRITE
 that meets a PUTLLC decision on the same line in the same cycle is ordered
@@ -514,7 +521,7 @@ Two snoops of one line in one cycle                          Both answer as the 
 GETLLAR hit or fill against a snoop of the line in flight    Handled as a miss, or the fill installs nothing
 Own PUT or PUTL to a held line                               The held line is invalidated and a reservation on it ends when the WRITE issues
 Context switch or own WRITE against a GETLLAR in flight      The GETLLAR sets no reservation (see Lock lines)
-PUTLLC or PUTLLUC against a READ_EXCL of the line in flight  The WRITE waits until the READ_EXCL tracker retires
+PUTLLC or PUTLLUC against a READ_EXCL of the line in flight  The WRITE waits until the READ_EXCL tracker retires. A PUTLLUC whose line is installed while it waits updates the installed copy
 Get retire against a GETLLAR hit on ``ls_wr``                The get retire keeps its fixed slot and the hit uses free cycles
 Put line reads against list reads on ``ls_rd``               Every put line, retried or not, reads in 4 consecutive cycles. List element reads use the free cycles (see Performance)
 Core and proxy commands                                      Unordered, even with equal tags
@@ -534,7 +541,8 @@ returns each credit within 7 cycles of its command. R counts from a command at
 the pins to its last data beat or its DONE at the pins. The credit limit is
 tight because a put takes its credit at its first local-store read request,
 well before its WRITE. A GETL runs at the same rate. A PUTL loses one
-local-store read beat per four list elements.
+local-store read beat per four list elements. PUTs beside a GETL lose one
+local-store read beat per four of its list elements in the same way.
 
 Commands of one line each are limited by the 64 command slots rather than by
 the trackers. Each holds its slot for a little more than R, so they reach the
@@ -552,12 +560,14 @@ Registers
 The AXI4-Lite slave decodes ``s_axi_awaddr`` and ``s_axi_araddr`` [7:2] and
 ignores bits [1:0]. In the writable registers ``s_axi_wstrb`` selects the byte
 lanes that are stored, so a write with strobes 0 stores nothing and answers
-OKAY. The actions of a write do not depend on the strobes: a write to
+OKAY. A write-1-to-clear bit is cleared only by a write that strobes its byte
+lane. The actions of a write do not depend on the strobes: a write to
 PROXY_CMD3 queues the staged command and a write to PROXY_CLAIM releases the
 claim whatever the strobes are. A context switch through ATOMIC_CONTROL needs
-strobe 0 and data bit 0 set, because bit 0 lies in byte lane 0. Writes to read-only registers and reads of write-only registers answer
-OKAY, and such reads return 0. Unlisted addresses answer SLVERR on writes and
-reads, with read data 0. Bits not listed read 0 and ignore writes.
+strobe 0 and data bit 0 set, because bit 0 lies in byte lane 0. Writes to
+read-only registers and reads of write-only registers answer OKAY, and such
+reads return 0. Unlisted addresses answer SLVERR on writes and reads, with
+read data 0. Bits not listed read 0 and ignore writes.
 
 ======= ================= ====== =========================================================================
 Address Name              Access Fields
@@ -567,12 +577,12 @@ Address Name              Access Fields
 0x08    PROXY_CMD2        W      Staging word 2, command bits [95:64]
 0x0C    PROXY_CMD3        W      Staging word 3, command bits [127:96]. The write queues the command
 0x10    PROXY_CLAIM       R/W    [0] R: 1 if staging was free and is now claimed, else 0. Any write releases the claim
-0x14    PROXY_QUEUE       R      [4:0] free entries of the proxy queue, 0 to 16
+0x14    PROXY_QUEUE       R      [4:0] free entries of the proxy queue, 0 to 16. An entry frees when the command intake takes its command, before the command's first line request
 0x18    PROXY_OUTSTANDING R      Bit t: a proxy command of tag t is in the block
 0x1C    PROXY_ERROR       R/W1C  Bit t: a proxy command of tag t completed ERROR, or FAIL for a PUTLLC
 0x20    PROXY_LOST        R/W1C  Bit t: a core reset discarded a proxy command of tag t
 0x24    ATOMIC_CONTROL    R/W    [0] W: 1 is a context switch, reads 0. [7:4] stored field, R/W. [16] R: reservation valid
-0x28    ERROR_STATUS      R/W1C  [0] illegal core command, [1] illegal proxy command, [2] fabric ERROR or a fabric beat or response dropped for its tag, [3] proxy command dropped
+0x28    ERROR_STATUS      R/W1C  [0] illegal core command, [1] illegal proxy command, [2] fabric ERROR or a fabric beat or response dropped for its tag, [3] proxy command dropped. A bit is set no later than the completion of the command that causes it, or within 4 core cycles of a dropped beat or response at the pins
 0x2C    ID                R      0x4D46_4301
 ======= ================= ====== =========================================================================
 
@@ -654,7 +664,9 @@ and recorded once it leaves reset. ``PROXY_LOST`` events in that time are
 dropped. The ready outputs go low one ``axi_clk`` edge after the edge that
 samples ``s_axi_aresetn`` low, and rise one ``axi_clk`` cycle after the edge
 that samples it high. A transfer that you start in the first ``axi_clk`` cycle
-after the reset completes normally.
+after the reset completes normally. A write whose response has not been given
+when ``s_axi_aresetn`` is sampled low may or may not have acted, and
+``PROXY_OUTSTANDING`` shows whether its command was queued.
 
 Late change
 ===========

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 2b5754c..17b68fb 100644
+index 45f5a4c..a9cda5a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -344,15 +344,19 @@ What the fabric must do
+@@ -349,15 +349,19 @@ What the fabric must do
    responses, send it no data, responses, credits or snoops, and restore its 8
    credits. Responses to snoops sent before ``fab_in_reset`` rose may be
    missing and are taken as NULL.
@@ -25,7 +25,7 @@ index 2b5754c..17b68fb 100644
  
  A write-through is the WRITE of a passed PUTLLC, or of a PUTLLUC whose line
  is held. Every other WRITE, a PUTLLUC of a line that is not held included, is
-@@ -365,6 +369,12 @@ a plain WRITE.
+@@ -370,6 +374,12 @@ a plain WRITE.
     * - The snooped line is
       - Response
       - Effect
@@ -38,7 +38,7 @@ index 2b5754c..17b68fb 100644
     * - Not in a tracker and not held
       - NULL
       - None
-@@ -394,9 +404,9 @@ a plain WRITE.
+@@ -400,9 +410,9 @@ a plain WRITE.
  
  Snoops of one line take effect in order of arrival. Two snoops in one cycle
  take effect together: both see the line state left by earlier snoops, so both
@@ -51,7 +51,7 @@ index 2b5754c..17b68fb 100644
  
  Local store
  ===========
-@@ -445,7 +455,7 @@ reservation or invalidate a held line are these:
+@@ -451,7 +461,7 @@ reservation or invalidate a held line are these:
  ==================================== ==================================================================================================
  Event                                Effect
  ==================================== ==================================================================================================
@@ -60,7 +60,7 @@ index 2b5754c..17b68fb 100644
  Snooped READ of the line             Held line invalidated, reservation kept (a PUTLLC still fails, because the line is not held)
  Context switch                       Reservation ended
  WRITE of a PUT or PUTL line          Held line invalidated and its reservation ended when the WRITE issues
-@@ -464,11 +474,15 @@ normally and writes local store, but sets no reservation.
+@@ -471,11 +481,15 @@ installs the line.
  
  The reservation compare and the loss decision take one cycle. A snooped WRITE
  that meets a PUTLLC decision on the same line in the same cycle is ordered
@@ -79,7 +79,7 @@ index 2b5754c..17b68fb 100644
  at the second core clock edge after the ``axi_clk`` edge that raises
  ``s_axi_bvalid`` for its ``PROXY_CMD3`` write.
  
-@@ -504,14 +518,17 @@ A request that has to wait                                   It does not hold up
+@@ -511,14 +525,17 @@ A request that has to wait                                   It does not hold up
  Several waiting requests of one line                         They issue oldest first, each once every tracker of the line that was live when it began waiting has retired. Repeated GETs can therefore not hold a PUT back for ever
  Overlapping commands without a fence                         The order is free at line granularity: each line request sees the other's line entirely or not at all
  Snoop against a tracker or a held line                       See the table in Snoops
@@ -100,18 +100,19 @@ index 2b5754c..17b68fb 100644
 +GETLLAR miss while the window is open                        The fill does not replace the window line, and the GETLLAR waits if no other line can take it (see Late change)
  Own PUT or PUTL to a held line                               The held line is invalidated and a reservation on it ends when the WRITE issues
  Context switch or own WRITE against a GETLLAR in flight      The GETLLAR sets no reservation (see Lock lines)
- PUTLLC or PUTLLUC against a READ_EXCL of the line in flight  The WRITE waits until the READ_EXCL tracker retires
-@@ -552,12 +569,14 @@ Registers
- The AXI4-Lite slave decodes ``s_axi_awaddr`` and ``s_axi_araddr`` [7:2] and
+ PUTLLC or PUTLLUC against a READ_EXCL of the line in flight  The WRITE waits until the READ_EXCL tracker retires. A PUTLLUC whose line is installed while it waits updates the installed copy
+@@ -561,13 +578,14 @@ The AXI4-Lite slave decodes ``s_axi_awaddr`` and ``s_axi_araddr`` [7:2] and
  ignores bits [1:0]. In the writable registers ``s_axi_wstrb`` selects the byte
  lanes that are stored, so a write with strobes 0 stores nothing and answers
--OKAY. The actions of a write do not depend on the strobes: a write to
+ OKAY. A write-1-to-clear bit is cleared only by a write that strobes its byte
+-lane. The actions of a write do not depend on the strobes: a write to
 -PROXY_CMD3 queues the staged command and a write to PROXY_CLAIM releases the
 -claim whatever the strobes are. A context switch through ATOMIC_CONTROL needs
--strobe 0 and data bit 0 set, because bit 0 lies in byte lane 0. Writes to read-only registers and reads of write-only registers answer
--OKAY, and such reads return 0. Unlisted addresses answer SLVERR on writes and
--reads, with read data 0. Bits not listed read 0 and ignore writes.
-+OKAY. Apart from the context switch, the actions of a write do not depend on
+-strobe 0 and data bit 0 set, because bit 0 lies in byte lane 0. Writes to
+-read-only registers and reads of write-only registers answer OKAY, and such
+-reads return 0. Unlisted addresses answer SLVERR on writes and reads, with
+-read data 0. Bits not listed read 0 and ignore writes.
++lane. Apart from the context switch, the actions of a write do not depend on
 +the strobes: a write to PROXY_CMD3 queues the staged command and a write to
 +PROXY_CLAIM releases the claim whatever the strobes are. A context switch
 +through ATOMIC_CONTROL needs strobe 0 and data bit 0 set, because bit 0 lies
@@ -122,16 +123,16 @@ index 2b5754c..17b68fb 100644
  
  ======= ================= ====== =========================================================================
  Address Name              Access Fields
-@@ -571,7 +590,7 @@ Address Name              Access Fields
+@@ -581,7 +599,7 @@ Address Name              Access Fields
  0x18    PROXY_OUTSTANDING R      Bit t: a proxy command of tag t is in the block
  0x1C    PROXY_ERROR       R/W1C  Bit t: a proxy command of tag t completed ERROR, or FAIL for a PUTLLC
  0x20    PROXY_LOST        R/W1C  Bit t: a core reset discarded a proxy command of tag t
 -0x24    ATOMIC_CONTROL    R/W    [0] W: 1 is a context switch, reads 0. [7:4] stored field, R/W. [16] R: reservation valid
 +0x24    ATOMIC_CONTROL    R/W    [0] W: 1 is a context switch, reads 0. [7:4] R/W: window length, 0 to 15. [16] R: reservation valid
- 0x28    ERROR_STATUS      R/W1C  [0] illegal core command, [1] illegal proxy command, [2] fabric ERROR or a fabric beat or response dropped for its tag, [3] proxy command dropped
+ 0x28    ERROR_STATUS      R/W1C  [0] illegal core command, [1] illegal proxy command, [2] fabric ERROR or a fabric beat or response dropped for its tag, [3] proxy command dropped. A bit is set no later than the completion of the command that causes it, or within 4 core cycles of a dropped beat or response at the pins
  0x2C    ID                R      0x4D46_4301
  ======= ================= ====== =========================================================================
-@@ -598,9 +617,14 @@ that tag completes. ``PROXY_ERROR`` bit t is set no later than the first
+@@ -608,9 +626,14 @@ that tag completes. ``PROXY_ERROR`` bit t is set no later than the first
  ``axi_clk`` cycle in which ``PROXY_OUTSTANDING`` bit t reads 0, so a remote
  that polls for completion reads a consistent status.
  
@@ -148,7 +149,7 @@ index 2b5754c..17b68fb 100644
  
  Resets
  ======
-@@ -619,7 +643,8 @@ queue is empty), a snoop at the pins is answered, and fabric and local-store
+@@ -629,7 +652,8 @@ queue is empty), a snoop at the pins is answered, and fabric and local-store
  inputs are taken.
  
  A core reset clears every queue, tracker, buffer pointer, the reservation,
@@ -158,7 +159,7 @@ index 2b5754c..17b68fb 100644
  every tag whose ``PROXY_OUTSTANDING`` bit was set, it sets the ``PROXY_LOST``
  bit. Every command in the block is dropped without completion. Apart from
  ``PROXY_OUTSTANDING`` and ``PROXY_LOST``, a core reset leaves the registers,
-@@ -646,7 +671,7 @@ AXI reset
+@@ -656,7 +680,7 @@ AXI reset
  An AXI reset alone clears the AXI slave, the claim, the staging words,
  ``PROXY_ERROR``, ``PROXY_LOST``, ``ATOMIC_CONTROL`` [7:4] and
  ``ERROR_STATUS``. The proxy queue, ``PROXY_OUTSTANDING`` and all core-domain
@@ -167,7 +168,7 @@ index 2b5754c..17b68fb 100644
  
  Error and status events that the core domain reports while the AXI domain is
  in reset (a proxy completion with ERROR, an ``ERROR_STATUS`` event) are kept
-@@ -659,15 +684,127 @@ after the reset completes normally.
+@@ -671,15 +695,127 @@ when ``s_axi_aresetn`` is sampled low may or may not have acted, and
  Late change
  ===========
  
