@@ -496,6 +496,11 @@ at the second core clock edge after the ``axi_clk`` edge that raises
 * In every other case, for example a snoop between p and r, or between p and
   the first local-store beat of the hit, the PUTLLC may pass or fail.
 
+A GETLLAR accepted after a PUTLLC neither gives that PUTLLC a reservation nor
+takes one from it: every PUTLLC is decided before any GETLLAR accepted after
+it is decided as a hit or a miss, core and proxy commands alike, with
+acceptance counted as above.
+
 A GETLLAR hit or a fill that meets a snoop of L still in the snoop pipeline is
 handled as a miss, or installs nothing, so a reservation can never be set
 behind a snoop that has not yet been applied.

@@ -39,7 +39,10 @@ In the read buffer the word address is line x 4 + beat and the macro within a
 lane is line / 32. Each half of the outbound queue has its own issue slot, so
 a get waiting for a tracker or a credit never holds back a put, and the other
 way round. A command holds one of the 64 command slots from its intake until
-it completes. The six atomic macros give 6 x 46 = 276 bits a row for the
+it completes. GETLLARs and PUTLLCs of the two sources leave the command intake
+in the order they were accepted, and a GETLLAR waits at the intake until every
+PUTLLC that left the intake before it has been decided in an issue slot of the
+outbound queue. The six atomic macros give 6 x 46 = 276 bits a row for the
 256 data bits of a beat. The command queue and proxy queue macros give 138
 bits a row for the 128-bit command.
 

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 45f5a4c..a9cda5a 100644
+index c881d39..aa998b8 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -349,15 +349,19 @@ What the fabric must do
@@ -79,7 +79,7 @@ index 45f5a4c..a9cda5a 100644
  at the second core clock edge after the ``axi_clk`` edge that raises
  ``s_axi_bvalid`` for its ``PROXY_CMD3`` write.
  
-@@ -511,14 +525,17 @@ A request that has to wait                                   It does not hold up
+@@ -516,14 +530,17 @@ A request that has to wait                                   It does not hold up
  Several waiting requests of one line                         They issue oldest first, each once every tracker of the line that was live when it began waiting has retired. Repeated GETs can therefore not hold a PUT back for ever
  Overlapping commands without a fence                         The order is free at line granularity: each line request sees the other's line entirely or not at all
  Snoop against a tracker or a held line                       See the table in Snoops
@@ -101,7 +101,7 @@ index 45f5a4c..a9cda5a 100644
  Own PUT or PUTL to a held line                               The held line is invalidated and a reservation on it ends when the WRITE issues
  Context switch or own WRITE against a GETLLAR in flight      The GETLLAR sets no reservation (see Lock lines)
  PUTLLC or PUTLLUC against a READ_EXCL of the line in flight  The WRITE waits until the READ_EXCL tracker retires. A PUTLLUC whose line is installed while it waits updates the installed copy
-@@ -561,13 +578,14 @@ The AXI4-Lite slave decodes ``s_axi_awaddr`` and ``s_axi_araddr`` [7:2] and
+@@ -566,13 +583,14 @@ The AXI4-Lite slave decodes ``s_axi_awaddr`` and ``s_axi_araddr`` [7:2] and
  ignores bits [1:0]. In the writable registers ``s_axi_wstrb`` selects the byte
  lanes that are stored, so a write with strobes 0 stores nothing and answers
  OKAY. A write-1-to-clear bit is cleared only by a write that strobes its byte
@@ -123,7 +123,7 @@ index 45f5a4c..a9cda5a 100644
  
  ======= ================= ====== =========================================================================
  Address Name              Access Fields
-@@ -581,7 +599,7 @@ Address Name              Access Fields
+@@ -586,7 +604,7 @@ Address Name              Access Fields
  0x18    PROXY_OUTSTANDING R      Bit t: a proxy command of tag t is in the block
  0x1C    PROXY_ERROR       R/W1C  Bit t: a proxy command of tag t completed ERROR, or FAIL for a PUTLLC
  0x20    PROXY_LOST        R/W1C  Bit t: a core reset discarded a proxy command of tag t
@@ -132,7 +132,7 @@ index 45f5a4c..a9cda5a 100644
  0x28    ERROR_STATUS      R/W1C  [0] illegal core command, [1] illegal proxy command, [2] fabric ERROR or a fabric beat or response dropped for its tag, [3] proxy command dropped. A bit is set no later than the completion of the command that causes it, or within 4 core cycles of a dropped beat or response at the pins
  0x2C    ID                R      0x4D46_4301
  ======= ================= ====== =========================================================================
-@@ -608,9 +626,14 @@ that tag completes. ``PROXY_ERROR`` bit t is set no later than the first
+@@ -613,9 +631,14 @@ that tag completes. ``PROXY_ERROR`` bit t is set no later than the first
  ``axi_clk`` cycle in which ``PROXY_OUTSTANDING`` bit t reads 0, so a remote
  that polls for completion reads a consistent status.
  
@@ -149,7 +149,7 @@ index 45f5a4c..a9cda5a 100644
  
  Resets
  ======
-@@ -629,7 +652,8 @@ queue is empty), a snoop at the pins is answered, and fabric and local-store
+@@ -634,7 +657,8 @@ queue is empty), a snoop at the pins is answered, and fabric and local-store
  inputs are taken.
  
  A core reset clears every queue, tracker, buffer pointer, the reservation,
@@ -159,7 +159,7 @@ index 45f5a4c..a9cda5a 100644
  every tag whose ``PROXY_OUTSTANDING`` bit was set, it sets the ``PROXY_LOST``
  bit. Every command in the block is dropped without completion. Apart from
  ``PROXY_OUTSTANDING`` and ``PROXY_LOST``, a core reset leaves the registers,
-@@ -656,7 +680,7 @@ AXI reset
+@@ -661,7 +685,7 @@ AXI reset
  An AXI reset alone clears the AXI slave, the claim, the staging words,
  ``PROXY_ERROR``, ``PROXY_LOST``, ``ATOMIC_CONTROL`` [7:4] and
  ``ERROR_STATUS``. The proxy queue, ``PROXY_OUTSTANDING`` and all core-domain
@@ -168,7 +168,7 @@ index 45f5a4c..a9cda5a 100644
  
  Error and status events that the core domain reports while the AXI domain is
  in reset (a proxy completion with ERROR, an ``ERROR_STATUS`` event) are kept
-@@ -671,15 +695,127 @@ when ``s_axi_aresetn`` is sampled low may or may not have acted, and
+@@ -676,15 +700,127 @@ when ``s_axi_aresetn`` is sampled low may or may not have acted, and
  Late change
  ===========
  
