@@ -199,6 +199,13 @@ module mfc
   assign proxy_push = proxy_command_valid && proxy_command_ready;
   assign proxy_getllar = proxy_push && proxy_command_data[CMD_OP_LSB +: 4] == OP_GETLLAR;
 
+  // GETLLARs and PUTLLCs accepted at either source
+  logic         core_accept_locked;
+  logic         proxy_accept_locked;
+
+  assign core_accept_locked = core_getllar || (cmd_valid_q && cmd_data_q[CMD_OP_LSB +: 4] == OP_PUTLLC);
+  assign proxy_accept_locked = proxy_getllar || (proxy_push && proxy_command_data[CMD_OP_LSB +: 4] == OP_PUTLLC);
+
   // Command and proxy queues
   logic         core_head_valid;
   logic [127:0] core_head;
@@ -266,6 +273,7 @@ module mfc
   logic                   intake_getllar;
   logic                   intake_proxy;
   logic                   intake_legal;
+  logic                   putllc_decided;
 
   mfc_command_unit u_command_unit (
     .clk                   (core_clk),
@@ -277,6 +285,9 @@ module mfc
     .proxy_valid           (proxy_head_valid),
     .proxy_data            (proxy_head),
     .proxy_pop             (proxy_pop),
+    .core_accept_locked    (core_accept_locked),
+    .proxy_accept_locked   (proxy_accept_locked),
+    .putllc_decided        (putllc_decided),
     .dispatch_valid        (dispatch_valid),
     .dispatch_word         (dispatch_word),
     .dispatch_slot         (dispatch_slot),
@@ -435,6 +446,8 @@ module mfc
     .issue_read      (issue_read),
     .issue_put       (issue_put)
   );
+
+  assign putllc_decided = candidate_valid && (take || allocate) && candidate.kind == KIND_PUTLLC;
 
   // Snoop pipelines
   logic [1:0]  snoop_valid;

@@ -15,6 +15,11 @@ module mfc_command_unit
   input  logic [127:0]           proxy_data,
   output logic                   proxy_pop,
 
+  // Lock-line commands accepted at either source, and PUTLLCs decided at the issue stage
+  input  logic                   core_accept_locked,
+  input  logic                   proxy_accept_locked,
+  input  logic                   putllc_decided,
+
   // Commands to the splitter
   output logic                   dispatch_valid,
   output logic [127:0]           dispatch_word,
@@ -74,10 +79,66 @@ module mfc_command_unit
   logic         intake_load;
   logic         pick_proxy;
 
+  // Keep the acceptance order of lock-line commands across the two queues
+  // A GETLLAR must not pass the intake ahead of a PUTLLC accepted before it at the other
+  // source, so each GETLLAR or PUTLLC leaves its queue only when it is the oldest one.
+  localparam int ORDER_DEPTH = 64;
+
+  logic                           order_q [ORDER_DEPTH];
+  logic [$clog2(ORDER_DEPTH)-1:0] order_write_q;
+  logic [$clog2(ORDER_DEPTH)-1:0] order_read_q;
+  logic [$clog2(ORDER_DEPTH):0]   order_count_q;
+  logic                           order_head_q;
+  logic                           core_locked;
+  logic                           proxy_locked;
+  logic                           order_pop;
+  logic [$clog2(ORDER_DEPTH)-1:0] order_read_next;
+  logic [$clog2(ORDER_DEPTH):0]   order_left;
+  logic                           core_can;
+  logic                           proxy_can;
+
+  assign core_locked = core_data[CMD_OP_LSB +: 4] == OP_GETLLAR || core_data[CMD_OP_LSB +: 4] == OP_PUTLLC;
+  assign proxy_locked = proxy_data[CMD_OP_LSB +: 4] == OP_GETLLAR || proxy_data[CMD_OP_LSB +: 4] == OP_PUTLLC;
+  assign core_can = core_valid && !(core_locked && order_head_q);
+  assign proxy_can = proxy_valid && !(proxy_locked && !order_head_q);
+
   assign intake_load = !intake_valid_q || intake_done;
-  assign pick_proxy = proxy_valid && (turn_q || !core_valid);
-  assign core_pop = intake_load && core_valid && !pick_proxy;
+  assign pick_proxy = proxy_can && (turn_q || !core_can);
+  assign core_pop = intake_load && core_can && !pick_proxy;
   assign proxy_pop = intake_load && pick_proxy;
+
+  assign order_pop = (core_pop && core_locked) || (proxy_pop && proxy_locked);
+  assign order_read_next = order_read_q + $clog2(ORDER_DEPTH)'(order_pop);
+  assign order_left = order_count_q - ($clog2(ORDER_DEPTH) + 1)'(order_pop);
+
+  // A proxy command accepted in the same cycle as a core command counts as the later one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write_q <= '0;
+      order_read_q <= '0;
+      order_count_q <= '0;
+      order_head_q <= 1'b0;
+    end else begin
+      order_write_q <= order_write_q + $clog2(ORDER_DEPTH)'(core_accept_locked) + $clog2(ORDER_DEPTH)'(proxy_accept_locked);
+      order_read_q <= order_read_next;
+      order_count_q <= order_left + ($clog2(ORDER_DEPTH) + 1)'(core_accept_locked)
+                     + ($clog2(ORDER_DEPTH) + 1)'(proxy_accept_locked);
+      if (order_left == '0) begin
+        order_head_q <= !core_accept_locked;
+      end else begin
+        order_head_q <= order_q[order_read_next];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_accept_locked) begin
+      order_q[order_write_q] <= 1'b0;
+    end
+    if (proxy_accept_locked) begin
+      order_q[order_write_q + $clog2(ORDER_DEPTH)'(core_accept_locked)] <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,9 +202,30 @@ module mfc_command_unit
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
+  // Hold a GETLLAR until every PUTLLC that left the intake before it is decided
+  // A later GETLLAR then can neither give such a PUTLLC a reservation nor take it away.
+  logic [SLOT_BITS:0] putllc_open_q;
+  logic               putllc_none_q;
+  logic               putllc_opened;
+  logic [SLOT_BITS:0] putllc_open_next;
+
+  assign putllc_opened = allocate && legal && opcode == OP_PUTLLC;
+  assign putllc_open_next = putllc_open_q + (SLOT_BITS + 1)'(putllc_opened) - (SLOT_BITS + 1)'(putllc_decided);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      putllc_open_q <= '0;
+      putllc_none_q <= 1'b1;
+    end else begin
+      putllc_open_q <= putllc_open_next;
+      putllc_none_q <= putllc_open_next == '0;
+    end
+  end
+
   always_comb begin
     case (opcode)
-      OP_GET, OP_GETL, OP_GETLLAR: target_ready = get_ready;
+      OP_GET, OP_GETL: target_ready = get_ready;
+      OP_GETLLAR: target_ready = get_ready && putllc_none_q;
       default: target_ready = put_ready;
     endcase
   end
@@ -155,8 +237,6 @@ module mfc_command_unit
   assign dispatch_valid = allocate && legal;
   assign dispatch_word = intake_word_q;
   assign dispatch_slot = slot_index;
-  assign illegal_core = allocate && !legal && !intake_proxy_q;
-  assign illegal_proxy = allocate && !legal && intake_proxy_q;
   assign intake_getllar = allocate && opcode == OP_GETLLAR;
   assign intake_proxy = intake_proxy_q;
   assign intake_legal = legal;
@@ -264,6 +344,18 @@ module mfc_command_unit
     split_slot_q <= split_slot;
     split_error_q <= split_error;
   end
+
+  // Report an illegal command, or a list element that ends its command, to ERROR_STATUS
+  logic [1:0] element_error;
+  logic [1:0] element_proxy;
+
+  for (genvar p = 0; p < 2; p++) begin : g_element_error
+    assign element_error[p] = split_done_q[p] && split_error_q[p];
+    assign element_proxy[p] = slot_proxy_q[split_slot_q[SLOT_BITS*p +: SLOT_BITS]];
+  end
+
+  assign illegal_core = (allocate && !legal && !intake_proxy_q) || |(element_error & ~element_proxy);
+  assign illegal_proxy = (allocate && !legal && intake_proxy_q) || |(element_error & element_proxy);
 
   // Delay the status events once more, to stay in step with the counts
   // Each slot's count change is decoded and registered before it is added.

@@ -102,6 +102,7 @@ module mfc_fabric_interface
 );
 
   // Register the north input pins
+  logic         beat_taken;
   logic         rd_valid_q;
   logic [7:0]   rd_tag_q;
   logic [255:0] rd_data_q;
@@ -128,10 +129,10 @@ module mfc_fabric_interface
     end else begin
       rd_valid_q <= fab_rd_valid;
       rd_tag_q <= fab_rd_tag;
-      if (rd_valid_q) begin
+      if (beat_taken) begin
         rd_count_q <= rd_count_q + 2'd1;
       end
-      rd_last_q <= fab_rd_valid && rd_count_q + 2'(rd_valid_q) == 2'd3;
+      rd_last_q <= fab_rd_valid && rd_count_q + 2'(beat_taken) == 2'd3;
       rd_in_range_q <= 9'(fab_rd_tag) < 9'(LINE_TRACKERS);
       rsp_valid_q <= fab_rsp_valid;
       rsp_tag_q <= fab_rsp_tag;
@@ -151,15 +152,18 @@ module mfc_fabric_interface
     rd_data_q <= fab_rd_data;
   end
 
-  // Tags at or above the tracker count are protocol errors, flagged and dropped
-  // The range check and the last beat are decided at the pins, since the tracker read port follows.
+  // Tags at or above the tracker count, and beats for a tracker without a live read, are
+  // protocol errors, flagged and dropped. Only taken beats count towards a line, so a stray
+  // beat leaves the framing of later lines alone. The range check and the last beat are
+  // decided at the pins, since the tracker read port follows.
   logic rd_in_range;
   logic rsp_in_range;
 
   assign rd_in_range = rd_in_range_q;
   assign rsp_in_range = 9'(rsp_tag_q) < 9'(LINE_TRACKERS);
 
-  assign beat_valid = rd_valid_q && rd_in_range;
+  assign beat_taken = rd_valid_q && rd_in_range && beat_live;
+  assign beat_valid = beat_taken;
   assign beat_index = INDEX_BITS'(rd_tag_q);
   assign beat_number = rd_count_q;
   assign beat_last = rd_last_q && rd_in_range;
@@ -182,8 +186,7 @@ module mfc_fabric_interface
                                  || (response_valid && !response_live)
                                  || (response_valid && response_live && response_code == RSP_DONE && !response_kind[2])
                                  || (response_valid && response_code == 2'd3)
-                                 || (rd_valid_q && !rd_in_range)
-                                 || (beat_last && !beat_live);
+                                 || (rd_valid_q && !beat_taken);
 
   assign response_done_valid = response_ok || response_error || response_fail;
   assign response_done_slot = response_slot;
@@ -256,7 +259,7 @@ module mfc_fabric_interface
   logic                  read_last_next;
   logic [INDEX_BITS-1:0] read_index_q;
 
-  assign read_last_next = fab_rd_valid && rd_count_q + 2'(rd_valid_q) == 2'd3 && 9'(fab_rd_tag) < 9'(LINE_TRACKERS);
+  assign read_last_next = fab_rd_valid && rd_count_q + 2'(beat_taken) == 2'd3 && 9'(fab_rd_tag) < 9'(LINE_TRACKERS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
