@@ -1,8 +1,8 @@
 diff --git a/rtl/mfc.sv b/rtl/mfc.sv
-index 47b31bb..c15f7a2 100644
+index 4c22ce6..d0bb2d9 100644
 --- a/rtl/mfc.sv
 +++ b/rtl/mfc.sv
-@@ -443,6 +443,11 @@ module mfc
+@@ -456,6 +456,11 @@ module mfc
    logic [1:0]  snoop_hit;
    logic [1:0]  snoop_retry;
    logic [1:0]  through_hit;
@@ -14,7 +14,7 @@ index 47b31bb..c15f7a2 100644
  
    mfc_snoop_unit u_snoop_unit (
      .clk           (core_clk),
-@@ -509,7 +514,7 @@ module mfc
+@@ -522,7 +527,7 @@ module mfc
      .blockers_clear   (blockers_clear),
      .blockers_gone    (blockers_gone),
      .snoop_valid      (snoop_valid),
@@ -24,7 +24,7 @@ index 47b31bb..c15f7a2 100644
      .beat_last        (beat_last),
      .beat_index       (beat_index),
 diff --git a/rtl/mfc_atomic_unit.sv b/rtl/mfc_atomic_unit.sv
-index ddc60b8..934ff38 100644
+index ddc60b8..64d5814 100644
 --- a/rtl/mfc_atomic_unit.sv
 +++ b/rtl/mfc_atomic_unit.sv
 @@ -85,10 +85,8 @@ module mfc_atomic_unit
@@ -39,7 +39,7 @@ index ddc60b8..934ff38 100644
  );
  
    localparam int LINES = ATOMIC_LINES;
-@@ -136,17 +134,23 @@ module mfc_atomic_unit
+@@ -136,17 +134,24 @@ module mfc_atomic_unit
    logic [LINES-1:0] held;
    logic [LINES-1:0] get_match;
    logic [LINES-1:0] put_match;
@@ -48,6 +48,7 @@ index ddc60b8..934ff38 100644
 +  // database can find the base nets they stand for and read or drive them.
 +  (* keep *) logic [LINES-1:0] line_match [2];
 +  (* keep *) logic [LINES-1:0] snoop_match [2];
++  logic [LINES-1:0] window_live_line;
    logic [LINES-1:0] snoop_any;
    logic [LINES-1:0] filling;
    logic [LINES-1:0] line_busy;
@@ -67,7 +68,7 @@ index ddc60b8..934ff38 100644
    logic             held_capturing;
    logic             held_busy;
  
-@@ -164,24 +168,68 @@ module mfc_atomic_unit
+@@ -164,24 +169,67 @@ module mfc_atomic_unit
      assign put_match[l] = held[l] && put_equal_q[l];
      assign line_busy[l] = (reading_q && read_line_q == 3'(l)) || capturing_q[l];
      for (genvar p = 0; p < 2; p++) begin : g_port
@@ -87,7 +88,6 @@ index ddc60b8..934ff38 100644
 +  logic [LINES-1:0] window_line_q;
 +  logic [LINES-1:0] window_held;
 +  logic             window_open;
-+  logic [LINES-1:0] window_live_line;
 +  logic             window_live;
 +  logic             window_line_held;
 +  logic [1:0]       window_snooped;
