@@ -380,14 +380,18 @@ compared with the reference model at the end. You select a run with
    * - ``lists``
      - Gather and scatter lists, a gather within one line beside a put stream,
        list rates with one-line elements, an illegal element and list size,
-       a fenced put list behind a get list of its tag
+       a fenced put list behind a get list of its tag, and an illegal second
+       element alone in a core and a proxy get and put list, each followed by
+       a read of ``ERROR_STATUS``
    * - ``lock_line``
      - Reservation, hits, a plain put that releases a held lock, another
        tile's READ_EXCL, a snooped PUTLLC answered RETRY, snoops swept across
        fills and hits, context switches by pulse and by register, snooped
        READ, PUTLLUC, both snoop ports on one line, LRU replacement in fill
        order and after hits have refreshed two of eight held lines, snoops in
-       every window of a GETLLAR and PUTLLC pair
+       every window of a GETLLAR and PUTLLC pair, and a core and a proxy
+       PUTLLC queued behind two 2 KB PUTs with a GETLLAR accepted after it,
+       which must not decide it (one must fail, one must pass)
    * - ``hazards``
      - Same-line ordering: gets that keep a line live while a put waits,
        get and put of one line in both orders, fences, gets of one line from
@@ -405,7 +409,9 @@ compared with the reference model at the end. You select a run with
        commands, ``PROXY_OUTSTANDING`` and a full proxy queue
    * - ``fabric_errors``
      - Retried reads and writes with the data finally checked, random retries
-       under load, fabric ERROR on READ, WRITE and READ_EXCL, illegal commands
+       under load, fabric ERROR on READ, WRITE and READ_EXCL, illegal commands,
+       and a single read beat for a tag of T or more and for a free tracker,
+       each followed by whole lines that must retire as usual
    * - ``sweep``
      - One byte at every offset of a line, credits returned 40 cycles late,
        credits withheld for 300 cycles while 96 put lines queue and then

@@ -97,6 +97,7 @@ package mfc_tb_pkg;
     logic [255:0] beat_data [4];
     logic [31:0] beat_be [4];
     int beats;
+    int length;
   endclass
 
   // Fabric stop: line memory, credits, out-of-order returns, injection
@@ -159,7 +160,8 @@ package mfc_tb_pkg;
     endfunction
 
     // Data line or response for a tag with nothing outstanding, which the block must drop
-    function void stray(int tag, bit data, int code, longint when);
+    // A data line can be cut to fewer than 4 beats, down to a single beat.
+    function void stray(int tag, bit data, int code, longint when, int length = 4);
       mfc_fabric_transfer transfer;
       transfer = new();
       transfer.tag = tag;
@@ -168,6 +170,7 @@ package mfc_tb_pkg;
       transfer.code = data ? -1 : code;
       transfer.due = when;
       transfer.beats = 0;
+      transfer.length = length;
       strays.push_back(transfer);
     endfunction
 
@@ -289,7 +292,7 @@ package mfc_tb_pkg;
           drive.rd_tag = stream.tag[7:0];
           drive.rd_data = stream_data[256*stream_beat +: 256];
           stream_beat++;
-          if (stream_beat == 4) stream = null;
+          if (stream_beat == (stream.code < 0 ? stream.length : 4)) stream = null;
         end
         index = pick_due(responses, cycle + 1);
         if (index >= 0) begin

@@ -286,6 +286,40 @@
     expect_status(ticket, STATUS_OK, "fenced put-list behind a get-list");
     quiesce();
     read_check(REG_ERROR_STATUS, "ERROR_STATUS after illegal lists");
+
+    // An illegal element alone sets ERROR_STATUS bit 0 (core) or bit 1 (proxy): element 0 moves
+    // one whole line, element 1 has size 24
+    for (int element = 0; element < 5; element++) begin
+      software_ls_dword(ls_of_line(list_line + 4) + 18'(8 * element),
+                        list_element(32'(GENERAL_BASE) + 32'(1179648 + element * 256), 11'(320 + 2 * element),
+                                     element == 1 ? 24 : 128));
+    end
+    for (int step = 0; step < 4; step++) begin
+      logic [127:0] word;
+      logic [31:0] error_status;
+      logic [3:0] wanted;
+      bit proxy;
+      string what;
+      proxy = step >= 2;
+      wanted = proxy ? 4'h2 : 4'h1;
+      what = $sformatf("%s %s with an illegal second element", proxy ? "proxy" : "core", step % 2 ? "PUTL" : "GETL");
+      write_register(REG_ERROR_STATUS, 32'hF);
+      word = make(step % 2 ? OP_PUTL : OP_GETL, 13 + step, 40, ls_of_line(list_line + 4), GENERAL_BASE);
+      if (proxy) begin
+        proxy_command(word);
+        quiesce();
+      end else begin
+        ticket = issue(word);
+        expect_status(ticket, STATUS_ERROR, what);
+        cycles(40);
+      end
+      check_register(REG_ERROR_STATUS, {"ERROR_STATUS after a ", what}, error_status);
+      if (error_status[3:0] !== wanted)
+        scoreboard.error($sformatf("%s: ERROR_STATUS reads 0x%0h, expected 0x%0h", what, error_status[3:0], wanted));
+    end
+    read_check(REG_PROXY_ERROR, "PROXY_ERROR after proxy lists with an illegal element");
+    write_register(REG_PROXY_ERROR, 32'hFFFF_FFFF);
+    write_register(REG_ERROR_STATUS, 32'hF);
   endtask
 
   // GETLLAR and wait
@@ -323,6 +357,98 @@
     cycles(int'(when - scoreboard.cycle) + 20);
   endtask
 
+  // A PUTLLC relies on the last GETLLAR accepted before it (Lock lines)
+  // Two 2 KB PUTs ahead of the PUTLLC delay its decision, and a GETLLAR accepted just after it
+  // sets its reservation before that decision. That GETLLAR must neither give the PUTLLC a
+  // reservation nor take one from it. must_pass 0: GETLLAR A of the line is snooped by a WRITE
+  // after its READ_EXCL, so the PUTLLC must fail even though the later GETLLAR B of the same line
+  // refills it. must_pass 1: nothing touches the line after A, so the PUTLLC must pass even though
+  // B hits another held line. A proxy PUTLLC is queued through PROXY_CMD with the PUTs and B from
+  // the core.
+  task automatic putllc_before_getllar(bit proxy, bit must_pass, int step);
+    mfc_ticket ticket;
+    mfc_ticket later;
+    mfc_ticket conditional;
+    line_address_t line;
+    line_address_t other;
+    logic [127:0] word;
+    logic [31:0] claim;
+    logic [31:0] proxy_error;
+    longint issued;
+    int tries;
+    string what;
+    line = atomic_line(500 + 2 * step);
+    other = atomic_line(501 + 2 * step);
+    what = $sformatf("%s PUTLLC accepted before a GETLLAR of %s, %s", proxy ? "proxy" : "core",
+                     must_pass ? "another held line" : "its line", must_pass ? "nothing touched its line"
+                     : "its line snooped after r");
+    clear_atomic_lines();
+    fabric.round_trip = 20;
+    fabric.read_delay_line[line] = 40;
+
+    // GETLLAR A of the line, after a GETLLAR that leaves the other line held (must pass), or with
+    // a snooped WRITE two cycles after its READ_EXCL (must fail)
+    if (must_pass) getllar(1, 41, other, ticket, STATUS_OK, "GETLLAR holds the line that the later GETLLAR hits");
+    ticket = issue(make(OP_GETLLAR, 1, 128, ls_of_line(42), line_to_address(line)));
+    if (!must_pass) begin
+      wait_live(line, FAB_READ_EXCL, issued);
+      snoop_at(issued + 2, 0, line, 1);
+    end
+    expect_status(ticket, STATUS_OK, must_pass ? "GETLLAR A of the line" : "GETLLAR A snooped by a WRITE after r");
+
+    // Two 2 KB PUTs, the PUTLLC P and GETLLAR B, accepted in this order
+    word = make(OP_PUTLLC, 3, 128, ls_of_line(430 + step), line_to_address(line));
+    if (proxy) begin
+      tries = 0;
+      do begin
+        check_register(REG_PROXY_CLAIM, "PROXY_CLAIM", claim);
+        tries++;
+      end while (claim[0] !== 1'b1 && tries < 50);
+      for (int index = 0; index < 3; index++) write_register(8'(4 * index), word[32*index +: 32]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      void'(issue(make(OP_PUT, 2, 2048, ls_of_line(1400 + 16 * index), GENERAL_BASE + 48'h30_0000 + 48'(2048 * index))));
+    end
+    conditional = null;
+    if (proxy) begin
+      while (pending.size() > 0) @(posedge clk);
+      write_register(REG_PROXY_CMD3, word[127:96]);
+      conditional = new();
+      conditional.word = word;
+      conditional.command = scoreboard.atomic.putllc_log.size() > 0 ? scoreboard.atomic.putllc_log[$] : null;
+      if (conditional.command == null || !conditional.command.proxy)
+        scoreboard.error($sformatf("%s: the proxy PUTLLC was not queued", what));
+    end else begin
+      conditional = issue(word);
+    end
+    later = issue(make(OP_GETLLAR, 4, 128, ls_of_line(43), line_to_address(must_pass ? other : line)));
+    expect_status(later, STATUS_OK, must_pass ? "GETLLAR B of the other line, accepted after P" :
+                  "GETLLAR B of the line, accepted after P");
+    if (conditional.command != null && later.command != null
+        && later.command.accept_cycle <= conditional.command.accept_cycle)
+      scoreboard.error($sformatf("%s: GETLLAR B accepted in cycle %0d, not after P in cycle %0d", what,
+                                 later.command.accept_cycle, conditional.command.accept_cycle));
+    if (proxy) begin
+      quiesce();
+      cycles(2);
+      if (status_of(conditional) != (must_pass ? STATUS_OK : STATUS_FAIL))
+        scoreboard.error($sformatf("%s: completed with status %0d, expected %0d", what, status_of(conditional),
+                                   must_pass ? STATUS_OK : STATUS_FAIL));
+      check_register(REG_PROXY_ERROR, "PROXY_ERROR after the proxy PUTLLC", proxy_error);
+      if (proxy_error[3] !== !must_pass)
+        scoreboard.error($sformatf("%s: PROXY_ERROR bit 3 reads %b, expected %b", what, proxy_error[3], !must_pass));
+      write_register(REG_PROXY_ERROR, 32'h8);
+    end else begin
+      expect_status(conditional, must_pass ? STATUS_OK : STATUS_FAIL, what);
+    end
+    if (conditional.command != null && later.command != null)
+      $display("[%0d] %s: P accepted in cycle %0d, B in cycle %0d, B completed in cycle %0d, P in cycle %0d with status %0d",
+               scoreboard.cycle, what, conditional.command.accept_cycle, later.command.accept_cycle,
+               later.command.complete_cycle, conditional.command.complete_cycle, status_of(conditional));
+    quiesce();
+    fabric.read_delay_line.delete(line);
+  endtask
+
   // Reservation, held lines, snoops against fills and write-throughs, context switches
   task automatic test_lock_line();
     mfc_ticket ticket;
@@ -331,7 +457,7 @@
     logic [31:0] value;
     fabric.round_trip = 40;
     fabric.jitter = 0;
-    max_cycles = 16000;
+    max_cycles = 20000;
     for (int index = 0; index < 40; index++) software_ls_line(400 + index, pattern_line(32'h1000_0000 + index));
 
     // Reservation, conditional put, hit on a held line
@@ -590,6 +716,10 @@
     ticket = issue(make(OP_GETLLAR, 1, 128, ls_of_line(38), line_to_address(atomic_line(120))));
     expect_status(ticket, STATUS_OK, "GETLLAR hit beside a stream of get retires");
     quiesce();
+
+    // A GETLLAR accepted after a PUTLLC neither gives it a reservation nor takes one from it
+    for (int step = 0; step < 4; step++) putllc_before_getllar(step >= 2, step % 2 == 1, step);
+    fabric.round_trip = 40;
     $display("[%0d] lock-line summary: %0d READ_EXCL, %0d hits, %0d PUTLLC passed, %0d failed", scoreboard.cycle,
              scoreboard.excl_seen, scoreboard.atomic_hits, scoreboard.llc_passed, scoreboard.llc_failed);
   endtask
@@ -1200,6 +1330,30 @@
       expect_status(ticket, STATUS_ERROR, $sformatf("GETLLAR answered ERROR %0d cycles from a snoop", offset));
     end
     read_check(REG_ERROR_STATUS, "ERROR_STATUS after ERROR on READ_EXCL");
+
+    // A single read beat for a tag of T or more, or for a free tracker, is dropped without effect:
+    // the next line retires 8 cycles after its own last beat with its own data
+    quiesce();
+    begin
+      int tags [2] = '{LINE_TRACKERS + 39, 40};
+      foreach (tags[index]) begin
+        logic [31:0] error_status;
+        string what;
+        what = $sformatf("single read beat for %s tag %0d", tags[index] >= LINE_TRACKERS ? "out-of-range" : "free",
+                         tags[index]);
+        write_register(REG_ERROR_STATUS, 32'hF);
+        quiesce();
+        fabric.stray(tags[index], 1, 0, scoreboard.cycle + 2, 1);
+        cycles(8);
+        ticket = issue(make(OP_GET, 6, 128, ls_of_line(440 + index), line_to_address(base + 41'(260 + index))));
+        expect_status(ticket, STATUS_OK, {"get of one line after a ", what});
+        cycles(40);
+        check_register(REG_ERROR_STATUS, {"ERROR_STATUS after a ", what}, error_status);
+        if (error_status[2] !== 1'b1) scoreboard.error($sformatf("%s: ERROR_STATUS bit 2 not set", what));
+      end
+    end
+    ticket = issue(make(OP_GET, 6, 512, ls_of_line(444), line_to_address(base + 41'd264)));
+    expect_status(ticket, STATUS_OK, "get of four lines after single stray read beats");
   endtask
 
   // Sweep addresses and held reads
