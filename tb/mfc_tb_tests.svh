@@ -302,7 +302,8 @@
       string what;
       proxy = step >= 2;
       wanted = proxy ? 4'h2 : 4'h1;
-      what = $sformatf("%s %s with an illegal second element", proxy ? "proxy" : "core", step % 2 ? "PUTL" : "GETL");
+      what = proxy ? "proxy" : "core";
+      what = {what, step % 2 ? " PUTL" : " GETL", " with an illegal second element"};
       write_register(REG_ERROR_STATUS, 32'hF);
       word = make(step % 2 ? OP_PUTL : OP_GETL, 13 + step, 40, ls_of_line(list_line + 4), GENERAL_BASE);
       if (proxy) begin
@@ -379,9 +380,9 @@
     string what;
     line = atomic_line(500 + 2 * step);
     other = atomic_line(501 + 2 * step);
-    what = $sformatf("%s PUTLLC accepted before a GETLLAR of %s, %s", proxy ? "proxy" : "core",
-                     must_pass ? "another held line" : "its line", must_pass ? "nothing touched its line"
-                     : "its line snooped after r");
+    what = proxy ? "proxy" : "core";
+    if (must_pass) what = {what, " PUTLLC accepted before a GETLLAR of another held line, nothing touched its line"};
+    else what = {what, " PUTLLC accepted before a GETLLAR of its line, its line snooped after r"};
     clear_atomic_lines();
     fabric.round_trip = 20;
     fabric.read_delay_line[line] = 40;
@@ -1339,8 +1340,8 @@
       foreach (tags[index]) begin
         logic [31:0] error_status;
         string what;
-        what = $sformatf("single read beat for %s tag %0d", tags[index] >= LINE_TRACKERS ? "out-of-range" : "free",
-                         tags[index]);
+        what = tags[index] >= LINE_TRACKERS ? "out-of-range" : "free";
+        what = $sformatf("single read beat for %s tag %0d", what, tags[index]);
         write_register(REG_ERROR_STATUS, 32'hF);
         quiesce();
         fabric.stray(tags[index], 1, 0, scoreboard.cycle + 2, 1);
