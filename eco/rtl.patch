@@ -24,7 +24,7 @@ index 4c22ce6..d0bb2d9 100644
      .beat_last        (beat_last),
      .beat_index       (beat_index),
 diff --git a/rtl/mfc_atomic_unit.sv b/rtl/mfc_atomic_unit.sv
-index ddc60b8..64d5814 100644
+index 96a81a3..64d5814 100644
 --- a/rtl/mfc_atomic_unit.sv
 +++ b/rtl/mfc_atomic_unit.sv
 @@ -85,10 +85,8 @@ module mfc_atomic_unit
@@ -39,11 +39,10 @@ index ddc60b8..64d5814 100644
  );
  
    localparam int LINES = ATOMIC_LINES;
-@@ -136,17 +134,24 @@ module mfc_atomic_unit
+@@ -136,22 +134,24 @@ module mfc_atomic_unit
    logic [LINES-1:0] held;
    logic [LINES-1:0] get_match;
    logic [LINES-1:0] put_match;
--  logic [LINES-1:0] snoop_match [2];
 +  // Signals marked keep stay nets in synthesis, so that the ECO on the routed base
 +  // database can find the base nets they stand for and read or drive them.
 +  (* keep *) logic [LINES-1:0] line_match [2];
@@ -52,8 +51,6 @@ index ddc60b8..64d5814 100644
    logic [LINES-1:0] snoop_any;
    logic [LINES-1:0] filling;
    logic [LINES-1:0] line_busy;
--  logic [1:0]       get_snooped;
--  logic [1:0]       put_snooped;
 +  (* keep *) logic [1:0] get_line_snooped;
 +  (* keep *) logic [1:0] put_line_snooped;
 +  (* keep *) logic [1:0] get_snooped;
@@ -61,6 +58,14 @@ index ddc60b8..64d5814 100644
    logic [1:0]       put_snoop_write;
 +  (* keep *) logic [1:0] reservation_write;
    logic [1:0]       reservation_snooped;
+-
+-  // Keep the snoop terms as nets
+-  // An ECO on the routed database changes a snoop's effect by cutting at these nets, so
+-  // synthesis must not merge them into the logic that reads them.
+-  (* keep *) logic [LINES-1:0] snoop_match [2];
+-  (* keep *) logic [1:0]       get_snooped;
+-  (* keep *) logic [1:0]       put_snooped;
+-  (* keep *) logic [1:0]       reservation_write;
    logic             get_held;
    logic             put_held;
 -  logic [2:0]       held_line;
@@ -68,7 +73,7 @@ index ddc60b8..64d5814 100644
    logic             held_capturing;
    logic             held_busy;
  
-@@ -164,24 +169,67 @@ module mfc_atomic_unit
+@@ -169,25 +169,67 @@ module mfc_atomic_unit
      assign put_match[l] = held[l] && put_equal_q[l];
      assign line_busy[l] = (reading_q && read_line_q == 3'(l)) || capturing_q[l];
      for (genvar p = 0; p < 2; p++) begin : g_port
@@ -131,10 +136,10 @@ index ddc60b8..64d5814 100644
 +    assign get_snooped[p] = get_line_snooped[p] && !(snoop_write[p] && |(get_equal_q & window_live_line));
 +    assign put_snooped[p] = put_line_snooped[p] && !(snoop_write[p] && |(put_equal_q & window_live_line));
      assign put_snoop_write[p] = put_snooped[p] && snoop_write[p];
--    assign reservation_snooped[p] = reserved_q && snoop_valid[p] && snoop_write[p] && line == reserved_line_q;
+-    assign reservation_write[p] = reserved_q && snoop_valid[p] && snoop_write[p];
 +    assign reservation_write[p] = reserved_q && snoop_valid[p] && snoop_write[p]
 +                               && !(window_open && window_line_held);
-+    assign reservation_snooped[p] = reservation_write[p] && line == reserved_line_q;
+     assign reservation_snooped[p] = reservation_write[p] && line == reserved_line_q;
    end
  
 -  // Snooped writes are never retried in this revision
@@ -143,7 +148,7 @@ index ddc60b8..64d5814 100644
    always_comb begin
      held_line = 3'd0;
      for (int l = LINES - 1; l >= 0; l--) begin
-@@ -198,11 +246,11 @@ module mfc_atomic_unit
+@@ -204,11 +246,11 @@ module mfc_atomic_unit
    assign fill_pending = |filling;
  
    // Choose the line that a fill replaces
@@ -158,7 +163,7 @@ index ddc60b8..64d5814 100644
  
    for (genvar l = 0; l < LINES; l++) begin : g_victim
      assign free_lines[l] = state_q[l] == LINE_INVALID && !line_busy[l];
-@@ -236,9 +284,56 @@ module mfc_atomic_unit
+@@ -242,9 +284,56 @@ module mfc_atomic_unit
      end
    end
  
@@ -215,7 +220,7 @@ index ddc60b8..64d5814 100644
  
    assign getllar_hit = get_held && !held_capturing && !(|get_snooped);
    assign putllc_pass = reserved_q && reserved_equal_q && put_held && !(|put_snooped)
-@@ -253,7 +348,7 @@ module mfc_atomic_unit
+@@ -259,7 +348,7 @@ module mfc_atomic_unit
          end else if (getllar_hit) begin
            candidate_ready = !reading_q;
          end else begin
@@ -224,7 +229,7 @@ index ddc60b8..64d5814 100644
          end
        end
        KIND_PUTLLC, KIND_PUTLLUC: begin
-@@ -273,18 +368,18 @@ module mfc_atomic_unit
+@@ -279,18 +368,18 @@ module mfc_atomic_unit
  
    // Events of this cycle
    logic hit_taken;
@@ -246,7 +251,7 @@ index ddc60b8..64d5814 100644
    logic [40:0]      install_line;
  
    assign hit_taken = candidate_valid && take && candidate.kind == KIND_GETLLAR;
-@@ -324,14 +419,14 @@ module mfc_atomic_unit
+@@ -330,14 +419,14 @@ module mfc_atomic_unit
    logic [LINES-1:0] get_tag_equal_next;
    logic [LINES-1:0] put_tag_equal_next;
    logic [LINES-1:0] install_select;
@@ -263,7 +268,7 @@ index ddc60b8..64d5814 100644
      assign get_tag_equal_next[l] = get_line_next == tag_q[l];
      assign put_tag_equal_next[l] = put_line_next == tag_q[l];
      assign install_select[l] = install_ok[l] && owner_valid_q && owner_slot_q == fill_slot_q[l];
-@@ -623,6 +718,49 @@ module mfc_atomic_unit
+@@ -629,6 +718,49 @@ module mfc_atomic_unit
  
    assign reservation_valid = reserved_q;
  

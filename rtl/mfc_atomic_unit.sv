@@ -136,14 +136,19 @@ module mfc_atomic_unit
   logic [LINES-1:0] held;
   logic [LINES-1:0] get_match;
   logic [LINES-1:0] put_match;
-  logic [LINES-1:0] snoop_match [2];
   logic [LINES-1:0] snoop_any;
   logic [LINES-1:0] filling;
   logic [LINES-1:0] line_busy;
-  logic [1:0]       get_snooped;
-  logic [1:0]       put_snooped;
   logic [1:0]       put_snoop_write;
   logic [1:0]       reservation_snooped;
+
+  // Keep the snoop terms as nets
+  // An ECO on the routed database changes a snoop's effect by cutting at these nets, so
+  // synthesis must not merge them into the logic that reads them.
+  (* keep *) logic [LINES-1:0] snoop_match [2];
+  (* keep *) logic [1:0]       get_snooped;
+  (* keep *) logic [1:0]       put_snooped;
+  (* keep *) logic [1:0]       reservation_write;
   logic             get_held;
   logic             put_held;
   logic [2:0]       held_line;
@@ -176,7 +181,8 @@ module mfc_atomic_unit
     assign get_snooped[p] = snoop_valid[p] && line == get_line;
     assign put_snooped[p] = snoop_valid[p] && line == put_line;
     assign put_snoop_write[p] = put_snooped[p] && snoop_write[p];
-    assign reservation_snooped[p] = reserved_q && snoop_valid[p] && snoop_write[p] && line == reserved_line_q;
+    assign reservation_write[p] = reserved_q && snoop_valid[p] && snoop_write[p];
+    assign reservation_snooped[p] = reservation_write[p] && line == reserved_line_q;
   end
 
   // Snooped writes are never retried in this revision
