@@ -2089,7 +2089,8 @@ def write_patched(routed, text, path, renamed):
             if name in touched or name in renamed:
                 lines.append(instance_text(patched.cells[name]))
                 continue
-        lines.append(statement + ";")
+        # An escaped name ends at white space, so one that ends the statement keeps its space
+        lines.append(statement + (" ;" if re.search(r"\\\S+$", statement) else ";"))
         if statement.startswith("module"):
             lines += [f"wire {net_word(net)};" for net in nets]
     lines += [instance_text(patched.cells[name]) for name in added]
