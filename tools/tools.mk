@@ -93,6 +93,14 @@ $(BUILD)/equiv/synth.pass: $(call content_key,equiv_synth,$(SYNTH_KEY),$(EQUIV_V
 	cd $$dir && $(EQUIV) --config job.yaml
 	touch $@
 
+# Run the checker in the job's folder and keep its verdict there
+# Make ends with the same status for a netlist that differs and for a run without an
+# answer, so the checker's exit status is kept as a word: equivalent, not-equivalent,
+# inconclusive or error.
+EQUIV_RUN = { status=0; $(EQUIV) --config job.yaml || status=$$?; \
+    case $$status in 0) verdict=equivalent;; 1) verdict=not-equivalent;; 2) verdict=inconclusive;; *) verdict=error;; esac; \
+    echo $$verdict > verdict; echo "equivalence: $$verdict (exit $$status)"; exit $$status; }
+
 # Prove the final netlist of the layout equal to the RTL
 # The layout adds scan, buffers and physical cells. Fill and tap cells carry no logic and
 # are left out of the copy; scan_out becomes an inner net of the copy and is taken off the
@@ -129,8 +137,36 @@ $(BUILD)/equiv/final.pass: $(call content_key,equiv_final,$(SYNTH_KEY) $(FINAL_N
 	  echo "log_file: equiv.log"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: 3600"; } > $$dir/job.yaml && \
-	cd $$dir && $(EQUIV) --config job.yaml
+	cd $$dir && $(EQUIV_RUN)
 	touch $@
+
+# See the checker answer not-equivalent on a netlist with one gate changed
+# The case's netlist has the and-or of its RTL built as an or-and. The verdict is kept in
+# the case's folder, as for the final netlist, so that CI can judge it.
+EQUIV_BAD_CASE := tests/cases/equiv_bad
+EQUIV_BAD_LIBS := $(foreach group,AO OA INVBUF SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*))
+
+.PHONY: equiv-bad
+equiv-bad:
+	dir=$$(realpath -m $(BUILD))/equiv/bad && rm -rf $$dir && mkdir -p $$dir/in && \
+	{ $(SYNTH) ref --top equiv_case $(addprefix --lib ,$(EQUIV_BAD_LIBS)) -o $$dir/in/ref.v \
+	    $(EQUIV_BAD_CASE)/rtl.sv > $$dir/ref.log 2>&1 || { tail -5 $$dir/ref.log; exit 1; }; } && \
+	cp $(EQUIV_BAD_CASE)/net.v $$dir/in/net.v && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: equiv_case"; \
+	  echo "verilog_design2_top: equiv_case"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_BAD_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk]"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; \
+	  echo "threads: 1"; \
+	  echo "budget_wall_s: 300"; } > $$dir/job.yaml && \
+	cd $$dir && $(EQUIV_RUN)
 
 # Prove the routed base netlist with the late change's patch equal to the eco netlist
 # Registers are paired by name, and the patched netlist takes the eco netlist's name for a
