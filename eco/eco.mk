@@ -166,19 +166,23 @@ eco-scan-shift:
 # line while the window is live, and lock_window is added to the runs that it watches.
 ECO_RTL_CHECKS := RTL_CHECK_RUNS="lock_line hazards random lock_window" RTL_CHECK_REPORTS="cancel.branch window.tag"
 
-.PHONY: eco-check-layout eco-clock-report eco-own-checks eco-rtl-checks
+.PHONY: eco-check-layout eco-clock-reports eco-clock-report eco-own-checks eco-rtl-checks
 eco-check-layout: $(ECO_FINAL_DB)
 	@$(foreach corner,$(FINAL_CORNERS),$(FLOW_ENV) INPUT_DB=$(ECO_FINAL_DB) \
 	  CHECK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CHECK_DRC=$(ECO_FLOW_DIR)/eco/drc.rpt \
 	  CHECK_PENDING=signoff/pending CHECK_CORNER=$(corner) $(LAYOUT) -exit -no_init scripts/check_layout.tcl &&) true
 
-eco-clock-report: $(ECO_FINAL_DB)
-	@$(foreach corner,SS FF,$(FLOW_ENV) CLOCK_LAYOUT=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=$(corner) \
-	  CLOCK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='$(CLOCK_LIMITS)' \
-	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:' &&) true
-	@$(FLOW_ENV) CLOCK_LAYOUT=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=TT CLOCK_PIN_SLEW=$(CLOCK_PIN_SLEW) \
+eco-clock-reports: $(ECO_FINAL_DB)
+	@$(call clock_reports,$(ECO_FLOW_DIR)/final,$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def,$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef,$(FLOW_SDC),$(CLOCK_LIMITS))
+
+# Judge the slew at TT even when an item of the SS or FF report misses
+eco-clock-report: eco-clock-reports
+	@status=0; \
+	( $(call clock_verdicts,$(ECO_FLOW_DIR)/final) ) || status=1; \
+	$(FLOW_ENV) CLOCK_LAYOUT=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=TT CLOCK_PIN_SLEW=$(CLOCK_PIN_SLEW) \
 	  CLOCK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='' \
-	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:'
+	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:' || status=1; \
+	exit $$status
 
 eco-rtl-checks: eco-tree
 	$(ECO_MAKE) rtl-checks $(ECO_RTL_CHECKS)

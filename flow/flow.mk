@@ -149,13 +149,46 @@ check-layout: $(FINAL_DB)
 
 # Report skew and insertion delay of each clock over its registers and register files
 CLOCK_LIMITS ?= core_clk:40:450 axi_clk:40:800
+CLOCK_CORNERS ?= SS FF
+
+# Write the clock report of each corner, every corner even when another misses
+# A report is kept only when its session judged every item, so that a crash leaves none.
+# 1 report folder, 2 layout, 3 parasitics or empty, 4 constraints, 5 limits
+define clock_reports
+status=0; \
+for corner in $(CLOCK_CORNERS); do \
+  report=$(1)/clock_$$corner.rpt; \
+  rm -f $$report; \
+  $(FLOW_ENV) CLOCK_LAYOUT=$(2) CLOCK_CORNER=$$corner $(if $(3),CLOCK_SPEF=$(3)) CLOCK_SDC=$(4) CLOCK_LIMITS='$(5)' \
+    $(LAYOUT) -exit -no_init scripts/clock_report.tcl > $$report.log 2>&1; \
+  grep '^clock_report:' $$report.log; \
+  if grep -qE '^clock_report: (every clock within its limits|[0-9]+ checks over their limits)$$' $$report.log; then \
+    grep '^clock_report:' $$report.log > $$report; \
+  else \
+    tail -20 $$report.log; echo "clock-report: the report at $$corner did not finish"; status=1; \
+  fi; \
+done; \
+exit $$status
+endef
+
+# Hold every item of the clock reports to its limit
+# 1 report folder
+define clock_verdicts
+for corner in $(CLOCK_CORNERS); do \
+  test -f $(1)/clock_$$corner.rpt || { echo "clock-report: no report at $$corner"; exit 1; }; \
+done; \
+if grep -H '^clock_report: FAIL' $(foreach corner,$(CLOCK_CORNERS),$(1)/clock_$(corner).rpt); then exit 1; fi; \
+echo "clock-report: every item within its limit at $(CLOCK_CORNERS)"
+endef
+
+clock-reports: $(FINAL_DB)
+	@$(call clock_reports,$(FLOW_DIR)/final,$(FLOW_DIR)/final/$(DESIGN_NAME).def,$(FLOW_DIR)/final/$(DESIGN_NAME).spef,$(FLOW_SDC),$(CLOCK_LIMITS))
+
+clock-report: clock-reports
+	@$(call clock_verdicts,$(FLOW_DIR)/final)
 
 # Clock-pin slew of every register at TT, in ps, the sign-off limit for ASAP7
 CLOCK_PIN_SLEW ?= 60
-clock-report: $(FINAL_DB)
-	@$(foreach corner,SS FF,$(FLOW_ENV) CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_NAME).def CLOCK_CORNER=$(corner) \
-	  CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='$(CLOCK_LIMITS)' \
-	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:' &&) true
 
 # Hold the clock pins of every register to the slew limit at TT
 clock-slew: $(FINAL_DB)
@@ -163,18 +196,30 @@ clock-slew: $(FINAL_DB)
 	  CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef CLOCK_SDC=$(FLOW_SDC) CLOCK_LIMITS='' \
 	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:'
 
-# See the clock report fail on a tree with a long branch
+# See the clock report fail on a tree with a long branch, one item at a time at each corner
+# The branch misses the first limits by its skew alone and the second by its insertion delay alone.
+CLOCK_BAD_CASE = tests/cases/clock_report_bad
+CLOCK_BAD_DIR = $(FLOW_DIR)/clock_bad
+
 clock-report-bad:
-	@if $(FLOW_ENV) CLOCK_LAYOUT=tests/cases/clock_report_bad/layout.def CLOCK_CORNER=SS \
-	  CLOCK_SDC=tests/cases/clock_report_bad/clock.sdc CLOCK_LIMITS='core_clk:30:400' \
-	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:'; then \
+	@mkdir -p $(CLOCK_BAD_DIR)/skew $(CLOCK_BAD_DIR)/insertion
+	@$(call clock_reports,$(CLOCK_BAD_DIR)/skew,$(CLOCK_BAD_CASE)/layout.def,,$(CLOCK_BAD_CASE)/clock.sdc,core_clk:30:400)
+	@$(call clock_reports,$(CLOCK_BAD_DIR)/insertion,$(CLOCK_BAD_CASE)/layout.def,,$(CLOCK_BAD_CASE)/clock.sdc,core_clk:400:100)
+	@for corner in $(CLOCK_CORNERS); do \
+	  grep -q '^clock_report: FAIL core_clk skew ' $(CLOCK_BAD_DIR)/skew/clock_$$corner.rpt && \
+	  grep -q '^clock_report: PASS core_clk insertion delay ' $(CLOCK_BAD_DIR)/skew/clock_$$corner.rpt && \
+	  grep -q '^clock_report: PASS core_clk skew ' $(CLOCK_BAD_DIR)/insertion/clock_$$corner.rpt && \
+	  grep -q '^clock_report: FAIL core_clk insertion delay ' $(CLOCK_BAD_DIR)/insertion/clock_$$corner.rpt || \
+	  { echo "clock-report-bad: the report at $$corner did not fail the broken item alone"; exit 1; }; \
+	done
+	@if ( $(call clock_verdicts,$(CLOCK_BAD_DIR)/skew) ); then \
 	  echo "clock-report-bad: the report passed a bad tree"; exit 1; \
-	else echo "clock-report-bad: failed as expected"; fi
+	else echo "clock-report-bad: failed as expected, item by item at $(CLOCK_CORNERS)"; fi
 	@if $(FLOW_ENV) CLOCK_LAYOUT=tests/cases/clock_slew_bad/layout.def CLOCK_CORNER=TT CLOCK_PIN_SLEW=$(CLOCK_PIN_SLEW) \
 	  CLOCK_SDC=tests/cases/clock_slew_bad/clock.sdc CLOCK_LIMITS='' \
 	  $(LAYOUT) -exit -no_init scripts/clock_report.tcl | grep '^clock_report:'; then \
 	  echo "clock-report-bad: the slew check passed flops on a weak driver"; exit 1; \
 	else echo "clock-report-bad: the slew check failed as expected"; fi
 
-.PHONY: FORCE flow-final-timing flow-floorplan flow-power flow-place flow-cts flow-route flow-repair flow-final flow-gds flow-picture-final views check-layout clock-report clock-slew clock-report-bad flow-picture check-floorplan check-floorplan-bad
+.PHONY: FORCE flow-final-timing flow-floorplan flow-power flow-place flow-cts flow-route flow-repair flow-final flow-gds flow-picture-final views check-layout clock-reports clock-report clock-slew clock-report-bad flow-picture check-floorplan check-floorplan-bad
 FORCE:

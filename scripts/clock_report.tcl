@@ -139,13 +139,16 @@ foreach limit $limits {
     puts [format "clock_report: %s register files clocked at %.1f to %.1f ps" $clock \
       [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
   }
-  set verdict PASS
-  if {$skew > $max_skew || $latest > $max_latency} {
-    set verdict FAIL
-    incr failed
+
+  # Judge skew and insertion delay as items of their own
+  foreach {item value bound} [list skew $skew $max_skew "insertion delay" $latest $max_latency] {
+    set verdict PASS
+    if {$value > $bound} {
+      set verdict FAIL
+      incr failed
+    }
+    puts [format "clock_report: %s %s %s %.1f ps (limit %s ps)" $verdict $clock $item $value $bound]
   }
-  puts [format "clock_report: %s %s skew %.1f ps (limit %s), insertion delay %.1f ps (limit %s)" \
-    $verdict $clock $skew $max_skew $latest $max_latency]
 }
 
 # Hold every register's clock pin to the slew limit of this corner
