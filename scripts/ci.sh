@@ -9,20 +9,39 @@ results=build/ci/results.txt
 : > "${results}"
 
 # Run one step and record its result
-# A step whose key stands in signoff/pending is a listed miss when it fails, and still runs.
+# A failed step is a listed miss only when its check names the item that missed in the
+# file CI_MISS (the step's key, or the key with one more part) and signoff/pending has a
+# row with exactly that key. A failure that names no item, such as a crash, a missing
+# report or a netlist that differs, is never listed.
+pending=signoff/pending
+misses=build/ci/misses
 step() {
     local key=$1
     local name=$2
     shift 2
     echo "=== ${name} [${key}]"
+    mkdir -p "${misses}"
+    local miss=${misses}/${key//\//.}
+    rm -f "${miss}"
     local start=$SECONDS
-    if "$@"; then
+    if CI_KEY=${key} CI_MISS=${miss} "$@"; then
         echo "pass ${name}" >> "${results}"
         echo "--- ${name}: pass ($((SECONDS - start)) s)"
-    elif grep -qE "^${key}[[:space:]]" signoff/pending 2>/dev/null; then
+        return
+    fi
+
+    local item=""
+    if [ -f "${miss}" ]; then
+        item=$(cat "${miss}")
+    fi
+    local row=""
+    if [ "${item}" = "${key}" ] || [ "${item#"${key}/"}" != "${item}" ]; then
+        row=$(awk -v item="${item}" '$1 == item' "${pending}" 2>/dev/null)
+    fi
+    if [ -n "${row}" ]; then
         echo "listed ${name}" >> "${results}"
-        echo "--- ${name}: FAIL, listed in signoff/pending ($((SECONDS - start)) s)"
-        grep -E "^${key}[[:space:]]" signoff/pending
+        echo "--- ${name}: FAIL, ${item} listed in ${pending} ($((SECONDS - start)) s)"
+        echo "${row}"
     else
         echo "fail ${name}" >> "${results}"
         echo "--- ${name}: FAIL ($((SECONDS - start)) s)"
@@ -36,6 +55,66 @@ expect_failure() {
         return 1
     fi
     echo "failed on the bad input, as it must"
+}
+
+# Expect a step to be recorded as RESULT against the rows of a pending file
+expect_step() {
+    local expected=$1
+    local rows=$2
+    shift 2
+    local scratch
+    scratch=$(mktemp -d)
+    ( results=${scratch}/results.txt misses=${scratch}/misses pending=${rows}; : > "${results}"; step "$@" )
+    local recorded
+    recorded=$(cut -d' ' -f1 "${scratch}/results.txt")
+    rm -rf "${scratch}"
+    if [ "${recorded}" != "${expected}" ]; then
+        echo "expected the step to be recorded as ${expected}, recorded as ${recorded:-nothing}"
+        return 1
+    fi
+    echo "recorded as ${expected}, as it must"
+}
+
+# Judge one item of a corner's clock report, such as core_clk-skew at SS
+# Only a verdict line of the item can make it a listed miss; no report or no line fails.
+clock_item() {
+    local report=$1/clock_$2.rpt
+    local clock=${3%-*}
+    local quantity=${3##*-}
+    if [ "${quantity}" = insertion ]; then
+        quantity="insertion delay"
+    fi
+    local line
+    line=$(grep -E "^clock_report: (PASS|FAIL) ${clock} ${quantity} " "${report}" 2>/dev/null)
+    if [ -z "${line}" ] || [ "$(echo "${line}" | wc -l)" -ne 1 ]; then
+        echo "${report} holds no single verdict for ${clock} ${quantity}"
+        return 1
+    fi
+    echo "${line}"
+    if [ "${line#clock_report: PASS }" != "${line}" ]; then
+        return 0
+    fi
+    echo "${CI_KEY}" > "${CI_MISS}"
+    return 1
+}
+
+# Run an equivalence proof and judge its verdict
+# A run without an answer names the item KEY/inconclusive; a netlist that differs and every
+# other failure name none.
+equiv_step() {
+    local verdict=$1/verdict
+    shift
+    rm -f "${verdict}"
+    if "$@"; then
+        return 0
+    fi
+    local word
+    word=$(cat "${verdict}" 2>/dev/null)
+    echo "equivalence verdict: ${word:-none}"
+    if [ "${word}" = inconclusive ]; then
+        echo "${CI_KEY}/inconclusive" > "${CI_MISS}"
+    fi
+    return 1
 }
 
 # Judge a sign-off verdict line
@@ -82,9 +161,16 @@ layout_lane() {
     step equiv-final "equivalence of the routed netlist" make equiv-final THREADS=4
     step vt-share "SLVT share of the routed design" tclsh scripts/check_vt.tcl build/flow/final/mfc.def
     step vt-share-bad "SLVT check on a bad layout" expect_failure tclsh scripts/check_vt.tcl tests/cases/vt_over_limit.def
-    step clock-report "clock skew and insertion delay" make clock-report
+    rm -f build/flow/final/clock_*.rpt
+    step clock-report "clock reports at each corner" make clock-reports
+    for corner in ${clock_corners}; do
+        for item in ${clock_items}; do
+            step "clock-report/${item}/${corner}" "clock ${item} at ${corner}" clock_item build/flow/final "${corner}" "${item}"
+        done
+    done
     step clock-slew "clock-pin slew at TT" make clock-slew
     step clock-report-bad "clock report and slew check on bad trees" make clock-report-bad
+    step clock-items-bad "clock items against the pending rows on the bad tree" clock_items_bad
     step scan-shift "scan shift through every chain of the routed netlist" make scan-shift THREADS=4
     step scan-shift-bad "scan shift check on a broken chain" make scan-shift-bad THREADS=4
 
@@ -103,8 +189,40 @@ eco_synthesis() {
 eco_layout() {
     step eco-patch "functional patch of the late change" make eco-patch
     step eco-layout "ECO on the routed base database" make eco-layout
-    step eco-equiv-final "equivalence of the ECO's routed netlist" make eco-equiv-final THREADS=4
+    step eco-equiv-final "equivalence of the ECO's routed netlist" equiv_step build/eco/equiv/final make eco-equiv-final THREADS=4
+    step eco-equiv-final-bad "ECO equivalence step on a netlist with one gate changed" equiv_bad
 }
+
+# See a listed clock item cover that item alone
+# The case's rows list the whole report and core_clk skew at SS. The bad tree misses the
+# skew aim at every corner in its first reports and the insertion delay aim in its second.
+# The skew at SS must be listed, and the skew at FF, the insertion delay at SS and the skew
+# at a corner without a report must fail.
+clock_items_bad() {
+    local rows=tests/cases/clock_report_bad/pending
+    local reports=build/flow/clock_bad
+    expect_step listed ${rows} clock-report/core_clk-skew/SS "skew at SS" clock_item ${reports}/skew SS core_clk-skew &&
+    expect_step fail ${rows} clock-report/core_clk-skew/FF "skew at FF" clock_item ${reports}/skew FF core_clk-skew &&
+    expect_step fail ${rows} clock-report/core_clk-insertion/SS "insertion delay at SS" \
+        clock_item ${reports}/insertion SS core_clk-insertion &&
+    expect_step fail ${rows} clock-report/core_clk-skew/SS "skew at SS without a report" \
+        clock_item ${reports}/none SS core_clk-skew
+}
+
+# See the ECO equivalence step fail on a netlist that differs
+# The case's rows list the whole step and its run without an answer.
+equiv_bad() {
+    expect_step fail tests/cases/equiv_bad/pending eco-equiv-final "ECO equivalence on the gate-change case" \
+        equiv_step build/equiv/bad make equiv-bad THREADS=1 || return 1
+    grep -qx not-equivalent build/equiv/bad/verdict || {
+        echo "the gate-change case ended without the verdict not-equivalent"
+        return 1
+    }
+}
+
+# Clock report items, each judged at each corner
+clock_corners="SS FF"
+clock_items="core_clk-skew core_clk-insertion axi_clk-skew axi_clk-insertion"
 
 # Run both lanes, each line tagged with its lane
 start=$SECONDS
@@ -122,9 +240,10 @@ echo
 if [ "${failed}" -gt 0 ]; then
     sed -n 's/^fail /failed: /p' "${results}"
 fi
+sed -n 's/^listed /listed: /p' "${results}"
 echo "listed misses: ${listed}"
 echo "${passed} passed, ${failed} failed in $((SECONDS - start)) s"
-expected=25
+expected=$((27 + $(echo ${clock_corners} | wc -w) * $(echo ${clock_items} | wc -w)))
 if [ "$((passed + failed + listed))" -ne "${expected}" ]; then
     echo "ci: $((passed + failed + listed)) steps recorded, ${expected} expected"
     exit 1

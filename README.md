@@ -28,7 +28,7 @@ one `make signoff`.
 | | Base | Eco |
 |---|---|---|
 | Sign-off command | SIGNOFF PASS, 27 checks passed, sixth run, commit `6aeaeb5` | no whole run; partial runs on the ECO layout of `c2b3199`, see below |
-| Own checks | all pass but the clock report's own skew aim (46.7 ps against 40 ps, listed) | bench checks (4 of 4), four-state, layout checks at SS and FF (11 of 11 each), scan shift through all 16 chains, SLVT 7.06% pass; clock report misses the same 40 ps aim (46.7 ps, the base's tree); routed-netlist equivalence INCONCLUSIVE (listed) |
+| Own checks | all pass but the clock report's core_clk skew at SS (46.7 ps against the 40 ps aim, listed); its FF items not yet read | bench checks (4 of 4), four-state, layout checks at SS and FF (11 of 11 each), scan shift through all 16 chains, SLVT 7.06% pass; clock report misses the same 40 ps aim (46.7 ps, the base's tree); routed-netlist equivalence INCONCLUSIVE (listed) |
 | Hand-off views | built (`make views`) | built (`make eco-views`) |
 
 The sixth sign-off run, a whole `make signoff-base` from a clean checkout of
@@ -41,14 +41,19 @@ a root buffer beside the core clock mux) and reads 54.9 ps. The own checks
 (21 of 21), layout at SS and FF, clock-pin slew at TT, scan shift through all 16
 chains, routed-netlist equivalence, and the SLVT count (6.91%, run by hand,
 since make skipped it; `2eb4ca9` makes it run). The one own check that
-fails is the clock report's 40 ps core skew aim (46.7 ps; the registers alone
-spread over 39.2 ps and the register files over 40.1 ps), listed in
-[signoff/pending](signoff/pending) with four attempts; the last, a wider
-choice of source nets for the register files at the clock-tree stage, gave
-58.8 ps on a scratch build and was not taken. Of the four mutation survivors,
-`candidate_valid` stuck at 1 in `hit_taken` is now proved equal to the RTL
-(`make mutant-proof`); the other three stay listed as not killed, with their
-arguments in [doc/verification.rst](doc/verification.rst).
+fails is the clock report's core_clk skew at SS, 46.7 ps against the flow's
+40 ps aim (the registers alone spread over 39.2 ps and the register files over
+40.1 ps), listed in [signoff/pending](signoff/pending) with four attempts; the
+last, a wider choice of source nets for the register files at the clock-tree
+stage, gave 58.8 ps on a scratch build and was not taken. The other items at
+SS are met: axi_clk skew 7.4 ps, and insertion delay 396.9 ps for core_clk
+and 475.5 ps for axi_clk against 450 and 800 ps. The FF items of that layout
+have not been read, because the report stopped at the SS miss. They come from
+the next layout's clock report, and each of them fails CI unless it is met.
+Of the four mutation survivors, `candidate_valid` stuck at 1 in `hit_taken`
+is now proved equal to the RTL (`make mutant-proof`); the other three stay
+listed as not killed, with their arguments in
+[doc/verification.rst](doc/verification.rst).
 
 The eco revision is built as patches in `eco/` (RTL, specification, bench and
 reference model). The change was reviewed (findings DR-15 to DR-20) and
@@ -122,7 +127,7 @@ earlier ECO layouts are in the same record and in
 | Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +63.9 ps | +8.6 ps (flow report) |
 | Hold slack, `func`, SS / FF | >= 0 | +33.4 / +7.8 ps | +32.2 / +10.7 ps (flow report) |
 | Hold slack, `shift`, FF | >= 0 | +12.7 ps | +12.9 ps (flow report) |
-| Clock-pin slew at TT | <= 60 ps | 54.9 ps, worst pin the AXI divider, 0 of 18,975 pins over | 53.1 ps, worst pin the AXI divider, 0 of 18,991 pins over (own clock report at TT, run by hand, since `make eco-clock-report` stops at the SS skew aim) |
+| Clock-pin slew at TT | <= 60 ps | 54.9 ps, worst pin the AXI divider, 0 of 18,975 pins over | 53.1 ps, worst pin the AXI divider, 0 of 18,991 pins over (own clock report at TT, run by hand) |
 | Slew and capacitance | Liberty's limits | met (worst slew 286.9 ps against 320 ps at SS) | 0 pins over at SS and FF (own layout check) |
 | Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | bench passes on the patched RTL |
 | Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | same bench |
@@ -150,7 +155,7 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time. A trial of `0f04ecd` the same way: 21 passed, 0 failed, 3 listed misses, 4,263 s, because its ECO step now builds the cut patch (its script's own SAT proof, since replaced by the equivalence checker's, was still running when a stop meant for another run ended the step at about 63 minutes); with the patch written, the ECO step goes on to the ECO layout, so CI is well over its 30-minute aim. Since `a709d1f` the patch is a step of its own (25 steps), each ECO stage a make call of its own; CI's time at `c2b3199` was not measured |
+| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence, the last also seen to fail on a netlist with one gate changed (35 steps). The clock report is judged item by item, the skew and the insertion delay of each clock at SS and at FF. A failed step counts as a listed miss only where its check names the item that missed and a row of `signoff/pending` has exactly that key: core_clk skew at SS (`clock-report/core_clk-skew/SS`), and an ECO-netlist equivalence that ends without an answer (`eco-equiv-final/inconclusive`). A netlist that differs from its RTL, a crash and a missing report always fail. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time. A trial of `0f04ecd` the same way: 21 passed, 0 failed, 3 listed misses, 4,263 s, because its ECO step now builds the cut patch (its script's own SAT proof, since replaced by the equivalence checker's, was still running when a stop meant for another run ended the step at about 63 minutes); with the patch written, the ECO step goes on to the ECO layout, so CI is well over its 30-minute aim. The patch is a step of its own, and each ECO stage a make call of its own; CI's time with them has not been measured |
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
