@@ -12,7 +12,7 @@ results=build/ci/results.txt
 # A failed step is a listed miss only when its check names the item that missed in the
 # file CI_MISS (the step's key, or the key with one more part) and signoff/pending has a
 # row with exactly that key. A failure that names no item, such as a crash, a missing
-# report or a netlist that differs, is never listed.
+# report or a netlist that the checker finds to differ, is never listed.
 pending=signoff/pending
 misses=build/ci/misses
 step() {

@@ -155,7 +155,7 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence, the last also seen to fail on a netlist with one gate changed (35 steps). The clock report is judged item by item, the skew and the insertion delay of each clock at SS and at FF. A failed step counts as a listed miss only where its check names the item that missed and a row of `signoff/pending` has exactly that key: core_clk skew at SS (`clock-report/core_clk-skew/SS`), and an ECO-netlist equivalence that ends without an answer (`eco-equiv-final/inconclusive`). A netlist that differs from its RTL, a crash and a missing report always fail. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time. A trial of `0f04ecd` the same way: 21 passed, 0 failed, 3 listed misses, 4,263 s, because its ECO step now builds the cut patch (its script's own SAT proof, since replaced by the equivalence checker's, was still running when a stop meant for another run ended the step at about 63 minutes); with the patch written, the ECO step goes on to the ECO layout, so CI is well over its 30-minute aim. The patch is a step of its own, and each ECO stage a make call of its own; CI's time with them has not been measured |
+| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence, the last also seen to fail on a netlist with one gate changed (35 steps). The clock report is judged item by item, the skew and the insertion delay of each clock at SS and at FF. A failed step counts as a listed miss only where its check names the item that missed and a row of `signoff/pending` has exactly that key: core_clk skew at SS (`clock-report/core_clk-skew/SS`), and an ECO-netlist equivalence that ends without an answer (`eco-equiv-final/inconclusive`). A netlist that the checker finds to differ from its RTL, a crash and a missing report always fail. Note that a run without an answer can hide a real difference: one gate changed in the routed base netlist, which the checker proves equal to the RTL, also ended without an answer (see the row in `signoff/pending`). The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time. A trial of `0f04ecd` the same way: 21 passed, 0 failed, 3 listed misses, 4,263 s, because its ECO step now builds the cut patch (its script's own SAT proof, since replaced by the equivalence checker's, was still running when a stop meant for another run ended the step at about 63 minutes); with the patch written, the ECO step goes on to the ECO layout, so CI is well over its 30-minute aim. The patch is a step of its own, and each ECO stage a make call of its own; CI's time with them has not been measured |
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
