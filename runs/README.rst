@@ -59,4 +59,9 @@ trial       96        ECO            106,374   -9.9     -32       +32.2         
 trial       96        ECO            106,374   -4.2     -14       +32.2                                 2026-12-21-eco-timing.rst
 trial       96        ECO            106,374   -1.3     -1.5      +32.2                                 2026-12-21-eco-timing.rst
 c2b3199     96        ECO            106,374   +8.6     0         +32.2                 0               2026-12-21-eco-timing.rst
+9f7a51a     96        routing        114,551   +26.1    0         +33.8                                 2026-12-22-seventh-signoff.rst
+0ee89de     96        routing        113,927   -0.9     -0.9      +36.0                 0               2026-12-22-seventh-signoff.rst
+trial       96        routing                  -1.7     -1.7      +36.0                                 2026-12-22-seventh-signoff.rst
+7be72bc     96        sign-off       113,927   +8.1     0         +35.2                 0     16,102    2026-12-22-seventh-signoff.rst
+7be72bc     96        ECO            114,147   -72.8    -8.31e3   +35.2                 0               2026-12-22-seventh-signoff.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================

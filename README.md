@@ -11,136 +11,97 @@ ASAP7 at 1.05 GHz with 96 line trackers and 34 register-file macros. It ships in
 two revisions: `base`, and `eco`, which adds the protection window of the late
 change by an ECO on the routed base database.
 
-![Routed layout](runs/2026-12-21-sixth-signoff-layout.png)
+![Routed layout](runs/2026-12-22-seventh-signoff-layout.png)
 
-The picture shows the routed base revision of commit `6aeaeb5` (register files,
-cells and clock wires), the layout of the sign-off run
-[2026-12-21-sixth-signoff](runs/2026-12-21-sixth-signoff.rst).
+The picture shows the routed base revision built from commit `7be72bc`
+(register files, cells and clock wires), the layout of the sign-off run
+[2026-12-22-seventh-signoff](runs/2026-12-22-seventh-signoff.rst).
 
 ## Status
 
-**Base: SIGNOFF PASS** (`mfc-base`, commit `6aeaeb5`). **Eco: the ECO layout
-meets its limits and timing in the flow's reports (commit `c2b3199`), but the
-revision is not signed off: no whole `mfc-eco` sign-off run has been made.**
-Release 1.0 has not been made, because it needs both revisions signed off in
-one `make signoff`.
+**Base: SIGNOFF FAIL** (`mfc-base`, seventh run, layout built from commit `7be72bc`): 27 checks passed and the clock check failed on one item, the core_clk skew of the port registers at SS (73.5 ps against 47.6 ps). **Eco: not signed off.** On the new base layout the
+ECO misses two of its limits: setup at SS by 72.8 ps in the flow's report, and
+255 cells added or resized against 250. No whole `mfc-eco` sign-off run was
+made. Release 1.0 has not been made, because it needs both revisions signed
+off in one `make signoff`. Every miss is listed in
+[signoff/pending](signoff/pending).
 
 | | Base | Eco |
 |---|---|---|
-| Sign-off command | SIGNOFF PASS, 27 checks passed, sixth run, commit `6aeaeb5` | no whole run; partial runs on the ECO layout of `c2b3199`, see below |
-| Own checks | all pass but the clock report's core_clk skew at SS (46.7 ps against the 40 ps aim, listed); its FF items not yet read | bench checks (4 of 4), four-state, layout checks at SS and FF (11 of 11 each), scan shift through all 16 chains, SLVT 7.06% pass; clock report misses the same 40 ps aim (46.7 ps, the base's tree); routed-netlist equivalence INCONCLUSIVE (listed) |
-| Hand-off views | built (`make views`) | built (`make eco-views`) |
+| Sign-off command | SIGNOFF FAIL, 27 checks passed, clocks 12 of 13 (port-register skew at SS), seventh run, layout of `7be72bc` | no whole run; partial runs: function checks on the eco RTL pass (bench 16 of 16, coverage, mutants); on the ECO layout frozen and 13 other checks pass, slack fails (-53.2 ps at SS) and goals fails (255 cells added or resized against 250) |
+| Own checks | four-state, floorplan (21 of 21), clock-pin slew at TT (47.2 ps), scan shift through all 16 chains, routed-netlist equivalence, SLVT 5.89% and the mutant proof pass; the clock report misses three items and the layout check the flow's own setup figure (-0.9 ps, +8.1 ps in sign-off), all listed | routed-netlist equivalence EQUIVALENT (86 s); clock report misses core_clk skew (311.1 ps at SS, 186.0 ps at FF) and insertion delay at SS (487.6 ps); other own checks not run on this ECO layout |
+| Hand-off views | built (`make views`) | built (`make eco-views`) from the ECO layout that misses its limits |
 
-The sixth sign-off run, a whole `make signoff-base` from a clean checkout of
-commit `6aeaeb5`, gave SIGNOFF PASS for `mfc-base` with 27 checks passed and
-none failed ([sixth-signoff](runs/2026-12-21-sixth-signoff.rst)). The fifth
-run's one failure, 103.27 ps of clock-pin slew at TT on the AXI divider against
-60 ps, was fixed in the clock script (`b3e0665`: the divider is clocked through
-a root buffer beside the core clock mux) and reads 54.9 ps. The own checks
-(`make -k own-checks`) on that run's layout passed: four-state, floorplan
-(21 of 21), layout at SS and FF, clock-pin slew at TT, scan shift through all 16
-chains, routed-netlist equivalence, and the SLVT count (6.91%, run by hand,
-since make skipped it; `2eb4ca9` makes it run). The one own check that
-fails is the clock report's core_clk skew at SS, 46.7 ps against the flow's
-40 ps aim (the registers alone spread over 39.2 ps and the register files over
-40.1 ps), listed in [signoff/pending](signoff/pending) with four attempts; the
-last, a wider choice of source nets for the register files at the clock-tree
-stage, gave 58.8 ps on a scratch build and was not taken. The other items at
-SS are met: axi_clk skew 7.4 ps, and insertion delay 396.9 ps for core_clk
-and 475.5 ps for axi_clk against 450 and 800 ps. The FF items of that layout
-have not been read, because the report stopped at the SS miss. They come from
-the next layout's clock report, and each of them fails CI unless it is met.
-Of the four mutation survivors, `candidate_valid` stuck at 1 in `hit_taken`
-is now proved equal to the RTL (`make mutant-proof`); the other three stay
-listed as not killed, with their arguments in
-[doc/verification.rst](doc/verification.rst).
+The RTL of both revisions changed in `ee9d569` for three faults, each with a
+bench check that fails before the change and passes after it: a PUTLLC was
+decided on the reservation of a GETLLAR accepted after it (GETLLARs and PUTLLCs
+now leave the command and proxy queues in acceptance order, and a GETLLAR waits
+at the intake until every earlier PUTLLC is decided), an illegal list element
+set no `ERROR_STATUS` bit, and a stray read beat shifted the framing of later
+lines. The eco RTL declares `window_live_line` before its use (`9f7a51a`), and
+the base keeps the atomic unit's snoop terms as nets for the ECO's cuts
+(`0ee89de`). Both revisions were laid out again; the record is
+[seventh-signoff](runs/2026-12-22-seventh-signoff.rst).
+
+The new base layout's clock tree is worse than the last one: the register
+files arrive at 320.6 to 486.8 ps against a mean of 357.7 ps, so the own clock
+report reads a core_clk skew of 166.1 ps at SS and 110.5 ps at FF against the
+flow's 40 ps aim, and 486.8 ps of insertion delay at SS against 450 ps (the
+sixth run's layout read 46.7 ps of skew). These items are listed.
+
+The ECO patch (218 cells, proved equal to the eco netlist) applies, routes
+clean and is proved equal to the eco RTL after routing, but the base layout
+left the fill path (from `capturing_q` through the choice of the line a fill
+replaces to the lines' clock-gate enables) only 32.3 ps of slack, and the eco
+RTL's compare of that choice with the window line adds about 105 ps. The ECO
+that closed on the previous base (`c2b3199`, +8.6 ps, 240 cells) is described
+in [eco-timing](runs/2026-12-21-eco-timing.rst), the ways of building the
+patch in [eco-cuts](runs/2026-12-21-eco-cuts.rst) and
+[eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst).
 
 The eco revision is built as patches in `eco/` (RTL, specification, bench and
-reference model). The change was reviewed (findings DR-15 to DR-20) and
-model-checked in its first form; the later forms of the RTL were checked by
-the bench and its checker only. The eco RTL is written so that the change acts
-at signals that the routed base netlist carries as nets, which it keeps, and
-since `7d3dec2` so that each late compare of a snooped line gains one gate: a
-retried snoop is taken out of each use by a term that registers decide (the
-window taken as live line by line, the registered slot compares, "window open
-and its line held"), and the window's late closing events clear the count in
-the last gate. `make eco-rtl-checks` passes 4 of 4 runs, and the bench's
-window checker holds the six properties that the form relies on, each seen to
-fail on a planted fault.
-
-`make eco-patch` (cuts at the kept signals, proof by the equivalence checker
-with registers paired) writes 206 cells (190 gates, 16 flops). `make
-eco-layout` applies them to the routed base database of `f1e1a08`, joins the
-new flops to existing clock leaves and scan chains, routes the changed nets,
-sizes (new gates SLVT, new flops x4, stronger cells for the base drivers that
-the new loads slowed, then the repair by sizes only) and reports: 212 cells
-added and 28 resized, 240 against the limit of 250; 23 moved against 250;
-router clean; setup +8.6 ps at SS, hold +32.2 ps at SS and +10.7 ps at FF,
-shift hold +12.9 ps at FF (flow report, each corner in a session of its own).
-The first ECO layout with a proved patch had missed setup by 753.7 ps; the
-sixteen trials between are in [eco-timing](runs/2026-12-21-eco-timing.rst),
-and the earlier ways of building the patch in
-[eco-cuts](runs/2026-12-21-eco-cuts.rst),
-[eco-patch-proof](runs/2026-12-21-eco-patch-proof.rst) and
-[first-eco](runs/2026-12-20-first-eco.rst).
-
-The sign-off command has judged the eco revision only in partial runs
-(`signoff run signoff/mfc.toml -D variant=eco --only ...`, SIGNOFF PARTIAL).
-On the eco RTL of `7d3dec2` design, bench (16 of 16), coverage and mutants
-passed (the eco tree was rebuilt twice while they ran, to a trial form and
-back; the report's input hashes are those of `7d3dec2`). On the ECO layout of
-`c2b3199`: lock, size, structure, crossings, frozen (10 of 10: ports, pins,
-pin order, outline, clock tree with the new flops excepted, M8 and M9),
-placement, grid, macros, equiv, rtl, parasitics, electrical, slack (36 of 36),
-corners and routing passed, and in a second partial run drc (3 of 3) and lvs
-(7 of 7); antenna is not applicable (the kit has no antenna rules). The
-timing audits of clocks, sdc, constrained and exceptions were still running
-after 80 minutes, and power and ir had not ended, when they were stopped for
-the end of the session; goals, gatesim, rebuilt, levels, faults and record
-were not run. A whole `mfc-eco` run and `make signoff` of both revisions have
-not been run, so the eco revision is not signed off and release 1.0 is not
-made. The own routed-netlist equivalence of the ECO (`make eco-equiv-final`)
-ends without an answer (listed in `signoff/pending` with what was tried),
-while the sign-off command's rtl and equiv checks passed on the same netlist.
+reference model), and its RTL acts at signals that the routed base netlist
+carries as nets. Of the four mutation survivors of the base, `candidate_valid`
+stuck at 1 in `hit_taken` is proved equal to the RTL (`make mutant-proof`);
+the other three stay listed as not killed, with their arguments in
+[doc/verification.rst](doc/verification.rst).
 
 The RTL is frozen from commit `6e26748`. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
 `7e77ae6` made a set reserved command bit illegal (rtl check), `f898aa0` and
 `acc5673` moved `axi_phase` onto a register of its own fed from the core tree
-(clocks check, then gatesim), and `7e53cc2` made the divider follow that
-register, so that no core register reads the early-clocked divider (gatesim).
+(clocks check, then gatesim), `7e53cc2` made the divider follow that register,
+so that no core register reads the early-clocked divider (gatesim), and
+`ee9d569` mended the three faults above (bench checks).
 
 ## Targets and results
 
-Base figures are from the sixth sign-off run (SIGNOFF PASS) on the layout of
-commit `6aeaeb5` ([sixth-signoff](runs/2026-12-21-sixth-signoff.rst)) unless
-the cell names another source. The eco revision has had no whole sign-off run.
-Its column gives the eco RTL's bench and synthesis results and the flow report
-and own checks of the ECO layout of commit `c2b3199` on the routed base
-database of `f1e1a08` ([eco-timing](runs/2026-12-21-eco-timing.rst)); the
-earlier ECO layouts are in the same record and in
-[eco-cuts](runs/2026-12-21-eco-cuts.rst).
+Base figures are from the seventh sign-off run on the layout built from commit
+`7be72bc` ([seventh-signoff](runs/2026-12-22-seventh-signoff.rst)) unless the
+cell names another source. The eco column gives the flow report and checks of
+the ECO layout on that base.
 
-| Target | Specification | Base (`6aeaeb5`, sixth run) | ECO |
+| Target | Specification | Base (`7be72bc`, seventh run) | ECO (`7be72bc`) |
 |---|---|---|---|
-| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | met in `func` at SS, TT and FF (flow report and views sessions) |
-| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +63.9 ps | +8.6 ps (flow report) |
-| Hold slack, `func`, SS / FF | >= 0 | +33.4 / +7.8 ps | +32.2 / +10.7 ps (flow report) |
-| Hold slack, `shift`, FF | >= 0 | +12.7 ps | +12.9 ps (flow report) |
-| Clock-pin slew at TT | <= 60 ps | 54.9 ps, worst pin the AXI divider, 0 of 18,975 pins over | 53.1 ps, worst pin the AXI divider, 0 of 18,991 pins over (own clock report at TT, run by hand) |
-| Slew and capacitance | Liberty's limits | met (worst slew 286.9 ps against 320 ps at SS) | 0 pins over at SS and FF (own layout check) |
-| Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | bench passes on the patched RTL |
-| Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | same bench |
-| Snoop response, get retire, put forward | 5, 8, 8 cycles | 5, 8, 8 in every run | same bench |
-| SLVT share | <= 25% of cells | 6.91% (own check on the run's layout) | 7.06% (own check) |
+| Core clock | 952 ps (1.05 GHz) | met in `func` at SS, TT and FF | missed at SS (-53.2 ps in sign-off's slack check) |
+| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +8.1 ps | -53.2 ps (sign-off, partial run); -72.8 ps (flow report) |
+| Hold slack, `func`, SS / FF | >= 0 | +35.2 / +12.5 ps | +12.4 ps worst (sign-off, partial run) |
+| Hold slack, `shift`, FF | >= 0 | +12.5 ps | +13.1 ps (flow report) |
+| Clock-pin slew at TT | <= 60 ps | 47.7 ps, worst pin the AXI divider, 0 of 19,067 pins over | 59.2 ps (own clock report) |
+| Port-register skew (sign-off clocks check) | <= 47.6 ps at SS | **73.5 ps at SS, 17 of 1,454 port registers over** (46.3 ps at TT, 32.7 ps at FF) | not judged |
+| Slew and capacitance | Liberty's limits | met (worst slew 284.4 ps against 320 ps at SS) | met (sign-off electrical, partial run) |
+| Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | 4.00 each (bench on the eco RTL, partial run) |
+| Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | 184 |
+| Snoop response, get retire, put forward | 5, 8, 8 cycles | 5, 8, 8 in every run | 5, 8, 8 |
+| SLVT share | <= 25% of cells | 5.89% (own check) | 6.0% (ECO script's report) |
 | Static IR drop | <= 2% per rail | 1.70% worst rail (estimate) | not judged |
-| Power at the workload | none | 257.4 mW (estimate) | not judged |
+| Power at the workload | none | 258.9 mW (estimate) | not judged |
 | Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (sign-off `frozen`, 10 of 10, partial run) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
-| Scan | full scan, 16 chains | 1,245 to 1,246 core flops a chain, 297 AXI | 16 new flops in eight chains; shift through all 16 chains passes (own check) |
-| Cells added or resized by the ECO | <= 250 | | 212 added + 28 resized = 240 (ECO layout of `c2b3199`); first ECO with a proved patch 166 at -753.7 ps, first trial 2,516 |
-| Cells moved by the ECO | <= 250 | | 23 (ECO layout of `c2b3199`) |
-| Size | about 85,000 cells | 80,235 synthesized, 106,174 routed | 79,180 synthesized (`7d3dec2`); 106,374 routed (ECO layout of `c2b3199`) |
+| Scan | full scan, 16 chains | 1,251 to 1,252 core flops a chain, 297 AXI | 16 new flops joined to existing chains |
+| Cells added or resized by the ECO | <= 250 | | **255** (233 added + 22 resized) |
+| Cells moved by the ECO | <= 250 | | 28 |
+| Size | about 85,000 cells | 80,224 synthesized, 113,927 routed | 80,238 synthesized (the patch script's count, which gives 80,258 for the base); 114,147 routed |
 
 The register files have only an abstract typical model, so every figure that
 rests on them (their timing, power and IR load) is an estimate.
@@ -155,7 +116,7 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence, the last also seen to fail on a netlist with one gate changed (35 steps). The clock report is judged item by item, the skew and the insertion delay of each clock at SS and at FF. A failed step counts as a listed miss only where its check names the item that missed and a row of `signoff/pending` has exactly that key: core_clk skew at SS (`clock-report/core_clk-skew/SS`), and an ECO-netlist equivalence that ends without an answer (`eco-equiv-final/inconclusive`). A netlist that the checker finds to differ from its RTL, a crash and a missing report always fail. Note that a run without an answer can hide a real difference: one gate changed in the routed base netlist, which the checker proves equal to the RTL, also ended without an answer (see the row in `signoff/pending`). The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time. A trial of `0f04ecd` the same way: 21 passed, 0 failed, 3 listed misses, 4,263 s, because its ECO step now builds the cut patch (its script's own SAT proof, since replaced by the equivalence checker's, was still running when a stop meant for another run ended the step at about 63 minutes); with the patch written, the ECO step goes on to the ECO layout, so CI is well over its 30-minute aim. The patch is a step of its own, and each ECO stage a make call of its own; CI's time with them has not been measured |
+| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence, the last also seen to fail on a netlist with one gate changed (35 steps). The clock report is judged item by item, the skew and the insertion delay of each clock at SS and at FF. A failed step counts as a listed miss only where its check names the item that missed and a row of `signoff/pending` has exactly that key; the rows now list core_clk skew at SS and at FF and core_clk insertion delay at SS. A netlist that the checker finds to differ from its RTL, a run of the checker without an answer, a crash and a missing report always fail. A run without an answer can hide a real difference: in trials on the routed base and ECO netlists built from `9f7a51a` and `7be72bc`, one AND2 gate changed to OR2 ended without an answer after 472 to 497 s instead of with not-equivalent, so no row lists that verdict. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI: a trial of `b8ab180` with it beside the ECO step took 2,109 s (22 passed, 3 listed), and the function lane's mutants, which ran beside it, took 2,077 s against 1,784 s in the trial of `9af39b8`. A trial of commit `9af39b8` in a fresh clone with an empty HOME (beside the single-threaded timing audits of a sign-off run): 21 passed, 0 failed, 3 listed misses (clock report, ECO, ECO netlist equivalence), 1,799 s for the steps and 30 min 8 s with the installs; the function lane's mutants (1,784 s) set the time. A trial of `0f04ecd` the same way: 21 passed, 0 failed, 3 listed misses, 4,263 s, because its ECO step now builds the cut patch (its script's own SAT proof, since replaced by the equivalence checker's, was still running when a stop meant for another run ended the step at about 63 minutes); with the patch written, the ECO step goes on to the ECO layout, so CI is well over its 30-minute aim. The patch is a step of its own, and each ECO stage a make call of its own; CI's time with them has not been measured |
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
