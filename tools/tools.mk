@@ -26,6 +26,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Static timing and sign-off
 TIMER := openroad -threads $(THREADS) -no_splash -exit
+PLAIN_TIMER := sta -threads $(THREADS) -no_splash -exit
 SIGNOFF := signoff
 
 # Synthesize the mfc level
