@@ -87,7 +87,7 @@ signoff-eco: synth flow-gds
 
 # Checks the sign-off command does not make
 # Each is a prerequisite of its own, so that make -k runs every one after a failure
-own-checks: four-state check-floorplan check-layout clock-report clock-slew scan-shift equiv-final check-vt mutant-proof
+own-checks: four-state check-floorplan check-layout clock-report clock-slew check-sdc-view scan-shift equiv-final check-vt mutant-proof
 
 check-vt: $(FINAL_DB)
 	tclsh scripts/check_vt.tcl $(BUILD)/flow/final/mfc.def

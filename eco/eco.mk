@@ -98,9 +98,11 @@ eco-layout: $(ECO_FINAL_GDS) $(ECO_TIMING)
 # Hand-off views of the eco revision, as for the base
 ECO_VIEW_DIR := $(ECO_DIR)/views
 ECO_VIEW_SDC = $(ECO_VIEW_DIR)/$(DESIGN_NAME)_model.sdc
+ECO_VIEW_SDCS = $(foreach mode,$(MODES),$(ECO_VIEW_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+$(foreach mode,$(MODES),$(eval $(call sdc_view_rule,$(ECO_VIEW_DIR),$(ECO_FLOW_DIR)/final,$(mode))))
 
-.PHONY: eco-views
-eco-views: $(ECO_FINAL_GDS) $(ECO_FINAL_DB)
+.PHONY: eco-views eco-check-sdc-view
+eco-views: $(ECO_FINAL_GDS) $(ECO_FINAL_DB) $(ECO_VIEW_SDCS)
 	@mkdir -p $(ECO_VIEW_DIR)
 	@grep -v '^ *set_driving_cell' $(FLOW_SDC) > $(ECO_VIEW_SDC)
 	@$(foreach corner,$(VIEW_CORNERS),$(FLOW_ENV) SDC_FUNC=$(ECO_VIEW_SDC) INPUT_DB=$(ECO_FINAL_DB) VIEW_DIR=$(ECO_VIEW_DIR) \
@@ -108,9 +110,12 @@ eco-views: $(ECO_FINAL_GDS) $(ECO_FINAL_DB)
 	  > $(ECO_VIEW_DIR)/views_$(corner).log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/views_$(corner).log; exit 1; }; \
 	  grep '^views:' $(ECO_VIEW_DIR)/views_$(corner).log;)
 	@cp $(ECO_FINAL_GDS) $(ECO_FLOW_DIR)/final/$(DESIGN_NAME).v $(ECO_VIEW_DIR)/
-	@cp constraints/mfc_func.sdc constraints/mfc_shift.sdc $(ECO_VIEW_DIR)/
 	@rm $(ECO_VIEW_SDC)
 	@ls $(ECO_VIEW_DIR)
+
+# Load each constraints view of the eco revision alone, as check-sdc-view does for the base
+eco-check-sdc-view: $(ECO_VIEW_SDCS) $(ECO_TIMING)
+	$(call check_sdc_views,$(ECO_VIEW_DIR),$(ECO_FLOW_DIR)/final)
 
 # Functional patch of the late change
 # The patch is computed from the two synthesized netlists and the routed one, so it is keyed
@@ -189,6 +194,7 @@ eco-own-checks: eco-tree
 	$(ECO_MAKE) rtl-checks $(ECO_RTL_CHECKS) || status=1; \
 	$(MAKE) eco-check-layout || status=1; \
 	$(MAKE) eco-clock-report || status=1; \
+	$(MAKE) eco-check-sdc-view || status=1; \
 	$(MAKE) eco-scan-shift || status=1; \
 	$(MAKE) eco-equiv-final || status=1; \
 	tclsh scripts/check_vt.tcl $(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def || status=1; \

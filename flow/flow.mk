@@ -118,17 +118,121 @@ flow-gds: $(FINAL_GDS) $(FINAL_TIMING)
 VIEW_DIR ?= build/views
 VIEW_CORNERS = SS TT FF
 VIEW_SDC = $(VIEW_DIR)/$(DESIGN_NAME)_model.sdc
+VIEW_SDCS = $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
-views: $(FINAL_GDS) $(FINAL_DB)
+views: $(FINAL_GDS) $(FINAL_DB) $(VIEW_SDCS)
 	@mkdir -p $(VIEW_DIR)
 	@grep -v '^ *set_driving_cell' $(FLOW_SDC) > $(VIEW_SDC)
 	@$(foreach corner,$(VIEW_CORNERS),$(FLOW_ENV) SDC_FUNC=$(VIEW_SDC) INPUT_DB=$(FINAL_DB) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(corner) \
 	  $(if $(filter SS,$(corner)),VIEW_ABSTRACT=1) $(LAYOUT) -exit -no_init flow/views.tcl > $(VIEW_DIR)/views_$(corner).log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/views_$(corner).log; exit 1; }; grep '^views:' $(VIEW_DIR)/views_$(corner).log;)
 	@cp $(FINAL_GDS) $(FLOW_DIR)/final/$(DESIGN_NAME).v $(VIEW_DIR)/
-	@cp constraints/mfc_func.sdc constraints/mfc_shift.sdc $(VIEW_DIR)/
 	@rm $(VIEW_SDC)
 	@ls $(VIEW_DIR)
+
+# Constraints view of each mode, written by the timer from the routed database
+# Clocks are propagated and every port budget counts from a reference register, so that the
+# view loads in any SDC reader without the sign-off helper that the committed SDC sources.
+# 1 view folder, 2 final stage folder, 3 mode
+define sdc_view_rule
+$(1)/$(DESIGN_NAME)_$(3).sdc: $(2)/$(DESIGN_NAME).odb constraints/mfc_$(3).sdc flow/view_sdc.tcl flow/setup.tcl
+	@mkdir -p $$(@D)
+	@$$(FLOW_ENV) SDC_FUNC=constraints/mfc_$(3).sdc INPUT_DB=$(2)/$(DESIGN_NAME).odb VIEW_SPEF=$(2)/$(DESIGN_NAME).spef \
+	  VIEW_MODE=$(3) VIEW_CORNERS='$$(VIEW_CORNERS)' VIEW_SDC=$$@.new \
+	  $$(LAYOUT) -exit -no_init flow/view_sdc.tcl > $(1)/view_sdc_$(3).log 2>&1 \
+	  || { tail -20 $(1)/view_sdc_$(3).log; rm -f $$@.new; echo "views: the $(3) constraints view failed"; exit 1; }
+	@mv $$@.new $$@
+	@grep '^view_sdc:' $(1)/view_sdc_$(3).log
+endef
+
+$(foreach mode,$(MODES),$(eval $(call sdc_view_rule,$(VIEW_DIR),$(FLOW_DIR)/final,$(mode))))
+
+# Load each constraints view alone in a plain timer, at each corner of the final timing
+# The worst slack of every path group is compared with the committed SDC read after the tree
+# in the same timer, and with the flow's final timing.
+# SDC_VIEW_TOLERANCE allows for the registers that the budgets count from. The view's come from
+# the router's timer, which counts every register into a clock's mean arrival, as sign-off does.
+# The plain timer, with the kit's Liberty, passes no rising edge through a clock gate whose test
+# enable is held at 1, so in shift mode its reading of the committed SDC leaves the gated registers
+# out of the mean: on the base layout at SS that mean was 331.4 ps against 326.8 ps over all.
+# SDC_VIEW_FLOW_TOLERANCE allows for the two timers' reading of a reference pin. The plain
+# timer credits a port path with the derate spread (10%) of the clock path that the reference
+# register shares with the other register, and the router's timer does not: up to 80 ps on the
+# 800 ps insertion that the clock report allows axi_clk.
+SDC_VIEW_TOLERANCE ?= 6
+SDC_VIEW_FLOW_TOLERANCE ?= 80
+SDC_CHECK_ENV = CHECK_TOP=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) \
+  CHECK_TOLERANCE=$(SDC_VIEW_TOLERANCE) CHECK_FLOW_TOLERANCE=$(SDC_VIEW_FLOW_TOLERANCE)
+
+# Time the committed SDC after the tree: shell variables mode, corner, stage and figures
+define sdc_reference_figures
+rm -f $$figures; \
+$(SDC_CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$$stage/$(DESIGN_NAME).v \
+  CHECK_SPEF=$$stage/$(DESIGN_NAME).spef CHECK_COMMITTED_SDC=constraints/mfc_$$mode.sdc CHECK_FIGURES=$$figures \
+  $(TIMER) scripts/sdc_reference.tcl > $$figures.log 2>&1; \
+grep -E '^(sdc_reference:|Error)' $$figures.log
+endef
+
+# Check one view alone: shell variables view, mode, corner, stage, figures and log
+define check_one_sdc_view
+$(SDC_CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$$stage/$(DESIGN_NAME).v \
+  CHECK_SPEF=$$stage/$(DESIGN_NAME).spef CHECK_FIGURES=$$figures CHECK_SDC=$$view \
+  CHECK_TIMING=$$stage/timing_$$corner.rpt $(PLAIN_TIMER) scripts/check_sdc_view.tcl > $$log 2>&1
+endef
+
+# 1 view folder, 2 final stage folder
+define check_sdc_views
+	@status=0; stage=$(2); \
+	for mode in $(MODES); do \
+	  for corner in $(FINAL_CORNERS); do \
+	    view=$(1)/$(DESIGN_NAME)_$$mode.sdc; log=$(1)/check_sdc_$${mode}_$$corner.log; \
+	    figures=$(1)/committed_$${mode}_$$corner.txt; \
+	    $(sdc_reference_figures); \
+	    $(check_one_sdc_view) || status=1; \
+	    grep -E '^(check_sdc_view:|Error)' $$log; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+check-sdc-view: $(VIEW_SDCS) $(FINAL_TIMING)
+	$(call check_sdc_views,$(VIEW_DIR),$(FLOW_DIR)/final)
+
+# See the check fail on the committed SDC, on views with ideal clocks or ideal budgets, and on
+# a shift view whose budgets count from registers behind clock gates
+# Each bad file must fail in its mode on its own fault, named after the colons.
+SDC_VIEW_BAD_DIR ?= $(BUILD)/sdc_view_bad
+SDC_VIEW_BAD_CASES = committed:func:plain-sdc ideal_clocks:func:propagated ideal_budgets:func:budgets-referenced \
+  gated_references:shift:references-clocked
+
+check-sdc-view-bad: $(VIEW_SDCS) $(FINAL_TIMING)
+	@mkdir -p $(SDC_VIEW_BAD_DIR)
+	@cp constraints/mfc_func.sdc $(SDC_VIEW_BAD_DIR)/committed.sdc
+	@grep -v '^set_propagated_clock' $(VIEW_DIR)/$(DESIGN_NAME)_func.sdc > $(SDC_VIEW_BAD_DIR)/ideal_clocks.sdc
+	@sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(VIEW_DIR)/$(DESIGN_NAME)_func.sdc > $(SDC_VIEW_BAD_DIR)/ideal_budgets.sdc
+	@$(FLOW_ENV) SDC_FUNC=constraints/mfc_shift.sdc INPUT_DB=$(FINAL_DB) VIEW_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef \
+	  VIEW_MODE=shift VIEW_CORNERS='$(VIEW_CORNERS)' VIEW_SDC=$(SDC_VIEW_BAD_DIR)/gated_references.sdc VIEW_REFERENCES=gated \
+	  $(LAYOUT) -exit -no_init flow/view_sdc.tcl > $(SDC_VIEW_BAD_DIR)/gated_references_view.log 2>&1 \
+	  || { tail -20 $(SDC_VIEW_BAD_DIR)/gated_references_view.log; exit 1; }
+	@grep '^view_sdc:' $(SDC_VIEW_BAD_DIR)/gated_references_view.log
+	@status=0; stage=$(FLOW_DIR)/final; corner=SS; \
+	for mode in $(MODES); do \
+	  figures=$(SDC_VIEW_BAD_DIR)/committed_$${mode}_SS.txt; \
+	  $(sdc_reference_figures); \
+	done; \
+	for item in $(SDC_VIEW_BAD_CASES); do \
+	  IFS=: read case mode fault <<< "$$item"; \
+	  view=$(SDC_VIEW_BAD_DIR)/$$case.sdc; log=$(SDC_VIEW_BAD_DIR)/$$case.log; \
+	  figures=$(SDC_VIEW_BAD_DIR)/committed_$${mode}_SS.txt; \
+	  $(check_one_sdc_view); \
+	  grep -E '^(check_sdc_view: FAIL|Error)' $$log; \
+	  if grep -q "^check_sdc_view: FAIL $$mode SS $$fault:" $$log; then \
+	    echo "check-sdc-view-bad: $$case.sdc failed on $$fault as expected"; \
+	  else \
+	    echo "check-sdc-view-bad: the check did not fail $$case.sdc on $$fault"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Draw the routed layout
 FINAL_PICTURE ?= $(FLOW_DIR)/final/$(DESIGN_NAME).png
@@ -176,5 +280,5 @@ clock-report-bad:
 	  echo "clock-report-bad: the slew check passed flops on a weak driver"; exit 1; \
 	else echo "clock-report-bad: the slew check failed as expected"; fi
 
-.PHONY: FORCE flow-final-timing flow-floorplan flow-power flow-place flow-cts flow-route flow-repair flow-final flow-gds flow-picture-final views check-layout clock-report clock-slew clock-report-bad flow-picture check-floorplan check-floorplan-bad
+.PHONY: FORCE flow-final-timing flow-floorplan flow-power flow-place flow-cts flow-route flow-repair flow-final flow-gds flow-picture-final views check-sdc-view check-sdc-view-bad check-layout clock-report clock-slew clock-report-bad flow-picture check-floorplan check-floorplan-bad
 FORCE:
