@@ -150,19 +150,21 @@ $(foreach mode,$(MODES),$(eval $(call sdc_view_rule,$(VIEW_DIR),$(FLOW_DIR)/fina
 # Load each constraints view alone in a plain timer, at each corner of the final timing
 # The worst slack of every path group is compared with the committed SDC read after the tree
 # in the same timer, and with the flow's final timing.
-# SDC_VIEW_TOLERANCE allows for the registers that the budgets count from. The view's come from
-# the router's timer, which counts every register into a clock's mean arrival, as sign-off does.
-# The plain timer, with the kit's Liberty, passes no rising edge through a clock gate whose test
-# enable is held at 1, so in shift mode its reading of the committed SDC leaves the gated registers
-# out of the mean: on the base layout at SS that mean was 331.4 ps against 326.8 ps over all.
+# SDC_VIEW_TOLERANCE, by mode, allows for the registers that the budgets count from. The view
+# takes one for all corners where the committed SDC takes the nearest at each corner alone.
+# The view's come from the router's timer, which counts every register into a clock's mean
+# arrival, as sign-off does. The plain timer, with the kit's Liberty, passes no rising edge
+# through a clock gate whose test enable is held at 1, so in shift mode its reading of the
+# committed SDC leaves the gated registers out of the mean: on the base layout at SS that mean
+# was 331.4 ps against 326.8 ps over all registers.
 # SDC_VIEW_FLOW_TOLERANCE allows for the two timers' reading of a reference pin. The plain
 # timer credits a port path with the derate spread (10%) of the clock path that the reference
 # register shares with the other register, and the router's timer does not: up to 80 ps on the
 # 800 ps insertion that the clock report allows axi_clk.
-SDC_VIEW_TOLERANCE ?= 6
+SDC_VIEW_TOLERANCE ?= func 3 shift 10
 SDC_VIEW_FLOW_TOLERANCE ?= 80
 SDC_CHECK_ENV = CHECK_TOP=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) \
-  CHECK_TOLERANCE=$(SDC_VIEW_TOLERANCE) CHECK_FLOW_TOLERANCE=$(SDC_VIEW_FLOW_TOLERANCE)
+  CHECK_TOLERANCE='$(SDC_VIEW_TOLERANCE)' CHECK_FLOW_TOLERANCE=$(SDC_VIEW_FLOW_TOLERANCE)
 
 # Time the committed SDC after the tree: shell variables mode, corner, stage and figures
 define sdc_reference_figures

@@ -91,7 +91,7 @@ foreach command $commands {
     if {[regexp -- {-clock \[get_clocks \{([^\}]*)\}\].* -reference_pin \[get_pins \{([^\}]*)\}\]} $command -> clock pin]} {
       dict set references [list $clock $pin] 1
     } else {
-      lappend unreferenced [regexp -inline {\[get_ports [^\]]*\]$} $command]
+      lappend unreferenced [lindex [regexp -inline {\[get_ports \{[^\}]*\}\]$} $command] 0]
     }
   }
 }
@@ -167,7 +167,7 @@ set view [time_groups]
 set channel [open $::env(CHECK_FIGURES)]
 set reference [read $channel]
 close $channel
-compare_groups committed $reference $view $::env(CHECK_TOLERANCE)
+compare_groups committed $reference $view [dict get $::env(CHECK_TOLERANCE) $mode]
 
 # Compare each group with the flow's final timing of the same corner
 # Groups whose worst path starts or ends at a port differ by the two timers' reading of the
