@@ -154,7 +154,8 @@ sign-off and is not part of this repository.
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
-| `make views` | Hand-off views of the base revision: GDS, netlist, LEF abstract, SPEF and Liberty timing model at SS, TT and FF (each corner in a session of its own), SDC of both modes |
+| `make views` | Hand-off views of the base revision: GDS, netlist, LEF abstract, SPEF and Liberty timing model at SS, TT and FF (each corner in a session of its own), and the SDC of each mode, written by the timer from the routed database with propagated clocks and every port budget counted from a reference register |
+| `make check-sdc-view`, `eco-check-sdc-view` | Load each SDC view alone in a plain timer with the routed netlist, the libraries and the SPEF, at SS and FF, and compare the worst slack of every clock with the committed SDC read after the tree and with the final timing; `make check-sdc-view-bad` sees it fail on the committed SDC and on views with ideal clocks, ideal budgets or gated reference registers |
 | `make eco-tree`, `eco-synth`, `eco-equiv`, `eco-rtl-checks` | The eco revision: the patched copy of the tree, its synthesis, its equivalence and its bench runs with the internal checkers |
 | `make eco-patch`, `eco-layout`, `eco-views` | The ECO's functional patch, the ECO on the routed base database, and its views |
 | `make signoff` | Both revisions from a clean checkout, the sign-off command on each, and every own check (`signoff-base` takes the base alone, `signoff-eco` the eco revision on the base layout in `build/`) |
