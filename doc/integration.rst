@@ -144,7 +144,9 @@ Liberty             Timing model of the block at the slow corner (setup), the ty
                     and the fast corner (hold), each written in a session with that corner
                     alone, from constraints without the input driving cell, so the clock
                     port's driver is not counted into every arc
-SDC                 Constraints of the functional and shift modes, as used at sign-off
+SDC                 One file a mode, written by the timer from the routed database: clocks
+                    propagated, every port budget counted from a named reference register,
+                    no sourced file or Tcl variable, so it loads in any SDC reader
 =================== ==========================================================================
 
 Register files

@@ -125,9 +125,10 @@ hung, every tree buffer whose output slew exceeded twice the tree's slew aim
 setup at SS in the flow's final report rose to +43.5 ps, but the register files,
 balanced before the change, then spread wider (own core skew 185.9 ps at SS). Placed before the register
 files are hung, where the tree's clocks are not yet propagated, the same rule
-found no buffer over the bound. The rule belongs after the tree is timed with
-propagated clocks and before the register files are balanced; that order was
-not tried.
+found no buffer over the bound. With the clocks set propagated at that point
+it still found none, so the estimate taken there does not show that slew; the
+rule, or a stronger inner buffer chosen by the tree builder, is left for the
+next layout.
 
 ECO of the eco revision on the new base
 ---------------------------------------
