@@ -169,11 +169,12 @@ Partial runs of the sign-off command on the eco revision (``-D variant=eco
 --only ...``, each SIGNOFF PARTIAL or FAIL): on the eco RTL, lock, design,
 bench (16 of 16), coverage and mutants passed; on the ECO layout, frozen
 (10 of 10), size, placement, structure, grid, crossings, equiv, lvs,
-electrical, parasitics, corners, macros, rtl and routing passed, slack failed
+electrical, parasitics, corners, macros, rtl, routing, gatesim (24 of 24)
+and drc (3 of 3) passed, slack failed
 (``setup/func/SS: -0.053175 ns``, 179 of 40,875 endpoints) and goals failed
 (``eco_added_or_resized: 255 (at most 250)``, and the figures that only the
-function checks measure were absent from that run). drc, gatesim, clocks, sdc,
-constrained, exceptions, power and ir were not run on the ECO layout.
+function checks measure were absent from that run). clocks, sdc, constrained,
+exceptions, power and ir were not run on the ECO layout.
 
 What was not checked
 --------------------

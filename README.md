@@ -28,7 +28,7 @@ off in one `make signoff`. Every miss is listed in
 
 | | Base | Eco |
 |---|---|---|
-| Sign-off command | SIGNOFF FAIL, 27 checks passed, clocks 12 of 13 (port-register skew at SS), seventh run, layout of `7be72bc` | no whole run; partial runs: function checks on the eco RTL pass (bench 16 of 16, coverage, mutants); on the ECO layout frozen and 13 other checks pass, slack fails (-53.2 ps at SS) and goals fails (255 cells added or resized against 250) |
+| Sign-off command | SIGNOFF FAIL, 27 checks passed, clocks 12 of 13 (port-register skew at SS), seventh run, layout of `7be72bc` | no whole run; partial runs: function checks on the eco RTL pass (bench 16 of 16, coverage, mutants); on the ECO layout frozen, drc, lvs, gatesim and 12 other checks pass, slack fails (-53.2 ps at SS) and goals fails (255 cells added or resized against 250) |
 | Own checks | four-state, floorplan (21 of 21), clock-pin slew at TT (47.2 ps), scan shift through all 16 chains, routed-netlist equivalence, SLVT 5.89% and the mutant proof pass; the clock report misses three items and the layout check the flow's own setup figure (-0.9 ps, +8.1 ps in sign-off), all listed | routed-netlist equivalence EQUIVALENT (86 s); clock report misses core_clk skew (311.1 ps at SS, 186.0 ps at FF) and insertion delay at SS (487.6 ps); other own checks not run on this ECO layout |
 | Hand-off views | built (`make views`) | built (`make eco-views`) from the ECO layout that misses its limits |
 
