@@ -115,7 +115,7 @@ eco-views: $(ECO_FINAL_GDS) $(ECO_FINAL_DB) $(ECO_VIEW_SDCS)
 
 # Load each constraints view of the eco revision alone, as check-sdc-view does for the base
 eco-check-sdc-view: $(ECO_VIEW_SDCS) $(ECO_TIMING)
-	$(call check_sdc_views,$(ECO_VIEW_DIR),$(ECO_FLOW_DIR)/final)
+	$(call check_sdc_views,$(ECO_VIEW_DIR),$(ECO_FLOW_DIR)/final,$(ECO_DIR)/sdc_view_check)
 
 # Functional patch of the late change
 # The patch is computed from the two synthesized netlists and the routed one, so it is keyed

@@ -182,13 +182,13 @@ $(SDC_CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_NETLIST=$$stage/$
   CHECK_TIMING=$$stage/timing_$$corner.rpt $(PLAIN_TIMER) scripts/check_sdc_view.tcl > $$log 2>&1
 endef
 
-# 1 view folder, 2 final stage folder
+# 1 view folder, 2 final stage folder, 3 folder of the check's logs
 define check_sdc_views
-	@status=0; stage=$(2); \
+	@mkdir -p $(3); status=0; stage=$(2); \
 	for mode in $(MODES); do \
 	  for corner in $(FINAL_CORNERS); do \
-	    view=$(1)/$(DESIGN_NAME)_$$mode.sdc; log=$(1)/check_sdc_$${mode}_$$corner.log; \
-	    figures=$(1)/committed_$${mode}_$$corner.txt; \
+	    view=$(1)/$(DESIGN_NAME)_$$mode.sdc; log=$(3)/check_$${mode}_$$corner.log; \
+	    figures=$(3)/committed_$${mode}_$$corner.txt; \
 	    $(sdc_reference_figures); \
 	    $(check_one_sdc_view) || status=1; \
 	    grep -E '^(check_sdc_view:|Error)' $$log; \
@@ -198,7 +198,7 @@ define check_sdc_views
 endef
 
 check-sdc-view: $(VIEW_SDCS) $(FINAL_TIMING)
-	$(call check_sdc_views,$(VIEW_DIR),$(FLOW_DIR)/final)
+	$(call check_sdc_views,$(VIEW_DIR),$(FLOW_DIR)/final,$(BUILD)/sdc_view_check)
 
 # See the check fail on the committed SDC, on views with ideal clocks or ideal budgets, and on
 # a shift view whose budgets count from registers behind clock gates
