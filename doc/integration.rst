@@ -144,10 +144,20 @@ Liberty             Timing model of the block at the slow corner (setup), the ty
                     and the fast corner (hold), each written in a session with that corner
                     alone, from constraints without the input driving cell, so the clock
                     port's driver is not counted into every arc
-SDC                 One file a mode, written by the timer from the routed database: clocks
-                    propagated, every port budget counted from a named reference register,
-                    no sourced file or Tcl variable, so it loads in any SDC reader
+SDC                 Constraints of the functional and shift modes, one file each, written
+                    by the timer from the routed database after the clock tree. Clocks are
+                    propagated, and every port budget counts from the clock pin of one
+                    register of its clock (-reference_pin), which lies near the mean clock
+                    arrival at every corner and behind no clock gate. The files are plain
+                    SDC in ps and fF and need only the netlist, the libraries and the SPEF;
+                    read so, they give each clock's worst slack within 3 ps (functional)
+                    and 10 ps (shift) of the committed constraints read after the tree
 =================== ==========================================================================
+
+A timer that reads the kit's clock-gate Liberty as it is passes no rising edge
+through a gate whose test enable is held at 1, so in shift mode it leaves the
+registers behind the gates untimed. The ports stay timed, because each budget
+counts from an ungated register.
 
 Register files
 ==============
