@@ -220,13 +220,14 @@ Clock tree
 ----------
 
 The tree builder makes the ``core_clk`` and ``axi_clk`` trees from the mux
-outputs. The register files are taken off the core tree while it is built,
-because the builder would clock them on a tree of their own well ahead of the
-registers. Each register file then gets a buffer beside its clock pins, and
-that buffer's source net and size are chosen by query: the delay from the
-buffer's input to the pins is measured at every size, and the pair of a
-tree net within 40 um and a size whose sum is nearest the mean register
-arrival is taken. The divider register is clocked from the level of the core
+outputs. Before the tree is built, each register file gets a buffer of its
+own beside its clock pins, fed from the core root, so the builder times the
+register file behind that buffer as one of the tree's sinks and balances it
+with the registers. Left on the root as sinks, the register files would get a
+tree of their own, clocked well ahead of the registers; hung on the finished
+tree instead, their buffers loaded its branch nets and put whole branches of
+registers 40 to 60 ps behind the rest.
+The divider register is clocked from the level of the core
 tree that lines the ``axi_clk`` registers up with the ``core_clk`` registers.
 
 The skew aim follows from the port budgets. Sign-off counts every port budget

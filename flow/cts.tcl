@@ -10,17 +10,49 @@ set clock_port_net [[$block findBTerm clk] getNet]
 set core_mux [[lindex [$clock_port_net getITerms] 0] getInst]
 set core_root [[$core_mux findITerm Y] getNet]
 
-# Take the register files off the core clock
-# The tree builder would give them a tree of their own, clocked well ahead of the registers.
+# Give each register file a clock buffer of its own beside its pins, on the core root
+# The tree builder then times each register file behind its buffer as part of the register
+# tree and balances it with the registers. Its two clock pins load a net like a hundred
+# registers would. Left on the root as sinks, the register files got a tree of their own,
+# clocked well ahead of the registers; hung on the built tree afterwards, their buffers loaded
+# its branch nets, and whole branches came 40 to 60 ps behind the rest of the registers.
+set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set serial 0
 set macro_pins {}
 foreach iterm [$core_root getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
-    dict lappend macro_pins $inst [$iterm getMTerm]
-    $iterm disconnect
+    dict lappend macro_pins $inst $iterm
   }
 }
-puts "cts: [dict size $macro_pins] register files held off [$core_root getName] during the tree"
+dict for {inst iterms} $macro_pins {
+  set pin_box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$serial]
+  set net [odb::dbNet_create $block clock_macro_net_$serial]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $core_root
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  # Stand the buffer just outside the pin edge
+  set macro_box [$inst getBBox]
+  set gap [expr {round(($::env(MACRO_HALO_X) + 0.5) * $dbu)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $gap - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr serial
+}
+detailed_placement
+puts "cts: $serial register files clocked through buffers of their own on [$core_root getName]"
 
 # Build the core and AXI trees
 set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr $::env(CTS_NDR)
@@ -51,166 +83,43 @@ foreach mux [list $core_mux $axi_mux] {
   }
 }
 
-# Find the buffers of the ungated core tree and the leaves among them
-set leaves {}
+# Find the buffers of the ungated core tree, the register files' own buffers left out
 set tree_buffers {}
 set nets [list $core_root]
 while {[llength $nets] > 0} {
   set nets [lassign $nets net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || [lsearch -exact $::env(CTS_BUFFERS) [[$inst getMaster] getName]] < 0} {
+    if {[$iterm getIoType] ne "INPUT" || [lsearch -exact $::env(CTS_BUFFERS) [[$inst getMaster] getName]] < 0
+        || [string match clock_macro_buffer_* [$inst getName]]} {
       continue
     }
-    set output [[$inst findITerm Y] getNet]
-    lappend nets $output
+    lappend nets [[$inst findITerm Y] getNet]
     lappend tree_buffers $inst
-    foreach load [$output getITerms] {
-      if {[is_register [[$load getInst] getMaster]]} {
-        lappend leaves $inst
-        break
-      }
-    }
   }
 }
 
-# Hang each register file on the register tree
-# Its two clock pins load a leaf like a hundred registers would, so each register file gets a
-# buffer of its own beside its pins, fed by the same net as its nearest leaf buffer.
-set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
-set serial 0
-dict for {inst mterms} $macro_pins {
-  set pin_box [[$inst findITerm [[lindex $mterms 0] getName]] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  set best 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block $buffer_master clock_macro_buffer_$serial]
-  set net [odb::dbNet_create $block clock_macro_net_$serial]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach mterm $mterms {
-    [$inst findITerm [$mterm getName]] connect $net
-  }
-
-  # Stand the buffer just outside the pin edge
-  set macro_box [$inst getBBox]
-  set gap [expr {round(($::env(MACRO_HALO_X) + 0.5) * $dbu)}]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set x [expr {[$macro_box xMin] - $gap - [$buffer_master getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $gap}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  incr serial
-}
-puts "cts: $serial register files hung on [llength $leaves] leaf buffers of the core tree"
-
-# Balance each register file on the register mean by source net and buffer size
-# The tree's nets lie 20 to 40 ps apart in arrival, so a choice of net alone left the register
-# files spread over 60 ps, and which net came nearest changed with every new tree. The buffer's
-# size adds finer steps: the delay from each buffer's input to its register file's pins is
-# measured at every size, and each register file then takes the net within reach and the
-# size whose sum lies nearest the register mean.
+# Report where the register files lie against the registers
 proc is_block_pin {pin} {
   return [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
 }
 estimate_parasitics -placement
 set register_arrivals {}
+set macro_arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {![is_block_pin $pin]} {
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0
+      || [llength [get_property $pin clocks]] != 1} {
+    continue
+  }
+  if {[is_block_pin $pin]} {
+    lappend macro_arrivals [get_property $pin arrival_max_rise]
+  } else {
     lappend register_arrivals [get_property $pin arrival_max_rise]
   }
 }
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set reach [expr {round($::env(CTS_MACRO_REACH) * $dbu)}]
-
-# Measure each buffer's delay to its pins at every size
-proc macro_pin_arrival {buffer} {
-  set latest 0.0
-  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$load getIoType] eq "INPUT"} {
-      set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $load] arrival_max_rise])}]
-    }
-  }
-  return $latest
-}
-
-# Choose net and size for each register file, twice
-# The second pass starts from the first one's loads on the tree, which moved the nets'
-# arrivals by a few picoseconds.
-set moved 0
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  set tree_nets {}
-  foreach inst [concat $core_mux $tree_buffers] {
-    set output [[$inst findITerm Y] getNet]
-    lassign [$inst getLocation] x y
-    lappend tree_nets [list $output $x $y [get_property [sta::db_to_sta_pin [$inst findITerm Y]] arrival_max_rise]]
-  }
-  set chosen_size {}
-  for {set index 0} {$index < $serial} {incr index} {
-    dict set chosen_size $index [[[$block findInst clock_macro_buffer_$index] getMaster] getName]
-  }
-  set buffer_delay {}
-  foreach size $::env(CTS_BUFFERS) {
-    set master [[ord::get_db] findMaster $size]
-    for {set index 0} {$index < $serial} {incr index} {
-      [$block findInst clock_macro_buffer_$index] swapMaster $master
-    }
-    estimate_parasitics -placement
-    for {set index 0} {$index < $serial} {incr index} {
-      set buffer [$block findInst clock_macro_buffer_$index]
-      set input [get_property [sta::db_to_sta_pin [$buffer findITerm A]] arrival_max_rise]
-      dict set buffer_delay $index $size [expr {[macro_pin_arrival $buffer] - $input}]
-    }
-  }
-  for {set index 0} {$index < $serial} {incr index} {
-    set buffer [$block findInst clock_macro_buffer_$index]
-    set input [$buffer findITerm A]
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set best ""
-    foreach item $tree_nets {
-      lassign $item net x y arrival
-      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-      if {$distance > $reach && $net ne [$input getNet]} {
-        continue
-      }
-      foreach size $::env(CTS_BUFFERS) {
-        set error [expr {abs($arrival + [dict get $buffer_delay $index $size] - $register_mean)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-          set best [list $error $net $size]
-        }
-      }
-    }
-    lassign $best error net size
-    $buffer swapMaster [[ord::get_db] findMaster $size]
-    if {$net ne [$input getNet]} {
-      $input disconnect
-      $input connect $net
-      incr moved
-    }
-  }
-}
-estimate_parasitics -placement
-set macro_arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[is_block_pin $pin]} {
-    lappend macro_arrivals [get_property $pin arrival_max_rise]
-  }
-}
-puts [format "cts: %d register-file buffers moved, register files at %.1f to %.1f ps against a register mean of %.1f ps" \
-  $moved [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $register_mean]
+puts [format "cts: registers at %.1f to %.1f ps, register files at %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals] \
+  [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
 
 # Clock the AXI divider from the level of the core tree that lines the two trees up
 # As a leaf of the core tree the divider starts the AXI tree only when the core registers are
