@@ -544,7 +544,53 @@ puts "eco: $reswapped new gates given SLVT again after the setup repair"
 # repair sizes once more for what they changed
 strengthen_slow_drivers "after the repair"
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence size,vt_swap
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+
+# Pad hold only where a path lies inside the hold margin
+# With every hold slack above the margin the repair still padded endpoints that it judged
+# narrow for coupling and variation (6 buffers on one ECO), each of them counted as added.
+set hold_worst [worst_slack -min]
+if {$hold_worst < $::env(REPAIR_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+} else {
+  puts [format "eco: hold slack %.1f ps in every mode and corner is above the %s ps margin, no hold repair" \
+    $hold_worst $::env(REPAIR_HOLD_MARGIN)]
+}
+
+# Give back the resizes of base cells that the timing does not need
+# Each resized base cell counts against the limit, and the repair also changed some base
+# cells to a slower flavour or a smaller size on paths with slack. Each one in turn takes
+# its base cell again, and keeps it where neither the worst nor the total negative setup
+# slack, nor the worst hold slack, gets worse.
+proc slack_state {} {
+  return [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+set given_back 0
+set state [slack_state]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    continue
+  }
+  set base_master [lindex [dict get $base_cells $name] 0]
+  set master [$inst getMaster]
+  if {[$master getName] eq $base_master} {
+    continue
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $base_master]
+  set trial [slack_state]
+  if {[lindex $trial 0] >= [lindex $state 0] - 0.05 && [lindex $trial 1] >= [lindex $state 1] - 0.05
+      && [lindex $trial 2] >= min([lindex $state 2], $::env(REPAIR_HOLD_MARGIN))} {
+    set state $trial
+    incr given_back
+  } else {
+    $inst swapMaster $master
+  }
+  $inst setDoNotTouch $kept
+}
+puts [format "eco: %d base cells given back their base cell, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  $given_back {*}$state]
 
 # Repair slew and capacitance on the changed nets, the scan enable included
 # The new flops' scan enable joins an existing net, which the modes hold constant.
