@@ -142,7 +142,7 @@ foreach corner $corners {
   foreach {mode scene} [list func $corner shift shift_$corner] {
     foreach {check delay} {setup max hold min} {
       set slack [worst_slack -$delay -scene $scene]
-      result "mfc:slack:$check/$mode/$corner" [expr {$slack >= 0}] \
+      result "layout-slack/$check/$mode/$corner" [expr {$slack >= 0}] \
         [format "WNS %.1f ps, TNS %.1f ps" $slack [total_negative_slack -$delay -scene $scene]]
     }
   }
@@ -159,7 +159,7 @@ set limits_file [open $limits_report]
 set limits_text [read $limits_file]
 close $limits_file
 set over [regexp -all {\(VIOLATED\)} $limits_text]
-result "mfc:electrical:limits/$corners" [expr {$over == 0}] "$over pins over the slew or capacitance limit (report in $limits_report)"
+result "layout-limits/$corners" [expr {$over == 0}] "$over pins over the slew or capacitance limit (report in $limits_report)"
 
 puts "check_layout: $passed passed, $failed failed, $misses listed misses"
 if {$failed > 0} {
