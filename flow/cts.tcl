@@ -198,6 +198,30 @@ $divider_buffer setLocation $source_x $source_y
 $divider_buffer setPlacementStatus PLACED
 puts "cts: [$divider getName] clocked through [$divider_buffer getName] from beside the driver of [$best_net getName]"
 
+# Repeat the divider's clock wire where it runs far
+# The net that lines the trees up can start across the die from the divider: on one layout
+# the core mux stood 146 um from it, and the single buffer's wire gave the divider's clock
+# pin 59.7 ps of slew at TT against the 60 ps that sign-off allows. Repeaters split the wire
+# into even lengths of at most CTS_DIVIDER_SPAN.
+lassign [$divider getLocation] divider_x divider_y
+set span [expr {abs($divider_x - $source_x) + abs($divider_y - $source_y)}]
+set lengths [expr {int(ceil(double($span) / ($::env(CTS_DIVIDER_SPAN) * $dbu)))}]
+set feed_net $divider_net
+for {set stage 1} {$stage < $lengths} {incr stage} {
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] divider_clock_repeater_$stage]
+  set net [odb::dbNet_create $block divider_clock_net_$stage]
+  $net setSigType CLOCK
+  $clock_iterm disconnect
+  [$repeater findITerm A] connect $feed_net
+  [$repeater findITerm Y] connect $net
+  $clock_iterm connect $net
+  $repeater setLocation [expr {$source_x + ($divider_x - $source_x) * $stage / $lengths}] \
+    [expr {$source_y + ($divider_y - $source_y) * $stage / $lengths}]
+  $repeater setPlacementStatus PLACED
+  set feed_net $net
+}
+puts [format "cts: the divider's clock wire of %.1f um runs through %d repeaters" [expr {$span / double($dbu)}] [expr {$lengths - 1}]]
+
 # Take the divider's data loads off its clock net
 # The divider now switches well before the core registers that read it, and hold repair
 # pads no clock net, so those loads get a data net of their own.
