@@ -195,6 +195,7 @@ if {[llength $waiting] > 0} {
   error "eco: [llength $waiting] new cells reach no placed cell, such as [[lindex $waiting 0] getName]"
 }
 
+
 # Join each new flop to the clock leaf of the nearest register of its clock
 # The patch hangs a new flop on the root of its clock, as the synthesized netlist has it.
 # It is moved to the leaf of the nearest register that the same root clocks through buffers
@@ -350,6 +351,84 @@ proc legalize_new_cells {base_cells} {
     $inst setPlacementStatus PLACED
   }
 }
+# Take the late new gates' inputs from ahead of the base's buffers
+# The patch connects a new gate to a net of the base function that it needs, preferring the
+# net named as in the eco netlist, and that can be the end of a chain of base buffers: on one
+# ECO the fill path read a line's state through a buffer and two inverters, some 70 ps after
+# the register. A new gate whose output lacks slack on estimated wires takes each input from
+# the first net of its chain that carries the same value: up through buffers, and through
+# pairs of inverters. The drivers so loaded are looked at again before the repair.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc chain_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  return [$input getNet]
+}
+proc chain_root {net} {
+  while {[$net getSigType] ne "CLOCK"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^BUFx} $master]} {
+      set up [chain_input $driver]
+    } elseif {[regexp {^INVx} $master]} {
+      set middle [chain_input $driver]
+      if {$middle eq ""} {
+        break
+      }
+      set first [net_driver $middle]
+      if {$first eq "" || ![regexp {^INVx} [[$first getMaster] getName]]} {
+        break
+      }
+      set up [chain_input $first]
+    } else {
+      break
+    }
+    if {$up eq "" || [$up getSigType] eq "CLOCK"} {
+      break
+    }
+    set net $up
+  }
+  return $net
+}
+estimate_parasitics -placement
+set bypassed 0
+foreach inst $added {
+  if {[lsearch -exact $added_flops $inst] >= 0} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"
+      || [get_property [sta::db_to_sta_pin $output] slack_max] >= 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set root [chain_root $net]
+    if {$root ne $net} {
+      $iterm disconnect
+      $iterm connect $root
+      lappend touched_nets [$net getName] [$root getName]
+      incr bypassed
+    }
+  }
+}
+puts "eco: $bypassed inputs of late new gates taken from ahead of base buffer chains"
+
 legalize_new_cells $base_cells
 check_placement -verbose
 
@@ -523,6 +602,37 @@ foreach name $open_nets {
 puts "eco: repair may also size $opened base cells on the changed nets"
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence size,vt_swap
 
+# Then size the base cells that the worst paths share
+# The patch's late paths run on through base logic that its nets do not reach, such as a
+# fill path's twelve base gates from the line compare to the tracker entries' clock-gate
+# enables. Base gates whose output slack lies within 10 ps of the worst may be sized too;
+# each counts as resized, and the give-back below returns those the timing does not need.
+set worst [worst_slack -max]
+set trunk 0
+if {$worst < 0} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isDoNotTouch] || [$master isBlock] || [is_register $master] || [$inst isFixed]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    if {[get_property [sta::db_to_sta_pin $output] slack_max] <= $worst + 10.0} {
+      $inst setDoNotTouch 0
+      incr trunk
+    }
+  }
+  puts "eco: repair may also size $trunk base cells on the paths within 10 ps of the worst ([format %.1f $worst] ps)"
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence size,vt_swap
+}
+
 # The new gates stay SLVT
 # Sizing may give a new gate a slower flavour where its path had slack when the repair
 # looked at it, and then a later move used that slack. The paths through new gates are
@@ -591,6 +701,53 @@ foreach inst [$block getInsts] {
 }
 puts [format "eco: %d base cells given back their base cell, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   $given_back {*}$state]
+
+# Give back more while the change is over its limit and setup still holds
+# Past the limit of 250 cells added or resized, a resize whose return leaves setup met
+# (WNS at least 0, no negative slack) and hold as before is returned too.
+proc change_count {base_cells} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name] || [lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr count
+    }
+  }
+  return $count
+}
+set change [change_count $base_cells]
+set over_limit_back 0
+if {$change > 250 && [lindex $state 0] >= 0} {
+  foreach inst [$block getInsts] {
+    if {$change <= 250} {
+      break
+    }
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+      continue
+    }
+    set base_master [lindex [dict get $base_cells $name] 0]
+    set master [$inst getMaster]
+    if {[$master getName] eq $base_master} {
+      continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $base_master]
+    set trial [slack_state]
+    if {[lindex $trial 0] >= 0 && [lindex $trial 1] >= 0
+        && [lindex $trial 2] >= min([lindex $state 2], $::env(REPAIR_HOLD_MARGIN))} {
+      set state $trial
+      incr over_limit_back
+      incr change -1
+    } else {
+      $inst swapMaster $master
+    }
+    $inst setDoNotTouch $kept
+  }
+  puts [format "eco: %d more base cells given back over the limit, %d added or resized, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $over_limit_back $change {*}$state]
+}
 
 # Repair slew and capacitance on the changed nets, the scan enable included
 # The new flops' scan enable joins an existing net, which the modes hold constant.
