@@ -64,4 +64,12 @@ c2b3199     96        ECO            106,374   +8.6     0         +32.2         
 trial       96        routing                  -1.7     -1.7      +36.0                                 2026-12-22-seventh-signoff.rst
 7be72bc     96        sign-off       113,927   +8.1     0         +35.2                 0     16,102    2026-12-22-seventh-signoff.rst
 7be72bc     96        ECO            114,147   -72.8    -8.31e3   +35.2                 0               2026-12-22-seventh-signoff.rst
+6d2b29e     96        routing        111,766   +51.2    0         +37.1       0         0               2026-12-23-eighth-signoff.rst
+884b4d2     96        routing        113,353   +78.0    0         +37.6       0         0               2026-12-23-eighth-signoff.rst
+6a2a2aa     96        ECO            111,971   -10.3    -13.0     +37.1                                 2026-12-23-eighth-signoff.rst
+6a2a2aa     96        ECO            113,563   -40.0    -4.20e3   +30.7                                 2026-12-23-eighth-signoff.rst
+trial       96        ECO            113,561   -43.7    -4.64e3   +31.0                                 2026-12-23-eighth-signoff.rst
+trial       96        ECO            113,563   -27.4    -1.65e3   +30.6                                 2026-12-23-eighth-signoff.rst
+trial       96        ECO            113,563   +2.7     0         +30.7                                 2026-12-23-eighth-signoff.rst
+aed7ccd     96        ECO            113,563   -2.3     -2.3      +30.7                 0               2026-12-23-eighth-signoff.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
