@@ -147,8 +147,9 @@ Liberty             Timing model of the block at the slow corner (setup), the ty
 SDC                 Constraints of the functional and shift modes, one file each, written
                     by the timer from the routed database after the clock tree. Clocks are
                     propagated, and every port budget counts from the clock pin of one
-                    register of its clock (-reference_pin), which lies near the mean clock
-                    arrival at every corner and behind no clock gate. The files are plain
+                    register of its clock (-reference_pin), behind no clock gate, whose
+                    early and late arrivals lie nearest the clock's mean early and late
+                    arrivals at every corner, each corner read alone. The files are plain
                     SDC in ps and fF and need only the netlist, the libraries and the SPEF;
                     read so, they give each clock's worst slack within 3 ps (functional)
                     and 10 ps (shift) of the committed constraints read after the tree

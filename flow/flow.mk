@@ -133,12 +133,21 @@ views: $(FINAL_GDS) $(FINAL_DB) $(VIEW_SDCS)
 # Constraints view of each mode, written by the timer from the routed database
 # Clocks are propagated and every port budget counts from a reference register, so that the
 # view loads in any SDC reader without the sign-off helper that the committed SDC sources.
+# The register arrivals that choose the reference registers are read at each corner in a
+# session of its own (view_arrivals_MODE_CORNER.txt in the final stage folder), since a session
+# with several corners can give the divided clock a latency that mixes them.
 # 1 view folder, 2 final stage folder, 3 mode
 define sdc_view_rule
-$(1)/$(DESIGN_NAME)_$(3).sdc: $(2)/$(DESIGN_NAME).odb constraints/mfc_$(3).sdc flow/view_sdc.tcl flow/setup.tcl
+$(1)/$(DESIGN_NAME)_$(3).sdc: $(2)/$(DESIGN_NAME).odb constraints/mfc_$(3).sdc flow/view_sdc.tcl flow/view_arrivals.tcl flow/setup.tcl
 	@mkdir -p $$(@D)
+	@$$(foreach corner,$$(VIEW_CORNERS),$$(FLOW_ENV) SDC_FUNC=constraints/mfc_$(3).sdc INPUT_DB=$(2)/$(DESIGN_NAME).odb \
+	  VIEW_SPEF=$(2)/$(DESIGN_NAME).spef VIEW_MODE=$(3) VIEW_CORNERS=$$(corner) \
+	  VIEW_ARRIVALS=$(2)/view_arrivals_$(3)_$$(corner).txt $$(LAYOUT) -exit -no_init flow/view_arrivals.tcl \
+	  > $(2)/view_arrivals_$(3)_$$(corner).log 2>&1 || { tail -20 $(2)/view_arrivals_$(3)_$$(corner).log; \
+	  echo "views: the $(3) arrivals at $$(corner) failed"; exit 1; }; grep '^view_arrivals:' $(2)/view_arrivals_$(3)_$$(corner).log;)
 	@$$(FLOW_ENV) SDC_FUNC=constraints/mfc_$(3).sdc INPUT_DB=$(2)/$(DESIGN_NAME).odb VIEW_SPEF=$(2)/$(DESIGN_NAME).spef \
 	  VIEW_MODE=$(3) VIEW_CORNERS='$$(VIEW_CORNERS)' VIEW_SDC=$$@.new \
+	  VIEW_ARRIVALS='$$(foreach corner,$$(VIEW_CORNERS),$(2)/view_arrivals_$(3)_$$(corner).txt)' \
 	  $$(LAYOUT) -exit -no_init flow/view_sdc.tcl > $(1)/view_sdc_$(3).log 2>&1 \
 	  || { tail -20 $(1)/view_sdc_$(3).log; rm -f $$@.new; echo "views: the $(3) constraints view failed"; exit 1; }
 	@mv $$@.new $$@
@@ -214,6 +223,7 @@ check-sdc-view-bad: $(VIEW_SDCS) $(FINAL_TIMING)
 	@sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(VIEW_DIR)/$(DESIGN_NAME)_func.sdc > $(SDC_VIEW_BAD_DIR)/ideal_budgets.sdc
 	@$(FLOW_ENV) SDC_FUNC=constraints/mfc_shift.sdc INPUT_DB=$(FINAL_DB) VIEW_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef \
 	  VIEW_MODE=shift VIEW_CORNERS='$(VIEW_CORNERS)' VIEW_SDC=$(SDC_VIEW_BAD_DIR)/gated_references.sdc VIEW_REFERENCES=gated \
+	  VIEW_ARRIVALS='$(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/final/view_arrivals_shift_$(corner).txt)' \
 	  $(LAYOUT) -exit -no_init flow/view_sdc.tcl > $(SDC_VIEW_BAD_DIR)/gated_references_view.log 2>&1 \
 	  || { tail -20 $(SDC_VIEW_BAD_DIR)/gated_references_view.log; exit 1; }
 	@grep '^view_sdc:' $(SDC_VIEW_BAD_DIR)/gated_references_view.log

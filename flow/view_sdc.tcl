@@ -1,15 +1,14 @@
 # Constraints view of one mode
 
-# Load every corner of the views, so that each port budget takes a reference register that
-# lies near the mean clock arrival at all of them
+# Load every corner of the views; the reference registers of the port budgets are chosen from
+# the arrivals that view_arrivals.tcl read at each corner alone
 set corners $::env(VIEW_CORNERS)
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(VIEW_MODE)
 
 # Read the routed parasitics, then the mode's constraints again
-# The reading in setup.tcl chose the reference registers from unannotated clock nets. The new
-# mode replaces the default one and drops its constraints, so no port delay is set twice.
+# The new mode replaces the default one and drops its constraints, so no port delay is set twice.
 read_spef $::env(VIEW_SPEF)
 set_mode $mode
 read_sdc $::env(SDC_FUNC)
@@ -23,95 +22,82 @@ set text [read $input]
 close $input
 file delete $written
 
-# Tell whether a clock gate drives a register's clock pin, through buffers and inverters
-proc is_gated {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return 0
-    }
-    set iterm [$driver findITerm A]
+# Read each corner's register arrivals, written by view_arrivals.tcl with that corner alone
+set arrival_files $::env(VIEW_ARRIVALS)
+set arrivals {}
+set gated {}
+foreach file $arrival_files {
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line clock instance_name pin_name early late is_gated
+    dict lappend arrivals [list $clock $instance_name $pin_name] $early $late
+    dict set gated [list $clock $instance_name $pin_name] $is_gated
   }
+  close $channel
 }
 
-# Give the rising arrival of a clock at a pin in each scene, midway between early and late
-proc rising_arrivals {clock iterm} {
-  set arrivals {}
-  foreach scene $::scenes {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [sta::db_to_sta_pin $iterm]]
-    if {![regexp [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock] $text -> early late]} {
-      return {}
+# Find the register of a clock whose early and late arrivals lie nearest the clock's means at
+# every corner
+# A port's setup budget counts from the reference's late arrival and its hold budget from the
+# early one, and a register behind a clock gate has a wider spread between them than one that
+# is not, so both are matched. The means count every register of the clock that has an arrival
+# at every corner, gated or not; the candidates are the ungated registers, or the gated ones if
+# asked.
+proc nearest_register {clock want_gated} {
+  set corners [expr {2 * [llength $::arrival_files]}]
+  set sums [lrepeat $corners 0.0]
+  set count 0
+  dict for {key values} $::arrivals {
+    if {[lindex $key 0] ne $clock || [llength $values] != $corners} {
+      continue
     }
-    lappend arrivals [expr {($early + $late) / 2.0}]
+    set sums [lmap sum $sums value $values {expr {$sum + $value}}]
+    incr count
   }
-  return $arrivals
-}
-
-# Find the register of a clock nearest a pin's arrival in every scene, gated or not as asked
-proc nearest_register {clock iterm gated} {
-  set target [rising_arrivals $clock $iterm]
-  set best ""
-  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    set candidate [sta::sta_to_db_pin $pin]
-    if {[[[$candidate getInst] getMaster] isBlock] || [is_gated $candidate] != $gated} {
+  if {$count == 0} {
+    return {}
+  }
+  set means [lmap sum $sums {expr {$sum / $count}}]
+  set best {}
+  dict for {key values} $::arrivals {
+    if {[lindex $key 0] ne $clock || [llength $values] != $corners || [dict get $::gated $key] != $want_gated} {
       continue
     }
-    set arrivals [rising_arrivals $clock $candidate]
-    if {[llength $arrivals] != [llength $target]} {
-      continue
-    }
-    set distance [tcl::mathfunc::max {*}[lmap here $arrivals there $target {expr {abs($here - $there)}}]]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $candidate]
+    set distance [tcl::mathfunc::max {*}[lmap value $values mean $means {expr {abs($value - $mean)}}]]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance [lrange $key 1 2] $means]
     }
   }
   return $best
 }
 
-# Give each port budget a reference register that no clock gate drives
+# Give each clock's port budgets one reference register, nearest the clock's mean arrival at
+# every corner and behind no clock gate
 # A reader built on OpenSTA, with the kit's Liberty, passes no rising edge through a clock gate
 # whose test enable is held at 1, as in shift mode, so a budget that counted from a gated
-# register would leave its ports untimed there. A gated reference takes the ungated register of the same clock whose
-# arrival lies nearest its own at every corner. VIEW_REFERENCES=gated does the opposite, to
-# give the check a bad view.
-set scenes [lmap scene [get_scenes] {get_name $scene}]
+# register would leave its ports untimed there. VIEW_REFERENCES=gated takes gated registers
+# instead, to give the check a bad view.
 set want_gated [expr {[info exists ::env(VIEW_REFERENCES)] && $::env(VIEW_REFERENCES) eq "gated"}]
 set replaced {}
+set chosen {}
 foreach {match clock reference} [regexp -all -inline -- \
     {-clock \[get_clocks \{([^\}]*)\}\][^\n]* -reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
   if {[dict exists $replaced $reference]} {
     continue
   }
-  regexp {^(.*)/([^/]+)$} $reference -> instance_name pin_name
-  set iterm [[$block findInst [string map {\\/ /} $instance_name]] findITerm $pin_name]
-  dict set replaced $reference $reference
-  if {[is_gated $iterm] == $want_gated} {
-    continue
+  if {![dict exists $chosen $clock]} {
+    lassign [nearest_register $clock $want_gated] distance register means
+    if {$register eq ""} {
+      error "view_sdc: no register of $clock has an arrival at every corner of $arrival_files"
+    }
+    lassign $register instance_name pin_name
+    set name [string map {/ \\/} $instance_name]/$pin_name
+    dict set chosen $clock $name
+    puts [format "view_sdc: %s reference %s, %.1f ps from the mean early and late arrival at most (means %s ps)" $clock $name \
+      $distance [join [lmap mean $means {format %.1f $mean}] " "]]
   }
-  lassign [nearest_register $clock $iterm $want_gated] distance register
-  if {$register eq ""} {
-    error "view_sdc: no register of $clock can replace the reference $reference"
-  }
-  set instance_name [get_full_name [sta::db_inst_to_sta [$register getInst]]]
-  set name [string map {/ \\/} $instance_name]/[[$register getMTerm] getName]
-  dict set replaced $reference $name
-  puts [format "view_sdc: %s reference %s replaced by %s, %.1f ps apart at most" $clock $reference $name $distance]
+  dict set replaced $reference [dict get $chosen $clock]
+  puts "view_sdc: $clock reference $reference replaced by [dict get $chosen $clock]"
 }
 dict for {reference name} $replaced {
   set text [string map [list "-reference_pin \[get_pins {$reference}\]" "-reference_pin \[get_pins {$name}\]"] $text]
