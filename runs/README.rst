@@ -8,7 +8,8 @@ at 128). Until layout, clocks are ideal, wires have no load, and high-fanout net
 buffered for slew and capacitance only, so a synthesis row ranks paths but does not
 predict the placed design. Overflow and DRC counts belong to routing and stay empty
 before it. The record of each run that decided something is the file named in the
-last column.
+last column. A sign-off row gives the sign-off command's figures of a whole run, and a
+partial row those of runs of the same command that each made only some of its checks.
 
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
 Commit      Trackers  Stage reached  Cells     WNS      TNS       Hold WNS    Overflow  DRC   Area      Record
@@ -72,4 +73,6 @@ trial       96        ECO            113,561   -43.7    -4.64e3   +31.0         
 trial       96        ECO            113,563   -27.4    -1.65e3   +30.6                                 2026-12-23-eighth-signoff.rst
 trial       96        ECO            113,563   +2.7     0         +30.7                                 2026-12-23-eighth-signoff.rst
 aed7ccd     96        ECO            113,563   -2.3     -2.3      +30.7                 0               2026-12-23-eighth-signoff.rst
+2bd73f9     96        sign-off       113,353   +87.2    0         +36.6                 0     16,084    2026-12-23-eighth-signoff.rst
+ad03ba6     96        partial        113,563   +15.9    0         +29.3                 0     16,111    2026-12-23-eighth-signoff.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
