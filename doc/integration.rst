@@ -87,14 +87,15 @@ pins along their whole length. The specification's static IR-drop limit of
 2% per rail is met inside the block from its M9 pins, so the drop of the
 tile's grid up to those pins adds to it and must be budgeted by the tile.
 
-The fourth sign-off run of the base revision measured 257.7 mW at the
+The eighth sign-off run of the base revision measured 258.4 mW at the
 workload's activity (229.2 mW of it counted in the register files, from
-their Liberty views and the specification's figures) and a static drop of 1.70% (11.9 mV) on the
-worst rail. The tile's grid may therefore drop at most 0.30% (1.9 mV) up to
-the block's pins for the 2% limit to hold from the tile's supply. Both
-figures rest on the register files' abstract views and are estimates. The
-eco revision's layout (see Revisions) has had no power or drop run of its own;
-it adds 212 cells to the base's 106,174 and keeps its grid.
+their Liberty views and the specification's figures) and a static drop of
+1.70% (11.9 mV) on the worst rail. The tile's grid may therefore drop at most
+0.30% (1.9 mV) up to the block's pins for the 2% limit to hold from the
+tile's supply. Both figures rest on the register files' abstract views and
+are estimates. A partial run of the sign-off command on the eco revision's
+layout (see Revisions) measured 258.5 mW and the same 1.70% drop; it adds
+210 cells to the base's 113,353 and keeps its grid.
 
 Revisions
 =========
@@ -110,12 +111,13 @@ synthesized netlist, with the window's new registers held at zero, was proved
 equal to the base netlist at 25,102 of 25,105 endpoints, none found different
 and three left undecided.
 
-Both revisions have a layout and views. The ECO adds 212 cells and resizes 28
-of the routed base (against the specification's limit of 250) and moves 23;
-the flow's reports meet setup and hold at every corner. The base revision is
-signed off; the eco revision has been judged by the sign-off command only in
-partial runs, so it is not signed off. The project's README states where each
-revision stands.
+Both revisions have a layout and views. The ECO adds 224 cells and resizes 26
+of the routed base (250 against the specification's limit of 250) and moves
+44. The base revision is signed off. The eco revision has passed every check
+of the sign-off command in partial runs, each of some of its checks, and no
+whole run, so it is not signed off; the flow's own report of its layout
+reads setup -2.3 ps at the slow corner, where the sign-off command reads
++15.9 ps. The project's README states where each revision stands.
 
 Take ``base`` while the fabric does not accept RETRY in answer to a snoop of a
 lock line. Take ``eco`` once it does: every snoop response of RETRY makes the
