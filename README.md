@@ -24,7 +24,7 @@ commit `2bd73f9` on the layout that commit builds, the same as that of
 `884b4d2`): 28 checks passed, frozen, antenna, rebuilt, levels, faults and
 record not applicable. **Eco: not signed off** (no whole `mfc-eco` run has been made). The ECO on that base layout (script
 of `aed7ccd`) adds 224 cells and resizes 26 (250 against 250) and moves 44.
-Three partial runs of the sign-off command on the ECO layout at commits `ad03ba6` and `2bd73f9` (timing, layout and function checks, each a run with `--only`, so no sign-off) passed every check they ran, 29 in all with goals (11 of 11) and frozen (10 of 10); record was not run. Release 1.0 has not been made, because it needs both revisions
+Three partial runs of the sign-off command on the ECO layout at commit `ad03ba6` (timing, layout and function checks, each a run with `--only`, so no sign-off) passed every check they ran, 29 in all with goals (11 of 11) and frozen (10 of 10); record was not run. Release 1.0 has not been made, because it needs both revisions
 signed off in one `make signoff`. Every miss is listed in
 [signoff/pending](signoff/pending).
 
@@ -101,7 +101,7 @@ command's runs on the ECO layout of `aed7ccd` on that base, named in each cell.
 | Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (sign-off `frozen`, 10 of 10) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
 | Scan | full scan, 16 chains | 1,251 to 1,252 core flops a chain, 297 AXI | 16 new flops joined to existing chains |
-| Cells added or resized by the ECO | <= 250 | | 250 (224 added + 26 resized; sign-off goals, sign-off, partial run) |
+| Cells added or resized by the ECO | <= 250 | | 250 (224 added + 26 resized; sign-off goals, partial run) |
 | Cells moved by the ECO | <= 250 | | 44 |
 | Size | about 85,000 cells | 80,224 synthesized, 113,353 routed | 113,563 routed |
 
