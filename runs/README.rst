@@ -75,4 +75,5 @@ trial       96        ECO            113,563   +2.7     0         +30.7         
 aed7ccd     96        ECO            113,563   -2.3     -2.3      +30.7                 0               2026-12-23-eighth-signoff.rst
 2bd73f9     96        sign-off       113,353   +87.2    0         +36.6                 0     16,084    2026-12-23-eighth-signoff.rst
 ad03ba6     96        partial        113,563   +15.9    0         +29.3                 0     16,111    2026-12-23-eighth-signoff.rst
+2bd73f9     96        sign-off       113,563   +15.9    0         +29.3                 0     16,111    2026-12-23-eighth-signoff.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================

@@ -22,16 +22,13 @@ The picture shows the routed base revision built from commit `884b4d2`
 **Base: SIGNOFF PASS** (`mfc-base`, eighth run, made by `make signoff-base` at
 commit `2bd73f9` on the layout that commit builds, the same as that of
 `884b4d2`): 28 checks passed, frozen, antenna, rebuilt, levels, faults and
-record not applicable. **Eco: not signed off** (no whole `mfc-eco` run has been made). The ECO on that base layout (script
-of `aed7ccd`) adds 224 cells and resizes 26 (250 against 250) and moves 44.
-Three partial runs of the sign-off command on the ECO layout at commit `ad03ba6` (timing, layout and function checks, each a run with `--only`, so no sign-off) passed every check they ran, 29 in all with goals (11 of 11) and frozen (10 of 10); record was not run. Release 1.0 has not been made, because it needs both revisions
-signed off in one `make signoff`. Every miss is listed in
+record not applicable. **Eco: SIGNOFF PASS** (`mfc-eco`, made by `make signoff-eco` with the code and constraints of `2bd73f9` on the ECO layout they build, the same as that of `aed7ccd` on `884b4d2`): 29 checks passed, antenna, rebuilt, levels, faults, record not applicable. The ECO (script of `aed7ccd`) adds 224 cells and resizes 26 (250 against 250) and moves 44. Both revisions are signed off, but in two runs, not in one `make signoff`, and `signoff run --release` was not run, so release 1.0 has not been made. Every miss is listed in
 [signoff/pending](signoff/pending).
 
 | | Base | Eco |
 |---|---|---|
-| Sign-off command | SIGNOFF PASS, 28 checks passed, eighth run | no whole run; partial runs passed: slack 36 of 36, clocks 13 of 13, sdc, constrained, exceptions, electrical, corners, parasitics; placement, structure, grid, crossings, equiv, lvs, rtl, macros, routing, power, ir; lock, design, bench 16 of 16, coverage, mutants, gatesim 24 of 24, drc, frozen 10 of 10, size, goals 11 of 11 |
-| Own checks | four-state, floorplan (21 of 21), the layout check (11 of 11 at SS and at FF), clock-pin slew at TT (33.6 ps), SDC views (56 of 56), scan shift through all 16 chains, routed-netlist equivalence (EQUIVALENT), SLVT 8.80% and the mutant proof pass; the clock report misses core_clk skew at SS (40.3 ps against the 40 ps aim), listed | four-state, the internal-checker bench runs (four runs), clock-pin slew at TT (47.7 ps), SDC views (56 of 56), scan shift through all 16 chains, routed-netlist equivalence (EQUIVALENT) and SLVT 8.95% pass; the layout check misses the flow's own setup figure at SS (-2.3 ps; +15.9 ps in sign-off), and the clock report core_clk skew at SS (40.3 ps against the 40 ps aim), both listed |
+| Sign-off command | SIGNOFF PASS, 28 checks passed, eighth run | SIGNOFF PASS, 29 checks passed, eighth run |
+| Own checks | four-state, floorplan (21 of 21), the layout check (11 of 11 at SS and at FF), clock-pin slew at TT (33.6 ps), SDC views (56 of 56), scan shift through all 16 chains, routed-netlist equivalence (EQUIVALENT), SLVT 8.80% and the mutant proof pass; the clock report misses core_clk skew at SS (40.3 ps against the 40 ps aim), listed | at `ad03ba6` on the same layout (SDC views at `2bd73f9`): four-state, the internal-checker bench runs (four runs), clock-pin slew at TT (47.7 ps), SDC views (56 of 56), scan shift through all 16 chains, routed-netlist equivalence (EQUIVALENT) and SLVT 8.95% pass; the layout check misses the flow's own setup figure at SS (-2.3 ps; +15.9 ps in sign-off), and the clock report core_clk skew at SS (40.3 ps against the 40 ps aim), both listed |
 | Hand-off views | built (`make views`) at `2bd73f9` | built (`make eco-views`) at `2bd73f9` |
 
 Since the seventh run the clock tree is built with each register file's clock
@@ -80,24 +77,24 @@ so that no core register reads the early-clocked divider (gatesim), and
 
 Base figures are from the eighth sign-off run (`mfc-base`, commit `2bd73f9`,
 layout as built from `884b4d2`; [eighth-signoff](runs/2026-12-23-eighth-signoff.rst))
-unless the cell names another source. Eco figures are from the sign-off
-command's runs on the ECO layout of `aed7ccd` on that base, named in each cell.
+unless the cell names another source. Eco figures are from the eighth run of
+`mfc-eco` on the ECO layout of `aed7ccd` on that base unless the cell names another source.
 
 | Target | Specification | Base (eighth run) | Eco (ECO of `aed7ccd`) |
 |---|---|---|---|
-| Core clock | 952 ps (1.05 GHz) | met in `func` and `shift` at SS, TT and FF | met (sign-off, partial run) |
-| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +87.2 ps | +15.9 ps (sign-off, partial run); -2.3 ps in the flow's own report, listed |
-| Hold slack, `func`, SS / FF | >= 0 | +36.6 / +13.2 ps | +29.3 / +7.9 ps (sign-off, partial run) |
-| Hold slack, `shift`, FF | >= 0 | +13.6 ps | +7.9 ps (sign-off, partial run) |
-| Clock-pin slew at TT | <= 60 ps | 31.8 ps, 0 of 19,067 pins over | 45.4 ps, 0 of 19,083 pins over (sign-off, partial run) |
-| Port-register skew (sign-off clocks check) | <= 47.6 ps (core_clk), 95.2 ps (axi_clk) at each corner | core_clk 13.7 ps, axi_clk 6.2 ps at SS; 0 of 1,454 core port registers over | core_clk 16.7 ps, axi_clk 6.3 ps at SS (sign-off, partial run) |
-| Slew and capacitance | Liberty's limits | met (worst slew 290.8 ps against 320 ps at SS) | met, the same worst pin (sign-off, partial run) |
-| Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | 4.00 each (sign-off, partial run) |
+| Core clock | 952 ps (1.05 GHz) | met in `func` and `shift` at SS, TT and FF | met (sign-off) |
+| Setup slack, `func`, SS, extracted, 5% OCV | >= 0 | +87.2 ps | +15.9 ps (sign-off); -2.3 ps in the flow's own report, listed |
+| Hold slack, `func`, SS / FF | >= 0 | +36.6 / +13.2 ps | +29.3 / +7.9 ps (sign-off) |
+| Hold slack, `shift`, FF | >= 0 | +13.6 ps | +7.9 ps (sign-off) |
+| Clock-pin slew at TT | <= 60 ps | 31.8 ps, 0 of 19,067 pins over | 45.4 ps, 0 of 19,083 pins over (sign-off) |
+| Port-register skew (sign-off clocks check) | <= 47.6 ps (core_clk), 95.2 ps (axi_clk) at each corner | core_clk 13.7 ps, axi_clk 6.2 ps at SS; 0 of 1,454 core port registers over | core_clk 16.7 ps, axi_clk 6.3 ps at SS (sign-off) |
+| Slew and capacitance | Liberty's limits | met (worst slew 290.8 ps against 320 ps at SS) | met, the same worst pin (sign-off) |
+| Get and put throughput | <= 4.0 cycles a line | 4.00 each (2,048 cycles, 512 lines) | 4.00 each (sign-off) |
 | Fabric round trip of the workload | >= 2 x 96 - 8 = 184 cycles | 184 | 184 |
 | Snoop response, get retire, put forward | 5, 8, 8 cycles | 5, 8, 8 in every run | 5, 8, 8 |
 | SLVT share | <= 25% of cells | 8.8% (own check) | 8.95% (own check) |
-| Static IR drop | <= 2% per rail | 1.70% worst rail (estimate) | 1.70% (sign-off, partial run; estimate) |
-| Power at the workload | none | 258.4 mW (estimate; 229.2 mW in the register files) | 258.5 mW (sign-off, partial run; estimate) |
+| Static IR drop | <= 2% per rail | 1.70% worst rail (estimate) | 1.70% (sign-off; estimate) |
+| Power at the workload | none | 258.4 mW (estimate; 229.2 mW in the register files) | 258.5 mW (sign-off; estimate) |
 | Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (sign-off `frozen`, 10 of 10) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
 | Scan | full scan, 16 chains | 1,251 to 1,252 core flops a chain, 297 AXI | 16 new flops joined to existing chains |
