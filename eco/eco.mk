@@ -171,11 +171,12 @@ eco-scan-shift:
 # line while the window is live, and lock_window is added to the runs that it watches.
 ECO_RTL_CHECKS := RTL_CHECK_RUNS="lock_line hazards random lock_window" RTL_CHECK_REPORTS="cancel.branch window.tag"
 
-.PHONY: eco-check-layout eco-clock-reports eco-clock-report eco-own-checks eco-rtl-checks
-eco-check-layout: $(ECO_FINAL_DB)
-	@$(foreach corner,$(FINAL_CORNERS),$(FLOW_ENV) INPUT_DB=$(ECO_FINAL_DB) \
-	  CHECK_SPEF=$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef CHECK_DRC=$(ECO_FLOW_DIR)/eco/drc.rpt \
-	  CHECK_PENDING=signoff/pending CHECK_CORNER=$(corner) $(LAYOUT) -exit -no_init scripts/check_layout.tcl &&) true
+.PHONY: eco-layout-reports eco-check-layout eco-clock-reports eco-clock-report eco-own-checks eco-rtl-checks
+eco-layout-reports: $(ECO_FINAL_DB)
+	@$(call layout_reports,$(ECO_FLOW_DIR)/final,$(ECO_FINAL_DB),$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef,$(ECO_FLOW_DIR)/eco/drc.rpt,eco,$(FLOW_SDC),$(FINAL_CORNERS))
+
+eco-check-layout: eco-layout-reports
+	@$(call layout_verdicts,$(ECO_FLOW_DIR)/final,$(FINAL_CORNERS))
 
 eco-clock-reports: $(ECO_FINAL_DB)
 	@$(call clock_reports,$(ECO_FLOW_DIR)/final,$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).def,$(ECO_FLOW_DIR)/final/$(DESIGN_NAME).spef,$(FLOW_SDC),$(CLOCK_LIMITS))

@@ -258,10 +258,57 @@ $(FINAL_PICTURE): $(FINAL_DB) flow/picture_final.tcl
 flow-picture-final: $(FINAL_PICTURE)
 
 # Hold the routed layout to its constraints, macros, supplies, wires and slack
-check-layout: $(FINAL_DB)
-	@$(foreach corner,$(FINAL_CORNERS),$(FLOW_ENV) INPUT_DB=$(FINAL_DB) CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME).spef \
-	  CHECK_DRC=$(FLOW_DIR)/repair/drc.rpt CHECK_PENDING=signoff/pending CHECK_CORNER=$(corner) \
-	  $(LAYOUT) -exit -no_init scripts/check_layout.tcl &&) true
+# Each corner is judged in a session of its own, every corner even when another misses, and
+# its report is kept only when the session judged every item, so that a crash leaves none.
+# Every item names the revision, as in layout-slack/base/setup/func/SS.
+# 1 report folder, 2 layout database, 3 parasitics, 4 router report, 5 revision, 6 constraints,
+# 7 corners
+define layout_reports
+status=0; \
+for corner in $(7); do \
+  report=$(1)/layout_$$corner.rpt; \
+  rm -f $$report; \
+  $(FLOW_ENV) INPUT_DB=$(2) CHECK_SPEF=$(3) CHECK_DRC=$(4) CHECK_REVISION=$(5) SDC_FUNC=$(6) CHECK_OUT=$(1) \
+    CHECK_CORNER=$$corner $(LAYOUT) -exit -no_init scripts/check_layout.tcl > $$report.log 2>&1; \
+  grep '^check_layout:' $$report.log; \
+  if grep -qE '^check_layout: [0-9]+ passed, [0-9]+ failed$$' $$report.log; then \
+    grep -E '^check_layout: (PASS|FAIL) ' $$report.log > $$report; \
+  else \
+    tail -20 $$report.log; echo "check-layout: the check at $$corner did not finish"; status=1; \
+  fi; \
+done; \
+exit $$status
+endef
+
+# Fail on every item that misses; only CI judges an item against the pending rows
+# 1 report folder, 2 corners
+define layout_verdicts
+for corner in $(2); do \
+  test -f $(1)/layout_$$corner.rpt || { echo "check-layout: no report at $$corner"; exit 1; }; \
+done; \
+if grep -H '^check_layout: FAIL' $(foreach corner,$(2),$(1)/layout_$(corner).rpt); then exit 1; fi; \
+echo "check-layout: every item passed at $(2)"
+endef
+
+layout-reports: $(FINAL_DB)
+	@$(call layout_reports,$(FLOW_DIR)/final,$(FINAL_DB),$(FLOW_DIR)/final/$(DESIGN_NAME).spef,$(FLOW_DIR)/repair/drc.rpt,base,$(FLOW_SDC),$(FINAL_CORNERS))
+
+check-layout: layout-reports
+	@$(call layout_verdicts,$(FLOW_DIR)/final,$(FINAL_CORNERS))
+
+# See the layout check fail the base layout at SS on a setup miss, and on that item alone
+# The case's constraints are the committed ones with 200 ps more setup uncertainty on core_clk.
+LAYOUT_BAD_DIR = $(FLOW_DIR)/layout_bad
+
+check-layout-bad: $(FINAL_DB)
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	@$(call layout_reports,$(LAYOUT_BAD_DIR),$(FINAL_DB),$(FLOW_DIR)/final/$(DESIGN_NAME).spef,$(FLOW_DIR)/repair/drc.rpt,base,tests/cases/layout_slack_bad/func.sdc,SS)
+	@grep -q '^check_layout: FAIL layout-slack/base/setup/func/SS: ' $(LAYOUT_BAD_DIR)/layout_SS.rpt && \
+	  [ "$$(grep -c '^check_layout: FAIL ' $(LAYOUT_BAD_DIR)/layout_SS.rpt)" -eq 1 ] || \
+	  { echo "check-layout-bad: the check did not fail setup at SS alone"; exit 1; }
+	@if ( $(call layout_verdicts,$(LAYOUT_BAD_DIR),SS) ); then \
+	  echo "check-layout-bad: the check passed a layout that misses setup"; exit 1; \
+	else echo "check-layout-bad: failed as expected on setup at SS"; fi
 
 # Report skew and insertion delay of each clock over its registers and register files
 CLOCK_LIMITS ?= core_clk:40:450 axi_clk:40:800
@@ -337,5 +384,5 @@ clock-report-bad:
 	  echo "clock-report-bad: the slew check passed flops on a weak driver"; exit 1; \
 	else echo "clock-report-bad: the slew check failed as expected"; fi
 
-.PHONY: FORCE flow-final-timing flow-floorplan flow-power flow-place flow-cts flow-route flow-repair flow-final flow-gds flow-picture-final views check-sdc-view check-sdc-view-bad check-layout clock-reports clock-report clock-slew clock-report-bad flow-picture check-floorplan check-floorplan-bad
+.PHONY: FORCE flow-final-timing flow-floorplan flow-power flow-place flow-cts flow-route flow-repair flow-final flow-gds flow-picture-final views check-sdc-view check-sdc-view-bad layout-reports check-layout check-layout-bad clock-reports clock-report clock-slew clock-report-bad flow-picture check-floorplan check-floorplan-bad
 FORCE:

@@ -2,6 +2,16 @@
 
 # Time one corner a session, as sign-off does
 set corners $::env(CHECK_CORNER)
+if {[llength $corners] != 1} {
+  puts "check_layout: give one corner, not '$corners'"
+  exit 1
+}
+# The revision names the layout in every item
+set revision $::env(CHECK_REVISION)
+if {$revision ni {base eco}} {
+  puts "check_layout: unknown revision '$revision'"
+  exit 1
+}
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -24,32 +34,26 @@ foreach command $queries {
   rename unchecked_$command $command
 }
 
-# Read the misses that stand listed in the pending file
-set listed {}
-if {[file exists $::env(CHECK_PENDING)]} {
-  set channel [open $::env(CHECK_PENDING)]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^(\S+)\s} $line -> key]} {
-      dict set listed $key 1
-    }
-  }
-  close $channel
-}
-
+# Name every item after its check, the revision whose layout it judges and the corner
+# The check lists nothing itself: every item that misses fails it, and the callers judge
+# each item's verdict against the rows of the pending file under that item's key.
 set passed 0
 set failed 0
-set misses 0
-proc result {key ok detail} {
+proc result {item ok detail} {
+  set key [layout_key $item]
   if {$ok} {
     incr ::passed
     puts "check_layout: PASS $key: $detail"
-  } elseif {[dict exists $::listed $key]} {
-    incr ::misses
-    puts "check_layout: MISS $key (listed as pending): $detail"
   } else {
     incr ::failed
     puts "check_layout: FAIL $key: $detail"
   }
+}
+
+# layout-slack/setup/func becomes layout-slack/base/setup/func/SS on the base layout at SS
+proc layout_key {item} {
+  set parts [split $item /]
+  return [join [list [lindex $parts 0] $::revision {*}[lrange $parts 1 end] $::corners] /]
 }
 
 # Constraints
@@ -142,7 +146,7 @@ foreach corner $corners {
   foreach {mode scene} [list func $corner shift shift_$corner] {
     foreach {check delay} {setup max hold min} {
       set slack [worst_slack -$delay -scene $scene]
-      result "layout-slack/$check/$mode/$corner" [expr {$slack >= 0}] \
+      result "layout-slack/$check/$mode" [expr {$slack >= 0}] \
         [format "WNS %.1f ps, TNS %.1f ps" $slack [total_negative_slack -$delay -scene $scene]]
     }
   }
@@ -151,7 +155,7 @@ foreach corner $corners {
 # Slew and capacitance against the library's limits, as the sign-off electrical check reads them
 # The scan enable is held constant in both modes, so its case analysis is lifted here
 # to give its nets a slew, as sign-off does.
-set limits_report [file join [file dirname $::env(CHECK_SPEF)] check_limits_$corners.rpt]
+set limits_report [file join $::env(CHECK_OUT) check_limits_$corners.rpt]
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators > $limits_report
 set_case_analysis 0 [get_ports scan_en]
@@ -159,9 +163,9 @@ set limits_file [open $limits_report]
 set limits_text [read $limits_file]
 close $limits_file
 set over [regexp -all {\(VIOLATED\)} $limits_text]
-result "layout-limits/$corners" [expr {$over == 0}] "$over pins over the slew or capacitance limit (report in $limits_report)"
+result layout-limits [expr {$over == 0}] "$over pins over the slew or capacitance limit (report in $limits_report)"
 
-puts "check_layout: $passed passed, $failed failed, $misses listed misses"
+puts "check_layout: $passed passed, $failed failed"
 if {$failed > 0} {
   exit 1
 }

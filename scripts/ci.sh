@@ -98,6 +98,35 @@ clock_item() {
     return 1
 }
 
+# Give the key of a layout item, such as layout-slack/base/setup/func/SS
+# 1 item (slack/setup/func), 2 revision, 3 corner
+layout_key() {
+    local name=${1%%/*}
+    local rest=""
+    if [ "${name}" != "$1" ]; then
+        rest=/${1#*/}
+    fi
+    echo "layout-${name}/$2${rest}/$3"
+}
+
+# Judge the item of a corner's layout report that the step's key names
+# Only a verdict line of the item can make it a listed miss; no report or no line fails.
+layout_item() {
+    local report=$1/layout_$2.rpt
+    local line
+    line=$(grep -E "^check_layout: (PASS|FAIL) ${CI_KEY}: " "${report}" 2>/dev/null)
+    if [ -z "${line}" ] || [ "$(echo "${line}" | wc -l)" -ne 1 ]; then
+        echo "${report} holds no single verdict for ${CI_KEY}"
+        return 1
+    fi
+    echo "${line}"
+    if [ "${line#check_layout: PASS }" != "${line}" ]; then
+        return 0
+    fi
+    echo "${CI_KEY}" > "${CI_MISS}"
+    return 1
+}
+
 # Run an equivalence proof and judge its verdict
 # A run without an answer names the item KEY/inconclusive; a netlist that differs and every
 # other failure name none.
@@ -157,7 +186,16 @@ layout_lane() {
     wait ${eco}
     eco_layout > build/ci/eco-layout.log 2>&1 &
     local eco_layout=$!
-    step layout-checks "routed layout against the pending list" make check-layout
+    step layout-checks "routed layout reports at each corner" make layout-reports
+    for corner in ${layout_corners}; do
+        for item in ${layout_items}; do
+            local key
+            key=$(layout_key "${item}" base "${corner}")
+            step "${key}" "layout ${item} at ${corner}" layout_item build/flow/final "${corner}"
+        done
+    done
+    step layout-checks-bad "layout check on constraints that the layout misses" make check-layout-bad
+    step layout-items-bad "layout items against the pending rows on the missed constraints" layout_items_bad
     step equiv-final "equivalence of the routed netlist" make equiv-final THREADS=4
     step vt-share "SLVT share of the routed design" tclsh scripts/check_vt.tcl build/flow/final/mfc.def
     step vt-share-bad "SLVT check on a bad layout" expect_failure tclsh scripts/check_vt.tcl tests/cases/vt_over_limit.def
@@ -209,6 +247,24 @@ clock_items_bad() {
         clock_item ${reports}/none SS core_clk-skew
 }
 
+# See a row of one layout excuse no item of another
+# The base layout misses setup at SS under the case's constraints. The first rows list the
+# reports step and the ECO layout's setup at SS, so the base item must fail; the second list
+# the base item itself, which must then be listed. Its hold at SS must pass, and an item at a
+# corner without a report must fail.
+layout_items_bad() {
+    local rows=tests/cases/layout_slack_bad
+    local reports=build/flow/layout_bad
+    expect_step fail ${rows}/eco_rows layout-slack/base/setup/func/SS "base setup at SS under an ECO row" \
+        layout_item ${reports} SS &&
+    expect_step listed ${rows}/base_rows layout-slack/base/setup/func/SS "base setup at SS under its own row" \
+        layout_item ${reports} SS &&
+    expect_step pass ${rows}/eco_rows layout-slack/base/hold/func/SS "base hold at SS" \
+        layout_item ${reports} SS &&
+    expect_step fail ${rows}/base_rows layout-slack/base/setup/func/FF "base setup at a corner without a report" \
+        layout_item ${reports} FF
+}
+
 # See the ECO equivalence step fail on a netlist that differs
 # The case's rows list the whole step and its run without an answer.
 equiv_bad() {
@@ -223,6 +279,10 @@ equiv_bad() {
 # Clock report items, each judged at each corner
 clock_corners="SS FF"
 clock_items="core_clk-skew core_clk-insertion axi_clk-skew axi_clk-insertion"
+
+# Layout check items of the base layout, each judged at each corner
+layout_corners="SS FF"
+layout_items="sdc-matches constrained macros supply unrouted drc slack/setup/func slack/hold/func slack/setup/shift slack/hold/shift limits"
 
 # Run both lanes, each line tagged with its lane
 start=$SECONDS
@@ -243,7 +303,8 @@ fi
 sed -n 's/^listed /listed: /p' "${results}"
 echo "listed misses: ${listed}"
 echo "${passed} passed, ${failed} failed in $((SECONDS - start)) s"
-expected=$((27 + $(echo ${clock_corners} | wc -w) * $(echo ${clock_items} | wc -w)))
+expected=$((29 + $(echo ${clock_corners} | wc -w) * $(echo ${clock_items} | wc -w) \
+    + $(echo ${layout_corners} | wc -w) * $(echo ${layout_items} | wc -w)))
 if [ "$((passed + failed + listed))" -ne "${expected}" ]; then
     echo "ci: $((passed + failed + listed)) steps recorded, ${expected} expected"
     exit 1
