@@ -94,8 +94,8 @@ their Liberty views and the specification's figures) and a static drop of
 0.30% (1.9 mV) up to the block's pins for the 2% limit to hold from the
 tile's supply. Both figures rest on the register files' abstract views and
 are estimates. The eighth sign-off run of the eco revision (see Revisions)
-measured 258.5 mW and the same 1.70% drop; it adds
-210 cells to the base's 113,353 and keeps its grid.
+measured 258.5 mW and the same 1.70% drop; its layout holds 113,563 cells
+against the base's 113,353 and keeps the base's grid.
 
 Revisions
 =========

@@ -31,30 +31,9 @@ record not applicable. **Eco: SIGNOFF PASS** (`mfc-eco`, made by `make signoff-e
 | Own checks | four-state, floorplan (21 of 21), the layout check (11 of 11 at SS and at FF), clock-pin slew at TT (33.6 ps), SDC views (56 of 56), scan shift through all 16 chains, routed-netlist equivalence (EQUIVALENT), SLVT 8.80% and the mutant proof pass; the clock report misses core_clk skew at SS (40.3 ps against the 40 ps aim), listed | at `ad03ba6` on the same layout (SDC views at `2bd73f9`): four-state, the internal-checker bench runs (four runs), clock-pin slew at TT (47.7 ps), SDC views (56 of 56), scan shift through all 16 chains, routed-netlist equivalence (EQUIVALENT) and SLVT 8.95% pass; the layout check misses the flow's own setup figure at SS (-2.3 ps; +15.9 ps in sign-off), and the clock report core_clk skew at SS (40.3 ps against the 40 ps aim), both listed |
 | Hand-off views | built (`make views`) at `2bd73f9` | built (`make eco-views`) at `2bd73f9` |
 
-Since the seventh run the clock tree is built with each register file's clock
-buffer already on the core root (`6d2b29e`), so the tree builder balances the
-register files with the registers: the own clock report reads core_clk skew
-40.3 ps at SS and 27.9 ps at FF (166.1 ps and 110.5 ps on the seventh run's
-layout), and the divider's clock wire is repeated (`884b4d2`), so the worst
-clock-pin slew at TT is 33.6 ps. The ECO script takes a late new gate's inputs
-from ahead of base buffer chains, may size base gates on the worst paths, pads
-hold only below its margin, and returns resizes that timing does not need
-(`6a2a2aa`, `aed7ccd`). The SDC view takes for each clock the ungated
-register whose early and late arrivals lie nearest the clock's means at every
-corner (`2bd73f9`); the view of `884b4d2` had read axi_clk setup 3.4 ps above
-the committed SDC at SS, and now reads 1.3 ps above it. The record is
-[eighth-signoff](runs/2026-12-23-eighth-signoff.rst).
-
-The RTL of both revisions changed in `ee9d569` for three faults, each with a
-bench check that fails before the change and passes after it: a PUTLLC was
-decided on the reservation of a GETLLAR accepted after it (GETLLARs and PUTLLCs
-now leave the command and proxy queues in acceptance order, and a GETLLAR waits
-at the intake until every earlier PUTLLC is decided), an illegal list element
-set no `ERROR_STATUS` bit, and a stray read beat shifted the framing of later
-lines. The eco RTL declares `window_live_line` before its use (`9f7a51a`), and
-the base keeps the atomic unit's snoop terms as nets for the ECO's cuts
-(`0ee89de`). The record of those changes is
-[seventh-signoff](runs/2026-12-22-seventh-signoff.rst).
+The runs of both revisions, their layouts and the ECO are recorded in
+[eighth-signoff](runs/2026-12-23-eighth-signoff.rst); [runs/README.rst](runs/README.rst)
+lists every run and its record.
 
 The eco revision is built as patches in `eco/` (RTL, specification, bench and
 reference model), and its RTL acts at signals that the routed base netlist
@@ -71,7 +50,10 @@ report, a review or a failing test, named in its commit. Since the freeze,
 `acc5673` moved `axi_phase` onto a register of its own fed from the core tree
 (clocks check, then gatesim), `7e53cc2` made the divider follow that register,
 so that no core register reads the early-clocked divider (gatesim), and
-`ee9d569` mended the three faults above (bench checks).
+`ee9d569` mended three faults that bench checks found: a PUTLLC decided on the
+reservation of a later GETLLAR, an illegal list element that set no
+`ERROR_STATUS` bit, and a stray read beat that shifted the framing of later
+lines.
 
 ## Targets and results
 
@@ -98,7 +80,7 @@ unless the cell names another source. Eco figures are from the eighth run of
 | Outline | 1.4:1, at most 34,000 um2 | 218.16 x 155.79 um, 33,987 um2 | the same (sign-off `frozen`, 10 of 10) |
 | Layers | signal M1 to M7, M8 and M9 power only | held | held |
 | Scan | full scan, 16 chains | 1,251 to 1,252 core flops a chain, 297 AXI | 16 new flops joined to existing chains |
-| Cells added or resized by the ECO | <= 250 | | 250 (224 added + 26 resized; sign-off goals, partial run) |
+| Cells added or resized by the ECO | <= 250 | | 250 (224 added + 26 resized; sign-off goals) |
 | Cells moved by the ECO | <= 250 | | 44 |
 | Size | about 85,000 cells | 80,224 synthesized, 113,353 routed | 113,563 routed |
 
