@@ -97,7 +97,7 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence, the last also seen to fail on a netlist with one gate changed (59 steps). The clock report and the base layout's check are judged item by item, each item a step of its own: the skew and the insertion delay of each clock, and the eleven items of the layout check (constraints, macros, supplies, wires, router violations, setup and hold in each mode, slew and capacitance), at SS and at FF. A failed step counts as a listed miss only where its check names the item that missed and a row of `signoff/pending` has exactly that key. Each layout item names the revision whose layout it judges, as in `layout-slack/base/setup/func/SS`, so a row of the ECO layout lists no item of the base, and the layout check itself lists nothing: it fails on every item that misses, in `make signoff` too. CI sees the base layout fail setup at SS on constraints with 200 ps more uncertainty, and sees that item fail under a row of the ECO layout and become a listed miss only under a row of its own. The rows list core_clk skew at SS, which CI judges, and the ECO layout's setup at SS in the flow's own report, which only the own checks of `make signoff` judge. A netlist that the checker finds to differ from its RTL, a run of the checker without an answer, a crash and a missing report always fail. A run without an answer can hide a real difference: in trials on the routed base and ECO netlists built from `9f7a51a` and `7be72bc`, one AND2 gate changed to OR2 ended without an answer after 472 to 497 s instead of with not-equivalent, so no row lists that verdict. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI. A trial of commit `2bd73f9` in a fresh clone with an empty HOME, beside the single-threaded timing audits of a sign-off run: 34 passed, 0 failed, 1 listed miss (core_clk skew at SS), 985 s for the steps and 989 s with the installs. The same commit's inputs had been built in another work tree of the same machine that day, and its steps took far less time than in earlier trials (synthesis 14 s, the ECO patch 172 s, the function lane's mutants 979 s), so a machine without those earlier results may take longer; that case has not been timed for this commit |
+| `make ci` | The test command: RTL checks with the bench, coverage and mutants, the internal-checker bench runs and the four-state runs, beside synthesis and its equivalence, the layout through detailed routing and the equivalence of its netlist, early sign-off, and the floorplan, layout, clock, SLVT and scan-shift checks, each also seen to fail on a bad input, then the eco revision's synthesis, equivalence, ECO and ECO-netlist equivalence, the last also seen to fail on a netlist with one gate changed (59 steps). The clock report and the base layout's check are judged item by item, each item a step of its own: the skew and the insertion delay of each clock, and the eleven items of the layout check (constraints, macros, supplies, wires, router violations, setup and hold in each mode, slew and capacitance), at SS and at FF. A failed step counts as a listed miss only where its check names the item that missed and a row of `signoff/pending` has exactly that key. Each layout item names the revision whose layout it judges, as in `layout-slack/base/setup/func/SS`, so a row of the ECO layout lists no item of the base, and the layout check itself lists nothing: it fails on every item that misses, in `make signoff` too. CI sees the base layout fail setup at SS on constraints with 200 ps more uncertainty, and sees that item fail under a row of the ECO layout and become a listed miss only under a row of its own. The rows list core_clk skew at SS, which CI judges, and the ECO layout's setup at SS in the flow's own report, which only the own checks of `make signoff` judge. A netlist that the checker finds to differ from its RTL, a run of the checker without an answer, a crash and a missing report always fail. A run without an answer can hide a real difference: in trials on the routed base and ECO netlists built from `9f7a51a` and `7be72bc`, one AND2 gate changed to OR2 ended without an answer after 472 to 497 s instead of with not-equivalent, so no row lists that verdict. The proof of the surviving `hit_taken` mutant (`make mutant-proof`) runs among the own checks of `make signoff`, not in CI. A trial of commit `4883a5b` in a fresh clone with an empty HOME and an empty `build/`: 58 passed, 0 failed, 1 listed miss (core_clk skew at SS), 932 s for the steps and 955 s with the installs. Inputs of the same layout had been built in other work trees of the same machine that day (synthesis 13 s, the ECO patch 157 s, the function lane's mutants 926 s), so a machine without those earlier results may take longer, which has not been timed |
 | `make test` | Lock, design and bench checks on the RTL (about 4 minutes) |
 | `make synth` | Synthesis into `build/synth/mfc.v` |
 | `make flow-gds` | Floorplan, power grid, placement, clock tree, routing, repair on the routed database, the final database, its timing at each corner and the GDS |
