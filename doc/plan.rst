@@ -238,7 +238,10 @@ that limit whatever the mean, with 7.6 ps to spare. The same 40 ps is 4.2% of
 the period against the setup budgets, and on the shortest paths it is what
 hold repair must pad at most, on top of the 8 ps hold uncertainty. The aim of
 450 ps of insertion delay keeps the tree's share of OCV (5% of the insertion
-delay on the unshared part) under about 20 ps.
+delay on the unshared part) under about 20 ps. The tree builder is given a
+skew bound of 25 ps, because routing and extraction widen the spread at SS by
+10 to 13 ps over the builder's bound, and the routed tree must stay inside
+the 40 ps aim.
 
 Repair margins
 --------------
