@@ -87,15 +87,15 @@ pins along their whole length. The specification's static IR-drop limit of
 2% per rail is met inside the block from its M9 pins, so the drop of the
 tile's grid up to those pins adds to it and must be budgeted by the tile.
 
-The eighth sign-off run of the base revision measured 258.4 mW at the
-workload's activity (229.2 mW of it counted in the register files, from
+The ninth sign-off run of the base revision measured 258.3 mW at the
+workload's activity (229.1 mW of it counted in the register files, from
 their Liberty views and the specification's figures) and a static drop of
 1.70% (11.9 mV) on the worst rail. The tile's grid may therefore drop at most
 0.30% (1.9 mV) up to the block's pins for the 2% limit to hold from the
 tile's supply. Both figures rest on the register files' abstract views and
-are estimates. The eighth sign-off run of the eco revision (see Revisions)
-measured 258.5 mW and the same 1.70% drop; its layout holds 113,563 cells
-against the base's 113,353 and keeps the base's grid.
+are estimates. The eco revision's run in the same ``make signoff`` (see Revisions)
+measured 258.4 mW and the same 1.70% drop; its layout holds 107,951 cells against the
+base's 107,747 and keeps the base's grid.
 
 Revisions
 =========
@@ -111,11 +111,10 @@ synthesized netlist, with the window's new registers held at zero, was proved
 equal to the base netlist at 25,102 of 25,105 endpoints, none found different
 and three left undecided.
 
-Both revisions have a layout and views. The ECO adds 224 cells and resizes 26
+Both revisions have a layout and views. The ECO adds 216 cells and resizes 34
 of the routed base (250 against the specification's limit of 250) and moves
-44. Both revisions are signed off, each by a whole run of the sign-off
-command; the flow's own report of the eco layout reads setup -2.3 ps at the
-slow corner, where the sign-off command reads +15.9 ps. The project's README states where each revision stands.
+20. Both revisions are signed off by one whole run of the sign-off command
+each, made by one ``make signoff``. The project's README states where each revision stands.
 
 Take ``base`` while the fabric does not accept RETRY in answer to a snoop of a
 lock line. Take ``eco`` once it does: every snoop response of RETRY makes the

@@ -76,4 +76,8 @@ aed7ccd     96        ECO            113,563   -2.3     -2.3      +30.7         
 2bd73f9     96        sign-off       113,353   +87.2    0         +36.6                 0     16,084    2026-12-23-eighth-signoff.rst
 ad03ba6     96        partial        113,563   +15.9    0         +29.3                 0     16,111    2026-12-23-eighth-signoff.rst
 2bd73f9     96        sign-off       113,563   +15.9    0         +29.3                 0     16,111    2026-12-23-eighth-signoff.rst
+91ad9b3     96        routing        107,747   +58.4    0         +35.3       0         0               2026-12-23-ninth-signoff.rst
+91ad9b3     96        ECO            107,951   +8.3     0         +34.8                 0               2026-12-23-ninth-signoff.rst
+c35ce92     96        sign-off       107,747   +68.0    0         +34.7                 0     15,680    2026-12-23-ninth-signoff.rst
+c35ce92     96        sign-off       107,951   +24.9    0         +34.2                 0     15,706    2026-12-23-ninth-signoff.rst
 ==========  ========  =============  ========  =======  ========  ==========  ========  ====  ========  ===================================
